@@ -75,7 +75,25 @@ Offset   Name             Type  Reset          Fields
 0x2C     INIT_CURVATURE   RW
 0x30     INIT_CURV_RATE   RW
 0x34     INIT_WIDTH       RW
-0x38     (Kalman settings, 0x38 to 0x7C)
+0x38     KAL_TRAVEL       RW    0x0055_5555    frame period × rows per metre / 256, Q32, below 2^31
+0x3C     KAL_YAW_GAIN     RW    0x0088_8889    256 × frame period in seconds, Q20
+0x40     KAL_Q_OFFSET     RW    0x0000_A3D7    process noise of the offset per frame, col², Q24
+0x44     KAL_Q_HEADING    RW    0x0000_A3D7    process noise of 256·heading, col², Q24
+0x48     KAL_Q_CURV       RW    0x0002_8F5C    process noise of 256²·curvature/2, col², Q24
+0x4C     KAL_Q_RATE       RW    0x0000_A3D7    process noise of 256³·curvature rate/6, col², Q24
+0x50     KAL_Q_WIDTH      RW    0x0000_068E    process noise of the width, col², Q24
+0x54     KAL_SIGMA2       RW    0x0002_0000    row position noise, col² per unit of row weight, Q8
+0x58     KAL_PIVOT_FLOOR  RW    0x0000_8000    least pivot of the scaled normal equations
+0x5C     KAL_MIN_ROWS     RW    0x0000_0010    least number of weighted rows of a marking
+0x60     KAL_P0_OFFSET    RW    0x1000_0000    initial variance of the offset, col², Q24
+0x64     KAL_P0_HEADING   RW    0x1000_0000    initial variance of 256·heading, col², Q24
+0x68     KAL_P0_CURV      RW    0x1000_0000    initial variance of 256²·curvature/2, col², Q24
+0x6C     KAL_P0_RATE      RW    0x0400_0000    initial variance of 256³·curvature rate/6, Q24
+0x70     KAL_P0_WIDTH     RW    0x1000_0000    initial variance of the width, col², Q24
+0x74     KAL_P_LIMIT      RW    0x6400_0000    variance above which the covariance is reloaded,
+                                               col², Q24
+0x78     (reserved)
+0x7C     (reserved)
 0x80     FRAME_COUNT      RO    0              frames closed, 16 bits, wraps
 0x84     SHORT_FRAMES     RO    0              16 bits, saturates
 0x88     DROPPED_BEATS    RO    0              16 bits, saturates
@@ -95,6 +113,23 @@ State packet
 ------------
 
 Six 32-bit words, ``tlast`` on the last: the header (frame count in bits
-15:0, status bits 2 to 4 of STATUS in bits 18:16), then offset, heading,
-curvature, curvature rate and lane width in the formats of the Kalman
-section.
+15:0, status bits 2 to 4 of STATUS in bits 18:16), then the state. The frame
+count counts the update loops since the last initialization, so the first
+packet after an initialization carries 1.
+
+====  ==============  =======================================================
+Word  Content         Format
+====  ==============  =======================================================
+0     header          15:0 frame count, 16 last frame short, 17 left marking
+                      lost, 18 right marking lost, 31:19 zero
+1     offset          lane centre at row 511 from column 256, columns, Q16
+2     heading         columns per row, Q24
+3     curvature       columns per row², Q31
+4     curvature rate  columns per row³, Q40
+5     width           lane width, columns, Q16
+====  ==============  =======================================================
+
+Every state word is signed. ``INIT_OFFSET`` to ``INIT_WIDTH`` use the formats
+of words 1 to 5. The reset values of the Kalman settings assume 30 frames a
+second and 10 rows per metre, and track speeds up to 127 rows a frame (about
+380 m/s at that scale).

@@ -65,8 +65,10 @@ Clock          Port        Period       Relation                          Reset
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer on ``clk``. ``jtag_trst_n`` is asserted asynchronously and
-released through a two-stage synchronizer on the falling edge of
-``jtag_tck``... (the TAP resets asynchronously; see Test).
+released through a two-stage synchronizer on the rising edge of ``jtag_tck``
+inside the TAP, so the controller stays in Test-Logic-Reset for the first two
+rising TCK edges after the release. TMS must be held high on those two edges.
+The block has no power-on reset, so ``jtag_trst_n`` must be asserted at power-up.
 
 ``axi_rst_n`` is synchronized on both edges: the ``axi_clk`` domain enters
 reset at the second ``axi_clk`` rising edge after ``axi_rst_n`` falls and
@@ -74,14 +76,21 @@ leaves it at the second rising edge after it rises. Every register of the
 ``axi_clk`` domain takes this synchronized reset synchronously, so an
 assertion never changes a register between clock edges and never tears a
 configuration value that the ``clk`` domain copies. The AXI4-Lite ready and
-valid outputs are low while the synchronized reset is active. A transfer
-whose handshake falls in the two cycles before the domain enters reset
-completes normally.
+valid outputs are low while the synchronized reset is active, also in its
+first cycle, so no transfer is accepted while the logic behind it is in reset.
+Transfers go on normally until the domain enters reset. A response that is
+still pending then is dropped, so the AXI4-Lite master must be reset by the
+same ``axi_rst_n``. The synchronizer is two ``axi_clk`` flops without a reset
+of their own, and ``axi_rst`` is high while the second holds 0, so
+``axi_clk`` must run while ``axi_rst_n`` is low.
 
 Minimum reset lengths: ``rst_n`` 3 ``clk`` periods, ``axi_rst_n`` 3
-``axi_clk`` periods, ``jtag_trst_n`` 1 ns (asynchronous; five TCK cycles with
-TMS high reach the same state). In ``test_mode`` every internal reset comes
-straight from its port.
+``axi_clk`` periods (52.2 ns), ``jtag_trst_n`` 1 ns (asynchronous; five TCK
+cycles with TMS high reach the same state). For ``axi_rst_n``, two periods
+make sure that one rising edge samples it low with setup and hold met, which
+holds ``axi_rst`` high for at least one cycle, and one cycle clears every
+register of the domain. The third period is margin. In ``test_mode`` every
+internal reset comes straight from its port.
 
 ``clk`` and ``axi_clk`` are timed together as synchronous clocks, so
 configuration crosses between them without synchronizers. ``jtag_tck``
@@ -92,7 +101,9 @@ A reset of one domain alone:
 
 * ``rst_n`` alone clears the pixel path, the frame sequencer, the Kalman
   engine, the egress and every counter; the next frame opens with
-  initialization. Configuration in the ``axi_clk`` domain is kept.
+  initialization. Configuration in the ``axi_clk`` domain is kept. It also
+  ends a memory BIST run and sets every fail flag, so the MBIST data
+  register reads done with all fail bits set until MBIST is loaded again.
 * ``axi_rst_n`` alone returns the registers to their reset values and ends
   any AXI4-Lite transfer. Tracking goes on with the shadow copies, so the
   change takes effect at the next frame open.
@@ -120,6 +131,27 @@ rows and starts with the beat that has ``tuser`` set, which is beat 0 of row
 * A frame that ends early sets the short-frame status and counter and is
   still processed on the rows it has.
 
+Each event is a one-cycle pulse in the ``clk`` domain:
+
+====================  ===============================================================
+Event                 Pulsed
+====================  ===============================================================
+``ev_short_frame``    once for each frame ended by an early ``tuser``
+``ev_short_row``      once for each row padded with zeros, also a row closed by an
+                      early ``tuser``
+``ev_long_row``       once for each row that has beats dropped after its 64th, at the
+                      first dropped beat (also when it is row 511)
+``ev_dropped_beat``   once for each beat dropped outside a frame
+====================  ===============================================================
+
+``s_pix_tready`` is low while ``rst_n`` is asserted and in the first cycle
+after its release, while ``mbist_active`` is high, when the slot of the next
+row still holds a row the reader needs, and while the missing groups of a
+short row are written as zeros (one cycle for each group of 32 pixels). A
+memory BIST run abandons the frame in progress. Beats accepted before the
+run are kept through it and, like the beats after it, are dropped until the
+next ``tuser``.
+
 Band
 ----
 
@@ -137,6 +169,12 @@ finds frame boundaries in the band even when several short frames are in it.
 The writer holds ``s_pix_tready`` low before it would write a slot whose row
 the reader still needs (a row of the current frame that is not yet older than
 the ``VSUM`` rows the reader is using).
+The sequencer keeps the sequence number of the oldest row still needed. It
+moves to the first summed row of a scored row when the reader starts that
+row's reads, and past the frame's last row when its last chunk has been
+taken. The writer starts row ``n`` only when ``n`` is less than 32 above that
+number, so rows of the next frame are held until they are read and never
+overwrite a row still in use.
 
 Reading 32 pixels from column ``4a`` (``a`` may be negative or above 120)
 reads words ``a`` to ``a+7``, one in each bank; the crossbar rotates them
@@ -150,7 +188,8 @@ The frame sequencer in ``ldt_window_control`` opens, scores and closes
 frames one at a time:
 
 1. Open. A frame is opened when the previous frame's loop (or the
-   initialization) has ended and its first row is in the band. At the open
+   initialization) has ended and its first row is complete in the band
+   (all 64 beats written). At the open
    the ``clk`` domain copies the configuration (``VSUM``, ``BAR_WIDTH``,
    ``THRESHOLD``, ``WINDOW_HALF``, speed, yaw rate, the Kalman settings and
    the initial state) into its shadow registers, and the table halves swap.
@@ -160,7 +199,8 @@ frames one at a time:
    run and after a write of ``CONTROL.RESTART``, the sequencer first runs the
    loop in its initialization form: the Kalman engine loads the initial
    state from the shadow registers and the window writer writes the windows
-   for it into the idle half; the halves then swap, and scoring starts. The
+   for it into the idle half; the halves then swap, and scoring starts. At
+   such an open the halves swap once, after the initialization. The
    band holds the rows that arrive meanwhile. No row is ever scored before a
    window table has been written.
 3. Scoring. Rows ``0`` to ``VSUM − 2`` are neither scored nor folded. Row
@@ -169,6 +209,18 @@ frames one at a time:
 4. Close. After the frame's last row has been scored and folded, the frame
    loop runs: the Kalman update, the state packet and the window writes into
    the idle half. ``kal_done`` ends the loop.
+
+A frame's last row is row 511, or the row before a row whose start-of-frame
+flag is set. An early end is therefore seen when the next frame's first row
+is complete in the band. The sequencer sends ``frame_end`` once the scorer has
+taken the frame's last chunk, and starts the update loop (``kal_start`` with
+``kal_init`` 0 and ``frame_short``) in the first cycle after ``frame_end``
+in which ``acc_idle`` is high. ``frame_short`` holds until the next update
+loop starts, and ``ev_frame_closed`` is pulsed at the ``kal_done`` of every
+update loop. STATUS bit 0 (loop busy) is high from ``kal_start`` to
+``kal_done`` of either form, and bit 1 (initialization pending) from the
+request until the initialization loop starts. A ``restart`` pulse during
+that loop requests one more.
 
 Column sums and the matched filter
 ----------------------------------
@@ -181,7 +233,9 @@ With ``w = BAR_WIDTH`` (2 to 16) the box sum over ``k`` columns is::
     B(x, k) = sum of C(j) for j = x - floor(k/2) ... x - floor(k/2) + k - 1
 
 and the response is ``R(x) = 2·B(x, w) − B(x, 2w)``, a signed value within
-±32,640. A position ``x`` inside its row's window with ``R(x) > THRESHOLD``
+±16,320, because it is the sum over the inner ``w`` columns less the sum over
+the outer ``w`` columns. A threshold above 16,320 therefore passes no
+position. A position ``x`` inside its row's window with ``R(x) > THRESHOLD``
 gets the weight ``min(R(x) − THRESHOLD, 255)``; every other position weighs
 0.
 
@@ -195,8 +249,7 @@ position of a 128-pixel window with its ±16 columns of support. Each chunk
 takes ``VSUM`` bank reads. The left window is read first, then the right. An
 empty window is still read (fixed timing) and flagged, and weighs nothing.
 
-Chunk stream (``ldt_window_control``/``ldt_band_reader`` to
-``ldt_scorer_array``):
+Chunk stream (``ldt_column_summer`` to ``ldt_scorer_array``):
 
 =================  ======  ========================================================
 Signal             Width   Meaning
@@ -209,14 +262,43 @@ Signal             Width   Meaning
 ``col_index``      3       chunk number 0 to 5 within the window
 ``col_marking``    1       0 left, 1 right
 ``col_win_start``  9       window start column
-``col_win_end``    9       window end column (inclusive)
+``col_win_end``    9       window end column (inclusive), start + width − 1
+                           limited to 511 (511 for the empty word)
 ``col_win_empty``  1       the window is the empty word
 ``col_row``        9       row within the frame
 =================  ======  ========================================================
 
+Once ``col_valid`` is high, it stays high with every other signal of the
+chunk unchanged until ``col_ready`` is high. The ``VSUM`` reads of a chunk
+go to rows ``r − VSUM + 1`` to ``r`` in that order, one a cycle unless a
+write takes the cycle. The reader starts a chunk only when it will find a
+place at the output, two chunks being in flight at most, and a chunk taken
+frees its place in the same cycle. ``col_ready`` feeds that decision and
+the bank read addresses directly, so it should come from a flop in the
+scorer. With ``VSUM`` 4 a chunk is offered every four cycles in which no write
+falls, so a row of 12 chunks takes 48 read cycles and 16 write cycles.
+
+With ``SCORER_LANES`` 32 the scorer can take a chunk in every cycle. With 16
+or 24 lanes it scores a chunk in two passes and takes it in the second, so
+``col_ready`` is high at most every other cycle. ``col_ready`` is a flop
+output. It is low during reset, from the second cycle of ``mbist_active`` on,
+and while two row results are outstanding (their last chunk taken, the
+result not yet taken by the accumulator).
+
 Row results (``ldt_scorer_array`` to ``ldt_accumulator``), one per marking
-per scored row: ``W = Σ weight(x)`` (15 bits) and ``S = Σ weight(x)·x`` (24
-bits), with the row number.
+per scored row, in the order of the windows:
+
+=================  ======  ========================================================
+Signal             Width   Meaning
+=================  ======  ========================================================
+``row_valid``      1       a row result is offered
+``row_ready``      1       the accumulator takes it
+``row_pending``    1       a row result is outstanding in the scorer
+``row_marking``    1       0 left, 1 right
+``row_index``      9       row within the frame
+``row_weight``     15      ``W = Σ weight(x)``
+``row_moment``     24      ``S = Σ weight(x)·x``
+=================  ======  ========================================================
 
 Normal equations
 ----------------
@@ -237,10 +319,22 @@ scored rows::
 ``G`` fits in 41 signed bits and ``H`` in 50; both are read as 64-bit
 signed values. Sums are cleared at the frame open.
 
+The accumulator forms one product a cycle, so a row result takes 11 cycles.
+The 22 sums of both markings circulate in a ring that turns once every 22
+cycles, and a result waits until the sums of its marking come round, up to
+21 cycles. The left and right results of a row are therefore folded in one
+turn when they arrive together, and the scorer holds ``col_ready`` low when
+results arrive faster. Clearing takes the 22 cycles after ``frame_open``
+(and lasts while ``mbist_active`` is high), and row results wait meanwhile.
+
+``acc_idle`` is high after reset. It falls at ``frame_open`` and rises again
+once ``frame_end`` has been received and every row result of the frame has
+been folded. Reads through ``acc_sel`` are valid while ``acc_idle`` is high.
+
 Accumulator read port for the Kalman engine: ``acc_sel[4:0]`` selects
 ``16·marking + item`` with items 0 to 6 ``G_0..G_6``, 7 to 10 ``H_0..H_3``,
-11 ``ROWS``, 12 ``RMIN``, 13 ``RMAX``; ``acc_data[63:0]`` follows one cycle
-later.
+11 ``ROWS``, 12 ``RMIN``, 13 ``RMAX`` (items 14 and 15 read as 0);
+``acc_data[63:0]`` follows one cycle later.
 
 Window table
 ------------
@@ -265,8 +359,247 @@ wholly outside becomes the empty word.
 Kalman engine and window writer
 -------------------------------
 
-(The Kalman section: state formats, prediction, measurement forming, the
-microprogram and its cycle budget.)
+The Kalman engine tracks the road as a clothoid seen from above, in image
+units: columns and rows of the bird's-eye view with square pixels. At a
+distance ``d = 511 − r`` rows ahead of the bottom row, the centre column of
+the left (−) and the right (+) marking is::
+
+    x(d) = 256 + y0 ∓ W/2 + ψ·d + c0·d²/2 + c1·d³/6
+
+``y0`` is the offset of the lane centre from column 256 at row 511, ``ψ``
+the heading in columns per row, ``c0`` the curvature, ``c1`` its rate and
+``W`` the lane width in columns. Columns grow to the right. A positive yaw
+rate (a left turn) moves the road ahead to the right.
+
+State and formats
+~~~~~~~~~~~~~~~~~
+
+Inside the engine every state component is scaled to columns with
+``s = d/256``::
+
+    X = (Y, Ψ, C0, C1, W) = (y0, 256·ψ, 256²·c0/2, 256³·c1/6, W)
+    x(s) = 256 + Y ∓ W/2 + Ψ·s + C0·s² + C1·s³
+
+Each component of ``X`` is a signed 32-bit value with 16 fractional bits
+(Q16). The state words of the packet and the ``INIT_*`` registers carry the
+physical quantities below. All but the curvature rate have exactly the bits
+of the scaled component. The curvature rate word is ``6·C1``, saturated to
+32 bits, and ``INIT_CURV_RATE`` is divided by 6 with rounding on loading.
+
+================  =========  ======  ==============================
+Word              Quantity   Format  Unit
+================  =========  ======  ==============================
+offset            ``y0``     Q16     columns
+heading           ``ψ``      Q24     columns per row
+curvature         ``c0``     Q31     columns per row²
+curvature rate    ``c1``     Q40     columns per row³
+width             ``W``      Q16     columns
+================  =========  ======  ==============================
+
+The covariance ``P`` of ``X`` (15 terms, upper triangle, row by row at
+addresses 0 to 14 of ``u_kalman_cov``) is held in col² with 56 fractional
+bits in a 64-bit word, whose upper half (Q24) is the multiplier operand. The
+gain ``K`` is held at addresses 16 to 20 with 28 fractional bits in the
+upper half and zero in the lower half. Addresses 24 to 47 are scratch.
+
+Frame loop
+~~~~~~~~~~
+
+In the update form the loop predicts, updates with the left marking, then
+with the right marking, starts the window writer, sends the packet and
+waits for both to finish before ``kal_done``. In the initialization form
+it loads ``X`` from the ``INIT_*`` shadows and ``P`` from the ``KAL_P0_*``
+diagonal (all other terms and ``K`` zero), starts the window writer and
+sends no packet.
+
+Prediction
+~~~~~~~~~~
+
+The travel per frame, in units of 256 rows, is
+``δ = SPEED · KAL_TRAVEL`` rounded to Q32 (so ``δ`` saturates just below
+0.5, 127 rows a frame). Moving ahead by ``δ`` gives ``x'(s) = x(s + δ)``::
+
+    Y'  = Y + δ·Ψ + δ²·C0 + δ³·C1
+    Ψ'  = Ψ + 2δ·C0 + 3δ²·C1 + YAW_RATE · KAL_YAW_GAIN
+    C0' = C0 + 3δ·C1
+    C1' = C1,  W' = W
+
+The transition is applied as the six shears ``Xj += δ·Xj+1`` for
+``j = 2, 1, 0, 2, 1, 2`` (the Taylor shift), to ``X`` and, as a row and a
+column operation, to ``P``. The yaw term is added to ``Ψ`` after the
+shears, rounded to Q16. Then ``KAL_Q_*`` is added to the diagonal of ``P``.
+If any diagonal term of ``P`` then exceeds ``KAL_P_LIMIT``, ``P`` is
+reloaded from ``KAL_P0_*`` and ``X`` is kept, so a long loss of both
+markings can not overflow the covariance.
+
+Measurements
+~~~~~~~~~~~~
+
+Per marking the engine reads the sums of section "Normal equations" and
+forms ``M(i,j) = G(i+j)`` and ``b(i) = H(i)`` for ``i, j = 0 … 3``. With
+``n`` the number of redundant sign bits of ``G0`` as a 64-bit value, ``M`` is
+shifted right by ``33 − n`` and ``b`` by ``42 − n`` and both are rounded to
+32 bits, so ``M(0,0)`` lies in 2^29 to 2^30 and ``b`` carries a further
+factor 2^−9 (positions reach 511). Every entry of ``M`` is bounded by
+``M(0,0)`` because ``|t| ≤ 1``, so no scaling per degree is applied. The
+sums carry ``tk`` with 16 fractional bits, and raising the higher degrees for
+a short row span would raise that quantization above the small pivots that
+such a span gives.
+
+``M = L·D·Lᵀ`` is factored column by column (``L`` unit lower triangular in
+Q28, ``D`` and the products ``L·D`` in the scale of ``M``). The marking is
+lost when ``ROWS < KAL_MIN_ROWS`` or when any pivot ``D(j)`` is below
+``KAL_PIVOT_FLOOR``. An empty window gives ``D(0) = 0`` and a short dash a
+small ``D(3)``. A lost marking gives no update, its status bit is set in the
+packet header and its event (``ev_left_lost``, ``ev_right_lost``) is pulsed
+once when the packet is issued.
+
+The decorrelated measurements are ``z = L⁻¹·b`` and ``y(i) = 512·z(i)/D(i)``
+in columns (Q16), with 256 subtracted from ``y(0)``. Their noise variances
+are ``r(i) = σ²·2^(n−17)/D(i)`` in col² (Q16), with ``σ² = KAL_SIGMA2/256``
+in col² per unit of row weight, and their rows are ``h(i) = (Lᵀ·H)(i)`` in
+Q24, where ``H`` maps ``X`` to the cubic in ``t`` (``s = α − t``,
+``α = 255/256``)::
+
+    H = | 1   α    α²    α³    ∓1/2 |
+        | 0  −1   −2α   −3α²    0   |
+        | 0   0    1     3α     0   |
+        | 0   0    0    −1      0   |
+
+Each of the eight measurements, ``i = 0 … 3`` of the left marking and then
+of the right, is a scalar update: the innovation ``e = y(i) − h·X`` (Q16),
+``P·hᵀ`` rounded to Q20, ``S = h·P·hᵀ + r(i)`` kept in the accumulator,
+``K = P·hᵀ/S`` rounded to Q28 and stored, ``X += K·e`` rounded to Q16 and
+``P −= K·(P·hᵀ)ᵀ`` on the 64-bit terms.
+
+A reciprocal normalizes its argument ``v`` to ``d`` in 2^30 to 2^31 by its
+sign-bit count ``n``, takes the seed ``2^29 + e·2^19`` from a table of 64
+ten-bit entries ``e = round((2^60/m − 2^29)/2^19)`` indexed by bits 29:24
+of ``d`` (``m`` the middle of the entry's interval), and refines it twice by
+``r ← r·(2 − d·r/2^60)``. Then ``1/v = r·2^(n−92)``. Every rounding in the
+loop is to nearest with ties up and saturates to 32 bits.
+
+Microprogram
+~~~~~~~~~~~~
+
+The loop is a microprogram of 613 words in ``ldt_kalman_microcode``,
+generated with its constant table by ``model/kalman_asm.py``, which also
+holds the program. The reference model executes the same words with the
+semantics below, so the RTL and the model agree bit for bit. The machine has
+32 registers of 32 bits (``R0`` reads 0, ``R1`` to ``R5`` hold ``X`` between
+loops), two 64-bit accumulators ``A0`` and ``A1``, the memory
+``u_kalman_cov``, a marking bit ``m`` and the flags ``lost[0]``,
+``lost[1]`` and ``diverged``.
+
+Instruction word: op 31:27, accumulator 26, ``rd`` 25:21, ``ra`` 20:16,
+``rb`` 15:11, product shift 10:9 (0, 8, 16 or 24 bits), memory operand 8,
+immediate 7:0 (jump target 9:0).
+
+=======  ============================================================
+Op       Function
+=======  ============================================================
+MUL      ``A = (a·R[rb]) << shift``, ``a`` = ``R[ra]``, or the upper half
+         of memory word ``imm`` when bit 8 is set
+MAC      ``A += (a·R[rb]) << shift``, modulo 2^64
+MSU      ``A −= (a·R[rb]) << shift``, modulo 2^64
+LDA      ``A = mem[imm]``
+STA      ``mem[imm] = A``
+LDR      ``R[rd] = upper half of mem[imm]``
+STR      ``mem[imm] = R[ra]·2^32``
+EXT      ``R[rd] = sat32(round(A·2^−k))``, ``k = imm − R[rb]`` clamped to
+         −32 … 63
+NRM      ``R[rd]`` = redundant sign bits of ``A`` (0 to 63)
+SEED     ``R[rd]`` = reciprocal seed of ``R[ra]``
+LDK      ``R[rd]`` = shadow ``imm`` (0 to 22) or constant ``imm − 32``
+MOV      ``R[rd] = R[ra]``
+ACC      ``A`` = accumulator sum ``acc_sel = {m, imm[3:0]}``
+CHK      flag ``|= R[ra] < R[rb]`` (``rd`` 0: ``lost[m]``, 1: ``diverged``)
+SETM     ``m = imm[0]``
+CLRF     clear ``lost`` and ``diverged``
+JMP      jump if ``rd`` selects always, ``lost[m]``, ``diverged`` or the
+         initialization form
+CALL     push the return address (four levels) and jump
+RET      return
+WPA      window writer parameter ``imm[2:0]`` = ``A[63:16]``
+WGO      start the window writer
+PKW      packet word ``imm`` = ``R[ra]``
+PKT      complete the header and offer the packet
+END      wait for the writer and the packet, then pulse ``kal_done``
+=======  ============================================================
+
+One instruction issues per cycle, in order. Registers, accumulators read by
+STA and WPA and the memory are accessed at issue. A product passes an operand
+stage, the three multiplier stages and the accumulate stage, so its
+accumulator is written at the end of the fifth cycle after the issue cycle.
+Every register write happens at the end of the second cycle after issue
+(EXT and NRM read the accumulator in the first of them). The sequencer holds an instruction until the registers it
+reads are written, an instruction that reads or loads an accumulator until
+no write to it is pending, PKW and PKT while a packet is offered, and END
+until the window writer is idle and the packet was taken. The microprogram
+alternates independent chains between the two accumulators to fill the
+multiplier.
+
+Window writer
+~~~~~~~~~~~~~
+
+For each marking the microprogram computes, from ``X``, the curve value at
+row 0 and its first three forward differences over the rows, in Q32
+columns. ``ldt_window_writer`` holds them in 48, 40, 36 and 32 bits and,
+for row 0 to 511, takes the column as the integer part of the value, writes
+the window of section "Window table" with ``WINDOW_HALF`` and adds the
+differences (value += first, first += second, second += third, each modulo
+its width). The curves are within 0.003 columns of the exact cubic for
+states within the image. One table word is written a cycle, and the last
+leaves two cycles after the row counter ends.
+
+Packet header
+~~~~~~~~~~~~~
+
+The frame count of the header counts the update loops since the last
+initialization, modulo 2^16, so the first packet after an initialization
+carries 1. Bit 16 is ``frame_short`` as sampled with ``kal_start``, bits 17
+and 18 are the lost flags of the left and the right marking.
+
+Memory BIST
+~~~~~~~~~~~
+
+While ``mbist_active`` is high the sequencer, its pipeline, the flags, the
+frame count and the window writer are cleared, and ``wt_we`` is low. A
+packet already offered stays offered until ``pkt_ready`` takes it. The
+register file and the memory keep no meaning, so the next loop must be an
+initialization, which writes every value that a later loop reads.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Counted from ``kal_start`` to ``kal_done`` in the unit testbench, with
+``pkt_ready`` high:
+
+=========================================  ========
+Loop                                       Cycles
+=========================================  ========
+initialization                             649
+update, both markings                      4,213
+update, covariance reloaded                4,255
+update, one marking lost                   2,899
+=========================================  ========
+
+The window writes take 515 of these cycles. The update loop is within the
+6,000 cycles of the frame loop but above the plan's 2,700, mainly because
+each dependent step waits five cycles for the multiplier pipeline.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/kalman.py`` provides ``initialize(cfg)``, which returns
+``(state, windows)``, and ``frame_loop(state, sums, cfg, frame_short)``,
+which returns ``(state, packet, windows, left_lost, right_lost)``. ``cfg``
+maps register names of the interface specification to raw register values,
+``sums`` is a pair (left, right) of dictionaries with ``G``, ``H``,
+``ROWS``, ``RMIN`` and ``RMAX``, ``packet`` is the six words and
+``windows`` the 512 table words. ``SETTINGS`` lists the Kalman settings by
+address with their reset values, and ``Reference`` is the floating-point
+filter used to check the fixed-point one.
 
 Test
 ----
@@ -282,7 +615,8 @@ MBIST          1000    13 bits: busy, done, fail per macro
 BYPASS         1111    1 bit; every unused code selects BYPASS
 =============  ======  ==============================================
 
-IR capture loads ``0001``. IDCODE is selected in Test-Logic-Reset.
+IR capture loads ``0001``. IDCODE is selected in Test-Logic-Reset. The
+instruction changes on the rising TCK edge that leaves Update-IR.
 ``jtag_tdo`` and ``jtag_tdo_en`` are updated on the falling edge of TCK;
 ``jtag_tdo_en`` is high in Shift-IR and Shift-DR only and ``jtag_tdo`` is
 high impedance otherwise.
@@ -291,16 +625,58 @@ MBIST data register, shifted out least significant bit first: bit 0 busy,
 bit 1 done, bits 2 to 12 fail of ``u_band_bank0`` to ``u_band_bank7``,
 ``u_win_table0``, ``u_win_table1``, ``u_kalman_cov``.
 
-Every Update-IR that loads MBIST starts a new run and clears the result in
-the TCK domain: Capture-DR shows busy 1, done 0 and no fail bits until the
-new run's done has crossed back to TCK; the fail bits are held stable in the
-``clk`` domain from done on. Loading another instruction, Test-Logic-Reset or
-``jtag_trst_n`` ends a run. During a run the pixel ingress holds
-``s_pix_tready`` low and the frame loop is held; the state egress finishes a
-packet it has begun. After a run the tracker reinitializes at the next frame
-open.
+Every Update-IR that loads MBIST, also when MBIST is already the current
+instruction, starts a new run. At that edge the TAP toggles its request bit
+and clears its result, so Capture-DR shows busy 1, done 0 and no fail bits
+from then on. ``ldt_mbist`` answers with an acknowledge bit, which it sets to
+the inverse of the request when a run starts and to the request when the run
+ends. The TAP reads the acknowledge through ``ldt_sync2`` and takes the result
+only when the synchronized acknowledge changes to the value of its request.
+A change to the other value is ignored, because two loads within one run
+bring the request back to the old acknowledge. The fail bits are held stable
+in the ``clk`` domain from the end of a run until the next start, and
+Capture-DR samples them only after it has taken the result, so they cross as
+held data without synchronizers.
+
+The level ``mbist_select`` (MBIST is the current instruction) crosses into
+``clk`` through ``ldt_sync2``. The request passes one more ``clk`` flop, so
+the select, launched on the same TCK edge, is never later than the request.
+The select falls on loading another instruction, in Test-Logic-Reset and on
+``jtag_trst_n``, and that ends a run. A request that arrives while the select
+is low is acknowledged without a run. A load in mid-run restarts the run from
+its first element. ``rst_n`` ends a run and sets every fail flag, so that a
+result lost to the reset never reads as a pass.
+
+``mbist_active`` rises when a run starts and stays high until the select
+falls, also after the run has ended, so the tracker stays held while the
+result is read. While it is high the pixel ingress holds ``s_pix_tready`` low
+and the frame loop is held, and the state egress finishes a packet it has
+begun. The functional enables of every macro must be low from the third
+``clk`` edge after ``mbist_active`` rises until it falls. After it falls the
+tracker reinitializes at the next frame open.
 
 March C- on all 11 macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1)
 ⇓(r1,w0) ⇕(r0), with all-zero and all-one words, 512 addresses (the 64x64
-macro's accesses beyond address 63 are masked). One idle cycle is kept
-before and after ``A_BIST_EN`` changes.
+macro's accesses beyond address 63 are masked). A read and the write that
+follows it take two cycles at one address, and an element follows the last
+access of the one before without a gap. One idle cycle is kept before and
+after ``A_BIST_EN`` changes.
+
+A run is sequenced as follows, in ``clk`` cycles from the start:
+
+==================================================  ======
+Step                                                Cycles
+==================================================  ======
+``mbist_active`` high, functional ports go quiet    4
+``A_BIST_EN`` high, idle                            1
+accesses, 512 + 4 × 1,024 + 512                     5,120
+idle, then ``A_BIST_EN`` low                        1
+idle with ``A_BIST_EN`` low                         1
+acknowledge                                         1
+total                                               5,128
+==================================================  ======
+
+The crossings add about three ``clk`` cycles after Update-IR. Each macro has
+its own comparator and sticky fail flag (``ldt_mbist_compare``). The read data
+is registered in the cycle after the read edge and compared in the next,
+because the macro output arrives late in the cycle.

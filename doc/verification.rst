@@ -1,0 +1,365 @@
+Estampie-LDT verification
+=========================
+
+Reference model
+---------------
+
+The reference model in ``model/`` computes, bit for bit, every state packet
+and every status count that the block gives for a stream of frames and a
+list of register writes. It is written from the specification alone and
+models the block at the level of frames and rows, with no cycle timing.
+
+==========================  ==============================================================
+File                        Contents
+==========================  ==============================================================
+``model/ldt_model.py``      register file, pixel ingress, frame sequence, column sums,
+                            matched filter, row weights and the fold into the sums
+``model/kalman.py``         Kalman engine and window writer (initialization and frame loop)
+``model/frames.py``         frame drawing, frame records and the drive simulation
+``model/gen_cases.py``      case definitions, writes ``tests/cases/*.hex``
+``model/test_model.py``     tests of the model itself
+==========================  ==============================================================
+
+The pixel ingress is modelled beat by beat as in the specification section
+"Pixel stream framing". A row is complete at its 64th beat or at an earlier
+``tlast``, and the frame ends at its 512th row (after the ``tlast`` of a row
+that ran long) or at an early ``tuser``. The model counts one short row for
+each row padded with zero pixels, one long row for each row that had beats
+dropped after its 64th, and one dropped beat for each beat that arrives
+outside a frame. Beats dropped from a long row are not dropped beats.
+
+A frame takes the register values at its open. Since the tests write
+registers only between complete frames, the model takes them when the
+frame's ``tuser`` is accepted, which gives the same values. The first frame
+after reset, and the first after a write of ``CONTROL.RESTART``, runs the
+initialization before it is scored. Every other frame is scored with the
+windows that the previous frame's loop wrote. The band itself is not
+modelled, because its only visible effects are the zero pixels of a short
+row and the rule that rows 0 to ``VSUM`` − 2 are not scored. Column sums,
+responses, weights, ``W``, ``S`` and the folded sums follow the
+specification sections "Column sums and the matched filter" and "Normal
+equations" in Python integers, so no width limits the model. A window word
+whose window reaches past column 511 (other than the empty word) is treated
+as an error of the window writer. The frame loop is that of
+``model/kalman.py``, called once for each closed frame with the folded sums,
+the frame's register values and its short-frame flag.
+
+The marking curves come from a drive simulation in floating point. The
+road is a clothoid in metres (offset, heading, curvature, curvature rate and
+lane width, lateral positions growing to the right), advanced in 200 steps
+a frame with the speed and yaw rate that the case writes, a positive yaw
+rate turning the vehicle to the left. Row 511 lies at the vehicle. The truth
+is converted to the tracker's units (columns, as a cubic in
+``z = (511 − r) / 256`` about column 256) and each marking's cubic is
+re-expanded in ``v`` and rounded to ``A0`` to ``A3``, so the drawn centre
+lies within one column of the truth. The drive is the only floating-point
+part, and its results reach the bench only as the integers of the records.
+
+The tests of the model and the case generator are run from the repository
+root::
+
+    python3 model/test_model.py
+    python3 model/gen_cases.py [case ...] [--out directory]
+
+The generator writes every case in a few seconds and prints, for each
+frame, the rows that got weight and the tracked state beside the simulated
+truth. Its output must be committed together with any change of the model,
+including ``model/kalman.py``, because the testbench reads only the case
+files. One of the model's tests fails when a committed case differs from a
+fresh run.
+
+Test frames
+-----------
+
+The testbench and the reference model draw the same synthetic frames from a
+record of 32 words per frame. The drawing uses integer arithmetic only, so
+the bench never needs floating point and both sides agree bit for bit. The
+model computes the marking curves from a simulated drive and stores them as
+fixed-point polynomial coefficients in the record.
+
+Drawing
+~~~~~~~
+
+For row ``r`` (0 to 511) and column ``c`` (0 to 511) of a frame, with
+``v = 511 − r`` and every product in signed 64-bit arithmetic, each marking
+``m`` (left, right) has the centre column::
+
+    cx_m = (A0_m + v·(A1_m + v·(A2_m + v·A3_m))) >>> 20
+
+where ``>>>`` is the arithmetic shift (rounding towards minus infinity). The
+pixel belongs to marking ``m`` when::
+
+    on_m   = solid_m or period = 0 or ((r + phase_m) mod period) < on_len
+    mark_m = on_m and |c − cx_m| ≤ half_width
+
+with ``r + phase_m`` taken as an unsigned 32-bit sum. The noise is a hash in
+32-bit unsigned arithmetic, products wrapping modulo 2^32 and shifts
+logical::
+
+    h = (r · 32'h9E3779B1) ^ (c · 32'h85EBCA77) ^ seed
+    h = h ^ (h >> 15)
+    h = h · 32'h2C1B3C6D
+    h = h ^ (h >> 12)
+    noise = h & noise_mask
+
+and the pixel is ``min(255, noise + (mark_left or mark_right ? intensity :
+0))``. A marking is left out of a frame by placing its curve far outside the
+image (``A0`` of −4096 columns), never by a flag.
+
+Stream shape
+~~~~~~~~~~~~
+
+Frame records are sent in file order as one pixel stream. Row ``r`` of a
+record is sent for ``r`` = 0 to ``rows_sent − 1`` and has 64 beats, except
+that row ``short_row`` has ``short_beats`` beats (1 to 63) and row
+``long_row`` has ``64 + long_extra`` beats. Beat ``b`` below 64 carries
+the pixels of columns ``8b`` to ``8b + 7``, column ``8b + k`` in
+``tdata[8k+7:8k]``. Beats from 64 on carry ``64'hEEEE_EEEE_EEEE_EEEE``.
+``tlast`` is set on the last beat of every row. ``tuser`` is set on beat 0
+of row 0 when the record's ``tuser`` word is 1 and on no other beat. A value
+of ``32'hFFFF_FFFF`` in ``short_row`` or ``long_row`` means no such row.
+
+A record with ``rows_sent`` below 512 followed by a record with ``tuser`` 1
+gives an early start of frame. A record with ``tuser`` 0 after a complete
+frame is accepted and dropped by the block. When the last record has
+``rows_sent`` below 512 the stream simply stops, and that frame is never
+closed. The bench may hold ``s_pix_tvalid`` low for any number of cycles
+between any two beats, and ``m_st_tready`` low at any time, since no expected
+value depends on timing.
+
+Case files
+~~~~~~~~~~
+
+Each case is a file ``tests/cases/<case>.hex`` written by
+``model/gen_cases.py``. The first line is a ``//`` comment that names the
+generator; then every line holds one 32-bit word in hexadecimal, readable
+with ``$readmemh``. The file has five parts, in this order:
+
+=======================  ==========  ================================================
+Part                     Words       Contents
+=======================  ==========  ================================================
+header                   4           ``32'h4C44_5401``, frames F, writes K, packets P
+register writes          2 K         word 0: byte address in bits 7:0, frame number
+                                     in bits 31:16; word 1: data
+frame records            32 F        as in the table below
+expected packets         6 P         header, offset, heading, curvature,
+                                     curvature rate, width
+expected register reads  1 + 2 E     E, then E pairs of byte address and value
+=======================  ==========  ================================================
+
+A register write with frame number 0 is made after reset, before the first
+beat is offered. A write with frame number ``f`` above 0 is made after the
+last beat of record ``f − 1`` has been accepted and before the first beat of
+record ``f`` is offered, so that the block copies it at the open of frame
+``f``. The generator tags only records whose predecessor is a complete frame
+with ``tuser`` 1. Writes are made in file order with ``wstrb`` 4'hF, each
+completing its response before the next.
+
+Frame record:
+
+======  ====================  ==================================================
+Word    Name                  Meaning
+======  ====================  ==================================================
+0       ``seed``              noise hash seed
+1       ``noise_mask``        mask applied to the hash (0 to 255)
+2       ``intensity``         value added on a marking pixel (0 to 255)
+3       ``half_width``        marking half width in columns
+4       ``period``            dash period in rows, 0 for solid markings
+5       ``on_len``            painted rows of each period
+6       ``phase_left``        dash phase of the left marking
+7       ``phase_right``       dash phase of the right marking
+8       ``rows_sent``         rows sent, 1 to 512
+9       ``tuser``             1 when beat 0 of row 0 carries ``tuser``
+10      ``short_row``         row sent short, or ``32'hFFFF_FFFF``
+11      ``short_beats``       beats of the short row
+12      ``long_row``          row sent long, or ``32'hFFFF_FFFF``
+13      ``long_extra``        extra beats of the long row
+14, 15  ``A0_left``           bits 31:0, then bits 63:32
+16, 17  ``A1_left``           bits 31:0, then bits 63:32
+18, 19  ``A2_left``           bits 31:0, then bits 63:32
+20, 21  ``A3_left``           bits 31:0, then bits 63:32
+22, 23  ``A0_right``          bits 31:0, then bits 63:32
+24, 25  ``A1_right``          bits 31:0, then bits 63:32
+26, 27  ``A2_right``          bits 31:0, then bits 63:32
+28, 29  ``A3_right``          bits 31:0, then bits 63:32
+30      ``solid``             bit 0 left marking solid, bit 1 right marking
+                              solid (the dash pattern is ignored for it)
+31      (reserved)            0
+======  ====================  ==================================================
+
+Packets are compared word for word in the order they leave ``m_st_``, the
+``tlast`` of the sixth word included. Every closed frame gives exactly one
+packet, and the initialization gives none. The register reads are made once
+P packets have arrived, the last record has been sent and at least 2,000
+``clk`` cycles have passed since the last packet, so that the frame loop has
+ended and every counter has settled.
+
+Cases
+~~~~~
+
+Every case starts from reset and sets the travel and yaw gains for the
+frames' scale (0.02 m a column, 0.1 m a row, 30 frames a second), the speed
+and yaw rate of the drive, and an initial state near the truth.
+
+================  ======  =======  ====================================================
+Case              Frames  Packets  Contents
+================  ======  =======  ====================================================
+``workload``      5       5        ``VSUM`` 4, ``BAR_WIDTH`` 6, a 900 m curve at 25 m/s,
+                                   solid left and dashed right marking, noise
+``backpressure``  3       3        the first three frames of ``workload``
+``vsum4_first``   1       1        ``VSUM`` 4 from reset, the first frame checked
+``framing``       5       4        ``VSUM`` 2; frame 1 ends after 300 rows at an
+                                   early ``tuser``; frame 2 has a short row (100, 21
+                                   beats) and a long row (200, 5 extra beats); frame 3
+                                   has no ``tuser`` and 40 rows, which are dropped
+``edges``         6       6        ``WINDOW_HALF`` 64, markings from columns 10 and 505
+                                   on a slanted lane, so windows are clamped at both
+                                   edges, empty or 128 pixels wide; the right marking
+                                   is absent in frame 2 and a 64-row dash in frame 3;
+                                   frames 4 and 5 use ``VSUM`` 1 and 2
+================  ======  =======  ====================================================
+
+The ``framing`` case expects 2,560 dropped beats and one short frame, short
+row and long row. In ``edges`` the left marking leaves the image after
+about 75 rows and is lost from frame 1 on, and the right marking is lost in
+frames 2 and 3.
+
+
+Testbench
+---------
+
+The testbench ``tb/ldt_tb.sv`` (top ``ldt_tb``) holds the block once, as
+``dut``, and drives it only at its ports. It draws the frames of a case
+itself from the case file, as described in "Test frames", compares every
+state packet with the model's and reads the expected registers at the end.
+Verilator builds it with ``--binary --timing`` and runs it from the
+repository root, once for each run below. Each run ends with ``BENCH PASS``,
+or with ``BENCH FAIL`` after the first error lines, which give the time, the
+``clk`` cycle, the expected and the received value.
+
+Clocks and drivers
+~~~~~~~~~~~~~~~~~~
+
+``clk`` has the period of the ``+period_ns`` plusarg (8.695 ns).
+``axi_clk`` is ``clk`` divided by two, its rising edges 0.25 ns after every
+other rising edge of ``clk``, which is within the divider delay of 0 to
+0.5 ns that the integration allows. ``jtag_tck`` runs freely at 50 ns with
+no relation to ``clk``. Inputs change 1 ns after the edge that samples them
+(TMS and TDI after the falling edge of TCK), and outputs are sampled on the
+opposite edge, so no result depends on the order of events in a time step.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+One process drives each interface, so requests from several threads of a
+run queue up rather than collide: the pixel source, the write and the read
+channel of the AXI4-Lite master (which can start in the same cycle), and
+the TAP driver. ``jtag_tdo`` carries a pull-up, as the chip's pad does.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+* Packets equal the case's expected packets word for word and in order,
+  ``m_st_tlast`` is set on the sixth word only, and no packet is missing
+  or extra.
+* Once ``m_st_tvalid`` is high it stays high, with ``m_st_tdata`` and
+  ``m_st_tlast`` unchanged, until its handshake. The same holds for
+  ``s_axil_rvalid`` with ``s_axil_rdata`` and for ``s_axil_bvalid``.
+  Every response is OKAY.
+* While ``rst_n`` is low and for the two ``clk`` edges of its synchronizer
+  after it rises, ``s_pix_tready`` and ``m_st_tvalid`` are low. From the
+  second ``axi_clk`` edge after ``axi_rst_n`` falls to the second after it
+  rises, every AXI4-Lite ready and valid output is low.
+* ``jtag_tdo`` and ``jtag_tdo_en`` change only at a falling edge of TCK (or
+  at ``jtag_trst_n``). At each falling edge ``jtag_tdo_en`` is high exactly
+  in Shift-IR and Shift-DR, as a TAP state machine in the bench follows
+  them, and otherwise ``jtag_tdo`` reads the pull-up. Verilator has two
+  states, so a driven 1 cannot be told from high impedance here; the
+  four-state simulation covers that.
+* A run fails when no beat, packet word, register access or TAP step has
+  completed for 400,000 ``clk`` cycles, and at its own time limit.
+
+Runs
+~~~~
+
+=========================  ================================================================
+Run                        Checks
+=========================  ================================================================
+``test=workload``          case ``workload`` with ``s_pix_tvalid`` high throughout and
+                           ``m_st_tready`` high; prints ``row_cycles`` and
+                           ``frame_loop_cycles``; the activity of this run gives power
+``test=mbist``             a packet stalled by ``m_st_tready`` after two words while
+                           MBIST is loaded (R7), a March C- run on all 11 macros polled
+                           through the TAP until done, with no fail bit; prints
+                           ``mbist_cycles``; a second load shows busy 1 and done 0
+                           before its own result; a frame after the runs is tracked from
+                           the initial state again
+``test=tap``               IDCODE after ``jtag_trst_n``, after five TMS-high edges and
+                           after loading it; IR capture 0001; BYPASS for all 14 unused
+                           codes; five TMS-high edges from each of the 16 states; a
+                           1 ns ``jtag_trst_n`` followed by an access in the next TCK
+                           cycle; TDO timing and enable (R15)
+``test=axil``              reset values, byte strobes, legal and ignored values of
+                           ``VSUM``, ``BAR_WIDTH`` and ``WINDOW_HALF``, writes to
+                           read-only and unlisted addresses, address and data in either
+                           order, late ``bready`` and ``rready``, a write and a read in
+                           one cycle to different addresses and to the same one
+``test=resets +seed=N``    each reset alone in mid-traffic and all three together, each
+                           at its minimum length, from a random point drawn from the seed,
+                           with an access on its interface in the first cycle after it
+                           ends; ``axi_rst_n`` in each cycle of a register write,
+                           ``rst_n`` in each cycle of a ``STATUS`` read and
+                           ``jtag_trst_n`` in each ``clk`` cycle after the Update-IR that
+                           starts MBIST (R8)
+``test=framing``           case ``framing``: early and missing ``tuser``, a short and a
+                           long row (R4), the counters, then ``COUNTER_CLEAR``
+``test=edges``             case ``edges``: windows clamped at both image edges and 128
+                           pixels wide, an absent marking and a 64-row dash (R3, R5, R6)
+``test=backpressure``      case ``backpressure`` with gaps in ``s_pix_tvalid``, a randomly
+                           toggled ``m_st_tready`` and then stalls of up to 6,000 cycles,
+                           which stop the frame loop and the pixel stream
+``test=vsum4_first``       case ``vsum4_first`` from reset (R1), then ``CONTROL.RESTART``
+                           and the same frame again, which must give the same packet
+``test=shadow``            case ``edges`` with its later writes made in the middle of the
+                           previous frame, and ``THRESHOLD`` changed and restored within
+                           a frame; the packets must not change
+=========================  ================================================================
+
+Findings R2 (decorrelated measurements) and R1 are also covered by the
+bit-exact comparison in every case run. The review findings on the
+floorplan, scan, hold, sizing, the power grid and the divider delay are not
+simulation matters.
+
+In ``test=resets`` the tracker is expected to start again from the initial
+state after ``rst_n``, so frame 0 of ``workload`` is sent again and its
+packet must equal the model's first packet. After ``axi_rst_n`` alone the
+bench reads the reset values, writes the case's settings again while the
+frame goes on, and the frame's packet must not change. After all three
+resets the settings are written again before frame 0 is sent. After a
+memory BIST run or ``CONTROL.RESTART`` the frame count in the packet header
+runs on, since only ``rst_n`` clears the counters, so the bench adds the
+frames closed before to the header of the model's first packet.
+
+Measurements
+~~~~~~~~~~~~
+
+``row_cycles`` is the largest, over the complete frames of ``workload``, of
+the number of ``clk`` cycles between the acceptance of the last beat of
+row 255 and that of row 511, divided by 256. It is exact to the cycle.
+
+``frame_loop_cycles`` and ``mbist_cycles`` are read from ``STATUS`` bit 0
+(loop busy) and bit 5 (memory BIST active), which the bench reads over
+AXI4-Lite back to back for the whole measurement. Each read is stamped with
+the ``clk`` cycle of its address handshake, and a length is the difference
+between the first read that shows the bit high and the first that shows it
+low again. A length is therefore exact to within one read, about 6 ``clk``
+cycles. ``frame_loop_cycles`` is the longest loop of the run.
+
+Running
+~~~~~~~
+
+``tests/bench/run.sh`` builds the bench with the RTL files of
+``design.json`` under ``/tmp/bench/build`` (or ``$BENCH_BUILD``) and runs
+the runs of ``design.json``, or only the tests named on its command line,
+printing each verdict, its time and its figures. It uses the kit's SRAM
+models with ``FUNCTIONAL`` defined and the stand-ins in ``tests/bench/`` for
+the clock gate and the tri-state buffer, since Verilator cannot run the
+latch primitive of the kit's clock gate model.

@@ -1,0 +1,87 @@
+yosys -import
+
+set out $::env(SYNTH_DIR)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macro_libs [list \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib]
+set clock_ps [expr {round($::env(CLOCK_PERIOD_NS) * 1000)}]
+
+# cells that mapping must not pick
+set dont_use {}
+foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+              sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+              sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp
+              sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+              sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1} {
+  lappend dont_use -dont_use $cell
+}
+
+# kit cells and macros stay black boxes
+read_liberty -lib $cell_lib
+foreach lib $macro_libs {
+  read_liberty -lib $lib
+}
+
+read_slang -F $::env(FILE_LIST) --top ldt
+hierarchy -check -top ldt
+yosys proc
+
+# synchronizer flops are kept whole and marked for scan stitching
+select -set sync_files a:src=*ldt_sync2.sv* a:src=*ldt_reset_sync.sv* %u
+select -set sync_flops @sync_files t:\$adff t:\$dff t:\$aldff %u %i
+setattr -set keep 1 -set ldt_synchronizer 1 @sync_flops
+select -clear
+
+synth -top ldt -run coarse:fine
+synth -top ldt -run fine:check -noabc
+opt -purge
+
+# flops take the name of the register they hold
+yosys rename -wire -suffix _reg t:\$_*DFF*
+dfflibmap -liberty $cell_lib {*}$dont_use
+opt
+
+# logic mapping for the slow corner, no buffering
+set script [open $out/ldt.abc w]
+puts $script "strash\n&get -n\n&fraig -x\n&put\nscorr\ndc2\nstrash\ndch -f\nmap {D}\ntopo\nstime -c\nupsize {D}\ndnsize {D}\nstime -p"
+close $script
+set constr [open $out/ldt.constr w]
+puts $constr "set_driving_cell sg13g2_buf_4\nset_load 6.0"
+close $constr
+setundef -zero
+abc -liberty $cell_lib {*}$dont_use -D $clock_ps -script $out/ldt.abc -constr $out/ldt.constr
+opt_clean -purge
+
+splitnets -ports
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+check -assert -mapped
+
+# flop lists for scan, by source file
+tee -q -o $out/synchronizers.txt select -list a:ldt_synchronizer
+tee -q -o $out/tap_flops.txt select -list t:sg13g2_dfrbpq_1 a:src=*ldt_tap.sv* %i
+
+tee -q -o $out/cells.rpt stat -liberty $cell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+write_verilog -noattr -noexpr -nohex -nodec $out/ldt.v
+
+# logic cells leave out buffers, ties and macros
+set total 0
+set logic 0
+set area 0.0
+set report [open $out/cells.rpt]
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s+(\d+)\s+(\S+)\s+(sg13g2_\w+)$} $line -> count cell_area cell]} {
+    incr total $count
+    if {![regexp {^sg13g2_(buf|tie)} $cell]} {
+      incr logic $count
+      set area [expr {$area + $cell_area}]
+    }
+  }
+}
+close $report
+set summary [open $out/cells.txt w]
+puts $summary "cells $total\nlogic_cells $logic\nlogic_area_um2 [format %.0f $area]"
+close $summary

@@ -1,0 +1,167 @@
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import kalman  # noqa: E402
+import kalman_asm  # noqa: E402
+import kalman_drive  # noqa: E402
+
+# truth random walk per frame in normalized units: offset, heading, curvature, rate, width
+WALK = np.array([0.02, 0.02, 0.05, 0.02, 0.01])
+NOISE = 0.5
+WEIGHT = 400
+
+
+def drive_config():
+    cfg = kalman.default_config()
+    names = ["KAL_Q_OFFSET", "KAL_Q_HEADING", "KAL_Q_CURV", "KAL_Q_RATE", "KAL_Q_WIDTH"]
+    for name, walk in zip(names, WALK):
+        cfg[name] = int(round(walk * walk * 2 ** 24))
+    cfg["KAL_SIGMA2"] = int(round(NOISE * NOISE * WEIGHT * 256))
+    cfg.update(SPEED=35 * 256, YAW_RATE=int(0.01 * 4096), INIT_WIDTH=100 << 16)
+    return cfg
+
+
+def drive(seed, frames):
+    rng = np.random.default_rng(seed)
+    cfg = drive_config()
+    start = kalman.cfg_float(cfg)
+    truth = start["init"] + rng.normal(0.0, 1.0, 5) * np.sqrt(start["p0"])
+    state, _ = kalman.initialize(cfg)
+    reference = kalman.Reference(cfg)
+    rows = []
+    for frame in range(frames):
+        c = kalman.cfg_float(cfg)
+        truth = kalman.transition(c["delta"]) @ truth
+        truth[1] += c["yaw"]
+        truth = truth + rng.normal(0.0, 1.0, 5) * WALK
+        sums = kalman_drive.frame_sums(truth, rng, noise=NOISE, weight=WEIGHT)
+        state, packet, _, left, right = kalman.frame_loop(state, sums, cfg, False)
+        lost = reference.frame(sums, cfg)
+        x = kalman.state_vector(state)
+        p = kalman.covariance(state)
+        error = truth - x
+        rows.append({
+            "frame": frame,
+            "lost": (left, right),
+            "reference_lost": tuple(lost),
+            "error": error,
+            "nees": float(error @ np.linalg.solve(p, error)),
+            "reference_nees": float((truth - reference.x) @ np.linalg.solve(reference.p, truth - reference.x)),
+            "difference": x - reference.x,
+            "sigma": np.sqrt(np.diag(p)),
+            "packet": packet,
+        })
+    return rows
+
+
+def test_tracks_and_is_consistent():
+    runs = [drive(seed, 80) for seed in range(4)]
+    settled = [row for rows in runs for row in rows[10:]]
+    assert all(row["lost"] == row["reference_lost"] for rows in runs for row in rows)
+    nees = np.mean([row["nees"] for row in settled])
+    reference_nees = np.mean([row["reference_nees"] for row in settled])
+    # 95% band of the mean of chi-square with 5 degrees of freedom over len(settled) samples
+    count = len(settled)
+    band = 1.96 * np.sqrt(2 * 5 / count)
+    print("mean NEES fixed %.3f float %.3f over %d frames, band %.2f to %.2f" % (
+        nees, reference_nees, count, 5 - 5 * band, 5 + 5 * band))
+    assert abs(nees - 5) < 5 * band
+    assert abs(reference_nees - 5) < 5 * band
+    offset_error = np.sqrt(np.mean([row["error"][0] ** 2 for row in settled]))
+    assert offset_error < 0.2
+    for row in settled:
+        assert np.all(np.abs(row["difference"]) < 0.25 * row["sigma"] + 1e-3)
+
+
+def test_lost_marking_and_short_dash():
+    rng = np.random.default_rng(3)
+    cfg = drive_config()
+    state, _ = kalman.initialize(cfg)
+    truth = kalman.cfg_float(cfg)["init"]
+    sums = kalman_drive.frame_sums(truth, rng)
+    sums[0] = kalman_drive.empty_sums()
+    state, packet, _, left, right = kalman.frame_loop(state, sums, cfg, True)
+    assert (left, right) == (True, False)
+    assert packet[0] >> 16 == 0b011
+    sums = kalman_drive.frame_sums(truth, rng, right_rows=range(400, 464))
+    state, packet, _, left, right = kalman.frame_loop(state, sums, cfg, False)
+    assert (left, right) == (False, True)
+    assert packet[0] >> 16 == 0b100
+    assert packet[0] & 0xFFFF == 2
+
+
+def test_covariance_limit():
+    cfg = drive_config()
+    cfg["KAL_P_LIMIT"] = 0x4000_0000
+    state, _ = kalman.initialize(cfg)
+    empty = [kalman_drive.empty_sums(), kalman_drive.empty_sums()]
+    cfg["SPEED"] = 40 * 256
+    for _ in range(400):
+        state, _, _, _, _ = kalman.frame_loop(state, empty, cfg, False)
+        assert np.all(np.diag(kalman.covariance(state)) <= 64.0)
+
+
+def test_windows_follow_the_state():
+    cfg = drive_config()
+    cfg.update(INIT_OFFSET=int(-12.25 * 65536) & 0xFFFFFFFF, INIT_HEADING=int(0.05 * 2 ** 24),
+               INIT_CURVATURE=int(1e-4 * 2 ** 31), INIT_CURV_RATE=int(-2e-7 * 2 ** 40) & 0xFFFFFFFF,
+               INIT_WIDTH=int(150.5 * 65536), WINDOW_HALF=20)
+    state, windows = kalman.initialize(cfg)
+    x = kalman.state_vector(state)
+    for row in range(512):
+        for marking, side in ((0, -1), (1, 1)):
+            exact = kalman_drive.centre(x, row, side)
+            field = windows[row] >> (16 * marking) & 0xFFFF
+            start, width = field & 511, field >> 9
+            if (start, width) == kalman.EMPTY:
+                assert exact - 20 >= 511 or exact + 20 < 1
+                continue
+            column = start + 20 if start > 0 else None
+            if column is not None and start + width < 511:
+                assert -0.01 <= exact - column < 1.01
+            assert 0 <= start <= 511 and start + width <= 511
+
+
+def test_extract_rounds_and_saturates():
+    assert kalman.extract(5, 1) == 3
+    assert kalman.extract(-5, 1) == -2
+    assert kalman.extract(1 << 40, 8) == (1 << 31) - 1
+    assert kalman.extract(-(1 << 40), 8) == -(1 << 31)
+    assert kalman.extract(3, -4) == 48
+    assert kalman.extract((1 << 32) - 1, 1) == (1 << 31) - 1
+
+
+def test_reciprocal_precision():
+    for value in (1, 3, 1000, 12345678, (1 << 31) - 1):
+        machine = kalman.Machine()
+        n = kalman.sign_bits(value)
+        d = kalman.extract(value, 32 - n)
+        r = kalman.seed(d)
+        for _ in range(2):
+            e = kalman.extract(d * r, 30)
+            r = kalman.extract(r * (1 << 31) - r * e, 30)
+        assert machine is not None
+        assert abs(r * 2.0 ** (n - 92) * value - 1) < 2e-8
+
+
+def test_microcode_is_current():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    path = os.path.join(root, "rtl", "ldt_kalman_microcode.sv")
+    with open(path) as handle:
+        text = handle.read()
+    words, constants, _ = kalman_asm.build()
+    for index, word in enumerate(words):
+        assert "10'd%d: instruction = 32'h%08x;" % (index, word) in text
+    for index, value in enumerate(constants):
+        assert "5'd%d: constant = 32'h%08x;" % (index, value) in text
+
+
+if __name__ == "__main__":
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        test()
+        print("passed", test.__name__)

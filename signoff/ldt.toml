@@ -1,0 +1,36 @@
+include = "signoff/ldt.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/ldt.v"
+odb = "build/final/ldt.odb"
+gds = "build/final/ldt.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ldt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ldt_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ldt_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ldt_mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the ports stand in the RTL with outputs tied low"

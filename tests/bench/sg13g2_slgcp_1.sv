@@ -1,0 +1,19 @@
+// the kit model's latch primitive does not simulate in Verilator, so own runs use this stand-in
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input logic GATE,
+  input logic CLK,
+  input logic SCE
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule

@@ -1,0 +1,109 @@
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+
+import kalman  # noqa: E402
+import kalman_asm  # noqa: E402
+import kalman_drive  # noqa: E402
+
+PORTS = ["KAL_TRAVEL", "KAL_YAW_GAIN", "KAL_Q_OFFSET", "KAL_Q_HEADING", "KAL_Q_CURV",
+         "KAL_Q_RATE", "KAL_Q_WIDTH", "KAL_SIGMA2", "KAL_PIVOT_FLOOR", "KAL_MIN_ROWS",
+         "KAL_P0_OFFSET", "KAL_P0_HEADING", "KAL_P0_CURV", "KAL_P0_RATE", "KAL_P0_WIDTH",
+         "KAL_P_LIMIT", "SPEED", "YAW_RATE", "INIT_OFFSET", "INIT_HEADING", "INIT_CURVATURE",
+         "INIT_CURV_RATE", "INIT_WIDTH", "WINDOW_HALF"]
+
+# loop flags in the record
+STALL_PACKET = 1
+ABORT_BIST = 2
+
+
+def record(cfg, init, short, sums, packet, windows, lost, flags):
+    words = [int(init), int(short), flags]
+    words += [cfg[name] & 0xFFFFFFFF for name in PORTS]
+    items = kalman.accumulator_items(sums) if sums is not None else [[0] * 16, [0] * 16]
+    for marking in (0, 1):
+        words += [v & 0xFFFFFFFFFFFFFFFF for v in items[marking]]
+    words += list(packet) if packet is not None else [0] * 6
+    words += [int(lost[0]), int(lost[1])]
+    words += list(windows)
+    return words
+
+
+def scenario():
+    rng = np.random.default_rng(7)
+    cfg = kalman.default_config()
+    cfg.update(SPEED=30 * 256, YAW_RATE=int(0.02 * 4096) & 0xFFFF,
+               INIT_OFFSET=int(-3.0 * 65536) & 0xFFFFFFFF, INIT_WIDTH=96 << 16,
+               INIT_HEADING=int(0.01 * 2 ** 24), WINDOW_HALF=24)
+    road = kalman_drive.Road([-2.0, 3.0, 4.0, -1.0, 100.0], rng)
+    records = []
+
+    state, windows = kalman.initialize(cfg)
+    records.append(record(cfg, True, False, None, None, windows, (0, 0), 0))
+
+    def update(cfg, sums, short=False, flags=0):
+        nonlocal state
+        state, packet, windows, left, right = kalman.frame_loop(state, sums, cfg, short)
+        records.append(record(cfg, False, short, sums, packet, windows, (left, right), flags))
+
+    for _ in range(3):
+        update(cfg, kalman_drive.frame_sums(road.step(cfg), rng))
+
+    # left marking lost
+    sums = kalman_drive.frame_sums(road.step(cfg), rng)
+    sums[0] = kalman_drive.empty_sums()
+    update(cfg, sums)
+
+    # short frame with a 64-row dash on the right
+    sums = kalman_drive.frame_sums(road.step(cfg), rng, left_rows=range(1, 300),
+                                   right_rows=range(400, 464))
+    update(cfg, sums, short=True)
+
+    # held packet ready, wider windows from a new setting
+    cfg = dict(cfg, WINDOW_HALF=64, YAW_RATE=int(-0.05 * 4096) & 0xFFFF)
+    update(cfg, kalman_drive.frame_sums(road.step(cfg), rng), flags=STALL_PACKET)
+
+    # covariance limit forces the initial covariance back
+    cfg = dict(cfg, KAL_P_LIMIT=0x0000_0100)
+    update(cfg, kalman_drive.frame_sums(road.step(cfg), rng))
+    cfg = dict(cfg, KAL_P_LIMIT=0x1000_0000)
+
+    # a memory BIST run aborts a loop, then initialization and two updates
+    records.append(record(cfg, False, False, kalman_drive.frame_sums(road.step(cfg), rng), None,
+                          [0] * 512, (0, 0), ABORT_BIST))
+    cfg = dict(cfg, INIT_OFFSET=int(5.5 * 65536), INIT_CURV_RATE=int(-2e-7 * 2 ** 40) & 0xFFFFFFFF,
+               WINDOW_HALF=1)
+    state, windows = kalman.initialize(cfg)
+    records.append(record(cfg, True, False, None, None, windows, (0, 0), 0))
+    cfg = dict(cfg, WINDOW_HALF=40)
+    for _ in range(2):
+        update(cfg, kalman_drive.frame_sums(road.step(cfg), rng))
+
+    # right marking outside the image, left one crossing the left edge
+    cfg = dict(cfg, SPEED=0, YAW_RATE=0, INIT_OFFSET=int(-20.0 * 65536) & 0xFFFFFFFF,
+               INIT_WIDTH=480 << 16, INIT_HEADING=int(-0.2 * 2 ** 24) & 0xFFFFFFFF,
+               INIT_CURV_RATE=0, WINDOW_HALF=64)
+    state, windows = kalman.initialize(cfg)
+    records.append(record(cfg, True, False, None, None, windows, (0, 0), 0))
+    edge = kalman_drive.Road([-20.0, -51.2, 0.0, 0.0, 480.0], rng, 0.0, 0.0)
+    update(cfg, kalman_drive.frame_sums(edge.state, rng, noise=0.2))
+    return records
+
+
+def main():
+    out = sys.argv[1] if len(sys.argv) > 1 else "."
+    records = scenario()
+    with open(os.path.join(out, "vectors.hex"), "w") as handle:
+        handle.write("%016x\n" % len(records))
+        for words in records:
+            for word in words:
+                handle.write("%016x\n" % word)
+    print("loops %d, words per loop %d, microprogram %d words" % (
+        len(records), len(records[0]), len(kalman_asm.build()[0])))
+
+
+if __name__ == "__main__":
+    main()
