@@ -70,11 +70,11 @@ Offset   Name             Type  Reset          Fields
 0x18     WINDOW_HALF      RW    32             6:0 half window width 1 to 64; other writes ignored
 0x1C     SPEED            RW    0              15:0 vehicle speed, unsigned, LSB 2^-8 m/s
 0x20     YAW_RATE         RW    0              15:0 yaw rate, signed, LSB 2^-12 rad/s
-0x24     INIT_OFFSET      RW                   initial state (formats in the Kalman section)
+0x24     INIT_OFFSET      RW    0              initial state (formats of the state packet)
 0x28     INIT_HEADING     RW
 0x2C     INIT_CURVATURE   RW
 0x30     INIT_CURV_RATE   RW
-0x34     INIT_WIDTH       RW
+0x34     INIT_WIDTH       RW    0x0064_0000
 0x38     KAL_TRAVEL       RW    0x0055_5555    frame period × rows per metre / 256, Q32, below 2^31
 0x3C     KAL_YAW_GAIN     RW    0x0088_8889    256 × frame period in seconds, Q20
 0x40     KAL_Q_OFFSET     RW    0x0000_A3D7    process noise of the offset per frame, col², Q24

@@ -21,7 +21,7 @@ REGISTERS = {
     0x28: ("INIT_HEADING", 0, 0xFFFFFFFF),
     0x2C: ("INIT_CURVATURE", 0, 0xFFFFFFFF),
     0x30: ("INIT_CURV_RATE", 0, 0xFFFFFFFF),
-    0x34: ("INIT_WIDTH", 0, 0xFFFFFFFF),
+    0x34: ("INIT_WIDTH", 0x0064_0000, 0xFFFFFFFF),
 }
 REGISTERS.update({address: (name, reset, 0xFFFFFFFF) for address, (name, reset) in kalman.SETTINGS.items()})
 

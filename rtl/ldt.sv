@@ -115,6 +115,7 @@ module ldt #(
   ldt_register_file u_register_file (
     .axi_clk(axi_clk),
     .axi_rst(axi_rst),
+    .scan_en(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

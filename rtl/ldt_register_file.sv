@@ -1,6 +1,7 @@
 module ldt_register_file (
   input  logic              axi_clk,
   input  logic              axi_rst,
+  input  logic              scan_en,
   input  logic [7:0]        s_axil_awaddr,
   input  logic              s_axil_awvalid,
   output logic              s_axil_awready,
@@ -45,10 +46,31 @@ module ldt_register_file (
 
   localparam logic [31:0] ID_VALUE = 32'h4C44_5401;
 
-  // reset values of the initial state and of the Kalman settings are zero
-  // until the Kalman engine section gives them
-  localparam logic [4:0][31:0] INIT_RESET = '0;
-  localparam logic [15:0][31:0] KALMAN_RESET = '0;
+  // reset values of 0x24 to 0x74: initial state, then the kalman settings
+  function automatic logic [31:0] setting_reset(input int index);
+    case (index)
+      4: return 32'h0064_0000;
+      5: return 32'h0055_5555;
+      6: return 32'h0088_8889;
+      7: return 32'h0000_A3D7;
+      8: return 32'h0000_A3D7;
+      9: return 32'h0002_8F5C;
+      10: return 32'h0000_A3D7;
+      11: return 32'h0000_068E;
+      12: return 32'h0002_0000;
+      13: return 32'h0000_8000;
+      14: return 32'h0000_0010;
+      15: return 32'h1000_0000;
+      16: return 32'h1000_0000;
+      17: return 32'h1000_0000;
+      18: return 32'h0400_0000;
+      19: return 32'h1000_0000;
+      20: return 32'h6400_0000;
+      default: return 32'h0000_0000;
+    endcase
+  endfunction
+
+
 
   localparam logic [5:0] INDEX_ID = 6'h00;
   localparam logic [5:0] INDEX_CONTROL = 6'h01;
@@ -82,15 +104,8 @@ module ldt_register_file (
   logic [31:0] write_data;
   logic [3:0] write_strobe;
   logic [31:0] read_value;
-  logic [4:0][31:0] init_state;
+  logic [20:0][31:0] settings;
 
-  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value, input logic [3:0] strobe);
-    logic [31:0] merged;
-    for (int b = 0; b < 4; b++) begin
-      merged[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
-    end
-    return merged;
-  endfunction
 
   // handshakes, held low in reset
   assign s_axil_awready = write_ready && !axi_rst;
@@ -139,8 +154,6 @@ module ldt_register_file (
       cfg_window_half <= 7'd32;
       cfg_speed <= 16'd0;
       cfg_yaw_rate <= 16'd0;
-      init_state <= INIT_RESET;
-      cfg_kalman <= KALMAN_RESET;
       restart <= 1'b0;
       counter_clear <= 1'b0;
     end else begin
@@ -188,23 +201,52 @@ module ldt_register_file (
             end
           end
           default: begin
-            if ((write_index >= INDEX_INIT) && (write_index < INDEX_KALMAN)) begin
-              init_state[write_index - INDEX_INIT] <= merge_bytes(init_state[write_index - INDEX_INIT], write_data, write_strobe);
-            end
-            if ((write_index >= INDEX_KALMAN) && (write_index < INDEX_KALMAN + 6'd16)) begin
-              cfg_kalman[write_index - INDEX_KALMAN] <= merge_bytes(cfg_kalman[write_index - INDEX_KALMAN], write_data, write_strobe);
-            end
           end
         endcase
       end
     end
   end
 
-  assign cfg_init_offset = init_state[0];
-  assign cfg_init_heading = init_state[1];
-  assign cfg_init_curvature = init_state[2];
-  assign cfg_init_curv_rate = init_state[3];
-  assign cfg_init_width = init_state[4];
+  // initial state and kalman settings, 0x24 to 0x74, one clock gate a byte
+  for (genvar r = 0; r < 21; r++) begin : g_setting
+    logic        selected;
+    logic [31:0] reset_value;
+
+    assign reset_value = setting_reset(r);
+    assign selected = write_fire && (write_index == INDEX_INIT + 6'(r));
+
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      logic       load;
+      logic       byte_clk;
+      logic [7:0] value;
+
+      assign load = axi_rst || (selected && write_strobe[b]);
+
+      ldt_clock_gate u_clock_gate (
+        .clk(axi_clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gated_clk(byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        if (axi_rst) begin
+          value <= reset_value[8*b +: 8];
+        end else begin
+          value <= write_data[8*b +: 8];
+        end
+      end
+
+      assign settings[r][8*b +: 8] = value;
+    end
+  end
+
+  assign cfg_init_offset = settings[0];
+  assign cfg_init_heading = settings[1];
+  assign cfg_init_curvature = settings[2];
+  assign cfg_init_curv_rate = settings[3];
+  assign cfg_init_width = settings[4];
+  assign cfg_kalman = settings[20:5];
 
   // register reads, sampled at the handshake so that a write in the same
   // cycle is seen by the next read only
@@ -229,11 +271,8 @@ module ldt_register_file (
       INDEX_LEFT_LOST: read_value = {16'd0, left_lost};
       INDEX_RIGHT_LOST: read_value = {16'd0, right_lost};
       default: begin
-        if ((read_index >= INDEX_INIT) && (read_index < INDEX_KALMAN)) begin
-          read_value = init_state[read_index - INDEX_INIT];
-        end
-        if ((read_index >= INDEX_KALMAN) && (read_index < INDEX_KALMAN + 6'd16)) begin
-          read_value = cfg_kalman[read_index - INDEX_KALMAN];
+        if ((read_index >= INDEX_INIT) && (read_index < INDEX_KALMAN + 6'd16)) begin
+          read_value = settings[read_index - INDEX_INIT];
         end
         if ((read_index >= INDEX_STATE) && (read_index < INDEX_STATE + 6'd5)) begin
           read_value = state_last[32*(read_index - INDEX_STATE) +: 32];

@@ -22,7 +22,7 @@ rtl="$root/rtl"
 sources_primitives="$rtl/ldt_sync2.sv $rtl/ldt_reset_sync.sv $rtl/ldt_clock_gate.sv $rtl/ldt_tdo_buffer.sv $stdcell $udp"
 sources_tap="$rtl/ldt_tap.sv $rtl/ldt_reset_sync.sv $rtl/ldt_sync2.sv $rtl/ldt_tdo_buffer.sv $stdcell $udp"
 sources_mbist="$sources_tap $rtl/ldt_mbist.sv $rtl/ldt_mbist_compare.sv $rtl/ldt_sram_512x32.sv $rtl/ldt_sram_64x64.sv $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-sources_register_file="$rtl/ldt_register_file.sv $rtl/ldt_status_counters.sv"
+sources_register_file="$rtl/ldt_register_file.sv $rtl/ldt_status_counters.sv $rtl/ldt_clock_gate.sv $stdcell $udp"
 sources_state_egress="$rtl/ldt_state_egress.sv"
 
 benches=${*:-"primitives tap mbist register_file state_egress"}

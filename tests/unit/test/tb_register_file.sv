@@ -77,6 +77,7 @@ module tb_register_file;
   ldt_register_file u_register_file (
     .axi_clk(axi_clk),
     .axi_rst(axi_rst),
+    .scan_en(1'b0),
     .s_axil_awaddr(awaddr),
     .s_axil_awvalid(awvalid),
     .s_axil_awready(awready),
@@ -175,6 +176,23 @@ module tb_register_file;
     model[4] = 32'd6;
     model[5] = 32'd64;
     model[6] = 32'd32;
+    model[13] = 32'h0064_0000;
+    model[14] = 32'h0055_5555;
+    model[15] = 32'h0088_8889;
+    model[16] = 32'h0000_A3D7;
+    model[17] = 32'h0000_A3D7;
+    model[18] = 32'h0002_8F5C;
+    model[19] = 32'h0000_A3D7;
+    model[20] = 32'h0000_068E;
+    model[21] = 32'h0002_0000;
+    model[22] = 32'h0000_8000;
+    model[23] = 32'h0000_0010;
+    model[24] = 32'h1000_0000;
+    model[25] = 32'h1000_0000;
+    model[26] = 32'h1000_0000;
+    model[27] = 32'h0400_0000;
+    model[28] = 32'h1000_0000;
+    model[29] = 32'h6400_0000;
   endtask
 
   task automatic model_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe);
