@@ -74,7 +74,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist",
+      "+test=tap",
+      "+test=axil",
+      "+test=resets +seed=1",
+      "+test=framing",
+      "+test=edges",
+      "+test=backpressure",
+      "+test=vsum4_first"
     ]
   },
   "spec": "doc/specification.rst",

@@ -396,11 +396,38 @@ curvature rate    ``c1``     Q40     columns per row³
 width             ``W``      Q16     columns
 ================  =========  ======  ==============================
 
-The covariance ``P`` of ``X`` (15 terms, upper triangle, row by row at
-addresses 0 to 14 of ``u_kalman_cov``) is held in col² with 56 fractional
-bits in a 64-bit word, whose upper half (Q24) is the multiplier operand. The
-gain ``K`` is held at addresses 16 to 20 with 28 fractional bits in the
-upper half and zero in the lower half. Addresses 24 to 47 are scratch.
+The covariance ``P`` of ``X`` (15 terms, upper triangle, row by row) is
+held in col² with 56 fractional bits in a 64-bit word, whose upper half (Q24)
+is the multiplier operand. ``X`` itself is kept in the upper halves of five
+words between loops. Words written from a register hold it in the upper half
+and zero in the lower half. Map of ``u_kalman_cov``:
+
+==========  ==========================================================
+Address     Content
+==========  ==========================================================
+0 to 14     ``P``
+15          sign of the width term of the current marking, Q24
+16 to 20    ``P·hᵀ`` of the current update, Q20
+21 to 23    off-diagonal terms of the factorization
+24 to 28    ``X``, Q16
+29 to 49    normal equations, ``z``, reciprocals, ``r(i)`` and ``L`` of
+            the current marking
+52 to 63    copy of the settings, two to a word
+==========  ==========================================================
+
+At every frame open (``cfg_load``) the engine copies 23 settings in the order
+``KAL_TRAVEL`` to ``KAL_P_LIMIT``, ``SPEED`` (zero-extended), ``YAW_RATE``
+(sign-extended) and ``INIT_OFFSET`` to ``INIT_WIDTH`` into
+words 52 to 63, setting ``2k`` in the upper and ``2k+1`` in the lower half of
+word ``52 + k``, one word a cycle in the 12 cycles after ``cfg_load``.
+``WINDOW_HALF`` is held in a register, loaded with ``cfg_load``. The engine is
+idle at a frame open, so the copy never meets a loop. A ``kal_start`` that
+comes during the copy is held and the loop starts after it, with
+``kal_busy`` high from ``kal_start``. A register write that completes within
+those 12 cycles takes effect in this frame or at the next open (the order is
+free), and every setting is copied whole. A memory BIST run destroys the
+copy with the rest of the memory, and the initialization that must follow
+starts from a new copy.
 
 Frame loop
 ~~~~~~~~~~
@@ -408,8 +435,8 @@ Frame loop
 In the update form the loop predicts, updates with the left marking, then
 with the right marking, starts the window writer, sends the packet and
 waits for both to finish before ``kal_done``. In the initialization form
-it loads ``X`` from the ``INIT_*`` shadows and ``P`` from the ``KAL_P0_*``
-diagonal (all other terms and ``K`` zero), starts the window writer and
+it loads ``X`` from the copy of the ``INIT_*`` settings and ``P`` from the
+``KAL_P0_*`` diagonal (all other terms zero), starts the window writer and
 sends no packet.
 
 Prediction
@@ -468,9 +495,9 @@ Q24, where ``H`` maps ``X`` to the cubic in ``t`` (``s = α − t``,
 
 Each of the eight measurements, ``i = 0 … 3`` of the left marking and then
 of the right, is a scalar update: the innovation ``e = y(i) − h·X`` (Q16),
-``P·hᵀ`` rounded to Q20, ``S = h·P·hᵀ + r(i)`` kept in the accumulator,
-``K = P·hᵀ/S`` rounded to Q28 and stored, ``X += K·e`` rounded to Q16 and
-``P −= K·(P·hᵀ)ᵀ`` on the 64-bit terms.
+``P·hᵀ`` rounded to Q20 and stored, ``S = h·P·hᵀ + r(i)`` kept in the
+accumulator, ``K = P·hᵀ/S`` rounded to Q28 in registers, ``X += K·e``
+rounded to Q16 and ``P −= K·(P·hᵀ)ᵀ`` on the 64-bit terms.
 
 A reciprocal normalizes its argument ``v`` to ``d`` in 2^30 to 2^31 by its
 sign-bit count ``n``, takes the seed ``2^29 + e·2^19`` from a table of 64
@@ -482,35 +509,38 @@ loop is to nearest with ties up and saturates to 32 bits.
 Microprogram
 ~~~~~~~~~~~~
 
-The loop is a microprogram of 613 words in ``ldt_kalman_microcode``,
-generated with its constant table by ``model/kalman_asm.py``, which also
-holds the program. The reference model executes the same words with the
-semantics below, so the RTL and the model agree bit for bit. The machine has
-32 registers of 32 bits (``R0`` reads 0, ``R1`` to ``R5`` hold ``X`` between
-loops), two 64-bit accumulators ``A0`` and ``A1``, the memory
-``u_kalman_cov``, a marking bit ``m`` and the flags ``lost[0]``,
-``lost[1]`` and ``diverged``.
+The loop is a microprogram of 631 words of 26 bits in
+``ldt_kalman_microcode``, generated with its constant table by
+``model/kalman_asm.py``, which also holds the program. The reference model
+executes the same words with the semantics below, so the RTL and the model
+agree bit for bit. The machine has 16 registers of 32 bits (``R0`` reads 0),
+two 64-bit accumulators ``A0`` and ``A1``, the memory ``u_kalman_cov``, a
+marking bit ``m`` and the flags ``lost[0]``, ``lost[1]`` and ``diverged``.
+No register holds a value from one loop to the next.
 
-Instruction word: op 31:27, accumulator 26, ``rd`` 25:21, ``ra`` 20:16,
-``rb`` 15:11, product shift 10:9 (0, 8, 16 or 24 bits), memory operand 8,
-immediate 7:0 (jump target 9:0).
+Instruction word: op 25:21, accumulator 20, ``rd`` 19:16, ``ra`` 15:12,
+``rb`` 11:8, immediate 7:0 (memory address 5:0, jump target 9:0). In a
+product the ``rd`` field is the mode: bit 19 takes ``a`` from the memory,
+bit 18 takes ``b`` as the power of two 1, 16, 128 or 256 selected by
+``rb[1:0]``, bits 17:16 give the product shift of 0, 8, 16 or 24 bits.
 
 =======  ============================================================
 Op       Function
 =======  ============================================================
-MUL      ``A = (a·R[rb]) << shift``, ``a`` = ``R[ra]``, or the upper half
-         of memory word ``imm`` when bit 8 is set
-MAC      ``A += (a·R[rb]) << shift``, modulo 2^64
-MSU      ``A −= (a·R[rb]) << shift``, modulo 2^64
+MUL      ``A = (a·b) << shift``, ``a`` = ``R[ra]`` or the upper half of
+         memory word ``imm``, ``b`` = ``R[rb]`` or a power of two
+MAC      ``A += (a·b) << shift``, modulo 2^64
+MSU      ``A −= (a·b) << shift``, modulo 2^64
 LDA      ``A = mem[imm]``
 STA      ``mem[imm] = A``
-LDR      ``R[rd] = upper half of mem[imm]``
+LDR      ``R[rd]`` = upper half of ``mem[imm]``, the lower half when
+         ``imm[6]`` is set
 STR      ``mem[imm] = R[ra]·2^32``
 EXT      ``R[rd] = sat32(round(A·2^−k))``, ``k = imm − R[rb]`` clamped to
          −32 … 63
 NRM      ``R[rd]`` = redundant sign bits of ``A`` (0 to 63)
 SEED     ``R[rd]`` = reciprocal seed of ``R[ra]``
-LDK      ``R[rd]`` = shadow ``imm`` (0 to 22) or constant ``imm − 32``
+LDK      ``R[rd]`` = constant ``imm[4:0]`` of the table
 MOV      ``R[rd] = R[ra]``
 ACC      ``A`` = accumulator sum ``acc_sel = {m, imm[3:0]}``
 CHK      flag ``|= R[ra] < R[rb]`` (``rd`` 0: ``lost[m]``, 1: ``diverged``)
@@ -520,40 +550,77 @@ JMP      jump if ``rd`` selects always, ``lost[m]``, ``diverged`` or the
          initialization form
 CALL     push the return address (four levels) and jump
 RET      return
-WPA      window writer parameter ``imm[2:0]`` = ``A[63:16]``
+WPA      window writer parameter ``imm[2:0]`` = ``A[59:20]``
 WGO      start the window writer
-PKW      packet word ``imm`` = ``R[ra]``
-PKT      complete the header and offer the packet
+PKW      packet word ``rd[2:0]``: the header for 0, else the upper half of
+         ``mem[imm]``
 END      wait for the writer and the packet, then pulse ``kal_done``
 =======  ============================================================
 
 One instruction issues per cycle, in order. Registers, accumulators read by
-STA and WPA and the memory are accessed at issue. A product passes an operand
-stage, the three multiplier stages and the accumulate stage, so its
-accumulator is written at the end of the fifth cycle after the issue cycle.
-Every register write happens at the end of the second cycle after issue
-(EXT and NRM read the accumulator in the first of them). The sequencer holds an instruction until the registers it
-reads are written, an instruction that reads or loads an accumulator until
-no write to it is pending, PKW and PKT while a packet is offered, and END
-until the window writer is idle and the packet was taken. The microprogram
-alternates independent chains between the two accumulators to fill the
-multiplier.
+STA and WPA and the memory are accessed at issue. The multiplier takes a
+32-bit ``a`` and 16 bits of ``b`` as eight radix-4 Booth digits, so a
+product issues in two cycles, the second adding ``a`` times the upper half
+of ``b`` 16 bits higher. When bits 31:15 of ``b`` are all equal the second
+pass adds zero and is left out, so a product with a power of two or a small
+``b`` takes one cycle. A pass goes through an operand stage, a multiplier
+input stage, the Booth digits and carry-save tree, the carry-propagate add
+and the accumulate stage, so its accumulator is written at the end of the
+fourth cycle after the issue cycle. Every register write happens at the end
+of the second cycle after issue, and EXT and NRM read the accumulator in the
+first of them. The sequencer holds an instruction until the registers it
+reads are written, EXT, NRM, LDA and ACC until no product is pending on
+their accumulator except one in its accumulate stage, STA and WPA until no
+write to it is pending, PKW while ``pkt_free`` is low, and END until the
+window writer is idle and the packet was sent. The microprogram alternates
+independent chains between the two accumulators to fill the multiplier.
 
 Window writer
 ~~~~~~~~~~~~~
 
 For each marking the microprogram computes, from ``X``, the curve value at
-row 0 and its first three forward differences over the rows, in Q32
-columns. ``ldt_window_writer`` holds them in 48, 40, 36 and 32 bits and,
-for row 0 to 511, takes the column as the integer part of the value, writes
-the window of section "Window table" with ``WINDOW_HALF`` and adds the
-differences (value += first, first += second, second += third, each modulo
-its width). The curves are within 0.003 columns of the exact cubic for
-states within the image. One table word is written a cycle, and the last
-leaves two cycles after the row counter ends.
+row 0 and its first three forward differences over the rows with 28
+fractional bits. ``ldt_window_writer`` holds them in 40, 36, 30 and 22 bits
+(integer ranges ±2048 columns, ±128, ±2 and ±2^−7) and, for row 0 to 511,
+takes the column as the integer part of the value, writes the window of
+section "Window table" with ``WINDOW_HALF`` and adds the differences (value
++= first, first += second, second += third, each modulo its width). A cubic
+that stays within ±1024 columns over rows 0 to 511 has, by Markov's
+inequality for its derivatives, forward differences of about 36, 0.38 and
+0.0015 at most, so these widths hold every state whose curve lies within the
+image with a margin of at least two. A curve further outside wraps and can
+give windows at wrong columns. The differences are truncated to 28
+fractional bits, so the curves are within 0.09 columns of the exact cubic.
+One adder set serves both markings: the two sets of registers swap every
+cycle, the left marking is stepped in the first and the right in the second
+cycle of a row, and one table word is written every second cycle, the last
+one cycle after the row counter ends.
 
-Packet header
-~~~~~~~~~~~~~
+Packet
+~~~~~~
+
+The engine writes the packet into the buffer of the state egress one word a
+cycle and then hands it over. It writes only while ``pkt_free`` is high, so
+a full buffer stalls the loop at the first word.
+
+==============  =====  ====================================================
+Signal          Width  Meaning
+==============  =====  ====================================================
+``pkt_we``      1      a packet word is written this cycle
+``pkt_index``   3      word number, 0 header to 5 width
+``pkt_word``    32     the word
+``pkt_send``    1      one-cycle pulse in the cycle after word 5, the packet
+                       is complete
+``pkt_free``    1      from the egress: its buffer is empty and may be
+                       written; it must fall in the cycle after ``pkt_send``
+                       and stay low until the packet has left
+==============  =====  ====================================================
+
+Words are written in the order 0 to 5, each exactly once, not always in
+consecutive cycles. The
+``ev_left_lost`` and ``ev_right_lost`` pulses come with ``pkt_send``. Words
+written without a ``pkt_send`` (a loop cut by a memory BIST run) are
+overwritten by the next packet.
 
 The frame count of the header counts the update loops since the last
 initialization, modulo 2^16, so the first packet after an initialization
@@ -563,30 +630,32 @@ and 18 are the lost flags of the left and the right marking.
 Memory BIST
 ~~~~~~~~~~~
 
-While ``mbist_active`` is high the sequencer, its pipeline, the flags, the
-frame count and the window writer are cleared, and ``wt_we`` is low. A
-packet already offered stays offered until ``pkt_ready`` takes it. The
-register file and the memory keep no meaning, so the next loop must be an
-initialization, which writes every value that a later loop reads.
+While ``mbist_active`` is high the sequencer, its pipeline, the settings
+copy, the flags, the frame count and the window writer are cleared, and
+``wt_we``, ``pkt_we`` and ``pkt_send`` are low. A packet already sent is the
+egress's own. The registers and the memory keep no meaning, so the next loop
+must be an initialization, which writes every value that a later loop
+reads.
 
 Cycle budget
 ~~~~~~~~~~~~
 
 Counted from ``kal_start`` to ``kal_done`` in the unit testbench, with
-``pkt_ready`` high:
+``pkt_free`` high and ``kal_start`` in the cycle after ``cfg_load``:
 
 =========================================  ========
 Loop                                       Cycles
 =========================================  ========
-initialization                             649
-update, both markings                      4,213
-update, covariance reloaded                4,255
-update, one marking lost                   2,899
+initialization                             1,176
+update, both markings                      4,737 to 4,795
+update, covariance reloaded                4,775
+update, one marking lost                   3,380 to 3,417
 =========================================  ========
 
-The window writes take 515 of these cycles. The update loop is within the
-6,000 cycles of the frame loop but above the plan's 2,700, mainly because
-each dependent step waits five cycles for the multiplier pipeline.
+These include the 12 cycles of the settings copy and the 1,026 cycles of the
+window writes. The update loop is within the 6,000 cycles of the frame loop
+but above the plan's 2,700, mainly because each dependent step waits for the
+multiplier pipeline and most products take two passes.
 
 Reference model
 ~~~~~~~~~~~~~~~

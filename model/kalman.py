@@ -23,7 +23,8 @@ SETTINGS = {
 
 ROWS = 512
 EMPTY = (511, 127)
-WIDTHS = (48, 40, 36, 32)
+WIDTHS = (40, 36, 30, 22)
+FRACTION = 28
 
 WORDS, CONSTANTS, LABELS = asm.build()
 SEED = asm.seed_table()
@@ -59,9 +60,9 @@ def seed(value):
     return (1 << 29) + (SEED[(value >> 24) & 63] << 19)
 
 
-def shadow_table(cfg):
-    table = [0] * 64
-    for index, name in enumerate(asm.SHADOWS):
+def shadow_values(cfg):
+    values = []
+    for name in asm.SHADOWS:
         value = cfg.get(name, 0)
         if name == "SPEED":
             value &= 0xFFFF
@@ -69,10 +70,19 @@ def shadow_table(cfg):
             value = wrap(value, 16)
         else:
             value = wrap(value, 32)
-        table[index] = value
-    for index, value in enumerate(CONSTANTS):
-        table[asm.CONSTANT_BASE + index] = wrap(value, 32)
-    return table
+        values.append(value)
+    return values
+
+
+def shadow_words(cfg):
+    # the copy at the frame open, two settings a word, the first in the upper half
+    values = shadow_values(cfg) + [0]
+    words = []
+    for index in range(0, len(values), 2):
+        upper = values[index] & 0xFFFFFFFF
+        lower = values[index + 1] & 0xFFFFFFFF
+        words.append(wrap(upper << 32 | lower, 64))
+    return words
 
 
 def accumulator_items(sums):
@@ -87,7 +97,7 @@ def accumulator_items(sums):
 
 class Machine:
     def __init__(self):
-        self.registers = [0] * 32
+        self.registers = [0] * 16
         self.memory = [0] * 64
         self.frame_count = 0
 
@@ -99,7 +109,10 @@ class Machine:
         return other
 
     def run(self, cfg, init, sums=None, frame_short=False):
-        table = shadow_table(cfg)
+        for index, word in enumerate(shadow_words(cfg)):
+            self.memory[asm.SHADOW_BASE + index] = word
+        if init:
+            self.frame_count = 0
         items = accumulator_items(sums) if sums is not None else [[0] * 16, [0] * 16]
         r = self.registers
         m = self.memory
@@ -122,10 +135,12 @@ class Machine:
             pc += 1
             a = f["acc"]
             rd = f["rd"]
+            address = f["imm"] & 63
             write = None
-            if op in ("MUL", "MAC", "MSU"):
-                left = (m[f["imm"] & 63] >> 32) if f["memory"] else r[f["ra"]]
-                product = (left * r[f["rb"]]) << f["shift"]
+            if op in asm.PRODUCTS:
+                left = (m[address] >> 32) if f["memory"] else r[f["ra"]]
+                right = asm.POWER_VALUES[f["rb"] & 3] if f["power"] else r[f["rb"]]
+                product = (left * right) << f["shift"]
                 if op == "MUL":
                     acc[a] = wrap(product, 64)
                 elif op == "MAC":
@@ -133,13 +148,13 @@ class Machine:
                 else:
                     acc[a] = wrap(acc[a] - product, 64)
             elif op == "LDA":
-                acc[a] = m[f["imm"] & 63]
+                acc[a] = m[address]
             elif op == "STA":
-                m[f["imm"] & 63] = acc[a]
+                m[address] = acc[a]
             elif op == "LDR":
-                write = m[f["imm"] & 63] >> 32
+                write = m[address] if f["imm"] & asm.LOWER else m[address] >> 32
             elif op == "STR":
-                m[f["imm"] & 63] = r[f["ra"]] << 32
+                m[address] = wrap(r[f["ra"]] << 32, 64)
             elif op == "EXT":
                 write = extract(acc[a], f["imm"] - r[f["rb"]])
             elif op == "NRM":
@@ -147,7 +162,7 @@ class Machine:
             elif op == "SEED":
                 write = seed(r[f["ra"]])
             elif op == "LDK":
-                write = table[f["imm"] & 63]
+                write = wrap(CONSTANTS[f["imm"] & 31], 32)
             elif op == "MOV":
                 write = r[f["ra"]]
             elif op == "ACC":
@@ -178,15 +193,18 @@ class Machine:
                 pc = stack.pop()
             elif op == "WPA":
                 index = f["imm"] & 7
-                params[index] = wrap(acc[a] >> 16, WIDTHS[index & 3])
+                params[index] = wrap(acc[a] >> 20, WIDTHS[index & 3])
             elif op == "WGO":
                 pass
             elif op == "PKW":
-                words[f["imm"] & 7] = r[f["ra"]] & 0xFFFFFFFF
-            elif op == "PKT":
-                self.frame_count = (self.frame_count + 1) & 0xFFFF
-                words[0] = self.frame_count | bool(frame_short) << 16 | lost[0] << 17 | lost[1] << 18
-                packet = list(words)
+                index = rd & 7
+                if index == 0:
+                    self.frame_count = (self.frame_count + 1) & 0xFFFF
+                    words[0] = self.frame_count | bool(frame_short) << 16 | lost[0] << 17 | lost[1] << 18
+                else:
+                    words[index] = (m[address] >> 32) & 0xFFFFFFFF
+                if index == 5:
+                    packet = list(words)
             elif op == "END":
                 break
             if write is not None and rd != 0:
@@ -203,7 +221,7 @@ def window_word(params, half):
         fields = []
         cols = []
         for _ in range(ROWS):
-            column = f >> 32
+            column = f >> FRACTION
             cols.append(column)
             start = column - half
             end = column + half - 1
@@ -242,7 +260,7 @@ def frame_loop(state, sums, cfg, frame_short):
 
 def state_vector(state):
     # offset, heading, curvature, curvature rate, width in columns (normalized units)
-    return np.array([state.registers[i] / 65536.0 for i in asm.X])
+    return np.array([wrap(state.memory[w] >> 32, 32) / 65536.0 for w in asm.X_WORD])
 
 
 def covariance(state):
@@ -295,7 +313,7 @@ def transition(delta):
 
 
 def cfg_float(cfg):
-    s = shadow_table(cfg)
+    s = shadow_values(cfg)
     t = asm.SHADOWS.index
     return {
         "delta": s[t("SPEED")] / 256 * s[t("KAL_TRAVEL")] / 2 ** 32,

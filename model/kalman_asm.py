@@ -4,10 +4,11 @@ import sys
 OPCODES = {
     "NOP": 0, "MUL": 1, "MAC": 2, "MSU": 3, "LDA": 4, "STA": 5, "LDR": 6, "STR": 7,
     "EXT": 8, "NRM": 9, "SEED": 10, "LDK": 11, "MOV": 12, "ACC": 13, "CHK": 14, "SETM": 15,
-    "CLRF": 16, "JMP": 17, "CALL": 18, "RET": 19, "WPA": 20, "WGO": 21, "PKW": 22, "PKT": 23,
-    "END": 24,
+    "CLRF": 16, "JMP": 17, "CALL": 18, "RET": 19, "WPA": 20, "WGO": 21, "PKW": 22, "END": 23,
 }
 NAMES = {code: name for name, code in OPCODES.items()}
+PRODUCTS = ("MUL", "MAC", "MSU")
+WIDTH = 26
 
 COND_ALWAYS = 0
 COND_LOST = 1
@@ -18,8 +19,11 @@ FLAG_LOST = 0
 FLAG_DIVERGED = 1
 
 SHIFTS = {0: 0, 8: 1, 16: 2, 24: 3}
+# constant multiplier operands, selected by rb[1:0]
+POWERS = {1: 0, 1 << 4: 1, 1 << 7: 2, 1 << 8: 3}
+POWER_VALUES = [1, 1 << 4, 1 << 7, 1 << 8]
 
-# constant table indices 0 to 31 are the setting shadows
+# settings copied into the memory at the frame open, two to a word
 SHADOWS = [
     "KAL_TRAVEL", "KAL_YAW_GAIN", "KAL_Q_OFFSET", "KAL_Q_HEADING", "KAL_Q_CURV",
     "KAL_Q_RATE", "KAL_Q_WIDTH", "KAL_SIGMA2", "KAL_PIVOT_FLOOR", "KAL_MIN_ROWS",
@@ -27,13 +31,27 @@ SHADOWS = [
     "KAL_P_LIMIT", "SPEED", "YAW_RATE", "INIT_OFFSET", "INIT_HEADING", "INIT_CURVATURE",
     "INIT_CURV_RATE", "INIT_WIDTH",
 ]
-CONSTANT_BASE = 32
 CONSTANT_COUNT = 32
 
 # memory map of the covariance macro
 P_BASE = 0
-K_BASE = 16
-SCRATCH = 24
+SIGN_WORD = 15
+PH_BASE = 16
+E21_WORD, E31_WORD, E32_WORD = 21, 22, 23
+X_BASE = 24
+G_WORD = [None] + [28 + k for k in range(1, 7)]
+B_WORD = [35 + k for k in range(4)]
+RCP_WORD = [39 + k for k in range(4)]
+R_WORD = 43
+L_WORD = {(1, 0): 44, (2, 0): 45, (3, 0): 46, (2, 1): 47, (3, 1): 48, (3, 2): 49}
+SHADOW_BASE = 52
+X_WORD = [X_BASE + i for i in range(5)]
+LOWER = 0x40
+
+
+def shadow_address(name):
+    index = SHADOWS.index(name)
+    return SHADOW_BASE + index // 2 + (LOWER if index & 1 else 0)
 
 
 def p_address(i, j):
@@ -42,33 +60,33 @@ def p_address(i, j):
     return P_BASE + i * 5 - i * (i - 1) // 2 + (j - i)
 
 
-def encode(op, acc=0, rd=0, ra=0, rb=0, shift=0, memory=0, imm=0):
-    word = OPCODES[op] << 27
-    word |= (acc & 1) << 26
-    word |= (rd & 31) << 21
-    word |= (ra & 31) << 16
-    word |= (rb & 31) << 11
+def encode(op, acc=0, rd=0, ra=0, rb=0, imm=0):
+    word = OPCODES[op] << 21
+    word |= (acc & 1) << 20
+    word |= (rd & 15) << 16
+    word |= (ra & 15) << 12
     if op in ("JMP", "CALL"):
         word |= imm & 0x3FF
     else:
-        word |= SHIFTS[shift] << 9
-        word |= (memory & 1) << 8
+        word |= (rb & 15) << 8
         word |= imm & 0xFF
     return word
 
 
 def decode(word):
-    op = NAMES[(word >> 27) & 31]
+    op = NAMES[(word >> 21) & 31]
+    rd = (word >> 16) & 15
     fields = {
         "op": op,
-        "acc": (word >> 26) & 1,
-        "rd": (word >> 21) & 31,
-        "ra": (word >> 16) & 31,
-        "rb": (word >> 11) & 31,
-        "shift": ((word >> 9) & 3) * 8,
-        "memory": (word >> 8) & 1,
+        "acc": (word >> 20) & 1,
+        "rd": rd,
+        "ra": (word >> 12) & 15,
+        "rb": (word >> 8) & 15,
         "imm": word & 0xFF,
         "target": word & 0x3FF,
+        "memory": rd >> 3,
+        "power": (rd >> 2) & 1,
+        "shift": (rd & 3) * 8,
     }
     return fields
 
@@ -93,17 +111,26 @@ class Assembler:
             if len(self.constants) == CONSTANT_COUNT:
                 raise ValueError("constant table full")
             self.constants.append(value)
-        return CONSTANT_BASE + self.constants.index(value)
+        return self.constants.index(value)
 
     # instructions
 
     def product(self, op, acc, a, b, shift=0):
-        if isinstance(a, str):
-            raise TypeError(a)
+        # a: register, or mem(address); b: register, or pow2(value)
+        mode = SHIFTS[shift]
+        fields = {"acc": acc}
         if isinstance(a, tuple):
-            self.emit(op, acc=acc, rb=b, memory=1, imm=a[1], shift=shift)
+            mode |= 8
+            fields["imm"] = a[1]
         else:
-            self.emit(op, acc=acc, ra=a, rb=b, shift=shift)
+            fields["ra"] = a
+        if isinstance(b, tuple):
+            mode |= 4
+            fields["rb"] = POWERS[b[1]]
+        else:
+            fields["rb"] = b
+        fields["rd"] = mode
+        self.emit(op, **fields)
 
     def mul(self, a, b, acc=0, shift=0):
         self.product("MUL", acc, a, b, shift)
@@ -123,11 +150,14 @@ class Assembler:
     def ldr(self, rd, address):
         self.emit("LDR", rd=rd, imm=address)
 
+    def shadow(self, rd, name):
+        self.emit("LDR", rd=rd, imm=shadow_address(name))
+
     def str_(self, ra, address):
         self.emit("STR", ra=ra, imm=address)
 
     def ext(self, rd, shift, rb=0, acc=0):
-        if not 0 <= shift < 256:
+        if not 0 <= shift < 128:
             raise ValueError(shift)
         self.emit("EXT", acc=acc, rd=rd, rb=rb, imm=shift)
 
@@ -137,11 +167,8 @@ class Assembler:
     def seed(self, rd, ra):
         self.emit("SEED", rd=rd, ra=ra)
 
-    def ldk(self, rd, value=None, shadow=None):
-        if shadow is not None:
-            self.emit("LDK", rd=rd, imm=SHADOWS.index(shadow))
-        else:
-            self.emit("LDK", rd=rd, imm=self.constant(value))
+    def ldk(self, rd, value):
+        self.emit("LDK", rd=rd, imm=self.constant(value))
 
     def mov(self, rd, ra):
         self.emit("MOV", rd=rd, ra=ra)
@@ -173,11 +200,8 @@ class Assembler:
     def wgo(self):
         self.emit("WGO")
 
-    def pkw(self, index, ra):
-        self.emit("PKW", ra=ra, imm=index)
-
-    def pkt(self):
-        self.emit("PKT")
+    def pkw(self, index, address=0):
+        self.emit("PKW", rd=index, imm=address)
 
     def end(self):
         self.emit("END")
@@ -188,22 +212,21 @@ class Assembler:
         # each item: (start, terms, finish)
         # start: ("lda", address) or None (first term is a MUL)
         # terms: list of (op, a, b, shift)
-        # finish: ("sta", address) or ("ext", rd, shift, rb)
+        # finish: ("sta", address), ("ext", rd, shift, rb) or ("extstr", rd, shift, rb, address)
         pending = None
         for item in items:
             if pending is not None and not self.independent(pending, item):
-                self.chain_finish(pending, 0)
+                self.chain_finish([(pending, 0)])
                 pending = None
             if pending is None:
                 self.chain_body(item, 0)
                 pending = item
             else:
                 self.chain_body(item, 1)
-                self.chain_finish(pending, 0)
-                self.chain_finish(item, 1)
+                self.chain_finish([(pending, 0), (item, 1)])
                 pending = None
         if pending is not None:
-            self.chain_finish(pending, 0)
+            self.chain_finish([(pending, 0)])
 
     @staticmethod
     def chain_sets(item):
@@ -217,21 +240,26 @@ class Assembler:
                 reads_memory.add(a[1])
             else:
                 reads_register.add(a)
-            reads_register.add(b)
+            if not isinstance(b, tuple):
+                reads_register.add(b)
+        writes_memory = set()
+        writes_register = set()
         if finish[0] == "sta":
-            writes = ("m", finish[1])
+            writes_memory.add(finish[1])
         else:
-            writes = ("r", finish[1])
+            writes_register.add(finish[1])
             reads_register.add(finish[3])
-        return reads_memory, reads_register, writes
+            if finish[0] == "extstr":
+                writes_memory.add(finish[4])
+        return reads_memory, reads_register, writes_memory, writes_register
 
     def independent(self, first, second):
         # the second body issues before the first result is written
-        _, _, writes = self.chain_sets(first)
-        reads_memory, reads_register, _ = self.chain_sets(second)
-        if writes[0] == "m":
-            return writes[1] not in reads_memory
-        return writes[1] not in reads_register
+        _, _, first_memory, first_register = self.chain_sets(first)
+        reads_memory, reads_register, second_memory, second_register = self.chain_sets(second)
+        if first_memory & reads_memory or first_register & reads_register:
+            return False
+        return not (first_register & second_register)
 
     def chain_body(self, item, acc):
         start, terms, _ = item
@@ -242,12 +270,17 @@ class Assembler:
                 raise ValueError("a chain without a load starts with MUL")
             self.product(op, acc, a, b, shift)
 
-    def chain_finish(self, item, acc):
-        finish = item[2]
-        if finish[0] == "sta":
-            self.sta(finish[1], acc=acc)
-        else:
-            self.ext(finish[1], finish[2], rb=finish[3], acc=acc)
+    def chain_finish(self, pairs):
+        for item, acc in pairs:
+            finish = item[2]
+            if finish[0] == "sta":
+                self.sta(finish[1], acc=acc)
+            else:
+                self.ext(finish[1], finish[2], rb=finish[3], acc=acc)
+        for item, acc in pairs:
+            finish = item[2]
+            if finish[0] == "extstr":
+                self.str_(finish[1], finish[4])
 
     def assemble(self):
         words = []
@@ -266,53 +299,45 @@ def mem(address):
     return ("m", address)
 
 
+def pow2(value):
+    return ("k", value)
+
+
+ONE = pow2(1)
+
 # registers
-
 ZERO = 0
+NSCALE = 1
+NPIV = [2, 3, 4, 5]
+L10, L20, L30, L21, L31, L32 = 6, 7, 8, 9, 10, 11
+H = [6, 7, 8, 9, 10]
+INNOV = 11
+RCP_N, RCP_D, RCP_R, RCP_E = 12, 13, 14, 15
+T0, T1, T2 = 12, 13, 15
+# prediction and windows keep X in registers 1 to 5
 X = [1, 2, 3, 4, 5]
-ONE, K16, K24, K28 = 6, 7, 8, 9
-L10, L20, L30, L21, L31, L32 = 10, 11, 12, 13, 14, 15
-NPIV = [16, 17, 18, 19]
-NSCALE = 20
-H = [21, 22, 23, 24, 25]
-INNOV = 26
-PH = [27, 28, 29, 30, 31]
-RCP_N, RCP_D, RCP_R, RCP_E, RCP_K = 21, 22, 23, 24, 25
-T0, T1, T2 = 22, 24, 25
-
-# scratch words
-G_WORD = [SCRATCH + k for k in range(7)]
-B_WORD = [SCRATCH + 7 + k for k in range(4)]
-E21_WORD, E31_WORD, E32_WORD = SCRATCH + 11, SCRATCH + 12, SCRATCH + 13
-RCP_WORD = [SCRATCH + 14 + k for k in range(4)]
-Z_WORD = [SCRATCH + 18 + k for k in range(4)]
-R_WORD = SCRATCH + 22
-SIGN_WORD = SCRATCH + 23
+C = [6, 7, 8, 9, 10, 11, 12, 13, 14, 15]
 
 # accumulator read port items
 ITEM_G = 0
 ITEM_H = 7
 ITEM_ROWS = 11
 
-Q28 = 1 << 28
 ALPHA = 255 / 256
 
 
 def program():
     a = Assembler()
 
-    # constants
     a.label("start")
-    a.ldk(ONE, 1)
-    a.ldk(K16, 1 << 16)
-    a.ldk(K24, 1 << 24)
-    a.ldk(K28, 1 << 28)
     a.clrf()
     a.jmp("initial", COND_INIT)
 
     # travel and its square
-    a.ldk(T0, shadow="KAL_TRAVEL")
-    a.ldk(T1, shadow="SPEED")
+    a.shadow(T0, "KAL_TRAVEL")
+    a.shadow(T1, "SPEED")
+    for i in range(5):
+        a.ldr(X[i], X_WORD[i])
     a.mul(T0, T1)
     a.ext(T0, 8)
     a.mul(T0, T0)
@@ -325,16 +350,18 @@ def program():
         for j in range(2, i - 1, -1):
             order.append(j)
     for j in order:
-        a.mul(X[j], K16, shift=16)
-        a.mac(delta, X[j + 1])
+        a.mul(X[j], pow2(1 << 8), shift=24)
+        a.mac(X[j + 1], delta)
         a.ext(X[j], 32)
 
     # yaw
-    a.ldk(T2, shadow="YAW_RATE")
-    a.ldk(PH[0], shadow="KAL_YAW_GAIN")
-    a.mul(X[1], K16)
-    a.mac(T2, PH[0])
+    a.shadow(C[0], "YAW_RATE")
+    a.shadow(C[1], "KAL_YAW_GAIN")
+    a.mul(X[1], ONE, shift=16)
+    a.mac(C[0], C[1])
     a.ext(X[1], 16)
+    for i in range(5):
+        a.str_(X[i], X_WORD[i])
 
     # covariance shears, same order
     for j in order:
@@ -357,18 +384,18 @@ def program():
     # process noise
     names = ["KAL_Q_OFFSET", "KAL_Q_HEADING", "KAL_Q_CURV", "KAL_Q_RATE", "KAL_Q_WIDTH"]
     for i, name in enumerate(names):
-        a.ldk(PH[i], shadow=name)
+        a.shadow(C[i], name)
     items = []
     for i in range(5):
-        items.append((("lda", p_address(i, i)), [("MAC", PH[i], K16, 16)], ("sta", p_address(i, i))))
+        items.append((("lda", p_address(i, i)), [("MAC", C[i], pow2(1 << 8), 24)], ("sta", p_address(i, i))))
     a.chains(items)
 
     # covariance limit
-    a.ldk(T0, shadow="KAL_P_LIMIT")
+    a.shadow(T0, "KAL_P_LIMIT")
     for i in range(5):
-        a.ldr(PH[i], p_address(i, i))
+        a.ldr(C[i], p_address(i, i))
     for i in range(5):
-        a.chk(FLAG_DIVERGED, T0, PH[i])
+        a.chk(FLAG_DIVERGED, T0, C[i])
     a.jmp("diverged", COND_DIVERGED)
     a.label("predicted")
 
@@ -384,15 +411,16 @@ def program():
 
     # windows, then the packet
     a.call("windows")
-    a.pkw(1, X[0])
-    a.pkw(2, X[1])
-    a.pkw(3, X[2])
+    a.pkw(0)
+    a.pkw(1, X_WORD[0])
+    a.pkw(2, X_WORD[1])
+    a.pkw(3, X_WORD[2])
     a.ldk(T0, 6)
-    a.mul(X[3], T0)
+    a.mul(mem(X_WORD[3]), T0)
     a.ext(T0, 0)
-    a.pkw(4, T0)
-    a.pkw(5, X[4])
-    a.pkt()
+    a.str_(T0, R_WORD)
+    a.pkw(4, R_WORD)
+    a.pkw(5, X_WORD[4])
     a.end()
 
     a.label("diverged")
@@ -403,10 +431,12 @@ def program():
     a.label("initial")
     for i, name in enumerate(["INIT_OFFSET", "INIT_HEADING", "INIT_CURVATURE", "INIT_CURV_RATE",
                               "INIT_WIDTH"]):
-        a.ldk(X[i], shadow=name)
+        a.shadow(X[i], name)
     a.ldk(T0, (1 << 32) // 6 + 1)
     a.mul(X[3], T0)
     a.ext(X[3], 32)
+    for i in range(5):
+        a.str_(X[i], X_WORD[i])
     a.call("covariance")
     a.call("windows")
     a.end()
@@ -417,39 +447,48 @@ def program():
     for i in range(5):
         for j in range(i, 5):
             if i == j:
-                a.ldk(T0, shadow=names[i])
-                a.str_(T0, p_address(i, i))
+                a.shadow(C[i], names[i])
+                a.str_(C[i], p_address(i, i))
             else:
                 a.str_(ZERO, p_address(i, j))
-    for i in range(5):
-        a.str_(ZERO, K_BASE + i)
     a.ret()
 
+    marking(a)
+    scalar_update(a)
+    reciprocal(a)
+    windows(a)
+    return a
+
+
+def marking(a):
     # one marking: normal equations, factorization, decorrelated updates
     a.label("marking")
     a.acc_read(ITEM_G)
     a.nrm(NSCALE)
-    for k in range(7):
-        if k > 0:
-            a.acc_read(ITEM_G + k)
-        a.ext(T0, 33, rb=NSCALE)
-        a.str_(T0, G_WORD[k])
-        if k == 0:
-            a.mov(PH[0], T0)
+    temps = [T0, T1]
+    e00 = RCP_E
+    a.ext(e00, 33, rb=NSCALE)
+    for k in range(1, 7):
+        a.acc_read(ITEM_G + k, acc=k & 1)
+        t = temps[k & 1]
+        a.ext(t, 33, rb=NSCALE, acc=k & 1)
+        a.str_(t, G_WORD[k])
     for k in range(4):
-        a.acc_read(ITEM_H + k)
-        a.ext(T0, 42, rb=NSCALE)
-        a.str_(T0, B_WORD[k])
+        a.acc_read(ITEM_H + k, acc=k & 1)
+        t = temps[k & 1]
+        a.ext(t, 42, rb=NSCALE, acc=k & 1)
+        a.str_(t, B_WORD[k])
     a.acc_read(ITEM_ROWS)
     a.ext(T0, 0)
-    a.ldk(T1, shadow="KAL_MIN_ROWS")
+    a.shadow(T1, "KAL_MIN_ROWS")
     a.chk(FLAG_LOST, T0, T1)
-    a.ldk(PH[4], shadow="KAL_PIVOT_FLOOR")
-    g = [mem(w) for w in G_WORD]
+    floor = RCP_R
+    a.shadow(floor, "KAL_PIVOT_FLOOR")
+    g = [None] + [mem(w) for w in G_WORD[1:]]
 
     # column 0
-    a.chk(FLAG_LOST, PH[0], PH[4])
-    a.mul(PH[0], ONE)
+    a.chk(FLAG_LOST, e00, floor)
+    a.mul(e00, ONE)
     a.call("reciprocal")
     a.str_(RCP_R, RCP_WORD[0])
     a.mov(NPIV[0], RCP_N)
@@ -460,15 +499,17 @@ def program():
     ])
 
     # column 1
+    e11, e21, e31 = RCP_D, RCP_E, RCP_N
     a.chains([
-        (None, [("MUL", g[2], K28, 0), ("MSU", g[1], L10, 0)], ("ext", PH[0], 28, ZERO)),
-        (None, [("MUL", g[3], K28, 0), ("MSU", g[1], L20, 0)], ("ext", PH[1], 28, ZERO)),
-        (None, [("MUL", g[4], K28, 0), ("MSU", g[1], L30, 0)], ("ext", PH[2], 28, ZERO)),
+        (None, [("MUL", g[2], pow2(1 << 4), 24), ("MSU", g[1], L10, 0)], ("ext", e11, 28, ZERO)),
+        (None, [("MUL", g[3], pow2(1 << 4), 24), ("MSU", g[1], L20, 0)], ("ext", e21, 28, ZERO)),
+        (None, [("MUL", g[4], pow2(1 << 4), 24), ("MSU", g[1], L30, 0)], ("ext", e31, 28, ZERO)),
     ])
-    a.chk(FLAG_LOST, PH[0], PH[4])
-    a.str_(PH[1], E21_WORD)
-    a.str_(PH[2], E31_WORD)
-    a.mul(PH[0], ONE)
+    a.shadow(floor, "KAL_PIVOT_FLOOR")
+    a.chk(FLAG_LOST, e11, floor)
+    a.str_(e21, E21_WORD)
+    a.str_(e31, E31_WORD)
+    a.mul(e11, ONE)
     a.call("reciprocal")
     a.str_(RCP_R, RCP_WORD[1])
     a.mov(NPIV[1], RCP_N)
@@ -478,15 +519,17 @@ def program():
     ])
 
     # column 2
+    e22, e32 = RCP_D, RCP_E
     a.chains([
-        (None, [("MUL", g[4], K28, 0), ("MSU", g[2], L20, 0), ("MSU", mem(E21_WORD), L21, 0)],
-         ("ext", PH[0], 28, ZERO)),
-        (None, [("MUL", g[5], K28, 0), ("MSU", g[2], L30, 0), ("MSU", mem(E21_WORD), L31, 0)],
-         ("ext", PH[1], 28, ZERO)),
+        (None, [("MUL", g[4], pow2(1 << 4), 24), ("MSU", g[2], L20, 0), ("MSU", mem(E21_WORD), L21, 0)],
+         ("ext", e22, 28, ZERO)),
+        (None, [("MUL", g[5], pow2(1 << 4), 24), ("MSU", g[2], L30, 0), ("MSU", mem(E21_WORD), L31, 0)],
+         ("ext", e32, 28, ZERO)),
     ])
-    a.chk(FLAG_LOST, PH[0], PH[4])
-    a.str_(PH[1], E32_WORD)
-    a.mul(PH[0], ONE)
+    a.shadow(floor, "KAL_PIVOT_FLOOR")
+    a.chk(FLAG_LOST, e22, floor)
+    a.str_(e32, E32_WORD)
+    a.mul(e22, ONE)
     a.call("reciprocal")
     a.str_(RCP_R, RCP_WORD[2])
     a.mov(NPIV[2], RCP_N)
@@ -494,50 +537,57 @@ def program():
     a.ext(L32, 64, rb=NPIV[2])
 
     # column 3
-    a.mul(g[6], K28)
+    e33 = RCP_D
+    a.mul(g[6], pow2(1 << 4), shift=24)
     a.msu(g[3], L30)
     a.msu(mem(E31_WORD), L31)
     a.msu(mem(E32_WORD), L32)
-    a.ext(PH[0], 28)
-    a.chk(FLAG_LOST, PH[0], PH[4])
+    a.shadow(floor, "KAL_PIVOT_FLOOR")
+    a.ext(e33, 28)
+    a.chk(FLAG_LOST, e33, floor)
     a.jmp("marking_end", COND_LOST)
-    a.mul(PH[0], ONE)
+    a.mul(e33, ONE)
     a.call("reciprocal")
     a.str_(RCP_R, RCP_WORD[3])
     a.mov(NPIV[3], RCP_N)
 
-    # forward substitution
+    # forward substitution, z over b in place
     b = [mem(w) for w in B_WORD]
-    a.ldr(PH[0], B_WORD[0])
-    a.mul(b[1], K28)
+    z1, z2, z3 = RCP_D, RCP_E, RCP_N
+    a.mul(b[1], pow2(1 << 4), shift=24)
     a.msu(b[0], L10)
-    a.ext(PH[1], 28)
-    a.mul(b[2], K28)
+    a.ext(z1, 28)
+    a.mul(b[2], pow2(1 << 4), shift=24)
     a.msu(b[0], L20)
-    a.msu(PH[1], L21)
-    a.ext(PH[2], 28)
-    a.mul(b[3], K28)
+    a.msu(z1, L21)
+    a.ext(z2, 28)
+    a.mul(b[3], pow2(1 << 4), shift=24)
     a.msu(b[0], L30)
-    a.msu(PH[1], L31)
-    a.msu(PH[2], L32)
-    a.ext(PH[3], 28)
-    for i in range(4):
-        a.str_(PH[i], Z_WORD[i])
+    a.msu(z1, L31)
+    a.msu(z2, L32)
+    a.ext(z3, 28)
+    a.str_(z1, B_WORD[1])
+    a.str_(z2, B_WORD[2])
+    a.str_(z3, B_WORD[3])
+    for (i, j), address in L_WORD.items():
+        a.str_({(1, 0): L10, (2, 0): L20, (3, 0): L30, (2, 1): L21, (3, 1): L31,
+                (3, 2): L32}[(i, j)], address)
 
     # four scalar updates
     for i in range(4):
         # measurement and its variance
         a.ldr(T0, RCP_WORD[i])
-        a.mul(mem(Z_WORD[i]), T0)
+        a.mul(b[i], T0)
         a.ext(INNOV, 67, rb=NPIV[i])
         if i == 0:
+            a.ldk(T1, 1 << 24)
             a.mul(INNOV, ONE, acc=1)
-            a.msu(K24, ONE, acc=1)
+            a.msu(T1, ONE, acc=1)
             a.ext(INNOV, 0, acc=1)
         a.mul(NSCALE, ONE, acc=1)
         a.mac(NPIV[i], ONE, acc=1)
         a.ext(T1, 0, acc=1)
-        a.ldk(T2, shadow="KAL_SIGMA2")
+        a.shadow(T2, "KAL_SIGMA2")
         a.mul(T2, T0)
         a.ext(T0, 101, rb=T1)
         a.str_(T0, R_WORD)
@@ -546,64 +596,62 @@ def program():
     a.label("marking_end")
     a.ret()
 
-    scalar_update(a)
-    reciprocal(a)
-    windows(a)
-    return a
-
 
 def q24(value):
     return int(round(value * (1 << 24)))
 
 
 def form_row(a, i):
-    # row i of L^T H in Q24, from L in Q28, with PH as scratch
+    # row i of L^T H in Q24, from L in Q28
     alpha = q24(ALPHA)
     alpha2 = q24(ALPHA ** 2)
     alpha3 = q24(ALPHA ** 3)
-    s0, s1, s2 = PH[0], PH[1], PH[2]
+    s0, s1, s2 = T0, T1, T2
+    k28 = pow2(1 << 4)
+    k24 = ONE
+    lm = {key: mem(address) for key, address in L_WORD.items()}
     if i == 0:
-        a.mov(H[0], K24)
+        a.ldk(H[0], 1 << 24)
         a.ldk(s0, alpha)
-        a.mul(s0, K28)
-        a.msu(L10, K24)
+        a.mul(s0, k28, shift=24)
+        a.msu(lm[1, 0], k24, shift=24)
         a.ext(H[1], 28)
         a.ldk(s1, alpha2)
         a.ldk(s2, -2 * alpha)
-        a.mul(s1, K28, acc=1)
-        a.mac(L10, s2, acc=1)
-        a.mac(L20, K24, acc=1)
+        a.mul(s1, k28, acc=1, shift=24)
+        a.mac(lm[1, 0], s2, acc=1)
+        a.mac(lm[2, 0], k24, acc=1, shift=24)
         a.ext(H[2], 28, acc=1)
         a.ldk(s0, alpha3)
         a.ldk(s1, -3 * alpha2)
         a.ldk(s2, 3 * alpha)
-        a.mul(s0, K28)
-        a.mac(L10, s1)
-        a.mac(L20, s2)
-        a.msu(L30, K24)
+        a.mul(s0, k28, shift=24)
+        a.mac(lm[1, 0], s1)
+        a.mac(lm[2, 0], s2)
+        a.msu(lm[3, 0], k24, shift=24)
         a.ext(H[3], 28)
         a.ldr(H[4], SIGN_WORD)
     elif i == 1:
         a.mov(H[0], ZERO)
         a.ldk(H[1], -(1 << 24))
         a.ldk(s0, -2 * alpha)
-        a.mul(s0, K28)
-        a.mac(L21, K24)
+        a.mul(s0, k28, shift=24)
+        a.mac(lm[2, 1], k24, shift=24)
         a.ext(H[2], 28)
         a.ldk(s1, -3 * alpha2)
         a.ldk(s2, 3 * alpha)
-        a.mul(s1, K28, acc=1)
-        a.mac(L21, s2, acc=1)
-        a.msu(L31, K24, acc=1)
+        a.mul(s1, k28, acc=1, shift=24)
+        a.mac(lm[2, 1], s2, acc=1)
+        a.msu(lm[3, 1], k24, acc=1, shift=24)
         a.ext(H[3], 28, acc=1)
         a.mov(H[4], ZERO)
     elif i == 2:
         a.mov(H[0], ZERO)
         a.mov(H[1], ZERO)
-        a.mov(H[2], K24)
+        a.ldk(H[2], 1 << 24)
         a.ldk(s0, 3 * alpha)
-        a.mul(s0, K28)
-        a.msu(L32, K24)
+        a.mul(s0, k28, shift=24)
+        a.msu(lm[3, 2], k24, shift=24)
         a.ext(H[3], 28)
         a.mov(H[4], ZERO)
     else:
@@ -616,11 +664,13 @@ def form_row(a, i):
 
 def scalar_update(a):
     a.label("update")
+    x = [mem(w) for w in X_WORD]
+    ph = [mem(PH_BASE + j) for j in range(5)]
 
     # innovation, measurement in INNOV
-    a.mul(INNOV, K24)
+    a.mul(INNOV, ONE, shift=24)
     for j in range(5):
-        a.msu(H[j], X[j])
+        a.msu(x[j], H[j])
     a.ext(INNOV, 24)
 
     # P h'
@@ -629,39 +679,37 @@ def scalar_update(a):
         terms = []
         for k in range(5):
             terms.append(("MUL" if k == 0 else "MAC", mem(p_address(j, k)), H[k], 0))
-        items.append((None, terms, ("ext", PH[j], 28, ZERO)))
+        items.append((None, terms, ("extstr", (T0, T1)[j & 1], 28, ZERO, PH_BASE + j)))
     a.chains(items)
 
     # innovation variance
-    a.mul(mem(R_WORD), K28)
+    a.mul(mem(R_WORD), pow2(1 << 4), shift=24)
     for j in range(5):
-        a.mac(H[j], PH[j])
+        a.mac(ph[j], H[j])
     a.call("reciprocal")
 
-    # gain
+    # gain, over h
+    gain = H
     for j in range(0, 5, 2):
-        a.mul(PH[j], RCP_R)
+        a.mul(ph[j], RCP_R)
         if j + 1 < 5:
-            a.mul(PH[j + 1], RCP_R, acc=1)
-        a.ext(T0, 40, rb=RCP_N)
+            a.mul(ph[j + 1], RCP_R, acc=1)
+        a.ext(gain[j], 40, rb=RCP_N)
         if j + 1 < 5:
-            a.ext(T1, 40, rb=RCP_N, acc=1)
-        a.str_(T0, K_BASE + j)
-        if j + 1 < 5:
-            a.str_(T1, K_BASE + j + 1)
+            a.ext(gain[j + 1], 40, rb=RCP_N, acc=1)
 
     # state
     items = []
     for j in range(5):
-        items.append((None, [("MUL", X[j], K28, 0), ("MAC", mem(K_BASE + j), INNOV, 0)],
-                      ("ext", X[j], 28, ZERO)))
+        items.append((None, [("MUL", x[j], pow2(1 << 4), 24), ("MAC", gain[j], INNOV, 0)],
+                      ("extstr", (T0, T1)[j & 1], 28, ZERO, X_WORD[j])))
     a.chains(items)
 
     # covariance
     items = []
     for j in range(5):
         for k in range(j, 5):
-            items.append((("lda", p_address(j, k)), [("MSU", mem(K_BASE + j), PH[k], 8)],
+            items.append((("lda", p_address(j, k)), [("MSU", ph[k], gain[j], 8)],
                           ("sta", p_address(j, k))))
     a.chains(items)
     a.ret()
@@ -673,52 +721,50 @@ def reciprocal(a):
     a.nrm(RCP_N)
     a.ext(RCP_D, 32, rb=RCP_N)
     a.seed(RCP_R, RCP_D)
-    a.ldk(RCP_K, 1 << 15)
     for _ in range(2):
         a.mul(RCP_D, RCP_R)
-        a.mul(RCP_R, RCP_K, shift=16, acc=1)
+        a.mul(RCP_R, pow2(1 << 7), shift=24, acc=1)
         a.ext(RCP_E, 30)
         a.msu(RCP_R, RCP_E, acc=1)
         a.ext(RCP_R, 30, acc=1)
     a.ret()
 
 
-def q32(value):
-    return int(round(value * (1 << 32)))
-
-
 def windows(a):
-    # forward differences of both curves in Q32, rows 0 to 511
+    # forward differences of both curves, rows 0 to 511
     a.label("windows")
+    x = [mem(w) for w in X_WORD]
     beta = 511 / 256
-    a.ldk(PH[0], 130816)
-    a.ldk(PH[1], 261121)
-    a.ldk(PH[2], int(round(beta ** 3 * 65536)))
-    a.ldk(PH[3], -(1 << 24))
-    a.ldk(PH[4], -66912256)
-    a.ldk(T0, -200148736)
-    a.ldk(T1, 1 << 17)
-    a.ldk(T2, 783360)
+    c = C
+    a.ldk(c[0], 130816)
+    a.ldk(c[1], 261121)
+    a.ldk(c[2], int(round(beta ** 3 * 65536)))
+    a.ldk(c[3], -(1 << 24))
+    a.ldk(c[4], -66912256)
+    a.ldk(c[5], -200148736)
+    a.ldk(c[6], 1 << 17)
+    a.ldk(c[7], 783360)
+    a.ldk(c[8], 1 << 24)
     for marking in (0, 1):
         acc = marking
-        a.ldk(H[0], (1 << 15) if marking else -(1 << 15))
-        a.mul(X[0], K16, shift=16, acc=acc)
-        a.mac(X[4], H[0], shift=16, acc=acc)
-        a.mac(X[1], PH[0], shift=16, acc=acc)
-        a.mac(X[2], PH[1], shift=16, acc=acc)
-        a.mac(X[3], PH[2], shift=16, acc=acc)
-        a.mac(K24, K16, shift=16, acc=acc)
+        a.ldk(c[9], (1 << 15) if marking else -(1 << 15))
+        a.mul(x[0], pow2(1 << 8), shift=24, acc=acc)
+        a.mac(x[4], c[9], shift=16, acc=acc)
+        a.mac(x[1], c[0], shift=16, acc=acc)
+        a.mac(x[2], c[1], shift=16, acc=acc)
+        a.mac(x[3], c[2], shift=16, acc=acc)
+        a.mac(c[8], pow2(1 << 8), shift=24, acc=acc)
         a.wpa(4 * marking, acc=acc)
     for marking in (0, 1):
         acc = marking
-        a.mul(X[1], PH[3], acc=acc)
-        a.mac(X[2], PH[4], acc=acc)
-        a.mac(X[3], T0, acc=acc)
+        a.mul(x[1], c[3], acc=acc)
+        a.mac(x[2], c[4], acc=acc)
+        a.mac(x[3], c[5], acc=acc)
         a.wpa(4 * marking + 1, acc=acc)
-    a.mul(X[2], T1)
-    a.mac(X[3], T2)
-    a.ldk(H[1], -1536)
-    a.mul(X[3], H[1], acc=1)
+    a.ldk(c[9], -1536)
+    a.mul(x[2], c[6])
+    a.mac(x[3], c[7])
+    a.mul(x[3], c[9], acc=1)
     for marking in (0, 1):
         a.wpa(4 * marking + 2)
         a.wpa(4 * marking + 3, acc=1)
@@ -748,7 +794,7 @@ def write_rom(path):
     lines = ["// generated by model/kalman_asm.py; do not edit",
              "module ldt_kalman_microcode (",
              "  input  logic [9:0]  address,",
-             "  output logic [31:0] instruction,",
+             "  output logic [%d:0] instruction," % (WIDTH - 1),
              "  input  logic [4:0]  constant_index,",
              "  output logic [31:0] constant",
              ");",
@@ -756,8 +802,8 @@ def write_rom(path):
              "  always_comb begin",
              "    case (address)"]
     for index, word in enumerate(words):
-        lines.append("      10'd%d: instruction = 32'h%08x;" % (index, word))
-    lines.append("      default: instruction = 32'h00000000;")
+        lines.append("      10'd%d: instruction = %d'h%07x;" % (index, WIDTH, word))
+    lines.append("      default: instruction = %d'h0000000;" % WIDTH)
     lines.append("    endcase")
     lines.append("  end")
     lines.append("")
@@ -780,9 +826,9 @@ def listing():
     out = []
     for index, word in enumerate(words):
         f = decode(word)
-        out.append("%4d %-20s %08x %s acc%d rd%d ra%d rb%d sh%d m%d imm%d" % (
+        out.append("%4d %-12s %07x %-4s acc%d rd%d ra%d rb%d imm%d" % (
             index, where.get(index, ""), word, f["op"], f["acc"], f["rd"], f["ra"], f["rb"],
-            f["shift"], f["memory"], f["target"] if f["op"] in ("JMP", "CALL") else f["imm"]))
+            f["target"] if f["op"] in ("JMP", "CALL") else f["imm"]))
     return "\n".join(out)
 
 

@@ -473,9 +473,11 @@ module ldt #(
   logic [5:0]  cov_addr;
   logic [63:0] cov_din;
   logic [63:0] cov_dout;
-  logic         pkt_valid;
-  logic         pkt_ready;
-  logic [191:0] pkt_data;
+  logic        pkt_we;
+  logic [2:0]  pkt_index;
+  logic [31:0] pkt_word;
+  logic        pkt_send;
+  logic        pkt_free;
 
   ldt_kalman_engine u_kalman_engine (
     .clk(clk),
@@ -504,9 +506,11 @@ module ldt #(
     .cov_addr(cov_addr),
     .cov_din(cov_din),
     .cov_dout(cov_dout),
-    .pkt_valid(pkt_valid),
-    .pkt_ready(pkt_ready),
-    .pkt_data(pkt_data),
+    .pkt_we(pkt_we),
+    .pkt_index(pkt_index),
+    .pkt_word(pkt_word),
+    .pkt_send(pkt_send),
+    .pkt_free(pkt_free),
     .ev_left_lost(ev_left_lost),
     .ev_right_lost(ev_right_lost),
     .wt_we(wt_we),
@@ -517,9 +521,11 @@ module ldt #(
   ldt_state_egress u_state_egress (
     .clk(clk),
     .rst_n(core_rst_n),
-    .pkt_valid(pkt_valid),
-    .pkt_ready(pkt_ready),
-    .pkt_data(pkt_data),
+    .pkt_we(pkt_we),
+    .pkt_index(pkt_index),
+    .pkt_word(pkt_word),
+    .pkt_send(pkt_send),
+    .pkt_free(pkt_free),
     .m_st_tdata(m_st_tdata),
     .m_st_tvalid(m_st_tvalid),
     .m_st_tready(m_st_tready),

@@ -25,9 +25,11 @@ module ldt_kalman_engine (
   output logic [5:0]       cov_addr,
   output logic [63:0]      cov_din,
   input  logic [63:0]      cov_dout,
-  output logic             pkt_valid,
-  input  logic             pkt_ready,
-  output logic [191:0]     pkt_data,
+  output logic             pkt_we,
+  output logic [2:0]       pkt_index,
+  output logic [31:0]      pkt_word,
+  output logic             pkt_send,
+  input  logic             pkt_free,
   output logic             ev_left_lost,
   output logic             ev_right_lost,
   output logic             wt_we,
@@ -57,159 +59,190 @@ module ldt_kalman_engine (
   localparam logic [4:0] OP_WPA = 5'd20;
   localparam logic [4:0] OP_WGO = 5'd21;
   localparam logic [4:0] OP_PKW = 5'd22;
-  localparam logic [4:0] OP_PKT = 5'd23;
-  localparam logic [4:0] OP_END = 5'd24;
+  localparam logic [4:0] OP_END = 5'd23;
 
   localparam logic [1:0] KIND_VALUE = 2'd0;
   localparam logic [1:0] KIND_MEMORY = 2'd1;
   localparam logic [1:0] KIND_EXTRACT = 2'd2;
   localparam logic [1:0] KIND_NORMALIZE = 2'd3;
 
-  // shadows
-  logic [31:0] shadow [23];
+  localparam logic [5:0] SHADOW_BASE = 6'd52;
+  localparam int SHADOW_WORDS = 12;
+
+  // settings copy into the memory, two to a word, in the cycles after cfg_load
   logic [6:0]  window_half;
+  logic        copying;
+  logic [3:0]  copy_count;
+  logic [31:0] setting [24];
+  logic [63:0] copy_word;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      setting[i] = cfg_kalman[i];
+    end
+    setting[16] = {16'd0, cfg_speed};
+    setting[17] = {{16{cfg_yaw_rate[15]}}, cfg_yaw_rate};
+    setting[18] = cfg_init_offset;
+    setting[19] = cfg_init_heading;
+    setting[20] = cfg_init_curvature;
+    setting[21] = cfg_init_curv_rate;
+    setting[22] = cfg_init_width;
+    setting[23] = '0;
+    copy_word = {setting[2 * copy_count], setting[2 * copy_count + 1]};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 23; i++) begin
-        shadow[i] <= '0;
-      end
       window_half <= 7'd32;
+      copying <= 1'b0;
+      copy_count <= '0;
+    end else if (mbist_active) begin
+      copying <= 1'b0;
+      copy_count <= '0;
     end else if (cfg_load) begin
-      for (int i = 0; i < 16; i++) begin
-        shadow[i] <= cfg_kalman[i];
-      end
-      shadow[16] <= {16'd0, cfg_speed};
-      shadow[17] <= {{16{cfg_yaw_rate[15]}}, cfg_yaw_rate};
-      shadow[18] <= cfg_init_offset;
-      shadow[19] <= cfg_init_heading;
-      shadow[20] <= cfg_init_curvature;
-      shadow[21] <= cfg_init_curv_rate;
-      shadow[22] <= cfg_init_width;
       window_half <= cfg_window_half;
+      copying <= 1'b1;
+      copy_count <= '0;
+    end else if (copying) begin
+      copy_count <= copy_count + 4'd1;
+      if (copy_count == 4'(SHADOW_WORDS - 1)) begin
+        copying <= 1'b0;
+      end
     end
   end
 
   // sequencer state
   logic        running;
+  logic        start_pending;
   logic        init_form;
   logic        short_frame;
   logic [9:0]  pc;
-  logic [31:0] ir;
+  logic [25:0] ir;
   logic        ir_valid;
+  logic        second_pass;
   logic [9:0]  stack [4];
   logic [1:0]  stack_pointer;
   logic        marking;
   logic [1:0]  lost;
   logic        diverged;
   logic [15:0] frame_count;
-  logic [31:0] rom_word;
+  logic [25:0] rom_word;
   logic [31:0] constant;
+  logic [4:0]  constant_index;
 
   ldt_kalman_microcode u_microcode (
     .address(pc),
     .instruction(rom_word),
-    .constant_index(ir[4:0]),
+    .constant_index(constant_index),
     .constant(constant)
   );
 
   // instruction fields
   logic [4:0] op;
   logic       acc;
-  logic [4:0] rd;
-  logic [4:0] ra;
-  logic [4:0] rb;
-  logic [1:0] product_shift;
-  logic       memory_operand;
+  logic [3:0] rd;
+  logic [3:0] ra;
+  logic [3:0] rb;
   logic [7:0] imm;
   logic [9:0] target;
+  logic       memory_operand;
+  logic       power_operand;
+  logic [1:0] product_shift;
 
-  assign op = ir[31:27];
-  assign acc = ir[26];
-  assign rd = ir[25:21];
-  assign ra = ir[20:16];
-  assign rb = ir[15:11];
-  assign product_shift = ir[10:9];
-  assign memory_operand = ir[8];
+  assign op = ir[25:21];
+  assign acc = ir[20];
+  assign rd = ir[19:16];
+  assign ra = ir[15:12];
+  assign rb = ir[11:8];
   assign imm = ir[7:0];
   assign target = ir[9:0];
+  assign memory_operand = rd[3];
+  assign power_operand = rd[2];
+  assign product_shift = rd[1:0];
 
   logic is_product;
   logic uses_ra;
   logic uses_rb;
-  logic reads_acc;
+  logic reads_acc_now;
+  logic reads_acc_late;
   logic loads_acc;
   logic writes_register;
 
   assign is_product = (op == OP_MUL) | (op == OP_MAC) | (op == OP_MSU);
-  assign uses_ra = (is_product & ~memory_operand) | (op == OP_STR) | (op == OP_SEED) | (op == OP_MOV) | (op == OP_CHK) | (op == OP_PKW);
-  assign uses_rb = is_product | (op == OP_EXT) | (op == OP_CHK);
-  assign reads_acc = (op == OP_EXT) | (op == OP_NRM) | (op == OP_STA) | (op == OP_WPA);
+  assign uses_ra = (is_product & ~memory_operand) | (op == OP_STR) | (op == OP_SEED) | (op == OP_MOV) | (op == OP_CHK);
+  assign uses_rb = (is_product & ~power_operand) | (op == OP_EXT) | (op == OP_CHK);
+  assign reads_acc_now = (op == OP_STA) | (op == OP_WPA);
+  assign reads_acc_late = (op == OP_EXT) | (op == OP_NRM);
   assign loads_acc = (op == OP_LDA) | (op == OP_ACC);
   assign writes_register = (op == OP_EXT) | (op == OP_NRM) | (op == OP_SEED) | (op == OP_LDK) | (op == OP_MOV) | (op == OP_LDR);
 
   // register file, register 0 reads as zero
-  logic [31:0] registers [1:31];
+  logic [31:0] registers [1:15];
   logic [31:0] ra_value;
   logic [31:0] rb_value;
 
-  assign ra_value = (ra == 5'd0) ? 32'd0 : registers[ra];
-  assign rb_value = (rb == 5'd0) ? 32'd0 : registers[rb];
+  assign ra_value = (ra == 4'd0) ? 32'd0 : registers[ra];
+  assign rb_value = (rb == 4'd0) ? 32'd0 : registers[rb];
 
   // pipeline tags
-  logic       write1_valid;
-  logic [4:0] write1_rd;
-  logic [1:0] write1_kind;
-  logic       write1_acc;
-  logic [6:0] write1_shift;
+  logic        write1_valid;
+  logic [3:0]  write1_rd;
+  logic [1:0]  write1_kind;
+  logic        write1_acc;
+  logic        write1_lower;
+  logic [6:0]  write1_shift;
   logic [31:0] write1_value;
-  logic       write2_valid;
-  logic [4:0] write2_rd;
-  logic [1:0] write2_kind;
-  logic [31:0] write2_value;
-  logic [32:0] write2_window;
-  logic [5:0] write2_sign_bits;
-  logic [6:0] write2_shift;
-  logic       write2_negative;
+  logic        write2_valid;
+  logic [3:0]  write2_rd;
+  logic [1:0]  write2_kind;
+  logic [32:0] write2_data;
+  logic [5:0]  write2_sign_bits;
+  logic [6:0]  write2_shift;
+  logic        write2_negative;
 
-  logic [4:0] product_valid;
-  logic [4:0] product_acc;
-  logic [1:0] product_op [5];
-  logic [1:0] product_shifts [5];
-  logic       product_memory;
-  logic [1:0] load_valid;
-  logic [1:0] load_acc;
-  logic       load_port;
+  // product stages: operands, multiplier input, tree, product
+  logic [3:0]  product_valid;
+  logic [3:0]  product_acc;
+  logic [1:0]  product_op [4];
+  logic [2:0]  product_shifts [4];
+  logic        operand_memory;
+  logic        operand_pass;
+  logic [1:0]  load_valid;
+  logic [1:0]  load_acc;
+  logic        load_port;
 
   logic [63:0] accumulator [2];
   logic [31:0] operand_a;
   logic [31:0] operand_b;
-  logic [31:0] operand_a_aligned;
-  logic [31:0] operand_b_aligned;
-  logic [63:0] product;
+  logic [31:0] multiplier_a;
+  logic [16:0] multiplier_b;
+  logic [47:0] product;
   logic [63:0] load_data;
 
   // hazards
   logic register_busy_a;
   logic register_busy_b;
-  logic [1:0] acc_busy;
+  logic [1:0] acc_busy_early;
+  logic [1:0] acc_busy_late;
   logic writer_busy;
   logic quiet;
   logic can_issue;
   logic issue;
+  logic needs_second_pass;
+  logic advance;
 
   assign register_busy_a = (write1_valid & (write1_rd == ra)) | (write2_valid & (write2_rd == ra));
   assign register_busy_b = (write1_valid & (write1_rd == rb)) | (write2_valid & (write2_rd == rb));
 
+  // a late reader takes the accumulator in the cycle after issue
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      acc_busy[x] = 1'b0;
-      for (int s = 0; s < 5; s++) begin
-        acc_busy[x] = acc_busy[x] | (product_valid[s] & (product_acc[s] == x[0]));
+      acc_busy_early[x] = 1'b0;
+      for (int s = 0; s < 3; s++) begin
+        acc_busy_early[x] = acc_busy_early[x] | (product_valid[s] & (product_acc[s] == x[0]));
       end
-      for (int s = 0; s < 2; s++) begin
-        acc_busy[x] = acc_busy[x] | (load_valid[s] & (load_acc[s] == x[0]));
-      end
+      acc_busy_early[x] = acc_busy_early[x] | (load_valid[0] & (load_acc[0] == x[0]));
+      acc_busy_late[x] = acc_busy_early[x] | (product_valid[3] & (product_acc[3] == x[0])) | (load_valid[1] & (load_acc[1] == x[0]));
     end
   end
 
@@ -217,27 +250,34 @@ module ldt_kalman_engine (
 
   always_comb begin
     can_issue = 1'b1;
-    if (uses_ra & (ra != 5'd0) & register_busy_a) begin
+    if (uses_ra & (ra != 4'd0) & register_busy_a) begin
       can_issue = 1'b0;
     end
-    if (uses_rb & (rb != 5'd0) & register_busy_b) begin
+    if (uses_rb & (rb != 4'd0) & register_busy_b) begin
       can_issue = 1'b0;
     end
-    if ((reads_acc | loads_acc) & acc_busy[acc]) begin
+    if ((reads_acc_late | loads_acc) & acc_busy_early[acc]) begin
       can_issue = 1'b0;
     end
-    if (((op == OP_PKW) | (op == OP_PKT)) & pkt_valid) begin
+    if (reads_acc_now & acc_busy_late[acc]) begin
+      can_issue = 1'b0;
+    end
+    if ((op == OP_PKW) & ~pkt_free) begin
       can_issue = 1'b0;
     end
     if (((op == OP_WPA) | (op == OP_WGO)) & writer_busy) begin
       can_issue = 1'b0;
     end
-    if ((op == OP_END) & (writer_busy | pkt_valid | ~quiet)) begin
+    if ((op == OP_END) & (writer_busy | pkt_we | pkt_send | ~quiet)) begin
       can_issue = 1'b0;
     end
   end
 
   assign issue = running & ir_valid & can_issue;
+
+  // the upper half of b is multiplied in a second pass unless it is only sign
+  assign needs_second_pass = is_product & ~power_operand & ~second_pass & (rb_value[31:15] != {17{rb_value[31]}});
+  assign advance = issue & ~needs_second_pass;
 
   // jumps
   logic taken;
@@ -261,11 +301,13 @@ module ldt_kalman_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+      start_pending <= 1'b0;
       init_form <= 1'b0;
       short_frame <= 1'b0;
       pc <= '0;
       ir <= '0;
       ir_valid <= 1'b0;
+      second_pass <= 1'b0;
       stack_pointer <= '0;
       for (int i = 0; i < 4; i++) begin
         stack[i] <= '0;
@@ -276,7 +318,9 @@ module ldt_kalman_engine (
       kal_done <= 1'b0;
     end else if (mbist_active) begin
       running <= 1'b0;
+      start_pending <= 1'b0;
       ir_valid <= 1'b0;
+      second_pass <= 1'b0;
       stack_pointer <= '0;
       marking <= 1'b0;
       lost <= '0;
@@ -285,14 +329,21 @@ module ldt_kalman_engine (
     end else begin
       kal_done <= 1'b0;
       if (kal_start & ~running) begin
-        running <= 1'b1;
+        start_pending <= 1'b1;
         init_form <= kal_init;
         short_frame <= frame_short;
+      end
+      if (start_pending & ~copying & ~cfg_load) begin
+        start_pending <= 1'b0;
+        running <= 1'b1;
         pc <= '0;
         ir_valid <= 1'b0;
+        second_pass <= 1'b0;
         stack_pointer <= '0;
       end else if (running) begin
-        if (issue & taken) begin
+        if (issue & needs_second_pass) begin
+          second_pass <= 1'b1;
+        end else if (issue & taken) begin
           ir_valid <= 1'b0;
           if (op == OP_RET) begin
             pc <= stack[stack_pointer - 2'd1];
@@ -311,6 +362,7 @@ module ldt_kalman_engine (
         end else if (issue | ~ir_valid) begin
           ir <= rom_word;
           ir_valid <= 1'b1;
+          second_pass <= 1'b0;
           pc <= pc + 10'd1;
         end
       end
@@ -331,7 +383,7 @@ module ldt_kalman_engine (
     end
   end
 
-  assign kal_busy = running;
+  assign kal_busy = running | start_pending;
 
   // shift amount of an extract, imm - rb clamped to -32 to 63
   logic signed [10:0] shift_difference;
@@ -361,19 +413,14 @@ module ldt_kalman_engine (
     .seed(seed)
   );
 
+  assign constant_index = imm[4:0];
+
   always_comb begin
-    issue_value = ra_value;
-    if (op == OP_SEED) begin
-      issue_value = seed;
-    end else if (op == OP_LDK) begin
-      if (imm[5]) begin
-        issue_value = constant;
-      end else if (imm[4:0] < 5'd23) begin
-        issue_value = shadow[imm[4:0]];
-      end else begin
-        issue_value = '0;
-      end
-    end
+    case (op)
+      OP_SEED: issue_value = seed;
+      OP_LDK: issue_value = constant;
+      default: issue_value = ra_value;
+    endcase
   end
 
   // register write pipeline, two stages for every writer
@@ -427,13 +474,13 @@ module ldt_kalman_engine (
       write1_rd <= '0;
       write1_kind <= '0;
       write1_acc <= 1'b0;
+      write1_lower <= 1'b0;
       write1_shift <= '0;
       write1_value <= '0;
       write2_valid <= 1'b0;
       write2_rd <= '0;
       write2_kind <= '0;
-      write2_value <= '0;
-      write2_window <= '0;
+      write2_data <= '0;
       write2_sign_bits <= '0;
       write2_shift <= '0;
       write2_negative <= 1'b0;
@@ -441,9 +488,10 @@ module ldt_kalman_engine (
       write1_valid <= 1'b0;
       write2_valid <= 1'b0;
     end else begin
-      write1_valid <= issue & writes_register & (rd != 5'd0);
+      write1_valid <= advance & writes_register & (rd != 4'd0);
       write1_rd <= rd;
       write1_acc <= acc;
+      write1_lower <= imm[6];
       write1_shift <= extract_shift;
       write1_value <= issue_value;
       case (op)
@@ -455,8 +503,11 @@ module ldt_kalman_engine (
       write2_valid <= write1_valid;
       write2_rd <= write1_rd;
       write2_kind <= write1_kind;
-      write2_value <= (write1_kind == KIND_MEMORY) ? cov_dout[63:32] : write1_value;
-      write2_window <= extract_window;
+      case (write1_kind)
+        KIND_EXTRACT: write2_data <= extract_window;
+        KIND_MEMORY: write2_data <= {write1_lower ? cov_dout[31:0] : cov_dout[63:32], 1'b0};
+        default: write2_data <= {write1_value, 1'b0};
+      endcase
       write2_sign_bits <= sign_bits;
       write2_shift <= write1_shift;
       write2_negative <= extract_source[63];
@@ -469,7 +520,7 @@ module ldt_kalman_engine (
   logic [31:0] extracted;
   logic [31:0] write_data;
 
-  assign rounded = write2_window[32:1] + {31'd0, write2_window[0]};
+  assign rounded = write2_data[32:1] + {31'd0, write2_data[0]};
   assign fits = ($signed({2'b00, write2_sign_bits}) + $signed({write2_shift[6], write2_shift})) >= 8'sd32;
 
   always_comb begin
@@ -483,13 +534,13 @@ module ldt_kalman_engine (
     case (write2_kind)
       KIND_EXTRACT: write_data = extracted;
       KIND_NORMALIZE: write_data = {26'd0, write2_sign_bits};
-      default: write_data = write2_value;
+      default: write_data = write2_data[32:1];
     endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 1; i < 32; i++) begin
+      for (int i = 1; i < 16; i++) begin
         registers[i] <= '0;
       end
     end else if (write2_valid) begin
@@ -497,23 +548,47 @@ module ldt_kalman_engine (
     end
   end
 
-  // memory port, accessed at issue
+  // memory port, the settings copy has it while the sequencer is idle
+  logic memory_access;
+
+  assign memory_access = (op == OP_LDA) | (op == OP_STA) | (op == OP_LDR) | (op == OP_STR) | (op == OP_PKW) | (is_product & memory_operand & ~second_pass);
+
   always_comb begin
-    cov_men = issue & ((op == OP_LDA) | (op == OP_STA) | (op == OP_LDR) | (op == OP_STR) | (is_product & memory_operand));
-    cov_wen = issue & ((op == OP_STA) | (op == OP_STR));
-    cov_ren = issue & ((op == OP_LDA) | (op == OP_LDR) | (is_product & memory_operand));
-    cov_addr = imm[5:0];
-    cov_din = (op == OP_STA) ? accumulator[acc] : {ra_value, 32'd0};
+    if (copying) begin
+      cov_men = 1'b1;
+      cov_wen = 1'b1;
+      cov_ren = 1'b0;
+      cov_addr = SHADOW_BASE + 6'(copy_count);
+      cov_din = copy_word;
+    end else begin
+      cov_men = issue & memory_access;
+      cov_wen = issue & ((op == OP_STA) | (op == OP_STR));
+      cov_ren = issue & memory_access & (op != OP_STA) & (op != OP_STR);
+      cov_addr = imm[5:0];
+      cov_din = (op == OP_STA) ? accumulator[acc] : {ra_value, 32'd0};
+    end
   end
 
   assign acc_sel = {marking, imm[3:0]};
 
-  // multiply pipeline: operands, three multiplier stages, accumulate
+  // b operands that are powers of two
+  logic [31:0] power_value;
+
+  always_comb begin
+    case (rb[1:0])
+      2'd0: power_value = 32'd1;
+      2'd1: power_value = 32'd16;
+      2'd2: power_value = 32'd128;
+      default: power_value = 32'd256;
+    endcase
+  end
+
+  // multiply pipeline: operands, multiplier input, tree, product, accumulate
   ldt_multiplier u_multiplier (
     .clk(clk),
     .rst_n(rst_n),
-    .a(operand_a_aligned),
-    .b(operand_b_aligned),
+    .a(multiplier_a),
+    .b(multiplier_b),
     .product(product)
   );
 
@@ -521,15 +596,16 @@ module ldt_kalman_engine (
     if (!rst_n) begin
       product_valid <= '0;
       product_acc <= '0;
-      product_memory <= 1'b0;
-      for (int s = 0; s < 5; s++) begin
+      for (int s = 0; s < 4; s++) begin
         product_op[s] <= '0;
         product_shifts[s] <= '0;
       end
+      operand_memory <= 1'b0;
+      operand_pass <= 1'b0;
       operand_a <= '0;
       operand_b <= '0;
-      operand_a_aligned <= '0;
-      operand_b_aligned <= '0;
+      multiplier_a <= '0;
+      multiplier_b <= '0;
       load_valid <= '0;
       load_acc <= '0;
       load_port <= 1'b0;
@@ -538,19 +614,25 @@ module ldt_kalman_engine (
       product_valid <= '0;
       load_valid <= '0;
     end else begin
-      product_valid <= {product_valid[3:0], issue & is_product};
-      product_acc <= {product_acc[3:0], acc};
-      product_op[0] <= op[1:0];
-      product_shifts[0] <= product_shift;
-      for (int s = 1; s < 5; s++) begin
+      product_valid <= {product_valid[2:0], issue & is_product};
+      product_acc <= {product_acc[2:0], acc};
+      // the second pass adds its partial product 16 bits up
+      product_op[0] <= second_pass ? ((op == OP_MSU) ? 2'd3 : 2'd2) : op[1:0];
+      product_shifts[0] <= {1'b0, product_shift} + {second_pass, 1'b0};
+      for (int s = 1; s < 4; s++) begin
         product_op[s] <= product_op[s - 1];
         product_shifts[s] <= product_shifts[s - 1];
       end
-      product_memory <= memory_operand;
+      operand_memory <= memory_operand;
+      operand_pass <= second_pass;
       operand_a <= ra_value;
-      operand_b <= rb_value;
-      operand_a_aligned <= product_memory ? cov_dout[63:32] : operand_a;
-      operand_b_aligned <= operand_b;
+      operand_b <= power_operand ? power_value : rb_value;
+      if (!operand_pass) begin
+        multiplier_a <= operand_memory ? cov_dout[63:32] : operand_a;
+        multiplier_b <= {operand_b[15:0], 1'b0};
+      end else begin
+        multiplier_b <= operand_b[31:15];
+      end
       load_valid <= {load_valid[0], issue & loads_acc};
       load_acc <= {load_acc[0], acc};
       load_port <= (op == OP_ACC);
@@ -558,15 +640,45 @@ module ldt_kalman_engine (
     end
   end
 
+  // sklansky prefix adder, so that wide sums do not map to a ripple carry
+  function automatic logic [63:0] prefix_sum(input logic [63:0] x, input logic [63:0] y, input logic carry_in);
+    logic [63:0] propagate;
+    logic [63:0] group_generate;
+    logic [63:0] group_propagate;
+    propagate = x ^ y;
+    group_generate = x & y;
+    group_propagate = propagate;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[((i >> level) << level) - 1]);
+          group_propagate[i] = group_propagate[i] & group_propagate[((i >> level) << level) - 1];
+        end
+      end
+    end
+    return propagate ^ {group_generate[62:0], carry_in};
+  endfunction
+
+  // accumulate, one adder for both accumulators
   logic [63:0] shifted_product;
+  logic        target_acc;
+  logic [63:0] addend;
+  logic [63:0] base;
+  logic [63:0] total;
 
   always_comb begin
-    case (product_shifts[4])
-      2'd0: shifted_product = product;
-      2'd1: shifted_product = {product[55:0], 8'd0};
-      2'd2: shifted_product = {product[47:0], 16'd0};
-      default: shifted_product = {product[39:0], 24'd0};
+    case (product_shifts[3])
+      3'd0: shifted_product = {{16{product[47]}}, product};
+      3'd1: shifted_product = {{8{product[47]}}, product, 8'd0};
+      3'd2: shifted_product = {product, 16'd0};
+      3'd3: shifted_product = {product[39:0], 24'd0};
+      default: shifted_product = {product[31:0], 32'd0};
     endcase
+    target_acc = product_acc[3];
+    base = (product_op[3] == 2'd1) ? 64'd0 : accumulator[target_acc];
+    addend = (product_op[3] == 2'd3) ? ~shifted_product : shifted_product;
+    total = prefix_sum(base, addend, product_op[3] == 2'd3);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -577,53 +689,47 @@ module ldt_kalman_engine (
       for (int x = 0; x < 2; x++) begin
         if (load_valid[1] & (load_acc[1] == x[0])) begin
           accumulator[x] <= load_data;
-        end else if (product_valid[4] & (product_acc[4] == x[0])) begin
-          case (product_op[4])
-            2'd1: accumulator[x] <= shifted_product;
-            2'd2: accumulator[x] <= accumulator[x] + shifted_product;
-            default: accumulator[x] <= accumulator[x] - shifted_product;
-          endcase
+        end else if (product_valid[3] & (target_acc == x[0])) begin
+          accumulator[x] <= total;
         end
       end
     end
   end
 
-  // state packet
+  // state packet, one word a cycle into the egress buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pkt_valid <= 1'b0;
-      pkt_data <= '0;
+      pkt_we <= 1'b0;
+      pkt_index <= '0;
+      pkt_send <= 1'b0;
       frame_count <= '0;
       ev_left_lost <= 1'b0;
       ev_right_lost <= 1'b0;
     end else if (mbist_active) begin
-      if (pkt_valid & pkt_ready) begin
-        pkt_valid <= 1'b0;
-      end
+      pkt_we <= 1'b0;
+      pkt_send <= 1'b0;
       frame_count <= '0;
       ev_left_lost <= 1'b0;
       ev_right_lost <= 1'b0;
     end else begin
-      ev_left_lost <= 1'b0;
-      ev_right_lost <= 1'b0;
-      if (pkt_valid & pkt_ready) begin
-        pkt_valid <= 1'b0;
+      pkt_we <= issue & (op == OP_PKW);
+      pkt_send <= pkt_we & (pkt_index == 3'd5);
+      ev_left_lost <= pkt_we & (pkt_index == 3'd5) & lost[0];
+      ev_right_lost <= pkt_we & (pkt_index == 3'd5) & lost[1];
+      if (issue & (op == OP_PKW)) begin
+        pkt_index <= rd[2:0];
       end
       if (kal_start & kal_init & ~running) begin
         frame_count <= '0;
       end
-      if (issue & (op == OP_PKW)) begin
-        pkt_data[32 * imm[2:0] +: 32] <= ra_value;
-      end
-      if (issue & (op == OP_PKT)) begin
-        pkt_data[31:0] <= {13'd0, lost[1], lost[0], short_frame, frame_count + 16'd1};
+      if (issue & (op == OP_PKW) & (rd[2:0] == 3'd0)) begin
         frame_count <= frame_count + 16'd1;
-        pkt_valid <= 1'b1;
-        ev_left_lost <= lost[0];
-        ev_right_lost <= lost[1];
       end
     end
   end
+
+  // the header word is formed when it is written, a state word comes from the memory
+  assign pkt_word = (pkt_index == 3'd0) ? {13'd0, lost[1], lost[0], short_frame, frame_count} : cov_dout[63:32];
 
   // window writer
   ldt_window_writer u_window_writer (
@@ -633,7 +739,7 @@ module ldt_kalman_engine (
     .window_half(window_half),
     .param_we(issue & (op == OP_WPA)),
     .param_index(imm[2:0]),
-    .param_data(accumulator[acc][63:16]),
+    .param_data(accumulator[acc][59:20]),
     .start(issue & (op == OP_WGO)),
     .busy(writer_busy),
     .wt_we(wt_we),

@@ -84,6 +84,8 @@ module ldt_mbist (
     end
   end
 
+  // until the synchronizers have filled after rst_n, the request is taken as
+  // already served, so a reset alone never starts a run
   assign primed = warmup[2];
   assign new_request = primed && (request_late != request_seen);
   assign start = new_request && select_sync;
@@ -115,6 +117,7 @@ module ldt_mbist (
       request_seen <= request_late;
       mbist_acknowledge <= request_late;
     end else if (start) begin
+      // the acknowledge differs from the request while a run is open
       request_seen <= request_late;
       mbist_acknowledge <= !request_late;
       mbist_active <= 1'b1;

@@ -133,7 +133,7 @@ module ldt_scorer_array #(
     end
   end
 
-  assign first_position = col_base + 11'(col_index) * 11'sd32 - 11'sd24 + (phase ? 11'(LANES) : 11'sd0) + 11'(half_width);
+  assign first_position = col_base - 11'sd24 + (phase ? 11'(LANES) : 11'sd0) + 11'(half_width);
 
   logic        valid1;
   logic        pass1;

@@ -1,9 +1,11 @@
 module ldt_state_egress (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         pkt_valid,
-  output logic         pkt_ready,
-  input  logic [191:0] pkt_data,
+  input  logic         pkt_we,
+  input  logic [2:0]   pkt_index,
+  input  logic [31:0]  pkt_word,
+  input  logic         pkt_send,
+  output logic         pkt_free,
   output logic [31:0]  m_st_tdata,
   output logic         m_st_tvalid,
   input  logic         m_st_tready,
@@ -12,25 +14,32 @@ module ldt_state_egress (
 );
 
   logic [5:0][31:0] packet;
-  logic [2:0] word;
-  logic sending;
+  logic [2:0]       word;
+  logic             sending;
 
-  assign pkt_ready = !sending;
+  assign pkt_free = !sending;
   assign m_st_tvalid = sending;
   assign m_st_tdata = packet[word];
   assign m_st_tlast = (word == 3'd5);
+  assign state_last = packet[5:1];
 
-  // the packet is sent from its own copy, so a clear of the Kalman engine
-  // in mid-packet cannot drop tvalid
+  // packet buffer, written word by word while the egress is free
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet <= '0;
+    end else if (pkt_we && !sending) begin
+      packet[pkt_index] <= pkt_word;
+    end
+  end
+
+  // the packet leaves from the buffer, so a clear of the Kalman engine in
+  // mid-packet cannot drop tvalid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       word <= 3'd0;
       sending <= 1'b0;
-      state_last <= '0;
     end else if (!sending) begin
-      if (pkt_valid) begin
-        packet <= pkt_data;
+      if (pkt_send) begin
         word <= 3'd0;
         sending <= 1'b1;
       end
@@ -38,7 +47,6 @@ module ldt_state_egress (
       if (word == 3'd5) begin
         sending <= 1'b0;
         word <= 3'd0;
-        state_last <= packet[5:1];
       end else begin
         word <= word + 3'd1;
       end

@@ -1,4 +1,4 @@
-ROOT := $(abspath ../../..)
+ROOT ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit/kalman
 RTL := $(addprefix $(ROOT)/rtl/, ldt_kalman_engine.sv ldt_kalman_microcode.sv ldt_multiplier.sv \
 	ldt_reciprocal.sv ldt_window_writer.sv)

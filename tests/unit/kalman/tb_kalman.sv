@@ -30,9 +30,11 @@ module tb_kalman;
   logic [5:0] cov_addr;
   logic [63:0] cov_din;
   logic [63:0] cov_dout;
-  logic pkt_valid;
-  logic pkt_ready = 1'b1;
-  logic [191:0] pkt_data;
+  logic pkt_we;
+  logic [2:0] pkt_index;
+  logic [31:0] pkt_word;
+  logic pkt_send;
+  logic pkt_free;
   logic ev_left_lost;
   logic ev_right_lost;
   logic wt_we;
@@ -68,9 +70,11 @@ module tb_kalman;
     .cov_addr(cov_addr),
     .cov_din(cov_din),
     .cov_dout(cov_dout),
-    .pkt_valid(pkt_valid),
-    .pkt_ready(pkt_ready),
-    .pkt_data(pkt_data),
+    .pkt_we(pkt_we),
+    .pkt_index(pkt_index),
+    .pkt_word(pkt_word),
+    .pkt_send(pkt_send),
+    .pkt_free(pkt_free),
     .ev_left_lost(ev_left_lost),
     .ev_right_lost(ev_right_lost),
     .wt_we(wt_we),
@@ -97,10 +101,20 @@ module tb_kalman;
     acc_data <= items[acc_sel];
   end
 
+  // egress stand-in: a six-word buffer that drains for 12 cycles after pkt_send
+  logic [31:0] buffer [6];
+  logic [5:0] buffer_written;
+  logic [31:0] packet [6];
+  int drain = 0;
+  bit hold_free = 1'b0;
+  int early_writes = 0;
+  int double_writes = 0;
+
+  assign pkt_free = (drain == 0) & ~hold_free;
+
   // observed loop results
   logic [31:0] table_word [512];
   int table_writes [512];
-  logic [191:0] packet;
   int packets;
   int left_events;
   int right_events;
@@ -110,9 +124,27 @@ module tb_kalman;
       table_word[wt_addr] <= wt_data;
       table_writes[wt_addr] <= table_writes[wt_addr] + 1;
     end
-    if (pkt_valid & pkt_ready) begin
-      packet <= pkt_data;
+    if (drain > 0) begin
+      drain <= drain - 1;
+    end
+    if (pkt_we) begin
+      if (!pkt_free) begin
+        early_writes <= early_writes + 1;
+      end
+      if (buffer_written[pkt_index]) begin
+        double_writes <= double_writes + 1;
+      end
+      buffer[pkt_index] <= pkt_word;
+      buffer_written[pkt_index] <= 1'b1;
+    end
+    if (pkt_send) begin
+      if (buffer_written != 6'h3F || pkt_we) begin
+        early_writes <= early_writes + 1;
+      end
+      packet <= buffer;
+      buffer_written <= '0;
       packets <= packets + 1;
+      drain <= 12;
     end
     if (ev_left_lost) begin
       left_events <= left_events + 1;
@@ -140,6 +172,7 @@ module tb_kalman;
   endtask
 
   initial begin
+    buffer_written = '0;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "vectors.hex";
     end
@@ -184,7 +217,7 @@ module tb_kalman;
       kal_init = vectors[base][0];
       frame_short = vectors[base + 1][0];
       if ((flags & STALL_PACKET) != 0) begin
-        pkt_ready = 1'b0;
+        hold_free = 1'b1;
       end
       @(negedge clk);
       kal_start = 1'b0;
@@ -212,7 +245,8 @@ module tb_kalman;
         cycles++;
         if ((flags & STALL_PACKET) != 0 && cycles == 6000) begin
           check("busy while the packet is held", 0, 64'(kal_busy), 64'd1);
-          pkt_ready = 1'b1;
+          check("packet words while held", 0, 64'(buffer_written), 64'd0);
+          hold_free = 1'b0;
         end
         if (cycles > 20000) begin
           $fatal(1, "loop %0d does not end", loops);
@@ -230,13 +264,14 @@ module tb_kalman;
       end else begin
         check("packets", 0, 64'(packets), 64'd1);
         for (int w = 0; w < 6; w++) begin
-          check("packet word", w, 64'(packet[32 * w +: 32]), vectors[base + 3 + PORTS + 32 + w]);
+          check("packet word", w, 64'(packet[w]), vectors[base + 3 + PORTS + 32 + w]);
         end
         check("left lost event", 0, 64'(left_events), vectors[base + 3 + PORTS + 32 + 6]);
         check("right lost event", 0, 64'(right_events), vectors[base + 3 + PORTS + 32 + 7]);
       end
     end
 
+    check("packet words written while the buffer was full or twice", 0, 64'(early_writes + double_writes), 64'd0);
     if (errors != 0) begin
       $fatal(1, "FAIL %0d mismatches", errors);
     end
