@@ -234,25 +234,28 @@ itself from the case file, as described in "Test frames", compares every
 state packet with the model's and reads the expected registers at the end.
 Verilator builds it with ``--binary --timing`` and runs it from the
 repository root, once for each run below. Each run ends with ``BENCH PASS``,
-or with ``BENCH FAIL`` after the first error lines, which give the time, the
-``clk`` cycle, the expected and the received value.
+or with ``BENCH FAIL`` after at most 20 error lines, which give the time,
+the ``clk`` cycle, the expected and the received value. Lines that begin
+with the time and ``clk`` cycle name the step that the run has reached.
 
 Clocks and drivers
 ~~~~~~~~~~~~~~~~~~
 
 ``clk`` has the period of the ``+period_ns`` plusarg (8.695 ns).
 ``axi_clk`` is ``clk`` divided by two, its rising edges 0.25 ns after every
-other rising edge of ``clk``, which is within the divider delay of 0 to
+other rising edge of ``clk``, which lies within the divider delay of 0 to
 0.5 ns that the integration allows. ``jtag_tck`` runs freely at 50 ns with
 no relation to ``clk``. Inputs change 1 ns after the edge that samples them
-(TMS and TDI after the falling edge of TCK), and outputs are sampled on the
-opposite edge, so no result depends on the order of events in a time step.
-``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+(TMS and TDI 1 ns after the falling edge of TCK), and outputs are sampled on
+the opposite edge, so no result depends on the order of events in a time
+step. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
-One process drives each interface, so requests from several threads of a
-run queue up rather than collide: the pixel source, the write and the read
-channel of the AXI4-Lite master (which can start in the same cycle), and
-the TAP driver. ``jtag_tdo`` carries a pull-up, as the chip's pad does.
+One process drives each interface, so that requests from several threads
+of a run queue up rather than collide: the pixel source, the write and the
+read channel of the AXI4-Lite master (which can start in the same cycle),
+and the TAP driver. The AXI4-Lite master is reset with ``axi_rst_n`` and
+drops a transfer that the reset cuts. ``jtag_tdo`` carries a pull-up, as
+the chip's pad does.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -264,16 +267,18 @@ Checks in every run
   ``m_st_tlast`` unchanged, until its handshake. The same holds for
   ``s_axil_rvalid`` with ``s_axil_rdata`` and for ``s_axil_bvalid``.
   Every response is OKAY.
-* While ``rst_n`` is low and for the two ``clk`` edges of its synchronizer
-  after it rises, ``s_pix_tready`` and ``m_st_tvalid`` are low. From the
-  second ``axi_clk`` edge after ``axi_rst_n`` falls to the second after it
-  rises, every AXI4-Lite ready and valid output is low.
-* ``jtag_tdo`` and ``jtag_tdo_en`` change only at a falling edge of TCK (or
-  at ``jtag_trst_n``). At each falling edge ``jtag_tdo_en`` is high exactly
-  in Shift-IR and Shift-DR, as a TAP state machine in the bench follows
-  them, and otherwise ``jtag_tdo`` reads the pull-up. Verilator has two
-  states, so a driven 1 cannot be told from high impedance here; the
-  four-state simulation covers that.
+* While ``rst_n`` is low and until the second ``clk`` edge after it rises,
+  ``s_pix_tready`` and ``m_st_tvalid`` are low. From the second ``axi_clk``
+  edge after ``axi_rst_n`` falls to the second after it rises, every
+  AXI4-Lite ready and valid output is low.
+* ``jtag_tdo`` and ``jtag_tdo_en`` change only at a falling edge of TCK or
+  at an edge of ``jtag_trst_n``. 1 ns after each falling edge
+  ``jtag_tdo_en`` is high exactly in Shift-IR and Shift-DR, as a copy of the
+  TAP state machine in the bench follows them, and otherwise ``jtag_tdo``
+  reads the pull-up. The copy holds Test-Logic-Reset for the two rising
+  edges after ``jtag_trst_n`` rises, and the bench keeps TMS high on them.
+  Verilator has two states, so a driven 1 cannot be told from high
+  impedance here. The four-state simulation covers that.
 * A run fails when no beat, packet word, register access or TAP step has
   completed for 400,000 ``clk`` cycles, and at its own time limit.
 
@@ -287,56 +292,76 @@ Run                        Checks
                            ``m_st_tready`` high; prints ``row_cycles`` and
                            ``frame_loop_cycles``; the activity of this run gives power
 ``test=mbist``             a packet stalled by ``m_st_tready`` after two words while
-                           MBIST is loaded (R7), a March C- run on all 11 macros polled
-                           through the TAP until done, with no fail bit; prints
-                           ``mbist_cycles``; a second load shows busy 1 and done 0
-                           before its own result; a frame after the runs is tracked from
-                           the initial state again
+                           MBIST is loaded, which must complete with its ``tlast`` (R7);
+                           a March C- run on all 11 macros polled through the TAP until
+                           done, with no fail bit; prints ``mbist_cycles``; a second load
+                           shows busy 1 and done 0 before its own result; ``STATUS``
+                           bit 5 stays high until BYPASS is loaded; the next frame is
+                           tracked from the initial state
 ``test=tap``               IDCODE after ``jtag_trst_n``, after five TMS-high edges and
                            after loading it; IR capture 0001; BYPASS for all 14 unused
-                           codes; five TMS-high edges from each of the 16 states; a
-                           1 ns ``jtag_trst_n`` followed by an access in the next TCK
-                           cycle; TDO timing and enable (R15)
-``test=axil``              reset values, byte strobes, legal and ignored values of
-                           ``VSUM``, ``BAR_WIDTH`` and ``WINDOW_HALF``, writes to
-                           read-only and unlisted addresses, address and data in either
-                           order, late ``bready`` and ``rready``, a write and a read in
-                           one cycle to different addresses and to the same one
-``test=resets +seed=N``    each reset alone in mid-traffic and all three together, each
-                           at its minimum length, from a random point drawn from the seed,
-                           with an access on its interface in the first cycle after it
-                           ends; ``axi_rst_n`` in each cycle of a register write,
-                           ``rst_n`` in each cycle of a ``STATUS`` read and
-                           ``jtag_trst_n`` in each ``clk`` cycle after the Update-IR that
-                           starts MBIST (R8)
+                           codes; five TMS-high edges from each of the 16 states; a 1 ns
+                           ``jtag_trst_n`` followed by an access in the first TCK cycle
+                           after its release; TDO timing and enable (R15)
+``test=axil``              reset values, bit patterns and byte strobes on every
+                           read-write register, legal and ignored values of ``VSUM``,
+                           ``BAR_WIDTH`` and ``WINDOW_HALF``, writes to read-only and
+                           unlisted addresses, address and data in either order, late
+                           ``bready`` and ``rready``, a write and a read in one cycle to
+                           different addresses and to the same one
+``test=resets +seed=N``    see below (R8)
 ``test=framing``           case ``framing``: early and missing ``tuser``, a short and a
                            long row (R4), the counters, then ``COUNTER_CLEAR``
 ``test=edges``             case ``edges``: windows clamped at both image edges and 128
-                           pixels wide, an absent marking and a 64-row dash (R3, R5, R6)
+                           pixels wide, an absent marking and a 64-row dash (R3, R5,
+                           R6); the case's writes for frame 4 and 5 are made at row 128
+                           of the frame before, and ``THRESHOLD`` is changed and
+                           restored within every frame, which must change no packet
+                           since settings take effect at the next frame open
 ``test=backpressure``      case ``backpressure`` with gaps in ``s_pix_tvalid``, a randomly
-                           toggled ``m_st_tready`` and then stalls of up to 6,000 cycles,
+                           toggled ``m_st_tready`` and then stalls of up to 3,000 cycles,
                            which stop the frame loop and the pixel stream
 ``test=vsum4_first``       case ``vsum4_first`` from reset (R1), then ``CONTROL.RESTART``
                            and the same frame again, which must give the same packet
-``test=shadow``            case ``edges`` with its later writes made in the middle of the
-                           previous frame, and ``THRESHOLD`` changed and restored within
-                           a frame; the packets must not change
 =========================  ================================================================
 
-Findings R2 (decorrelated measurements) and R1 are also covered by the
-bit-exact comparison in every case run. The review findings on the
-floorplan, scan, hold, sizing, the power grid and the divider delay are not
-simulation matters.
+R1 and R2 (decorrelated measurements) are also covered by the bit-exact
+comparison in every case run. The review findings on the floorplan, scan,
+hold, sizing, the power grid and the divider delay are not simulation
+matters.
 
-In ``test=resets`` the tracker is expected to start again from the initial
-state after ``rst_n``, so frame 0 of ``workload`` is sent again and its
-packet must equal the model's first packet. After ``axi_rst_n`` alone the
-bench reads the reset values, writes the case's settings again while the
-frame goes on, and the frame's packet must not change. After all three
-resets the settings are written again before frame 0 is sent. After a
-memory BIST run or ``CONTROL.RESTART`` the frame count in the packet header
-runs on, since only ``rst_n`` clears the counters, so the bench adds the
-frames closed before to the header of the model's first packet.
+The run ``test=resets`` uses the frames of ``workload``. Random points and
+sub-cycle offsets come from ``$urandom`` seeded with ``+seed``. Each reset is
+applied at its minimum length (``rst_n`` 3 ``clk`` periods, ``axi_rst_n`` 3
+``axi_clk`` periods, ``jtag_trst_n`` 1 ns), and the run checks the
+following in order.
+
+#. ``axi_rst_n`` in each of the first six ``axi_clk`` cycles of a
+   ``THRESHOLD`` write leaves the reset value.
+#. ``rst_n`` in each of the first eight ``clk`` cycles of a ``STATUS`` read,
+   which crosses from ``clk``, lets the read complete.
+#. ``jtag_trst_n`` in each of the first eight ``clk`` cycles after the TCK
+   edge that starts a memory BIST run ends the run (``STATUS`` bit 5 low
+   300 cycles later) and leaves IDCODE selected.
+#. ``rst_n`` at a random point of a memory BIST run leaves the MBIST
+   register reading done with every fail bit set.
+#. ``rst_n`` alone at a random point of the rows of frame 0, with a beat
+   offered in the first cycle after it, then frame 0 again. The tracker starts again from the initial state, so the packet
+   equals the model's first.
+#. ``axi_rst_n`` alone at a random point of frame 1 (after its row 64),
+   with a read and a write started in the first cycle after it. The
+   registers read their reset values, the bench writes the case's settings
+   again, and frame 1's packet must not change, since the frame runs on its
+   shadow copies.
+#. ``jtag_trst_n`` alone in the middle of a Shift-DR, then IDCODE read from
+   the first TCK cycle after the release.
+#. All three together at a random point late in frame 0, in its last rows,
+   its loop or its packet. The settings are written again, and frame 0
+   sent again gives the model's first packet.
+
+The frame count of a packet header starts again at 1 after every
+initialization, so after ``rst_n``, a memory BIST run and
+``CONTROL.RESTART`` the next packet must equal the model's first packet.
 
 Measurements
 ~~~~~~~~~~~~
@@ -345,13 +370,21 @@ Measurements
 the number of ``clk`` cycles between the acceptance of the last beat of
 row 255 and that of row 511, divided by 256. It is exact to the cycle.
 
-``frame_loop_cycles`` and ``mbist_cycles`` are read from ``STATUS`` bit 0
-(loop busy) and bit 5 (memory BIST active), which the bench reads over
-AXI4-Lite back to back for the whole measurement. Each read is stamped with
-the ``clk`` cycle of its address handshake, and a length is the difference
-between the first read that shows the bit high and the first that shows it
-low again. A length is therefore exact to within one read, about 6 ``clk``
-cycles. ``frame_loop_cycles`` is the longest loop of the run.
+``frame_loop_cycles`` is read from ``STATUS`` bit 0 (loop busy), which is
+high from the start to the end of each loop. The bench reads ``STATUS``
+back to back over AXI4-Lite for the whole run, stamps each read with the
+``clk`` cycle of its address handshake, and takes the length of a loop as
+the difference between the first read that shows the bit high and the first
+that shows it low again. A read takes about 8 ``clk`` cycles, so each length
+is exact to within 8 cycles. The figure is the longest loop of the run.
+
+``mbist_cycles`` runs from the first ``STATUS`` read that shows bit 5
+(memory BIST active) high to the first Capture-DR of the MBIST register
+that shows done. ``STATUS`` bit 5 stays high after a run until another
+instruction is loaded, so the end is taken through the TAP, which the bench
+polls for busy and done every 7 TCK cycles (about 40 ``clk`` cycles). The
+figure therefore exceeds the run by the return of done to TCK and by up to
+one poll, about 50 ``clk`` cycles in all.
 
 Running
 ~~~~~~~
@@ -361,5 +394,6 @@ Running
 the runs of ``design.json``, or only the tests named on its command line,
 printing each verdict, its time and its figures. It uses the kit's SRAM
 models with ``FUNCTIONAL`` defined and the stand-ins in ``tests/bench/`` for
-the clock gate and the tri-state buffer, since Verilator cannot run the
-latch primitive of the kit's clock gate model.
+the clock gate and the tri-state buffer, because the kit's clock gate model
+is built on a latch primitive that Verilator does not run. The plusarg
+``+max_errors=N`` raises the number of errors printed before a run stops.

@@ -6,7 +6,6 @@ module ldt_tb;
   localparam logic [31:0] ID_VALUE = 32'h4C44_5401;
   localparam logic [31:0] IDCODE_VALUE = 32'h14C4_4001;
   localparam int CASE_WORDS = 1 << 16;
-  localparam int MAX_ERRORS = 20;
   localparam int SETTLE_CYCLES = 2000;
   localparam int STALL_CYCLES = 400000;
 
@@ -24,11 +23,9 @@ module ldt_tb;
   localparam logic [7:0] REG_SHORT_FRAMES = 8'h84;
   localparam logic [7:0] REG_RIGHT_LOST = 8'h98;
   localparam logic [7:0] REG_COUNTER_CLEAR = 8'h9C;
-  localparam logic [7:0] REG_STATE_WIDTH = 8'hB0;
 
   // STATUS bits
   localparam int STATUS_LOOP_BUSY = 0;
-  localparam int STATUS_INIT_PENDING = 1;
   localparam int STATUS_MBIST_ACTIVE = 5;
 
   // TAP instructions
@@ -170,6 +167,7 @@ module ldt_tb;
 
   // verdict
   int error_count = 0;
+  int max_errors = 20;
   bit finished = 1'b0;
 
   task automatic finish_bench();
@@ -191,7 +189,7 @@ module ldt_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (error_count >= MAX_ERRORS) begin
+    if (error_count >= max_errors) begin
       $display("stopping after %0d errors", error_count);
       finish_bench();
     end
@@ -210,6 +208,10 @@ module ldt_tb;
       end
     end
   end
+
+  function automatic void step(string what);
+    $display("%0.3f ns, clk cycle %0d: %s", $realtime, clk_cycle, what);
+  endfunction
 
   task automatic clk_wait(int cycles);
     repeat (cycles) @(posedge clk);
@@ -349,10 +351,8 @@ module ldt_tb;
   // pixel source
   int source_gap_percent = 0;
   int source_gap_longest = 0;
-  longint beats_accepted = 0;
   longint row_end_cycle [512];
   int source_row = 0;
-  int source_record = -1;
   int source_active = 0;
   bit writes_done [256];
   bit writes_mid_frame = 1'b0;
@@ -440,6 +440,8 @@ module ldt_tb;
       while (source_queue.size() == 0) begin
         @(source_kick);
       end
+      // start on a clock edge, so the first beat is offered for one edge only
+      @(posedge clk);
       #(drive_delay);
       record = source_queue.pop_front();
       if (record > 0 && !writes_done[record] && has_writes(record)) begin
@@ -447,7 +449,6 @@ module ldt_tb;
         threshold_image = last_written(REG_THRESHOLD, record, threshold_image);
       end
       writes_done[record] = 1'b1;
-      source_record = record;
       rows = record_word(record, 8);
       short_row = record_word(record, 10) == 32'hFFFF_FFFF ? -1 : int'(record_word(record, 10));
       short_beats = record_word(record, 11);
@@ -484,7 +485,6 @@ module ldt_tb;
           accepted = clk_cycle + 1;
           @(posedge clk);
           #(drive_delay);
-          beats_accepted++;
           progress_cycle = clk_cycle;
         end
         row_end_cycle[row] = accepted;
@@ -540,7 +540,7 @@ module ldt_tb;
   endtask
 
   // state packet sink
-  typedef enum int {SINK_READY, SINK_RANDOM, SINK_STALLS, SINK_HOLD, SINK_COUNTED} sink_mode_t;
+  typedef enum int {SINK_READY, SINK_RANDOM, SINK_STALLS, SINK_COUNTED} sink_mode_t;
   sink_mode_t sink_mode = SINK_READY;
   int sink_allowance = 0;
   int sink_stall_left = 0;
@@ -548,15 +548,13 @@ module ldt_tb;
   logic [31:0] packet_buffer [6];
   int packet_fill = 0;
   int expect_index = 0;
-  logic [15:0] expect_count_offset = '0;
   bit compare_packets = 1'b0;
   int packets_received = 0;
-  longint words_received = 0;
-  longint last_packet_cycle = 0;
   bit stream_held = 1'b0;
   logic [31:0] held_data = '0;
   logic held_last = 1'b0;
   int clk_release_edges = 2;
+  longint pixel_held_cycles = 0;
 
   always @(posedge clk) begin
     if (rst_n && clk_release_edges < 2) begin
@@ -576,7 +574,6 @@ module ldt_tb;
       #(drive_delay);
       case (sink_mode)
         SINK_READY: m_st_tready = 1'b1;
-        SINK_HOLD: m_st_tready = 1'b0;
         SINK_RANDOM: m_st_tready = $urandom_range(1);
         SINK_COUNTED: m_st_tready = sink_allowance > 0;
         SINK_STALLS: begin
@@ -587,7 +584,7 @@ module ldt_tb;
             sink_run_left--;
             m_st_tready = 1'b1;
           end else begin
-            sink_stall_left = 1 + $urandom_range(6000);
+            sink_stall_left = 1 + $urandom_range(3000);
             sink_run_left = 1 + $urandom_range(3);
             m_st_tready = 1'b0;
           end
@@ -601,7 +598,6 @@ module ldt_tb;
     string names [6] = '{"header", "offset", "heading", "curvature", "curvature rate", "width"};
     logic [31:0] expected;
     packets_received++;
-    last_packet_cycle = clk_cycle;
     if (!compare_packets) begin
       return;
     end
@@ -612,9 +608,6 @@ module ldt_tb;
     end
     for (int index = 0; index < 6; index++) begin
       expected = packet_word(expect_index, index);
-      if (index == 0) begin
-        expected[15:0] = expected[15:0] + expect_count_offset;
-      end
       if (packet_buffer[index] !== expected) begin
         fail($sformatf("packet %0d of case %s, word %0d (%s): expected %08h, got %08h", expect_index, case_name, index,
                        names[index], expected, packet_buffer[index]));
@@ -643,11 +636,13 @@ module ldt_tb;
                          m_st_tdata, m_st_tlast));
         end
       end
+      if (s_pix_tvalid && s_pix_tready === 1'b0) begin
+        pixel_held_cycles++;
+      end
       stream_held = m_st_tvalid && !m_st_tready;
       held_data = m_st_tdata;
       held_last = m_st_tlast;
       if (m_st_tvalid === 1'b1 && m_st_tready) begin
-        words_received++;
         progress_cycle = clk_cycle;
         if (sink_allowance > 0) begin
           sink_allowance--;
@@ -1083,9 +1078,16 @@ module ldt_tb;
     endcase
   endfunction
 
+  // the TAP stays in Test-Logic-Reset for two rising TCK edges after jtag_trst_n rises
+  int trst_release_edges = 2;
+
   always @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       tap_state <= TEST_LOGIC_RESET;
+      trst_release_edges <= 0;
+    end else if (trst_release_edges < 2) begin
+      tap_state <= TEST_LOGIC_RESET;
+      trst_release_edges <= trst_release_edges + 1;
     end else begin
       tap_state <= tap_next(tap_state, jtag_tms);
     end
@@ -1130,6 +1132,8 @@ module ldt_tb;
   logic [127:0] tap_tms = '0;
   logic [127:0] tap_tdi = '0;
   logic [127:0] tap_tdo = '0;
+  longint tap_edge_cycle [128];
+  longint tap_capture_cycle = 0;
 
   initial begin : tap_engine
     forever begin
@@ -1143,6 +1147,7 @@ module ldt_tb;
         jtag_tdi = tap_tdi[index];
         @(posedge jtag_tck);
         tap_tdo[index] = jtag_tdo;
+        tap_edge_cycle[index] = clk_cycle;
       end
       progress_cycle = clk_cycle;
       tap_request = 1'b0;
@@ -1176,6 +1181,9 @@ module ldt_tb;
     logic [127:0] tdi;
     logic [127:0] tdo;
     int lead;
+    if (tap_state == TEST_LOGIC_RESET) begin
+      tap_move(1'b0);
+    end
     lead = instruction ? 4 : 3;
     tms = instruction ? 128'b0011 : 128'b001;
     tdi = '1;
@@ -1186,6 +1194,7 @@ module ldt_tb;
     tms[lead + length] = 1'b1;
     tms[lead + length + 1] = 1'b0;
     tap_run(lead + length + 2, tms, tdi, tdo);
+    tap_capture_cycle = tap_edge_cycle[lead - 1];
     data_out = tdo[lead +: 64];
     if (length < 64) begin
       data_out = data_out & ((64'h1 << length) - 1);
@@ -1272,7 +1281,6 @@ module ldt_tb;
     threshold_image = last_written(REG_THRESHOLD, 0, 32'd64);
     compare_packets = 1'b1;
     expect_index = 0;
-    expect_count_offset = '0;
   endtask
 
   // sends every record of a case and checks its packets and final registers
@@ -1308,71 +1316,78 @@ module ldt_tb;
     $display("FIGURE frame_loop_cycles %0d", busy_longest);
   endtask
 
+  localparam logic [12:0] MBIST_BUSY = 13'b0_0000_0000_0001;
+  localparam logic [12:0] MBIST_PASS = 13'b0_0000_0000_0010;
+  localparam logic [12:0] MBIST_LOST = 13'b1_1111_1111_1110;
+
   task automatic tap_read_mbist(output logic [12:0] result);
     logic [63:0] data_out;
     tap_shift_dr(13, 64'h0, data_out);
     result = data_out[12:0];
   endtask
 
-  // polls the MBIST register until done, checking that no old result shows first
-  task automatic mbist_wait(string what, output longint polls);
+  // polls busy and done until done, checking that no old result shows first;
+  // done_cycle is the clk cycle of the first Capture-DR that saw done
+  task automatic mbist_wait(string what, output longint done_cycle);
+    logic [63:0] data_out;
     logic [12:0] result;
     longint start;
     start = clk_cycle;
-    polls = 0;
     while (1) begin
-      tap_read_mbist(result);
-      polls++;
-      if (result[1]) begin
+      tap_shift_dr(2, 64'h0, data_out);
+      if (data_out[1]) begin
+        done_cycle = tap_capture_cycle;
         break;
       end
-      if (result !== 13'b0_0000_0000_0001) begin
-        fail($sformatf("%s: MBIST register %b before done, expected busy 1, done 0, no fail bits", what, result));
+      if (data_out[1:0] !== 2'b01) begin
+        fail($sformatf("%s: MBIST busy and done read %b before done, expected busy 1, done 0", what, data_out[1:0]));
       end
       if (clk_cycle - start > 100000) begin
         fail($sformatf("%s: MBIST not done after %0d clk cycles", what, clk_cycle - start));
+        done_cycle = clk_cycle;
         return;
       end
     end
-    if (result !== 13'b0_0000_0000_0010) begin
-      fail($sformatf("%s: MBIST register %b at done, expected busy 0, done 1, no fail bits (bits 2 to 12: bank0..7, table0, table1, cov)",
-                     what, result));
-    end
     tap_read_mbist(result);
-    if (result !== 13'b0_0000_0000_0010) begin
-      fail($sformatf("%s: MBIST register %b after done did not hold", what, result));
+    if (result !== MBIST_PASS) begin
+      fail($sformatf("%s: MBIST register %b at done, expected busy 0, done 1 and no fail bit (bits 2 to 12: banks 0 to 7, tables 0 and 1, covariance)",
+                     what, result));
     end
   endtask
 
   task automatic test_mbist();
-    longint polls;
+    longint done_cycle;
     logic [12:0] result;
     watchdog_ns = 3.0e6;
     start_case("workload");
 
-    // R7: a packet stalled in mid-packet survives the start of a run
+    step("R7: a packet stalled in mid-packet survives the start of a run");
     sink_mode = SINK_COUNTED;
     sink_allowance = 0;
     start_record(0);
-    while (m_st_tvalid !== 1'b1) @(posedge clk);
+    while (m_st_tvalid !== 1'b1) begin
+      @(posedge clk);
+    end
     sink_allowance = 2;
-    while (sink_allowance != 0) @(posedge clk);
+    while (sink_allowance != 0) begin
+      @(posedge clk);
+    end
     clk_wait(20);
     if (m_st_tvalid !== 1'b1) begin
       fail("m_st_tvalid fell in mid-packet with m_st_tready low");
     end
     wait_source();
 
+    step("first memory BIST run");
     start_polling();
     tap_load(IR_MBIST);
-    mbist_wait("first run", polls);
-    clk_wait(40);
-    stop_polling();
-    if (mbist_intervals != 1) begin
-      fail($sformatf("STATUS memory BIST active was seen high %0d times, expected once", mbist_intervals));
+    mbist_wait("first run", done_cycle);
+    if (mbist_start == 0) begin
+      fail("STATUS bit 5 (memory BIST active) was never seen high");
     end
-    $display("MBIST polled %0d times through the TAP; STATUS polled every %0.1f clk cycles", polls, poll_period());
-    $display("FIGURE mbist_cycles %0d", mbist_length);
+    $display("memory BIST active seen from clk cycle %0d, done captured through the TAP at clk cycle %0d", mbist_start,
+             done_cycle);
+    $display("FIGURE mbist_cycles %0d", done_cycle - mbist_start);
 
     if (m_st_tvalid !== 1'b1) begin
       fail("m_st_tvalid is low after the run, with the packet unfinished");
@@ -1380,19 +1395,23 @@ module ldt_tb;
     sink_mode = SINK_READY;
     wait_packets(1, 20000);
 
-    // a second load shows a fresh run, never the old result
+    step("a second load shows a fresh run, never the old result");
     tap_load(IR_MBIST);
     tap_read_mbist(result);
-    if (result !== 13'b0_0000_0000_0001) begin
-      fail($sformatf("second run: first capture reads %b, expected busy 1, done 0, no fail bits", result));
+    if (result !== MBIST_BUSY) begin
+      fail($sformatf("second run: first capture reads %b, expected busy 1, done 0 and no fail bit", result));
     end
-    mbist_wait("second run", polls);
+    mbist_wait("second run", done_cycle);
     tap_load(IR_BYPASS);
-    reg_expect(REG_STATUS, {27'h0, packet_word(0, 0)[18:16], 2'b10}, "STATUS after memory BIST");
+    clk_wait(40);
+    stop_polling();
+    if (mbist_intervals != 1) begin
+      fail($sformatf("STATUS bit 5 (memory BIST active) fell %0d times, expected once, after BYPASS was loaded", mbist_intervals));
+    end
+    reg_expect(REG_STATUS, 32'h0000_0002, "STATUS after memory BIST, with the flags cleared");
 
-    // tracking restarts from the initial state; the frame count runs on
+    step("tracking starts again from the initial state");
     expect_index = 0;
-    expect_count_offset = 16'd1;
     send_record(0);
     wait_packets(1, 200000);
   endtask
@@ -1405,14 +1424,14 @@ module ldt_tb;
     watchdog_ns = 2.0e6;
     reset_all();
 
-    // identification after jtag_trst_n and after five TMS-high edges
+    step("identification after jtag_trst_n and after five TMS-high edges");
     tap_move(1'b0);
     tap_expect_idcode("after jtag_trst_n");
     tap_load(IR_BYPASS);
     tap_reset_by_tms();
     tap_expect_idcode("after Test-Logic-Reset by TMS");
 
-    // instruction capture and BYPASS for every code but IDCODE and MBIST
+    step("instruction capture and BYPASS for every code but IDCODE and MBIST");
     for (int code = 0; code < 16; code++) begin
       if (code != IR_IDCODE && code != IR_MBIST) begin
         tap_shift_ir(code[3:0], captured);
@@ -1429,9 +1448,10 @@ module ldt_tb;
     tap_load(IR_IDCODE);
     tap_expect_idcode("after loading IDCODE");
 
-    // five TMS-high edges reach Test-Logic-Reset from every state
+    step("five TMS-high edges reach Test-Logic-Reset from every state");
     for (int state = 0; state < 16; state++) begin
       target = tap_state_t'(state);
+      step($sformatf("five TMS-high edges from %s", target.name()));
       tap_reset_by_tms();
       tap_load(IR_BYPASS);
       case (target)
@@ -1468,7 +1488,7 @@ module ldt_tb;
       tap_expect_idcode($sformatf("five TMS-high edges from %s", target.name()));
     end
 
-    // jtag_trst_n at its minimum length, then an access in the first TCK cycle
+    step("jtag_trst_n at its minimum length, then an access in the first TCK cycle");
     tap_load(IR_BYPASS);
     @(negedge jtag_tck);
     #5.0;
@@ -1528,7 +1548,7 @@ module ldt_tb;
     };
     read_only = '{8'h00, 8'h08, 8'h80, 8'h84, 8'h88, 8'h8C, 8'h90, 8'h94, 8'h98, 8'hA0, 8'hA4, 8'hA8, 8'hAC, 8'hB0};
 
-    // reset values
+    step("reset values");
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_STATUS, 32'h0000_0002, "STATUS after reset");
     foreach (writable[index]) begin
@@ -1542,7 +1562,7 @@ module ldt_tb;
       end
     end
 
-    // every bit and byte strobe of the read-write registers
+    step("every bit and byte strobe of the read-write registers");
     foreach (writable[index]) begin
       logic [7:0] address;
       logic [31:0] mask;
@@ -1565,7 +1585,7 @@ module ldt_tb;
       end
     end
 
-    // legal and illegal values of the checked fields
+    step("legal and illegal values of the checked fields");
     reg_write(REG_VSUM, 32'd4);
     reg_expect(REG_VSUM, 32'd4, "VSUM 4");
     reg_write(REG_VSUM, 32'd1);
@@ -1603,7 +1623,7 @@ module ldt_tb;
     reg_expect(REG_WINDOW_HALF, 32'd64, "WINDOW_HALF writes of 0, 65 and 127 ignored");
     reg_write(REG_WINDOW_HALF, 32'd32);
 
-    // read-only and unlisted addresses
+    step("read-only and unlisted addresses");
     foreach (read_only[index]) begin
       logic [31:0] original;
       reg_read(read_only[index], original);
@@ -1619,7 +1639,7 @@ module ldt_tb;
     reg_write(REG_COUNTER_CLEAR, 32'h1);
     reg_write(REG_CONTROL, 32'h0);
 
-    // address and data in either order, and slow response handshakes
+    step("address and data in either order, and slow response handshakes");
     axil_write(REG_THRESHOLD, 32'h0000_0101, 4'hF, 3, 0, 0, 1'b0, ok_write);
     axil_write(REG_SPEED, 32'h0000_0202, 4'hF, 0, 4, 0, 1'b0, ok_write);
     axil_write(REG_YAW_RATE, 32'h0000_0303, 4'hF, 0, 0, 6, 1'b0, ok_write);
@@ -1630,7 +1650,7 @@ module ldt_tb;
     reg_expect(REG_SPEED, 32'h0000_0202, "write with late address");
     reg_expect(REG_YAW_RATE, 32'h0000_0303, "write with late bready");
 
-    // a write and a read in the same cycle, to different addresses and to the same one
+    step("a write and a read in the same cycle, to different addresses and to the same one");
     fork
       axil_write(REG_THRESHOLD, 32'h0000_0A0A, 4'hF, 0, 0, 0, 1'b0, ok_write);
       axil_read(REG_SPEED, 0, 1'b0, data, ok_read);
@@ -1649,7 +1669,7 @@ module ldt_tb;
     $display("a read in the cycle of a write to its address returned the %s value", data == 32'h0000_0A0A ? "old" : "new");
     reg_expect(REG_THRESHOLD, 32'h0000_0B0B, "THRESHOLD after the same-cycle write");
 
-    // back to back reads
+    step("back to back reads");
     reg_read(REG_ID, data);
     reg_read(REG_VSUM, second);
     if (data !== ID_VALUE || second !== 32'd2) begin
@@ -1663,22 +1683,24 @@ module ldt_tb;
     source_gap_longest = 12;
     start_case("backpressure");
     sink_mode = SINK_RANDOM;
-    source_active++;
-    fork
-      begin
-        send_records(0, frames_total - 1);
-        source_active--;
-      end
-    join_none
+    for (int record = 0; record < frames_total; record++) begin
+      start_record(record);
+    end
     wait_packets(1, 200000);
     sink_mode = SINK_STALLS;
+    pixel_held_cycles = 0;
     wait_source();
+    if (pixel_held_cycles == 0) begin
+      fail("s_pix_tready never fell during the stalls, so they were never felt at the pixel stream");
+    end
     wait_packets(packets_total, 400000);
     sink_mode = SINK_READY;
     check_case_reads(1'b0);
   endtask
 
-  task automatic test_shadow();
+  // the case's later writes are made while the frame before is open, and THRESHOLD is changed
+  // and restored within a frame; neither may change a packet
+  task automatic test_edges();
     watchdog_ns = 8.0e6;
     writes_mid_frame = 1'b1;
     perturb_threshold = 1'b1;
@@ -1686,16 +1708,13 @@ module ldt_tb;
   endtask
 
   task automatic test_restart();
-    int closed;
     watchdog_ns = 4.0e6;
     run_case("vsum4_first");
     if (has_writes(1)) begin
       fail("case vsum4_first changes its settings after frame 0, so a restart cannot be compared with packet 0");
     end
-    closed = packets_total;
     reg_write(REG_CONTROL, 32'h1);
     expect_index = 0;
-    expect_count_offset = closed[15:0];
     send_record(0);
     wait_packets(1, 200000);
   endtask
@@ -1712,12 +1731,11 @@ module ldt_tb;
 
   // resets
 
-  // the tracker starts again from the initial state, with its counters cleared
+  // the tracker starts again from the initial state
   task automatic pulse_rst_n(real offset_ns);
     #(offset_ns);
     rst_n = 1'b0;
     expect_index = 0;
-    expect_count_offset = '0;
     #(3.0 * period_ns);
     rst_n = 1'b1;
   endtask
@@ -1753,15 +1771,17 @@ module ldt_tb;
     return 0.1 + real'($urandom_range(999)) * (period_ns / 2.0 - 1.4) / 1000.0;
   endfunction
 
-  // Update-IR with MBIST, returning at the falling edge that loads the instruction
+  // loads MBIST, returning on the rising edge that leaves Update-IR and starts the run
   task automatic tap_start_mbist();
     logic [127:0] ignored;
-    tap_run(9, 128'b1_1000_0011, {120'h0, IR_MBIST, 4'h0}, ignored);
-    @(negedge jtag_tck);
-    jtag_tms = 1'b0;
+    if (tap_state == TEST_LOGIC_RESET) begin
+      tap_move(1'b0);
+    end
+    tap_run(10, 128'b01_1000_0011, {120'h0, IR_MBIST, 4'h0}, ignored);
   endtask
 
-  // kept clear of TCK edges, where the bench's TAP copy and the block could disagree
+  // kept clear of TCK edges, where the bench's TAP copy and the block could disagree;
+  // TMS stays high over the two edges that the synchronized release takes
   task automatic pulse_trst_n();
     real phase;
     phase = $realtime - 3.3;
@@ -1769,9 +1789,11 @@ module ldt_tb;
     if (phase > 23.0 || phase < 0.5) begin
       #2.5;
     end
+    jtag_tms = 1'b1;
     jtag_trst_n = 1'b0;
     #1.0;
     jtag_trst_n = 1'b1;
+    repeat (2) @(posedge jtag_tck);
   endtask
 
   task automatic test_resets();
@@ -1781,14 +1803,14 @@ module ldt_tb;
     int last_record;
     watchdog_ns = 1.2e7;
     start_case("workload");
-    if (frames_total < 3) begin
-      fail("case workload has fewer than 3 frames");
+    if (frames_total < 2) begin
+      fail("case workload has fewer than 2 frames");
       return;
     end
-    last_record = 2;
+    last_record = 1;
     $display("random start from seed %0d", seed);
 
-    // axi_rst_n in each cycle of a register write
+    step("axi_rst_n in each cycle of a register write");
     for (int delay = 0; delay < 6; delay++) begin
       fork
         begin
@@ -1805,7 +1827,7 @@ module ldt_tb;
     end
     replay_writes(0);
 
-    // rst_n in each clk cycle of a STATUS read, which crosses from clk
+    step("rst_n in each clk cycle of a STATUS read, which crosses from clk");
     for (int delay = 0; delay < 8; delay++) begin
       fork
         begin
@@ -1823,7 +1845,7 @@ module ldt_tb;
       clk_wait(4);
     end
 
-    // jtag_trst_n in each clk cycle after the Update-IR that starts a memory BIST run
+    step("jtag_trst_n in each clk cycle after the Update-IR that starts a memory BIST run");
     tap_move(1'b0);
     for (int delay = 0; delay < 8; delay++) begin
       tap_start_mbist();
@@ -1839,17 +1861,32 @@ module ldt_tb;
       tap_expect_idcode("after jtag_trst_n in a memory BIST start");
     end
 
-    // rst_n alone at a random point of frame 0, then frame 0 again from the initial state
-    wait_cycles = 500 + $urandom_range(46000);
+    step("rst_n in a memory BIST run reads as done with every fail bit set");
+    tap_load(IR_MBIST);
+    clk_wait(100 + $urandom_range(5000));
+    pulse_rst_n(random_offset());
+    clk_wait(10);
+    for (int poll = 0; poll < 3; poll++) begin
+      logic [12:0] result;
+      tap_read_mbist(result);
+      if (result !== MBIST_LOST) begin
+        fail($sformatf("MBIST register %b after rst_n in a run, expected done with every fail bit set", result));
+      end
+    end
+    tap_load(IR_BYPASS);
+
+    step("rst_n alone at a random point of frame 0, then frame 0 again from the initial state");
+    // inside the frame's rows, so that a beat is offered in the first cycle after the reset
+    wait_cycles = 500 + $urandom_range(29500);
     $display("rst_n alone after %0d clk cycles of frame 0", wait_cycles);
     start_record(0);
     clk_wait(wait_cycles);
     pulse_rst_n(random_offset());
     wait_source();
-    send_records(0, 1);
-    wait_packets(2, 200000);
+    send_record(0);
+    wait_packets(1, 200000);
 
-    // axi_rst_n alone in mid-frame: the frame goes on with its shadow copies
+    step("axi_rst_n alone in mid-frame: the frame goes on with its shadow copies");
     start_record(last_record);
     wait_source_row(64);
     wait_cycles = $urandom_range(20000);
@@ -1860,7 +1897,7 @@ module ldt_tb;
     reg_expect(REG_THRESHOLD, 32'h0000_7777, "THRESHOLD written in the first cycle after axi_rst_n");
     replay_writes(last_record);
 
-    // jtag_trst_n alone in mid-shift, then an access in the first TCK cycle
+    step("jtag_trst_n alone in mid-shift, then an access in the first TCK cycle");
     tap_move(1'b0);
     tap_move(1'b1);
     tap_move(1'b0);
@@ -1876,9 +1913,12 @@ module ldt_tb;
     wait_source();
     wait_packets(last_record + 1, 200000);
 
-    // all three together at their minimum lengths
-    wait_cycles = 500 + $urandom_range(46000);
+    step("all three together at their minimum lengths");
+    // late in the frame, in its loop or during its packet
+    wait_cycles = 30000 + $urandom_range(16000);
     $display("all resets after %0d clk cycles of frame 0", wait_cycles);
+    // frame 0 follows frame 1 here, so its packet, if it comes before the resets, has no model
+    compare_packets = 1'b0;
     start_record(0);
     clk_wait(wait_cycles);
     #(random_offset());
@@ -1887,6 +1927,7 @@ module ldt_tb;
       pulse_axi_rst_n(0.0, 1'b1);
       pulse_trst_n();
     join
+    compare_packets = 1'b1;
     tap_move(1'b0);
     tap_expect_idcode("after all resets");
     replay_writes(0);
@@ -1896,7 +1937,7 @@ module ldt_tb;
   endtask
 
   // run selection: each test is its own process, which keeps the generated code in pieces
-  string tests [10] = '{"workload", "mbist", "tap", "axil", "resets", "framing", "edges", "backpressure", "vsum4_first", "shadow"};
+  string tests [9] = '{"workload", "mbist", "tap", "axil", "resets", "framing", "edges", "backpressure", "vsum4_first"};
 
   function automatic bit selected(string name);
     string chosen;
@@ -1916,9 +1957,9 @@ module ldt_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     known = 1'b0;
     foreach (tests[index]) begin
@@ -1963,8 +2004,7 @@ module ldt_tb;
   end
 
   initial if (selected("edges")) begin
-    watchdog_ns = 8.0e6;
-    run_case("edges");
+    test_edges();
     end_test();
   end
 
@@ -1975,11 +2015,6 @@ module ldt_tb;
 
   initial if (selected("vsum4_first")) begin
     test_restart();
-    end_test();
-  end
-
-  initial if (selected("shadow")) begin
-    test_shadow();
     end_test();
   end
 

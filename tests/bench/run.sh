@@ -1,9 +1,6 @@
 #!/usr/bin/env bash
-# Builds the testbench with Verilator and runs it from the project root.
-#   tests/bench/run.sh                  every run listed in design.json
-#   tests/bench/run.sh tap axil         the runs whose test name is given
-#   RTL="a.sv b.sv" tests/bench/run.sh  other design files (a port stub, for example)
-#   BENCH_FLAGS="-DNAME" tests/bench/run.sh  more Verilator options
+# builds the testbench and runs the runs of design.json, or the tests named as arguments;
+# RTL and BENCH_FLAGS replace the design files and add Verilator options
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
