@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases
-through it. Each finding below came with a failing case, was fixed in the
-plan, and is closed only by the test or run in its last column. Bench runs
-are named as in ``doc/verification.rst``; sign-off checks as in the
-``signoff`` command.
+The architecture was reviewed against the requirements by working concrete
+cases through it. Each finding below came with a failing case, was fixed in
+the architecture, and is closed only by the test or run in its last column.
+Bench runs are named as in "Estampie-LDT verification", and sign-off checks
+as in the ``signoff`` command.
 
 First review
 ------------
@@ -64,9 +64,9 @@ First review
      - Loading MBIST with a packet pending drops ``m_st_tvalid`` before its
        handshake.
      - medium
-     - A run holds the pixel ingress and the frame loop only; the egress
-       finishes its packet.
-     - bench ``backpressure``
+     - A run holds the pixel ingress and the frame loop only. The egress
+       holds the packet in its own buffer and finishes it.
+     - bench ``mbist``
    * - R8
      - An ``axi_rst_n`` assertion tears a value that ``clk`` logic copies.
      - low
@@ -133,7 +133,8 @@ Second review
      - medium
      - The configuration copy and the table swap happen when the frame
        sequencer opens a frame, after the previous loop has ended.
-     - bench ``shadow``
+     - bench ``edges`` (settings changed within a frame take effect at the
+       next open); bench ``resets`` (``axi_rst_n`` in mid-frame)
    * - C2
      - The first frame after reset or memory BIST is scored in windows from
        the reset values, not from the programmed initial state.

@@ -10,9 +10,10 @@ Kalman filter. The state leaves on a 32-bit AXI4-Stream, and the windows for
 the next frame are written into the idle half of a ping-pong window table.
 The block is flat, in IHP SG13G2, at 115 MHz, with 11 SRAM macros.
 
-This document is the design's reference manual. Port-level behaviour, the
-register map and the packet formats are in the interface specification
-(``doc/interface.rst``). Numbers given here are normative for the RTL, the
+Port-level behaviour, the register map, the packet format and the outcome
+of requests that meet are given in the document "Estampie-LDT interface".
+What the chip team needs at integration is collected in "Estampie-LDT
+integration notes". Numbers given here are normative for the RTL, the
 reference model (``model/``) and the testbench.
 
 Units and module names
@@ -55,59 +56,43 @@ inside each wrapper the kit macro is ``u_macro``.
 Clocks and resets
 -----------------
 
-=============  ==========  ===========  ================================  =============
-Clock          Port        Period       Relation                          Reset
-=============  ==========  ===========  ================================  =============
-``clk``        ``clk``     8.695 ns     core clock                        ``rst_n``
-``axi_clk``    ``axi_clk`` 17.39 ns     ``clk`` / 2, rising edges aligned ``axi_rst_n``
-``jtag_tck``   ``jtag_tck`` 50 ns       asynchronous                      ``jtag_trst_n``
-=============  ==========  ===========  ================================  =============
+==============  ==============  ========  ==================================  ================
+Clock           Port            Period    Relation                            Reset
+==============  ==============  ========  ==================================  ================
+``clk``         ``clk``         8.695 ns  core clock                          ``rst_n``
+``axi_clk``     ``axi_clk``     17.39 ns  ``clk`` / 2, rising edges aligned   ``axi_rst_n``
+``jtag_tck``    ``jtag_tck``    50 ns     asynchronous                        ``jtag_trst_n``
+==============  ==============  ========  ==================================  ================
+
+SDC clock names equal the port names. In scan shift the tester drives both
+``clk`` and ``axi_clk`` at 40 ns (25 MHz).
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``clk``. ``jtag_trst_n`` is asserted asynchronously and
-released through a two-stage synchronizer on the rising edge of ``jtag_tck``
-inside the TAP, so the controller stays in Test-Logic-Reset for the first two
-rising TCK edges after the release. TMS must be held high on those two edges.
-The block has no power-on reset, so ``jtag_trst_n`` must be asserted at power-up.
+synchronizer on ``clk`` (``ldt_reset_sync``). ``jtag_trst_n`` is handled in
+the same way on the rising edge of ``jtag_tck`` inside the TAP, so the
+controller stays in Test-Logic-Reset for the first two rising TCK edges
+after the release. The block has no power-on reset, so ``jtag_trst_n`` must
+be asserted at power-up.
 
-``axi_rst_n`` is synchronized on both edges: the ``axi_clk`` domain enters
-reset at the second ``axi_clk`` rising edge after ``axi_rst_n`` falls and
-leaves it at the second rising edge after it rises. Every register of the
-``axi_clk`` domain takes this synchronized reset synchronously, so an
-assertion never changes a register between clock edges and never tears a
-configuration value that the ``clk`` domain copies. The AXI4-Lite ready and
-valid outputs are low while the synchronized reset is active, also in its
-first cycle, so no transfer is accepted while the logic behind it is in reset.
-Transfers go on normally until the domain enters reset. A response that is
-still pending then is dropped, so the AXI4-Lite master must be reset by the
-same ``axi_rst_n``. The synchronizer is two ``axi_clk`` flops without a reset
-of their own, and ``axi_rst`` is high while the second holds 0, so
-``axi_clk`` must run while ``axi_rst_n`` is low.
+``axi_rst_n`` is synchronized on both edges by two ``axi_clk`` flops
+without a reset of their own (``ldt_sync2``). The internal ``axi_rst`` is
+high while the second flop holds 0, so ``axi_clk`` must run while
+``axi_rst_n`` is low. Every register of the ``axi_clk`` domain takes
+``axi_rst`` synchronously, so an assertion never changes a register
+between clock edges and never tears a configuration value that the ``clk``
+domain copies. The AXI4-Lite ready and valid outputs are gated by
+``axi_rst`` and are therefore low from its first cycle. In ``test_mode``
+every internal reset comes straight from its port.
 
-Minimum reset lengths: ``rst_n`` 3 ``clk`` periods, ``axi_rst_n`` 3
-``axi_clk`` periods (52.2 ns), ``jtag_trst_n`` 1 ns (asynchronous; five TCK
-cycles with TMS high reach the same state). For ``axi_rst_n``, two periods
-make sure that one rising edge samples it low with setup and hold met, which
-holds ``axi_rst`` high for at least one cycle, and one cycle clears every
-register of the domain. The third period is margin. In ``test_mode`` every
-internal reset comes straight from its port.
+The minimum length of each reset and what each reset alone does at the
+ports are given in "Estampie-LDT interface", section "Resets".
 
 ``clk`` and ``axi_clk`` are timed together as synchronous clocks, so
 configuration crosses between them without synchronizers. ``jtag_tck``
 crosses into ``clk`` only through two-stage synchronizers and held data that
-a synchronized flag qualifies.
-
-A reset of one domain alone:
-
-* ``rst_n`` alone clears the pixel path, the frame sequencer, the Kalman
-  engine, the egress and every counter; the next frame opens with
-  initialization. Configuration in the ``axi_clk`` domain is kept. It also
-  ends a memory BIST run and sets every fail flag, so the MBIST data
-  register reads done with all fail bits set until MBIST is loaded again.
-* ``axi_rst_n`` alone returns the registers to their reset values and ends
-  any AXI4-Lite transfer. Tracking goes on with the shadow copies, so the
-  change takes effect at the next frame open.
-* ``jtag_trst_n`` alone resets the TAP and ends a memory BIST run.
+a synchronized flag qualifies. The one-cycle ``axi_clk`` pulses of RESTART
+and COUNTER_CLEAR last two ``clk`` cycles. The counters clear once, in the
+first of them.
 
 Pixel stream framing
 --------------------
@@ -189,17 +174,24 @@ frames one at a time:
 
 1. Open. A frame is opened when the previous frame's loop (or the
    initialization) has ended and its first row is complete in the band
-   (all 64 beats written). At the open
-   the ``clk`` domain copies the configuration (``VSUM``, ``BAR_WIDTH``,
-   ``THRESHOLD``, ``WINDOW_HALF``, speed, yaw rate, the Kalman settings and
-   the initial state) into its shadow registers, and the table halves swap.
-   This, not the acceptance of ``tuser``, is the start of frame for the
-   configuration copy and the swap.
+   (all 64 beats written). The sequencer raises ``cfg_load`` for one cycle.
+   At the rising ``clk`` edge that ends it, the edge of the open, the
+   ``clk`` domain takes ``VSUM``, ``BAR_WIDTH``, ``THRESHOLD`` and
+   ``WINDOW_HALF`` into its shadow registers as they were held before that
+   edge, and the table halves swap unless the open initializes (step 2).
+   In the 12 cycles after the edge the Kalman engine copies speed, yaw
+   rate, the Kalman settings and the initial state into its memory, as
+   described in section "State and formats". A register write that
+   completes within those 12 cycles takes effect in this frame or at the
+   next open, and each value is copied whole. The open, not the acceptance
+   of ``tuser``, is the start of frame for the configuration copy and the
+   swap.
 2. Initialization. At the first open after ``rst_n``, after a memory BIST
    run and after a write of ``CONTROL.RESTART``, the sequencer first runs the
-   loop in its initialization form: the Kalman engine loads the initial
-   state from the shadow registers and the window writer writes the windows
-   for it into the idle half; the halves then swap, and scoring starts. At
+   loop in its initialization form. The Kalman engine loads the initial
+   state from its copy of the settings and the window writer writes the
+   windows for it into the idle half. The halves then swap, and scoring
+   starts. At
    such an open the halves swap once, after the initialization. The
    band holds the rows that arrive meanwhile. No row is ever scored before a
    window table has been written.
@@ -238,6 +230,21 @@ the outer ``w`` columns. A threshold above 16,320 therefore passes no
 position. A position ``x`` inside its row's window with ``R(x) > THRESHOLD``
 gets the weight ``min(R(x) − THRESHOLD, 255)``; every other position weighs
 0.
+
+The scorer takes ``SCORER_LANES`` (N) new columns of a window in each step
+and scores N positions, so a window of 192 columns takes 192 / N steps. It
+forms the differences ``D(j) = C(j) − C(j − w)``, the steps
+``E(x) = R(x) − R(x − 1) = 2·D(x + w − 1 − h) − D(x + w − 1) − D(x − 1)``
+with ``h = floor(w/2)``, and ``R(x) − THRESHOLD`` as a running sum of ``E``
+that starts at ``−THRESHOLD`` at the window's first step and carries from one
+step to the next. The running sum lies within −32,703 to 16,320, so it is
+formed modulo 2^16. The taps at ``w`` and ``h`` columns back are static shifts
+set at the frame open, and the 16 columns and differences of the previous
+step are kept for them. ``S`` is formed as ``p·W − N·ΣA + ΣM``, where ``p``
+is the position after the window's last lane, ``A`` the running weight after
+each step and ``M`` the lane moment of a step, and the product ``p·W`` takes
+five cycles. A row result is offered 14 cycles after its window's last chunk
+is taken.
 
 Reads for one window
 --------------------
@@ -279,9 +286,12 @@ scorer. With ``VSUM`` 4 a chunk is offered every four cycles in which no write
 falls, so a row of 12 chunks takes 48 read cycles and 16 write cycles.
 
 With ``SCORER_LANES`` 32 the scorer can take a chunk in every cycle. With 16
-or 24 lanes it scores a chunk in two passes and takes it in the second, so
-``col_ready`` is high at most every other cycle. ``col_ready`` is a flop
-output. It is low during reset, from the second cycle of ``mbist_active`` on,
+lanes it scores a chunk in two steps and takes it in the second, so
+``col_ready`` is high at most every other cycle. With 24 lanes four steps
+cover three chunks: the chunks of steps 1 and 2 are taken in their step, the
+third is scored in steps 3 and 4 and taken in step 4, and the last two groups
+of eight sums of a taken chunk are kept for the next step. ``col_ready`` is a
+flop output. It is low during reset, from the second cycle of ``mbist_active`` on,
 and while two row results are outstanding (their last chunk taken, the
 result not yet taken by the accumulator).
 
@@ -319,13 +329,19 @@ scored rows::
 ``G`` fits in 41 signed bits and ``H`` in 50; both are read as 64-bit
 signed values. Sums are cleared at the frame open.
 
-The accumulator forms one product a cycle, so a row result takes 11 cycles.
-The 22 sums of both markings circulate in a ring that turns once every 22
-cycles, and a result waits until the sums of its marking come round, up to
-21 cycles. The left and right results of a row are therefore folded in one
-turn when they arrive together, and the scorer holds ``col_ready`` low when
-results arrive faster. Clearing takes the 22 cycles after ``frame_open``
-(and lasts while ``mbist_active`` is high), and row results wait meanwhile.
+The accumulator holds the left and the right result of a row and folds them
+together. ``row_ready`` is low for a result whose marking already holds one.
+The ``G`` sums of both markings circulate in a ring of 14 entries of 41 bits
+and the ``H`` sums in a ring of 8 entries of 50 bits, each turning every
+cycle. One 9 by 18-bit multiplier forms the products digit by digit: five
+steps of three cycles for ``t2`` to ``t6``, two turns of the ``G`` ring for
+the 9-bit digits of ``W`` and three turns of the ``H`` ring for those of
+``S``. A fold takes 67 cycles from the cycle in which both results are held,
+and its last sum is complete three cycles later. Rows then follow at about 70
+cycles with ``VSUM`` 1, where the scorer holds ``col_ready`` low while two
+results wait for the fold. Clearing takes the 14 cycles after
+``frame_open`` (and lasts while ``mbist_active`` is high), and a fold waits
+meanwhile.
 
 ``acc_idle`` is high after reset. It falls at ``frame_open`` and rises again
 once ``frame_end`` has been received and every row result of the frame has
@@ -599,9 +615,12 @@ one cycle after the row counter ends.
 Packet
 ~~~~~~
 
-The engine writes the packet into the buffer of the state egress one word a
-cycle and then hands it over. It writes only while ``pkt_free`` is high, so
-a full buffer stalls the loop at the first word.
+The buffer of ``ldt_state_egress`` holds the only copy of the packet. The
+engine writes words 0 to 5 into it while the egress is free and then pulses
+``pkt_send``, and the egress sends the packet from the buffer. The engine
+writes only while ``pkt_free`` is high, so a buffer that is still sending
+stalls the loop at the first word. The egress ignores writes while it
+sends. The buffer is cleared by ``rst_n`` only.
 
 ==============  =====  ====================================================
 Signal          Width  Meaning
@@ -617,10 +636,13 @@ Signal          Width  Meaning
 ==============  =====  ====================================================
 
 Words are written in the order 0 to 5, each exactly once, not always in
-consecutive cycles. The
-``ev_left_lost`` and ``ev_right_lost`` pulses come with ``pkt_send``. Words
-written without a ``pkt_send`` (a loop cut by a memory BIST run) are
-overwritten by the next packet.
+consecutive cycles. The ``ev_left_lost`` and ``ev_right_lost`` pulses come
+with ``pkt_send``. The registers STATE_OFFSET to STATE_WIDTH read words 1
+to 5 of the buffer, the state of the last packet handed to the egress, and
+they change while the engine writes the next one. Software therefore reads
+them while STATUS bit 0 (loop busy) is 0. Words written without a
+``pkt_send`` (a loop cut by a memory BIST run) stay in the buffer, where
+these registers show them, until the next packet overwrites them.
 
 The frame count of the header counts the update loops since the last
 initialization, modulo 2^16, so the first packet after an initialization
@@ -632,8 +654,8 @@ Memory BIST
 
 While ``mbist_active`` is high the sequencer, its pipeline, the settings
 copy, the flags, the frame count and the window writer are cleared, and
-``wt_we``, ``pkt_we`` and ``pkt_send`` are low. A packet already sent is the
-egress's own. The registers and the memory keep no meaning, so the next loop
+``wt_we``, ``pkt_we`` and ``pkt_send`` are low. A packet already handed over
+leaves from the egress buffer. The registers and the memory keep no meaning, so the next loop
 must be an initialization, which writes every value that a later loop
 reads.
 
@@ -654,8 +676,8 @@ update, one marking lost                   3,380 to 3,417
 
 These include the 12 cycles of the settings copy and the 1,026 cycles of the
 window writes. The update loop is within the 6,000 cycles of the frame loop
-but above the plan's 2,700, mainly because each dependent step waits for the
-multiplier pipeline and most products take two passes.
+but above the 2,700 cycles first planned, mainly because each dependent
+step waits for the multiplier pipeline and most products take two passes.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -673,21 +695,22 @@ filter used to check the fixed-point one.
 Test
 ----
 
-The test access port follows IEEE 1149.1 ("Интерфейс JTAG? — Это очень
-просто", section "TAP — контроллер"). The instruction register has 4 bits:
+The test access port follows IEEE 1149.1, whose controller is summarized
+in the overview "JTAG interface? It is very simple" (in Russian), section
+"TAP controller". The instruction register has 4 bits:
 
 =============  ======  ==============================================
 Instruction    Code    Data register
 =============  ======  ==============================================
 IDCODE         0001    32-bit identification, ``32'h14C4_4001``
 MBIST          1000    13 bits: busy, done, fail per macro
-BYPASS         1111    1 bit; every unused code selects BYPASS
+BYPASS         1111    1 bit, also selected by every unused code
 =============  ======  ==============================================
 
 IR capture loads ``0001``. IDCODE is selected in Test-Logic-Reset. The
 instruction changes on the rising TCK edge that leaves Update-IR.
-``jtag_tdo`` and ``jtag_tdo_en`` are updated on the falling edge of TCK;
-``jtag_tdo_en`` is high in Shift-IR and Shift-DR only and ``jtag_tdo`` is
+``jtag_tdo`` and ``jtag_tdo_en`` are updated on the falling edge of TCK.
+``jtag_tdo_en`` is high in Shift-IR and Shift-DR only, and ``jtag_tdo`` is
 high impedance otherwise.
 
 MBIST data register, shifted out least significant bit first: bit 0 busy,
@@ -713,16 +736,30 @@ the select, launched on the same TCK edge, is never later than the request.
 The select falls on loading another instruction, in Test-Logic-Reset and on
 ``jtag_trst_n``, and that ends a run. A request that arrives while the select
 is low is acknowledged without a run. A load in mid-run restarts the run from
-its first element. ``rst_n`` ends a run and sets every fail flag, so that a
-result lost to the reset never reads as a pass.
+its first element.
 
-``mbist_active`` rises when a run starts and stays high until the select
-falls, also after the run has ended, so the tracker stays held while the
-result is read. While it is high the pixel ingress holds ``s_pix_tready`` low
-and the frame loop is held, and the state egress finishes a packet it has
-begun. The functional enables of every macro must be low from the third
-``clk`` edge after ``mbist_active`` rises until it falls. After it falls the
-tracker reinitializes at the next frame open.
+``mbist_active`` rises at the ``clk`` edge at which a run starts and stays
+high until the MBIST instruction is left, also after the run has ended, so
+the tracker stays held while the result is read. When the synchronized
+select falls during a run, the accesses stop at the next edge,
+``A_BIST_EN`` falls one cycle later, and ``mbist_active`` falls two cycles
+after that. After a completed run it falls at the first edge that sees the
+synchronized select low. Either way it falls within seven ``clk`` cycles of
+the TCK edge that leaves the instruction.
+While it is high the pixel ingress holds ``s_pix_tready`` low and the frame
+loop is held, and the state egress finishes the packet in its buffer. The
+functional enables of every macro must be low from the third ``clk`` edge
+after ``mbist_active`` rises until it falls. After it falls the tracker
+reinitializes at the next frame open.
+
+``rst_n`` clears the controller and sets every fail flag at its assertion,
+so that a result lost to the reset never reads as a pass. ``mbist_active``
+falls with it and stays low, although MBIST is still the instruction. For
+the first four ``clk`` cycles after the internal reset ends the controller takes the
+synchronized request as already served and sets its acknowledge to it, so
+the TAP takes the result. Capture-DR then shows busy 0, done 1 and all 11
+fail bits set, and a reset alone never starts a run. The register reads
+so until MBIST is loaded again.
 
 March C- on all 11 macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1)
 ⇓(r1,w0) ⇕(r0), with all-zero and all-one words, 512 addresses (the 64x64
@@ -749,3 +786,261 @@ The crossings add about three ``clk`` cycles after Update-IR. Each macro has
 its own comparator and sticky fail flag (``ldt_mbist_compare``). The read data
 is registered in the cycle after the read edge and compared in the next,
 because the macro output arrives late in the cycle.
+
+Scan
+~~~~
+
+Full scan uses ten chains of ``sg13g2_sdfrbpq`` flops, balanced within five
+flops. The scan stage replaces every flop of the ``clk`` and ``axi_clk``
+domains by ``sg13g2_sdfrbpq`` with its enable on ``scan_en``. The flops of
+the test access port, every flop on ``jtag_tck`` or in ``ldt_tap``, stay
+plain and off the chains. The chains are stitched by the flow's own script
+in placement order after global placement, and the script writes the scan
+chain definition (a DEF ``SCANCHAINS`` section) with them. A synchronizer's
+two stages are kept together, so no chain ends on a first stage.
+
+A negative-level lockup latch (``sg13g2_dllrq_1``, reset tied high) is
+inserted wherever a chain passes between ``clk`` and ``axi_clk`` flops, and
+no other hop exceeds 200 um. Each chain begins and ends on a ``clk`` flop
+that a placement region holds in its south channel (section "Floorplan"),
+so the hops from and to the pins also stay within 200 um.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``ldt_clock_gate``, with their
+test enable on ``scan_en``, so every gated flop shifts. The gated flops are
+the settings bytes of the register file, one gate for each byte of 0x24 to
+0x74 (84 gates). In ``test_mode`` every internal reset comes straight from
+its port, bypassing the reset synchronizers, so ``rst_n`` and
+``axi_rst_n`` must be held high while the chains shift. In shift both
+``clk`` and ``axi_clk`` run at 25 MHz, and capture is timed at the
+functional periods.
+
+Row and frame budgets
+---------------------
+
+Three cycle counts bound the design. The testbench prints each as a figure
+and sign-off holds it to its limit. The measured figures come from the
+bench runs ``workload`` and ``mbist`` recorded in ``runs/``, which measure
+them as described in "Estampie-LDT verification", section "Measurements".
+The workload runs with ``VSUM`` 4, the heaviest setting for the band.
+
+=====================  ========  ========  ========  ========
+Figure                 Limit     Planned   Measured  Margin
+=====================  ========  ========  ========  ========
+``row_cycles``         80        72        64.00     20%
+``frame_loop_cycles``  6,000     2,700     4,768     20.5%
+``mbist_cycles``       50,000    5,200     5,162     89.7%
+=====================  ========  ========  ========  ========
+
+A row is 64 beats and the ingress takes one beat a cycle, so the stream
+alone needs 64 cycles a row. In the band a row needs 16 write cycles and,
+with ``VSUM`` 4, 2 windows × 6 chunks × 4 reads = 48 read cycles, 64 in
+all, since a write takes its cycle from the reader. The reader keeps two
+chunks in flight and moves to the next window and row without a gap, so
+the 8 cycles of turnaround that the row budget allowed are not spent. The
+scorer takes a chunk at most every other cycle with 16 or 24 lanes, which
+is faster than the one chunk in four cycles that the reads deliver with
+``VSUM`` 4, so the row rate holds across the range of ``SCORER_LANES``.
+
+The frame loop must end within the 6,000 cycles of the warp engine's
+vertical blanking, counted from the last row accumulated to the last window
+written. The loop starts in the cycle after the accumulator has folded the
+frame's last row, so the bound applies to the loop itself. The update loop
+takes 4,737 to 4,795 cycles in the Kalman unit testbench (section "Cycle
+budget"), and the measured loop is 4,768 cycles, exact to within 8 cycles,
+which leaves 1,232 cycles.
+
+A memory BIST run is 5,128 ``clk`` cycles (section "Test"). The measured
+5,162 cycles also contain the crossings between TCK and ``clk`` and up to
+one poll of the TAP.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the core 25 um inside it. Data flows from
+west to east. Pixels enter on the west edge, the band banks line the north
+and south core edges, the band reader, column summer, scorer array and
+accumulator fill the centre band, and the Kalman engine, window writer,
+state egress and register file sit at the east end beside their pins.
+
+The kit's 512x32 macro is 416.64 by 191.34 um and its 64x64 macro 784.48 by
+64.36 um (kit LEF). The ten 512x32 macros and the 64x64 macro cover
+10 × 0.0797 + 0.0505 = 0.848 mm². With about 0.67 mm² of standard cells at
+56% utilization the core needs (0.848 + 0.67) / 0.56 = 2.71 mm². A 2,400 by
+1,200 um die has a 2,350 by 1,150 um core of 2.70 mm².
+
+Each macro row holds five 512x32 macros, 5 × 416.64 = 2,083.2 um wide,
+flush on its core edge. Banks 0 to 3 and ``u_win_table0`` form the north
+row in R0 with their pins facing south, and banks 4 to 7 and
+``u_win_table1`` the south row in MX with their pins facing north. The first
+macro of a row touches the west core edge and the window table the east
+core edge, and the four channels between the macros are (core width −
+2,083.2 um) / 4 wide, 66.7 um in the 2,350 um core. The floorplan script
+fails when a channel is narrower than 40 um, which needs a core of at least
+2,083.2 + 4 × 40 = 2,243.2 um and a die of at least 2,293.2 um. The rows
+leave a centre band 1,150 − 2 × 191.34 = 767.3 um high. Every macro's pins
+face the centre band, so the 256 read bits leave the banks straight into
+their capture registers and no signal has to cross a macro.
+``u_kalman_cov`` is placed in the centre band at the east, in R0 with its
+pins facing south to the Kalman datapath, its lower edge at mid-height and
+its east edge 120 um from the core edge. Every macro has a halo of 5 um on
+its pin edge and 10 um on its sides, and none on the core edge
+(``u_kalman_cov`` has 10 um on its north edge).
+
+The channels carry the south pins and hold no standard cells apart from pin
+buffers and the first and last flop of each scan chain. In each south
+channel a strip of 35 um at the core edge takes the pin buffers and a strip
+from 110 to 150 um takes the chain ends, so a chain end lies at most
+25 + 150 um above its pin plus its offset across the channel, within the
+200 um hop limit. The rest of every channel is a soft placement blockage.
+Macros and pins are placed by scripts that find them by name, and each
+interface is kept together on its edge in bit order:
+
+==============  =========================================================  ======  =======
+Edge            Pins                                                       Layer   Pitch
+==============  =========================================================  ======  =======
+west            ``s_pix_*``, 68 pins centred on the core's mid-height      Metal3  3.36 um
+east, upper     ``axi_clk``, ``axi_rst_n`` and ``s_axil_*``, 100 pins      Metal3  3.36 um
+                ending 40 um below the north row
+east, lower     ``m_st_*``, 35 pins from 60 um above the south row         Metal3  3.36 um
+south, first    ``scan_in`` and ``scan_out`` of chains 0 to 2              Metal2  2.88 um
+south, second   ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, chains     Metal2  2.88 um
+                3 and 4
+south, third    ``jtag_*`` (6 pins), chains 5 and 6                        Metal2  2.88 um
+south, fourth   chains 7 to 9                                              Metal2  2.88 um
+==============  =========================================================  ======  =======
+
+The south channels are counted from the west. The largest group, 10 pins
+at 2.88 um, takes 28.8 um of the 46.7 um between the halos of a 66.7 um
+channel.
+
+The outline is fixed at RTL freeze from the cell area of the first routed
+run at 56% utilization, because the clock tree and timing repair add 15 to
+20% to the synthesized area. The die width ``W`` then follows from
+(W − 50)·(W/2 − 50) = (0.848 mm² + routed cell area) / 0.56, and the flow
+takes it as ``DIE_WIDTH``. Utilization is cells and macros over the core
+area, as the project's placement check measures it.
+
+Clock structure
+---------------
+
+``clk`` enters in the second south channel and one tree drives every
+``clk`` flop and the ``A_CLK`` and ``A_BIST_CLK`` pins of all 11 macros.
+The macros are clocked 0.3 to 0.5 ns before their capture registers. Their
+address and data inputs have setup to spare (the 512x32 macro's address
+setup at the slow corner is negative in the kit's Liberty), while their
+read path is the tightest in the block and their inputs need 0.85 to
+0.92 ns of hold, so the early clock helps both (section "Timing budgets").
+
+``axi_clk`` enters on the east edge, and its tree is built to the insertion
+delay of the ``clk`` tree. Every path between the two domains is timed on
+the common rising edge, and a difference in insertion delay would turn
+each of them into a hold path. The chip's divider delivers ``axi_clk`` 0 to
+0.5 ns after ``clk`` at the pins, and every mode's SDC models this as
+source latency of 0 to 0.5 ns on ``axi_clk``. The ``axi_clk`` tree also
+feeds the 84 clock gates (``sg13g2_slgcp_1``) of the register file's
+settings bytes. Each gate opens for a write of its byte or for
+``axi_rst``, and its test enable is ``scan_en``.
+
+``jtag_tck`` enters in the third south channel and drives the flops of the
+test access port only, on the rising edge and, for ``jtag_tdo`` and
+``jtag_tdo_en``, on the falling edge. It is asynchronous to the other
+clocks and crosses only through synchronizers and held data, so its tree
+is not balanced against them. Every clock net is buffered to a fanout of 8
+at most. In shift the tester drives ``clk`` and ``axi_clk`` at 25 MHz, and
+the lockup latches cover the skew between their trees.
+
+Power grid and IR drop
+----------------------
+
+VDD and VSS are distributed on these layers:
+
+=============  ==========================================  ======  ========
+Layer          Shapes                                      Width   Pitch
+=============  ==========================================  ======  ========
+Metal1         followpins along every cell row             0.44    row
+Metal5         straps across each macro's upright Metal4   2 um    24 um
+               supply pins, tied to TopMetal1
+TopMetal1      vertical stripes over the core              5 um    60 um
+TopMetal2      horizontal stripes over the core            5 um    60 um
+TopMetal1/2    core ring, VDD and VSS 5 um apart           8 um
+=============  ==========================================  ======  ========
+
+The pitch is that of one net, with VDD and VSS stripes 25 um apart. The
+macro straps cover 2 × 2 / 24 = 17% of Metal5 above the macros, which
+leaves the rest to the read bits. The ring lies 2 um outside the core and
+takes 2 + 8 + 5 + 8 = 23 um of the 25 um margin. Signals route on Metal2
+to Metal5 only.
+
+TopMetal2 shapes that run side by side for more than 50 um are kept 5 um
+apart wherever either of them is wider than 5 um (the kit's rule TM2.bR),
+in straps and rings too. The stripes are 5 um wide, so the rule binds only
+at the 8 um ring. The two ring segments are 5 um apart, and the first
+stripe lies 20 um inside the core, 22 um from the ring. The rule must be
+measured on the final GDS.
+
+Supply enters at five taps per rail on the TopMetal2 ring, 20 um wide.
+VDD has three on the north edge (at 1/6, 1/2 and 5/6 of the die width) and
+two on the south edge (1/3 and 2/3), and VSS the reverse. The taps are the
+feed points of the IR-drop check.
+
+The static drop limit is 2% of the supply on each rail at 1.25 times the
+power of the heavier workload, sustained tracking or an all-macro BIST run.
+Drop is linear in current, so at the workload's own power the limit is
+2% / 1.25 = 1.6%, the sign-off limit, or 19.2 mV of 1.2 V. The first
+estimate of 80 to 100 mW for either workload (about 5.5 mW for each macro
+that is accessed every cycle) gives up to 100 mW / 1.2 V = 83 mA a rail,
+about 17 mA a tap. These power figures are estimates until the power of the
+final netlist is computed with the workload's activity.
+
+Timing budgets
+--------------
+
+Every mode is closed at the slow corner (1.08 V, 125 C, maximum RC) and
+the fast corner (minimum RC) with 0.26 ns setup and 50 ps hold uncertainty
+and 5% OCV (derates of 1.05 late and 0.95 early on cells and nets).
+
+The bank read path binds. The band reader registers the bank address, the
+macro returns the word, and a capture register against the macro's pin
+edge takes it with no logic between. The kit's Liberty gives 6.38 to
+6.55 ns from clock to ``A_DOUT`` at the slow corner over its range of slew
+and load (kit's figures), 6.88 ns with the 5% late derate. That leaves
+8.695 − 0.26 − 6.88 = 1.56 ns for the wire and the setup of the capture
+flop. The scan flop's setup there is about 0.2 to 0.3 ns, so about 1.3 ns
+remains for the wire, and the capture register must sit within 100 um of
+its pin. The macro's early clock adds 0.3 to 0.5 ns to this path. The
+crossbar stage that follows carries 256 bits over up to 1.2 mm through
+three mux levels.
+
+Hold binds at the macro inputs at the slow corner. The 512x32 macro asks
+for 0.85 ns of hold on ``A_ADDR`` and 0.91 ns on ``A_DIN`` with sharp slews
+(kit's figures), against about 0.43 ns from clock to output of the
+launching flop. With the macro clocked 0.3 ns early and 50 ps of
+uncertainty the slack is 0.43 + 0.3 − 0.91 − 0.05 = −0.23 ns, about
+−0.25 ns with the early derate, on some 550 pins. Hold is therefore
+repaired at the slow and the fast corner, with about 550 delay cells along
+the macros' pin edges.
+
+The multiplier, the reciprocal seed and the scorer's adder trees are split
+into stages until the placed slack at the slow corner, with scan flops,
+clock gates, OCV and uncertainty in, is within 5% of the period
+(0.43 ns).
+
+The port budgets are the external delays of the specification's limits.
+What remains inside the block, after uncertainty, is:
+
+=======================  ============  ========  =======  ========
+Ports                    Clock         Period    Outside  Inside
+=======================  ============  ========  =======  ========
+``s_pix_*``              ``clk``       8.695     3.9      4.54
+``m_st_*``               ``clk``       8.695     3.5      4.94
+``s_axil_*``             ``axi_clk``   17.39     7.8      9.33
+``jtag_tms``, ``_tdi``   ``jtag_tck``  50        20       29.74
+``jtag_tdo``, ``_en``    ``jtag_tck``  50        18       6.74
+``scan_*`` in shift      ``clk``       40        16       23.74
+=======================  ============  ========  =======  ========
+
+All figures are in ns. TDO and its enable are launched on the falling edge,
+so they have 25 − 18 − 0.26 = 6.74 ns. The ``axi_clk`` source latency of up
+to 0.5 ns comes on top of the AXI4-Lite figures. The reset ports and the
+crossings between ``jtag_tck`` and ``clk`` are bounded to one ``clk`` period,
+with hold not checked, as their SDC states.
