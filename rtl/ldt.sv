@@ -1,5 +1,5 @@
 module ldt #(
-  parameter int SCORER_LANES = 32
+  parameter int SCORER_LANES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -26,442 +26,454 @@ module ldt_scorer_array #(
   output logic [23:0]  row_moment
 );
 
+  // a step scores LANES positions from LANES new columns, and a window of six chunks is
+  // 192 columns, so it takes 192 / LANES steps
   localparam int LANES = SCORER_LANES;
-  localparam int PASSES = (LANES >= 32) ? 1 : 2;
-  localparam int GROUPS = LANES / 4;
+  localparam int GROUPS = LANES / 8;
+  localparam int PHASES = (LANES == 24) ? 4 : ((LANES == 16) ? 2 : 1);
+  localparam int SPAN = 1 << $clog2(LANES);
+  localparam int LEVELS = $clog2(LANES);
+  localparam int COPIES = (LANES + 16) / 8;
 
   // configuration shadows
-  logic [4:0]  bar_width;
-  logic [3:0]  wide_shift;
-  logic [2:0]  left_shift;
-  logic [2:0]  right_shift;
-  logic [3:0]  half_width;
-  logic [13:0] threshold;
+  // the shift selects are copied once per eight buffer entries to keep their fanout low
+  logic [3:0]  wide_shift [COPIES];
+  logic [2:0]  half_shift [COPIES];
+  logic [3:0]  lag;
+  logic [7:0]  end_offset;
+  logic [15:0] start_level;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bar_width <= 5'd6;
-      wide_shift <= 4'd4;
-      left_shift <= 3'd5;
-      right_shift <= 3'd2;
-      half_width <= 4'd3;
-      threshold <= 14'd64;
+      for (int c = 0; c < COPIES; c++) begin
+        wide_shift[c] <= 4'd10;
+        half_shift[c] <= 3'd5;
+      end
+      lag <= 4'd5;
+      end_offset <= 8'd187;
+      start_level <= -16'sd64;
     end else if (cfg_load) begin
-      bar_width <= cfg_bar_width;
-      wide_shift <= 4'(cfg_bar_width - 5'd2);
-      left_shift <= 3'(5'd8 - (cfg_bar_width - {1'b0, cfg_bar_width[4:1]}));
-      right_shift <= 3'(cfg_bar_width[4:1] - 4'd1);
-      half_width <= cfg_bar_width[4:1];
-      threshold <= (|cfg_threshold[15:14]) ? 14'h3FFF : cfg_threshold[13:0];
+      for (int c = 0; c < COPIES; c++) begin
+        wide_shift[c] <= 4'(5'd16 - cfg_bar_width);
+        half_shift[c] <= 3'(4'd8 - {1'b0, cfg_bar_width[4:1]});
+      end
+      lag <= 4'(cfg_bar_width - 5'd1);
+      end_offset <= 8'(9'd193 - {4'd0, cfg_bar_width});
+      start_level <= (|cfg_threshold[15:14]) ? -16'sd16383 : -{2'b00, cfg_threshold[13:0]};
     end
   end
 
-  // chunk acceptance
-  // col_ready comes from a flop because the reader plans its bank reads on it. Up to two row
-  // results may be outstanding, so the chunk that completes a row always finds a place in
-  // the two-entry result queue.
+  // step sequencing and chunk acceptance
+  // col_ready is a flop because the reader plans its bank reads on it. A chunk is held by
+  // the sender until its last step, which takes it.
+  logic [3:0] step;
+  logic [3:0] step_next;
+  logic [1:0] phase;
+  logic [1:0] phase_next;
+  logic       take;
+  logic       take_next;
   logic       ready;
-  logic       phase;
+  logic       advance;
+  logic       window_last;
   logic [1:0] outstanding;
   logic [1:0] outstanding_next;
-  logic       last_chunk;
-  logic       issue;
-  logic       issue_last;
   logic       result_taken;
 
-  assign last_chunk = col_index == 3'd5;
-  assign col_ready = ready;
+  assign phase = 2'(step % 4'(PHASES));
+  assign step_next = window_last ? 4'd0 : step + 4'd1;
+  assign phase_next = 2'(step_next % 4'(PHASES));
+  assign take = (PHASES == 1) || (PHASES == 2 && phase == 2'd1) || (PHASES == 4 && phase != 2'd2);
+  assign take_next = (PHASES == 1) || (PHASES == 2 && phase_next == 2'd1) || (PHASES == 4 && phase_next != 2'd2);
+  assign advance = col_valid && !mbist_active && (take ? ready : outstanding != 2'd2);
+  assign window_last = take && col_index == 3'd5;
   assign result_taken = row_valid && row_ready;
-
-  generate
-    if (PASSES == 1) begin : g_single_pass
-      assign issue = col_valid && ready;
-      assign issue_last = 1'b1;
-      assign phase = 1'b0;
-    end else begin : g_double_pass
-      // the sender holds the chunk for both passes, and it is taken on the second
-      assign issue = col_valid && (ready || (!mbist_active && outstanding != 2'd2));
-      assign issue_last = ready;
-      assign phase = ready;
-    end
-  endgenerate
-
-  assign outstanding_next = outstanding + 2'(issue && last_chunk && !phase) - 2'(result_taken);
+  assign outstanding_next = outstanding + 2'(advance && window_last) - 2'(result_taken);
+  assign col_ready = ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      step <= '0;
       ready <= 1'b0;
       outstanding <= '0;
     end else if (mbist_active) begin
+      step <= '0;
       ready <= 1'b0;
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding_next;
-      if (PASSES == 1) begin
-        ready <= outstanding_next != 2'd2;
-      end else begin
-        ready <= issue && !phase;
+      if (advance) begin
+        step <= step_next;
       end
+      outstanding <= outstanding_next;
+      ready <= (advance ? take_next : take) && outstanding_next != 2'd2;
     end
   end
 
   assign row_pending = outstanding != 2'd0;
 
-  // prefix sums within groups of four columns
-  logic [9:0]  column [32];
-  logic [10:0] pair [32];
-  logic [11:0] quad [32];
-  logic signed [10:0] first_position;
+  // columns of the step
+  // with 24 lanes four steps cover three chunks, and the last two groups of a chunk are kept
+  // for the step after it
+  logic [79:0] live [4];
+  logic [79:0] lane_group [GROUPS];
+  logic [9:0]  column [LANES];
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      column[i] = col_sum[10*i +: 10];
+    for (int g = 0; g < 4; g++) begin
+      live[g] = col_sum[80*g +: 80];
     end
-    for (int i = 0; i < 32; i++) begin
-      if (i % 2 == 1) begin
-        pair[i] = column[i - 1] + column[i];
-      end else begin
-        pair[i] = {1'b0, column[i]};
+  end
+
+  generate
+    if (PHASES == 1) begin : g_whole
+      for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        assign lane_group[g] = live[g];
+      end
+    end else begin : g_parts
+      logic [1:0] group_phase [GROUPS];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          for (int g = 0; g < GROUPS; g++) begin
+            group_phase[g] <= '0;
+          end
+        end else if (mbist_active) begin
+          for (int g = 0; g < GROUPS; g++) begin
+            group_phase[g] <= '0;
+          end
+        end else if (advance) begin
+          for (int g = 0; g < GROUPS; g++) begin
+            group_phase[g] <= phase_next;
+          end
+        end
+      end
+
+      if (PHASES == 2) begin : g_halves
+        for (genvar g = 0; g < GROUPS; g++) begin : g_group
+          assign lane_group[g] = group_phase[g][0] ? live[g + 2] : live[g];
+        end
+      end else begin : g_thirds
+        logic [79:0] kept [2];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            kept[0] <= '0;
+            kept[1] <= '0;
+          end else if (advance) begin
+            kept[0] <= live[2];
+            kept[1] <= live[3];
+          end
+        end
+
+        always_comb begin
+          case (group_phase[0])
+            2'd0: lane_group[0] = live[0];
+            2'd1: lane_group[0] = kept[1];
+            2'd2: lane_group[0] = kept[0];
+            default: lane_group[0] = live[1];
+          endcase
+          case (group_phase[1])
+            2'd0: lane_group[1] = live[1];
+            2'd1: lane_group[1] = live[0];
+            2'd2: lane_group[1] = kept[1];
+            default: lane_group[1] = live[2];
+          endcase
+          case (group_phase[2])
+            2'd0: lane_group[2] = live[2];
+            2'd1: lane_group[2] = live[1];
+            2'd2: lane_group[2] = live[0];
+            default: lane_group[2] = live[3];
+          endcase
+        end
       end
     end
-    for (int i = 0; i < 32; i++) begin
-      if (i % 4 >= 2) begin
-        quad[i] = pair[i - i % 4 + 1] + pair[i];
-      end else begin
-        quad[i] = {1'b0, pair[i]};
+  endgenerate
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      column[i] = lane_group[i / 8][10*(i % 8) +: 10];
+    end
+  end
+
+  // window of the step: position of lane 0, lanes inside the window, position after the window
+  // col_base is the column of the chunk's first sum, 32 col_index columns past the window base
+  logic signed [11:0] window_base;
+  logic signed [11:0] position;
+  logic signed [11:0] low_offset;
+  logic signed [11:0] high_offset;
+  logic [5:0]  low_lane;
+  logic [5:0]  high_lane;
+  logic [9:0]  end_position;
+
+  assign window_base = 12'($signed(col_base)) - {4'd0, col_index, 5'd0};
+  assign position = window_base + 12'(LANES * 32'(step)) - 12'(lag);
+  assign low_offset = $signed({3'b000, col_win_start}) - position;
+  assign high_offset = $signed({3'b000, col_win_end}) - position + 12'sd1;
+  assign low_lane = (low_offset < 0) ? 6'd0 : ((low_offset > 12'(LANES)) ? 6'(LANES) : 6'(low_offset));
+  assign high_lane = (col_win_empty || high_offset < 0) ? 6'd0 : ((high_offset > 12'(LANES)) ? 6'(LANES) : 6'(high_offset));
+  assign end_position = 10'(window_base) + 10'(end_offset);
+
+  // column differences D(j) = C(j) - C(j - w)
+  // the column history may hold the previous window's columns, since only differences at
+  // negative j must be zero and those come from the cleared difference history
+  logic [9:0]  column_history [16];
+  logic [9:0]  column_shift0 [LANES + 16];
+  logic [9:0]  column_shift3 [LANES + 7];
+  logic [9:0]  column_shift2 [LANES + 3];
+  logic [9:0]  column_shift1 [LANES + 1];
+  logic [9:0]  column_back [LANES];
+  logic [10:0] difference [LANES];
+
+  always_comb begin
+    for (int k = 0; k < LANES + 16; k++) begin
+      column_shift0[k] = (k < 16) ? column_history[(k < 16) ? k : 0] : column[(k >= 16) ? k - 16 : 0];
+    end
+    for (int k = 0; k < LANES + 7; k++) begin
+      column_shift3[k] = wide_shift[k / 8][3] ? column_shift0[k + 8] : column_shift0[k];
+    end
+    for (int k = 0; k < LANES + 3; k++) begin
+      column_shift2[k] = wide_shift[k / 8][2] ? column_shift3[k + 4] : column_shift3[k];
+    end
+    for (int k = 0; k < LANES + 1; k++) begin
+      column_shift1[k] = wide_shift[k / 8][1] ? column_shift2[k + 2] : column_shift2[k];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      column_back[i] = wide_shift[i / 8][0] ? column_shift1[i + 1] : column_shift1[i];
+      difference[i] = {1'b0, column[i]} - {1'b0, column_back[i]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 16; k++) begin
+        column_history[k] <= '0;
+      end
+    end else if (advance) begin
+      for (int k = 0; k < 16; k++) begin
+        column_history[k] <= column[LANES - 16 + k];
       end
     end
   end
 
-  assign first_position = col_base - 11'sd24 + (phase ? 11'(LANES) : 11'sd0) + 11'(half_width);
-
   logic        valid1;
-  logic        pass1;
-  logic        last1;
   logic        first1;
-  logic        final1;
-  logic        marking1;
-  logic [8:0]  row1;
-  logic signed [10:0] position1;
-  logic [8:0]  start1;
-  logic [8:0]  end1;
-  logic        empty1;
-  logic [11:0] quad1 [32];
+  logic        last1;
+  logic [5:0]  low1;
+  logic [5:0]  high1;
+  logic [10:0] difference1 [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
-      pass1 <= 1'b0;
-      last1 <= 1'b0;
       first1 <= 1'b0;
-      final1 <= 1'b0;
-      marking1 <= 1'b0;
-      row1 <= '0;
-      position1 <= '0;
-      start1 <= '0;
-      end1 <= '0;
-      empty1 <= 1'b0;
-      for (int i = 0; i < 32; i++) begin
-        quad1[i] <= '0;
+      last1 <= 1'b0;
+      low1 <= '0;
+      high1 <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        difference1[i] <= '0;
       end
     end else begin
-      valid1 <= issue && !mbist_active;
-      pass1 <= (PASSES == 2) && phase;
-      last1 <= issue_last;
-      first1 <= (col_index == 3'd0) && !((PASSES == 2) && phase);
-      final1 <= last_chunk && issue_last;
-      marking1 <= col_marking;
-      row1 <= col_row;
-      position1 <= first_position;
-      start1 <= col_win_start;
-      end1 <= col_win_end;
-      empty1 <= col_win_empty;
-      for (int i = 0; i < 32; i++) begin
-        quad1[i] <= quad[i];
+      valid1 <= advance;
+      first1 <= step == 4'd0;
+      last1 <= window_last;
+      low1 <= low_lane;
+      high1 <= high_lane;
+      for (int i = 0; i < LANES; i++) begin
+        difference1[i] <= difference[i];
       end
     end
   end
 
-  // prefix sums within each half chunk, window bounds by lane
-  logic [12:0] octet [32];
-  logic [13:0] sixteen [32];
-  logic signed [11:0] low_lane;
-  logic signed [11:0] high_lane;
+  // the result fields of a window are kept from its last step and moved on one cycle later,
+  // so they last until its product starts, seven cycles on, while the next window can end
+  // six cycles after this one
+  logic        taken_marking;
+  logic [8:0]  taken_row;
+  logic [9:0]  taken_end;
+  logic        window_marking;
+  logic [8:0]  window_row;
+  logic [9:0]  window_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_marking <= 1'b0;
+      taken_row <= '0;
+      taken_end <= '0;
+      window_marking <= 1'b0;
+      window_row <= '0;
+      window_end <= '0;
+    end else begin
+      if (advance && window_last) begin
+        taken_marking <= col_marking;
+        taken_row <= col_row;
+        taken_end <= end_position;
+      end
+      if (valid1 && last1) begin
+        window_marking <= taken_marking;
+        window_row <= taken_row;
+        window_end <= taken_end;
+      end
+    end
+  end
+
+  // response steps E(x) = R(x) - R(x - 1) = 2 D(z - h) - D(z) - D(z - w) with z = x + w - 1
+  logic [10:0] difference_history [16];
+  logic [10:0] difference_all [LANES + 16];
+  logic [10:0] half_shift4 [LANES + 3];
+  logic [10:0] half_shift2 [LANES + 1];
+  logic [10:0] half_back [LANES];
+  logic [10:0] wide_shift8 [LANES + 7];
+  logic [10:0] wide_shift4 [LANES + 3];
+  logic [10:0] wide_shift2 [LANES + 1];
+  logic [10:0] wide_back [LANES];
+  logic [12:0] response_step [LANES];
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      if (i % 8 >= 4) begin
-        octet[i] = quad1[i - i % 8 + 3] + quad1[i];
-      end else begin
-        octet[i] = {1'b0, quad1[i]};
-      end
+    for (int k = 0; k < LANES + 16; k++) begin
+      difference_all[k] = (k < 16) ? difference_history[(k < 16) ? k : 0] : difference1[(k >= 16) ? k - 16 : 0];
     end
-    for (int i = 0; i < 32; i++) begin
-      if (i % 16 >= 8) begin
-        sixteen[i] = octet[i - i % 16 + 7] + octet[i];
-      end else begin
-        sixteen[i] = {1'b0, octet[i]};
+    for (int k = 0; k < LANES + 3; k++) begin
+      half_shift4[k] = half_shift[k / 8][2] ? difference_all[k + 12] : difference_all[k + 8];
+    end
+    for (int k = 0; k < LANES + 1; k++) begin
+      half_shift2[k] = half_shift[k / 8][1] ? half_shift4[k + 2] : half_shift4[k];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      half_back[i] = half_shift[i / 8][0] ? half_shift2[i + 1] : half_shift2[i];
+    end
+    for (int k = 0; k < LANES + 7; k++) begin
+      wide_shift8[k] = wide_shift[k / 8][3] ? difference_all[k + 8] : difference_all[k];
+    end
+    for (int k = 0; k < LANES + 3; k++) begin
+      wide_shift4[k] = wide_shift[k / 8][2] ? wide_shift8[k + 4] : wide_shift8[k];
+    end
+    for (int k = 0; k < LANES + 1; k++) begin
+      wide_shift2[k] = wide_shift[k / 8][1] ? wide_shift4[k + 2] : wide_shift4[k];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      wide_back[i] = wide_shift[i / 8][0] ? wide_shift2[i + 1] : wide_shift2[i];
+      response_step[i] = {half_back[i][10], half_back[i], 1'b0} - {{2{difference1[i][10]}}, difference1[i]}
+                         - {{2{wide_back[i][10]}}, wide_back[i]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 16; k++) begin
+        difference_history[k] <= '0;
+      end
+    end else if (mbist_active || (valid1 && last1)) begin
+      for (int k = 0; k < 16; k++) begin
+        difference_history[k] <= '0;
+      end
+    end else if (valid1) begin
+      for (int k = 0; k < 16; k++) begin
+        difference_history[k] <= difference1[LANES - 16 + k];
       end
     end
   end
 
-  assign low_lane = $signed({3'b000, start1}) - 12'(position1);
-  assign high_lane = empty1 ? -12'sd1 : $signed({3'b000, end1}) - 12'(position1);
-
   logic        valid2;
-  logic        pass2;
-  logic        last2;
   logic        first2;
-  logic        final2;
-  logic        marking2;
-  logic [8:0]  row2;
-  logic signed [10:0] position2;
-  logic signed [11:0] low2;
-  logic signed [11:0] high2;
-  logic [13:0] half_prefix [32];
+  logic        last2;
+  logic [5:0]  low2;
+  logic [5:0]  high2;
+  logic [12:0] response_step2 [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid2 <= 1'b0;
-      pass2 <= 1'b0;
-      last2 <= 1'b0;
       first2 <= 1'b0;
-      final2 <= 1'b0;
-      marking2 <= 1'b0;
-      row2 <= '0;
-      position2 <= '0;
+      last2 <= 1'b0;
       low2 <= '0;
       high2 <= '0;
-      for (int i = 0; i < 32; i++) begin
-        half_prefix[i] <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        response_step2[i] <= '0;
       end
     end else begin
       valid2 <= valid1 && !mbist_active;
-      pass2 <= pass1;
-      last2 <= last1;
       first2 <= first1;
-      final2 <= final1;
-      marking2 <= marking1;
-      row2 <= row1;
-      position2 <= position1;
-      low2 <= low_lane;
-      high2 <= high_lane;
-      for (int i = 0; i < 32; i++) begin
-        half_prefix[i] <= sixteen[i];
+      last2 <= last1;
+      low2 <= low1;
+      high2 <= high1;
+      for (int i = 0; i < LANES; i++) begin
+        response_step2[i] <= response_step[i];
       end
     end
   end
 
-  // box sums F(m) = P(m + w) - P(m) for m = -16 .. 15 around the chunk start
-  // the prefix P is kept modulo 2^14, which is exact for the differences because a box sum stays below 2^14.
-  // the upper half chunk is summed from column 16, so a box crossing column 16 adds the lower half total.
-  logic [13:0] previous_prefix [16];
-  logic [13:0] prefix_source [46];
-  logic [13:0] prefix_shift8 [39];
-  logic [13:0] prefix_shift4 [35];
-  logic [13:0] prefix_shift2 [33];
-  logic [13:0] prefix_far [32];
-  logic [13:0] prefix_near [32];
-  logic [13:0] box [32];
+  // running response less threshold, Q(x) = Q(x - 1) + E(x), by a Brent-Kung prefix
+  // the up-sweep is registered; the carry from the previous step joins the spine after it.
+  // Q stays within -32,703 to 16,320, so 16 bits modulo 2^16 are exact.
+  logic [15:0] sweep_up [SPAN];
 
   always_comb begin
-    for (int q = 0; q < 46; q++) begin
-      if (q < 14) begin
-        prefix_source[q] = previous_prefix[q + 2];
-      end else if (q == 14) begin
-        prefix_source[q] = '0;
-      end else begin
-        prefix_source[q] = half_prefix[q - 15];
-      end
+    for (int i = 0; i < SPAN; i++) begin
+      sweep_up[i] = (i < LANES) ? 16'($signed(response_step2[(i < LANES) ? i : 0])) : 16'd0;
     end
-    for (int o = 0; o < 32; o++) begin
-      if (o < 16) begin
-        prefix_near[o] = previous_prefix[o];
-      end else if (o == 16) begin
-        prefix_near[o] = '0;
-      end else begin
-        prefix_near[o] = half_prefix[o - 17];
-      end
-    end
-
-    for (int q = 0; q < 39; q++) begin
-      prefix_shift8[q] = (wide_shift[3] && q + 8 < 46) ? prefix_source[(q + 8 < 46) ? q + 8 : 0] : prefix_source[q];
-    end
-    for (int q = 0; q < 35; q++) begin
-      prefix_shift4[q] = wide_shift[2] ? prefix_shift8[q + 4] : prefix_shift8[q];
-    end
-    for (int q = 0; q < 33; q++) begin
-      prefix_shift2[q] = wide_shift[1] ? prefix_shift4[q + 2] : prefix_shift4[q];
-    end
-    for (int o = 0; o < 32; o++) begin
-      prefix_far[o] = wide_shift[0] ? prefix_shift2[o + 1] : prefix_shift2[o];
-    end
-
-    // only boxes from m = 1 on can reach past column 16
-    for (int o = 0; o < 32; o++) begin
-      if (o >= 17 && o + 32'(bar_width) >= 33) begin
-        box[o] = prefix_far[o] - prefix_near[o] + half_prefix[15];
-      end else begin
-        box[o] = prefix_far[o] - prefix_near[o];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int j = 0; j < 16; j++) begin
-        previous_prefix[j] <= '0;
-      end
-    end else if (valid2 && last2) begin
-      previous_prefix[0] <= 14'(0) - half_prefix[31];
-      for (int j = 1; j < 16; j++) begin
-        previous_prefix[j] <= half_prefix[j + 15] - half_prefix[31];
+    for (int d = 0; d < LEVELS; d++) begin
+      for (int i = (2 << d) - 1; i < SPAN; i += (2 << d)) begin
+        sweep_up[i] = sweep_up[i - (1 << d)] + sweep_up[i];
       end
     end
   end
 
   logic        valid3;
-  logic        pass3;
-  logic        last3;
   logic        first3;
-  logic        final3;
-  logic        marking3;
-  logic [8:0]  row3;
-  logic signed [10:0] position3;
-  logic signed [11:0] low3;
-  logic signed [11:0] high3;
-  logic [13:0] box3 [32];
+  logic        last3;
+  logic [5:0]  low3;
+  logic [5:0]  high3;
+  logic [15:0] partial3 [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid3 <= 1'b0;
-      pass3 <= 1'b0;
-      last3 <= 1'b0;
       first3 <= 1'b0;
-      final3 <= 1'b0;
-      marking3 <= 1'b0;
-      row3 <= '0;
-      position3 <= '0;
+      last3 <= 1'b0;
       low3 <= '0;
       high3 <= '0;
-      for (int i = 0; i < 32; i++) begin
-        box3[i] <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        partial3[i] <= '0;
       end
     end else begin
       valid3 <= valid2 && !mbist_active;
-      pass3 <= pass2;
-      last3 <= last2;
       first3 <= first2;
-      final3 <= final2;
-      marking3 <= marking2;
-      row3 <= row2;
-      position3 <= position2;
+      last3 <= last2;
       low3 <= low2;
       high3 <= high2;
-      for (int i = 0; i < 32; i++) begin
-        box3[i] <= box[i];
+      for (int i = 0; i < LANES; i++) begin
+        partial3[i] <= sweep_up[i];
       end
     end
   end
 
-  // response R(y + h) = 2F(y) - F(y - hc) - F(y + h) per lane, window gate
-  logic [13:0] previous_box [16];
-  logic [13:0] box_all [48];
-  logic [13:0] pass_box [LANES + 16];
-  logic [13:0] left_shift4 [LANES + 3];
-  logic [13:0] left_shift2 [LANES + 1];
-  logic [13:0] left_box [LANES];
-  logic [13:0] right_shift4 [LANES + 3];
-  logic [13:0] right_shift2 [LANES + 1];
-  logic [13:0] right_box [LANES];
-  logic [LANES-1:0] lane_enable;
-  logic [14:0] response [LANES];
+  logic [15:0] carry;
+  logic [15:0] carry_in;
+  logic [15:0] sweep_down [SPAN];
   logic [7:0]  weight [LANES];
 
+  assign carry_in = first3 ? start_level : carry;
+
   always_comb begin
-    for (int j = 0; j < 48; j++) begin
-      if (j < 16) begin
-        box_all[j] = previous_box[j];
-      end else begin
-        box_all[j] = box3[j - 16];
+    for (int i = 0; i < SPAN; i++) begin
+      sweep_down[i] = (i < LANES) ? partial3[(i < LANES) ? i : 0] : 16'd0;
+    end
+    for (int d = 0; d <= LEVELS; d++) begin
+      if ((1 << d) - 1 < SPAN) begin
+        sweep_down[(1 << d) - 1] = sweep_down[(1 << d) - 1] + carry_in;
       end
     end
-    for (int q = 0; q < LANES + 16; q++) begin
-      if (PASSES == 2 && pass3) begin
-        pass_box[q] = (q + LANES < 48) ? box_all[(q + LANES < 48) ? q + LANES : 0] : 14'd0;
-      end else begin
-        pass_box[q] = (q < 48) ? box_all[(q < 48) ? q : 0] : 14'd0;
+    for (int d = LEVELS - 2; d >= 0; d--) begin
+      for (int i = 3 * (1 << d) - 1; i < SPAN; i += (2 << d)) begin
+        sweep_down[i] = sweep_down[i - (1 << d)] + sweep_down[i];
       end
-    end
-
-    for (int q = 0; q < LANES + 3; q++) begin
-      left_shift4[q] = left_shift[2] ? pass_box[q + 4] : pass_box[q];
-      right_shift4[q] = right_shift[2] ? pass_box[q + 13] : pass_box[q + 9];
-    end
-    for (int q = 0; q < LANES + 1; q++) begin
-      left_shift2[q] = left_shift[1] ? left_shift4[q + 2] : left_shift4[q];
-      right_shift2[q] = right_shift[1] ? right_shift4[q + 2] : right_shift4[q];
-    end
-    for (int i = 0; i < LANES; i++) begin
-      left_box[i] = left_shift[0] ? left_shift2[i + 1] : left_shift2[i];
-      right_box[i] = right_shift[0] ? right_shift2[i + 1] : right_shift2[i];
-    end
-
-    for (int i = 0; i < LANES; i++) begin
-      lane_enable[i] = (12'(i) >= low3) && (12'(i) <= high3) && !(pass3 && (i + LANES >= 32));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int j = 0; j < 16; j++) begin
-        previous_box[j] <= '0;
-      end
-    end else if (valid3 && last3) begin
-      for (int j = 0; j < 16; j++) begin
-        previous_box[j] <= box3[j + 16];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      response[i] = {pass_box[i + 8], 1'b0} - {1'b0, left_box[i]} - {1'b0, right_box[i]};
-    end
-  end
-
-  logic        response_valid;
-  logic        response_first;
-  logic        response_final;
-  logic        response_marking;
-  logic [8:0]  response_row;
-  logic signed [10:0] response_position;
-  logic [14:0] response_lane [LANES];
-  logic [LANES-1:0] response_enable;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_valid <= 1'b0;
-      response_first <= 1'b0;
-      response_final <= 1'b0;
-      response_marking <= 1'b0;
-      response_row <= '0;
-      response_position <= '0;
-      response_enable <= '0;
-      for (int i = 0; i < LANES; i++) begin
-        response_lane[i] <= '0;
-      end
-    end else begin
-      response_valid <= valid3 && !mbist_active;
-      response_first <= first3;
-      response_final <= final3;
-      response_marking <= marking3;
-      response_row <= row3;
-      response_position <= position3;
-      response_enable <= lane_enable;
-      for (int i = 0; i < LANES; i++) begin
-        response_lane[i] <= response[i];
-      end
+      carry <= '0;
+    end else if (valid3) begin
+      carry <= sweep_down[LANES - 1];
     end
   end
 
@@ -469,9 +481,8 @@ module ldt_scorer_array #(
   generate
     for (genvar i = 0; i < LANES; i++) begin : g_lane
       ldt_scorer_lane u_lane (
-        .response(response_lane[i]),
-        .threshold(threshold),
-        .enable(response_enable[i]),
+        .excess(sweep_down[i]),
+        .enable((6'(i) >= low3) && (6'(i) < high3)),
         .weight(weight[i])
       );
     end
@@ -479,201 +490,206 @@ module ldt_scorer_array #(
 
   logic        valid4;
   logic        first4;
-  logic        final4;
-  logic        marking4;
-  logic [8:0]  row4;
-  logic signed [10:0] position4;
+  logic        last4;
   logic [7:0]  weight4 [LANES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid4 <= 1'b0;
       first4 <= 1'b0;
-      final4 <= 1'b0;
-      marking4 <= 1'b0;
-      row4 <= '0;
-      position4 <= '0;
+      last4 <= 1'b0;
       for (int i = 0; i < LANES; i++) begin
         weight4[i] <= '0;
       end
     end else begin
-      valid4 <= response_valid && !mbist_active;
-      first4 <= response_first;
-      final4 <= response_final;
-      marking4 <= response_marking;
-      row4 <= response_row;
-      position4 <= response_position;
+      valid4 <= valid3 && !mbist_active;
+      first4 <= first3;
+      last4 <= last3;
       for (int i = 0; i < LANES; i++) begin
         weight4[i] <= weight[i];
       end
     end
   end
 
-  // group sums, lane i = 4a + b
-  logic [9:0]  group_sum [GROUPS];
-  logic [12:0] column_sum [4];
+  // weight and lane moment of the step, in groups of four lanes and then across groups
+  localparam int QUADS = LANES / 4;
+  localparam int QUAD_SPAN = SPAN / 4;
+  localparam int QUAD_LEVELS = LEVELS - 2;
+
+  logic [9:0]  quad_weight [QUADS];
+  logic [10:0] quad_moment [QUADS];
 
   always_comb begin
-    for (int a = 0; a < GROUPS; a++) begin
-      group_sum[a] = 10'(weight4[4*a]) + 10'(weight4[4*a + 1]) + 10'(weight4[4*a + 2]) + 10'(weight4[4*a + 3]);
+    for (int q = 0; q < QUADS; q++) begin
+      quad_weight[q] = 10'(weight4[4*q]) + 10'(weight4[4*q + 1]) + 10'(weight4[4*q + 2]) + 10'(weight4[4*q + 3]);
+      quad_moment[q] = 11'(weight4[4*q + 1]) + 11'(weight4[4*q + 3]) + {1'b0, 9'(weight4[4*q + 2]) + 9'(weight4[4*q + 3]), 1'b0};
     end
-    for (int b = 0; b < 4; b++) begin
-      column_sum[b] = '0;
-      for (int a = 0; a < GROUPS; a++) begin
-        column_sum[b] = column_sum[b] + 13'(weight4[4*a + b]);
+  end
+
+  logic        valid5a;
+  logic        first5a;
+  logic        last5a;
+  logic [9:0]  quad_weight5 [QUADS];
+  logic [10:0] quad_moment5 [QUADS];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid5a <= 1'b0;
+      first5a <= 1'b0;
+      last5a <= 1'b0;
+      for (int q = 0; q < QUADS; q++) begin
+        quad_weight5[q] <= '0;
+        quad_moment5[q] <= '0;
       end
+    end else begin
+      valid5a <= valid4 && !mbist_active;
+      first5a <= first4;
+      last5a <= last4;
+      for (int q = 0; q < QUADS; q++) begin
+        quad_weight5[q] <= quad_weight[q];
+        quad_moment5[q] <= quad_moment[q];
+      end
+    end
+  end
+
+  // node sums over aligned blocks of groups; the moment adds the odd blocks of each size
+  logic [12:0] node [QUAD_LEVELS + 1][QUAD_SPAN];
+  logic [12:0] odd [QUAD_LEVELS][QUAD_SPAN];
+  logic [15:0] local_moment;
+  logic [12:0] step_weight;
+  logic [17:0] lane_moment;
+
+  always_comb begin
+    local_moment = '0;
+    for (int q = 0; q < QUADS; q++) begin
+      local_moment = local_moment + 16'(quad_moment5[q]);
+    end
+    for (int k = 0; k < QUAD_SPAN; k++) begin
+      node[0][k] = (k < QUADS) ? 13'(quad_weight5[(k < QUADS) ? k : 0]) : 13'd0;
+    end
+    for (int l = 1; l <= QUAD_LEVELS; l++) begin
+      for (int k = 0; k < QUAD_SPAN; k++) begin
+        if (k < (QUAD_SPAN >> l)) begin
+          node[l][k] = node[l - 1][2 * k] + node[l - 1][2 * k + 1];
+        end else begin
+          node[l][k] = '0;
+        end
+      end
+    end
+    step_weight = node[QUAD_LEVELS][0];
+    for (int l = 0; l < QUAD_LEVELS; l++) begin
+      for (int k = 0; k < QUAD_SPAN; k++) begin
+        odd[l][k] = (k < (QUAD_SPAN >> (l + 1))) ? node[l][2 * k + 1] : 13'd0;
+      end
+      for (int d = 0; d < QUAD_LEVELS - 1 - l; d++) begin
+        for (int k = 0; k < (QUAD_SPAN >> (l + 2 + d)); k++) begin
+          odd[l][k] = odd[l][2 * k] + odd[l][2 * k + 1];
+        end
+      end
+    end
+    lane_moment = 18'(local_moment);
+    for (int l = 0; l < QUAD_LEVELS; l++) begin
+      lane_moment = lane_moment + (18'(odd[l][0]) << (l + 2));
     end
   end
 
   logic        valid5;
   logic        first5;
-  logic        final5;
-  logic        marking5;
-  logic [8:0]  row5;
-  logic signed [10:0] position5;
-  logic [9:0]  group5 [GROUPS];
-  logic [12:0] column5 [4];
+  logic        last5;
+  logic [12:0] weight5;
+  logic [17:0] moment5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid5 <= 1'b0;
       first5 <= 1'b0;
-      final5 <= 1'b0;
-      marking5 <= 1'b0;
-      row5 <= '0;
-      position5 <= '0;
-      for (int a = 0; a < GROUPS; a++) begin
-        group5[a] <= '0;
-      end
-      for (int b = 0; b < 4; b++) begin
-        column5[b] <= '0;
-      end
+      last5 <= 1'b0;
+      weight5 <= '0;
+      moment5 <= '0;
     end else begin
-      valid5 <= valid4 && !mbist_active;
-      first5 <= first4;
-      final5 <= final4;
-      marking5 <= marking4;
-      row5 <= row4;
-      position5 <= position4;
-      for (int a = 0; a < GROUPS; a++) begin
-        group5[a] <= group_sum[a];
-      end
-      for (int b = 0; b < 4; b++) begin
-        column5[b] <= column_sum[b];
-      end
+      valid5 <= valid5a && !mbist_active;
+      first5 <= first5a;
+      last5 <= last5a;
+      weight5 <= step_weight;
+      moment5 <= lane_moment;
     end
   end
 
-  // pass weight and lane moment
-  logic [12:0] pass_weight;
-  logic [16:0] lane_moment;
-
-  always_comb begin
-    pass_weight = '0;
-    lane_moment = '0;
-    for (int a = 0; a < GROUPS; a++) begin
-      pass_weight = pass_weight + 13'(group5[a]);
-      lane_moment = lane_moment + 17'(group5[a]) * 17'(4 * a);
-    end
-    for (int b = 1; b < 4; b++) begin
-      lane_moment = lane_moment + 17'(column5[b]) * 17'(b);
-    end
-  end
-
-  logic        valid6;
-  logic        first6;
-  logic        final6;
-  logic        marking6;
-  logic [8:0]  row6;
-  logic signed [10:0] position6;
-  logic [12:0] weight6;
-  logic [16:0] moment6;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid6 <= 1'b0;
-      first6 <= 1'b0;
-      final6 <= 1'b0;
-      marking6 <= 1'b0;
-      row6 <= '0;
-      position6 <= '0;
-      weight6 <= '0;
-      moment6 <= '0;
-    end else begin
-      valid6 <= valid5 && !mbist_active;
-      first6 <= first5;
-      final6 <= final5;
-      marking6 <= marking5;
-      row6 <= row5;
-      position6 <= position5;
-      weight6 <= pass_weight;
-      moment6 <= lane_moment;
-    end
-  end
-
-  // moment of the pass, position of lane 0 times weight plus lane moment
-  // the pass moment is never negative and below 2^24, so it is formed modulo 2^24
-  logic [23:0] pass_moment;
-
-  assign pass_moment = 24'(position6) * 24'(weight6) + 24'(moment6);
-
-  logic        valid7;
-  logic        first7;
-  logic        final7;
-  logic        marking7;
-  logic [8:0]  row7;
-  logic [12:0] weight7;
-  logic [23:0] moment7;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid7 <= 1'b0;
-      first7 <= 1'b0;
-      final7 <= 1'b0;
-      marking7 <= 1'b0;
-      row7 <= '0;
-      weight7 <= '0;
-      moment7 <= '0;
-    end else begin
-      valid7 <= valid6 && !mbist_active;
-      first7 <= first6;
-      final7 <= final6;
-      marking7 <= marking6;
-      row7 <= row6;
-      weight7 <= weight6;
-      moment7 <= pass_moment;
-    end
-  end
-
-  // row sums and row result
+  // window sums
+  // with lane 0 at p(t) = p(0) + LANES t, S = p(STEPS) W - LANES sum of running W + sum of
+  // lane moments. The product p(STEPS) W is formed afterwards, two bits a cycle.
   logic [14:0] window_weight;
-  logic [23:0] window_moment;
-  logic [14:0] next_weight;
-  logic [23:0] next_moment;
+  logic [14:0] running_weight;
+  logic [23:0] window_rest;
+  logic        window_done;
 
-  assign next_weight = (first7 ? 15'd0 : window_weight) + 15'(weight7);
-  assign next_moment = (first7 ? 24'd0 : window_moment) + moment7;
+  assign running_weight = (first5 ? 15'd0 : window_weight) + 15'(weight5);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_weight <= '0;
-      window_moment <= '0;
-    end else if (valid7) begin
-      window_weight <= next_weight;
-      window_moment <= next_moment;
+      window_rest <= '0;
+      window_done <= 1'b0;
+    end else begin
+      window_done <= valid5 && last5 && !mbist_active;
+      if (valid5) begin
+        window_weight <= running_weight;
+        window_rest <= (first5 ? 24'd0 : window_rest) + 24'(moment5) - 24'(running_weight) * 24'(LANES);
+      end
     end
   end
 
-  // two-entry result queue
-  logic        spare_valid;
-  logic        spare_marking;
-  logic [8:0]  spare_row;
-  logic [14:0] spare_weight;
-  logic [23:0] spare_moment;
-  logic        result_in;
+  logic [2:0]  product_count;
+  logic        product_done;
+  logic [23:0] product;
+  logic [23:0] multiplicand;
+  logic [9:0]  multiplier;
+  logic [14:0] product_weight;
+  logic        product_marking;
+  logic [8:0]  product_row;
+  logic        head_free;
 
-  assign result_in = valid7 && final7;
+  assign head_free = !row_valid || row_ready;
 
+  // at most two results are outstanding, so a finished product waiting for the head of the
+  // queue is never overwritten by the next window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_count <= '0;
+      product_done <= 1'b0;
+      product <= '0;
+      multiplicand <= '0;
+      multiplier <= '0;
+      product_weight <= '0;
+      product_marking <= 1'b0;
+      product_row <= '0;
+    end else if (mbist_active) begin
+      product_count <= '0;
+      product_done <= 1'b0;
+    end else begin
+      if (window_done) begin
+        product_count <= 3'd5;
+        product <= window_rest;
+        multiplicand <= 24'(window_weight);
+        multiplier <= window_end;
+        product_weight <= window_weight;
+        product_marking <= window_marking;
+        product_row <= window_row;
+      end else if (product_count != 3'd0) begin
+        product_count <= product_count - 3'd1;
+        product <= product + (multiplier[0] ? multiplicand : 24'd0) + (multiplier[1] ? {multiplicand[22:0], 1'b0} : 24'd0);
+        multiplicand <= {multiplicand[21:0], 2'b00};
+        multiplier <= {2'b00, multiplier[9:2]};
+      end
+      if (product_count == 3'd1) begin
+        product_done <= 1'b1;
+      end else if (head_free) begin
+        product_done <= 1'b0;
+      end
+    end
+  end
+
+  // result register, the finished product being the second queue entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
@@ -681,44 +697,14 @@ module ldt_scorer_array #(
       row_index <= '0;
       row_weight <= '0;
       row_moment <= '0;
-      spare_valid <= 1'b0;
-      spare_marking <= 1'b0;
-      spare_row <= '0;
-      spare_weight <= '0;
-      spare_moment <= '0;
     end else if (mbist_active) begin
       row_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      if (!row_valid || row_ready) begin
-        if (spare_valid) begin
-          row_valid <= 1'b1;
-          row_marking <= spare_marking;
-          row_index <= spare_row;
-          row_weight <= spare_weight;
-          row_moment <= spare_moment;
-        end else begin
-          row_valid <= result_in;
-          row_marking <= marking7;
-          row_index <= row7;
-          row_weight <= next_weight;
-          row_moment <= next_moment;
-        end
-      end
-      if (result_in && row_valid && !row_ready) begin
-        spare_valid <= 1'b1;
-        spare_marking <= marking7;
-        spare_row <= row7;
-        spare_weight <= next_weight;
-        spare_moment <= next_moment;
-      end else if (result_in && spare_valid) begin
-        spare_marking <= marking7;
-        spare_row <= row7;
-        spare_weight <= next_weight;
-        spare_moment <= next_moment;
-      end else if (!row_valid || row_ready) begin
-        spare_valid <= 1'b0;
-      end
+    end else if (head_free) begin
+      row_valid <= product_done;
+      row_marking <= product_marking;
+      row_index <= product_row;
+      row_weight <= product_weight;
+      row_moment <= product;
     end
   end
 

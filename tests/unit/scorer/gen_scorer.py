@@ -79,7 +79,7 @@ def chunks(columns, window):
             column = first + i
             value = columns[column] if 0 <= column < COLUMNS else 0
             word |= value << (10 * i)
-        yield index, base & 0x7FF, word
+        yield index, first & 0x7FF, word
 
 
 def make_columns(rng, windows, bar_width, level):
@@ -116,8 +116,11 @@ def random_window(rng, kind):
     return start, min(511, start + rng.randrange(0, 128))
 
 
-def frame(rng, out, bar_width, threshold, gap, kinds, count, abort=None):
+def frame(rng, out, bar_width, threshold, gap, kinds, count, abort=None, pace=None):
     out.append("1 %d %d %d" % (bar_width, threshold, gap))
+    if pace is not None:
+        # chunk spacing, shortest row and row period limit, in clk cycles
+        out.append("8 %d %d %d" % pace)
     if abort is not None:
         # row results before the abort are not checked
         out.append("7")
@@ -162,6 +165,9 @@ def main():
     frame(rng, out, 9, 20000, 0, ["any"], 6)
     frame(rng, out, 5, 80, 0, ["any"], 10, abort=4)
     frame(rng, out, 3, 60, 0, ["any", "left_edge"], 12)
+    # sustained rows: VSUM 1 (12 read and 16 write cycles a row), then VSUM 4 (48 and 16)
+    frame(rng, out, 6, 100, 0, ["any", "full"], 64, pace=(1, 28, 80))
+    frame(rng, out, 11, 300, 0, ["any", "full"], 32, pace=(4, 64, 80))
     for _ in range(4):
         bar_width = rng.randrange(2, 17)
         frame(rng, out, bar_width, rng.randrange(0, 3000), rng.choice([0, 0, 1, 3, -1]),

@@ -94,6 +94,13 @@ module scorer_tb;
   longint cycle = 0;
 
   bit ignore_rows = 1'b0;
+  int pace_spacing = 0;
+  int pace_row = 0;
+  int pace_limit = 0;
+  int paced_rows = 0;
+  longint pace_start = 0;
+  longint row_start = 0;
+  longint chunk_start = 0;
   int chunks_taken = 0;
   int chunks_held = 0;
 
@@ -228,6 +235,25 @@ module scorer_tb;
         end
         3: begin
           void'($fscanf(fd, "%d %d %d %d %d %d %d %h", a, b, c, d, e, f, g, word));
+          if (pace_limit != 0) begin
+            idle_chunk();
+            // a row's reads start no earlier than its shortest row time after the last row
+            if (a == 0 && b == 0) begin
+              if (paced_rows == 0) begin
+                pace_start = cycle;
+              end else begin
+                while (cycle < row_start + pace_row) begin
+                  @(negedge clk);
+                end
+              end
+              row_start = cycle;
+              paced_rows++;
+            end
+            while (cycle < chunk_start + pace_spacing) begin
+              @(negedge clk);
+            end
+            chunk_start = cycle;
+          end
           send_chunk(a, b, c, d, e, f, g, word);
           b = (gap < 0) ? $urandom_range(0, 4) : gap;
           if (b > 0) begin
@@ -245,6 +271,16 @@ module scorer_tb;
           if (expected_row.size() != 0) begin
             $display("ERROR frame %0d: %0d row results missing", frames, expected_row.size());
             errors++;
+          end
+          if (pace_limit != 0) begin
+            checks++;
+            $display("rate lanes %0d chunk spacing %0d: %0d rows, %0.1f cycles a row",
+                     SCORER_LANES, pace_spacing, paced_rows, real'(cycle - pace_start) / paced_rows);
+            if (cycle - pace_start > longint'(pace_limit) * paced_rows) begin
+              $display("ERROR frame %0d: row period above %0d cycles", frames, pace_limit);
+              errors++;
+            end
+            pace_limit = 0;
           end
           repeat ($urandom_range(0, 12)) @(negedge clk);
         end
@@ -275,6 +311,11 @@ module scorer_tb;
         end
         7: begin
           ignore_rows = 1'b1;
+        end
+        8: begin
+          void'($fscanf(fd, "%d %d %d", pace_spacing, pace_row, pace_limit));
+          paced_rows = 0;
+          chunk_start = 0;
         end
         default: begin
           $fatal(1, "bad stimulus code %0d", code);
