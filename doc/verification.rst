@@ -248,7 +248,8 @@ other rising edge of ``clk``, which lies within the divider delay of 0 to
 no relation to ``clk``. Inputs change 1 ns after the edge that samples them
 (TMS and TDI 1 ns after the falling edge of TCK), and outputs are sampled on
 the opposite edge, so no result depends on the order of events in a time
-step. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+step. ``scan_en`` and ``scan_in`` are held at 0, and so is ``test_mode``
+apart from the last steps of ``test=axil``.
 
 One process drives each interface, so that requests from several threads
 of a run queue up rather than collide: the pixel source, the write and the
@@ -270,7 +271,10 @@ Checks in every run
 * While ``rst_n`` is low and until the second ``clk`` edge after it rises,
   ``s_pix_tready`` and ``m_st_tvalid`` are low. From the second ``axi_clk``
   edge after ``axi_rst_n`` falls to the second after it rises, every
-  AXI4-Lite ready and valid output is low.
+  AXI4-Lite ready and valid output is low. With ``test_mode`` high the
+  resets bypass their synchronizers, so these outputs are checked at every
+  falling edge of their clock while the reset port is low, and not after
+  the release, whose timing the specification leaves open in that mode.
 * ``jtag_tdo`` and ``jtag_tdo_en`` change only at a falling edge of TCK or
   at an edge of ``jtag_trst_n``. 1 ns after each falling edge
   ``jtag_tdo_en`` is high exactly in Shift-IR and Shift-DR, as a copy of the
@@ -291,13 +295,15 @@ Run                        Checks
 ``test=workload``          case ``workload`` with ``s_pix_tvalid`` high throughout and
                            ``m_st_tready`` high; prints ``row_cycles`` and
                            ``frame_loop_cycles``; the activity of this run gives power
-``test=mbist``             a packet stalled by ``m_st_tready`` after two words while
-                           MBIST is loaded, which must complete with its ``tlast`` (R7);
-                           a March C- run on all 11 macros polled through the TAP until
-                           done, with no fail bit; prints ``mbist_cycles``; a second load
-                           shows busy 1 and done 0 before its own result; ``STATUS``
-                           bit 5 stays high until BYPASS is loaded; the next frame is
-                           tracked from the initial state
+``test=mbist``             packet 0 stalled by ``m_st_tready`` after two words while
+                           MBIST is loaded in a random row (100 to 250) of frame 1,
+                           whose rows are being scored; the packet must complete with
+                           its ``tlast`` (R7) and equal the model's; a March C- run on
+                           all 11 macros polled through the TAP until done, with no
+                           fail bit; prints ``mbist_cycles``; a second load shows busy
+                           1 and done 0 before its own result; ``STATUS`` bit 5 stays
+                           high until BYPASS is loaded; the rest of frame 1 is not
+                           sent, and frame 0 sent next gives the model's first packet
 ``test=tap``               IDCODE after ``jtag_trst_n``, after five TMS-high edges and
                            after loading it; IR capture 0001; BYPASS for all 14 unused
                            codes; five TMS-high edges from each of the 16 states; a 1 ns
@@ -308,7 +314,14 @@ Run                        Checks
                            ``BAR_WIDTH`` and ``WINDOW_HALF``, writes to read-only and
                            unlisted addresses, address and data in either order, late
                            ``bready`` and ``rready``, a write and a read in one cycle to
-                           different addresses and to the same one
+                           different addresses and to the same one, both accepted
+                           in the same cycle, the read returning the old value; then
+                           with ``test_mode`` high and ``scan_en`` low: registers and
+                           dropped beats work, ``axi_rst_n`` with a write response
+                           pending drops it, keeps every AXI4-Lite ready and valid
+                           low and restores the reset values, and ``rst_n`` clears
+                           ``DROPPED_BEATS``, after which beats are dropped and counted
+                           again
 ``test=resets +seed=N``    see below (R8)
 ``test=framing``           case ``framing``: early and missing ``tuser``, a short and a
                            long row (R4), the counters, then ``COUNTER_CLEAR``
@@ -318,15 +331,20 @@ Run                        Checks
                            of the frame before, and ``THRESHOLD`` is changed and
                            restored within every frame, which must change no packet
                            since settings take effect at the next frame open
-``test=backpressure``      case ``backpressure`` with gaps in ``s_pix_tvalid``, a randomly
-                           toggled ``m_st_tready`` and then stalls of up to 3,000 cycles,
-                           which stop the frame loop and the pixel stream
+``test=backpressure``      case ``backpressure`` with single-cycle gaps in ``s_pix_tvalid``
+                           before half the beats of frame 0, gaps of up to 12 cycles
+                           before a tenth of those of frame 1 and none in frame 2, a
+                           randomly toggled ``m_st_tready`` and then stalls of up to
+                           3,000 cycles, which stop the frame loop and fill the band,
+                           so ``s_pix_tready`` falls
 ``test=vsum4_first``       case ``vsum4_first`` from reset (R1), then ``CONTROL.RESTART``
                            and the same frame again, which must give the same packet
 =========================  ================================================================
 
 R1 and R2 (decorrelated measurements) are also covered by the bit-exact
-comparison in every case run. The review findings on the floorplan, scan,
+comparison in every case run. A March C- run is judged by its result alone,
+and the memory models have no faults, so the bench cannot show that every
+address of ``u_kalman_cov`` was tested. The review findings on the floorplan, scan,
 hold, sizing, the power grid and the divider delay are not simulation
 matters.
 
@@ -346,8 +364,13 @@ following in order.
 #. ``rst_n`` at a random point of a memory BIST run leaves the MBIST
    register reading done with every fail bit set.
 #. ``rst_n`` alone at a random point of the rows of frame 0, with a beat
-   offered in the first cycle after it, then frame 0 again. The tracker starts again from the initial state, so the packet
-   equals the model's first.
+   offered in the first cycle after it. The tracker starts again from the
+   initial state.
+#. Frame 0 again, and ``rst_n`` alone at a random cycle (0 to 4,500) of its
+   frame loop, counted from the first ``STATUS`` read that shows bit 0 high.
+   A packet that leaves before the reset must be the model's first. Frame 0
+   sent once more gives the model's first packet, so the reset must leave
+   nothing of the loop behind.
 #. ``axi_rst_n`` alone at a random point of frame 1 (after its row 64),
    with a read and a write started in the first cycle after it. The
    registers read their reset values, the bench writes the case's settings

@@ -21,6 +21,7 @@ module ldt_tb;
   localparam logic [7:0] REG_YAW_RATE = 8'h20;
   localparam logic [7:0] REG_FRAME_COUNT = 8'h80;
   localparam logic [7:0] REG_SHORT_FRAMES = 8'h84;
+  localparam logic [7:0] REG_DROPPED_BEATS = 8'h88;
   localparam logic [7:0] REG_RIGHT_LOST = 8'h98;
   localparam logic [7:0] REG_COUNTER_CLEAR = 8'h9C;
 
@@ -353,7 +354,9 @@ module ldt_tb;
   int source_gap_longest = 0;
   longint row_end_cycle [512];
   int source_row = 0;
+  int source_record = -1;
   int source_active = 0;
+  bit source_abort = 1'b0;
   bit writes_done [256];
   bit writes_mid_frame = 1'b0;
   bit perturb_threshold = 1'b0;
@@ -444,6 +447,30 @@ module ldt_tb;
       @(posedge clk);
       #(drive_delay);
       record = source_queue.pop_front();
+      source_record = record;
+
+      // a negative entry asks for that many beats without tuser or tlast
+      if (record < 0) begin
+        for (int beat = 0; beat < -record; beat++) begin
+          s_pix_tdata = {8{beat[7:0]}};
+          s_pix_tlast = 1'b0;
+          s_pix_tuser = 1'b0;
+          s_pix_tvalid = 1'b1;
+          forever begin
+            @(negedge clk);
+            if (s_pix_tready) begin
+              break;
+            end
+          end
+          @(posedge clk);
+          #(drive_delay);
+          progress_cycle = clk_cycle;
+        end
+        s_pix_tvalid = 1'b0;
+        source_active--;
+        continue;
+      end
+
       if (record > 0 && !writes_done[record] && has_writes(record)) begin
         apply_writes(record);
         threshold_image = last_written(REG_THRESHOLD, record, threshold_image);
@@ -455,7 +482,7 @@ module ldt_tb;
       long_row = record_word(record, 12) == 32'hFFFF_FFFF ? -1 : int'(record_word(record, 12));
       first_user = record_word(record, 9) == 1;
 
-      for (int row = 0; row < rows; row++) begin
+      for (int row = 0; row < rows && !source_abort; row++) begin
         source_row = row;
         if (row == 128 && (writes_mid_frame || perturb_threshold)) begin
           fork
@@ -467,7 +494,7 @@ module ldt_tb;
         if (row == long_row) begin
           beats = 64 + record_word(record, 13);
         end
-        for (int beat = 0; beat < beats; beat++) begin
+        for (int beat = 0; beat < beats && !source_abort; beat++) begin
           if (source_gap_percent > 0 && $urandom_range(99) < source_gap_percent) begin
             s_pix_tvalid = 1'b0;
             clk_wait(1 + $urandom_range(source_gap_longest - 1));
@@ -478,9 +505,12 @@ module ldt_tb;
           s_pix_tvalid = 1'b1;
           forever begin
             @(negedge clk);
-            if (s_pix_tready) begin
+            if (s_pix_tready || source_abort) begin
               break;
             end
+          end
+          if (!s_pix_tready) begin
+            break;
           end
           accepted = clk_cycle + 1;
           @(posedge clk);
@@ -489,12 +519,18 @@ module ldt_tb;
         end
         row_end_cycle[row] = accepted;
       end
+      if (source_abort) begin
+        #(drive_delay);
+        $display("record %0d cut off in row %0d", record, source_row);
+      end
       s_pix_tvalid = 1'b0;
       source_row = rows;
       while (pending_writes != 0) begin
         @(posedge clk);
       end
-      if (rows == 512) begin
+      if (source_abort) begin
+        source_abort = 1'b0;
+      end else if (rows == 512) begin
         real mean;
         mean = real'(row_end_cycle[511] - row_end_cycle[255]) / 256.0;
         $display("record %0d: %0.2f clk cycles a row over rows 256 to 511", record, mean);
@@ -512,6 +548,18 @@ module ldt_tb;
     source_active++;
     source_queue.push_back(record);
     ->source_kick;
+  endtask
+
+  task automatic start_loose_beats(int count);
+    source_active++;
+    source_queue.push_back(-count);
+    ->source_kick;
+  endtask
+
+  // ends the record in progress before its next beat; the rest is never sent
+  task automatic cut_source();
+    source_abort = source_active != 0;
+    wait_source();
   endtask
 
   task automatic wait_source();
@@ -619,7 +667,8 @@ module ldt_tb;
 
   always @(negedge clk) begin
     bit in_reset;
-    in_reset = !rst_n || clk_release_edges < 2;
+    // in test_mode the release skips the synchronizer, and only the asserted reset is checked
+    in_reset = !rst_n || (!test_mode && clk_release_edges < 2);
     if (in_reset) begin
       if (s_pix_tready !== 1'b0) begin
         fail("s_pix_tready is high while the clk domain is in reset");
@@ -691,6 +740,7 @@ module ldt_tb;
   int write_w_delay = 0;
   int write_b_delay = 0;
   bit write_ok = 1'b0;
+  longint write_cycle = 0;
   int write_ticket_next = 0;
   int write_ticket_serving = 0;
 
@@ -730,6 +780,9 @@ module ldt_tb;
         @(negedge axi_clk);
         aw_take = s_axil_awvalid && s_axil_awready === 1'b1;
         w_take = s_axil_wvalid && s_axil_wready === 1'b1;
+        if (aw_take) begin
+          write_cycle = clk_cycle;
+        end
         @(posedge axi_clk);
         #(drive_delay);
         if (!axi_rst_n) begin
@@ -937,6 +990,7 @@ module ldt_tb;
   // AXI slave rules and quiet ports in reset
   bit read_held = 1'b0;
   bit response_held = 1'b0;
+  int test_reset_checks = 0;
   logic [31:0] held_read = '0;
 
   always @(posedge axi_clk) begin
@@ -960,7 +1014,12 @@ module ldt_tb;
 
   always @(negedge axi_clk) begin
     bit in_reset;
-    in_reset = (!axi_rst_n && axil_reset_edges >= 2) || (axi_rst_n && axil_reset_seen && axil_release_edges < 2);
+    if (test_mode) begin
+      in_reset = !axi_rst_n;
+      test_reset_checks += in_reset;
+    end else begin
+      in_reset = (!axi_rst_n && axil_reset_edges >= 2) || (axi_rst_n && axil_reset_seen && axil_release_edges < 2);
+    end
     if (in_reset) begin
       if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
         fail($sformatf("AXI4-Lite ready or valid is high while the axi_clk domain is in reset (aw %b w %b ar %b b %b r %b)",
@@ -1029,6 +1088,22 @@ module ldt_tb;
       end
     end
     poll_running = 1'b0;
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int limit_cycles);
+    logic [31:0] status;
+    longint start;
+    start = clk_cycle;
+    while (1) begin
+      reg_read(REG_STATUS, status);
+      if (status[bit_index] === value) begin
+        break;
+      end
+      if (clk_cycle - start > limit_cycles) begin
+        fail($sformatf("STATUS bit %0d not %0b after %0d clk cycles", bit_index, value, limit_cycles));
+        break;
+      end
+    end
   endtask
 
   task automatic start_polling();
@@ -1358,6 +1433,7 @@ module ldt_tb;
   task automatic test_mbist();
     longint done_cycle;
     logic [12:0] result;
+    int cut_row;
     watchdog_ns = 3.0e6;
     start_case("workload");
 
@@ -1365,6 +1441,7 @@ module ldt_tb;
     sink_mode = SINK_COUNTED;
     sink_allowance = 0;
     start_record(0);
+    start_record(1);
     while (m_st_tvalid !== 1'b1) begin
       @(posedge clk);
     end
@@ -1376,9 +1453,16 @@ module ldt_tb;
     if (m_st_tvalid !== 1'b1) begin
       fail("m_st_tvalid fell in mid-packet with m_st_tready low");
     end
-    wait_source();
 
-    step("first memory BIST run");
+    step("first memory BIST run, loaded in mid-row of frame 1 while its chunks are scored");
+    cut_row = 100 + $urandom_range(150);
+    while (source_active != 0 && !(source_record == 1 && source_row >= cut_row)) begin
+      @(posedge clk);
+    end
+    if (source_record != 1 || source_active == 0) begin
+      fail("bench error: frame 1 was not being sent when the memory BIST run was loaded");
+    end
+    $display("MBIST loaded in row %0d of frame 1", source_row);
     start_polling();
     tap_load(IR_MBIST);
     mbist_wait("first run", done_cycle);
@@ -1394,6 +1478,8 @@ module ldt_tb;
     end
     sink_mode = SINK_READY;
     wait_packets(1, 20000);
+    // frame 1 was abandoned, and the beats it still had would only be dropped
+    cut_source();
 
     step("a second load shows a fresh run, never the old result");
     tap_load(IR_MBIST);
@@ -1655,6 +1741,9 @@ module ldt_tb;
       axil_write(REG_THRESHOLD, 32'h0000_0A0A, 4'hF, 0, 0, 0, 1'b0, ok_write);
       axil_read(REG_SPEED, 0, 1'b0, data, ok_read);
     join
+    if (write_cycle != read_cycle) begin
+      fail($sformatf("a write and a read offered together were accepted in clk cycles %0d and %0d", write_cycle, read_cycle));
+    end
     if (data !== 32'h0000_0202) begin
       fail($sformatf("SPEED read beside a THRESHOLD write reads %08h", data));
     end
@@ -1663,10 +1752,12 @@ module ldt_tb;
       axil_write(REG_THRESHOLD, 32'h0000_0B0B, 4'hF, 0, 0, 0, 1'b0, ok_write);
       axil_read(REG_THRESHOLD, 0, 1'b0, data, ok_read);
     join
-    if (data !== 32'h0000_0A0A && data !== 32'h0000_0B0B) begin
-      fail($sformatf("THRESHOLD read in the cycle of its write reads %08h, neither the old nor the new value", data));
+    if (write_cycle != read_cycle) begin
+      fail($sformatf("a write and a read offered together were accepted in clk cycles %0d and %0d", write_cycle, read_cycle));
     end
-    $display("a read in the cycle of a write to its address returned the %s value", data == 32'h0000_0A0A ? "old" : "new");
+    if (data !== 32'h0000_0A0A) begin
+      fail($sformatf("THRESHOLD read in the cycle of its write reads %08h, expected the old value 00000a0a", data));
+    end
     reg_expect(REG_THRESHOLD, 32'h0000_0B0B, "THRESHOLD after the same-cycle write");
 
     step("back to back reads");
@@ -1675,17 +1766,99 @@ module ldt_tb;
     if (data !== ID_VALUE || second !== 32'd2) begin
       fail($sformatf("back to back reads gave %08h and %08h", data, second));
     end
+
+    test_mode_resets();
   endtask
 
+  // with test_mode high and scan_en low every reset acts straight from its port, and the
+  // domains work normally while their resets are high
+  task automatic test_mode_resets();
+    bit ok_write;
+    int checks;
+    step("test_mode: registers and beats before the resets");
+    reg_write(REG_THRESHOLD, 32'h0000_1234);
+    start_loose_beats(5);
+    wait_source();
+    clk_wait(4);
+    reg_expect(REG_DROPPED_BEATS, 32'd5, "beats dropped outside a frame");
+    #(drive_delay);
+    test_mode = 1'b1;
+    clk_wait(4);
+    reg_expect(REG_THRESHOLD, 32'h0000_1234, "THRESHOLD once test_mode is high");
+    reg_write(REG_VSUM, 32'd4);
+    reg_expect(REG_VSUM, 32'd4, "VSUM written in test_mode");
+    start_loose_beats(3);
+    wait_source();
+    clk_wait(4);
+    reg_expect(REG_DROPPED_BEATS, 32'd8, "beats dropped outside a frame in test_mode");
+
+    step("test_mode: axi_rst_n with a write response pending");
+    fork
+      axil_write(REG_SPEED, 32'h0000_0055, 4'hF, 0, 0, 40, 1'b0, ok_write);
+      begin
+        while (s_axil_bvalid !== 1'b1) begin
+          @(posedge axi_clk);
+        end
+        axi_wait(2);
+        checks = test_reset_checks;
+        axi_rst_n = 1'b0;
+        axil_idle();
+        #(6.0 * period_ns);
+        axi_rst_n = 1'b1;
+        if (test_reset_checks - checks < 3) begin
+          fail($sformatf("AXI4-Lite outputs were checked in only %0d cycles of axi_rst_n in test_mode", test_reset_checks - checks));
+        end
+      end
+    join
+    if (ok_write) begin
+      fail("a write response pending at axi_rst_n completed in test_mode");
+    end
+    axi_wait(1);
+    reg_expect(REG_THRESHOLD, 32'd64, "THRESHOLD after axi_rst_n in test_mode");
+    reg_expect(REG_VSUM, 32'd2, "VSUM after axi_rst_n in test_mode");
+    reg_expect(REG_SPEED, 32'd0, "SPEED after axi_rst_n in test_mode");
+    reg_write(REG_THRESHOLD, 32'h0000_4321);
+    reg_expect(REG_THRESHOLD, 32'h0000_4321, "THRESHOLD written after axi_rst_n in test_mode");
+
+    step("test_mode: rst_n clears the counters and releases the pixel path");
+    pulse_rst_n(random_offset());
+    clk_wait(2);
+    reg_expect(REG_DROPPED_BEATS, 32'd0, "DROPPED_BEATS after rst_n in test_mode");
+    reg_expect(REG_STATUS, 32'h0000_0002, "STATUS after rst_n in test_mode");
+    start_loose_beats(2);
+    wait_source();
+    clk_wait(4);
+    reg_expect(REG_DROPPED_BEATS, 32'd2, "beats dropped after rst_n in test_mode");
+
+    test_mode = 1'b0;
+    clk_wait(4);
+    reg_expect(REG_THRESHOLD, 32'h0000_4321, "THRESHOLD once test_mode is low again");
+    reg_write(REG_THRESHOLD, 32'd64);
+  endtask
+
+  // frame 0 has single-cycle gaps, frame 1 gaps of up to 12 cycles and frame 2 none
   task automatic test_backpressure();
     watchdog_ns = 8.0e6;
-    source_gap_percent = 10;
-    source_gap_longest = 12;
+    source_gap_percent = 50;
+    source_gap_longest = 1;
     start_case("backpressure");
     sink_mode = SINK_RANDOM;
     for (int record = 0; record < frames_total; record++) begin
       start_record(record);
     end
+    fork
+      begin
+        while (source_record < 1) begin
+          @(posedge clk);
+        end
+        source_gap_percent = 10;
+        source_gap_longest = 12;
+        while (source_record < 2) begin
+          @(posedge clk);
+        end
+        source_gap_percent = 0;
+      end
+    join_none
     wait_packets(1, 200000);
     sink_mode = SINK_STALLS;
     pixel_held_cycles = 0;
@@ -1883,6 +2056,15 @@ module ldt_tb;
     clk_wait(wait_cycles);
     pulse_rst_n(random_offset());
     wait_source();
+
+    step("rst_n alone at a random cycle of the frame loop of frame 0, then frame 0 again");
+    // frame 0 from the initial state, so its packet is the model's first if it leaves before the reset
+    send_record(0);
+    wait_status(STATUS_LOOP_BUSY, 1'b1, 20000);
+    wait_cycles = $urandom_range(4500);
+    $display("rst_n alone %0d clk cycles into the frame loop", wait_cycles);
+    clk_wait(wait_cycles);
+    pulse_rst_n(random_offset());
     send_record(0);
     wait_packets(1, 200000);
 
