@@ -6,7 +6,11 @@ set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set macro_libs [list \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib]
-set clock_ps [expr {round($::env(CLOCK_PERIOD_NS) * 1000)}]
+# ABC sees neither wires nor clock-to-output, setup, uncertainty and derates,
+# which take about a third of the period after placement, so it maps for
+# two thirds of the period; with the full period it recovers area by turning
+# wide adders into ripple chains
+set clock_ps [expr {round($::env(CLOCK_PERIOD_NS) * 1000 * 2 / 3)}]
 
 # cells that mapping must not pick
 set dont_use {}
@@ -24,7 +28,7 @@ foreach lib $macro_libs {
   read_liberty -lib $lib
 }
 
-read_slang -F $::env(FILE_LIST) --top ldt
+read_slang -f $::env(FILE_LIST) --top ldt
 hierarchy -check -top ldt
 yosys proc
 
@@ -35,7 +39,13 @@ setattr -set keep 1 -set ldt_synchronizer 1 @sync_flops
 select -clear
 
 synth -top ldt -run coarse:fine
-synth -top ldt -run fine:check -noabc
+
+# generic gates, adders as Han-Carlson parallel prefix trees
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/choices/han-carlson.v -map +/techmap.v
+opt -fast
 opt -purge
 
 # flops take the name of the register they hold

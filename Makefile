@@ -1,0 +1,114 @@
+BUILD ?= build
+THREADS ?= 4
+DIE_WIDTH ?= 2640
+CLOCK_PERIOD_NS ?= 8.695
+DESIGN ?= design.json
+
+export BUILD DIE_WIDTH CLOCK_PERIOD_NS
+
+RTL_FILES := $(shell python3 -c 'import json, os, sys; d = sys.argv[1]; print(" ".join(os.path.normpath(os.path.join(os.path.dirname(d), f)) for f in json.load(open(d))["files"]))' $(DESIGN))
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+STAMPS = $(BUILD)/stamps
+LOGS = $(BUILD)/logs
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan scan pdn global stitch place check early ci-flow picture clean FORCE
+
+synth: $(BUILD)/synth/ldt.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+global: $(BUILD)/global.odb
+stitch: $(BUILD)/stitch.odb
+place: $(BUILD)/placed.odb
+
+# A stage is redone when the hash of its inputs and settings changes: the
+# stamp is rewritten, and so becomes newer than the stage's output, only then.
+define hash_inputs
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.hash: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN)"; exit 1; }
+	$(call hash_inputs,$(RTL_FILES) flow/synth.tcl,$(CLOCK_PERIOD_NS))
+
+$(BUILD)/synth/ldt.v: $(STAMPS)/synth.hash
+	mkdir -p $(BUILD)/synth
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.f
+	TMPDIR=/tmp SYNTH_DIR=$(BUILD)/synth FILE_LIST=$(BUILD)/synth/files.f \
+	  yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	cat $(BUILD)/synth/cells.txt
+
+$(STAMPS)/floorplan.hash: $(BUILD)/synth/ldt.v FORCE
+	$(call hash_inputs,$< flow/floorplan.tcl flow/corners.tcl,$(DIE_WIDTH))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+
+$(STAMPS)/scan.hash: $(BUILD)/floorplan.odb FORCE
+	$(call hash_inputs,$< $(BUILD)/synth/tap_flops.txt flow/scan_replace.tcl flow/domains.tcl,)
+
+$(BUILD)/scan.odb: $(STAMPS)/scan.hash
+	$(OPENROAD) flow/scan_replace.tcl > $(LOGS)/scan.log 2>&1 || { tail -20 $(LOGS)/scan.log; exit 1; }
+	grep "scan flops" $(LOGS)/scan.log
+
+$(STAMPS)/pdn.hash: $(BUILD)/scan.odb FORCE
+	$(call hash_inputs,$< flow/pdn.tcl,)
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.hash
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || { tail -20 $(LOGS)/pdn.log; exit 1; }
+
+$(STAMPS)/global.hash: $(BUILD)/pdn.odb FORCE
+	$(call hash_inputs,$< flow/place.tcl flow/domains.tcl flow/settings.tcl constraints/ldt_common.sdc constraints/ldt_func.sdc,)
+
+$(BUILD)/global.odb: $(STAMPS)/global.hash
+	$(OPENROAD) flow/place.tcl > $(LOGS)/global.log 2>&1 || { tail -20 $(LOGS)/global.log; exit 1; }
+
+$(STAMPS)/stitch.hash: $(BUILD)/global.odb FORCE
+	$(call hash_inputs,$< $(BUILD)/synth/synchronizers.txt flow/scan_stitch.tcl flow/scan_order.py flow/domains.tcl,)
+
+$(BUILD)/stitch.odb: $(STAMPS)/stitch.hash
+	$(OPENROAD) flow/scan_stitch.tcl > $(LOGS)/stitch.log 2>&1 || { tail -20 $(LOGS)/stitch.log; exit 1; }
+	tail -1 $(BUILD)/scan/hops.rpt
+
+$(STAMPS)/placed.hash: $(BUILD)/stitch.odb FORCE
+	$(call hash_inputs,$< flow/detail_place.tcl flow/settings.tcl constraints/ldt_common.sdc constraints/ldt_func.sdc,)
+
+$(BUILD)/placed.odb: $(STAMPS)/placed.hash
+	$(OPENROAD) flow/detail_place.tcl > $(LOGS)/placed.log 2>&1 || { tail -20 $(LOGS)/placed.log; exit 1; }
+	cat $(BUILD)/reports/placed_summary.txt
+
+# checks of the placed design against the floorplan and scan targets, and of
+# every mode's constraints: a warning while they are read fails too
+MODES = func shift capture mbist
+
+check: $(BUILD)/placed.odb
+	status=0; \
+	for mode in $(MODES); do \
+	  MODE=$$mode $(OPENROAD) flow/checks/constraints.tcl > $(LOGS)/check_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(LOGS)/check_$$mode.log || { echo "FAIL constraints $$mode did not run"; status=1; }; \
+	  if grep -E "^(\[WARNING|Warning)" $(LOGS)/check_$$mode.log | grep -v ODB-; then echo "FAIL constraints $$mode: warnings"; status=1; fi; \
+	done; \
+	$(OPENROAD) flow/checks/placed.tcl > $(LOGS)/check_placed.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|ERROR)" $(LOGS)/check_placed.log || { echo "FAIL placed checks did not run"; status=1; }; \
+	exit $$status
+
+early: $(BUILD)/placed.odb
+	signoff run signoff/ldt.toml -j $(THREADS) --early $(BUILD)/placed.odb --out $(BUILD)/signoff/early
+
+ci-flow: check early
+
+# layout picture of the placed design
+picture: runs/placed.png
+
+runs/placed.png: $(BUILD)/placed.odb flow/picture.tcl flow/picture.py
+	mkdir -p runs
+	$(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	python3 flow/picture.py $(BUILD)/placed.def $@ 1200
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/scan $(BUILD)/signoff/early \
+	  $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global.odb $(BUILD)/stitch.odb \
+	  $(BUILD)/placed.odb $(BUILD)/supply_taps.txt

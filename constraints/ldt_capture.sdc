@@ -1,0 +1,2 @@
+set ldt_mode capture
+source constraints/ldt_common.sdc

@@ -1,0 +1,2 @@
+set ldt_mode func
+source constraints/ldt_common.sdc

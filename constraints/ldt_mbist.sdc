@@ -1,0 +1,2 @@
+set ldt_mode mbist
+source constraints/ldt_common.sdc

@@ -1,0 +1,2 @@
+set ldt_mode shift
+source constraints/ldt_common.sdc

@@ -1,0 +1,334 @@
+set build $::env(BUILD)
+read_db $build/placed.odb
+source flow/corners.tcl
+source flow/domains.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# outline: 2:1 die, core 25 um inside on the site and row grid
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_box [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+lassign $die_box dx0 dy0 dx1 dy1
+lassign $core_box cx0 cy0 cx1 cy1
+set aspect [expr {($dx1 - $dx0) / ($dy1 - $dy0)}]
+result [expr {abs($aspect - 2.0) < 0.001}] [format "outline: die %.2f x %.2f um, aspect %.4f" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $aspect]
+set margins [list [expr {$cx0 - $dx0}] [expr {$cy0 - $dy0}] [expr {$dx1 - $cx1}] [expr {$dy1 - $cy1}]]
+result [expr {[tcl::mathfunc::min {*}$margins] >= 25.0 && [tcl::mathfunc::max {*}$margins] < 25.0 + 3.78}] \
+  "core margins [join [lmap m $margins {format %.2f $m}] { }] um"
+
+# utilization, cells and macros over the core
+set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+result [expr {$utilization >= 45.0 && $utilization <= 60.0}] \
+  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), placed window 45 to 60%%" $utilization $cell_area $macro_area $core_area]
+
+# macros: legal, on grid, orientation and row by name
+set grid [expr {round(0.005 * $dbu)}]
+set expected {
+  u_band_bank0 R0 north u_band_bank1 R0 north u_band_bank2 R0 north u_band_bank3 R0 north u_win_table0 R0 north
+  u_band_bank4 MX south u_band_bank5 MX south u_band_bank6 MX south u_band_bank7 MX south u_win_table1 MX south
+  u_kalman_cov R0 centre
+}
+set boxes {}
+foreach {name orient row} $expected {
+  set found {}
+  foreach inst $macros {
+    if {[string match "$name.*" [$inst getName]]} { set found $inst }
+  }
+  if {$found eq ""} {
+    result 0 "macro $name missing"
+    continue
+  }
+  set box [$found getBBox]
+  set b [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  lassign $b x0 y0 x1 y1
+  set ok [expr {[$found getOrient] eq $orient && [$found getPlacementStatus] in {FIRM LOCKED COVER}}]
+  set ok [expr {$ok && [$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set ok [expr {$ok && $x0 >= $cx0 && $x1 <= $cx1 && $y0 >= $cy0 && $y1 <= $cy1}]
+  switch $row {
+    north  { set ok [expr {$ok && abs($y1 - $cy1) < 0.01}] }
+    south  { set ok [expr {$ok && abs($y0 - $cy0) < 0.01}] }
+    centre { set ok [expr {$ok && $y0 > $cy0 + 200.0 && $y1 < $cy1 - 200.0 && $x0 > ($cx0 + $cx1) / 2.0}] }
+  }
+  result $ok [format "macro %s %s %s at (%.2f %.2f) %s" $name [$found getMaster] [$found getOrient] $x0 $y0 [$found getPlacementStatus]]
+  foreach {other ob} $boxes {
+    if {[overlap $b $ob]} { result 0 "macro $name overlaps $other" }
+  }
+  lappend boxes $name $b
+}
+
+# channels between the macros of each row
+foreach row {{u_band_bank0 u_band_bank1 u_band_bank2 u_band_bank3 u_win_table0} {u_band_bank4 u_band_bank5 u_band_bank6 u_band_bank7 u_win_table1}} {
+  set previous {}
+  foreach name $row {
+    if {![dict exists $boxes $name]} continue
+    set b [dict get $boxes $name]
+    if {$previous ne ""} {
+      set channel [expr {[lindex $b 0] - [lindex [dict get $boxes $previous] 2]}]
+      result [expr {$channel >= 40.0}] [format "channel %s to %s %.2f um" $previous $name $channel]
+    }
+    set previous $name
+  }
+}
+
+# keep-outs: no cell in a macro halo, only port buffers and chain ends low in the south channels
+set halos {}
+set soft {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set b [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  if {[$blockage isSoft]} { lappend soft $b } else { lappend halos $b }
+}
+result [expr {[llength $halos] == [llength $macros]}] "halos [llength $halos] for [llength $macros] macros, soft channel blockages [llength $soft]"
+set in_halo {}
+set in_channel {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set b [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach h $halos {
+    if {[overlap $b $h]} { lappend in_halo [$inst getName] }
+  }
+  if {[$inst getGroup] ne "NULL" || [string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  foreach s $soft {
+    if {[overlap $b $s]} { lappend in_channel [$inst getName] }
+  }
+}
+result [expr {![llength $in_halo]}] "no cell in a macro halo [lrange $in_halo 0 4]"
+result [expr {![llength $in_channel]}] "no cell but buffers and chain ends in the blocked channels [lrange $in_channel 0 4]"
+
+# pins: side by interface, bit order along the edge, south pins in the channels
+proc pin_place {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]]
+}
+set sides {
+  west  {s_pix_*}
+  east  {m_st_* s_axil_* axi_clk axi_rst_n}
+  south {jtag_* scan_* test_mode clk rst_n}
+}
+set wrong {}
+set layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lassign [pin_place $bterm] x y layer
+  dict set layers $layer 1
+  set side [expr {$x <= $dx0 + 1.0 ? "west" : $x >= $dx1 - 1.0 ? "east" : $y <= $dy0 + 1.0 ? "south" : "north"}]
+  set want ""
+  foreach {edge patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set want $edge }
+    }
+  }
+  if {$want ne $side} { lappend wrong "$name:$side" }
+  if {$side eq "south"} {
+    set clear 0
+    foreach {macro b} $boxes {
+      if {$x > [lindex $b 0] && $x < [lindex $b 2] && [lindex $b 1] < $cy0 + 1.0} { set clear 1 }
+    }
+    if {$clear} { lappend wrong "$name:under_$macro" }
+  }
+}
+result [expr {![llength $wrong]}] "pin sides [lrange $wrong 0 9]"
+result [expr {[lsort [dict keys $layers]] eq {Metal2 Metal3}}] "pin layers [lsort [dict keys $layers]]"
+set disorder {}
+foreach bus {s_pix_tdata m_st_tdata s_axil_awaddr s_axil_wdata s_axil_wstrb s_axil_araddr s_axil_rdata scan_in scan_out} {
+  set last ""
+  for {set bit 0} {[$block findBTerm "$bus\\\[$bit\\\]"] ne "NULL"} {incr bit} {
+    lassign [pin_place [$block findBTerm "$bus\\\[$bit\\\]"]] x y
+    set here [expr {$x + $y}]
+    if {$last ne "" && $here <= $last} { lappend disorder "$bus\[$bit\]" }
+    set last $here
+  }
+}
+result [expr {![llength $disorder]}] "bus pins in bit order [lrange $disorder 0 4]"
+
+# routing layers of the flow: signals on Metal2 to Metal5
+set low [[$block getMinRoutingLayer] getName]
+set high [[$block getMaxRoutingLayer] getName]
+set above {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > 5} { lappend above [$net getName] }
+  }
+}
+result [expr {$low eq "Metal2" && $high eq "Metal5" && ![llength $above]}] "signal routing layers $low to $high [lrange $above 0 4]"
+
+# supplies: every cell and macro supply pin on VDD or VSS, both grids whole
+set open {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $want} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+result [expr {![llength $open]}] "supply pins connected [lrange $open 0 4]"
+foreach net {VDD VSS} {
+  result [expr {![catch {check_power_grid -net $net -error_file $build/reports/power_grid_$net.rpt} message]}] "power grid $net whole $message"
+}
+
+# TopMetal2: 5 um between shapes that run side by side over 50 um where either is wider than 5 um
+set shapes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+      lappend shapes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+}
+set close {}
+for {set i 0} {$i < [llength $shapes]} {incr i} {
+  lassign [lindex $shapes $i] ax0 ay0 ax1 ay1
+  for {set j [expr {$i + 1}]} {$j < [llength $shapes]} {incr j} {
+    lassign [lindex $shapes $j] bx0 by0 bx1 by1
+    set wide [expr {min($ax1 - $ax0, $ay1 - $ay0) > 5.0 || min($bx1 - $bx0, $by1 - $by0) > 5.0}]
+    set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    set gap_x [expr {-$run_x}]
+    set gap_y [expr {-$run_y}]
+    if {$wide && (($run_x > 50.0 && $gap_y > 0 && $gap_y < 5.0) || ($run_y > 50.0 && $gap_x > 0 && $gap_x < 5.0))} {
+      lappend close [list [lindex $shapes $i] [lindex $shapes $j]]
+    }
+  }
+}
+result [expr {![llength $close]}] "TopMetal2 spacing of wide shapes ([llength $shapes] shapes) [lrange $close 0 1]"
+
+# scan chains traced from their ports: balance, hops, lockups, ends
+proc position {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+set synchronizers [read_flop_list $build/synth/synchronizers.txt]
+set first_stages {}
+foreach name $synchronizers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set driver ""
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+  }
+  if {$driver ni $synchronizers} { lappend first_stages $name }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set lengths {}
+set visited 0
+set worst 0.0
+set bad {}
+for {set chain 0} {[$block findBTerm "scan_in\\\[$chain\\\]"] ne "NULL"} {incr chain} {
+  set port [$block findBTerm "scan_in\\\[$chain\\\]"]
+  set net [$port getNet]
+  lassign [pin_place $port] px py
+  set here [list $px $py]
+  set count 0
+  set domain ""
+  set last ""
+  while 1 {
+    set next {}
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1") || ($pin eq "A" && [string match sg13g2_buf_* $master])} {
+        lappend next $iterm
+      }
+    }
+    if {[llength $next] != 1} {
+      set outs [lmap bterm [$net getBTerms] {$bterm getName}]
+      if {[llength $next] == 0 && "scan_out\[$chain\]" in $outs} {
+        lassign [pin_place [$block findBTerm "scan_out\\\[$chain\\\]"]] px py
+        set worst [expr {max($worst, abs($px - [lindex $here 0]) + abs($py - [lindex $here 1]))}]
+        break
+      }
+      lappend bad "chain $chain broken after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    set iterm [lindex $next 0]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdfrbpq_* $master]} {
+      set where [position $inst]
+      set hop [expr {abs([lindex $where 0] - [lindex $here 0]) + abs([lindex $where 1] - [lindex $here 1])}]
+      set worst [expr {max($worst, $hop)}]
+      if {$hop > 200.0} { lappend bad [format "hop %.1f um to %s" $hop [$inst getName]] }
+      set clock [clock_source [$inst findITerm CLK]]
+      if {$domain ne "" && $clock ne $domain && !$latched} { lappend bad "no lockup before [$inst getName]" }
+      set domain $clock
+      set latched 0
+      set here $where
+      set last $inst
+      incr count
+      set net [[$inst findITerm Q] getNet]
+    } elseif {$master eq "sg13g2_dllrq_1"} {
+      set latched 1
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      set net [[$inst findITerm X] getNet]
+    }
+    if {$count > $scan_flops} { lappend bad "chain $chain loops"; break }
+  }
+  if {$last ne "" && [$last getName] in $first_stages} { lappend bad "chain $chain ends on synchronizer [$last getName]" }
+  lappend lengths $count
+  incr visited $count
+}
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+result [expr {[llength $lengths] == 10 && $visited == $scan_flops && $spread <= 5 && ![llength $bad]}] \
+  [format "scan chains %d (%s flops, spread %d), %d of %d scan flops, longest hop %.1f um %s" \
+    [llength $lengths] [join $lengths " "] $spread $visited $scan_flops $worst [lrange $bad 0 4]]
+
+if {$failures} {
+  puts "ERROR: $failures checks failed"
+  exit 1
+}

@@ -1,0 +1,2 @@
+read_db $::env(BUILD)/placed.odb
+write_def $::env(BUILD)/placed.def

@@ -1,0 +1,97 @@
+set build $::env(BUILD)
+read_db $build/pdn.odb
+source flow/corners.tcl
+source flow/domains.tcl
+source flow/settings.tcl
+set ::ldt_flow 1
+read_sdc constraints/ldt_func.sdc
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+buffer_ports -inputs -outputs
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# scan chain heads and tails: for each chain two clk flops near its channel
+# mouth, the ones with most slack, move into a region beside its pins
+set synchronizers [read_flop_list $build/synth/synchronizers.txt]
+estimate_parasitics -placement
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+  if {[$inst getName] in $synchronizers} continue
+  if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
+  lassign [$inst getLocation] x y
+  lappend candidates [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# south channels between the 10 um side halos; the chains of a channel share
+# its strip of chain ends, one band of rows each, since a scan flop is 16.8 um wide
+set south_top 0.0
+set edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MX"} {
+    set south_top [expr {max($south_top, [[$inst getBBox] yMax] / double($dbu))}]
+    lappend edges [list [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]]
+  }
+}
+set edges [lsort -real -index 0 $edges]
+set channels {}
+for {set k 0} {$k < [llength $edges] - 1} {incr k} {
+  lappend channels [list [expr {[lindex $edges $k 1] + 10.0}] [expr {[lindex $edges [expr {$k + 1}] 0] - 10.0}]]
+}
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set slices {}
+for {set chain 0} {$chain < 10} {incr chain} {
+  set box [[lindex [[$block findBTerm "scan_in\\\[$chain\\\]"] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set k [lsearch -exact [lmap channel $channels {expr {$x > [lindex $channel 0] && $x < [lindex $channel 1]}}] 1]
+  if {$k < 0} {
+    puts "ERROR: scan_in\[$chain\] is not in a south channel"
+    exit 1
+  }
+  dict lappend slices $k $chain
+}
+
+set taken {}
+for {set chain 0} {$chain < 10} {incr chain} {
+  set pin_x {}
+  foreach port [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"] {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+  set x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
+  set nearest [lrange [lsort -real -index 1 [lmap candidate $candidates {
+    lassign $candidate inst cx cy
+    if {[dict exists $taken $inst]} continue
+    list $inst [expr {abs($cx - $x) + abs($cy - $south_top)}]
+  }]] 0 39]
+  set ranked [lsort -real -decreasing -index 1 [lmap entry $nearest {
+    set name [[lindex $entry 0] getName]
+    list [lindex $entry 0] [expr {min([get_property [get_pins $name/D] slack_max], [get_property [get_pins $name/Q] slack_max])}]
+  }]]
+  set region [odb::dbRegion_create $block scan_ends_$chain]
+  $region setRegionType EXCLUSIVE
+  dict for {k members} $slices {
+    if {$chain in $members} {
+      lassign [lindex $channels $k] left right
+      set height [expr {40.0 / [llength $members]}]
+      set index [lsearch -exact $members $chain]
+    }
+  }
+  set x0 [expr {round($left * $dbu)}]
+  set x1 [expr {round($right * $dbu)}]
+  set y0 [expr {round(($core_y0 + 110.0 + $index * $height) * $dbu)}]
+  set y1 [expr {round(($core_y0 + 110.0 + ($index + 1) * $height) * $dbu)}]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region scan_ends_$chain]
+  foreach entry [lrange $ranked 0 1] role {head tail} {
+    set inst [lindex $entry 0]
+    dict set taken $inst 1
+    $group addInst $inst
+    $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    puts "chain $chain $role [$inst getName]"
+  }
+}
+
+write_db $build/global.odb

@@ -1,0 +1,246 @@
+set build $::env(BUILD)
+read_db $build/global.odb
+source flow/corners.tcl
+source flow/domains.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set chains 10
+set max_hop 200.0
+
+proc location {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc port_location {name} {
+  global block dbu
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+
+proc output_net {inst} {
+  global block
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# chain ends: the two flops that placement holds beside each chain's pins
+set ends {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set group [$block findGroup scan_ends_$chain]
+  if {$group eq "NULL" || [llength [$group getInsts]] != 2} {
+    puts "ERROR: chain $chain has no pair of end flops"
+    exit 1
+  }
+  lappend ends {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$group getInsts]]
+}
+
+# synchronizers stay whole: a first stage is followed by its second
+set synchronizers {}
+foreach name [read_flop_list $build/synth/synchronizers.txt] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "ERROR: synchronizer flop $name not in the design"
+    exit 1
+  }
+  dict set synchronizers $inst 1
+}
+set follower {}
+set second_stages {}
+dict for {inst flag} $synchronizers {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set next [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $synchronizers $next]} {
+      dict set follower $inst $next
+      dict set second_stages $next 1
+    }
+  }
+}
+
+# scan flops by domain, the units that the chains order
+set units {}
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+  set domain [clock_source [$inst findITerm CLK]]
+  if {$domain ni {clk axi_clk}} {
+    puts "ERROR: scan flop [$inst getName] is clocked by '$domain'"
+    exit 1
+  }
+  dict set domains $inst $domain
+  if {$inst in $ends || [dict exists $second_stages $inst]} continue
+  set members [list $inst]
+  if {[dict exists $follower $inst]} {
+    lappend members [dict get $follower $inst]
+  }
+  lassign [location $inst] x y
+  lappend units [list $members $x $y]
+}
+foreach inst $ends {
+  if {[dict get $domains $inst] ne "clk" || [dict exists $synchronizers $inst]} {
+    puts "ERROR: chain end [$inst getName] is no plain clk flop"
+    exit 1
+  }
+}
+
+# the chains share the flops near their channels and follow placement
+# from their head back to their tail (channels serve 3, 2, 2 and 3 chains)
+set chain_channel {0 0 0 1 1 2 2 3 3 3}
+file mkdir $build/scan
+set points [open $build/scan/points.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [location [lindex $ends [expr {2 * $chain}]]] x y
+  puts $points "chain $chain [lindex $chain_channel $chain] $x $y"
+}
+foreach unit $units {
+  puts $points "unit [llength [lindex $unit 0]] [lindex $unit 1] [lindex $unit 2]"
+}
+close $points
+exec python3 flow/scan_order.py $build/scan/points.txt $build/scan/order.txt
+set orders {}
+set listing [open $build/scan/order.txt]
+foreach line [split [string trim [read $listing]] \n] {
+  dict set orders [lindex $line 0] [lmap index [lrange $line 1 end] {lindex $units $index}]
+}
+close $listing
+
+# stitching: scan_in -> head -> sector -> tail -> scan_out, with a lockup
+# latch wherever the chain passes between clk and axi_clk
+set scan_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set latches 0
+set def [open $build/scan/chains.def w]
+set hops [open $build/scan/hops.rpt w]
+puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN ldt ;\n\nSCANCHAINS $chains ;"
+set worst_hop 0.0
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set head [lindex $ends [expr {2 * $chain}]]
+  set tail [lindex $ends [expr {2 * $chain + 1}]]
+  set flops [list $head]
+  foreach unit [dict get $orders $chain] {
+    lappend flops {*}[lindex $unit 0]
+  }
+  lappend flops $tail
+  lappend lengths [llength $flops]
+
+  # scan input: the port net, or the output of its port buffer
+  set scan_in "scan_in\\\[$chain\\\]"
+  set net [[$block findBTerm $scan_in] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  [$head findITerm SCD] connect $net
+
+  set previous $head
+  set previous_location [port_location $scan_in]
+  set chain_worst 0.0
+  puts $hops "chain $chain"
+  puts $def "- chain$chain\n  + START PIN $scan_in\n  + ORDERED"
+  foreach inst $flops {
+    if {$inst ne $head} {
+      set net [output_net $previous]
+      if {[dict get $domains $previous] ne [dict get $domains $inst]} {
+        set latch [odb::dbInst_create $block $scan_master "scan_lockup_$latches"]
+        set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$latches"]
+        set high [odb::dbNet_create $block "scan_lockup_high_$latches"]
+        set shifted [odb::dbNet_create $block "scan_lockup_q_$latches"]
+        [$tie findITerm L_HI] connect $high
+        [$latch findITerm RESET_B] connect $high
+        [$latch findITerm D] connect $net
+        [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+        [$latch findITerm Q] connect $shifted
+        lassign [location $previous] x0 y0
+        lassign [location $inst] x1 y1
+        set x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+        set y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        puts $hops "  lockup [$latch getName] [dict get $domains $previous] -> [dict get $domains $inst]"
+        puts $def "    [$latch getName] ( IN D ) ( OUT Q )"
+        set net $shifted
+        incr latches
+      }
+      [$inst findITerm SCD] connect $net
+    }
+    set here [location $inst]
+    set hop [expr {abs([lindex $here 0] - [lindex $previous_location 0]) + abs([lindex $here 1] - [lindex $previous_location 1])}]
+    set chain_worst [expr {max($chain_worst, $hop)}]
+    puts $hops [format "  %8.1f %s %s" $hop [dict get $domains $inst] [$inst getName]]
+    puts $def "    [$inst getName] ( IN SCD ) ( OUT Q )"
+    set previous $inst
+    set previous_location $here
+  }
+
+  # scan output: the stage that the RTL tied low now takes the tail
+  set scan_out "scan_out\\\[$chain\\\]"
+  set net [[$block findBTerm $scan_out] getNet]
+  set sink [$block findBTerm $scan_out]
+  while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      puts "ERROR: $scan_out has no driver"
+      exit 1
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set sink [$inst findITerm A]
+    set net [$sink getNet]
+  }
+  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+    puts "ERROR: $scan_out is driven by [$inst getName], not by a tie"
+    exit 1
+  }
+  set tail_net [output_net $tail]
+  if {[string match *BTerm* $sink]} {
+    $sink connect $tail_net
+  } else {
+    $sink disconnect
+    $sink connect $tail_net
+  }
+  set hop [expr {abs([lindex [port_location $scan_out] 0] - [lindex $previous_location 0]) + abs([lindex [port_location $scan_out] 1] - [lindex $previous_location 1])}]
+  set chain_worst [expr {max($chain_worst, $hop)}]
+  puts $hops [format "  %8.1f port %s" $hop $scan_out]
+  puts $hops [format "  flops %d, longest hop %.1f um" [llength $flops] $chain_worst]
+  puts $def "  + STOP PIN $scan_out ;"
+  set worst_hop [expr {max($worst_hop, $chain_worst)}]
+}
+puts $def "END SCANCHAINS\n\nEND DESIGN"
+close $def
+
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+set summary [format "chains %d, flops %s, spread %d, lockup latches %d, longest hop %.1f um" $chains [join $lengths " "] $spread $latches $worst_hop]
+puts $hops $summary
+close $hops
+puts $summary
+
+# no dangling scan input; balance and hops are reported here and held by the placed checks
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdfrbpq_* $master] && [[$inst findITerm SCD] getNet] eq "NULL"} {
+    puts "ERROR: [$inst getName] has no scan input"
+    exit 1
+  }
+}
+if {$spread > 5 || $worst_hop > $max_hop} {
+  puts "WARNING: chains out of balance or a hop over $max_hop um"
+}
+
+write_db $build/stitch.odb
