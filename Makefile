@@ -112,3 +112,29 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/scan $(BUILD)/signoff/early \
 	  $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global.odb $(BUILD)/stitch.odb \
 	  $(BUILD)/placed.odb $(BUILD)/supply_taps.txt
+
+# the test command of continuous integration: checks on the RTL, the model,
+# the unit benches, then the flow through global placement with its checks
+.PHONY: ci ci-global test-rtl test-model test-units test-lanes
+
+ci: test-rtl test-model test-units test-lanes ci-global
+
+# the flow through global placement, with the constraint checks of every mode
+ci-global: $(BUILD)/global.odb
+	signoff run signoff/ldt.toml -j $(THREADS) --early $(BUILD)/global.odb --out $(BUILD)/signoff/early_global
+
+test-rtl:
+	signoff run signoff/ldt.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/rtl
+
+test-model:
+	python3 model/test_model.py
+	python3 model/test_kalman.py
+
+test-units:
+	BUILD_DIR=$(abspath $(BUILD))/unit_test tests/unit/test/run.sh
+	$(MAKE) -C tests/unit/kalman run BUILD=$(abspath $(BUILD))/unit_kalman
+	tests/unit/scorer/run_scorer.sh $(abspath $(BUILD))/unit_scorer
+	WORK=$(abspath $(BUILD))/unit_frontend tests/unit/frontend/run.sh
+
+test-lanes:
+	LANES_BUILD=$(abspath $(BUILD))/lanes tests/lanes/run.sh

@@ -21,16 +21,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # mode: test_mode selects the resets from their ports, scan_en shifts the
-# chains. The flow leaves both free so that scan paths get repaired too.
+# chains. The flow leaves scan_en free so that the shift paths get repaired too.
+switch $ldt_mode {
+  func    { set test_mode 0; set scan_en 0 }
+  shift   { set test_mode 1; set scan_en 1 }
+  capture { set test_mode 1; set scan_en 0 }
+  mbist   { set test_mode 0; set scan_en 0 }
+}
+# static test controls of the mode
+set_case_analysis $test_mode [get_ports test_mode]
 if {![info exists ::ldt_flow]} {
-  switch $ldt_mode {
-    func    { set test_mode 0; set scan_en 0 }
-    shift   { set test_mode 1; set scan_en 1 }
-    capture { set test_mode 1; set scan_en 0 }
-    mbist   { set test_mode 0; set scan_en 0 }
-  }
-  # static test controls of the mode
-  set_case_analysis $test_mode [get_ports test_mode]
+  # the shift enable of the mode
   set_case_analysis $scan_en [get_ports scan_en]
 }
 if {$ldt_mode eq "mbist"} {
@@ -62,10 +63,10 @@ set_input_delay {*}$outside -min 0.0 [get_ports m_st_tready]
 set_output_delay {*}$outside -max 3.5 [get_ports {m_st_tdata* m_st_tvalid m_st_tlast}]
 set_output_delay {*}$outside -min 0.0 [get_ports {m_st_tdata* m_st_tvalid m_st_tlast}]
 
-# clk: scan and test ports. Scan ports are budgeted while shifting; outside
-# shift they carry no data and are held to the core clock with no outside
-# delay, so that they stay constrained without an exception.
-set scan_budget [expr {$ldt_mode eq "shift" ? 16.0 : 0.0}]
+# clk: scan and test ports. Scan ports are budgeted 16 ns while shifting;
+# outside shift they carry no data and keep a nominal 1 ns outside delay, so
+# that they stay timed without an exception.
+set scan_budget [expr {$ldt_mode eq "shift" ? 16.0 : 1.0}]
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]

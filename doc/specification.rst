@@ -580,16 +580,17 @@ product issues in two cycles, the second adding ``a`` times the upper half
 of ``b`` 16 bits higher. When bits 31:15 of ``b`` are all equal the second
 pass adds zero and is left out, so a product with a power of two or a small
 ``b`` takes one cycle. A pass goes through an operand stage, a multiplier
-input stage, the Booth digits and carry-save tree, the carry-propagate add
-and the accumulate stage, so its accumulator is written at the end of the
-fourth cycle after the issue cycle. Every register write happens at the end
-of the second cycle after issue, and EXT and NRM read the accumulator in the
-first of them. The sequencer holds an instruction until the registers it
-reads are written, EXT, NRM, LDA and ACC until no product is pending on
-their accumulator except one in its accumulate stage, STA and WPA until no
-write to it is pending, PKW while ``pkt_free`` is low, and END until the
-window writer is idle and the packet was sent. The microprogram alternates
-independent chains between the two accumulators to fill the multiplier.
+input stage, the Booth digits and carry-save tree, the carry-propagate add,
+the shift of the product to its weight and the accumulate stage, so its
+accumulator is written at the end of the fifth cycle after the issue cycle.
+Every register write happens at the end of the second cycle after issue,
+and EXT and NRM read the accumulator in the first of them. The sequencer
+holds an instruction until the registers it reads are written, EXT, NRM,
+LDA and ACC until no product is pending on their accumulator except one in
+its accumulate stage, STA and WPA until no write to it is pending, PKW
+while ``pkt_free`` is low, and END until the window writer is idle and the
+packet was sent. The microprogram alternates independent chains between the
+two accumulators to fill the multiplier.
 
 Window writer
 ~~~~~~~~~~~~~
@@ -668,10 +669,10 @@ Counted from ``kal_start`` to ``kal_done`` in the unit testbench, with
 =========================================  ========
 Loop                                       Cycles
 =========================================  ========
-initialization                             1,176
-update, both markings                      4,737 to 4,795
-update, covariance reloaded                4,775
-update, one marking lost                   3,380 to 3,417
+initialization                             1,182
+update, both markings                      5,056 to 5,114
+update, covariance reloaded                5,094
+update, one marking lost                   3,580 to 3,617
 =========================================  ========
 
 These include the 12 cycles of the settings copy and the 1,026 cycles of the

@@ -35,6 +35,11 @@ foreach region [$block getRegions] {
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# setup repair on the placed wires, then legal again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -70,5 +75,8 @@ puts $summary [format "cells %d, cell area %.0f um2, macro area %.0f um2, utiliz
 puts $summary [format "setup: wns %.3f ns, tns %.1f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary [format "hold: wns %.3f ns, tns %.1f ns" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 close $summary
+
+# buffers and latches added here take their supplies
+global_connect
 
 write_db $build/placed.odb

@@ -94,4 +94,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
   }
 }
 
+# buffers and latches added here take their supplies
+global_connect
+
 write_db $build/global.odb

@@ -243,4 +243,7 @@ if {$spread > 5 || $worst_hop > $max_hop} {
   puts "WARNING: chains out of balance or a hop over $max_hop um"
 }
 
+# buffers and latches added here take their supplies
+global_connect
+
 write_db $build/stitch.odb

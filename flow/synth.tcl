@@ -53,15 +53,22 @@ yosys rename -wire -suffix _reg t:\$_*DFF*
 dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 
-# logic mapping for the slow corner, no buffering
+# logic mapping for the slow corner. ABC buffers high fanout only so that it
+# sees real loads while sizing; those buffers are taken out again below,
+# since placement buffers by distance.
 set script [open $out/ldt.abc w]
-puts $script "strash\n&get -n\n&fraig -x\n&put\nscorr\ndc2\nstrash\ndch -f\nmap {D}\ntopo\nstime -c\nupsize {D}\ndnsize {D}\nstime -p"
+puts $script "strash\ndch\nmap -D $clock_ps\ntopo\nbuffer -p -N 8\nupsize -D $clock_ps\ndnsize -D $clock_ps\nstime -p"
 close $script
 set constr [open $out/ldt.constr w]
 puts $constr "set_driving_cell sg13g2_buf_4\nset_load 6.0"
 close $constr
 setundef -zero
-abc -liberty $cell_lib {*}$dont_use -D $clock_ps -script $out/ldt.abc -constr $out/ldt.constr
+abc -liberty $cell_lib {*}$dont_use -script $out/ldt.abc -constr $out/ldt.constr
+
+set unbuffer [open $out/unbuffer.v w]
+puts $unbuffer "(* techmap_celltype = \"sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16\" *)\nmodule unbuffer (input A, output X);\n  assign X = A;\nendmodule"
+close $unbuffer
+techmap -map $out/unbuffer.v t:sg13g2_buf_*
 opt_clean -purge
 
 splitnets -ports

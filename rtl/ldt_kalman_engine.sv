@@ -200,11 +200,14 @@ module ldt_kalman_engine (
   logic [6:0]  write2_shift;
   logic        write2_negative;
 
-  // product stages: operands, multiplier input, tree, product
-  logic [3:0]  product_valid;
-  logic [3:0]  product_acc;
-  logic [1:0]  product_op [4];
+  // product stages: operands, multiplier input, tree, product, addend
+  logic [4:0]  product_valid;
+  logic [4:0]  product_acc;
+  logic [1:0]  product_op [5];
   logic [2:0]  product_shifts [4];
+  logic [63:0] shifted_product;
+  logic [63:0] addend;
+  logic [63:0] product_addend;
   logic        operand_memory;
   logic        operand_pass;
   logic [1:0]  load_valid;
@@ -238,11 +241,11 @@ module ldt_kalman_engine (
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       acc_busy_early[x] = 1'b0;
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         acc_busy_early[x] = acc_busy_early[x] | (product_valid[s] & (product_acc[s] == x[0]));
       end
       acc_busy_early[x] = acc_busy_early[x] | (load_valid[0] & (load_acc[0] == x[0]));
-      acc_busy_late[x] = acc_busy_early[x] | (product_valid[3] & (product_acc[3] == x[0])) | (load_valid[1] & (load_acc[1] == x[0]));
+      acc_busy_late[x] = acc_busy_early[x] | (product_valid[4] & (product_acc[4] == x[0])) | (load_valid[1] & (load_acc[1] == x[0]));
     end
   end
 
@@ -583,7 +586,7 @@ module ldt_kalman_engine (
     endcase
   end
 
-  // multiply pipeline: operands, multiplier input, tree, product, accumulate
+  // multiply pipeline: operands, multiplier input, tree, product, shift, accumulate
   ldt_multiplier u_multiplier (
     .clk(clk),
     .rst_n(rst_n),
@@ -596,10 +599,13 @@ module ldt_kalman_engine (
     if (!rst_n) begin
       product_valid <= '0;
       product_acc <= '0;
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 5; s++) begin
         product_op[s] <= '0;
+      end
+      for (int s = 0; s < 4; s++) begin
         product_shifts[s] <= '0;
       end
+      product_addend <= '0;
       operand_memory <= 1'b0;
       operand_pass <= 1'b0;
       operand_a <= '0;
@@ -614,15 +620,18 @@ module ldt_kalman_engine (
       product_valid <= '0;
       load_valid <= '0;
     end else begin
-      product_valid <= {product_valid[2:0], issue & is_product};
-      product_acc <= {product_acc[2:0], acc};
+      product_valid <= {product_valid[3:0], issue & is_product};
+      product_acc <= {product_acc[3:0], acc};
       // the second pass adds its partial product 16 bits up
       product_op[0] <= second_pass ? ((op == OP_MSU) ? 2'd3 : 2'd2) : op[1:0];
       product_shifts[0] <= {1'b0, product_shift} + {second_pass, 1'b0};
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s < 5; s++) begin
         product_op[s] <= product_op[s - 1];
+      end
+      for (int s = 1; s < 4; s++) begin
         product_shifts[s] <= product_shifts[s - 1];
       end
+      product_addend <= addend;
       operand_memory <= memory_operand;
       operand_pass <= second_pass;
       operand_a <= ra_value;
@@ -660,13 +669,7 @@ module ldt_kalman_engine (
     return propagate ^ {group_generate[62:0], carry_in};
   endfunction
 
-  // accumulate, one adder for both accumulators
-  logic [63:0] shifted_product;
-  logic        target_acc;
-  logic [63:0] addend;
-  logic [63:0] base;
-  logic [63:0] total;
-
+  // product shift, registered so that the accumulate stage holds only the add
   always_comb begin
     case (product_shifts[3])
       3'd0: shifted_product = {{16{product[47]}}, product};
@@ -675,10 +678,18 @@ module ldt_kalman_engine (
       3'd3: shifted_product = {product[39:0], 24'd0};
       default: shifted_product = {product[31:0], 32'd0};
     endcase
-    target_acc = product_acc[3];
-    base = (product_op[3] == 2'd1) ? 64'd0 : accumulator[target_acc];
     addend = (product_op[3] == 2'd3) ? ~shifted_product : shifted_product;
-    total = prefix_sum(base, addend, product_op[3] == 2'd3);
+  end
+
+  // accumulate, one adder for both accumulators
+  logic        target_acc;
+  logic [63:0] base;
+  logic [63:0] total;
+
+  always_comb begin
+    target_acc = product_acc[4];
+    base = (product_op[4] == 2'd1) ? 64'd0 : accumulator[target_acc];
+    total = prefix_sum(base, product_addend, product_op[4] == 2'd3);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -689,7 +700,7 @@ module ldt_kalman_engine (
       for (int x = 0; x < 2; x++) begin
         if (load_valid[1] & (load_acc[1] == x[0])) begin
           accumulator[x] <= load_data;
-        end else if (product_valid[3] & (target_acc == x[0])) begin
+        end else if (product_valid[4] & (target_acc == x[0])) begin
           accumulator[x] <= total;
         end
       end

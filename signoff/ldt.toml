@@ -29,6 +29,14 @@ sdc = ["constraints/ldt_capture.sdc"]
 name = "mbist"
 sdc = ["constraints/ldt_mbist.sdc"]
 
+# outside shift the scan ports carry no data; the specification budgets them
+# in shift only, and the other modes give them the SDC's nominal 1 ns
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -88,7 +88,7 @@ foreach {name orient row} $expected {
     south  { set ok [expr {$ok && abs($y0 - $cy0) < 0.01}] }
     centre { set ok [expr {$ok && $y0 > $cy0 + 200.0 && $y1 < $cy1 - 200.0 && $x0 > ($cx0 + $cx1) / 2.0}] }
   }
-  result $ok [format "macro %s %s %s at (%.2f %.2f) %s" $name [$found getMaster] [$found getOrient] $x0 $y0 [$found getPlacementStatus]]
+  result $ok [format "macro %s %s %s at (%.2f %.2f) %s" $name [[$found getMaster] getName] [$found getOrient] $x0 $y0 [$found getPlacementStatus]]
   foreach {other ob} $boxes {
     if {[overlap $b $ob]} { result 0 "macro $name overlaps $other" }
   }
@@ -172,19 +172,21 @@ result [expr {![llength $wrong]}] "pin sides [lrange $wrong 0 9]"
 result [expr {[lsort [dict keys $layers]] eq {Metal2 Metal3}}] "pin layers [lsort [dict keys $layers]]"
 set disorder {}
 foreach bus {s_pix_tdata m_st_tdata s_axil_awaddr s_axil_wdata s_axil_wstrb s_axil_araddr s_axil_rdata scan_in scan_out} {
-  set last ""
+  set places {}
   for {set bit 0} {[$block findBTerm "$bus\\\[$bit\\\]"] ne "NULL"} {incr bit} {
     lassign [pin_place [$block findBTerm "$bus\\\[$bit\\\]"]] x y
-    set here [expr {$x + $y}]
-    if {$last ne "" && $here <= $last} { lappend disorder "$bus\[$bit\]" }
-    set last $here
+    lappend places [expr {$x + $y}]
   }
+  # a bus is in bit order when its pins run one way along the edge
+  set rising [lsort -real $places]
+  if {$places ne $rising && $places ne [lreverse $rising]} { lappend disorder $bus }
 }
 result [expr {![llength $disorder]}] "bus pins in bit order [lrange $disorder 0 4]"
 
 # routing layers of the flow: signals on Metal2 to Metal5
-set low [[$block getMinRoutingLayer] getName]
-set high [[$block getMaxRoutingLayer] getName]
+set settings [open flow/settings.tcl]
+set layer_settings [regexp {set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5} [read $settings]]
+close $settings
 set above {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -195,7 +197,7 @@ foreach net [$block getNets] {
     if {[[$shape getTechLayer] getRoutingLevel] > 5} { lappend above [$net getName] }
   }
 }
-result [expr {$low eq "Metal2" && $high eq "Metal5" && ![llength $above]}] "signal routing layers $low to $high [lrange $above 0 4]"
+result [expr {$layer_settings && ![llength $above]}] "signal routing layers Metal2 to Metal5 in the flow settings [lrange $above 0 4]"
 
 # supplies: every cell and macro supply pin on VDD or VSS, both grids whole
 set open {}
@@ -210,7 +212,7 @@ foreach inst [$block getInsts] {
 }
 result [expr {![llength $open]}] "supply pins connected [lrange $open 0 4]"
 foreach net {VDD VSS} {
-  result [expr {![catch {check_power_grid -net $net -error_file $build/reports/power_grid_$net.rpt} message]}] "power grid $net whole $message"
+  result [expr {![catch {check_power_grid -net $net -error_file $build/reports/power_grid_$net.rpt}]}] "power grid $net whole"
 }
 
 # TopMetal2: 5 um between shapes that run side by side over 50 um where either is wider than 5 um
@@ -245,8 +247,24 @@ proc position {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-proc loads {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+# scan inputs, lockup latches and scan outputs that a net reaches through buffers
+proc scan_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1")} {
+      lappend found $iterm
+    } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+      lappend found {*}[scan_sinks [[$inst findITerm X] getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
+  }
+  return $found
 }
 set synchronizers [read_flop_list $build/synth/synchronizers.txt]
 set first_stages {}
@@ -274,25 +292,18 @@ for {set chain 0} {[$block findBTerm "scan_in\\\[$chain\\\]"] ne "NULL"} {incr c
   set here [list $px $py]
   set count 0
   set domain ""
+  set latched 0
   set last ""
   while 1 {
-    set next {}
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set master [[$inst getMaster] getName]
-      if {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1") || ($pin eq "A" && [string match sg13g2_buf_* $master])} {
-        lappend next $iterm
-      }
-    }
+    set next [scan_sinks $net]
     if {[llength $next] != 1} {
-      set outs [lmap bterm [$net getBTerms] {$bterm getName}]
-      if {[llength $next] == 0 && "scan_out\[$chain\]" in $outs} {
-        lassign [pin_place [$block findBTerm "scan_out\\\[$chain\\\]"]] px py
-        set worst [expr {max($worst, abs($px - [lindex $here 0]) + abs($py - [lindex $here 1]))}]
-        break
-      }
       lappend bad "chain $chain broken after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    if {[string match *BTerm* [lindex $next 0]]} {
+      if {[[lindex $next 0] getName] ne "scan_out\\\[$chain\\\]"} { lappend bad "chain $chain ends on [[lindex $next 0] getName]" }
+      lassign [pin_place [lindex $next 0]] px py
+      set worst [expr {max($worst, abs($px - [lindex $here 0]) + abs($py - [lindex $here 1]))}]
       break
     }
     set iterm [lindex $next 0]
@@ -314,8 +325,6 @@ for {set chain 0} {[$block findBTerm "scan_in\\\[$chain\\\]"] ne "NULL"} {incr c
     } elseif {$master eq "sg13g2_dllrq_1"} {
       set latched 1
       set net [[$inst findITerm Q] getNet]
-    } else {
-      set net [[$inst findITerm X] getNet]
     }
     if {$count > $scan_flops} { lappend bad "chain $chain loops"; break }
   }

@@ -1,0 +1,27 @@
+Mutation run
+============
+
+``signoff run signoff/ldt.toml --only mutants,coverage`` at commit 285f472
+passed both checks. Six mutants survived, within the bars:
+
+=====================================================  =========================================
+Mutant                                                 Outcome
+=====================================================  =========================================
+``ldt.sv``: the test-mode AXI4-Lite reset stuck        now fails the ``axil`` run (commit dcebf74)
+``ldt_kalman_engine``: a write-pipeline valid never    survives; after reset its only effect is
+reset                                                  a write to R0, which reads as zero
+``ldt_mbist``: the 64x64 macro's address mask stuck    survives; the kit's memory model has no
+                                                       fault, so no port shows it
+``ldt_pixel_ingress``: a queue's free flag             survives; only the ``s_pix_tready`` timing
+                                                       of beats that are dropped anyway changes,
+                                                       which the specification does not fix
+``ldt_kalman_engine``: window writer start without     survives; the writer is always idle when
+issue                                                  the start instruction is decoded
+``ldt_column_summer``: the empty flag during a BIST    survives; the flag is read only behind
+clear                                                  ``col_valid``, which is low then
+=====================================================  =========================================
+
+The bench gained a reset in mid-loop, BIST in mid-row and test-mode resets
+for these (commit dcebf74). The four that remain change nothing at the ports
+as far as these runs can show; they are listed here as known weaknesses of
+the bench, not proved equivalent.

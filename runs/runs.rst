@@ -1,0 +1,70 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derate and 0.26 ns setup uncertainty, ideal clocks,
+placement-estimated parasitics. Hold at placement is before any hold repair.
+Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - first synthesis
+     - c9e70a6
+     - synthesis
+     - 71,921
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.047 mm² of logic
+   * - sized synthesis, ``SCORER_LANES`` 16
+     - 2ef6b67
+     - synthesis
+     - 51,706
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.790 mm² of logic
+   * - trial placement, die 2,400 x 1,200 um
+     - scripts before 2a356ab
+     - detailed placement
+     - 61,323
+     - −3.775
+     - −239.6
+     - −0.531
+     - not routed
+     - not routed
+     - 67.9% utilization
+   * - placement, die 2,640 x 1,320 um
+     - 2a356ab
+     - detailed placement
+     - 61,689
+     - −3.880
+     - −301.7
+     - −0.526
+     - not routed
+     - not routed
+     - 55.9% utilization
+
+Records
+-------
+
+* ``sizing.rst``: cell count at first synthesis and the choice of
+  ``SCORER_LANES``.
+* ``placement.rst``: the first placements, the outline and the paths that
+  fail.
+* ``mutants.rst``: the mutation run and its survivors.
