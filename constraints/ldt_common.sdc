@@ -34,6 +34,12 @@ if {![info exists ::ldt_flow]} {
   # the shift enable of the mode
   set_case_analysis $scan_en [get_ports scan_en]
 }
+if {$test_mode} {
+  # the tester holds the core and AXI resets released while the chains shift
+  # and capture, because in test_mode they reach every register and the AXI
+  # outputs straight from their ports
+  set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
+}
 if {$ldt_mode eq "mbist"} {
   # the macros take their BIST port for the whole run
   set_case_analysis 1 [get_pins */A_BIST_EN]

@@ -827,8 +827,8 @@ The workload runs with ``VSUM`` 4, the heaviest setting for the band.
 =====================  ========  ========  ========  ========
 Figure                 Limit     Planned   Measured  Margin
 =====================  ========  ========  ========  ========
-``row_cycles``         80        72        64.00     20%
-``frame_loop_cycles``  6,000     2,700     4,768     20.5%
+``row_cycles``         80        72        71.00     11%
+``frame_loop_cycles``  6,000     2,700     5,096     15.1%
 ``mbist_cycles``       50,000    5,200     5,162     89.7%
 =====================  ========  ========  ========  ========
 
@@ -836,19 +836,19 @@ A row is 64 beats and the ingress takes one beat a cycle, so the stream
 alone needs 64 cycles a row. In the band a row needs 16 write cycles and,
 with ``VSUM`` 4, 2 windows × 6 chunks × 4 reads = 48 read cycles, 64 in
 all, since a write takes its cycle from the reader. The reader keeps two
-chunks in flight and moves to the next window and row without a gap, so
-the 8 cycles of turnaround that the row budget allowed are not spent. The
-scorer takes a chunk at most every other cycle with 16 or 24 lanes, which
-is faster than the one chunk in four cycles that the reads deliver with
-``VSUM`` 4, so the row rate holds across the range of ``SCORER_LANES``.
+chunks in flight and moves to the next window and row without a gap. The
+accumulator folds a row's two results in 67 cycles, so at 16 lanes the fold
+sets the row rate, 71 cycles with the handshakes around it. Wider scorers
+leave the fold as it is, and ``tests/lanes/run.sh`` measured 70.5 and 70.0
+cycles a row at 24 and 32 lanes.
 
 The frame loop must end within the 6,000 cycles of the warp engine's
 vertical blanking, counted from the last row accumulated to the last window
 written. The loop starts in the cycle after the accumulator has folded the
 frame's last row, so the bound applies to the loop itself. The update loop
-takes 4,737 to 4,795 cycles in the Kalman unit testbench (section "Cycle
-budget"), and the measured loop is 4,768 cycles, exact to within 8 cycles,
-which leaves 1,232 cycles.
+takes 5,056 to 5,114 cycles in the Kalman unit testbench (section "Cycle
+budget"), and the measured loop is 5,096 cycles, exact to within 8 cycles,
+which leaves 904 cycles.
 
 A memory BIST run is 5,128 ``clk`` cycles (section "Test"). The measured
 5,162 cycles also contain the crossings between TCK and ``clk`` and up to

@@ -170,15 +170,16 @@ foreach pattern {s_pix_tdata* s_pix_tvalid s_pix_tready s_pix_tlast s_pix_tuser}
 set middle [expr {($core_y0 + $core_y1) / 2.0}]
 place_row $west Metal3 west [snap [expr {$middle - [llength $west] * $horizontal_step / 2.0}] 0.42] $horizontal_step
 
-set east_upper {axi_clk axi_rst_n}
+set east_upper {}
 foreach pattern {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*} {
   lappend east_upper {*}[bus_bits $pattern]
 }
+lappend east_upper axi_clk axi_rst_n
 set east_lower {}
 foreach pattern {m_st_tdata* m_st_tvalid m_st_tready m_st_tlast} {
   lappend east_lower {*}[bus_bits $pattern]
 }
-place_row [lreverse $east_upper] Metal3 east [snap [expr {$north_bottom - 40.0 - [llength $east_upper] * $horizontal_step}] 0.42] $horizontal_step
+place_row $east_upper Metal3 east [snap [expr {$north_bottom - 40.0 - [llength $east_upper] * $horizontal_step}] 0.42] $horizontal_step
 place_row $east_lower Metal3 east [snap [expr {$south_top + 60.0}] 0.42] $horizontal_step
 
 # south channels: chains 0 to 2, clock and reset with chains 3 and 4,

@@ -256,32 +256,36 @@ def main(source, target):
 
     tours = {k: tour_of(points, heads[k], np.where(chain_of == k)[0]) for k in range(len(chains))}
 
-    # a few units that a tour reaches only by a long detour go to the chain
-    # that passes nearest them, while the chains stay within four flops
-    for _ in range(20):
-        changed = False
-        for k in range(len(chains)):
-            stops = np.vstack([heads[k], points[tours[k]], heads[k]])
-            hops = np.abs(np.diff(stops, axis=0)).sum(axis=1)
-            long = np.where(hops[1:-1] > HOP)[0] + 1
-            if len(long) < 2:
-                continue
-            cluster = tours[k][long[0]:long[1]]
-            if len(cluster) > 8:
-                continue
-            others = np.where(chain_of != k)[0]
-            gap = np.abs(points[cluster, None, 0] - points[None, others, 0]) + np.abs(points[cluster, None, 1] - points[None, others, 1])
-            there = chain_of[others[np.unravel_index(np.argmin(gap), gap.shape)[1]]]
-            load = np.bincount(chain_of, weights=sizes, minlength=len(chains))
-            load[k] -= sizes[cluster].sum()
-            load[there] += sizes[cluster].sum()
-            if load.max() - load.min() > 4:
-                continue
-            chain_of[cluster] = there
-            for j in (k, there):
+    # units that a tour reaches only across a long hop go to the chain that
+    # passes nearest them, the chains are balanced again, and the change is
+    # kept when the longest hop of all chains shrinks
+    def longest(k):
+        stops = np.vstack([heads[k], points[tours[k]], heads[k]])
+        return np.abs(np.diff(stops, axis=0)).sum(axis=1)
+
+    for _ in range(30):
+        worst = {k: longest(k) for k in range(len(chains))}
+        k = max(worst, key=lambda j: worst[j][1:-1].max() if len(worst[j]) > 2 else 0.0)
+        hops = worst[k]
+        if len(hops) <= 2 or hops[1:-1].max() <= HOP:
+            break
+        cut = int(np.argmax(hops[1:-1])) + 1
+        before, after = tours[k][:cut], tours[k][cut:]
+        cluster = before if len(before) < len(after) else after
+        if len(cluster) > 80:
+            break
+        others = np.where(chain_of != k)[0]
+        gap = np.abs(points[cluster, None, 0] - points[None, others, 0]) + np.abs(points[cluster, None, 1] - points[None, others, 1])
+        there = chain_of[others[np.unravel_index(np.argmin(gap), gap.shape)[1]]]
+        saved = (chain_of.copy(), dict(tours))
+        peak = max(worst[j].max() for j in worst)
+        chain_of[cluster] = there
+        chain_of = balance(points, sizes, chain_of, len(chains), fixed)
+        for j in range(len(chains)):
+            if not np.array_equal(np.sort(tours[j]), np.where(chain_of == j)[0]):
                 tours[j] = tour_of(points, heads[j], np.where(chain_of == j)[0])
-            changed = True
-        if not changed:
+        if max(longest(j).max() for j in range(len(chains))) >= peak:
+            chain_of, tours = saved
             break
 
     with open(target, "w") as out:

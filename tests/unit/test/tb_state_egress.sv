@@ -6,9 +6,11 @@ module tb_state_egress;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic pkt_valid = 1'b0;
-  logic pkt_ready;
-  logic [191:0] pkt_data = '0;
+  logic pkt_we = 1'b0;
+  logic [2:0] pkt_index = '0;
+  logic [31:0] pkt_word = '0;
+  logic pkt_send = 1'b0;
+  logic pkt_free;
   logic [31:0] m_st_tdata;
   logic m_st_tvalid;
   logic m_st_tready = 1'b0;
@@ -28,9 +30,11 @@ module tb_state_egress;
   ldt_state_egress u_state_egress (
     .clk(clk),
     .rst_n(rst_n),
-    .pkt_valid(pkt_valid),
-    .pkt_ready(pkt_ready),
-    .pkt_data(pkt_data),
+    .pkt_we(pkt_we),
+    .pkt_index(pkt_index),
+    .pkt_word(pkt_word),
+    .pkt_send(pkt_send),
+    .pkt_free(pkt_free),
     .m_st_tdata(m_st_tdata),
     .m_st_tvalid(m_st_tvalid),
     .m_st_tready(m_st_tready),
@@ -48,7 +52,6 @@ module tb_state_egress;
 
   // scoreboard, everything sampled in mid-cycle
   logic [191:0] accepted [$];
-  logic [159:0] last_sent = '0;
   int word = 0;
   int packets_sent = 0;
   int cycles = 0;
@@ -58,21 +61,20 @@ module tb_state_egress;
   int ready_percent = 100;
   int drop_percent = 0;
 
-  logic offer_taken = 1'b0;
+  logic [5:0][31:0] written = '0;
 
   always @(negedge clk) begin
     #3;
     cycles++;
-    offer_taken = pkt_valid && pkt_ready && rst_n;
     if (!rst_n) begin
       check(!m_st_tvalid, "tvalid low in reset");
       accepted.delete();
       word = 0;
-      last_sent = '0;
+      written = '0;
       held_valid = 1'b0;
     end else begin
-      check(state_last == last_sent, "state_last is the last packet sent");
-      check(pkt_ready == !m_st_tvalid, "pkt_ready only while idle");
+      check(state_last == written[5:1], "state_last is the packet in the buffer");
+      check(pkt_free == !m_st_tvalid, "pkt_free only while idle");
       if (held_valid) begin
         check(m_st_tvalid && (m_st_tdata == held_data) && (m_st_tlast == held_last), "word changed or dropped before the handshake");
       end
@@ -88,7 +90,6 @@ module tb_state_egress;
       held_last = m_st_tlast;
       if (m_st_tvalid && m_st_tready) begin
         if (word == 5) begin
-          last_sent = accepted[0][191:32];
           void'(accepted.pop_front());
           packets_sent++;
           word = 0;
@@ -96,8 +97,11 @@ module tb_state_egress;
           word++;
         end
       end
-      if (pkt_valid && pkt_ready) begin
-        accepted.push_back(pkt_data);
+      if (pkt_send && pkt_free) begin
+        accepted.push_back(written);
+      end
+      if (pkt_we && pkt_free) begin
+        written[pkt_index] = pkt_word;
       end
     end
   end
@@ -108,18 +112,27 @@ module tb_state_egress;
     m_st_tready = ($urandom_range(99) < ready_percent);
   end
 
-  // producer: offers packets, and drops an offer when it is cleared
+  // producer: writes the six words while the egress is free, with random
+  // gaps, then hands the packet over
   logic producing = 1'b1;
+  int next_word = 0;
 
   always @(negedge clk) begin
     #2;
+    pkt_we = 1'b0;
+    pkt_send = 1'b0;
     if (!rst_n || !producing) begin
-      pkt_valid = 1'b0;
-    end else if (pkt_valid && !offer_taken && ($urandom_range(99) < drop_percent)) begin
-      pkt_valid = 1'b0;
-    end else if (!pkt_valid || offer_taken) begin
-      pkt_valid = ($urandom_range(3) == 0);
-      pkt_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      next_word = 0;
+    end else if (pkt_free && ($urandom_range(99) >= drop_percent)) begin
+      if (next_word == 6) begin
+        pkt_send = 1'b1;
+        next_word = 0;
+      end else begin
+        pkt_we = 1'b1;
+        pkt_index = 3'(next_word);
+        pkt_word = $urandom;
+        next_word++;
+      end
     end
   end
 
@@ -132,7 +145,7 @@ module tb_state_egress;
 
     // full rate
     repeat (2000) @(negedge clk);
-    check(packets_sent > 2000 / 8, $sformatf("%0d packets at full rate", packets_sent));
+    check(packets_sent > 2000 / 14, $sformatf("%0d packets at full rate", packets_sent));
 
     // backpressure and withdrawn offers
     ready_percent = 40;

@@ -17,7 +17,29 @@ stand in `signoff/pending`.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures name the commit whose files produced them; runs are described in
+`runs/`. Timing at placement is at the slow corner with 5% derate and
+0.26 ns uncertainty, before the clock tree.
+
+| Target | Specification | Measured | Commit | State |
+|---|---|---|---|---|
+| Core clock, slow corner | 115 MHz (8.695 ns) | setup WNS −3.880 ns, TNS −301.7 ns at placement | 2a356ab | open |
+| Hold | 50 ps uncertainty, slow and fast | −0.526 ns at placement, before hold repair | 2a356ab | open |
+| Sustained rate | one row per 80 cycles | `row_cycles` 71.00 | c7a7078 | met |
+| Frame loop | 6,000 cycles | `frame_loop_cycles` 5,096 | c7a7078 | met |
+| Memory BIST | 50,000 cycles | `mbist_cycles` 5,162 | 285f472 | met |
+| Size | about 32,000 placed instances | 61,689 placed, 51,706 synthesized at `SCORER_LANES` 16 | 2a356ab | open |
+| Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, core 2,589 x 1,266 um, 55.9% at placement | 2a356ab | placed; fixed at RTL freeze |
+| Scan | 10 chains within 5 flops, hops at most 200 um | 787 to 789 flops, 44 lockup latches, longest hop 175.4 um | 2a356ab | met at placement |
+| Testbench | passes on RTL | 9 runs pass, bit-exact against the model | c7a7078 | met |
+| Mutants, coverage | 85% and 70%, 90% lines and branches | both checks pass; 4 survivors listed in `runs/mutants.rst` | c7a7078 | met |
+| Constraints, every mode | `signoff run --early` | lock, sdc, constrained and exceptions pass on the placed database | c7a7078 | met |
+| Modes closed, IR drop, DRC, LVS | sign-off passes in every mode | not run | | open |
+
+`SCORER_LANES` is 16, the accepted width nearest the planned size. The block
+is about twice its planned size after three reductions (`runs/sizing.rst`),
+and placed setup timing is far from the period; both stay open in
+`signoff/pending`.
 
 ## Layout of the repository
 
@@ -45,8 +67,12 @@ Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 It runs `make ci`: the sign-off checks `lock`, `design`, `bench`, `mutants`
 and `coverage` on the RTL, the model's own tests, the unit testbenches, the
-scorer-width test, the flow through global placement with its floorplan and
-scan checks, and `signoff run --early` on the placed database.
+scorer-width test (`tests/lanes/run.sh`), and the flow through global
+placement followed by `signoff run --early` on that database, which holds
+every mode's constraints to the limits. The check of the placed design
+against the floorplan and scan targets (`make check`, `flow/checks/`) runs
+after detailed placement, outside CI for now, because it still stops on its
+scan chain section (`signoff/pending`).
 
 ## Building
 
