@@ -829,7 +829,7 @@ Figure                 Limit     Planned   Measured  Margin
 =====================  ========  ========  ========  ========
 ``row_cycles``         80        72        71.00     11%
 ``frame_loop_cycles``  6,000     2,700     5,096     15.1%
-``mbist_cycles``       50,000    5,200     5,162     89.7%
+``mbist_cycles``       50,000    5,200     5,164     89.7%
 =====================  ========  ========  ========  ========
 
 A row is 64 beats and the ingress takes one beat a cycle, so the stream
@@ -851,7 +851,7 @@ budget"), and the measured loop is 5,096 cycles, exact to within 8 cycles,
 which leaves 904 cycles.
 
 A memory BIST run is 5,128 ``clk`` cycles (section "Test"). The measured
-5,162 cycles also contain the crossings between TCK and ``clk`` and up to
+5,164 cycles also contain the crossings between TCK and ``clk`` and up to
 one poll of the TAP.
 
 Floorplan

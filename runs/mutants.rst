@@ -21,6 +21,12 @@ issue                                                  the start instruction is 
 clear                                                  ``col_valid``, which is low then
 =====================================================  =========================================
 
+A second draw at commit 1dd925a, after the scorer was rewritten, passed
+again with the four survivors below and one new one in the scorer: a bit
+of the wide bar-width shift (``ldt_scorer_array.sv``, ``wide_shift2[36]``
+inverted). Only some bar widths route through that bit, and the bench's
+cases use widths 6 and 7; it is an open gap of the bench.
+
 The bench gained a reset in mid-loop, BIST in mid-row and test-mode resets
 for these (commit dcebf74). The four that remain change nothing at the ports
 as far as these runs can show; they are listed here as known weaknesses of

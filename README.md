@@ -27,13 +27,13 @@ Figures name the commit whose files produced them; runs are described in
 | Hold | 50 ps uncertainty, slow and fast | −0.526 ns at placement, before hold repair | 2a356ab | open |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.00 | c7a7078 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,096 | c7a7078 | met |
-| Memory BIST | 50,000 cycles | `mbist_cycles` 5,162 | 285f472 | met |
+| Memory BIST | 50,000 cycles | `mbist_cycles` 5,164 | 1dd925a | met |
 | Size | about 32,000 placed instances | 61,689 placed, 51,706 synthesized at `SCORER_LANES` 16 | 2a356ab | open |
 | Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, core 2,589 x 1,266 um, 55.9% at placement | 2a356ab | placed; fixed at RTL freeze |
 | Scan | 10 chains within 5 flops, hops at most 200 um | 787 to 789 flops, 44 lockup latches, longest hop 175.4 um | 2a356ab | met at placement |
-| Testbench | passes on RTL | 9 runs pass, bit-exact against the model | c7a7078 | met |
-| Mutants, coverage | 85% and 70%, 90% lines and branches | both checks pass; 4 survivors listed in `runs/mutants.rst` | c7a7078 | met |
-| Constraints, every mode | `signoff run --early` | lock, sdc, constrained and exceptions pass on the placed database | c7a7078 | met |
+| Testbench | passes on RTL | 9 runs pass, bit-exact against the model | 1dd925a | met |
+| Mutants, coverage | 85% and 70%, 90% lines and branches | both checks pass; 5 survivors listed in `runs/mutants.rst` | 1dd925a | met |
+| Constraints, every mode | `signoff run --early` | lock, sdc (40 of 40), constrained and exceptions pass on the globally placed database | 1dd925a | met |
 | Modes closed, IR drop, DRC, LVS | sign-off passes in every mode | not run | | open |
 
 `SCORER_LANES` is 16, the accepted width nearest the planned size. The block
