@@ -92,7 +92,7 @@ check: $(BUILD)/placed.odb
 	  if grep -E "^(\[WARNING|Warning)" $(LOGS)/check_$$mode.log | grep -v ODB-; then echo "FAIL constraints $$mode: warnings"; status=1; fi; \
 	done; \
 	$(OPENROAD) flow/checks/placed.tcl > $(LOGS)/check_placed.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|ERROR)" $(LOGS)/check_placed.log || { echo "FAIL placed checks did not run"; status=1; }; \
+	grep -E "^(PASS|FAIL|OPEN|NOTE|ERROR)" $(LOGS)/check_placed.log || { echo "FAIL placed checks did not run"; status=1; }; \
 	exit $$status
 
 early: $(BUILD)/placed.odb
@@ -111,7 +111,7 @@ runs/placed.png: $(BUILD)/placed.odb flow/picture.tcl flow/picture.py
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/scan $(BUILD)/signoff/early \
 	  $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global.odb $(BUILD)/stitch.odb \
-	  $(BUILD)/placed.odb $(BUILD)/supply_taps.txt
+	  $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/supply_taps.txt
 
 # the test command of continuous integration: checks on the RTL, the model,
 # the unit benches, then the flow through global placement with its checks

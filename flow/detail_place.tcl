@@ -9,27 +9,42 @@ read_sdc constraints/ldt_func.sdc
 estimate_parasitics -placement
 repair_design
 
-# the channel blockages give way to the regions of the chain ends, which
-# the legalizer would otherwise find blocked
+# the channel blockages turn hard for legalization, which then moves out the
+# few cells that global placement left in them, except over the regions of
+# the chain ends
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set strips {}
 foreach region [$block getRegions] {
   foreach area [$region getBoundaries] {
-    foreach blockage [$block getBlockages] {
-      if {![$blockage isSoft]} continue
-      set box [$blockage getBBox]
-      if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
-      set x0 [$box xMin]
-      set y0 [$box yMin]
-      set x1 [$box xMax]
-      set y1 [$box yMax]
-      odb::dbBlockage_destroy $blockage
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      foreach {low high} [list $y0 [$area yMin] [$area yMax] $y1] {
-        if {$high > $low} {
-          create_blockage -soft -region [list [expr {$x0 / double($dbu)}] [expr {$low / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$high / double($dbu)}]]
-        }
+    lappend strips [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set pieces [list [list [$box yMin] [$box yMax]]]
+  foreach strip $strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    if {$sx1 <= $x0 || $sx0 >= $x1} continue
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece low high
+      if {$sy1 <= $low || $sy0 >= $high} {
+        lappend cut $piece
+        continue
       }
+      if {$sy0 > $low} { lappend cut [list $low $sy0] }
+      if {$sy1 < $high} { lappend cut [list $sy1 $high] }
     }
+    set pieces $cut
+  }
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    lassign $piece low high
+    create_blockage -region [list [expr {$x0 / double($dbu)}] [expr {$low / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$high / double($dbu)}]]
   }
 }
 
@@ -50,7 +65,6 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 > $build/reports/placed_hold.rpt
 report_design_area > $build/reports/placed_area.rpt
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set cell_area 0.0

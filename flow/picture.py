@@ -1,5 +1,3 @@
-"""Draw the placed design as a small PNG: cell density, macros, halos and
-channel blockages, chain end regions and pins, read from the DEF and the LEFs."""
 import os
 import re
 import struct

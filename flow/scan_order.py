@@ -1,10 +1,6 @@
-"""Share the scan flops among the chains and order each chain by placement.
-
-Input, one line each: 'chain CHAIN CHANNEL X Y' gives a chain, its channel and
-the place of its end flops; 'unit FLOPS X Y' gives a flop, or a synchronizer
-pair, that must stay together. Output: 'CHAIN i j k ...', the unit indices of
-each chain in order from its head.
-"""
+# Lines in: "chain CHAIN CHANNEL X Y" with the place of the chain's end flops,
+# and "unit FLOPS X Y" for a flop or a synchronizer pair kept together.
+# Lines out: "CHAIN i j k ...", the unit indices of each chain from its head.
 import math
 import sys
 
@@ -256,37 +252,45 @@ def main(source, target):
 
     tours = {k: tour_of(points, heads[k], np.where(chain_of == k)[0]) for k in range(len(chains))}
 
-    # units that a tour reaches only across a long hop go to the chain that
-    # passes nearest them, the chains are balanced again, and the change is
-    # kept when the longest hop of all chains shrinks
-    def longest(k):
+    # units that a tour reaches only across a long hop go, with the smaller
+    # side of the tour, to the chain that passes nearest them; the chains are
+    # balanced again, and the change stays when fewer or shorter long hops remain
+    def hops_of(k):
         stops = np.vstack([heads[k], points[tours[k]], heads[k]])
         return np.abs(np.diff(stops, axis=0)).sum(axis=1)
 
+    def score():
+        inner = np.concatenate([hops_of(k)[1:-1] for k in range(len(chains))])
+        return (int((inner > HOP).sum()), float(inner.max()))
+
+    tried = set()
     for _ in range(30):
-        worst = {k: longest(k) for k in range(len(chains))}
-        k = max(worst, key=lambda j: worst[j][1:-1].max() if len(worst[j]) > 2 else 0.0)
-        hops = worst[k]
-        if len(hops) <= 2 or hops[1:-1].max() <= HOP:
+        current = score()
+        if current[0] == 0:
             break
-        cut = int(np.argmax(hops[1:-1])) + 1
+        candidates = []
+        for k in range(len(chains)):
+            hops = hops_of(k)
+            for cut in np.where(hops[1:-1] > HOP)[0] + 1:
+                if (k, int(tours[k][cut])) not in tried:
+                    candidates.append((hops[cut], k, int(cut)))
+        if not candidates:
+            break
+        _, k, cut = max(candidates)
+        tried.add((k, int(tours[k][cut])))
         before, after = tours[k][:cut], tours[k][cut:]
         cluster = before if len(before) < len(after) else after
-        if len(cluster) > 80:
-            break
         others = np.where(chain_of != k)[0]
         gap = np.abs(points[cluster, None, 0] - points[None, others, 0]) + np.abs(points[cluster, None, 1] - points[None, others, 1])
         there = chain_of[others[np.unravel_index(np.argmin(gap), gap.shape)[1]]]
         saved = (chain_of.copy(), dict(tours))
-        peak = max(worst[j].max() for j in worst)
         chain_of[cluster] = there
         chain_of = balance(points, sizes, chain_of, len(chains), fixed)
         for j in range(len(chains)):
             if not np.array_equal(np.sort(tours[j]), np.where(chain_of == j)[0]):
                 tours[j] = tour_of(points, heads[j], np.where(chain_of == j)[0])
-        if max(longest(j).max() for j in range(len(chains))) >= peak:
+        if score() >= current:
             chain_of, tours = saved
-            break
 
     with open(target, "w") as out:
         for k, chain in enumerate(chains):

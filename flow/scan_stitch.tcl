@@ -20,7 +20,6 @@ proc port_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-
 proc output_net {inst} {
   global block
   set iterm [$inst findITerm Q]
@@ -93,14 +92,26 @@ foreach inst $ends {
   }
 }
 
-# the chains share the flops near their channels and follow placement
-# from their head back to their tail (channels serve 3, 2, 2 and 3 chains)
-set chain_channel {0 0 0 1 1 2 2 3 3 3}
+# the chains share the flops near their channels and follow placement from
+# their head back to their tail; chains whose pins lie together share a channel
+set pins {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend pins [list $chain [lindex [port_location "scan_in\\\[$chain\\\]"] 0]]
+}
+set pins [lsort -real -index 1 $pins]
+set channel 0
+set previous [lindex $pins 0 1]
+foreach entry $pins {
+  lassign $entry chain x
+  if {$x - $previous > 100.0} { incr channel }
+  dict set chain_channel $chain $channel
+  set previous $x
+}
 file mkdir $build/scan
 set points [open $build/scan/points.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [location [lindex $ends [expr {2 * $chain}]]] x y
-  puts $points "chain $chain [lindex $chain_channel $chain] $x $y"
+  puts $points "chain $chain [dict get $chain_channel $chain] $x $y"
 }
 foreach unit $units {
   puts $points "unit [llength [lindex $unit 0]] [lindex $unit 1] [lindex $unit 2]"
@@ -114,7 +125,7 @@ foreach line [split [string trim [read $listing]] \n] {
 }
 close $listing
 
-# stitching: scan_in -> head -> sector -> tail -> scan_out, with a lockup
+# stitching: scan_in -> head -> ordered flops -> tail -> scan_out, with a lockup
 # latch wherever the chain passes between clk and axi_clk
 set scan_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]

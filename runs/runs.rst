@@ -60,11 +60,21 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - not routed
      - 55.9% utilization
 
+   * - placement after the ABC script and setup repair fixes
+     - FLOWCOMMIT
+     - detailed placement
+     - 61,774
+     - −0.240
+     - −3.10
+     - −0.53
+     - not routed
+     - not routed
+     - 56.1% utilization
+
 Records
 -------
 
 * ``sizing.rst``: cell count at first synthesis and the choice of
   ``SCORER_LANES``.
-* ``placement.rst``: the first placements, the outline and the paths that
-  fail.
+* ``placement.rst``: from −3.88 ns to −0.24 ns at placement.
 * ``mutants.rst``: the mutation run and its survivors.

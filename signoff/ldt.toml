@@ -42,3 +42,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the ports stand in the RTL with outputs tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lockup latches where a scan chain passes between clk and axi_clk flops"
+
+[power]
+sources.VDD = [["TopMetal2", 440.09, 1311.76], ["TopMetal2", 1320.00, 1311.76], ["TopMetal2", 2199.91, 1311.76], ["TopMetal2", 879.91, 7.46], ["TopMetal2", 1760.09, 7.46]]
+sources.VSS = [["TopMetal2", 879.91, 1298.76], ["TopMetal2", 1760.09, 1298.76], ["TopMetal2", 440.09, 20.46], ["TopMetal2", 1320.00, 20.46], ["TopMetal2", 2199.91, 20.46]]

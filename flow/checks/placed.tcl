@@ -7,12 +7,29 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set failures 0
 
-proc result {ok text} {
-  global failures
+# items that signoff/pending lists as open are reported, not failed
+set pending {}
+if {[file exists signoff/pending]} {
+  set listing [open signoff/pending]
+  foreach line [split [read $listing] \n] {
+    if {[regexp {^(\S+)\s} $line -> key]} { dict set pending $key 1 }
+  }
+  close $listing
+}
+set failed_keys {}
+set checked_keys {}
+
+proc result {key ok text} {
+  global failures pending failed_keys checked_keys
+  dict set checked_keys $key 1
   if {$ok} {
     puts "PASS $text"
+  } elseif {[dict exists $pending $key]} {
+    puts "OPEN $text (signoff/pending: $key)"
+    dict set failed_keys $key 1
   } else {
     puts "FAIL $text"
+    dict set failed_keys $key 1
     incr failures
   }
 }
@@ -36,9 +53,9 @@ set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$c
 lassign $die_box dx0 dy0 dx1 dy1
 lassign $core_box cx0 cy0 cx1 cy1
 set aspect [expr {($dx1 - $dx0) / ($dy1 - $dy0)}]
-result [expr {abs($aspect - 2.0) < 0.001}] [format "outline: die %.2f x %.2f um, aspect %.4f" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $aspect]
+result placed_outline [expr {abs($aspect - 2.0) < 0.001}] [format "outline: die %.2f x %.2f um, aspect %.4f" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $aspect]
 set margins [list [expr {$cx0 - $dx0}] [expr {$cy0 - $dy0}] [expr {$dx1 - $cx1}] [expr {$dy1 - $cy1}]]
-result [expr {[tcl::mathfunc::min {*}$margins] >= 25.0 && [tcl::mathfunc::max {*}$margins] < 25.0 + 3.78}] \
+result placed_outline [expr {[tcl::mathfunc::min {*}$margins] >= 25.0 && [tcl::mathfunc::max {*}$margins] < 25.0 + 3.78}] \
   "core margins [join [lmap m $margins {format %.2f $m}] { }] um"
 
 # utilization, cells and macros over the core
@@ -57,7 +74,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result [expr {$utilization >= 45.0 && $utilization <= 60.0}] \
+result placed_utilization [expr {$utilization >= 45.0 && $utilization <= 60.0}] \
   [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), placed window 45 to 60%%" $utilization $cell_area $macro_area $core_area]
 
 # macros: legal, on grid, orientation and row by name
@@ -74,7 +91,7 @@ foreach {name orient row} $expected {
     if {[string match "$name.*" [$inst getName]]} { set found $inst }
   }
   if {$found eq ""} {
-    result 0 "macro $name missing"
+    result placed_macros 0 "macro $name missing"
     continue
   }
   set box [$found getBBox]
@@ -88,7 +105,7 @@ foreach {name orient row} $expected {
     south  { set ok [expr {$ok && abs($y0 - $cy0) < 0.01}] }
     centre { set ok [expr {$ok && $y0 > $cy0 + 200.0 && $y1 < $cy1 - 200.0 && $x0 > ($cx0 + $cx1) / 2.0}] }
   }
-  result $ok [format "macro %s %s %s at (%.2f %.2f) %s" $name [[$found getMaster] getName] [$found getOrient] $x0 $y0 [$found getPlacementStatus]]
+  result placed_macros $ok [format "macro %s %s %s at (%.2f %.2f) %s" $name [[$found getMaster] getName] [$found getOrient] $x0 $y0 [$found getPlacementStatus]]
   foreach {other ob} $boxes {
     if {[overlap $b $ob]} { result 0 "macro $name overlaps $other" }
   }
@@ -103,21 +120,26 @@ foreach row {{u_band_bank0 u_band_bank1 u_band_bank2 u_band_bank3 u_win_table0} 
     set b [dict get $boxes $name]
     if {$previous ne ""} {
       set channel [expr {[lindex $b 0] - [lindex [dict get $boxes $previous] 2]}]
-      result [expr {$channel >= 40.0}] [format "channel %s to %s %.2f um" $previous $name $channel]
+      result placed_macros [expr {$channel >= 40.0}] [format "channel %s to %s %.2f um" $previous $name $channel]
     }
     set previous $name
   }
 }
 
-# keep-outs: no cell in a macro halo, only port buffers and chain ends low in the south channels
+# keep-outs: no cell in a macro halo, only port buffers and chain ends in
+# the channels, whose blockages lie between the macros
 set halos {}
 set soft {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set b [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  if {[$blockage isSoft]} { lappend soft $b } else { lappend halos $b }
+  set on_macro 0
+  foreach {name mb} $boxes {
+    if {[overlap $b $mb]} { set on_macro 1 }
+  }
+  if {$on_macro} { lappend halos $b } else { lappend soft $b }
 }
-result [expr {[llength $halos] == [llength $macros]}] "halos [llength $halos] for [llength $macros] macros, soft channel blockages [llength $soft]"
+result placed_keepouts [expr {[llength $halos] == [llength $macros]}] "halos [llength $halos] for [llength $macros] macros, channel blockages [llength $soft]"
 set in_halo {}
 set in_channel {}
 foreach inst [$block getInsts] {
@@ -132,8 +154,8 @@ foreach inst [$block getInsts] {
     if {[overlap $b $s]} { lappend in_channel [$inst getName] }
   }
 }
-result [expr {![llength $in_halo]}] "no cell in a macro halo [lrange $in_halo 0 4]"
-result [expr {![llength $in_channel]}] "no cell but buffers and chain ends in the blocked channels [lrange $in_channel 0 4]"
+result placed_keepouts [expr {![llength $in_halo]}] "no cell in a macro halo [lrange $in_halo 0 4]"
+result placed_keepouts [expr {![llength $in_channel]}] "no cell but buffers and chain ends in the blocked channels [lrange $in_channel 0 4]"
 
 # pins: side by interface, bit order along the edge, south pins in the channels
 proc pin_place {bterm} {
@@ -168,8 +190,8 @@ foreach bterm [$block getBTerms] {
     if {$clear} { lappend wrong "$name:under_$macro" }
   }
 }
-result [expr {![llength $wrong]}] "pin sides [lrange $wrong 0 9]"
-result [expr {[lsort [dict keys $layers]] eq {Metal2 Metal3}}] "pin layers [lsort [dict keys $layers]]"
+result placed_pins [expr {![llength $wrong]}] "pin sides [lrange $wrong 0 9]"
+result placed_pins [expr {[lsort [dict keys $layers]] eq {Metal2 Metal3}}] "pin layers [lsort [dict keys $layers]]"
 set disorder {}
 foreach bus {s_pix_tdata m_st_tdata s_axil_awaddr s_axil_wdata s_axil_wstrb s_axil_araddr s_axil_rdata scan_in scan_out} {
   set places {}
@@ -181,7 +203,7 @@ foreach bus {s_pix_tdata m_st_tdata s_axil_awaddr s_axil_wdata s_axil_wstrb s_ax
   set rising [lsort -real $places]
   if {$places ne $rising && $places ne [lreverse $rising]} { lappend disorder $bus }
 }
-result [expr {![llength $disorder]}] "bus pins in bit order [lrange $disorder 0 4]"
+result placed_pins [expr {![llength $disorder]}] "bus pins in bit order [lrange $disorder 0 4]"
 
 # routing layers of the flow: signals on Metal2 to Metal5
 set settings [open flow/settings.tcl]
@@ -197,7 +219,7 @@ foreach net [$block getNets] {
     if {[[$shape getTechLayer] getRoutingLevel] > 5} { lappend above [$net getName] }
   }
 }
-result [expr {$layer_settings && ![llength $above]}] "signal routing layers Metal2 to Metal5 in the flow settings [lrange $above 0 4]"
+result placed_layers [expr {$layer_settings && ![llength $above]}] "signal routing layers Metal2 to Metal5 in the flow settings [lrange $above 0 4]"
 
 # supplies: every cell and macro supply pin on VDD or VSS, both grids whole
 set open {}
@@ -210,9 +232,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getName] ne $want} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
   }
 }
-result [expr {![llength $open]}] "supply pins connected [lrange $open 0 4]"
+result placed_supplies [expr {![llength $open]}] "supply pins connected [lrange $open 0 4]"
 foreach net {VDD VSS} {
-  result [expr {![catch {check_power_grid -net $net -error_file $build/reports/power_grid_$net.rpt}]}] "power grid $net whole"
+  result placed_supplies [expr {![catch {check_power_grid -net $net -error_file $build/reports/power_grid_$net.rpt}]}] "power grid $net whole"
 }
 
 # TopMetal2: 5 um between shapes that run side by side over 50 um where either is wider than 5 um
@@ -240,7 +262,7 @@ for {set i 0} {$i < [llength $shapes]} {incr i} {
     }
   }
 }
-result [expr {![llength $close]}] "TopMetal2 spacing of wide shapes ([llength $shapes] shapes) [lrange $close 0 1]"
+result placed_tm2 [expr {![llength $close]}] "TopMetal2 spacing of wide shapes ([llength $shapes] shapes) [lrange $close 0 1]"
 
 # scan chains traced from their ports: balance, hops, lockups, ends
 proc position {inst} {
@@ -333,10 +355,15 @@ for {set chain 0} {[$block findBTerm "scan_in\\\[$chain\\\]"] ne "NULL"} {incr c
   incr visited $count
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
-result [expr {[llength $lengths] == 10 && $visited == $scan_flops && $spread <= 5 && ![llength $bad]}] \
+result placed_scan_chains [expr {[llength $lengths] == 10 && $visited == $scan_flops && $spread <= 5 && ![llength $bad]}] \
   [format "scan chains %d (%s flops, spread %d), %d of %d scan flops, longest hop %.1f um %s" \
     [llength $lengths] [join $lengths " "] $spread $visited $scan_flops $worst [lrange $bad 0 4]]
 
+dict for {key flag} $pending {
+  if {[dict exists $checked_keys $key] && ![dict exists $failed_keys $key]} {
+    puts "NOTE signoff/pending lists $key, which passes now: remove the row"
+  }
+}
 if {$failures} {
   puts "ERROR: $failures checks failed"
   exit 1

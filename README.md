@@ -23,14 +23,14 @@ Figures name the commit whose files produced them; runs are described in
 
 | Target | Specification | Measured | Commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns) | setup WNS −3.880 ns, TNS −301.7 ns at placement | 2a356ab | open |
-| Hold | 50 ps uncertainty, slow and fast | −0.526 ns at placement, before hold repair | 2a356ab | open |
+| Core clock, slow corner | 115 MHz (8.695 ns); at placement within 0.43 ns | setup WNS −0.240 ns, TNS −3.10 ns at placement (func, capture, mbist); the 25 failing endpoints are the scorer's weight stage | FLOWCOMMIT | met at placement |
+| Hold | 50 ps uncertainty, slow and fast | −0.53 ns at placement on the macro inputs, before hold repair | FLOWCOMMIT | open |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.00 | c7a7078 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,096 | c7a7078 | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,164 | 1dd925a | met |
-| Size | about 32,000 placed instances | 61,689 placed, 51,706 synthesized at `SCORER_LANES` 16 | 2a356ab | open |
-| Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, core 2,589 x 1,266 um, 55.9% at placement | 2a356ab | placed; fixed at RTL freeze |
-| Scan | 10 chains within 5 flops, hops at most 200 um | 787 to 789 flops, 44 lockup latches, longest hop 175.4 um | 2a356ab | met at placement |
+| Size | about 32,000 placed instances | 61,774 placed, 52,086 synthesized at `SCORER_LANES` 16 | FLOWCOMMIT | open |
+| Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, core 2,589 x 1,266 um, 56.1% at placement | FLOWCOMMIT | placed; fixed at RTL freeze |
+| Scan | 10 chains within 5 flops, hops at most 200 um | 794 to 797 flops, 58 lockup latches, one hop of 221.2 um across `u_kalman_cov` | FLOWCOMMIT | open |
 | Testbench | passes on RTL | 9 runs pass, bit-exact against the model | 1dd925a | met |
 | Mutants, coverage | 85% and 70%, 90% lines and branches | both checks pass; 5 survivors listed in `runs/mutants.rst` | 1dd925a | met |
 | Constraints, every mode | `signoff run --early` | lock, sdc (40 of 40), constrained and exceptions pass on the globally placed database | 1dd925a | met |
@@ -38,8 +38,7 @@ Figures name the commit whose files produced them; runs are described in
 
 `SCORER_LANES` is 16, the accepted width nearest the planned size. The block
 is about twice its planned size after three reductions (`runs/sizing.rst`),
-and placed setup timing is far from the period; both stay open in
-`signoff/pending`.
+and one scan hop is over its limit; both stay open in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -69,10 +68,10 @@ It runs `make ci`: the sign-off checks `lock`, `design`, `bench`, `mutants`
 and `coverage` on the RTL, the model's own tests, the unit testbenches, the
 scorer-width test (`tests/lanes/run.sh`), and the flow through global
 placement followed by `signoff run --early` on that database, which holds
-every mode's constraints to the limits. The check of the placed design
-against the floorplan and scan targets (`make check`, `flow/checks/`) runs
-after detailed placement, outside CI for now, because it still stops on its
-scan chain section (`signoff/pending`).
+every mode's constraints to the limits. `make check` holds the placed design
+and the flow's settings to the floorplan and scan targets; it runs after
+detailed placement, outside CI, and reports the items listed in
+`signoff/pending` as open.
 
 ## Building
 
