@@ -31,7 +31,7 @@ The Kalman accumulate stage was also split by a register (c7a7078).
 Run           Setup WNS    Setup TNS    Hold WNS
 ============  ===========  ===========  =================
 2a356ab       −3.880 ns    −301.7 ns    −0.526 ns
-FLOWCOMMIT    −0.240 ns    −3.10 ns     −0.53 ns
+be6c484    −0.240 ns    −3.10 ns     −0.53 ns
 ============  ===========  ===========  =================
 
 The 25 endpoints that still fail are ``u_scorer_array.weight4[*]``, one

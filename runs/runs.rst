@@ -61,7 +61,7 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 55.9% utilization
 
    * - placement after the ABC script and setup repair fixes
-     - FLOWCOMMIT
+     - be6c484
      - detailed placement
      - 61,774
      - −0.240

@@ -23,14 +23,14 @@ Figures name the commit whose files produced them; runs are described in
 
 | Target | Specification | Measured | Commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns); at placement within 0.43 ns | setup WNS −0.240 ns, TNS −3.10 ns at placement (func, capture, mbist); the 25 failing endpoints are the scorer's weight stage | FLOWCOMMIT | met at placement |
-| Hold | 50 ps uncertainty, slow and fast | −0.53 ns at placement on the macro inputs, before hold repair | FLOWCOMMIT | open |
+| Core clock, slow corner | 115 MHz (8.695 ns); at placement within 0.43 ns | setup WNS −0.240 ns, TNS −3.10 ns at placement (func, capture, mbist); the 25 failing endpoints are the scorer's weight stage | be6c484 | met at placement |
+| Hold | 50 ps uncertainty, slow and fast | −0.53 ns at placement on the macro inputs, before hold repair | be6c484 | open |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.00 | c7a7078 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,096 | c7a7078 | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,164 | 1dd925a | met |
-| Size | about 32,000 placed instances | 61,774 placed, 52,086 synthesized at `SCORER_LANES` 16 | FLOWCOMMIT | open |
-| Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, core 2,589 x 1,266 um, 56.1% at placement | FLOWCOMMIT | placed; fixed at RTL freeze |
-| Scan | 10 chains within 5 flops, hops at most 200 um | 794 to 797 flops, 58 lockup latches, one hop of 221.2 um across `u_kalman_cov` | FLOWCOMMIT | open |
+| Size | about 32,000 placed instances | 61,774 placed, 52,086 synthesized at `SCORER_LANES` 16 | be6c484 | open |
+| Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, core 2,589 x 1,266 um, 56.1% at placement | be6c484 | placed; fixed at RTL freeze |
+| Scan | 10 chains within 5 flops, hops at most 200 um | 794 to 797 flops, 58 lockup latches, one hop of 221.2 um across `u_kalman_cov` | be6c484 | open |
 | Testbench | passes on RTL | 9 runs pass, bit-exact against the model | 1dd925a | met |
 | Mutants, coverage | 85% and 70%, 90% lines and branches | both checks pass; 5 survivors listed in `runs/mutants.rst` | 1dd925a | met |
 | Constraints, every mode | `signoff run --early` | lock, sdc (40 of 40), constrained and exceptions pass on the globally placed database | 1dd925a | met |
