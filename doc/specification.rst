@@ -243,7 +243,7 @@ set at the frame open, and the 16 columns and differences of the previous
 step are kept for them. ``S`` is formed as ``p·W − N·ΣA + ΣM``, where ``p``
 is the position after the window's last lane, ``A`` the running weight after
 each step and ``M`` the lane moment of a step, and the product ``p·W`` takes
-five cycles. A row result is offered 14 cycles after its window's last chunk
+five cycles. A row result is offered 15 cycles after its window's last chunk
 is taken.
 
 Reads for one window

@@ -283,38 +283,6 @@ module ldt_scorer_array #(
     end
   end
 
-  // the result fields of a window are kept from its last step and moved on one cycle later,
-  // so they last until its product starts, seven cycles on, while the next window can end
-  // six cycles after this one
-  logic        taken_marking;
-  logic [8:0]  taken_row;
-  logic [9:0]  taken_end;
-  logic        window_marking;
-  logic [8:0]  window_row;
-  logic [9:0]  window_end;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      taken_marking <= 1'b0;
-      taken_row <= '0;
-      taken_end <= '0;
-      window_marking <= 1'b0;
-      window_row <= '0;
-      window_end <= '0;
-    end else begin
-      if (advance && window_last) begin
-        taken_marking <= col_marking;
-        taken_row <= col_row;
-        taken_end <= end_position;
-      end
-      if (valid1 && last1) begin
-        window_marking <= taken_marking;
-        window_row <= taken_row;
-        window_end <= taken_end;
-      end
-    end
-  end
-
   // response steps E(x) = R(x) - R(x - 1) = 2 D(z - h) - D(z) - D(z - w) with z = x + w - 1
   logic [10:0] difference_history [16];
   logic [10:0] difference_all [LANES + 16];
@@ -401,8 +369,41 @@ module ldt_scorer_array #(
     end
   end
 
+  // the result fields of a window are kept from its last step and moved on two cycles later,
+  // so they last until its product starts, seven cycles on, while the next window can end
+  // six cycles after this one
+  logic        taken_marking;
+  logic [8:0]  taken_row;
+  logic [9:0]  taken_end;
+  logic        window_marking;
+  logic [8:0]  window_row;
+  logic [9:0]  window_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken_marking <= 1'b0;
+      taken_row <= '0;
+      taken_end <= '0;
+      window_marking <= 1'b0;
+      window_row <= '0;
+      window_end <= '0;
+    end else begin
+      if (advance && window_last) begin
+        taken_marking <= col_marking;
+        taken_row <= col_row;
+        taken_end <= end_position;
+      end
+      if (valid2 && last2) begin
+        window_marking <= taken_marking;
+        window_row <= taken_row;
+        window_end <= taken_end;
+      end
+    end
+  end
+
   // running response less threshold, Q(x) = Q(x - 1) + E(x), by a Brent-Kung prefix
-  // the up-sweep is registered; the carry from the previous step joins the spine after it.
+  // the up-sweep and the down-sweep are registered in turn, and the carry from the
+  // previous step is added to every lane after them.
   // Q stays within -32,703 to 16,320, so 16 bits modulo 2^16 are exact.
   logic [15:0] sweep_up [SPAN];
 
@@ -446,21 +447,12 @@ module ldt_scorer_array #(
     end
   end
 
-  logic [15:0] carry;
-  logic [15:0] carry_in;
+  // down-sweep of the step's own prefix, registered before the carry joins
   logic [15:0] sweep_down [SPAN];
-  logic [7:0]  weight [LANES];
-
-  assign carry_in = first3 ? start_level : carry;
 
   always_comb begin
     for (int i = 0; i < SPAN; i++) begin
       sweep_down[i] = (i < LANES) ? partial3[(i < LANES) ? i : 0] : 16'd0;
-    end
-    for (int d = 0; d <= LEVELS; d++) begin
-      if ((1 << d) - 1 < SPAN) begin
-        sweep_down[(1 << d) - 1] = sweep_down[(1 << d) - 1] + carry_in;
-      end
     end
     for (int d = LEVELS - 2; d >= 0; d--) begin
       for (int i = 3 * (1 << d) - 1; i < SPAN; i += (2 << d)) begin
@@ -469,11 +461,54 @@ module ldt_scorer_array #(
     end
   end
 
+  logic        valid3b;
+  logic        first3b;
+  logic        last3b;
+  logic [5:0]  low3b;
+  logic [5:0]  high3b;
+  logic [15:0] prefix3b [LANES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid3b <= 1'b0;
+      first3b <= 1'b0;
+      last3b <= 1'b0;
+      low3b <= '0;
+      high3b <= '0;
+      for (int i = 0; i < LANES; i++) begin
+        prefix3b[i] <= '0;
+      end
+    end else begin
+      valid3b <= valid3 && !mbist_active;
+      first3b <= first3;
+      last3b <= last3;
+      low3b <= low3;
+      high3b <= high3;
+      for (int i = 0; i < LANES; i++) begin
+        prefix3b[i] <= sweep_down[i];
+      end
+    end
+  end
+
+  // carry from the previous step
+  logic [15:0] carry;
+  logic [15:0] carry_in;
+  logic [15:0] excess [LANES];
+  logic [7:0]  weight [LANES];
+
+  assign carry_in = first3b ? start_level : carry;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      excess[i] = prefix3b[i] + carry_in;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carry <= '0;
-    end else if (valid3) begin
-      carry <= sweep_down[LANES - 1];
+    end else if (valid3b) begin
+      carry <= excess[LANES - 1];
     end
   end
 
@@ -481,8 +516,8 @@ module ldt_scorer_array #(
   generate
     for (genvar i = 0; i < LANES; i++) begin : g_lane
       ldt_scorer_lane u_lane (
-        .excess(sweep_down[i]),
-        .enable((6'(i) >= low3) && (6'(i) < high3)),
+        .excess(excess[i]),
+        .enable((6'(i) >= low3b) && (6'(i) < high3b)),
         .weight(weight[i])
       );
     end
@@ -502,9 +537,9 @@ module ldt_scorer_array #(
         weight4[i] <= '0;
       end
     end else begin
-      valid4 <= valid3 && !mbist_active;
-      first4 <= first3;
-      last4 <= last3;
+      valid4 <= valid3b && !mbist_active;
+      first4 <= first3b;
+      last4 <= last3b;
       for (int i = 0; i < LANES; i++) begin
         weight4[i] <= weight[i];
       end

@@ -1,11 +1,17 @@
 include = "signoff/ldt.limits.toml"
 design = "design.json"
 patience = 4
+# axi_clk is clk divided by two in the chip, rising with every other clk edge
+related_clocks = [["axi_clk", "clk"]]
+
+[vars]
+build = "build"
+workload = "test=workload"
 
 [files]
-synth = "build/synth/ldt.v"
-odb = "build/final/ldt.odb"
-gds = "build/final/ldt.gds"
+synth = "$build/synth/ldt.v"
+odb = "$build/final/ldt.odb"
+gds = "$build/final/ldt.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -48,6 +54,60 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "negative-level lockup latches where a scan chain passes between clk and axi_clk flops"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32 bits wide and address bits 1:0 are ignored"
+
 [power]
+workload = "$workload"
 sources.VDD = [["TopMetal2", 440.09, 1311.76], ["TopMetal2", 1320.00, 1311.76], ["TopMetal2", 2199.91, 1311.76], ["TopMetal2", 879.91, 7.46], ["TopMetal2", 1760.09, 7.46]]
 sources.VSS = [["TopMetal2", 879.91, 1298.76], ["TopMetal2", 1760.09, 1298.76], ["TopMetal2", 440.09, 20.46], ["TopMetal2", 1320.00, 20.46], ["TopMetal2", 2199.91, 20.46]]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_reg", "u_core_reset_sync.second_reg"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through two clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.first_reg"]
+modes = ["func", "mbist"]
+reason = "AXI reset, synchronized on both edges by two axi_clk flops and taken synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["jtag_trst_n"]
+to = ["u_tap.u_reset_sync.first_reg", "u_tap.u_reset_sync.second_reg"]
+reason = "test reset, asserted asynchronously and released through two jtag_tck flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_request_reg", "mbist_select_reg"]
+reason = "memory test request toggle and instruction select from jtag_tck into clk, two flops each"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_acknowledge_reg"]
+reason = "memory test acknowledge toggle from clk into jtag_tck, two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.g_compare_512x32[*].u_compare.fail_reg", "u_mbist.u_compare_64x64.fail_reg"]
+to = ["u_tap.dr[*]_reg"]
+reason = "fail bits are held from the end of a run and read through the data register only once the acknowledge has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+modes = ["capture"]
+reason = "in capture mode test_mode takes the test reset straight from its port to every TAP register, and the tester holds it static"
