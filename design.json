@@ -82,7 +82,8 @@
       "+test=framing",
       "+test=edges",
       "+test=backpressure",
-      "+test=vsum4_first"
+      "+test=vsum4_first",
+      "+test=odd_width"
     ]
   },
   "spec": "doc/specification.rst",

@@ -134,7 +134,10 @@ Second review
      - The configuration copy and the table swap happen when the frame
        sequencer opens a frame, after the previous loop has ended.
      - bench ``edges`` (settings changed within a frame take effect at the
-       next open); bench ``resets`` (``axi_rst_n`` in mid-frame)
+       next open, and frame 5's settings written between its ``tuser`` and
+       its open); bench ``framing`` (every setting changed in a short frame
+       and put back before the next open); bench ``resets`` (``axi_rst_n``
+       in mid-frame)
    * - C2
      - The first frame after reset or memory BIST is scored in windows from
        the reset values, not from the programmed initial state.

@@ -113,6 +113,9 @@ rows and starts with the beat that has ``tuser`` set, which is beat 0 of row
   counted as a long row.
 * After a frame has ended, and after reset, beats are accepted and dropped
   until the next ``tuser`` (dropped-beat counter).
+* Dropped beats never wait for the band. ``s_pix_tready`` is low for them
+  only during reset, while ``mbist_active`` is high, and behind beats of a
+  row still queued ahead of them.
 * A frame that ends early sets the short-frame status and counter and is
   still processed on the rows it has.
 

@@ -28,9 +28,10 @@ each row padded with zero pixels, one long row for each row that had beats
 dropped after its 64th, and one dropped beat for each beat that arrives
 outside a frame. Beats dropped from a long row are not dropped beats.
 
-A frame takes the register values at its open. Since the tests write
-registers only between complete frames, the model takes them when the
-frame's ``tuser`` is accepted, which gives the same values. The first frame
+A frame takes the register values at its open. The tests make a
+frame's writes before its open, at the latest between its ``tuser`` and its
+open, so the model takes them when the frame's ``tuser`` is accepted, which
+gives the same values. The first frame
 after reset, and the first after a write of ``CONTROL.RESTART``, runs the
 initialization before it is scored. Every other frame is scored with the
 windows that the previous frame's loop wrote. The band itself is not
@@ -324,13 +325,18 @@ Run                        Checks
                            again
 ``test=resets +seed=N``    see below (R8)
 ``test=framing``           case ``framing``: early and missing ``tuser``, a short and a
-                           long row (R4), the counters, then ``COUNTER_CLEAR``
+                           long row (R4), the counters, then ``COUNTER_CLEAR``; every
+                           setting is changed in the short frame 1 and put back after
+                           frame 2's ``tuser`` but before its open (C1); ``s_pix_tready``
+                           never low for a dropped beat
 ``test=edges``             case ``edges``: windows clamped at both image edges and 128
                            pixels wide, an absent marking and a 64-row dash (R3, R5,
                            R6); the case's writes for frame 4 and 5 are made at row 128
                            of the frame before, and ``THRESHOLD`` is changed and
                            restored within every frame, which must change no packet
-                           since settings take effect at the next frame open
+                           since settings take effect at the next frame open; frame
+                           5's own settings are written after its ``tuser`` and row 0,
+                           while frame 4's loop still runs (C1)
 ``test=backpressure``      case ``backpressure`` with single-cycle gaps in ``s_pix_tvalid``
                            before half the beats of frame 0, gaps of up to 12 cycles
                            before a tenth of those of frame 1 and none in frame 2, a
@@ -339,6 +345,9 @@ Run                        Checks
                            so ``s_pix_tready`` falls
 ``test=vsum4_first``       case ``vsum4_first`` from reset (R1), then ``CONTROL.RESTART``
                            and the same frame again, which must give the same packet
+``test=odd_width``         ``BAR_WIDTH`` 9 and ``VSUM`` 2 on a ramp image whose filter
+                           response is 8 at every position: at ``THRESHOLD`` 8 the
+                           packet is the initial state, at 7 both markings are found
 =========================  ================================================================
 
 R1 and R2 (decorrelated measurements) are also covered by the bit-exact

@@ -22,8 +22,46 @@ module ldt_tb;
   localparam logic [7:0] REG_FRAME_COUNT = 8'h80;
   localparam logic [7:0] REG_SHORT_FRAMES = 8'h84;
   localparam logic [7:0] REG_DROPPED_BEATS = 8'h88;
+  localparam logic [7:0] REG_LEFT_LOST = 8'h94;
   localparam logic [7:0] REG_RIGHT_LOST = 8'h98;
   localparam logic [7:0] REG_COUNTER_CLEAR = 8'h9C;
+
+  typedef struct {
+    logic [7:0] address;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+  } register_t;
+
+  // read-write registers, their reset values and field bits
+  register_t settings [27] = '{
+    '{REG_VSUM, 32'd2, 32'h7},
+    '{REG_BAR_WIDTH, 32'd6, 32'h1F},
+    '{REG_THRESHOLD, 32'd64, 32'hFFFF},
+    '{REG_WINDOW_HALF, 32'd32, 32'h7F},
+    '{REG_SPEED, 32'd0, 32'hFFFF},
+    '{REG_YAW_RATE, 32'd0, 32'hFFFF},
+    '{8'h24, 32'h0, 32'hFFFF_FFFF},
+    '{8'h28, 32'h0, 32'hFFFF_FFFF},
+    '{8'h2C, 32'h0, 32'hFFFF_FFFF},
+    '{8'h30, 32'h0, 32'hFFFF_FFFF},
+    '{8'h34, 32'h0064_0000, 32'hFFFF_FFFF},
+    '{8'h38, 32'h0055_5555, 32'hFFFF_FFFF},
+    '{8'h3C, 32'h0088_8889, 32'hFFFF_FFFF},
+    '{8'h40, 32'h0000_A3D7, 32'hFFFF_FFFF},
+    '{8'h44, 32'h0000_A3D7, 32'hFFFF_FFFF},
+    '{8'h48, 32'h0002_8F5C, 32'hFFFF_FFFF},
+    '{8'h4C, 32'h0000_A3D7, 32'hFFFF_FFFF},
+    '{8'h50, 32'h0000_068E, 32'hFFFF_FFFF},
+    '{8'h54, 32'h0002_0000, 32'hFFFF_FFFF},
+    '{8'h58, 32'h0000_8000, 32'hFFFF_FFFF},
+    '{8'h5C, 32'h0000_0010, 32'hFFFF_FFFF},
+    '{8'h60, 32'h1000_0000, 32'hFFFF_FFFF},
+    '{8'h64, 32'h1000_0000, 32'hFFFF_FFFF},
+    '{8'h68, 32'h1000_0000, 32'hFFFF_FFFF},
+    '{8'h6C, 32'h0400_0000, 32'hFFFF_FFFF},
+    '{8'h70, 32'h1000_0000, 32'hFFFF_FFFF},
+    '{8'h74, 32'h6400_0000, 32'hFFFF_FFFF}
+  };
 
   // STATUS bits
   localparam int STATUS_LOOP_BUSY = 0;
@@ -341,6 +379,18 @@ module ldt_tb;
     end
   endtask
 
+  // a ramp of 4 every ramp_width columns from RAMP_START, the same in every row
+  localparam int RAMP_START = 100;
+  int ramp_width = 0;
+
+  task automatic draw_ramp_row();
+    int value;
+    for (int column = 0; column < 512; column++) begin
+      value = column < RAMP_START ? 0 : 4 * (column - RAMP_START) / ramp_width;
+      row_pixels[column] = value > 255 ? 8'hFF : value[7:0];
+    end
+  endtask
+
   function automatic logic [63:0] beat_pixels(int beat);
     logic [63:0] data;
     for (int k = 0; k < 8; k++) begin
@@ -357,11 +407,18 @@ module ldt_tb;
   int source_record = -1;
   int source_active = 0;
   bit source_abort = 1'b0;
+  bit source_after_frame = 1'b0;
+  bit source_dropping = 1'b0;
   bit writes_done [256];
   bit writes_mid_frame = 1'b0;
   bit perturb_threshold = 1'b0;
   int pending_writes = 0;
   logic [31:0] threshold_image = 32'd64;
+  int late_record = -1;
+  int late_checks = 0;
+  int perturb_record = -1;
+  int perturb_count = 0;
+  bit settings_perturbed = 1'b0;
 
   task automatic apply_writes(int tag);
     for (int index = 0; index < writes_total; index++) begin
@@ -417,9 +474,57 @@ module ldt_tb;
       clk_wait(2000);
       reg_write(REG_THRESHOLD, threshold_image);
     end
-    if (writes_mid_frame && record + 1 < frames_total && has_writes(record + 1)) begin
+    if (writes_mid_frame && record + 1 < frames_total && record + 1 != late_record && has_writes(record + 1)) begin
       apply_writes(record + 1);
       threshold_image = last_written(REG_THRESHOLD, record + 1, threshold_image);
+    end
+    pending_writes--;
+  endtask
+
+  // a legal value other than the given one
+  function automatic logic [31:0] other_value(register_t setting, logic [31:0] value);
+    case (setting.address)
+      REG_VSUM: return value == 32'd4 ? 32'd1 : 32'd4;
+      REG_BAR_WIDTH: return value == 32'd11 ? 32'd9 : 32'd11;
+      REG_WINDOW_HALF: return value == 32'd17 ? 32'd19 : 32'd17;
+      default: return (value ^ 32'h5A5A_A5A5) & setting.mask;
+    endcase
+  endfunction
+
+  // every setting changed while the frame is open, until late_writes puts it back
+  task automatic perturb_settings(int record);
+    pending_writes++;
+    foreach (settings[index]) begin
+      reg_write(settings[index].address,
+                other_value(settings[index], last_written(settings[index].address, record, settings[index].reset_value)));
+    end
+    settings_perturbed = 1'b1;
+    perturb_count++;
+    pending_writes--;
+  endtask
+
+  // the frame's settings are written after its tuser and first row have been accepted,
+  // while the previous frame's loop still holds its open, so the frame must run on them
+  task automatic late_writes(int record);
+    logic [31:0] status;
+    pending_writes++;
+    wait_status(STATUS_LOOP_BUSY, 1'b1, 20000);
+    if (has_writes(record)) begin
+      apply_writes(record);
+    end
+    if (settings_perturbed) begin
+      foreach (settings[index]) begin
+        reg_write(settings[index].address, last_written(settings[index].address, record, settings[index].reset_value));
+      end
+      settings_perturbed = 1'b0;
+    end
+    threshold_image = last_written(REG_THRESHOLD, record, threshold_image);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_LOOP_BUSY] !== 1'b1) begin
+      fail($sformatf("bench error: frame %0d was opened before its settings were written", record));
+    end else begin
+      late_checks++;
+      step($sformatf("settings of record %0d written after its tuser, before its open", record));
     end
     pending_writes--;
   endtask
@@ -471,7 +576,7 @@ module ldt_tb;
         continue;
       end
 
-      if (record > 0 && !writes_done[record] && has_writes(record)) begin
+      if (record > 0 && record != late_record && !writes_done[record] && has_writes(record)) begin
         apply_writes(record);
         threshold_image = last_written(REG_THRESHOLD, record, threshold_image);
       end
@@ -481,6 +586,7 @@ module ldt_tb;
       short_beats = record_word(record, 11);
       long_row = record_word(record, 12) == 32'hFFFF_FFFF ? -1 : int'(record_word(record, 12));
       first_user = record_word(record, 9) == 1;
+      source_dropping = !first_user && source_after_frame;
 
       for (int row = 0; row < rows && !source_abort; row++) begin
         source_row = row;
@@ -489,7 +595,21 @@ module ldt_tb;
             mid_frame_writes(record);
           join_none
         end
-        draw_row(record, row);
+        if (row == 128 && record == perturb_record) begin
+          fork
+            perturb_settings(record);
+          join_none
+        end
+        if (row == 1 && record == late_record) begin
+          fork
+            late_writes(record);
+          join_none
+        end
+        if (ramp_width != 0) begin
+          draw_ramp_row();
+        end else begin
+          draw_row(record, row);
+        end
         beats = row == short_row ? short_beats : 64;
         if (row == long_row) begin
           beats = 64 + record_word(record, 13);
@@ -525,6 +645,8 @@ module ldt_tb;
       end
       s_pix_tvalid = 1'b0;
       source_row = rows;
+      source_dropping = 1'b0;
+      source_after_frame = rows == 512 && !source_abort;
       while (pending_writes != 0) begin
         @(posedge clk);
       end
@@ -594,6 +716,7 @@ module ldt_tb;
   int sink_stall_left = 0;
   int sink_run_left = 0;
   logic [31:0] packet_buffer [6];
+  logic [31:0] last_packet [6];
   int packet_fill = 0;
   int expect_index = 0;
   bit compare_packets = 1'b0;
@@ -603,6 +726,8 @@ module ldt_tb;
   logic held_last = 1'b0;
   int clk_release_edges = 2;
   longint pixel_held_cycles = 0;
+  longint dropped_offered_cycles = 0;
+  longint dropped_held_cycles = 0;
 
   always @(posedge clk) begin
     if (rst_n && clk_release_edges < 2) begin
@@ -646,6 +771,7 @@ module ldt_tb;
     string names [6] = '{"header", "offset", "heading", "curvature", "curvature rate", "width"};
     logic [31:0] expected;
     packets_received++;
+    last_packet = packet_buffer;
     if (!compare_packets) begin
       return;
     end
@@ -687,6 +813,12 @@ module ldt_tb;
       end
       if (s_pix_tvalid && s_pix_tready === 1'b0) begin
         pixel_held_cycles++;
+      end
+      if (s_pix_tvalid && source_dropping) begin
+        dropped_offered_cycles++;
+        if (s_pix_tready === 1'b0) begin
+          dropped_held_cycles++;
+        end
       end
       stream_held = m_st_tvalid && !m_st_tready;
       held_data = m_st_tdata;
@@ -1587,60 +1719,22 @@ module ldt_tb;
     end
   endtask
 
-  typedef struct {
-    logic [7:0] address;
-    logic [31:0] reset_value;
-    logic [31:0] mask;
-  } register_t;
-
   task automatic test_axil();
     logic [31:0] data;
     logic [31:0] second;
     bit ok_write;
     bit ok_read;
-    register_t writable [$];
     logic [7:0] read_only [$];
     watchdog_ns = 2.0e6;
     reset_all();
 
-    writable = '{
-      '{REG_VSUM, 32'd2, 32'h7},
-      '{REG_BAR_WIDTH, 32'd6, 32'h1F},
-      '{REG_THRESHOLD, 32'd64, 32'hFFFF},
-      '{REG_WINDOW_HALF, 32'd32, 32'h7F},
-      '{REG_SPEED, 32'd0, 32'hFFFF},
-      '{REG_YAW_RATE, 32'd0, 32'hFFFF},
-      '{8'h24, 32'h0, 32'hFFFF_FFFF},
-      '{8'h28, 32'h0, 32'hFFFF_FFFF},
-      '{8'h2C, 32'h0, 32'hFFFF_FFFF},
-      '{8'h30, 32'h0, 32'hFFFF_FFFF},
-      '{8'h34, 32'h0, 32'hFFFF_FFFF},
-      '{8'h38, 32'h0055_5555, 32'hFFFF_FFFF},
-      '{8'h3C, 32'h0088_8889, 32'hFFFF_FFFF},
-      '{8'h40, 32'h0000_A3D7, 32'hFFFF_FFFF},
-      '{8'h44, 32'h0000_A3D7, 32'hFFFF_FFFF},
-      '{8'h48, 32'h0002_8F5C, 32'hFFFF_FFFF},
-      '{8'h4C, 32'h0000_A3D7, 32'hFFFF_FFFF},
-      '{8'h50, 32'h0000_068E, 32'hFFFF_FFFF},
-      '{8'h54, 32'h0002_0000, 32'hFFFF_FFFF},
-      '{8'h58, 32'h0000_8000, 32'hFFFF_FFFF},
-      '{8'h5C, 32'h0000_0010, 32'hFFFF_FFFF},
-      '{8'h60, 32'h1000_0000, 32'hFFFF_FFFF},
-      '{8'h64, 32'h1000_0000, 32'hFFFF_FFFF},
-      '{8'h68, 32'h1000_0000, 32'hFFFF_FFFF},
-      '{8'h6C, 32'h0400_0000, 32'hFFFF_FFFF},
-      '{8'h70, 32'h1000_0000, 32'hFFFF_FFFF},
-      '{8'h74, 32'h6400_0000, 32'hFFFF_FFFF}
-    };
     read_only = '{8'h00, 8'h08, 8'h80, 8'h84, 8'h88, 8'h8C, 8'h90, 8'h94, 8'h98, 8'hA0, 8'hA4, 8'hA8, 8'hAC, 8'hB0};
 
     step("reset values");
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_STATUS, 32'h0000_0002, "STATUS after reset");
-    foreach (writable[index]) begin
-      if (writable[index].address < 8'h24 || writable[index].address > 8'h34) begin
-        reg_expect(writable[index].address, writable[index].reset_value, "reset value");
-      end
+    foreach (settings[index]) begin
+      reg_expect(settings[index].address, settings[index].reset_value, "reset value");
     end
     for (int address = 8'h80; address <= 8'hB0; address += 4) begin
       if (address != REG_COUNTER_CLEAR) begin
@@ -1649,11 +1743,11 @@ module ldt_tb;
     end
 
     step("every bit and byte strobe of the read-write registers");
-    foreach (writable[index]) begin
+    foreach (settings[index]) begin
       logic [7:0] address;
       logic [31:0] mask;
-      address = writable[index].address;
-      mask = writable[index].mask;
+      address = settings[index].address;
+      mask = settings[index].mask;
       if (address != REG_VSUM && address != REG_BAR_WIDTH && address != REG_WINDOW_HALF) begin
         reg_write(address, 32'h7FFF_FFFF);
         reg_expect(address, 32'h7FFF_FFFF & mask, "all ones below bit 31");
@@ -1667,7 +1761,7 @@ module ldt_tb;
         reg_expect(address, 32'h5A34_5678 & mask, "byte 2 strobe");
         reg_write_strobe(address, 32'h0F0F_0F0F, 4'b0000);
         reg_expect(address, 32'h5A34_5678 & mask, "no strobe");
-        reg_write(address, writable[index].reset_value);
+        reg_write(address, settings[index].reset_value);
       end
     end
 
@@ -1871,13 +1965,17 @@ module ldt_tb;
     check_case_reads(1'b0);
   endtask
 
-  // the case's later writes are made while the frame before is open, and THRESHOLD is changed
-  // and restored within a frame; neither may change a packet
+  // the writes for frame 4 are made while frame 3 is open, those for frame 5 after its tuser
+  // and before its open, and THRESHOLD is changed and restored within every frame
   task automatic test_edges();
     watchdog_ns = 8.0e6;
     writes_mid_frame = 1'b1;
     perturb_threshold = 1'b1;
+    late_record = 5;
     run_case("edges");
+    if (late_checks != 1) begin
+      fail("the writes for frame 5 were not made between its tuser and its open");
+    end
   endtask
 
   task automatic test_restart();
@@ -1892,14 +1990,143 @@ module ldt_tb;
     wait_packets(1, 200000);
   endtask
 
+  // every setting is changed in the short frame 1 and put back after the tuser that ends it,
+  // before frame 2 opens, so neither the loop of frame 1 nor frame 2 may see the changes
   task automatic test_framing();
     watchdog_ns = 8.0e6;
+    perturb_record = 1;
+    late_record = 2;
     run_case("framing");
+    if (perturb_count != 1 || late_checks != 1) begin
+      fail("the settings were not changed in frame 1 and put back between the tuser of frame 2 and its open");
+    end
+    // frame 3 follows a full band, and its beats are dropped without waiting for the band
+    if (dropped_offered_cycles < 2560) begin
+      fail($sformatf("bench error: beats outside a frame were offered in only %0d cycles", dropped_offered_cycles));
+    end
+    if (dropped_held_cycles != 0) begin
+      fail($sformatf("s_pix_tready was low in %0d of %0d cycles in which a beat outside a frame was offered",
+                     dropped_held_cycles, dropped_offered_cycles));
+    end
     reg_write(REG_COUNTER_CLEAR, 32'h0);
     for (int address = REG_SHORT_FRAMES; address <= REG_RIGHT_LOST; address += 4) begin
       reg_expect(address[7:0], 32'h0, "counter after COUNTER_CLEAR");
     end
     reg_expect(REG_FRAME_COUNT, expected_read(REG_FRAME_COUNT), "FRAME_COUNT after COUNTER_CLEAR");
+  endtask
+
+  // one full frame with tuser, drawn by draw_ramp_row
+  task automatic ramp_case();
+    case_name = "ramp";
+    for (int index = 0; index < 48; index++) begin
+      case_words[index] = 32'h0;
+    end
+    case_words[0] = CASE_MAGIC;
+    case_words[1] = 32'd1;
+    frames_total = 1;
+    writes_total = 0;
+    packets_total = 0;
+    reads_total = 0;
+    writes_base = 4;
+    records_base = 4;
+    packets_base = 36;
+    reads_base = 37;
+    case_words[records_base + 8] = 32'd512;
+    case_words[records_base + 9] = 32'd1;
+    case_words[records_base + 10] = 32'hFFFF_FFFF;
+    case_words[records_base + 12] = 32'hFFFF_FFFF;
+  endtask
+
+  // R(x) = 2 B(x, w) - B(x, 2w) on vsum equal rows of the ramp, zero outside the image
+  function automatic int ramp_response(int x, int vsum);
+    int inner;
+    int outer;
+    inner = 0;
+    outer = 0;
+    for (int column = x - ramp_width; column < x + ramp_width; column++) begin
+      if (column >= 0 && column < 512) begin
+        outer += vsum * int'(row_pixels[column]);
+        if (column >= x - ramp_width / 2 && column < x - ramp_width / 2 + ramp_width) begin
+          inner += vsum * int'(row_pixels[column]);
+        end
+      end
+    end
+    return 2 * inner - outer;
+  endfunction
+
+  task automatic wait_received(int count, int limit_cycles);
+    longint start;
+    start = clk_cycle;
+    while (packets_received < count) begin
+      @(posedge clk);
+      if (clk_cycle - start > limit_cycles) begin
+        fail($sformatf("time-out: %0d of %0d packets after %0d clk cycles", packets_received, count, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // the cases all use BAR_WIDTH 6, and an odd width takes the filter's shifts through the
+  // other half of their last stage. On a ramp whose column sums rise by 8 every BAR_WIDTH
+  // columns the response is 8 at every window position, so no row weighs at THRESHOLD 8 and
+  // every scored row weighs at 7
+  task automatic test_odd_width();
+    int vsum;
+    int response_low;
+    int response_high;
+    int response;
+    logic [31:0] expected [6];
+    watchdog_ns = 3.0e6;
+    vsum = 2;
+    reset_all();
+    ramp_case();
+    compare_packets = 1'b0;
+    ramp_width = 9;
+    draw_ramp_row();
+
+    // both windows of the initial state, columns 174 to 237 and 274 to 337, with their support
+    response_low = 1 << 20;
+    response_high = -(1 << 20);
+    for (int x = 150; x <= 360; x++) begin
+      response = ramp_response(x, vsum);
+      response_low = response < response_low ? response : response_low;
+      response_high = response > response_high ? response : response_high;
+    end
+    if (response_low != response_high || response_low < 1) begin
+      fail($sformatf("bench error: the ramp's response runs from %0d to %0d", response_low, response_high));
+    end
+    $display("BAR_WIDTH %0d, VSUM %0d: response %0d at every position of both windows", ramp_width, vsum, response_high);
+    reg_write(REG_VSUM, vsum);
+    reg_write(REG_BAR_WIDTH, ramp_width);
+
+    step("THRESHOLD at the response: both markings lost, the state kept");
+    reg_write(REG_THRESHOLD, response_high);
+    send_record(0);
+    wait_received(1, 200000);
+    // no speed, no yaw rate and no update leave the state at the reset values of INIT_*
+    expected = '{32'h0006_0001, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0064_0000};
+    for (int index = 0; index < 6; index++) begin
+      if (last_packet[index] !== expected[index]) begin
+        fail($sformatf("packet of the frame with no weight, word %0d: expected %08h, got %08h", index, expected[index],
+                       last_packet[index]));
+      end
+    end
+
+    step("THRESHOLD one below: both markings found");
+    reg_write(REG_THRESHOLD, response_low - 1);
+    send_record(0);
+    wait_received(2, 200000);
+    if (last_packet[0] !== 32'h0000_0002) begin
+      fail($sformatf("header of the frame in which every position weighs: expected 00000002, got %08h", last_packet[0]));
+    end
+    clk_wait(SETTLE_CYCLES);
+    reg_expect(REG_FRAME_COUNT, 32'd2, "FRAME_COUNT after the ramp frames");
+    reg_expect(REG_LEFT_LOST, 32'd1, "LEFT_LOST after the ramp frames");
+    reg_expect(REG_RIGHT_LOST, 32'd1, "RIGHT_LOST after the ramp frames");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the ramp frames");
+    if (packets_received != 2) begin
+      fail($sformatf("%0d packets received for 2 frames", packets_received));
+    end
   endtask
 
   // resets
@@ -2119,7 +2346,8 @@ module ldt_tb;
   endtask
 
   // run selection: each test is its own process, which keeps the generated code in pieces
-  string tests [9] = '{"workload", "mbist", "tap", "axil", "resets", "framing", "edges", "backpressure", "vsum4_first"};
+  string tests [10] = '{"workload", "mbist", "tap", "axil", "resets", "framing", "edges", "backpressure", "vsum4_first",
+                        "odd_width"};
 
   function automatic bit selected(string name);
     string chosen;
@@ -2197,6 +2425,11 @@ module ldt_tb;
 
   initial if (selected("vsum4_first")) begin
     test_restart();
+    end_test();
+  end
+
+  initial if (selected("odd_width")) begin
+    test_odd_width();
     end_test();
   end
 
