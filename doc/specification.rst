@@ -800,7 +800,12 @@ domains by ``sg13g2_sdfrbpq`` with its enable on ``scan_en``. The flops of
 the test access port, every flop on ``jtag_tck`` or in ``ldt_tap``, stay
 plain and off the chains. The chains are stitched by the flow's own script
 in placement order after global placement, and the script writes the scan
-chain definition (a DEF ``SCANCHAINS`` section) with them. A synchronizer's
+chain definition (a DEF ``SCANCHAINS`` section) with them. Each south
+channel takes a strip of the core holding as many flops as its chains. The
+40 flops per chain nearest the channel are dealt to its chains in turn, so
+every chain can pass a narrow neck between empty areas. Beyond them each
+chain takes a range of directions from the channel, and its flops are ordered
+as a tour from its head back to its tail. A synchronizer's
 two stages are kept together, so no chain ends on a first stage.
 
 A negative-level lockup latch (``sg13g2_dllrq_1``, reset tied high) is

@@ -31,7 +31,8 @@ The Kalman accumulate stage was also split by a register (c7a7078).
 Run           Setup WNS    Setup TNS    Hold WNS
 ============  ===========  ===========  =================
 2a356ab       −3.880 ns    −301.7 ns    −0.526 ns
-be6c484    −0.240 ns    −3.10 ns     −0.53 ns
+be6c484       −0.240 ns    −3.10 ns     −0.53 ns
+8965d0d       +0.049 ns    0.0 ns       −0.532 ns
 ============  ===========  ===========  =================
 
 The 25 endpoints that still fail are ``u_scorer_array.weight4[*]``, one
@@ -40,3 +41,19 @@ register stage. Hold misses (about 300 endpoints) are all on the macros'
 inputs, as review item R11 expects, and are repaired after the clock tree.
 The placed check fails one scan hop of 221.2 um where a chain crosses
 ``u_kalman_cov``. Shift-mode hold is not yet checked.
+
+The scorer's down-sweep is now registered ahead of the carry (8965d0d), so
+only one 16-bit add stays in the carry loop and the saturation follows it
+in the next stage. Synthesis gave 52,835 cells, placement 62,398 cells at
+56.8% utilization, and setup is met at placement in the flow's timing (the func SDC with ``scan_en`` free) with
++0.049 ns. The hold misses on the macro inputs are unchanged. The stitching
+order of that placement had five hops over 200 um (longest 559.3 um in
+``make check``) in chains 6 to 8, where the previous placement had one, so
+the ordering heuristic was not robust. The ordering now cuts each channel's
+strip of flops into one contiguous region per chain along shortest paths
+from the channel, which go around empty ground and macros, and tours each
+region from its head back to its tail. On the same placement the longest
+hop is 175.4 um (a scan-in pin to its head flop; 146.4 um between two
+flops), chains of 821 to 822 flops and 36 lockup latches, and the stage
+takes 31 s instead of 14 minutes. On the previous placement it gives
+175.4 um as well, where the old ordering gave 221.2 um.
