@@ -138,19 +138,33 @@ Metal5, TopMetal1 and TopMetal2 for power.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final routed database:
+``make views`` builds the hand-off views from the final routed database
+into ``build/views``:
 
-===========  ==============================================================
-View         Content
-===========  ==============================================================
-GDS          the layout, with the kit's macro and cell views merged
-LEF          the abstract, with the pins, the supply taps and the blockages
-Liberty      the timing model of the ports at the slow and the fast corner
-netlist      the final Verilog netlist with the scan chains
-SPEF         the parasitics extracted at the slow and the fast corner
-SDC          the constraints of each mode (``func``, ``shift``, ``capture``,
-             ``mbist``)
-===========  ==============================================================
+===========  ==========================  ==============================================
+View         File                        Content
+===========  ==========================  ==============================================
+GDS          ``ldt.gds``                 the layout, with the kit's macro and cell views
+                                         merged
+LEF          ``ldt.lef``                 the abstract, with the pins and the supply
+                                         taps, and every layer that the block uses
+                                         blocked over its whole area
+Liberty      ``ldt_slow.lib``,           the timing model of the ports in the
+             ``ldt_fast.lib``            functional mode, at the slow and the fast corner
+netlist      ``ldt.v``, ``ldt_pg.v``     the final Verilog netlist with the scan chains,
+                                         and a copy with the supply connections
+SPEF         ``ldt_slow.spef``,          the parasitics extracted at the slow corner
+             ``ldt_fast.spef``           with maximum RC and at the fast corner with
+                                         minimum RC
+SDC          ``ldt_MODE.sdc``            the constraints of each mode (``func``,
+                                         ``shift``, ``capture``, ``mbist``)
+===========  ==========================  ==============================================
+
+Bus ports are split into single-bit ports in the netlist and the abstract
+(``m_st_tdata[0]``, an escaped name in Verilog), so an instance of the block
+is connected bit by bit. Each Liberty model is written with only its own
+corner loaded and without the SDC's port drivers, so its arcs start at the
+pins and the chip's own drivers are added by the chip's timing.
 
 The pin order is that of the LEF. The TAP instruction table is given in
 "Estampie-LDT specification", section "Test".

@@ -1,5 +1,13 @@
 set build $::env(BUILD)
-read_db $build/placed.odb
+
+# the placed database by default; LAYOUT_DB and LAYOUT_STAGE take the final one
+set database [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$build/placed.odb"}]
+set stage [expr {[info exists ::env(LAYOUT_STAGE)] ? $::env(LAYOUT_STAGE) : "placed"}]
+if {![file readable $database]} {
+  puts "ERROR: $database missing"
+  exit 1
+}
+read_db $database
 source flow/corners.tcl
 source flow/domains.tcl
 
@@ -19,8 +27,9 @@ if {[file exists signoff/pending]} {
 set failed_keys {}
 set checked_keys {}
 
-proc result {key ok text} {
-  global failures pending failed_keys checked_keys
+proc result {item ok text} {
+  global failures pending failed_keys checked_keys stage
+  set key ${stage}_$item
   dict set checked_keys $key 1
   if {$ok} {
     puts "PASS $text"
@@ -53,29 +62,35 @@ set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$c
 lassign $die_box dx0 dy0 dx1 dy1
 lassign $core_box cx0 cy0 cx1 cy1
 set aspect [expr {($dx1 - $dx0) / ($dy1 - $dy0)}]
-result placed_outline [expr {abs($aspect - 2.0) < 0.001}] [format "outline: die %.2f x %.2f um, aspect %.4f" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $aspect]
+result outline [expr {abs($aspect - 2.0) < 0.001}] [format "outline: die %.2f x %.2f um, aspect %.4f" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $aspect]
 set margins [list [expr {$cx0 - $dx0}] [expr {$cy0 - $dy0}] [expr {$dx1 - $cx1}] [expr {$dy1 - $cy1}]]
-result placed_outline [expr {[tcl::mathfunc::min {*}$margins] >= 25.0 && [tcl::mathfunc::max {*}$margins] < 25.0 + 3.78}] \
+result outline [expr {[tcl::mathfunc::min {*}$margins] >= 25.0 && [tcl::mathfunc::max {*}$margins] < 25.0 + 3.78}] \
   "core margins [join [lmap m $margins {format %.2f $m}] { }] um"
 
-# utilization, cells and macros over the core
+# utilization, cells and macros over the core, filler and decap cells left out
 set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+set instances 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
   } else {
     set cell_area [expr {$cell_area + $area}]
+    incr instances
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result placed_utilization [expr {$utilization >= 45.0 && $utilization <= 60.0}] \
-  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), placed window 45 to 60%%" $utilization $cell_area $macro_area $core_area]
+result utilization [expr {abs($utilization - 56.0) <= 2.0}] \
+  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target 56 +- 2%%" $utilization $cell_area $macro_area $core_area]
+
+# size: about 32,000 placed instances besides the macros, taken as within 10%
+result cells [expr {$instances <= 35200}] [format "placed instances %d besides the macros, target about 32,000 (at most 35,200)" $instances]
 
 # macros: legal, on grid, orientation and row by name
 set grid [expr {round(0.005 * $dbu)}]
@@ -91,7 +106,7 @@ foreach {name orient row} $expected {
     if {[string match "$name.*" [$inst getName]]} { set found $inst }
   }
   if {$found eq ""} {
-    result placed_macros 0 "macro $name missing"
+    result macros 0 "macro $name missing"
     continue
   }
   set box [$found getBBox]
@@ -105,9 +120,24 @@ foreach {name orient row} $expected {
     south  { set ok [expr {$ok && abs($y0 - $cy0) < 0.01}] }
     centre { set ok [expr {$ok && $y0 > $cy0 + 200.0 && $y1 < $cy1 - 200.0 && $x0 > ($cx0 + $cx1) / 2.0}] }
   }
-  result placed_macros $ok [format "macro %s %s %s at (%.2f %.2f) %s" $name [[$found getMaster] getName] [$found getOrient] $x0 $y0 [$found getPlacementStatus]]
+  result macros $ok [format "macro %s %s %s at (%.2f %.2f) %s" $name [[$found getMaster] getName] [$found getOrient] $x0 $y0 [$found getPlacementStatus]]
+
+  # signal pins face the centre band: south from the north row and the Kalman macro
+  set pin_y {}
+  foreach iterm [$found getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getMPins] eq ""} continue
+    set pin [$iterm getBBox]
+    lappend pin_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  }
+  set facing none
+  if {[llength $pin_y]} {
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$pin_y]] / [llength $pin_y]}]
+    set facing [expr {$mean < ($y0 + $y1) / 2.0 ? "south" : "north"}]
+  }
+  result macros [expr {$facing eq ($row eq "south" ? "north" : "south")}] \
+    "macro $name: [llength $pin_y] signal pins face $facing"
   foreach {other ob} $boxes {
-    if {[overlap $b $ob]} { result 0 "macro $name overlaps $other" }
+    if {[overlap $b $ob]} { result macros 0 "macro $name overlaps $other" }
   }
   lappend boxes $name $b
 }
@@ -120,7 +150,7 @@ foreach row {{u_band_bank0 u_band_bank1 u_band_bank2 u_band_bank3 u_win_table0} 
     set b [dict get $boxes $name]
     if {$previous ne ""} {
       set channel [expr {[lindex $b 0] - [lindex [dict get $boxes $previous] 2]}]
-      result placed_macros [expr {$channel >= 40.0}] [format "channel %s to %s %.2f um" $previous $name $channel]
+      result macros [expr {$channel >= 40.0}] [format "channel %s to %s %.2f um" $previous $name $channel]
     }
     set previous $name
   }
@@ -139,11 +169,36 @@ foreach blockage [$block getBlockages] {
   }
   if {$on_macro} { lappend halos $b } else { lappend soft $b }
 }
-result placed_keepouts [expr {[llength $halos] == [llength $macros]}] "halos [llength $halos] for [llength $macros] macros, channel blockages [llength $soft]"
+result keepouts [expr {[llength $halos] == [llength $macros]}] "halos [llength $halos] for [llength $macros] macros, channel blockages [llength $soft]"
+
+# halo widths: 5 um on the pin edge, 10 um on the other edges, none on a core edge
+foreach {name mb} $boxes {
+  lassign $mb x0 y0 x1 y1
+  set halo {}
+  foreach h $halos {
+    lassign $h hx0 hy0 hx1 hy1
+    if {$hx0 <= $x0 && $hy0 <= $y0 && $hx1 >= $x1 && $hy1 >= $y1} { set halo $h }
+  }
+  if {$halo eq ""} {
+    result keepouts 0 "macro $name has no halo"
+    continue
+  }
+  lassign $halo hx0 hy0 hx1 hy1
+  set pin_edge [expr {$name in {u_band_bank4 u_band_bank5 u_band_bank6 u_band_bank7 u_win_table1} ? "north" : "south"}]
+  set widths {}
+  set ok 1
+  foreach edge {west south east north} width [list [expr {$x0 - $hx0}] [expr {$y0 - $hy0}] [expr {$hx1 - $x1}] [expr {$hy1 - $y1}]] \
+    core_edge [list [expr {abs($x0 - $cx0) < 0.01}] [expr {abs($y0 - $cy0) < 0.01}] [expr {abs($x1 - $cx1) < 0.01}] [expr {abs($y1 - $cy1) < 0.01}]] {
+    set want [expr {$core_edge ? 0.0 : $edge eq $pin_edge ? 5.0 : 10.0}]
+    if {abs($width - $want) > 0.01} { set ok 0 }
+    lappend widths [format "%s %.2f" $edge $width]
+  }
+  result keepouts $ok "halo of $name: [join $widths {, }] um"
+}
 set in_halo {}
 set in_channel {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
   set box [$inst getBBox]
   set b [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   foreach h $halos {
@@ -154,8 +209,8 @@ foreach inst [$block getInsts] {
     if {[overlap $b $s]} { lappend in_channel [$inst getName] }
   }
 }
-result placed_keepouts [expr {![llength $in_halo]}] "no cell in a macro halo [lrange $in_halo 0 4]"
-result placed_keepouts [expr {![llength $in_channel]}] "no cell but buffers and chain ends in the blocked channels [lrange $in_channel 0 4]"
+result keepouts [expr {![llength $in_halo]}] "no cell in a macro halo [lrange $in_halo 0 4]"
+result keepouts [expr {![llength $in_channel]}] "no cell but buffers and chain ends in the blocked channels [lrange $in_channel 0 4]"
 
 # pins: side by interface, bit order along the edge, south pins in the channels
 proc pin_place {bterm} {
@@ -190,8 +245,53 @@ foreach bterm [$block getBTerms] {
     if {$clear} { lappend wrong "$name:under_$macro" }
   }
 }
-result placed_pins [expr {![llength $wrong]}] "pin sides [lrange $wrong 0 9]"
-result placed_pins [expr {[lsort [dict keys $layers]] eq {Metal2 Metal3}}] "pin layers [lsort [dict keys $layers]]"
+result pins [expr {![llength $wrong]}] "pin sides [lrange $wrong 0 9]"
+
+# south pins by channel, counted from the west between the south row's macros
+proc south_channel {name} {
+  if {[regexp {^scan_(in|out)\\?\[(\d+)\\?\]$} $name -> direction chain]} {
+    return [dict get {0 1 1 1 2 1 3 2 4 2 5 3 6 3 7 4 8 4 9 4} $chain]
+  }
+  if {$name in {clk rst_n scan_en test_mode}} { return 2 }
+  if {[string match jtag_* $name]} { return 3 }
+  return 0
+}
+set misplaced {}
+set channel_edges {}
+foreach name {u_band_bank4 u_band_bank5 u_band_bank6 u_band_bank7 u_win_table1} {
+  if {[dict exists $boxes $name]} { lappend channel_edges [lindex [dict get $boxes $name] 0] [lindex [dict get $boxes $name] 2] }
+}
+set groups {west {} upper {} lower {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lassign [pin_place $bterm] x y
+  if {[string match s_pix_* $name]} { dict lappend groups west $y }
+  if {[string match m_st_* $name]} { dict lappend groups lower $y }
+  if {[string match s_axil_* $name] || $name in {axi_clk axi_rst_n}} { dict lappend groups upper $y }
+  set want [south_channel $name]
+  if {!$want} continue
+  set channel 0
+  for {set index 1} {$index < [llength $channel_edges] / 2} {incr index} {
+    if {$x > [lindex $channel_edges [expr {2 * $index - 1}]] && $x < [lindex $channel_edges [expr {2 * $index}]]} { set channel $index }
+  }
+  if {$channel != $want} { lappend misplaced "$name:$channel" }
+}
+result pins [expr {[llength $channel_edges] == 10 && ![llength $misplaced]}] "south pins in their channels [lrange $misplaced 0 9]"
+set west [dict get $groups west]
+set upper [dict get $groups upper]
+set lower [dict get $groups lower]
+if {[llength $west] && [llength $upper] && [llength $lower] && [dict exists $boxes u_band_bank0] && [dict exists $boxes u_band_bank4]} {
+  set centre [expr {[::tcl::mathop::+ {*}$west] / double([llength $west]) - ($cy0 + $cy1) / 2.0}]
+  set upper_gap [expr {[lindex [dict get $boxes u_band_bank0] 1] - [tcl::mathfunc::max {*}$upper]}]
+  set lower_gap [expr {[tcl::mathfunc::min {*}$lower] - [lindex [dict get $boxes u_band_bank4] 3]}]
+  # within one pin pitch, since pins sit on tracks
+  result pins [expr {abs($centre) < 3.36 && $upper_gap > 40.0 - 3.36 && $lower_gap > 60.0 - 3.36 && [tcl::mathfunc::min {*}$upper] > [tcl::mathfunc::max {*}$lower]}] \
+    [format "pin groups: west %.2f um off mid-height, east upper %.2f um below the north row, east lower %.2f um above the south row" $centre $upper_gap $lower_gap]
+} else {
+  result pins 0 "pin groups west and east not found"
+}
+result pins [expr {[lsort [dict keys $layers]] eq {Metal2 Metal3}}] "pin layers [lsort [dict keys $layers]]"
 set disorder {}
 foreach bus {s_pix_tdata m_st_tdata s_axil_awaddr s_axil_wdata s_axil_wstrb s_axil_araddr s_axil_rdata scan_in scan_out} {
   set places {}
@@ -203,23 +303,51 @@ foreach bus {s_pix_tdata m_st_tdata s_axil_awaddr s_axil_wdata s_axil_wstrb s_ax
   set rising [lsort -real $places]
   if {$places ne $rising && $places ne [lreverse $rising]} { lappend disorder $bus }
 }
-result placed_pins [expr {![llength $disorder]}] "bus pins in bit order [lrange $disorder 0 4]"
+result pins [expr {![llength $disorder]}] "bus pins in bit order [lrange $disorder 0 4]"
 
-# routing layers of the flow: signals on Metal2 to Metal5
+# routing layers: signals and clocks on Metal2 to Metal5 in the flow settings
+# and in the wires, Metal1 only inside the pins of the net's cells
 set settings [open flow/settings.tcl]
 set layer_settings [regexp {set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5} [read $settings]]
 close $settings
 set above {}
+set metal1 {}
+set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > 5} { lappend above [$net getName] }
+  incr routed
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [$iterm getBBox] }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getTopLayer] getRoutingLevel] > 5} { lappend above [$net getName] }
+        continue
+      }
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level > 5} { lappend above [$net getName] }
+      if {$level != 1} continue
+      set inside 0
+      foreach pin $pins {
+        if {[$shape xMin] >= [$pin xMin] && [$shape yMin] >= [$pin yMin] && [$shape xMax] <= [$pin xMax] && [$shape yMax] <= [$pin yMax]} { set inside 1 }
+      }
+      if {!$inside} { lappend metal1 [$net getName] }
+    }
   }
 }
-result placed_layers [expr {$layer_settings && ![llength $above]}] "signal routing layers Metal2 to Metal5 in the flow settings [lrange $above 0 4]"
+set above [lsort -unique $above]
+set metal1 [lsort -unique $metal1]
+result layers [expr {$layer_settings && ![llength $above] && ![llength $metal1]}] \
+  "signal routing layers Metal2 to Metal5 in the flow settings, $routed routed nets, [llength $above] above Metal5 [lrange $above 0 4], [llength $metal1] on Metal1 beyond pins [lrange $metal1 0 4]"
 
 # supplies: every cell and macro supply pin on VDD or VSS, both grids whole
 set open {}
@@ -232,9 +360,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getName] ne $want} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
   }
 }
-result placed_supplies [expr {![llength $open]}] "supply pins connected [lrange $open 0 4]"
+result supplies [expr {![llength $open]}] "supply pins connected [lrange $open 0 4]"
 foreach net {VDD VSS} {
-  result placed_supplies [expr {![catch {check_power_grid -net $net -error_file $build/reports/power_grid_$net.rpt}]}] "power grid $net whole"
+  result supplies [expr {![catch {check_power_grid -net $net -error_file $build/reports/${stage}_power_grid_$net.rpt}]}] "power grid $net whole"
 }
 
 # TopMetal2: 5 um between shapes that run side by side over 50 um where either is wider than 5 um
@@ -262,14 +390,15 @@ for {set i 0} {$i < [llength $shapes]} {incr i} {
     }
   }
 }
-result placed_tm2 [expr {![llength $close]}] "TopMetal2 spacing of wide shapes ([llength $shapes] shapes) [lrange $close 0 1]"
+result tm2 [expr {![llength $close]}] "TopMetal2 spacing of wide shapes ([llength $shapes] shapes) [lrange $close 0 1]"
 
 # scan chains traced from their ports: balance, hops, lockups, ends
 proc position {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-# scan inputs, lockup latches and scan outputs that a net reaches through buffers
+# scan inputs, lockup latches and scan outputs that a net reaches through
+# buffers and hold delay cells
 proc scan_sinks {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -279,7 +408,7 @@ proc scan_sinks {net} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SCD" || ($pin eq "D" && $master eq "sg13g2_dllrq_1")} {
       lappend found $iterm
-    } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+    } elseif {$pin eq "A" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
       lappend found {*}[scan_sinks [[$inst findITerm X] getNet]]
     }
   }
@@ -325,7 +454,9 @@ for {set chain 0} {[$block findBTerm "scan_in\\\[$chain\\\]"] ne "NULL"} {incr c
     if {[string match *BTerm* [lindex $next 0]]} {
       if {[[lindex $next 0] getName] ne "scan_out\\\[$chain\\\]"} { lappend bad "chain $chain ends on [[lindex $next 0] getName]" }
       lassign [pin_place [lindex $next 0]] px py
-      set worst [expr {max($worst, abs($px - [lindex $here 0]) + abs($py - [lindex $here 1]))}]
+      set hop [expr {abs($px - [lindex $here 0]) + abs($py - [lindex $here 1])}]
+      set worst [expr {max($worst, $hop)}]
+      if {$hop > 200.0} { lappend bad [format "hop %.1f um to scan_out\[%d\]" $hop $chain] }
       break
     }
     set iterm [lindex $next 0]
@@ -355,7 +486,7 @@ for {set chain 0} {[$block findBTerm "scan_in\\\[$chain\\\]"] ne "NULL"} {incr c
   incr visited $count
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
-result placed_scan_chains [expr {[llength $lengths] == 10 && $visited == $scan_flops && $spread <= 5 && ![llength $bad]}] \
+result scan_chains [expr {[llength $lengths] == 10 && $visited == $scan_flops && $spread <= 5 && ![llength $bad]}] \
   [format "scan chains %d (%s flops, spread %d), %d of %d scan flops, longest hop %.1f um %s" \
     [llength $lengths] [join $lengths " "] $spread $visited $scan_flops $worst [lrange $bad 0 4]]
 
