@@ -80,6 +80,55 @@ $(BUILD)/placed.odb: $(STAMPS)/placed.hash
 	$(OPENROAD) flow/detail_place.tcl > $(LOGS)/placed.log 2>&1 || { tail -20 $(LOGS)/placed.log; exit 1; }
 	cat $(BUILD)/reports/placed_summary.txt
 
+# clock tree to GDS: clock trees and repair, global route, detailed route
+# with fill, timing ECO on the routed database, hand-off views
+PYTHON_EXE ?= python3
+STAGE_TCL = flow/summary.tcl flow/corners.tcl flow/settings.tcl constraints/ldt_common.sdc constraints/ldt_func.sdc
+
+.PHONY: cts groute route eco final
+
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final/ldt.gds
+
+$(STAMPS)/cts.hash: $(BUILD)/placed.odb FORCE
+	$(call hash_inputs,$< flow/cts.tcl $(STAGE_TCL),)
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	cat $(BUILD)/reports/cts_summary.txt
+
+$(STAMPS)/groute.hash: $(BUILD)/cts.odb FORCE
+	$(call hash_inputs,$< flow/global_route.tcl $(STAGE_TCL),)
+
+$(BUILD)/groute.odb: $(STAMPS)/groute.hash
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/groute.log 2>&1 || { tail -20 $(LOGS)/groute.log; exit 1; }
+	cat $(BUILD)/reports/groute_summary.txt
+
+$(STAMPS)/route.hash: $(BUILD)/groute.odb FORCE
+	$(call hash_inputs,$< flow/detail_route.tcl $(STAGE_TCL),)
+
+$(BUILD)/route.odb: $(STAMPS)/route.hash
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	cat $(BUILD)/reports/route_summary.txt
+
+$(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl $(STAGE_TCL),)
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.hash
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	cat $(BUILD)/reports/eco_summary.txt
+
+$(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
+	$(call hash_inputs,$< flow/finish.tcl flow/stream.py $(STAGE_TCL),)
+
+$(BUILD)/final/ldt.gds: $(STAMPS)/final.hash
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	$(PYTHON_EXE) flow/stream.py ldt $(BUILD)/final/ldt.def $@ > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
+	cat $(BUILD)/reports/final_summary.txt $(LOGS)/stream.log
+
 # checks of the placed design against the floorplan and scan targets, and of
 # every mode's constraints: a warning while they are read fails too
 MODES = func shift capture mbist
@@ -111,7 +160,8 @@ runs/placed.png: $(BUILD)/placed.odb flow/picture.tcl flow/picture.py
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/scan $(BUILD)/signoff/early \
 	  $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global.odb $(BUILD)/stitch.odb \
-	  $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/supply_taps.txt
+	  $(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/supply_taps.txt \
+	  $(BUILD)/cts.odb $(BUILD)/groute.odb $(BUILD)/route.odb $(BUILD)/eco.odb $(BUILD)/final $(BUILD)/*.spef
 
 # the test command of continuous integration: checks on the RTL, the model,
 # the unit benches, then the flow through global placement with its checks
@@ -138,3 +188,49 @@ test-units:
 
 test-lanes:
 	LANES_BUILD=$(abspath $(BUILD))/lanes tests/lanes/run.sh
+
+# hand-off views from the final database, each timing corner in a session of
+# its own so that the fast corner's model holds fast delays only
+.PHONY: views own-checks signoff
+VIEWS = $(BUILD)/views
+VIEW_ENV = FINAL_ODB=$(BUILD)/final/ldt.odb VIEWS_DIR=$(VIEWS)
+
+views: $(BUILD)/final/ldt.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(LOGS)
+	cp $(BUILD)/final/ldt.gds $(VIEWS)/ldt.gds
+	$(VIEW_ENV) VIEW=layout $(OPENROAD) flow/views.tcl > $(LOGS)/views_layout.log 2>&1 || { tail -20 $(LOGS)/views_layout.log; exit 1; }
+	for corner in slow fast; do \
+	  $(VIEW_ENV) VIEW=corner CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(MODES); do \
+	  $(VIEW_ENV) VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
+
+# the project's own checks on the final layout and netlist
+own-checks: $(BUILD)/final/ldt.gds
+	status=0; \
+	tests/scan/run.sh $(BUILD)/final/ldt.v $(BUILD)/scan/chains.def $(abspath $(BUILD))/own/scan || status=1; \
+	XSTATE_WORK=$(abspath $(BUILD))/own/xstate_rtl flow/checks/xstate.sh || status=1; \
+	XSTATE_WORK=$(abspath $(BUILD))/own/xstate_netlist flow/checks/xstate.sh $(BUILD)/final/ldt.v || status=1; \
+	LAYOUT_DB=$(BUILD)/final/ldt.odb LAYOUT_STAGE=final timeout 3600 $(OPENROAD) flow/checks/placed.tcl > $(LOGS)/own_layout.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|OPEN|NOTE|ERROR)" $(LOGS)/own_layout.log || { echo "FAIL layout checks did not run"; status=1; }; \
+	timeout 1800 $(PYTHON_EXE) flow/checks/tm2_spacing.py $(BUILD)/final/ldt.gds || status=1; \
+	for mode in $(MODES); do \
+	  MODE=$$mode LAYOUT_DB=$(BUILD)/final/ldt.odb SPEF=$(BUILD)/final_CORNER.spef timeout 3600 $(OPENROAD) flow/checks/clock_slew.tcl > $(LOGS)/own_slew_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|NOTE)" $(LOGS)/own_slew_$$mode.log || { echo "FAIL clock slew $$mode did not run"; status=1; }; \
+	done; \
+	exit $$status
+
+# every result from a clean checkout: the flow to GDS, the hand-off views,
+# the whole sign-off run, power on the memory test beside the sustained
+# workload, and the own checks
+signoff: $(BUILD)/final/ldt.gds
+	status=0; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ldt || status=1; \
+	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) -D workload=test=mbist --only power,ir \
+	  --out $(BUILD)/signoff/power_mbist || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

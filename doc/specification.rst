@@ -889,11 +889,16 @@ fails when a channel is narrower than 40 um, which needs a core of at least
 leave a centre band 1,150 − 2 × 191.34 = 767.3 um high. Every macro's pins
 face the centre band, so the 256 read bits leave the banks straight into
 their capture registers and no signal has to cross a macro.
-``u_kalman_cov`` is placed in the centre band at the east, in R0 with its
-pins facing south to the Kalman datapath, its lower edge at mid-height and
-its east edge 120 um from the core edge. Every macro has a halo of 5 um on
-its pin edge and 10 um on its sides, and none on the core edge
-(``u_kalman_cov`` has 10 um on its north edge).
+``u_kalman_cov`` is placed at the east under the north row, in R0 with its
+pins facing south to the Kalman datapath and its east edge 120 um from the
+core edge. Its north edge lies 120 um below the halo of the north row. The
+macro blocks Metal1 to Metal4, and Metal5 runs along it, so no wire can
+cross it from north to south. The 120 um above it are therefore a hard
+placement blockage that carries only the wires to the pins of
+``u_band_bank3`` and ``u_win_table0``, and every cell that it serves lies
+on its pin side. Every macro has a halo of 5 um on its pin edge and 10 um
+on its sides, and none on the core edge (``u_kalman_cov`` has 10 um on its
+north edge).
 
 The channels carry the south pins and hold no standard cells apart from pin
 buffers and the first and last flop of each scan chain. In each south

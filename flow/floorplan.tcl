@@ -81,11 +81,16 @@ foreach {side orient names} $rows {
   }
 }
 
-# covariance macro in the centre band at the east, pins down to the Kalman datapath
+# covariance macro at the east under the north row, pins down to the Kalman
+# datapath. It blocks Metal1 to Metal4 over 784 um and Metal5 runs along it,
+# so no wire crosses it north to south: only a routing channel for the north
+# macros' pins lies above it, kept free of cells.
 set cov [find_macro u_kalman_cov]
 set cov_width [expr {[[$cov getMaster] getWidth] / double($dbu)}]
+set cov_height [expr {[[$cov getMaster] getHeight] / double($dbu)}]
+set cov_channel 120.0
 set cov_x [expr {$core_x0 + [snap [expr {$core_x1 - 120.0 - $cov_width - $core_x0}] 0.48]}]
-set cov_y [snap [expr {($core_y0 + $core_y1) / 2.0}] 0.005]
+set cov_y [snap [expr {$core_y1 - $bank_height - 5.0 - $cov_channel - $cov_height}] 0.005]
 $cov setOrient R0
 $cov setLocation [expr {round($cov_x * $dbu)}] [expr {round($cov_y * $dbu)}]
 $cov setPlacementStatus FIRM
@@ -111,6 +116,8 @@ foreach inst [$block getInsts] {
   create_blockage -region [list $hx0 $hy0 $hx1 $hy1]
 }
 cut_rows -halo_width_x 10 -halo_width_y 5
+create_blockage -region [list [expr {$cov_x - 10.0}] [expr {$cov_y + $cov_height}] \
+  [expr {$cov_x + $cov_width + 10.0}] [expr {$core_y1 - $bank_height}]]
 
 # channel blockages: soft, except in the south channels a 35 um strip at the
 # pins for their buffers. Placement later moves the scan chain heads and tails

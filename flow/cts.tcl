@@ -1,0 +1,217 @@
+set build $::env(BUILD)
+read_db $build/placed.odb
+source flow/corners.tcl
+source flow/settings.tcl
+source flow/summary.tcl
+set ::ldt_flow 1
+read_sdc constraints/ldt_func.sdc
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+file mkdir $build/reports
+
+# one tie cell drives every unused reset and byte mask pin after synthesis;
+# copies near their loads keep each within the fanout limit
+repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
+repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+
+# the macros' clock pins stay off the register tree and are fed ahead of it below
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] disconnect }
+  }
+}
+
+# register trees. Leaves take 8 sinks at most because Liberty's fanout limit of
+# 8 covers clock nets too. Dummy loads are off: with both corners loaded the
+# tree builder finds no master for them (CTS-0118).
+repair_clock_inverters
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+report_cts -out_file $build/reports/cts_tree.rpt
+
+# a small tree can leave its root driving more than 8 buffers: those get a
+# level of buffers between, 8 loads each, in order across the die
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set loads [lsort -integer -index 1 [lmap iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1]
+  }]]
+  if {[llength $loads] <= 8} continue
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set x [mean [lmap load $group { lindex $load 1 }]]
+    set y [mean [lmap load $group { lindex $load 2 }]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap load $group { lindex $load 0 }] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clkbuf_split_[$net getName]_$first
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# macro clocks: each macro is fed by two buffers, one beside a clk tree net
+# so that the trunk sees no long wire, one beside the macro's clock pins.
+# The tap is the tree net whose estimate comes nearest to the set advance
+# ahead of the registers that capture the macro's read data; each trial's
+# measurement corrects the estimate, and the tap measured nearest is kept.
+# The advance gives the macro inputs hold margin and the read path setup time.
+set advance 0.4
+set trials 5
+set tree {}
+set queue [list [$block findNet clk]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    lappend tree [list $inst $output]
+    lappend queue $output
+  }
+}
+
+# estimate: two buffer delays and the wire between them; a net keeps room
+# for one more load under the fanout limit
+proc tap_estimate {driver location} {
+  global dbu
+  lassign $location x y
+  lassign [$driver getLocation] dx dy
+  set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu) / 1000.0}]
+  return [expr {[get_property [get_pins [$driver getName]/X] arrival_max_rise] + 0.2 + 0.25 * $distance}]
+}
+
+proc next_tap {location target correction tried} {
+  global tree dbu
+  lassign $location x y
+  set best {}
+  foreach entry $tree {
+    lassign $entry driver net
+    if {[llength [$net getITerms]] > 8 || [$net getName] in $tried} continue
+    lassign [$driver getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > 1500 * $dbu} continue
+    set miss [expr {abs([tap_estimate $driver $location] + $correction - $target)}]
+    if {$best eq "" || $miss < [lindex $best 2]} { set best [list $driver $net $miss] }
+  }
+  return $best
+}
+
+set feeds {}
+foreach macro $macros {
+  set name [$macro getName]
+  set capture {}
+  foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+    set clock_pin [[sta::sta_to_db_inst [$end instance]] findITerm CLK]
+    if {$clock_pin ne "NULL"} { lappend capture [get_pins [[$clock_pin getInst] getName]/CLK] }
+  }
+  set target [expr {[mean [arrivals $capture slow]] - $advance}]
+
+  set pin_box [[$macro findITerm A_CLK] getBBox]
+  set bist_box [[$macro findITerm A_BIST_CLK] getBBox]
+  set macro_box [$macro getBBox]
+  set x [expr {([$pin_box xMin] + [$bist_box xMin]) / 2}]
+  set y [$pin_box yMin]
+  if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+    set y [expr {[$macro_box yMin] - 8 * $dbu}]
+  } else {
+    set y [expr {[$macro_box yMax] + 8 * $dbu}]
+  }
+  set wrapper [lindex [split $name .] 0]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set tap [odb::dbInst_create $block $master clkbuf_macro_tap_$wrapper]
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_$wrapper]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $tap setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block clk_macro_feed_$wrapper]
+  set net [odb::dbNet_create $block clk_macro_$wrapper]
+  $feed setSigType CLOCK
+  $net setSigType CLOCK
+  [$tap findITerm X] connect $feed
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  foreach pin {A_CLK A_BIST_CLK} { [$macro findITerm $pin] connect $net }
+  set choice [next_tap [list $x $y] $target 0.0 {}]
+  $tap setLocation {*}[[lindex $choice 0] getLocation]
+  [$tap findITerm A] connect [lindex $choice 1]
+  lappend feeds [list $macro $tap [list $x $y] $target $choice {} {} {}]
+}
+
+for {set trial 1} {$trial <= $trials} {incr trial} {
+  estimate_parasitics -placement
+  set next {}
+  foreach feed $feeds {
+    lassign $feed macro tap location target choice errors tried best
+    lassign $choice driver net
+    set arrival [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
+    set miss [expr {$arrival - $target}]
+    puts [format "%s: %+.3f ns from the target on %s" [$macro getName] $miss [$net getName]]
+    lappend errors [expr {$arrival - [tap_estimate $driver $location]}]
+    lappend tried [$net getName]
+    if {$best eq "" || abs($miss) < abs([lindex $best 2])} { set best [list $driver $net $miss] }
+    if {$trial < $trials && abs($miss) > 0.03} {
+      set choice [next_tap $location $target [mean $errors] $tried]
+    } else {
+      set choice $best
+    }
+    [$tap findITerm A] disconnect
+    $tap setLocation {*}[[lindex $choice 0] getLocation]
+    [$tap findITerm A] connect [lindex $choice 1]
+    lappend next [list $macro $tap $location $target $choice $errors $tried $best]
+  }
+  set feeds $next
+}
+estimate_parasitics -placement
+
+# axi_clk: a chain at its root brings its registers to the mean insertion
+# delay of clk at the slow corner, so that the two clocks meet as the
+# constraints' source latency of axi_clk assumes
+set root [[[lindex [[$block findNet axi_clk] getITerms] 0] getInst] getLocation]
+set clk_mean [mean [arrivals [register_clock_pins clk] slow]]
+set stage_delay 0.0
+for {set count 0} {$count < 24} {incr count} {
+  set gap [expr {$clk_mean - [mean [arrivals [register_clock_pins axi_clk] slow]]}]
+  if {$gap < 0.5 * $stage_delay || $gap < 0.02} break
+  insert_buffer -buffer_cell sg13g2_buf_4 -net axi_clk -buffer_name clkbuf_axi_delay_$count -net_name axi_clk_delay \
+    -location [list [expr {[lindex $root 0] / double($dbu) - 10.0}] [expr {[lindex $root 1] / double($dbu)}]]
+  estimate_parasitics -placement
+  set stage_delay [expr {$gap - ($clk_mean - [mean [arrivals [register_clock_pins axi_clk] slow]])}]
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+global_connect
+
+# timing with the tree: port delays now refer to the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/ldt_func.sdc
+estimate_parasitics -placement
+write_summary cts_tree [macro_advance_lines]
+
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded > $build/reports/cts_hold.rpt
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner > $build/reports/cts_latency_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical.rpt
+write_summary cts [macro_advance_lines]
+
+write_db $build/cts.odb

@@ -1,0 +1,115 @@
+# register clock pins of a clock, macros left out
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc mean {values} {
+  if {![llength $values]} { return 0.0 }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# late arrivals at the slow corner and early ones at the fast corner, from
+# the clock's rising edge also where a register takes the inverted clock
+proc arrivals {pins corner} {
+  set side [expr {$corner eq "slow" ? "max" : "min"}]
+  return [lmap pin $pins {
+    expr {min([get_property $pin arrival_${side}_rise], [get_property $pin arrival_${side}_fall])}
+  }]
+}
+
+# the stage's figures, one line each, into reports/STAGE_summary.txt
+proc write_summary {stage {extra {}}} {
+  global build
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells 0
+  set buffers 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set counts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[string match sg13g2_fill_* [$master getName]] || [$master getType] eq "CORE_ANTENNACELL"} {
+      dict incr counts [$master getName]
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match {sg13g2_buf_*} [$master getName]] || [string match {sg13g2_dlygate*} [$master getName]]} {
+      incr buffers
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+
+  set summary [open $build/reports/${stage}_summary.txt w]
+  puts $summary [format "cells %d (buffers and delay cells %d), cell area %.0f um2, utilization %.1f%%" \
+    $cells $buffers $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  dict for {master count} $counts {
+    puts $summary "$master $count"
+  }
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%s: setup wns %.3f ns, tns %.2f ns; hold wns %.3f ns, tns %.2f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  foreach clock {clk axi_clk jtag_tck} {
+    set pins [register_clock_pins $clock]
+    foreach corner {slow fast} {
+      set times [arrivals $pins $corner]
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts $summary [format "%s %s: %d registers, insertion delay %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+        $clock $corner [llength $pins] $low $high [mean $times] [expr {$high - $low}]]
+    }
+  }
+  foreach line $extra {
+    puts $summary $line
+  }
+  close $summary
+}
+
+# each macro's clock against the registers that capture its read data
+proc macro_advance_lines {} {
+  set lines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set capture {}
+    foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+      set clock_pin [[sta::sta_to_db_inst [$end instance]] findITerm CLK]
+      if {$clock_pin ne "NULL"} { lappend capture [get_pins [[$clock_pin getInst] getName]/CLK] }
+    }
+    set line [format "%-24s %3d capture registers" $name [llength $capture]]
+    foreach corner {slow fast} {
+      set registers [mean [arrivals $capture $corner]]
+      set macro [lindex [arrivals [get_pins $name/A_CLK] $corner] 0]
+      append line [format ", %s %.3f ns ahead (macro %.3f, registers %.3f)" $corner [expr {$registers - $macro}] $macro $registers]
+    }
+    lappend lines $line
+  }
+  return $lines
+}
+
+# parasitics from the routed wires, scaled 11% either side for the slow and
+# fast corners like the wire RC of the earlier stages
+proc read_extracted {name} {
+  global build
+  define_process_corner -ext_model_index 0 X
+  foreach {corner scale} {slow 1.11 fast 0.89} {
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $build/${name}_$corner.spef
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+}
