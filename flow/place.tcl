@@ -43,7 +43,7 @@ for {set k 0} {$k < [llength $edges] - 1} {incr k} {
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set slices {}
 for {set chain 0} {$chain < 10} {incr chain} {
-  set box [[lindex [[$block findBTerm "scan_in\\\[$chain\\\]"] getBPins] 0] getBBox]
+  set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set k [lsearch -exact [lmap channel $channels {expr {$x > [lindex $channel 0] && $x < [lindex $channel 1]}}] 1]
   if {$k < 0} {
@@ -56,7 +56,7 @@ for {set chain 0} {$chain < 10} {incr chain} {
 set taken {}
 for {set chain 0} {$chain < 10} {incr chain} {
   set pin_x {}
-  foreach port [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"] {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   }

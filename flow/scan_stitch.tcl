@@ -96,7 +96,7 @@ foreach inst $ends {
 # their head back to their tail; chains whose pins lie together share a channel
 set pins {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  lappend pins [list $chain [lindex [port_location "scan_in\\\[$chain\\\]"] 0]]
+  lappend pins [list $chain [lindex [port_location "scan_in\[$chain\]"] 0]]
 }
 set pins [lsort -real -index 1 $pins]
 set channel 0
@@ -146,7 +146,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [llength $flops]
 
   # scan input: the port net, or the output of its port buffer
-  set scan_in "scan_in\\\[$chain\\\]"
+  set scan_in "scan_in\[$chain\]"
   set net [[$block findBTerm $scan_in] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
@@ -198,7 +198,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # scan output: the stage that the RTL tied low now takes the tail
-  set scan_out "scan_out\\\[$chain\\\]"
+  set scan_out "scan_out\[$chain\]"
   set net [[$block findBTerm $scan_out] getNet]
   set sink [$block findBTerm $scan_out]
   while 1 {

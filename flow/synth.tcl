@@ -71,7 +71,7 @@ close $unbuffer
 techmap -map $out/unbuffer.v t:sg13g2_buf_*
 opt_clean -purge
 
-splitnets -ports
+splitnets
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge

@@ -295,8 +295,8 @@ result pins [expr {[lsort [dict keys $layers]] eq {Metal2 Metal3}}] "pin layers 
 set disorder {}
 foreach bus {s_pix_tdata m_st_tdata s_axil_awaddr s_axil_wdata s_axil_wstrb s_axil_araddr s_axil_rdata scan_in scan_out} {
   set places {}
-  for {set bit 0} {[$block findBTerm "$bus\\\[$bit\\\]"] ne "NULL"} {incr bit} {
-    lassign [pin_place [$block findBTerm "$bus\\\[$bit\\\]"]] x y
+  for {set bit 0} {[$block findBTerm "$bus\[$bit\]"] ne "NULL"} {incr bit} {
+    lassign [pin_place [$block findBTerm "$bus\[$bit\]"]] x y
     lappend places [expr {$x + $y}]
   }
   # a bus is in bit order when its pins run one way along the edge
@@ -436,8 +436,8 @@ set lengths {}
 set visited 0
 set worst 0.0
 set bad {}
-for {set chain 0} {[$block findBTerm "scan_in\\\[$chain\\\]"] ne "NULL"} {incr chain} {
-  set port [$block findBTerm "scan_in\\\[$chain\\\]"]
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]
   lassign [pin_place $port] px py
   set here [list $px $py]
@@ -452,7 +452,7 @@ for {set chain 0} {[$block findBTerm "scan_in\\\[$chain\\\]"] ne "NULL"} {incr c
       break
     }
     if {[string match *BTerm* [lindex $next 0]]} {
-      if {[[lindex $next 0] getName] ne "scan_out\\\[$chain\\\]"} { lappend bad "chain $chain ends on [[lindex $next 0] getName]" }
+      if {[[lindex $next 0] getName] ne "scan_out\[$chain\]"} { lappend bad "chain $chain ends on [[lindex $next 0] getName]" }
       lassign [pin_place [lindex $next 0]] px py
       set hop [expr {abs($px - [lindex $here 0]) + abs($py - [lindex $here 1])}]
       set worst [expr {max($worst, $hop)}]
