@@ -249,8 +249,16 @@ module ldt_register_file (
   assign cfg_kalman = settings[20:5];
 
   // register reads, sampled at the handshake so that a write in the same
-  // cycle is seen by the next read only
-  assign read_index = s_axil_araddr[7:2];
+  // cycle is seen by the next read only. The address is taken a cycle
+  // earlier, when arvalid raises arready, since the master holds it until
+  // the handshake; the read mux then starts from a register.
+  always_ff @(posedge axi_clk) begin
+    if (axi_rst) begin
+      read_index <= '0;
+    end else if (!read_ready && !read_valid && s_axil_arvalid) begin
+      read_index <= s_axil_araddr[7:2];
+    end
+  end
 
   always_comb begin
     read_value = 32'd0;
