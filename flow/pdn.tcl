@@ -74,8 +74,9 @@ foreach {net side fractions} $taps {
     $bterm setIoType INOUT
     $bterm setSpecial
   }
+  # tap centres on the 5 nm manufacturing grid
   foreach fraction $fractions {
-    set x [expr {round($fraction * $die_width * $dbu)}]
+    set x [expr {5 * round($fraction * $die_width * $dbu / 5.0)}]
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [[ord::get_db_tech] findLayer TopMetal2] [expr {$x - 10 * $dbu}] $y0 [expr {$x + 10 * $dbu}] $y1
     $bpin setPlacementStatus FIRM
