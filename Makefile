@@ -150,12 +150,16 @@ early: $(BUILD)/placed.odb
 ci-flow: check early
 
 # layout picture of the placed design
-picture: runs/placed.png
+picture: runs/placed.png runs/layout.png
 
 runs/placed.png: $(BUILD)/placed.odb flow/picture.tcl flow/picture.py
 	mkdir -p runs
 	$(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 flow/picture.py $(BUILD)/placed.def $@ 1200
+
+# layout picture of the final design, for the README
+runs/layout.png: $(BUILD)/final/ldt.gds flow/picture.py
+	python3 flow/picture.py $(BUILD)/final/ldt.def $@ 1200
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/scan $(BUILD)/signoff/early \

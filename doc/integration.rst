@@ -160,9 +160,8 @@ SDC          ``ldt_MODE.sdc``            the constraints of each mode (``func``,
                                          ``shift``, ``capture``, ``mbist``)
 ===========  ==========================  ==============================================
 
-Bus ports are split into single-bit ports in the netlist and the abstract
-(``m_st_tdata[0]``, an escaped name in Verilog), so an instance of the block
-is connected bit by bit. Each Liberty model is written with only its own
+The netlist keeps the RTL's bus ports, and the abstract names their bits
+``m_st_tdata[0]`` and so on. Each Liberty model is written with only its own
 corner loaded and without the SDC's port drivers, so its arcs start at the
 pins and the chip's own drivers are added by the chip's timing.
 

@@ -31,3 +31,27 @@ The bench gained a reset in mid-loop, BIST in mid-row and test-mode resets
 for these (commit dcebf74). The four that remain change nothing at the ports
 as far as these runs can show; they are listed here as known weaknesses of
 the bench, not proved equivalent.
+
+The bench then gained the ``odd_width`` run (``BAR_WIDTH`` 9) and a check in
+``framing`` that ``s_pix_tready`` is never low for a dropped beat (commit
+ea46881). Copies of the RTL with the ``wide_shift2`` bit flipped in lanes 2
+and 12 fail ``odd_width``, and the ingress survivor fails ``framing``. The
+cases of ``tests/cases`` all use a bar width of 6. The four other survivors
+were applied by hand to copies of the RTL and every run still passed:
+
+=====================================================  =========================================
+Mutant                                                 Why no port shows it
+=====================================================  =========================================
+``ldt_kalman_engine``: ``write1_valid`` never reset    its only effect after reset is one write
+                                                       to R0, which always reads as zero
+``ldt_mbist``: ``low_64`` stuck at 0                   the kit's memory models have no faults,
+                                                       and the initialization rewrites every
+                                                       word that the tracker reads later
+``ldt_kalman_engine``: window writer start without     shows only if a BIST run starts in the
+issue                                                  cycle in which WGO is decoded, and then
+                                                       only lengthens the next initialization
+``ldt_column_summer``: the empty flag during BIST      the flag changes only while ``col_valid``
+                                                       is low, and every chunk reloads it
+=====================================================  =========================================
+
+The mutants check passed again on 90b9592 in the CI run.

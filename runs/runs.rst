@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Timing is at the slow corner
-(1.08 V, 125 C) with 5% derate and 0.26 ns setup uncertainty, ideal clocks,
-placement-estimated parasitics. Hold at placement is before any hold repair.
+(1.08 V, 125 C) with 5% derate and 0.26 ns setup uncertainty. Placed runs
+have ideal clocks and placement-estimated parasitics, and hold at placement
+is before any hold repair. Routed runs give the sign-off run's figures.
 Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
 
 .. list-table::
@@ -71,6 +72,28 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - not routed
      - 56.1% utilization
 
+   * - placement with the scorer's down-sweep registered
+     - 8965d0d
+     - detailed placement
+     - 62,398
+     - +0.049
+     - 0.0
+     - −0.532
+     - not routed
+     - not routed
+     - 56.8% utilization
+
+   * - first routed run, macro under the north row
+     - 5c9f8ef
+     - detailed routing, sign-off
+     - 66,671
+     - −1.913
+     - −19.8
+     - met
+     - 0
+     - 32 markers
+     - 59.1% utilization
+
 Records
 -------
 
@@ -78,3 +101,5 @@ Records
   ``SCORER_LANES``.
 * ``placement.rst``: from −3.88 ns to −0.24 ns at placement.
 * ``mutants.rst``: the mutation run and its survivors.
+* ``routing.rst``: the first routed run, its sign-off and the outline
+  proposal.

@@ -9,36 +9,43 @@ ping-pong table. It is one flat block in IHP SG13G2 at 115 MHz with 11 SRAM
 macros, taken from SystemVerilog to layout by its own Yosys and OpenROAD Tcl
 flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/layout.png)
 
-The block is **not signed off**. The design is built at full size and placed;
-clock tree, routing and the whole sign-off run are the next stage. Open items
-stand in `signoff/pending`.
+The block is **not signed off**. It has been taken from RTL to a routed GDS
+and through a whole `signoff run` in every mode; the misses of that run
+stand in `signoff/pending` with their figures and causes.
 
 ## Targets and results
 
 Figures name the commit whose files produced them; runs are described in
-`runs/`. Timing at placement is at the slow corner with 5% derate and
-0.26 ns uncertainty, before the clock tree.
+`runs/`. Sign-off timing is at the slow corner (1.08 V, 125 C, maximum RC)
+and the fast corner (1.32 V, −40 C, minimum RC) with 5% derate, 0.26 ns
+setup and 0.05 ns hold uncertainty, on parasitics extracted by the
+sign-off command.
 
 | Target | Specification | Measured | Commit | State |
 |---|---|---|---|---|
-| Core clock, slow corner | 115 MHz (8.695 ns); at placement within 0.43 ns | setup WNS −0.240 ns, TNS −3.10 ns at placement (func, capture, mbist); the 25 failing endpoints are the scorer's weight stage | be6c484 | met at placement |
-| Hold | 50 ps uncertainty, slow and fast | −0.53 ns at placement on the macro inputs, before hold repair | be6c484 | open |
-| Sustained rate | one row per 80 cycles | `row_cycles` 71.00 | c7a7078 | met |
-| Frame loop | 6,000 cycles | `frame_loop_cycles` 5,096 | c7a7078 | met |
-| Memory BIST | 50,000 cycles | `mbist_cycles` 5,164 | 1dd925a | met |
-| Size | about 32,000 placed instances | 61,774 placed, 52,086 synthesized at `SCORER_LANES` 16 | be6c484 | open |
-| Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, core 2,589 x 1,266 um, 56.1% at placement | be6c484 | placed; fixed at RTL freeze |
-| Scan | 10 chains within 5 flops, hops at most 200 um | 794 to 797 flops, 58 lockup latches, one hop of 221.2 um across `u_kalman_cov` | be6c484 | open |
-| Testbench | passes on RTL | 9 runs pass, bit-exact against the model | 1dd925a | met |
-| Mutants, coverage | 85% and 70%, 90% lines and branches | both checks pass; 5 survivors listed in `runs/mutants.rst` | 1dd925a | met |
-| Constraints, every mode | `signoff run --early` | lock, sdc (40 of 40), constrained and exceptions pass on the globally placed database | 1dd925a | met |
-| Modes closed, IR drop, DRC, LVS | sign-off passes in every mode | not run | | open |
+| Core clock, setup | 115 MHz (8.695 ns) in every mode | WNS −1.913 ns, TNS −19.8 ns at slow in func, capture and mbist (49 endpoints, from `s_axil_araddr` into the read data); met at fast and in shift | 5c9f8ef | open; read address registered in 90b9592 |
+| Hold | every mode and corner | met: 75 of 78 slack items pass, the 3 misses are the setup items above | 5c9f8ef | met |
+| Electrical | Liberty and SDC limits | 396 pins over slew and 114 over capacitance at slow, worst at `u_win_table0` (4.40 ns, 431 fF) | 5c9f8ef | open |
+| Clock trees | latency near the mean at ports, sharp edges | `clocks` 44 of 44; clk 1.83 ns mean insertion at slow, 0.29 ns spread; macros clocked 0.19 to 0.48 ns ahead of their capture registers | 5c9f8ef | met; two macros under the 0.3 ns planned advance |
+| DRC, LVS | kit decks clean | LVS 11 of 11; DRC 32 markers of one rule, supply taps off the 5 nm grid | 5c9f8ef | LVS met; taps on grid in ac20f32 |
+| Routing | no violation, Metal2 to Metal5 | 0 router violations, antennas clean, global route overflow 0 | 5c9f8ef | met |
+| Power, IR drop | heavier workload, drop within 1.6% | not measured: the netlist had split bus ports | 5c9f8ef | open; ports kept in 3037712 |
+| Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | 90b9592 | met |
+| Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | 90b9592 | met |
+| Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 | 90b9592 | met |
+| Size | about 32,000 placed instances | 62,667 placed, 66,671 after the clock tree and repair | 5c9f8ef | open |
+| Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, 56.8% at placement, 59.1% routed | 5c9f8ef | proposal in `runs/routing.rst` |
+| Scan | 10 chains within 5 flops, hops at most 200 um | 821 to 822 flops, 32 lockup latches, longest hop 175.4 um | 5c9f8ef | met |
+| Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | 10 runs pass; both mutant draws and coverage pass | 90b9592 | met |
+| Constraints, every mode | `sdc`, `constrained`, `exceptions`, `crossings` | all pass | 5c9f8ef | met |
 
 `SCORER_LANES` is 16, the accepted width nearest the planned size. The block
-is about twice its planned size after three reductions (`runs/sizing.rst`),
-and one scan hop is over its limit; both stay open in `signoff/pending`.
+is about twice its planned size after three reductions (`runs/sizing.rst`).
+
+The RTL is frozen at commit 90b9592. Every later RTL change needs a reason
+from a report, a review finding or a failing test, recorded in `runs/`.
 
 ## Layout of the repository
 
@@ -58,7 +65,18 @@ and one scan hop is over its limit; both stay open in `signoff/pending`.
 
 The project needs the machine's `signoff` command, which is its sign-off,
 together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
-Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
+KLayout with its Python module (`$PYTHON_EXE`), Python 3 and the IHP SG13G2
+kit in `$PDK_ROOT`.
+
+The project's own checks (`make own-checks`) stand beside it for what it
+does not judge: a shift simulation through every scan chain of the final
+netlist (`tests/scan`), a four-state simulation with no unknown control
+output after reset and `jtag_tdo` high impedance outside the shift states
+(`flow/checks/xstate.sh`), the floorplan and scan targets on the final
+database (`flow/checks/placed.tcl`), TopMetal2 spacing by rule TM2.bR on
+the GDS (`flow/checks/tm2_spacing.py`) and clock-pin slew where an SDC sets
+a clock-path limit (`flow/checks/clock_slew.tcl`; no SDC sets one, so it
+reports that and measures nothing).
 
 ## Test command
 
@@ -76,10 +94,14 @@ detailed placement, outside CI, and reports the items listed in
 ## Building
 
     make synth | floorplan | scan | pdn | global | stitch | place
+    make cts | groute | route | eco | final
     make check       # placed design against the floorplan and scan targets
-    make early       # signoff run --early on the placed database
+    make views       # GDS, LEF, Liberty, netlists, SPEF and SDC in build/views
+    make own-checks  # the project's own checks on the final layout
+    make signoff     # views, the whole sign-off run, power on both workloads, own checks
     make ci          # the test command
 
 Link `build/` to a folder outside the checkout before a long run. Each stage
 writes a database in `build/` and is redone only when the content of its
-inputs changes.
+inputs changes. From a clean checkout `make signoff` takes about three
+hours on 8 threads.
