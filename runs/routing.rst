@@ -108,3 +108,57 @@ so the core needs (0.848 + 1.090) / 0.56 = 3.461 mm². With the core 25 um
 inside a 2:1 die, (W − 50)·(W/2 − 50) = 3.461 mm² gives W = 2,706 um, a die
 of 2,706 x 1,353 um (core 2,656 x 1,303 um, 3.461 mm²), against the
 2,640 x 1,320 um used here, where the routed utilization is 59.1%.
+
+Second routed run
+-----------------
+
+The second run rebuilt everything from synthesis with the bus ports kept
+(3037712) and the read address registered (90b9592), and took the routed
+database straight to the final stage, without the ECO. It was signed off
+in groups (``--only``): logic, timing and layout, and power on both
+workloads. DRC and LVS were not run again.
+
+==================  =========  ===========  ===========  ==============
+Stage               Cells      Setup WNS    Setup TNS    Hold WNS
+                               slow (ns)    slow (ns)    slow / fast
+==================  =========  ===========  ===========  ==============
+placed              62,824     +0.004       0.0          −0.531
+clock tree          66,947     −0.006       −0.01        +0.115 / +0.001
+global route        66,947     −2.294       −739.8       +0.110 / −0.083
+detailed route      66,947     −1.786       −9.07        +0.054 / −0.273
+==================  =========  ===========  ===========  ==============
+
+The sign-off results of that database:
+
+===============  ===================================================================
+Check            Result
+===============  ===================================================================
+slack            67 of 78 items; setup −2.248 ns at slow in func, capture and
+                 mbist (43 endpoints, TNS −16.6 ns), worst from the window
+                 writer's ``position`` into ``left_field``; the AXI4-Lite read
+                 path is within 0.3 ns; hold −0.119 ns at fast and −0.053 ns at
+                 typical on ``u_win_table0``'s address (8 endpoints)
+electrical       13 of 37 items; 389 pins over slew and 130 over capacitance at
+                 slow, worst ``u_win_table0.u_macro/A_DOUT[13]`` 477 fF
+gatesim          pass: the bench on the synthesized and the final netlist
+equiv            pass
+rtl              fails: 1,911 registers differ in the check's random runs, cause
+                 not found
+layout           placement, grid, antenna, routing, macros, parasitics pass
+structure,       pass
+crossings, size
+===============  ===================================================================
+
+``u_win_table0`` lost its clock advance (0.08 ns routed, 0.35 ns at the
+tree), and ``axi_clk`` arrived 0.8 ns later routed than at the tree, as
+their clock wires pass the channel above the covariance macro. The
+window-table pins there need buffers placed after global route, and the
+clock feeds of the two north-east macros need the same care as the
+macro's own nets.
+
+The own checks (``make own-checks``) passed on this database: the shift
+simulation through all 10 chains of the final netlist, the four-state
+simulation of the RTL and of the final netlist, TM2.bR on the GDS and the
+layout check, which reports the size and a routed utilization of 59.7% as
+open. No SDC sets a clock-path slew limit, so the clock slew script only
+reports that.

@@ -25,21 +25,26 @@ sign-off command.
 
 | Target | Specification | Measured | Commit | State |
 |---|---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns) in every mode | WNS −1.913 ns, TNS −19.8 ns at slow in func, capture and mbist (49 endpoints, from `s_axil_araddr` into the read data); met at fast and in shift | 5c9f8ef | open; read address registered in 90b9592 |
-| Hold | every mode and corner | met: 75 of 78 slack items pass, the 3 misses are the setup items above | 5c9f8ef | met |
-| Electrical | Liberty and SDC limits | 396 pins over slew and 114 over capacitance at slow, worst at `u_win_table0` (4.40 ns, 431 fF) | 5c9f8ef | open |
-| Clock trees | latency near the mean at ports, sharp edges | `clocks` 44 of 44; clk 1.83 ns mean insertion at slow, 0.29 ns spread; macros clocked 0.19 to 0.48 ns ahead of their capture registers | 5c9f8ef | met; two macros under the 0.3 ns planned advance |
-| DRC, LVS | kit decks clean | LVS 11 of 11; DRC 32 markers of one rule, supply taps off the 5 nm grid | 5c9f8ef | LVS met; taps on grid in ac20f32 |
-| Routing | no violation, Metal2 to Metal5 | 0 router violations, antennas clean, global route overflow 0 | 5c9f8ef | met |
-| Power, IR drop | heavier workload, drop within 1.6% | not measured: the netlist had split bus ports | 5c9f8ef | open; ports kept in 3037712 |
+| Core clock, setup | 115 MHz (8.695 ns) in every mode | WNS −2.248 ns, TNS −16.6 ns at slow in func, capture and mbist (43 endpoints, window writer); met at typical and fast and in shift. First run: −1.913 ns from the AXI4-Lite read address, since registered | 90b9592 | open |
+| Hold | every mode and corner | −0.119 ns at fast, −0.053 ns at typical on 8 address pins of `u_win_table0`; met at slow. First run: met everywhere (+0.050 ns) | 90b9592 | open |
+| Electrical | Liberty and SDC limits | 389 pins over slew and 130 over capacitance at slow, worst `u_win_table0` data output 477 fF against 64 fF | 90b9592 | open |
+| Clock trees | latency near the mean at ports, sharp edges | `clocks` 44 of 44; clk 1.77 ns mean latency, 0.28 ns skew; 9 of 11 macros clocked 0.31 to 0.48 ns ahead | 5c9f8ef | met; two macros under the 0.3 ns planned advance |
+| DRC, LVS | kit decks clean | LVS 11 of 11; DRC 32 markers of one rule, supply taps off the 5 nm grid, extra rules clean | 5c9f8ef | LVS met; taps on grid in ac20f32 |
+| Routing | no violation, Metal2 to Metal5 | 0 router violations, antennas clean, global route overflow 0 | 90b9592 | met |
+| Gate-level simulation | bench on both netlists | all 10 runs pass on the synthesized and the final netlist | 90b9592 | met |
+| Power, IR drop | heavier workload, drop within 1.6% | see `runs/routing.rst` | 90b9592 | see `signoff/pending` |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | 90b9592 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | 90b9592 | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 | 90b9592 | met |
-| Size | about 32,000 placed instances | 62,667 placed, 66,671 after the clock tree and repair | 5c9f8ef | open |
-| Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, 56.8% at placement, 59.1% routed | 5c9f8ef | proposal in `runs/routing.rst` |
-| Scan | 10 chains within 5 flops, hops at most 200 um | 821 to 822 flops, 32 lockup latches, longest hop 175.4 um | 5c9f8ef | met |
-| Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | 10 runs pass; both mutant draws and coverage pass | 90b9592 | met |
-| Constraints, every mode | `sdc`, `constrained`, `exceptions`, `crossings` | all pass | 5c9f8ef | met |
+| Size | about 32,000 placed instances | 62,824 placed, 69,512 routed with ties, hold buffers and diodes | 90b9592 | open |
+| Outline | 2:1 at 56% utilization | die 2,640 x 1,320 um, 56.9% at placement, 59.7% routed; 2,706 x 1,353 um proposed | 90b9592 | open |
+| Scan | 10 chains within 5 flops, hops at most 200 um | 822 to 823 flops, 38 lockup latches, longest hop 189.5 um; shift simulation passes on the final netlist | 90b9592 | met |
+| Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | 10 runs pass; mutants and coverage pass | 90b9592 | met |
+| Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | all pass | 5c9f8ef | met |
+
+Commit 5c9f8ef is the first routed run, signed off whole. Commit 90b9592 is
+the second, rebuilt from synthesis and signed off in groups without DRC and
+LVS (`runs/routing.rst`).
 
 `SCORER_LANES` is 16, the accepted width nearest the planned size. The block
 is about twice its planned size after three reductions (`runs/sizing.rst`).
@@ -103,5 +108,6 @@ detailed placement, outside CI, and reports the items listed in
 
 Link `build/` to a folder outside the checkout before a long run. Each stage
 writes a database in `build/` and is redone only when the content of its
-inputs changes. From a clean checkout `make signoff` takes about three
-hours on 8 threads.
+inputs changes. In the second routed run, synthesis to GDS took 82 minutes
+on 8 threads without the ECO stage; in the whole sign-off run of the first,
+DRC alone took about two hours.
