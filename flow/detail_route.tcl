@@ -9,24 +9,7 @@ read_sdc constraints/ldt_func.sdc
 
 # filler cells go in ahead of the router, which then routes around their
 # shapes; decap cells are left out
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-set route_options [list -output_drc $build/reports/route_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-
-# antenna repair needs free sites, so the fillers make room for each round
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
-  filler_placement $fillers
-  global_connect
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $build/reports/route_antenna.rpt
-check_placement -verbose
+route_with_fill route
 write_db $build/route.odb
 
 # timing on extracted wires; the extraction comes after the database is

@@ -86,6 +86,65 @@ foreach net [$block getNets] {
 puts "nets to route again: $rerouted"
 global_route -end_incremental
 
+route_with_fill eco
+write_db $build/eco.odb
+  write_summary eco
+  exit
+}
+
+# cells and pins as routed
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+
+# repairs on the extracted wires
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+
+# only the new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+  if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# new wires for every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set touched [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} break
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set touched [expr {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "nets to route again: $rerouted"
+global_route -end_incremental
+
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fillers
 global_connect

@@ -113,3 +113,23 @@ proc read_extracted {name} {
     read_spef -corner $corner $build/${name}_$corner.spef
   }
 }
+
+# detailed routing around filler cells, then rounds of antenna repair; the
+# fillers make room for the diodes in each round
+proc route_with_fill {stage} {
+  global build
+  set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement $fillers
+  global_connect
+  set options [list -output_drc $build/reports/${stage}_drc.rpt -verbose 1]
+  detailed_route {*}$options
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1
+    filler_placement $fillers
+    global_connect
+    detailed_route {*}$options
+  }
+  check_antennas -report_file $build/reports/${stage}_antenna.rpt
+  check_placement -verbose
+}

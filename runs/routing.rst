@@ -144,6 +144,13 @@ gatesim          pass: the bench on the synthesized and the final netlist
 equiv            pass
 rtl              fails: 1,911 registers differ in the check's random runs, cause
                  not found
+power, ir        sustained tracking (``test=workload``) 94.83 mW, of which clock
+                 26.65 mW, macros 17.96 mW and leakage 0.016 mW, with a static
+                 drop of 0.352% (4.2 mV); the memory test on all 11 macros
+                 (``test=mbist``) 92.17 mW and 0.343%, so tracking is the heavier
+                 workload; both within the 1.6% limit
+clocks           44 of 44 (latency 2.38 ns, skew 0.68 ns)
+constraints      sdc, constrained, exceptions pass
 layout           placement, grid, antenna, routing, macros, parasitics pass
 structure,       pass
 crossings, size
@@ -161,4 +168,5 @@ simulation through all 10 chains of the final netlist, the four-state
 simulation of the RTL and of the final netlist, TM2.bR on the GDS and the
 layout check, which reports the size and a routed utilization of 59.7% as
 open. No SDC sets a clock-path slew limit, so the clock slew script only
-reports that.
+reports that. ``make views`` wrote the GDS, LEF, slow and fast Liberty and
+SPEF, both netlists and the four SDCs from this database in 10 minutes.

@@ -32,7 +32,7 @@ sign-off command.
 | DRC, LVS | kit decks clean | LVS 11 of 11; DRC 32 markers of one rule, supply taps off the 5 nm grid, extra rules clean | 5c9f8ef | LVS met; taps on grid in ac20f32 |
 | Routing | no violation, Metal2 to Metal5 | 0 router violations, antennas clean, global route overflow 0 | 90b9592 | met |
 | Gate-level simulation | bench on both netlists | all 10 runs pass on the synthesized and the final netlist | 90b9592 | met |
-| Power, IR drop | heavier workload, drop within 1.6% | see `runs/routing.rst` | 90b9592 | see `signoff/pending` |
+| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 94.83 mW, 0.352% drop; memory test on all macros 92.17 mW, 0.343% | 90b9592 | met |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | 90b9592 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | 90b9592 | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 | 90b9592 | met |
