@@ -78,7 +78,8 @@ drc              32 markers of one rule, topmetal2_pin_Offgrid, on the edges of 
 layout           routing, antenna, grid, macros and placement pass
 constraints      sdc, constrained, exceptions and crossings pass
 equiv            pass
-rtl              fails, because the RTL read by the run was already 90b9592's
+rtl              fails: 1,908 registers differ in the check's random runs, as in
+                 the second run; cause not found
 gatesim          could not run: the netlists had the ports split into single bits,
                  and power and ir stopped on the same cause
 ===============  ===================================================================
