@@ -2,7 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 placed instances; this is a ceiling at twice that
+# planned size, corrected at first synthesis with 16 scorer lanes: about
+# 53,000 synthesized cells and 63,000 placed instances; the size check allows
+# 1.5 times this setting
 cells = 64000
 
 [limits]
@@ -96,3 +98,16 @@ max = 6000
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 50000
+
+# outline fixed at RTL freeze: 2:1, core 25 um inside the die, 56% utilization
+# from the first routed run's cell area, die 2,706 x 1,353 um
+[[goal]]
+figure = "die_area_um2"
+min = 3650000
+max = 3662000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005
