@@ -76,6 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
+      "+test=mbist_abort",
       "+test=tap",
       "+test=axil",
       "+test=resets +seed=1",

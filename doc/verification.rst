@@ -287,6 +287,36 @@ Checks in every run
 * A run fails when no beat, packet word, register access or TAP step has
   completed for 400,000 ``clk`` cycles, and at its own time limit.
 
+Checks at the macro pins
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM macro allows no read, write or write-through at the clock edge
+before and the edge after ``A_BIST_EN`` changes, and its datasheet asks for
+``A_MEN`` and ``A_BIST_MEN`` low at both. Neither timing analysis nor the
+kit's model checks this rule, so ``tests/mbist_gate/macro_pins.sv`` binds a
+probe to the pins of every instance of both macro models. At each rising
+edge of ``A_CLK`` the probe compares ``A_BIST_EN`` with its value at the
+edge before, and when it has changed, ``A_MEN`` and ``A_BIST_MEN`` must be
+low at both edges. The probe sits on the macro's own ports, so it sees
+whatever register stage lies between the controller and the macro, in the
+RTL and in a netlist alike.
+
+A change in a ``clk`` cycle in which ``rst_n`` fell is counted apart and
+not judged, because the reset clears the controller at once and the memory
+holds no meaning after a run. The probes also count the memory BIST
+accesses of each macro since ``A_BIST_EN`` rose, which tells the runs at
+which element and address a run was left.
+
+The signoff bench may not reach inside the design, so ``macro_pins.sv`` is
+not one of the bench files of ``design.json``. The own runners compile it
+and add ``+macro_pins``, with which the bench requires exactly one probe in
+each of the 11 macros. Without it the bench runs as before and the runs
+below skip the checks that need the pins.
+
+The plusarg ``+stuck_macro=N`` (0 to 10, in the order of the fail bits)
+holds output bit 13 of macro N at 0 during the two March C- runs of
+``test=mbist``, which must then end with exactly that macro's fail bit set.
+
 Runs
 ~~~~
 
@@ -304,7 +334,19 @@ Run                        Checks
                            fail bit; prints ``mbist_cycles``; a second load shows busy
                            1 and done 0 before its own result; ``STATUS`` bit 5 stays
                            high until BYPASS is loaded; the rest of frame 1 is not
-                           sent, and frame 0 sent next gives the model's first packet
+                           sent, and frame 0 sent next gives the model's first packet;
+                           every macro sees ``A_BIST_EN`` change at least four times
+                           (R20)
+``test=mbist_abort``       after frame 0, MBIST is loaded and left by loading BYPASS
+                           at a random point of a read-write element, then loaded
+                           again and left by IDCODE in the first element; after each
+                           exit ``STATUS`` reads 2 and every macro's ``A_BIST_EN`` is
+                           low, and the probes must place the exit at least four
+                           accesses inside an element, with the same number of
+                           accesses at all ten 512x32 macros; frame 0 sent next gives
+                           the model's first packet, a whole run after the exits
+                           passes and prints ``mbist_cycles``, and every macro sees
+                           ``A_BIST_EN`` change at least six times (R20)
 ``test=tap``               IDCODE after ``jtag_trst_n``, after five TMS-high edges and
                            after loading it; IR capture 0001; BYPASS for all 14 unused
                            codes; five TMS-high edges from each of the 16 states; a 1 ns
@@ -351,9 +393,10 @@ Run                        Checks
 =========================  ================================================================
 
 R1 and R2 (decorrelated measurements) are also covered by the bit-exact
-comparison in every case run. A March C- run is judged by its result alone,
-and the memory models have no faults, so the bench cannot show that every
-address of ``u_kalman_cov`` was tested. The review findings on the floorplan, scan,
+comparison in every case run. A March C- run is judged by its result alone.
+The stuck output bit of ``+stuck_macro`` shows that each macro's reads reach
+its own fail bit and no other, but the bench cannot show that every address
+of ``u_kalman_cov`` was tested. The review findings on the floorplan, scan,
 hold, sizing, the power grid and the divider delay are not simulation
 matters.
 
@@ -422,10 +465,42 @@ Running
 ~~~~~~~
 
 ``tests/bench/run.sh`` builds the bench with the RTL files of
-``design.json`` under ``/tmp/bench/build`` (or ``$BENCH_BUILD``) and runs
-the runs of ``design.json``, or only the tests named on its command line,
-printing each verdict, its time and its figures. It uses the kit's SRAM
+``design.json`` (or ``$RTL``) and the macro pin probes under
+``/tmp/bench/build`` (or ``$BENCH_BUILD``) and runs the runs of
+``design.json``, or only the tests named on its command line, each with
+``+macro_pins`` and the plusargs of ``$RUN_FLAGS``, printing each verdict,
+its time and its figures. It uses the kit's SRAM
 models with ``FUNCTIONAL`` defined and the stand-ins in ``tests/bench/`` for
 the clock gate and the tri-state buffer, because the kit's clock gate model
 is built on a latch primitive that Verilator does not run. The plusarg
 ``+max_errors=N`` raises the number of errors printed before a run stops.
+
+Memory BIST on the netlist
+--------------------------
+
+``tests/mbist_gate/run.sh NETLIST [WORK] [STUCK_MACRO]`` builds the same
+bench and probes around a netlist without supply pins, normally
+``$BUILD/final/ldt.v``, and runs three runs of it. The standard cells are
+modelled from the kit's Liberty as in the scan simulation, and the macros
+by the kit's models with ``FUNCTIONAL`` defined. The clock gate and the TDO
+buffer use the bench's stand-ins, because Verilator loses the high impedance
+of the Liberty model of ``sg13g2_ebufn_2`` and ``jtag_tdo`` would then never
+read the pull-up. Flops, memories and undriven nets start from random values,
+drawn from each run's own seed. Verilator has two states, so a value that would be X reaches ``jtag_tdo``
+as a random one, and every run compares all 13 bits of the MBIST register.
+
+==================  ====  =================================================
+Run                 Seed  Passes when
+==================  ====  =================================================
+``mbist``           1     ``test=mbist`` passes, both runs read
+                          ``0000000000010`` (done, no fail bit)
+``mbist_stuck``     2     ``test=mbist +stuck_macro=N`` passes, both runs
+                          read done with the fail bit of macro N alone
+                          (N is 5, ``u_band_bank5``, unless given)
+``mbist_abort``     3     ``test=mbist_abort`` passes
+==================  ====  =================================================
+
+The script fails when the netlist is missing, has supply pins or lacks any
+of the 11 macros, when the build or a run exceeds its time limit, and when a
+run ends without ``BENCH PASS`` or reads another register value. It ends
+with ``MBIST GATE PASS`` or ``MBIST GATE FAIL``.

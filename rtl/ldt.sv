@@ -577,6 +577,7 @@ module ldt #(
 
   ldt_sram_512x32 u_band_bank0 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(bank_men[0]),
     .wen(bank_wen[0]),
     .ren(bank_ren[0]),
@@ -593,6 +594,7 @@ module ldt #(
 
   ldt_sram_512x32 u_band_bank1 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(bank_men[1]),
     .wen(bank_wen[1]),
     .ren(bank_ren[1]),
@@ -609,6 +611,7 @@ module ldt #(
 
   ldt_sram_512x32 u_band_bank2 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(bank_men[2]),
     .wen(bank_wen[2]),
     .ren(bank_ren[2]),
@@ -625,6 +628,7 @@ module ldt #(
 
   ldt_sram_512x32 u_band_bank3 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(bank_men[3]),
     .wen(bank_wen[3]),
     .ren(bank_ren[3]),
@@ -641,6 +645,7 @@ module ldt #(
 
   ldt_sram_512x32 u_band_bank4 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(bank_men[4]),
     .wen(bank_wen[4]),
     .ren(bank_ren[4]),
@@ -657,6 +662,7 @@ module ldt #(
 
   ldt_sram_512x32 u_band_bank5 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(bank_men[5]),
     .wen(bank_wen[5]),
     .ren(bank_ren[5]),
@@ -673,6 +679,7 @@ module ldt #(
 
   ldt_sram_512x32 u_band_bank6 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(bank_men[6]),
     .wen(bank_wen[6]),
     .ren(bank_ren[6]),
@@ -689,6 +696,7 @@ module ldt #(
 
   ldt_sram_512x32 u_band_bank7 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(bank_men[7]),
     .wen(bank_wen[7]),
     .ren(bank_ren[7]),
@@ -705,6 +713,7 @@ module ldt #(
 
   ldt_sram_512x32 u_win_table0 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(table0_men),
     .wen(table0_wen),
     .ren(table0_ren),
@@ -721,6 +730,7 @@ module ldt #(
 
   ldt_sram_512x32 u_win_table1 (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(table1_men),
     .wen(table1_wen),
     .ren(table1_ren),
@@ -737,6 +747,7 @@ module ldt #(
 
   ldt_sram_64x64 u_kalman_cov (
     .clk(clk),
+    .rst_n(core_rst_n),
     .men(cov_men),
     .wen(cov_wen),
     .ren(cov_ren),

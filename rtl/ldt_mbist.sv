@@ -50,6 +50,9 @@ module ldt_mbist (
   logic access;
   logic read_op;
   logic data_bit;
+  logic pin_read_512x32;
+  logic pin_read_64x64;
+  logic pin_expected;
   logic read_512x32;
   logic read_64x64;
   logic read_expected;
@@ -168,7 +171,9 @@ module ldt_mbist (
         TAIL: begin
           wait_count <= wait_count + 2'd1;
           enable <= 1'b0;
-          if (wait_count == 2'd1) begin
+          // a run that ends selected waits one more cycle for its last
+          // compare, which the stage beside each macro delays by one cycle
+          if (wait_count == (select_sync ? 2'd2 : 2'd1)) begin
             state <= DROP;
           end
         end
@@ -194,16 +199,32 @@ module ldt_mbist (
     end
   end
 
-  // compare pipeline, valid while the read data is on the macro outputs
+  // compare pipeline, valid while the access is on the macro pins
+  // keep stops synthesis from merging these flops into the stages beside the
+  // macros, which hold the same values but must drive their macro alone
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_read_512x32 <= 1'b0;
+      pin_read_64x64 <= 1'b0;
+      pin_expected <= 1'b0;
+    end else begin
+      pin_read_512x32 <= access && read_op;
+      pin_read_64x64 <= access && read_op && low_64;
+      pin_expected <= data_bit;
+    end
+  end
+
+  // and while the read data is on the macro outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_512x32 <= 1'b0;
       read_64x64 <= 1'b0;
       read_expected <= 1'b0;
     end else begin
-      read_512x32 <= access && read_op;
-      read_64x64 <= access && read_op && low_64;
-      read_expected <= data_bit;
+      read_512x32 <= pin_read_512x32;
+      read_64x64 <= pin_read_64x64;
+      read_expected <= pin_expected;
     end
   end
 

@@ -1,5 +1,6 @@
 module ldt_sram_64x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -14,6 +15,46 @@ module ldt_sram_64x64 (
   input  logic [63:0] bist_din
 );
 
+  logic        stage_bist_en;
+  logic        stage_bist_men;
+  logic        stage_bist_wen;
+  logic        stage_bist_ren;
+  logic [5:0]  stage_bist_addr;
+  logic [63:0] stage_bist_din;
+
+  // bist stage beside the macro
+  // keep stops synthesis from merging these flops with the other macros'
+  // stages, which load the same broadcast. bist_en takes the stage with the
+  // accesses, so the idle cycle around its change holds at the pins.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_bist_en <= 1'b0;
+      stage_bist_men <= 1'b0;
+      stage_bist_wen <= 1'b0;
+      stage_bist_ren <= 1'b0;
+      stage_bist_addr <= '0;
+    end else begin
+      stage_bist_en <= bist_en;
+      stage_bist_men <= bist_men;
+      stage_bist_wen <= bist_wen;
+      stage_bist_ren <= bist_ren;
+      stage_bist_addr <= bist_addr;
+    end
+  end
+
+  // one flop a bit, since synthesis narrows a register of equal bits
+  for (genvar i = 0; i < 64; i++) begin : g_stage_din
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_bist_din[i] <= 1'b0;
+      end else begin
+        stage_bist_din[i] <= bist_din[i];
+      end
+    end
+  end
+
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK(clk),
     .A_MEN(men),
@@ -25,12 +66,12 @@ module ldt_sram_64x64 (
     .A_DOUT(dout),
     .A_BM({64{1'b1}}),
     .A_BIST_CLK(clk),
-    .A_BIST_EN(bist_en),
-    .A_BIST_MEN(bist_men),
-    .A_BIST_WEN(bist_wen),
-    .A_BIST_REN(bist_ren),
-    .A_BIST_ADDR(bist_addr),
-    .A_BIST_DIN(bist_din),
+    .A_BIST_EN(stage_bist_en),
+    .A_BIST_MEN(stage_bist_men),
+    .A_BIST_WEN(stage_bist_wen),
+    .A_BIST_REN(stage_bist_ren),
+    .A_BIST_ADDR(stage_bist_addr),
+    .A_BIST_DIN(stage_bist_din),
     .A_BIST_BM({64{1'b1}})
   );
 

@@ -1526,6 +1526,99 @@ module ldt_tb;
   localparam logic [12:0] MBIST_BUSY = 13'b0_0000_0000_0001;
   localparam logic [12:0] MBIST_PASS = 13'b0_0000_0000_0010;
   localparam logic [12:0] MBIST_LOST = 13'b1_1111_1111_1110;
+  localparam int MARCH_ACCESSES = 5120;
+
+  // the result a finished run must show; +stuck_macro=N adds the fail bit of macro N
+  logic [12:0] mbist_expected = MBIST_PASS;
+
+  // macro pins as the probes of tests/mbist_gate/macro_pins.sv see them. Only
+  // the own runners compile the probes, and they add +macro_pins.
+  localparam int MACROS = 11;
+  string macro_names [MACROS] = '{"u_band_bank0", "u_band_bank1", "u_band_bank2", "u_band_bank3", "u_band_bank4",
+                                  "u_band_bank5", "u_band_bank6", "u_band_bank7", "u_win_table0", "u_win_table1",
+                                  "u_kalman_cov"};
+  int macro_probes [MACROS] = '{default: 0};
+  int enable_changes [MACROS] = '{default: 0};
+  int reset_changes [MACROS] = '{default: 0};
+  int bist_accesses [MACROS] = '{default: 0};
+  logic [8:0] bist_address [MACROS] = '{default: '0};
+  logic bist_enabled [MACROS] = '{default: 1'b0};
+  longint enable_fall_cycle [MACROS] = '{default: 0};
+  bit pins_probed = 1'b0;
+  int stuck_macro = -1;
+  bit stuck_active = 1'b0;
+
+  function automatic int macro_index(string path);
+    string name;
+    for (int index = 0; index < MACROS; index++) begin
+      name = {".", macro_names[index], "."};
+      for (int start = 0; start + name.len() <= path.len(); start++) begin
+        if (path.substr(start, start + name.len() - 1) == name) begin
+          return index;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int macro_probe(string path);
+    int index;
+    index = macro_index(path);
+    if (index < 0) begin
+      fail($sformatf("bench error: pin probe %s sits in no known macro", path));
+    end else begin
+      macro_probes[index]++;
+    end
+    return index;
+  endfunction
+
+  initial begin
+    pins_probed = $test$plusargs("macro_pins");
+    #2.0;
+    for (int index = 0; index < MACROS; index++) begin
+      if (macro_probes[index] != (pins_probed ? 1 : 0)) begin
+        fail($sformatf("bench error: %0d pin probes in %s with +macro_pins %s", macro_probes[index], macro_names[index],
+                       pins_probed ? "given" : "not given"));
+      end
+    end
+  end
+
+  // every macro must have seen A_BIST_EN change at least this often, each time without a reset
+  task automatic expect_enable_changes(int least);
+    if (!pins_probed) begin
+      $display("macro pins not probed");
+      return;
+    end
+    for (int index = 0; index < MACROS; index++) begin
+      if (enable_changes[index] < least || reset_changes[index] != 0) begin
+        fail($sformatf("A_BIST_EN of %s changed %0d times, and %0d times in a reset, expected at least %0d and none",
+                       macro_names[index], enable_changes[index], reset_changes[index], least));
+      end
+    end
+    $display("A_BIST_EN changed %0d times at the pins of u_band_bank0, each with an idle cycle before and after",
+             enable_changes[0]);
+  endtask
+
+  function automatic int march_element(int accesses);
+    if (accesses < 512) begin
+      return 0;
+    end
+    if (accesses >= 4608) begin
+      return 5;
+    end
+    return 1 + (accesses - 512) / 1024;
+  endfunction
+
+  // at least four accesses clear of the start and the end of an element
+  function automatic bit mid_element(int accesses);
+    int element_starts [7] = '{0, 512, 1536, 2560, 3584, 4608, 5120};
+    foreach (element_starts[index]) begin
+      if (accesses > element_starts[index] - 4 && accesses < element_starts[index] + 4) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   task automatic tap_read_mbist(output logic [12:0] result);
     logic [63:0] data_out;
@@ -1556,9 +1649,10 @@ module ldt_tb;
       end
     end
     tap_read_mbist(result);
-    if (result !== MBIST_PASS) begin
-      fail($sformatf("%s: MBIST register %b at done, expected busy 0, done 1 and no fail bit (bits 2 to 12: banks 0 to 7, tables 0 and 1, covariance)",
-                     what, result));
+    $display("%s: MBIST register %b at done", what, result);
+    if (result !== mbist_expected) begin
+      fail($sformatf("%s: MBIST register %b at done, expected %b (bit 0 busy, bit 1 done, bits 2 to 12 fail of banks 0 to 7, tables 0 and 1, covariance)",
+                     what, result, mbist_expected));
     end
   endtask
 
@@ -1597,6 +1691,7 @@ module ldt_tb;
     $display("MBIST loaded in row %0d of frame 1", source_row);
     start_polling();
     tap_load(IR_MBIST);
+    stuck_active = stuck_macro >= 0;
     mbist_wait("first run", done_cycle);
     if (mbist_start == 0) begin
       fail("STATUS bit 5 (memory BIST active) was never seen high");
@@ -1620,6 +1715,7 @@ module ldt_tb;
       fail($sformatf("second run: first capture reads %b, expected busy 1, done 0 and no fail bit", result));
     end
     mbist_wait("second run", done_cycle);
+    stuck_active = 1'b0;
     tap_load(IR_BYPASS);
     clk_wait(40);
     stop_polling();
@@ -1632,6 +1728,79 @@ module ldt_tb;
     expect_index = 0;
     send_record(0);
     wait_packets(1, 200000);
+    expect_enable_changes(4);
+  endtask
+
+  // loads MBIST and, the given number of clk cycles after its Update-IR, starts loading code
+  task automatic mbist_leave(logic [3:0] code, int cycles, string what);
+    longint leave_cycle;
+    int left_at;
+    logic [31:0] status;
+    tap_load(IR_MBIST);
+    clk_wait(cycles);
+    tap_load(code);
+    leave_cycle = tap_edge_cycle[tap_length - 1];
+    clk_wait(20);
+    reg_read(REG_STATUS, status);
+    if (status !== 32'h0000_0002) begin
+      fail($sformatf("%s: STATUS %08h after leaving memory BIST, expected 00000002 (bit 5 low, initialization pending)",
+                     what, status));
+    end
+    if (!pins_probed) begin
+      return;
+    end
+
+    left_at = bist_accesses[0];
+    $display("%s loaded after access %0d of %0d (element %0d, address %0d); A_BIST_EN low at u_band_bank0 %0d clk cycles after the TCK edge",
+             what, left_at, MARCH_ACCESSES, march_element(left_at), bist_address[0], enable_fall_cycle[0] - leave_cycle + 1);
+    if (!mid_element(left_at)) begin
+      fail($sformatf("bench error: the run was left after access %0d, not in mid-element", left_at));
+    end
+    for (int index = 0; index < MACROS; index++) begin
+      if (bist_enabled[index] !== 1'b0) begin
+        fail($sformatf("%s: A_BIST_EN of %s still %b after the run was left", what, macro_names[index],
+                       bist_enabled[index]));
+      end
+      if (index < 10 && bist_accesses[index] != left_at) begin
+        fail($sformatf("%s: %s saw %0d memory BIST accesses, u_band_bank0 %0d", what, macro_names[index],
+                       bist_accesses[index], left_at));
+      end
+    end
+  endtask
+
+  task automatic test_mbist_abort();
+    longint done_cycle;
+    watchdog_ns = 3.0e6;
+    start_case("workload");
+
+    step("frame 0 tracked, so the state has left its initial values");
+    send_record(0);
+    wait_packets(1, 200000);
+
+    // the first access comes about 9 clk cycles after Update-IR, and loading
+    // another instruction takes 10 TCK cycles, about 58 clk cycles
+    step("memory BIST left by BYPASS in mid-element of a read-write element");
+    mbist_leave(IR_BYPASS, 512 + 1024 * $urandom_range(3) + 150 + $urandom_range(600), "BYPASS");
+
+    step("memory BIST left by IDCODE in mid-element of the first element");
+    mbist_leave(IR_IDCODE, 50 + $urandom_range(300), "IDCODE");
+    tap_expect_idcode("after leaving memory BIST");
+    tap_load(IR_BYPASS);
+
+    step("tracking starts again from the initial state at the next frame");
+    expect_index = 0;
+    send_record(0);
+    wait_packets(1, 200000);
+
+    step("a whole run after the exits passes");
+    start_polling();
+    tap_load(IR_MBIST);
+    mbist_wait("run after the exits", done_cycle);
+    $display("FIGURE mbist_cycles %0d", done_cycle - mbist_start);
+    tap_load(IR_BYPASS);
+    clk_wait(40);
+    stop_polling();
+    expect_enable_changes(6);
   endtask
 
   task automatic test_tap();
@@ -2346,8 +2515,8 @@ module ldt_tb;
   endtask
 
   // run selection: each test is its own process, which keeps the generated code in pieces
-  string tests [10] = '{"workload", "mbist", "tap", "axil", "resets", "framing", "edges", "backpressure", "vsum4_first",
-                        "odd_width"};
+  string tests [11] = '{"workload", "mbist", "mbist_abort", "tap", "axil", "resets", "framing", "edges", "backpressure",
+                        "vsum4_first", "odd_width"};
 
   function automatic bit selected(string name);
     string chosen;
@@ -2369,6 +2538,14 @@ module ldt_tb;
     end
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
+      if (stuck_macro < 0 || stuck_macro >= MACROS || !$test$plusargs("macro_pins")) begin
+        fail($sformatf("+stuck_macro=%0d names no macro, or the pins are not probed", stuck_macro));
+        finish_bench();
+      end
+      mbist_expected = MBIST_PASS | (13'd1 << (2 + stuck_macro));
+      $display("output bit 13 of %s stuck at 0 during memory BIST", macro_names[stuck_macro]);
+    end
     void'($urandom(seed));
     $display("test %s, clk period %0.3f ns", test_name, period_ns);
     known = 1'b0;
@@ -2390,6 +2567,11 @@ module ldt_tb;
 
   initial if (selected("mbist")) begin
     test_mbist();
+    end_test();
+  end
+
+  initial if (selected("mbist_abort")) begin
+    test_mbist_abort();
     end_test();
   end
 

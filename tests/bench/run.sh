@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # builds the testbench and runs the runs of design.json, or the tests named as arguments;
-# RTL and BENCH_FLAGS replace the design files and add Verilator options
+# RTL and BENCH_FLAGS replace the design files and add Verilator options, RUN_FLAGS adds
+# plusargs to every run. The macro pin probes come in here and not in the signoff bench,
+# which may not reach inside the design.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -16,7 +18,7 @@ verilator --binary --timing -j 2 -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
   "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
   tests/bench/sg13g2_slgcp_1.sv tests/bench/sg13g2_ebufn_2.sv \
-  $rtl tb/ldt_tb.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
+  $rtl tb/ldt_tb.sv tests/mbist_gate/macro_pins.sv > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 # the runs of design.json, or the named tests (+test=NAME unless design.json lists them)
 mapfile -t runs < <(python3 - "$@" <<'PYTHON'
@@ -36,7 +38,7 @@ for plusargs in "${runs[@]}"; do
   log="$build/${name//[=,]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/ldt_tb" $plusargs +period_ns=$period > "$log" 2>&1 || true
+  "$build/ldt_tb" $plusargs ${RUN_FLAGS:-} +macro_pins +period_ns=$period > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)

@@ -99,6 +99,7 @@ module tb_mbist;
   for (genvar i = 0; i < 10; i++) begin : g_macro
     ldt_sram_512x32 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .men(men[i]),
       .wen(wen[i]),
       .ren(ren[i]),
@@ -117,6 +118,7 @@ module tb_mbist;
 
   ldt_sram_64x64 u_cov (
     .clk(clk),
+    .rst_n(rst_n),
     .men(men[10]),
     .wen(wen[10]),
     .ren(ren[10]),
@@ -156,7 +158,19 @@ module tb_mbist;
     din = {$urandom, $urandom};
   end
 
-  // one idle edge before and after every change of bist_en, on both ports
+  // BIST pins of the macros, behind the stage in each wrapper
+  logic [10:0] pin_bist_en;
+  logic [10:0] pin_bist_men;
+
+  for (genvar i = 0; i < 10; i++) begin : g_pins
+    assign pin_bist_en[i] = g_macro[i].u_sram.u_macro.A_BIST_EN;
+    assign pin_bist_men[i] = g_macro[i].u_sram.u_macro.A_BIST_MEN;
+  end
+
+  assign pin_bist_en[10] = u_cov.u_macro.A_BIST_EN;
+  assign pin_bist_men[10] = u_cov.u_macro.A_BIST_MEN;
+
+  // one idle edge before and after every change of A_BIST_EN, on both ports
   logic [10:0] en_last = '0;
   logic [10:0] access_last = '0;
   int bist_accesses [MACROS];
@@ -164,22 +178,22 @@ module tb_mbist;
 
   always @(posedge clk) begin
     logic [10:0] access_now;
-    access_now = men | bist_men;
+    access_now = men | pin_bist_men;
     if (rst_n) begin
       for (int i = 0; i < MACROS; i++) begin
-        if (bist_en[i] != en_last[i]) begin
+        if (pin_bist_en[i] != en_last[i]) begin
           en_changes++;
-          check(!access_last[i] && !access_now[i], $sformatf("macro %0d accessed next to a bist_en change", i));
+          check(!access_last[i] && !access_now[i], $sformatf("macro %0d accessed next to an A_BIST_EN change", i));
         end
-        if (bist_en[i] && bist_men[i]) begin
+        if (pin_bist_en[i] && pin_bist_men[i]) begin
           bist_accesses[i]++;
         end
-        check(!(bist_men[i] && !bist_en[i]), $sformatf("macro %0d BIST access with bist_en low", i));
-        check(!(men[i] && bist_en[i]), $sformatf("macro %0d functional access during BIST", i));
+        check(!(pin_bist_men[i] && !pin_bist_en[i]), $sformatf("macro %0d BIST access with A_BIST_EN low", i));
+        check(!(men[i] && pin_bist_en[i]), $sformatf("macro %0d functional access during BIST", i));
       end
       check(!(bist_men[10] && (u_mbist.address[8:6] != 3'd0)), "64x64 access beyond address 63");
     end
-    en_last <= bist_en;
+    en_last <= pin_bist_en;
     access_last <= access_now;
   end
 
