@@ -38,6 +38,11 @@ select -set sync_flops @sync_files t:\$adff t:\$dff t:\$aldff %u %i
 setattr -set keep 1 -set ldt_synchronizer 1 @sync_flops
 select -clear
 
+# every register stays a flop of its own name. Copies that hold the same
+# value would otherwise be merged under one of their names, and the rtl
+# check can then pair neither them nor the registers they feed.
+setattr -set keep 1 t:\$*dff*
+
 synth -top ldt -run coarse:fine
 
 # generic gates, adders as Han-Carlson parallel prefix trees
