@@ -30,10 +30,13 @@ switch $ldt_mode {
 }
 # static test controls of the mode
 set_case_analysis $test_mode [get_ports test_mode]
-if {![info exists ::ldt_flow]} {
+if {![info exists ::ldt_flow] && $ldt_mode ne "shift"} {
   # the shift enable of the mode
   set_case_analysis $scan_en [get_ports scan_en]
 }
+# in shift, scan_en is timed as a data input at the shift clock, so that its
+# buffer tree to about 8,000 scan enable and clock gate pins is checked for
+# setup against its 16 ns budget and for hold at the fast corner
 if {$test_mode} {
   # the tester holds the core and AXI resets released while the chains shift
   # and capture, because in test_mode they reach every register and the AXI
