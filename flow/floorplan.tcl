@@ -58,13 +58,36 @@ if {$channel < 40.0} {
 }
 puts "macro channels [format %.2f $channel] um"
 
+# covariance macro flush on the north core edge, pins down. It blocks Metal1
+# to Metal4 over 784 um and Metal5 runs along it, so no wire crosses it: a
+# strip of ten free rows between its 5 um pin halo and the 10 um halo on the
+# back of the north row holds its capture, hold and memory test stages, and
+# the north row sits against that strip. The macro's middle lies over the
+# middle of u_band_bank3, so the channels on both sides of that bank lead its
+# wires into the centre band.
+set cov [find_macro u_kalman_cov]
+set cov_width [expr {[[$cov getMaster] getWidth] / double($dbu)}]
+set cov_height [expr {[[$cov getMaster] getHeight] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set cov_y [snap [expr {$core_y1 - $cov_height}] 0.005]
+set strip_top [expr {$core_y0 + floor(($cov_y - 5.0 - $core_y0) / $row_height) * $row_height}]
+set strip_bottom [expr {$strip_top - 10 * $row_height}]
+set north_top [expr {floor(($strip_bottom - 10.0) / 0.005) * 0.005}]
+set cov_centre [expr {$core_x0 + 3 * ($bank_width + $channel) + $bank_width / 2.0}]
+set cov_x [expr {$core_x0 + [snap [expr {$cov_centre - $cov_width / 2.0 - $core_x0}] 0.48]}]
+puts [format "covariance macro at %.2f um, cell strip %.2f to %.2f um, north row top %.2f um" \
+  $cov_x $strip_bottom $strip_top $north_top]
+$cov setOrient R0
+$cov setLocation [expr {round($cov_x * $dbu)}] [expr {round($cov_y * $dbu)}]
+$cov setPlacementStatus FIRM
+
+# macro rows on the south core edge and against the strip, channels between
 set rows {
   north R0 {u_band_bank0 u_band_bank1 u_band_bank2 u_band_bank3 u_win_table0}
   south MX {u_band_bank4 u_band_bank5 u_band_bank6 u_band_bank7 u_win_table1}
 }
-set channel_spans {}
 foreach {side orient names} $rows {
-  set y [expr {$side eq "north" ? $core_y1 - $bank_height : $core_y0}]
+  set y [expr {$side eq "north" ? $north_top - $bank_height : $core_y0}]
   set index 0
   foreach name $names {
     set x [expr {$core_x0 + $index * ($bank_width + $channel)}]
@@ -81,22 +104,7 @@ foreach {side orient names} $rows {
   }
 }
 
-# covariance macro at the east under the north row, pins down to the Kalman
-# datapath. It blocks Metal1 to Metal4 over 784 um and Metal5 runs along it,
-# so no wire crosses it north to south: only a routing channel for the north
-# macros' pins lies above it, kept free of cells.
-set cov [find_macro u_kalman_cov]
-set cov_width [expr {[[$cov getMaster] getWidth] / double($dbu)}]
-set cov_height [expr {[[$cov getMaster] getHeight] / double($dbu)}]
-set cov_channel 120.0
-set cov_x [expr {$core_x0 + [snap [expr {$core_x1 - 120.0 - $cov_width - $core_x0}] 0.48]}]
-set cov_y [snap [expr {$core_y1 - $bank_height - 5.0 - $cov_channel - $cov_height}] 0.005]
-$cov setOrient R0
-$cov setLocation [expr {round($cov_x * $dbu)}] [expr {round($cov_y * $dbu)}]
-$cov setPlacementStatus FIRM
-
-# halos: 5 um on the pin edge, 10 um on the sides, none on the core edge
-set macro_boxes {}
+# halos: 5 um on the pin edge, 10 um on the others, none on a core edge
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -104,39 +112,46 @@ foreach inst [$block getInsts] {
   set y0 [expr {[$box yMin] / double($dbu)}]
   set x1 [expr {[$box xMax] / double($dbu)}]
   set y1 [expr {[$box yMax] / double($dbu)}]
-  lappend macro_boxes [list [$inst getName] $x0 $y0 $x1 $y1]
-  set pins_down [expr {[$inst getOrient] eq "R0"}]
-  set hx0 [expr {max($core_x0, $x0 - 10.0)}]
-  set hx1 [expr {min($core_x1, $x1 + 10.0)}]
-  set hy0 [expr {$pins_down ? max($core_y0, $y0 - 5.0) : $y0}]
-  set hy1 [expr {$pins_down ? $y1 : min($core_y1, $y1 + 5.0)}]
-  if {$y1 < $core_y1 - 1.0 && $y0 > $core_y0 + 1.0} {
-    set hy1 [expr {$y1 + 10.0}]
+  set edge [expr {[$inst getOrient] eq "MX" ? "north" : "south"}]
+  set width {}
+  foreach side {west south east north} on_core [list [expr {abs($x0 - $core_x0) < 0.01}] [expr {abs($y0 - $core_y0) < 0.01}] \
+    [expr {abs($x1 - $core_x1) < 0.01}] [expr {abs($y1 - $core_y1) < 0.01}]] {
+    dict set width $side [expr {$on_core ? 0.0 : $side eq $edge ? 5.0 : 10.0}]
   }
-  create_blockage -region [list $hx0 $hy0 $hx1 $hy1]
+  create_blockage -region [list [expr {$x0 - [dict get $width west]}] [expr {$y0 - [dict get $width south]}] \
+    [expr {$x1 + [dict get $width east]}] [expr {$y1 + [dict get $width north]}]]
 }
 cut_rows -halo_width_x 10 -halo_width_y 5
-create_blockage -region [list [expr {$cov_x - 10.0}] [expr {$cov_y + $cov_height}] \
-  [expr {$cov_x + $cov_width + 10.0}] [expr {$core_y1 - $bank_height}]]
 
 # channel blockages: soft, except in the south channels a 35 um strip at the
 # pins for their buffers. Placement later moves the scan chain heads and tails
 # into regions 110 to 150 um up, within a hop of both the pins and the centre band.
 set south_top [expr {$core_y0 + $bank_height}]
-set north_bottom [expr {$core_y1 - $bank_height}]
+set north_bottom [expr {$north_top - $bank_height}]
 set channel_boxes {}
 for {set k 0} {$k < 4} {incr k} {
   set left [find_macro [lindex {u_band_bank0 u_band_bank1 u_band_bank2 u_band_bank3} $k]]
   set right [find_macro [lindex {u_band_bank1 u_band_bank2 u_band_bank3 u_win_table0} $k]]
   set x0 [expr {[[$left getBBox] xMax] / double($dbu) + 10.0}]
   set x1 [expr {[[$right getBBox] xMin] / double($dbu) - 10.0}]
-  create_blockage -soft -region [list $x0 $north_bottom $x1 $core_y1]
+  create_blockage -soft -region [list $x0 $north_bottom $x1 $north_top]
   set left [find_macro [lindex {u_band_bank4 u_band_bank5 u_band_bank6 u_band_bank7} $k]]
   set right [find_macro [lindex {u_band_bank5 u_band_bank6 u_band_bank7 u_win_table1} $k]]
   set x0 [expr {[[$left getBBox] xMax] / double($dbu) + 10.0}]
   set x1 [expr {[[$right getBBox] xMin] / double($dbu) - 10.0}]
   create_blockage -soft -region [list $x0 [expr {$core_y0 + 35.0}] $x1 $south_top]
   lappend channel_boxes [list $x0 $core_y0 $x1 $south_top]
+}
+
+# above the lowered north row only the strip and 150 um beside each end of
+# the macro take cells; the rest would reach the logic only through the channels
+set open_x0 [expr {max($core_x0, $cov_x - 150.0)}]
+set open_x1 [expr {min($core_x1, $cov_x + $cov_width + 150.0)}]
+if {$open_x0 > $core_x0 + 1.0} {
+  create_blockage -soft -region [list $core_x0 $north_top $open_x0 $core_y1]
+}
+if {$open_x1 < $core_x1 - 1.0} {
+  create_blockage -soft -region [list $open_x1 $north_top $core_x1 $core_y1]
 }
 
 # pins, each interface together on its edge in bit order

@@ -12,6 +12,48 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# read capture registers against their macro's pin edge, each under its
+# read data pin, since placement alone left them up to 1.3 mm away
+proc capture_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend found {*}[capture_pins [[$inst findITerm X] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set captures {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set edge [dict get {R0 south MX north R90 east R270 west} [$macro getOrient]]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    switch $edge {
+      south { set y [expr {[$box yMin] - 12 * $dbu}] }
+      north { set y [expr {[$box yMax] + 8 * $dbu}] }
+      west  { set x [expr {[$box xMin] - 20 * $dbu}] }
+      east  { set x [expr {[$box xMax] + 20 * $dbu}] }
+    }
+    foreach load [capture_pins [$iterm getNet]] {
+      set inst [$load getInst]
+      dict set captures [$inst getName] 1
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    }
+  }
+}
+puts "read capture registers moved to their pins: [dict size $captures]"
+
 # scan chain heads and tails: for each chain two clk flops near its channel
 # mouth, the ones with most slack, move into a region beside its pins
 set synchronizers [read_flop_list $build/synth/synchronizers.txt]
@@ -19,7 +61,7 @@ estimate_parasitics -placement
 set candidates {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
-  if {[$inst getName] in $synchronizers} continue
+  if {[$inst getName] in $synchronizers || [dict exists $captures [$inst getName]]} continue
   if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
   lassign [$inst getLocation] x y
   lappend candidates [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]

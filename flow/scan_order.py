@@ -1,5 +1,6 @@
 # Lines in: "chain CHAIN CHANNEL X Y" with the place of the chain's end flops,
-# and "unit FLOPS X Y" for a flop or a synchronizer pair kept together.
+# "unit FLOPS X Y" for a flop or a synchronizer pair kept together, and
+# "strip Y X ..." for a cell strip above Y reached through waypoints at X.
 # Lines out: "CHAIN i j k ...", the unit indices of each chain from its head.
 import sys
 
@@ -161,12 +162,17 @@ def tour_of(points, head, picked):
 def main(source, target):
     chains = []
     units = []
+    strip = None
     for line in open(source):
         fields = line.split()
         if fields[0] == "chain":
             chains.append((fields[1], int(fields[2]), float(fields[3]), float(fields[4])))
-        else:
+        elif fields[0] == "strip":
+            strip = (float(fields[1]), np.array([float(field) for field in fields[2:]]))
+        elif fields[0] == "unit":
             units.append((int(fields[1]), float(fields[2]), float(fields[3])))
+        else:
+            raise SystemExit(f"unparsed line: {line.strip()}")
     sizes = np.array([unit[0] for unit in units], float)
     points = np.array([unit[1:] for unit in units])
     heads = np.array([chain[2:] for chain in chains])
@@ -176,7 +182,14 @@ def main(source, target):
     # channels take strips of the core from west to east, as many flops as their chains
     channels = sorted({chain[1] for chain in chains}, key=lambda c: np.mean([chain[2] for chain in chains if chain[1] == c]))
     members = {c: [k for k, chain in enumerate(chains) if chain[1] == c] for c in channels}
-    west = np.argsort(points[:, 0], kind="stable")
+    # units in the strip go with the channel of their nearest waypoint, so
+    # that the chains which take them also take the way down to the band
+    across = points[:, 0].copy()
+    if strip is not None:
+        above = points[:, 1] > strip[0]
+        nearest = np.argmin(np.abs(points[above, 0][:, None] - strip[1][None, :]), axis=1)
+        across[above] = strip[1][nearest]
+    west = np.argsort(across, kind="stable")
     bounds = np.searchsorted(np.cumsum(sizes[west]), np.cumsum([quota[members[c]].sum() for c in channels])[:-1], side="right")
     strips = np.split(west, bounds)
 

@@ -66,6 +66,67 @@ dict for {inst flag} $synchronizers {
   }
 }
 
+# waypoints: the cell strip between the covariance macro and the north row
+# lies a macro height, over 200 um, from the centre band, so four clk flops
+# from each channel mouth under the strip move into the channel, two near
+# its foot and two near its head, where the chains that enter or leave the
+# strip pass them
+set core [$block getCoreArea]
+set north {}
+set cover {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] == [$core yMax]} {
+    set cover [list [expr {[$box xMin] / double($dbu) - 150.0}] [expr {[$box xMax] / double($dbu) + 150.0}]]
+  } else {
+    lappend north [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+set north [lsort -real -index 0 $north]
+set moved 0
+set waypoint_x {}
+if {[llength $cover]} {
+  set fixed [concat $ends [dict keys $synchronizers]]
+  for {set k 0} {$k < [llength $north] - 1} {incr k} {
+    set left [expr {[lindex $north $k 1] + 10.0}]
+    set right [expr {[lindex $north [expr {$k + 1}] 0] - 10.0}]
+    if {$left < [lindex $cover 0] || $right > [lindex $cover 1]} continue
+    set bottom [lindex $north $k 2]
+    set top [lindex $north $k 3]
+    set mouth_x [expr {($left + $right) / 2.0}]
+    lappend waypoint_x $mouth_x
+    set strip_y [expr {$top + 5.0}]
+    set nearest {}
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || $inst in $fixed} continue
+      if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
+      set macro_pin 0
+      foreach pin {D Q} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+          if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin 1 }
+        }
+      }
+      if {$macro_pin} continue
+      lassign [location $inst] x y
+      if {$y > $bottom} continue
+      lappend nearest [list $inst [expr {abs($x - $mouth_x) + $bottom - $y}]]
+    }
+    foreach entry [lrange [lsort -real -index 1 $nearest] 0 3] y [list [expr {$bottom + 20.0}] [expr {$bottom + 30.0}] \
+      [expr {$top - 30.0}] [expr {$top - 20.0}]] {
+      set inst [lindex $entry 0]
+      $inst setLocation [expr {round($mouth_x * $dbu)}] [expr {round($y * $dbu)}]
+      lappend fixed $inst
+      incr moved
+      puts "waypoint [$inst getName] in the channel at [format %.1f $mouth_x] um"
+    }
+  }
+}
+puts "scan waypoints moved into the north channels: $moved"
+
 # scan flops by domain, the units that the chains order
 set units {}
 set domains {}
@@ -113,6 +174,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [location [lindex $ends [expr {2 * $chain}]]] x y
   puts $points "chain $chain [dict get $chain_channel $chain] $x $y"
 }
+if {[llength $waypoint_x]} {
+  puts $points "strip $strip_y $waypoint_x"
+}
 foreach unit $units {
   puts $points "unit [llength [lindex $unit 0]] [lindex $unit 1] [lindex $unit 2]"
 }
@@ -135,6 +199,7 @@ set hops [open $build/scan/hops.rpt w]
 puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN ldt ;\n\nSCANCHAINS $chains ;"
 set worst_hop 0.0
 set lengths {}
+set latch_rows {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set head [lindex $ends [expr {2 * $chain}]]
   set tail [lindex $ends [expr {2 * $chain + 1}]]
@@ -182,6 +247,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $tie setLocation $x $y
         $tie setPlacementStatus PLACED
         puts $hops "  lockup [$latch getName] [dict get $domains $previous] -> [dict get $domains $inst]"
+        lappend latch_rows [format "%-16s %5d %5d %-7s %s" [$latch getName] $chain [lsearch -exact $flops $previous] \
+          [dict get $domains $previous] [dict get $domains $inst]]
         puts $def "    [$latch getName] ( IN D ) ( OUT Q )"
         set net $shifted
         incr latches
@@ -235,6 +302,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts $def "END SCANCHAINS\n\nEND DESIGN"
 close $def
+
+# chain summary beside the definition: ends, lengths and lockup latches,
+# each latch after the flop of that index, counted from 0 at the chain head
+set chain_table [open $build/scan/chains.txt w]
+puts $chain_table "# written by flow/scan_stitch.tcl, shift order in chains.def"
+puts $chain_table "# chain scan_in scan_out flops lockup_latches"
+for {set chain 0} {$chain < $chains} {incr chain} {
+  puts $chain_table [format "%5d %-12s %-13s %5d %5d" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" \
+    [lindex $lengths $chain] [llength [lsearch -all -index 1 $latch_rows $chain]]]
+}
+puts $chain_table "# lockup_latch chain after_flop from to"
+foreach row $latch_rows {
+  puts $chain_table $row
+}
+close $chain_table
 
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 set summary [format "chains %d, flops %s, spread %d, lockup latches %d, longest hop %.1f um" $chains [join $lengths " "] $spread $latches $worst_hop]

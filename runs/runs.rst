@@ -94,6 +94,17 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 32 markers
      - 59.1% utilization
 
+   * - covariance macro on the north edge, die 2,706 x 1,353 um
+     - after bd75dcf
+     - global route
+     - 66,612
+     - −2.883
+     - −795.6
+     - +0.155
+     - 0
+     - not routed
+     - 56.1% utilization
+
 Records
 -------
 
@@ -103,3 +114,5 @@ Records
 * ``mutants.rst``: the mutation run and its survivors.
 * ``routing.rst``: the first routed run, its sign-off and the outline
   proposal.
+* ``covariance.rst``: the covariance macro on the north edge against an
+  upright place at the east edge, compared at global route.

@@ -66,8 +66,8 @@ reason = "registers are 32 bits wide and address bits 1:0 are ignored"
 
 [power]
 workload = "$workload"
-sources.VDD = [["TopMetal2", 440.09, 1311.76], ["TopMetal2", 1320.00, 1311.76], ["TopMetal2", 2199.91, 1311.76], ["TopMetal2", 879.91, 7.46], ["TopMetal2", 1760.09, 7.46]]
-sources.VSS = [["TopMetal2", 879.91, 1298.76], ["TopMetal2", 1760.09, 1298.76], ["TopMetal2", 440.09, 20.46], ["TopMetal2", 1320.00, 20.46], ["TopMetal2", 2199.91, 20.46]]
+sources.VDD = [["TopMetal2", 451.09, 1345.78], ["TopMetal2", 1353.00, 1345.78], ["TopMetal2", 2254.91, 1345.78], ["TopMetal2", 901.91, 7.46], ["TopMetal2", 1804.09, 7.46]]
+sources.VSS = [["TopMetal2", 901.91, 1332.78], ["TopMetal2", 1804.09, 1332.78], ["TopMetal2", 451.09, 20.46], ["TopMetal2", 1353.00, 20.46], ["TopMetal2", 2254.91, 20.46]]
 
 # clock-domain crossings
 [[crossing]]

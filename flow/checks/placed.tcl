@@ -48,6 +48,10 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
+proc mean {values} {
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}]
+}
+
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -89,22 +93,37 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 result utilization [expr {abs($utilization - 56.0) <= 2.0}] \
   [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target 56 +- 2%%" $utilization $cell_area $macro_area $core_area]
 
-# size: about 32,000 placed instances besides the macros, taken as within 10%
-result cells [expr {$instances <= 35200}] [format "placed instances %d besides the macros, target about 32,000 (at most 35,200)" $instances]
-
-# macros: legal, on grid, orientation and row by name
-set grid [expr {round(0.005 * $dbu)}]
-set expected {
-  u_band_bank0 R0 north u_band_bank1 R0 north u_band_bank2 R0 north u_band_bank3 R0 north u_win_table0 R0 north
-  u_band_bank4 MX south u_band_bank5 MX south u_band_bank6 MX south u_band_bank7 MX south u_win_table1 MX south
-  u_kalman_cov R0 centre
+# size: about 63,000 placed instances besides the macros, the plan as
+# corrected at first synthesis (first estimate about 32,000), within 10%
+set size_text [format "placed instances %d besides the macros, planned about 63,000 (56,700 to 69,300)" $instances]
+if {$stage in {placed stitch}} {
+  result cells [expr {$instances >= 56700 && $instances <= 69300}] $size_text
+} else {
+  puts "NOTE $size_text; the plan counts placed instances, so after routing this is not judged"
 }
+
+# macros: legal, on grid, orientation and row by name. The covariance macro
+# sits flush on the north core edge, and the north row against a strip of
+# cell rows under its pins.
+proc find_macro {name} {
+  global macros
+  foreach inst $macros {
+    if {[string match "$name.*" [$inst getName]]} { return $inst }
+  }
+  return ""
+}
+proc pin_edge {orient} {
+  return [expr {$orient eq "MX" ? "north" : $orient eq "R0" ? "south" : "none"}]
+}
+
+set grid [expr {round(0.005 * $dbu)}]
+set expected [list \
+  u_band_bank0 R0 north u_band_bank1 R0 north u_band_bank2 R0 north u_band_bank3 R0 north u_win_table0 R0 north \
+  u_band_bank4 MX south u_band_bank5 MX south u_band_bank6 MX south u_band_bank7 MX south u_win_table1 MX south \
+  u_kalman_cov R0 covariance]
 set boxes {}
 foreach {name orient row} $expected {
-  set found {}
-  foreach inst $macros {
-    if {[string match "$name.*" [$inst getName]]} { set found $inst }
-  }
+  set found [find_macro $name]
   if {$found eq ""} {
     result macros 0 "macro $name missing"
     continue
@@ -115,26 +134,30 @@ foreach {name orient row} $expected {
   set ok [expr {[$found getOrient] eq $orient && [$found getPlacementStatus] in {FIRM LOCKED COVER}}]
   set ok [expr {$ok && [$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
   set ok [expr {$ok && $x0 >= $cx0 && $x1 <= $cx1 && $y0 >= $cy0 && $y1 <= $cy1}]
-  switch $row {
-    north  { set ok [expr {$ok && abs($y1 - $cy1) < 0.01}] }
-    south  { set ok [expr {$ok && abs($y0 - $cy0) < 0.01}] }
-    centre { set ok [expr {$ok && $y0 > $cy0 + 200.0 && $y1 < $cy1 - 200.0 && $x0 > ($cx0 + $cx1) / 2.0}] }
-  }
+  if {$row eq "south"} { set ok [expr {$ok && abs($y0 - $cy0) < 0.01}] }
+  if {$row eq "covariance"} { set ok [expr {$ok && abs($y1 - $cy1) < 0.01}] }
   result macros $ok [format "macro %s %s %s at (%.2f %.2f) %s" $name [[$found getMaster] getName] [$found getOrient] $x0 $y0 [$found getPlacementStatus]]
 
-  # signal pins face the centre band: south from the north row and the Kalman macro
+  # signal pins face the centre band
+  set pin_x {}
   set pin_y {}
   foreach iterm [$found getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getMPins] eq ""} continue
     set pin [$iterm getBBox]
+    lappend pin_x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
     lappend pin_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
   }
   set facing none
   if {[llength $pin_y]} {
-    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$pin_y]] / [llength $pin_y]}]
-    set facing [expr {$mean < ($y0 + $y1) / 2.0 ? "south" : "north"}]
+    set across [expr {([mean $pin_x] - ($x0 + $x1) / 2.0) / ($x1 - $x0)}]
+    set up [expr {([mean $pin_y] - ($y0 + $y1) / 2.0) / ($y1 - $y0)}]
+    if {abs($across) > abs($up)} {
+      set facing [expr {$across > 0 ? "east" : "west"}]
+    } else {
+      set facing [expr {$up > 0 ? "north" : "south"}]
+    }
   }
-  result macros [expr {$facing eq ($row eq "south" ? "north" : "south")}] \
+  result macros [expr {$facing eq [pin_edge $orient] && $facing ne "none"}] \
     "macro $name: [llength $pin_y] signal pins face $facing"
   foreach {other ob} $boxes {
     if {[overlap $b $ob]} { result macros 0 "macro $name overlaps $other" }
@@ -142,8 +165,41 @@ foreach {name orient row} $expected {
   lappend boxes $name $b
 }
 
+# the north row: one top edge, against a strip of free cell rows 30 to 40 um
+# deep under the covariance macro's pins, counted at the macro's middle
+set north {u_band_bank0 u_band_bank1 u_band_bank2 u_band_bank3 u_win_table0}
+set south_row {u_band_bank4 u_band_bank5 u_band_bank6 u_band_bank7 u_win_table1}
+set tops [lsort -unique -real [lmap name $north {
+  if {![dict exists $boxes $name]} continue
+  format %.3f [lindex [dict get $boxes $name] 3]
+}]]
+if {[llength $tops] != 1 || ![dict exists $boxes u_kalman_cov]} {
+  result macros 0 "north row tops [join $tops { }] um, covariance macro [expr {[dict exists $boxes u_kalman_cov] ? "found" : "missing"}]"
+} else {
+  lassign [dict get $boxes u_kalman_cov] kx0 ky0 kx1 ky1
+  set middle [expr {($kx0 + $kx1) / 2.0}]
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set depth 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] rx0 ry0 rx1 ry1
+    if {$rx0 > $middle || $rx1 < $middle || $ry0 < $tops - 0.01 || $ry1 > $ky0 + 0.01} continue
+    set free 1
+    foreach area $blocked {
+      if {[overlap [list [expr {$middle - 0.01}] $ry0 [expr {$middle + 0.01}] $ry1] $area]} { set free 0 }
+    }
+    if {$free} { set depth [expr {$depth + $ry1 - $ry0}] }
+  }
+  result macros [expr {$depth >= 30.0 - 0.01 && $depth <= 40.0 + 0.01}] \
+    [format "north row top %.2f um against the strip under u_kalman_cov (%.2f um), free cell rows %.2f um deep, 30 to 40 wanted" $tops $ky0 $depth]
+}
+
 # channels between the macros of each row
-foreach row {{u_band_bank0 u_band_bank1 u_band_bank2 u_band_bank3 u_win_table0} {u_band_bank4 u_band_bank5 u_band_bank6 u_band_bank7 u_win_table1}} {
+foreach row [list $north $south_row] {
   set previous {}
   foreach name $row {
     if {![dict exists $boxes $name]} continue
@@ -184,7 +240,7 @@ foreach {name mb} $boxes {
     continue
   }
   lassign $halo hx0 hy0 hx1 hy1
-  set pin_edge [expr {$name in {u_band_bank4 u_band_bank5 u_band_bank6 u_band_bank7 u_win_table1} ? "north" : "south"}]
+  set pin_edge [pin_edge [[find_macro $name] getOrient]]
   set widths {}
   set ok 1
   foreach edge {west south east north} width [list [expr {$x0 - $hx0}] [expr {$y0 - $hy0}] [expr {$hx1 - $x1}] [expr {$hy1 - $y1}]] \
@@ -211,6 +267,99 @@ foreach inst [$block getInsts] {
 }
 result keepouts [expr {![llength $in_halo]}] "no cell in a macro halo [lrange $in_halo 0 4]"
 result keepouts [expr {![llength $in_channel]}] "no cell but buffers and chain ends in the blocked channels [lrange $in_channel 0 4]"
+
+# read capture: every read data bit of every macro reaches a register
+# through buffers or delay cells only, and that register stands within
+# 100 um of the pin
+proc capture_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lappend found {*}[capture_pins [[$inst findITerm X] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc centre {box} {
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set capture {}
+foreach {name mb} $boxes {
+  set inst [find_macro $name]
+  set bits 0
+  set missing {}
+  set registers {}
+  set worst {0.0 "" ""}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match {A_DOUT*} $pin]} continue
+    incr bits
+    set net [$iterm getNet]
+    set found [expr {$net eq "NULL" ? {} : [capture_pins $net]}]
+    if {![llength $found]} {
+      lappend missing $pin
+      continue
+    }
+    lassign [centre [$iterm getBBox]] px py
+    foreach load $found {
+      set register [[$load getInst] getName]
+      dict set registers $register 1
+      lassign [centre [$load getBBox]] rx ry
+      set distance [expr {abs($rx - $px) + abs($ry - $py)}]
+      if {$distance > [lindex $worst 0]} { set worst [list $distance $pin $register] }
+    }
+  }
+  dict set capture $name [dict keys $registers]
+  lassign $worst distance pin register
+  result capture [expr {$bits > 0 && ![llength $missing] && $distance <= 100.0}] \
+    [format "capture %s: %d read bits, %d capture registers, farthest %.1f um (%s to %s), 100 um allowed%s" \
+      $name $bits [dict size $registers] $distance $pin $register \
+      [expr {[llength $missing] ? ", no register behind [lrange $missing 0 4]" : ""}]]
+}
+
+# clock advance: once a clock tree is built, each macro's clock pin against
+# the mean clock arrival of its capture registers, late at the slow corner.
+# Parasitics come from the stage's slow extraction where it was written.
+set clocked 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} { set clocked 1; break }
+}
+if {$clocked} {
+  source flow/settings.tcl
+  set ::ldt_flow 1
+  set ::clock_tree_built 1
+  read_sdc constraints/ldt_func.sdc
+  set spef [expr {[info exists ::env(SPEF)] ? [string map {CORNER slow} $::env(SPEF)] : "$build/${stage}_slow.spef"}]
+  if {[file readable $spef]} {
+    read_spef -corner slow $spef
+    set wires "extracted ([file tail $spef])"
+  } else {
+    estimate_parasitics -placement
+    set wires "estimated from placement"
+  }
+  foreach {name mb} $boxes {
+    set inst [find_macro $name]
+    set clock_pins [lmap register [dict get $capture $name] { get_pins -quiet $register/CLK }]
+    set macro_pin [get_pins -quiet [$inst getName]/A_CLK]
+    if {![llength $clock_pins] || $macro_pin eq ""} {
+      result advance 0 "clock advance $name: no capture register or clock pin"
+      continue
+    }
+    set registers [mean [lmap pin $clock_pins { get_property $pin arrival_max_rise }]]
+    set macro [get_property $macro_pin arrival_max_rise]
+    set advance [expr {$registers - $macro}]
+    result advance [expr {$advance >= 0.3 && $advance <= 0.5}] \
+      [format "clock advance %s: %.3f ns at slow (macro %.3f ns, %d capture registers %.3f ns), 0.3 to 0.5 ns wanted, wires %s" \
+        $name $advance $macro [llength $clock_pins] $registers $wires]
+  }
+} else {
+  puts "NOTE clock advance not measured: no clock tree in $database"
+}
 
 # pins: side by interface, bit order along the edge, south pins in the channels
 proc pin_place {bterm} {
