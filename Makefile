@@ -1,6 +1,6 @@
 BUILD ?= build
 THREADS ?= 4
-DIE_WIDTH ?= 2640
+DIE_WIDTH ?= 2706
 CLOCK_PERIOD_NS ?= 8.695
 DESIGN ?= design.json
 
@@ -117,9 +117,19 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl $(STAGE_TCL),)
 
+# rounds of repair on the extracted routed database; each round is kept only
+# if it mends what it was for without adding a miss
+ECO_ROUNDS = design_hold setup
+
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
-	cat $(BUILD)/reports/eco_summary.txt
+	cp $(BUILD)/route.odb $(BUILD)/eco_accepted.odb
+	for corner in slow fast; do cp $(BUILD)/route_$$corner.spef $(BUILD)/eco_accepted_$$corner.spef; done
+	rm -f $(BUILD)/reports/eco_rounds.txt
+	for round in $(ECO_ROUNDS); do \
+	  ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1 || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
+	done
+	mv $(BUILD)/eco_accepted.odb $@
+	cat $(BUILD)/reports/eco_rounds.txt
 
 $(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
 	$(call hash_inputs,$< flow/finish.tcl flow/stream.py $(STAGE_TCL),)
@@ -133,15 +143,17 @@ $(BUILD)/final/ldt.gds: $(STAMPS)/final.hash
 # every mode's constraints: a warning while they are read fails too
 MODES = func shift capture mbist
 
-check: $(BUILD)/placed.odb
+CHECK_STAGE ?= placed
+
+check: $(BUILD)/$(CHECK_STAGE).odb
 	status=0; \
 	for mode in $(MODES); do \
 	  MODE=$$mode $(OPENROAD) flow/checks/constraints.tcl > $(LOGS)/check_$$mode.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)" $(LOGS)/check_$$mode.log || { echo "FAIL constraints $$mode did not run"; status=1; }; \
 	  if grep -E "^(\[WARNING|Warning)" $(LOGS)/check_$$mode.log | grep -v ODB-; then echo "FAIL constraints $$mode: warnings"; status=1; fi; \
 	done; \
-	$(OPENROAD) flow/checks/placed.tcl > $(LOGS)/check_placed.log 2>&1 || status=1; \
-	grep -E "^(PASS|FAIL|OPEN|NOTE|ERROR)" $(LOGS)/check_placed.log || { echo "FAIL placed checks did not run"; status=1; }; \
+	LAYOUT_DB=$< LAYOUT_STAGE=$(CHECK_STAGE) $(OPENROAD) flow/checks/placed.tcl > $(LOGS)/check_$(CHECK_STAGE).log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|OPEN|NOTE|ERROR)" $(LOGS)/check_$(CHECK_STAGE).log || { echo "FAIL layout checks did not run"; status=1; }; \
 	exit $$status
 
 early: $(BUILD)/placed.odb
@@ -169,12 +181,16 @@ clean:
 
 # the test command of continuous integration: checks on the RTL, the model,
 # the unit benches, then the flow through global placement with its checks
-.PHONY: ci ci-global test-rtl test-model test-units test-lanes
+.PHONY: ci ci-global ci-check test-rtl test-model test-units test-lanes test-bench mbist-gate
 
-ci: test-rtl test-model test-units test-lanes ci-global
+ci-check: $(BUILD)/stitch.odb
+	$(MAKE) check CHECK_STAGE=stitch
 
-# the flow through global placement, with the constraint checks of every mode
-ci-global: $(BUILD)/global.odb
+ci: test-rtl test-model test-units test-lanes test-bench ci-global
+
+# the flow through global placement and scan stitching, with the floorplan,
+# scan and constraint checks of every mode
+ci-global: ci-check $(BUILD)/global.odb
 	signoff run signoff/ldt.toml -j $(THREADS) --early $(BUILD)/global.odb --out $(BUILD)/signoff/early_global
 
 test-rtl:
@@ -193,6 +209,14 @@ test-units:
 test-lanes:
 	LANES_BUILD=$(abspath $(BUILD))/lanes tests/lanes/run.sh
 
+# every bench run with the probes at the macro pins
+test-bench:
+	BENCH_BUILD=$(abspath $(BUILD))/bench tests/bench/run.sh
+
+# memory BIST on the final netlist, with a stuck bit planted in one macro
+mbist-gate: $(BUILD)/final/ldt.gds
+	tests/mbist_gate/run.sh $(BUILD)/final/ldt.v $(abspath $(BUILD))/own/mbist_gate
+
 # hand-off views from the final database, each timing corner in a session of
 # its own so that the fast corner's model holds fast delays only
 .PHONY: views own-checks signoff
@@ -203,19 +227,24 @@ views: $(BUILD)/final/ldt.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(LOGS)
 	cp $(BUILD)/final/ldt.gds $(VIEWS)/ldt.gds
+	cp $(BUILD)/scan/chains.def $(VIEWS)/ldt_scan_chains.def
+	cp $(BUILD)/scan/chains.txt $(VIEWS)/ldt_scan_chains.txt
 	$(VIEW_ENV) VIEW=layout $(OPENROAD) flow/views.tcl > $(LOGS)/views_layout.log 2>&1 || { tail -20 $(LOGS)/views_layout.log; exit 1; }
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(VIEW_ENV) VIEW=corner CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in $(MODES); do \
 	  $(VIEW_ENV) VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
 	done
+	python3 flow/checks/views_agree.py $(VIEWS) > $(LOGS)/views_agree.log 2>&1 || { cat $(LOGS)/views_agree.log; exit 1; }
+	cat $(LOGS)/views_agree.log
 	ls -l $(VIEWS)
 
 # the project's own checks on the final layout and netlist
 own-checks: $(BUILD)/final/ldt.gds
 	status=0; \
 	tests/scan/run.sh $(BUILD)/final/ldt.v $(BUILD)/scan/chains.def $(abspath $(BUILD))/own/scan || status=1; \
+	tests/mbist_gate/run.sh $(BUILD)/final/ldt.v $(abspath $(BUILD))/own/mbist_gate || status=1; \
 	XSTATE_WORK=$(abspath $(BUILD))/own/xstate_rtl flow/checks/xstate.sh || status=1; \
 	XSTATE_WORK=$(abspath $(BUILD))/own/xstate_netlist flow/checks/xstate.sh $(BUILD)/final/ldt.v || status=1; \
 	LAYOUT_DB=$(BUILD)/final/ldt.odb LAYOUT_STAGE=final timeout 3600 $(OPENROAD) flow/checks/placed.tcl > $(LOGS)/own_layout.log 2>&1 || status=1; \
@@ -229,11 +258,13 @@ own-checks: $(BUILD)/final/ldt.gds
 
 # every result from a clean checkout: the flow to GDS, the hand-off views,
 # the whole sign-off run, power on the memory test beside the sustained
-# workload, and the own checks
+# workload, and the own checks. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/final/ldt.gds
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) --out $(BUILD)/signoff/ldt || status=1; \
+	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldt || status=1; \
 	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) -D workload=test=mbist --only power,ir \
 	  --out $(BUILD)/signoff/power_mbist || status=1; \
 	$(MAKE) own-checks || status=1; \

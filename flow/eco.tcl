@@ -1,35 +1,65 @@
 set build $::env(BUILD)
-read_db $build/route.odb
+set round $::env(ECO_ROUND)
+read_db $build/eco_accepted.odb
 source flow/corners.tcl
 source flow/settings.tcl
 source flow/summary.tcl
 set ::ldt_flow 1
 set ::clock_tree_built 1
 read_sdc constraints/ldt_func.sdc
+file mkdir $build/reports
 
-# parasitics as the route stage extracted them: extracting here would alter
-# the wires that the router then works on
+# the accepted database's own extraction; extracting here would alter the
+# wires that the router then works on
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route_$corner.spef
+  read_spef -corner $corner $build/eco_accepted_$corner.spef
 }
-write_summary eco_input
 
-# slew, capacitance and fanout misses as reported; the violation counters of
-# this OpenSTA crash with two corners loaded
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_input_electrical.rpt
-set listing [open $build/reports/eco_input_electrical.rpt]
-set misses [regexp -all {VIOLATED} [read $listing]]
-close $listing
-foreach corner {slow fast} {
-  foreach side {max min} {
-    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} { incr misses }
+# figures that decide whether a round is kept: setup at slow, hold at both
+# corners, electrical misses by the reported list, and the router's markers
+proc eco_figures {name drc_report} {
+  global build
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_${name}_electrical.rpt
+  set listing [open $build/reports/eco_${name}_electrical.rpt]
+  set electrical [regexp -all {VIOLATED} [read $listing]]
+  close $listing
+  set markers 0
+  if {$drc_report ne ""} {
+    if {![file exists $drc_report]} { error "router report $drc_report missing" }
+    set listing [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type:} [read $listing]]
+    close $listing
   }
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  return [dict create \
+    setup [expr {1e9 * [sta::worst_slack_scene $slow max]}] \
+    setup_tns [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}] \
+    hold_slow [expr {1e9 * [sta::worst_slack_scene $slow min]}] \
+    hold_fast [expr {1e9 * [sta::worst_slack_scene $fast min]}] \
+    hold_tns [expr {1e9 * ([sta::total_negative_slack_scene_cmd $slow min] + [sta::total_negative_slack_scene_cmd $fast min])}] \
+    electrical $electrical markers $markers]
 }
-if {!$misses} {
-  puts "no timing or slew misses on the routed database"
-  write_db $build/eco.odb
-  write_summary eco
+
+proc figure_line {label figures} {
+  return [format "%-22s setup %.3f ns (tns %.2f), hold slow %.3f fast %.3f ns (tns %.2f), electrical %d, router markers %d" \
+    $label [dict get $figures setup] [dict get $figures setup_tns] [dict get $figures hold_slow] \
+    [dict get $figures hold_fast] [dict get $figures hold_tns] [dict get $figures electrical] [dict get $figures markers]]
+}
+
+set before [eco_figures ${round}_before ""]
+set record [open $build/reports/eco_rounds.txt a]
+puts $record [figure_line "$round before" $before]
+
+set needed [switch $round {
+  design_hold { expr {[dict get $before electrical] > 0 || [dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
+  setup { expr {[dict get $before setup] < 0} }
+  default { error "unknown ECO round $round" }
+}]
+if {!$needed} {
+  puts $record "$round: nothing to repair, database kept"
+  close $record
   exit
 }
 
@@ -47,9 +77,39 @@ foreach net [$block getNets] {
 # repairs on the extracted wires
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+if {$round eq "design_hold"} {
+  # the antenna diodes beside the macro pins and the gates that macros drive
+  # count as loads, so each read data net seems to drive twice its fanout and
+  # would get a buffer on its read path. They are taken off for the repair
+  # and put back on the net of the pin that each one guards.
+  set guarded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set diode [$inst findITerm A]
+    set net [$diode getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $diode || ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      set box [$iterm getBBox]
+      set gap [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+      if {$nearest eq "" || $gap < [lindex $nearest 1]} { set nearest [list $iterm $gap] }
+    }
+    if {$nearest eq ""} continue
+    lappend guarded [list $diode [lindex $nearest 0]]
+    $diode disconnect
+  }
+  repair_design -slew_margin 5 -cap_margin 5
+  foreach pair $guarded {
+    lassign $pair diode pin
+    $diode connect [$pin getNet]
+  }
+  puts "antenna diodes taken off and put back: [llength $guarded]"
+  repair_timing -hold -hold_margin 0.05
+} else {
+  repair_timing -setup -repair_tns 100 -skip_buffering
+}
 
 # only the new and resized cells move
 set locked {}
@@ -86,84 +146,35 @@ foreach net [$block getNets] {
 puts "nets to route again: $rerouted"
 global_route -end_incremental
 
-route_with_fill eco
-write_db $build/eco.odb
-  write_summary eco
-  exit
-}
+route_with_fill eco_$round
+write_db $build/eco_candidate.odb
+read_extracted eco_candidate
+set after [eco_figures ${round}_after $build/reports/eco_${round}_drc.rpt]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -format full_clock_expanded > $build/reports/eco_${round}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded > $build/reports/eco_${round}_hold.rpt
+puts $record [figure_line "$round after" $after]
 
-# cells and pins as routed
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-}
-
-# repairs on the extracted wires
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.03
-
-# only the new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
-  if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# new wires for every net whose pins changed or moved
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set touched [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]]}]
-  foreach iterm [$net getITerms] {
-    if {$touched} break
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set touched [expr {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
+# a round is kept only if setup is no worse, no hold, electrical or routing
+# miss is added, and the round mended what it was for
+set margin 0.005
+set worse [expr {[dict get $after setup] < min(0.0, [dict get $before setup]) - $margin
+  || [dict get $after hold_slow] < min(0.0, [dict get $before hold_slow]) - $margin
+  || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
+  || [dict get $after electrical] > [dict get $before electrical]
+  || [dict get $after markers] > 0}]
+set better [expr {[dict get $after setup] > [dict get $before setup] + $margin
+  || [dict get $after setup_tns] > [dict get $before setup_tns] + $margin
+  || [dict get $after hold_tns] > [dict get $before hold_tns] + $margin
+  || [dict get $after electrical] < [dict get $before electrical]}]
+if {!$worse && $better} {
+  file rename -force $build/eco_candidate.odb $build/eco_accepted.odb
+  foreach corner {slow fast} {
+    file rename -force $build/eco_candidate_$corner.spef $build/eco_accepted_$corner.spef
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+  puts $record "$round: kept"
+} else {
+  file delete $build/eco_candidate.odb
+  puts $record "$round: dropped, the routed database stays as it was"
 }
-puts "nets to route again: $rerouted"
-global_route -end_incremental
-
-set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fillers
-global_connect
-set route_options [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
-  filler_placement $fillers
-  global_connect
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $build/reports/eco_antenna.rpt
-check_placement -verbose
-write_db $build/eco.odb
-
-read_extracted eco
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} \
-  -format full_clock_expanded > $build/reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded > $build/reports/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.rpt
-write_summary eco [macro_advance_lines]
+close $record

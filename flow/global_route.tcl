@@ -59,6 +59,17 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 
+file mkdir $build/reports
+set comparison [open $build/reports/groute_estimates.rpt w]
+puts $comparison [join [estimate_comparison_lines 30] \n]
+close $comparison
+
+# no repair on global-route parasitics here: on the same worst endpoints
+# they read about 1.5 ns below the extracted routed slack, where the
+# placement estimate came within 0.2 ns, and repair_design on them ran for
+# over 40 minutes without ending its first pass. Repair is done after the
+# tree on the placement estimate and after routing on extracted wires.
+
 # remaining antenna violations by the route's estimate
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_antennas -report_file $build/reports/groute_antenna.rpt
@@ -66,7 +77,6 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
-file mkdir $build/reports
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} \
   -format full_clock_expanded > $build/reports/groute_setup.rpt
 report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded > $build/reports/groute_hold.rpt

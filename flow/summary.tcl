@@ -133,3 +133,31 @@ proc route_with_fill {stage} {
   check_antennas -report_file $build/reports/${stage}_antenna.rpt
   check_placement -verbose
 }
+
+# worst setup endpoints under global-route parasitics against the placement
+# estimate of the same endpoints, to judge the wire RC used before routing
+proc estimate_comparison_lines {count} {
+  estimate_parasitics -global_routing
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set ends [lrange [lsort -real -index 1 $ends] 0 [expr {$count - 1}]]
+  estimate_parasitics -placement
+  set lines [list [format "%-60s %10s %10s" "endpoint" "placement" "groute"]]
+  set total_placement 0.0
+  set total_route 0.0
+  foreach end $ends {
+    lassign $end pin route
+    set placement [get_property $pin slack_max]
+    lappend lines [format "%-60s %10.3f %10.3f" [get_full_name $pin] $placement $route]
+    set total_placement [expr {$total_placement + $placement}]
+    set total_route [expr {$total_route + $route}]
+  }
+  if {[llength $ends]} {
+    lappend lines [format "mean of %d endpoints: placement %.3f ns, global route %.3f ns" \
+      [llength $ends] [expr {$total_placement / [llength $ends]}] [expr {$total_route / [llength $ends]}]]
+  }
+  estimate_parasitics -global_routing
+  return $lines
+}
