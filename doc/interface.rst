@@ -268,7 +268,7 @@ Memory BIST and tracking
 ------------------------
 
 A memory BIST run is started and read through the test access port
-(specification, section "Test"). ``mbist_active`` (STATUS bit 5) rises
+(section "Test access port"). ``mbist_active`` (STATUS bit 5) rises
 when a run starts and stays high until the MBIST instruction is left,
 also after the run has ended. The instruction is left when another one is
 loaded, in Test-Logic-Reset and on ``jtag_trst_n``, and ``mbist_active``
@@ -344,3 +344,67 @@ with setup and hold met, which holds the domain in reset for at least one
 cycle, and that cycle clears every register. The third period is margin.
 ``rst_n`` and ``jtag_trst_n`` clear their domains asynchronously, and their
 lengths leave margin over the flops' reset pulse.
+
+Test access port
+----------------
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction
+register. Instructions and data are shifted least significant bit first,
+from ``jtag_tdi`` to ``jtag_tdo``. Capture-IR loads ``0001``, and
+Test-Logic-Reset selects IDCODE. A new instruction takes effect on the
+rising TCK edge that leaves Update-IR. ``jtag_tdo`` and ``jtag_tdo_en``
+change on the falling edge of TCK, and ``jtag_tdo`` is driven in Shift-IR
+and Shift-DR only and is high impedance otherwise.
+
+======  ===========  ===============  ======  ================================  ==========================
+Code    Instruction  Data register    Length  Capture-DR                        Update-DR
+======  ===========  ===============  ======  ================================  ==========================
+0001    IDCODE       identification   32      loads the IDCODE value            no action
+1000    MBIST        memory BIST      13      loads busy, done and the 11 fail  no action
+                                              bits (below)
+1111    BYPASS       bypass           1       loads 0                           no action
+======  ===========  ===============  ======  ================================  ==========================
+
+Every other code selects BYPASS, ``0000`` included, since the block has no
+boundary-scan register. The memory test is started by Update-IR, not
+Update-DR. Every Update-IR that loads ``1000`` starts a new run, also when
+MBIST is already the current instruction, and a run in progress then
+restarts from its first element. The run ends when another instruction is
+loaded, in Test-Logic-Reset and on ``jtag_trst_n``.
+
+The MBIST data register reads as follows, bit 0 first out of ``jtag_tdo``:
+
+======  ==================  ==================================================
+Bit     Name                Value
+======  ==================  ==================================================
+0       busy                1 from the Update-IR that starts a run until the
+                            run's result is taken
+1       done                the inverse of busy
+2 to 9  fail bank 0 to 7    1 when ``u_band_bank0`` to ``u_band_bank7`` failed
+10      fail table 0        1 when ``u_win_table0`` failed
+11      fail table 1        1 when ``u_win_table1`` failed
+12      fail covariance     1 when ``u_kalman_cov`` failed
+======  ==================  ==================================================
+
+The fail bits read 0 while busy is 1. A run takes about 5,200 ``clk``
+cycles with the crossings between the clocks (specification, section
+"Test"). ``rst_n`` sets every fail bit, so
+from a few TCK cycles after its release until MBIST is loaded again the
+register reads busy 0, done 1 and every fail bit set. The fail bits are a
+result only when done follows a run that ended while MBIST stayed loaded.
+
+The IDCODE value is ``32'h14C4_4001``:
+
+=======  ========  =============================================
+Bits     Value     Field
+=======  ========  =============================================
+31:28    0x1       version
+27:12    0x4C44    part number
+11:1     0x000     manufacturer identity, set by the chip
+0        1         fixed by IEEE 1149.1
+=======  ========  =============================================
+
+The manufacturer field is 0 in the block. The chip's JEDEC code is
+entered in the constant ``IDCODE_VALUE`` of ``ldt_tap``, which changes the
+RTL. The ID register of the AXI4-Lite slave (0x00) is separate and reads
+``0x4C44_5401``.
