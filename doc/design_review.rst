@@ -168,3 +168,63 @@ Second review
        synchronizer, and every register of the domain takes it
        synchronously.
      - sign-off crossings (reset scheme); bench ``resets``
+
+Review of the outline and BIST stage
+------------------------------------
+
+These findings came from the outline fixed at RTL freeze, the new place of
+the covariance macro and the BIST register stage beside each macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - On the 1,353 um die the north row fills the top 191 um of the core,
+       so the 64 um covariance macro cannot also sit above it on the core
+       edge.
+     - medium
+     - With the covariance macro on the north core edge, the north row moves
+       down by the macro and a strip of cell rows; the floorplan script and
+       its check place the row against the strip.
+     - floorplan check in CI (macro rows, channels, orientation) on the new
+       outline
+   * - R17
+     - Over a whole bank and its two channels, 90 of the covariance macro's
+       342 pins lie over 100 um from any cell site, read data, address,
+       clocks and enables among them, so the capture rule and the clock
+       advance fail again.
+     - medium
+     - Cell rows 30 to 40 um deep in front of the macro's pin edge hold its
+       capture, hold and BIST stage cells.
+     - layout check: capture distance of every macro, and each macro's
+       clock advance after routing
+   * - R18
+     - Turned by 90 degrees, the macro's Metal4 supply columns run parallel
+       to the Metal5 straps and no strap crosses them.
+     - medium
+     - A TopMetal1 VDD and VSS pair over the macro with stacked vias onto
+       every column, ``VDDARRAY`` included.
+     - unconnected-supply and IR-drop checks, where the turned place is
+       chosen
+   * - R19
+     - A BIST stage flop gives 0.43 ns of clock to output against 0.91 to
+       1.05 ns of hold at the macros' BIST data and mask inputs, with the
+       macros clocked early, on about 550 pins.
+     - medium
+     - ``A_BIST_BM`` tied to all bits written in the wrappers; hold repaired
+       on the remaining BIST inputs at the slow and fast corners.
+     - sign-off hold at slow and fast in ``mbist``
+   * - R20
+     - Leaving MBIST in mid-run, a bypassed ``A_BIST_EN`` falls one cycle
+       after the last access has passed the stage, so the idle cycle around
+       the enable is lost at the pins.
+     - medium
+     - ``A_BIST_EN`` passes through the same stage as the accesses.
+     - bench assertion of the idle cycle at every macro's pins, with the
+       ``mbist_abort`` run leaving the instruction in mid-run

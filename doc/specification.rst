@@ -40,8 +40,10 @@ Module                        Function
 ``ldt_register_file``         AXI4-Lite slave, configuration, status, counters
 ``ldt_tap``                   IEEE 1149.1 test access port
 ``ldt_mbist``                 March C- controller for all 11 macros
-``ldt_sram_512x32``           wrapper of ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-``ldt_sram_64x64``            wrapper of ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+``ldt_sram_512x32``           wrapper of ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
+                              with its BIST stage
+``ldt_sram_64x64``            wrapper of ``RM_IHPSG13_1P_64x64_c2_bm_bist``,
+                              with its BIST stage
 ``ldt_clock_gate``            wrapper of ``sg13g2_slgcp_1``
 ``ldt_sync2``                 two-stage synchronizer
 ``ldt_reset_sync``            reset synchronizer with the ``test_mode`` bypass
@@ -49,7 +51,13 @@ Module                        Function
 ============================  ==========================================================
 
 The top-level parameter ``SCORER_LANES`` (16, 24 or 32) sets the scorer
-width. Macros are instantiated in ``ldt`` as ``u_band_bank0`` to
+width. It is 16, the accepted width nearest the planned size. The planned
+size was first estimated at about 32,000 placed instances and corrected at
+first synthesis to about 63,000 (about 53,000 synthesized cells), because
+three reductions in the Kalman engine, scorer and accumulator left the
+flip-flops and the per-lane arithmetic, and the back end adds about 10,000
+cells of buffering, scan and ties (``runs/sizing.rst``). The function is
+unchanged by the correction. Macros are instantiated in ``ldt`` as ``u_band_bank0`` to
 ``u_band_bank7``, ``u_win_table0``, ``u_win_table1`` and ``u_kalman_cov``;
 inside each wrapper the kit macro is ``u_macro``.
 
@@ -745,11 +753,13 @@ its first element.
 ``mbist_active`` rises at the ``clk`` edge at which a run starts and stays
 high until the MBIST instruction is left, also after the run has ended, so
 the tracker stays held while the result is read. When the synchronized
-select falls during a run, the accesses stop at the next edge,
-``A_BIST_EN`` falls one cycle later, and ``mbist_active`` falls two cycles
-after that. After a completed run it falls at the first edge that sees the
-synchronized select low. Either way it falls within seven ``clk`` cycles of
-the TCK edge that leaves the instruction.
+select falls during a run, the controller's accesses stop at the next edge,
+its ``A_BIST_EN`` output falls one cycle later, and ``mbist_active`` falls
+two cycles after that. After a completed run it falls at the first edge
+that sees the synchronized select low. Either way it falls within seven
+``clk`` cycles of the TCK edge that leaves the instruction. The accesses
+and ``A_BIST_EN`` reach the macro pins one cycle after they leave the
+controller, through the stage beside each macro.
 While it is high the pixel ingress holds ``s_pix_tready`` low and the frame
 loop is held, and the state egress finishes the packet in its buffer. The
 functional enables of every macro must be low from the third ``clk`` edge
@@ -770,9 +780,10 @@ March C- on all 11 macros in parallel: ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1)
 macro's accesses beyond address 63 are masked). A read and the write that
 follows it take two cycles at one address, and an element follows the last
 access of the one before without a gap. One idle cycle is kept before and
-after ``A_BIST_EN`` changes.
+after ``A_BIST_EN`` changes at the macro pins.
 
-A run is sequenced as follows, in ``clk`` cycles from the start:
+A run is sequenced as follows, in ``clk`` cycles from the start, at the
+controller's outputs:
 
 ==================================================  ======
 Step                                                Cycles
@@ -781,15 +792,43 @@ Step                                                Cycles
 ``A_BIST_EN`` high, idle                            1
 accesses, 512 + 4 × 1,024 + 512                     5,120
 idle, then ``A_BIST_EN`` low                        1
-idle with ``A_BIST_EN`` low                         1
+idle with ``A_BIST_EN`` low, last compare           2
 acknowledge                                         1
-total                                               5,128
+total                                               5,129
 ==================================================  ======
 
-The crossings add about three ``clk`` cycles after Update-IR. Each macro has
-its own comparator and sticky fail flag (``ldt_mbist_compare``). The read data
-is registered in the cycle after the read edge and compared in the next,
-because the macro output arrives late in the cycle.
+A run left in mid-run has one cycle with ``A_BIST_EN`` low before the
+acknowledge, because its result is never read. The crossings add about three
+``clk`` cycles after Update-IR.
+
+The address, background and controls cross the die from ``ldt_mbist`` to all
+11 macros, so each wrapper registers them in its own stage, which is placed
+beside the macro's pin edge and drives that macro's BIST pins only. The
+stage flops are clocked on the rising edge of ``clk`` and cleared by the
+internal ``rst_n``. They carry the ``keep`` attribute, because the 11 stages
+hold equal values and synthesis would otherwise merge them into one.
+
+======================  ============  ===========  ================
+Register                512x32 bits   64x64 bits   Macro pin
+======================  ============  ===========  ================
+``stage_bist_en``       1             1            ``A_BIST_EN``
+``stage_bist_men``      1             1            ``A_BIST_MEN``
+``stage_bist_wen``      1             1            ``A_BIST_WEN``
+``stage_bist_ren``      1             1            ``A_BIST_REN``
+``stage_bist_addr``     9             6            ``A_BIST_ADDR``
+``stage_bist_din``      32            64           ``A_BIST_DIN``
+total                   45            74
+======================  ============  ===========  ================
+
+Every BIST pin therefore sees the controller's output one cycle late, and
+``A_BIST_EN`` passes the same stage as the accesses, so the idle cycles
+around its changes keep their places at the pins. ``A_BIST_BM`` is tied to
+all ones in the wrappers. Each macro has its own comparator and sticky fail
+flag (``ldt_mbist_compare``). The compare enable and the expected bit pass
+two registers in ``ldt_mbist``, one for the stage and one for the read, so
+they reach the comparator in the cycle in which the read data is on the
+macro outputs. The read data is registered there and compared in the next
+cycle, because the macro output arrives late in the cycle.
 
 Scan
 ~~~~
@@ -837,7 +876,7 @@ Figure                 Limit     Planned   Measured  Margin
 =====================  ========  ========  ========  ========
 ``row_cycles``         80        72        71.00     11%
 ``frame_loop_cycles``  6,000     2,700     5,096     15.1%
-``mbist_cycles``       50,000    5,200     5,164     89.7%
+``mbist_cycles``       50,000    5,200     5,163     89.7%
 =====================  ========  ========  ========  ========
 
 A row is 64 beats and the ingress takes one beat a cycle, so the stream
@@ -858,8 +897,8 @@ takes 5,056 to 5,114 cycles in the Kalman unit testbench (section "Cycle
 budget"), and the measured loop is 5,096 cycles, exact to within 8 cycles,
 which leaves 904 cycles.
 
-A memory BIST run is 5,128 ``clk`` cycles (section "Test"). The measured
-5,164 cycles also contain the crossings between TCK and ``clk`` and up to
+A memory BIST run is 5,129 ``clk`` cycles (section "Test"). The measured
+5,163 cycles also contain the crossings between TCK and ``clk`` and up to
 one poll of the TAP.
 
 Floorplan
@@ -1033,6 +1072,13 @@ uncertainty the slack is 0.43 + 0.3 − 0.91 − 0.05 = −0.23 ns, about
 −0.25 ns with the early derate, on some 550 pins. Hold is therefore
 repaired at the slow and the fast corner, with about 550 delay cells along
 the macros' pin edges.
+
+The memory BIST inputs have the same hold problem, 0.91 ns at the 512x32
+macro's ``A_BIST_DIN`` and 1.05 ns at the 64x64 macro's (kit's figures).
+Their stage launches on the rising edge, so its 524 flops take the same
+repair, with delay cells along the pin edges between each stage flop and
+its pin. The stage leaves the broadcast from ``ldt_mbist``, which spans up
+to 2.6 mm, a whole cycle to reach it.
 
 The multiplier, the reciprocal seed and the scorer's adder trees are split
 into stages until the placed slack at the slow corner, with scan flops,

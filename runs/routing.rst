@@ -78,8 +78,8 @@ drc              32 markers of one rule, topmetal2_pin_Offgrid, on the edges of 
 layout           routing, antenna, grid, macros and placement pass
 constraints      sdc, constrained, exceptions and crossings pass
 equiv            pass
-rtl              fails: 1,908 registers differ in the check's random runs, as in
-                 the second run; cause not found
+rtl              fails: 1,908 registers' next states differ in the proof, as in
+                 the second run (cause in ``runs/closure.rst``)
 gatesim          could not run: the netlists had the ports split into single bits,
                  and power and ir stopped on the same cause
 ===============  ===================================================================
@@ -143,8 +143,8 @@ electrical       13 of 37 items; 389 pins over slew and 130 over capacitance at
                  slow, worst ``u_win_table0.u_macro/A_DOUT[13]`` 477 fF
 gatesim          pass: the bench on the synthesized and the final netlist
 equiv            pass
-rtl              fails: 1,911 registers differ in the check's random runs, cause
-                 not found
+rtl              fails: 1,911 registers' next states differ in the proof; the
+                 random runs never started (cause in ``runs/closure.rst``)
 power, ir        sustained tracking (``test=workload``) 94.83 mW, of which clock
                  26.65 mW, macros 17.96 mW and leakage 0.016 mW, with a static
                  drop of 0.352% (4.2 mV); the memory test on all 11 macros
