@@ -54,6 +54,34 @@ foreach macro [$block getInsts] {
 }
 puts "read capture registers moved to their pins: [dict size $captures]"
 
+# memory test stage flops beside the BIST pins that they drive, one row
+# further out than the capture registers
+set staged 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set edge [dict get {R0 south MX north R90 east R270 west} [$macro getOrient]]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_BIST_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} continue
+    set inst [$driver getInst]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    switch $edge {
+      south { set y [expr {[$box yMin] - 24 * $dbu}] }
+      north { set y [expr {[$box yMax] + 20 * $dbu}] }
+      west  { set x [expr {[$box xMin] - 40 * $dbu}] }
+      east  { set x [expr {[$box xMax] + 40 * $dbu}] }
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    dict set captures [$inst getName] 1
+    incr staged
+  }
+}
+puts "memory test stage flops moved to their pins: $staged"
+
 # scan chain heads and tails: for each chain two clk flops near its channel
 # mouth, the ones with most slack, move into a region beside its pins
 set synchronizers [read_flop_list $build/synth/synchronizers.txt]

@@ -200,10 +200,98 @@ def main(source, target):
         for k, group in zip(ring, groups):
             picked[k] = strip[group]
 
+    tours = [list(tour_of(points, heads[k], picked[k])) for k in range(len(chains))]
+    tours = mend_long_hops(points, sizes, heads, tours, quota)
     with open(target, "w") as out:
         for k, chain in enumerate(chains):
-            tour = tour_of(points, heads[k], picked[k])
-            out.write(chain[0] + " " + " ".join(str(int(unit)) for unit in tour) + "\n")
+            out.write(chain[0] + " " + " ".join(str(int(unit)) for unit in tours[k]) + "\n")
+
+
+def mend_long_hops(points, sizes, heads, tours, quota, slack=2):
+    """A unit with a hop over the limit on either side moves to the place in
+    any chain where both its hops and the gap it leaves stay within the limit,
+    the chains keeping within a few flops of their quota."""
+    def stops(k):
+        return np.vstack([heads[k][None, :], points[tours[k]], heads[k][None, :]])
+
+    load = [sizes[tour].sum() for tour in tours]
+    for _ in range(4):
+        moved = False
+        for k in range(len(tours)):
+            position = 0
+            while position < len(tours[k]):
+                path = stops(k)
+                unit = tours[k][position]
+                before, here, after = path[position], path[position + 1], path[position + 2]
+                if max(distance(before, here), distance(here, after)) <= LIMIT or distance(before, after) > LIMIT:
+                    position += 1
+                    continue
+                best = None
+                for m in range(len(tours)):
+                    if m != k and load[m] + sizes[unit] > quota[m] + slack:
+                        continue
+                    if m != k and load[k] - sizes[unit] < quota[k] - slack:
+                        continue
+                    other = stops(m) if m != k else np.delete(path, position + 1, axis=0)
+                    a = other[:-1]
+                    b = other[1:]
+                    into = distance(a, here[None, :])
+                    out = distance(here[None, :], b)
+                    fits = (into <= LIMIT) & (out <= LIMIT)
+                    if not fits.any():
+                        continue
+                    extra = np.where(fits, into + out - distance(a, b), np.inf)
+                    slot = int(np.argmin(extra))
+                    if best is None or extra[slot] < best[0]:
+                        best = (extra[slot], m, slot)
+                if best is None:
+                    position += 1
+                    continue
+                _, m, slot = best
+                del tours[k][position]
+                tours[m].insert(slot, unit)
+                load[k] -= sizes[unit]
+                load[m] += sizes[unit]
+                moved = True
+        # a gap that no single move closes takes a unit of another chain
+        # that lies within a hop of both its ends
+        for k in range(len(tours)):
+            position = 0
+            while position <= len(tours[k]):
+                path = stops(k)
+                a, b = path[position], path[position + 1]
+                if distance(a, b) <= LIMIT:
+                    position += 1
+                    continue
+                best = None
+                for m in range(len(tours)):
+                    if m == k or load[m] <= quota[m] - slack:
+                        continue
+                    other = stops(m)
+                    candidates = other[1:-1]
+                    bridge = (distance(candidates, a[None, :]) <= LIMIT) & (distance(candidates, b[None, :]) <= LIMIT)
+                    closes = distance(other[:-2], other[2:]) <= LIMIT
+                    usable = np.where(bridge & closes)[0]
+                    for index in usable:
+                        unit = tours[m][index]
+                        if load[k] + sizes[unit] > quota[k] + slack:
+                            continue
+                        score = distance(a, candidates[index]) + distance(candidates[index], b)
+                        if best is None or score < best[0]:
+                            best = (score, m, index)
+                if best is None:
+                    position += 1
+                    continue
+                _, m, index = best
+                unit = tours[m].pop(index)
+                tours[k].insert(position, unit)
+                load[m] -= sizes[unit]
+                load[k] += sizes[unit]
+                moved = True
+                position += 1
+        if not moved:
+            break
+    return tours
 
 
 if __name__ == "__main__":
