@@ -64,6 +64,9 @@ foreach macro [$block getInsts] {
   foreach iterm [$macro getITerms] {
     if {![string match A_BIST_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
     if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} continue
     set inst [$driver getInst]
     set pin [$iterm getBBox]
