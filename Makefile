@@ -148,7 +148,7 @@ CHECK_STAGE ?= placed
 check: $(BUILD)/$(CHECK_STAGE).odb
 	status=0; \
 	for mode in $(MODES); do \
-	  MODE=$$mode $(OPENROAD) flow/checks/constraints.tcl > $(LOGS)/check_$$mode.log 2>&1 || status=1; \
+	  MODE=$$mode LAYOUT_DB=$< $(OPENROAD) flow/checks/constraints.tcl > $(LOGS)/check_$$mode.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)" $(LOGS)/check_$$mode.log || { echo "FAIL constraints $$mode did not run"; status=1; }; \
 	  if grep -E "^(\[WARNING|Warning)" $(LOGS)/check_$$mode.log | grep -v ODB-; then echo "FAIL constraints $$mode: warnings"; status=1; fi; \
 	done; \

@@ -114,6 +114,28 @@ for {set k 0} {$k < [llength $edges] - 1} {incr k} {
   lappend channels [list [expr {[lindex $edges $k 1] + 10.0}] [expr {[lindex $edges [expr {$k + 1}] 0] - 10.0}]]
 }
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+# the south channels hold only port buffers and chain ends: any other cell
+# that placement left in one, a synchronizer beside its reset pin among
+# them, moves to the channel's mouth, except the drivers of output ports
+set cleared 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [$inst getGroup] ne "NULL"} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$y >= $south_top} continue
+  if {![llength [lmap channel $channels {expr {$x > [lindex $channel 0] && $x < [lindex $channel 1] ? 1 : [continue]}}]]} continue
+  set drives_port 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} { set drives_port 1 }
+  }
+  if {$drives_port} continue
+  $inst setLocation [$box xMin] [expr {round(($south_top + 5.0) * $dbu)}]
+  incr cleared
+}
+puts "cells moved out of the south channels: $cleared"
 set slices {}
 for {set chain 0} {$chain < 10} {incr chain} {
   set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]

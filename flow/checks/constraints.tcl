@@ -1,6 +1,6 @@
 set build $::env(BUILD)
 set mode $::env(MODE)
-read_db $build/placed.odb
+read_db [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$build/placed.odb"}]
 source flow/corners.tcl
 source flow/settings.tcl
 read_sdc constraints/ldt_$mode.sdc
