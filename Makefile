@@ -261,11 +261,15 @@ own-checks: $(BUILD)/final/ldt.gds
 # workload, and the own checks. SIGNOFF_ARGS=--record writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# the four parts read the final database only, so they run side by side
+.PHONY: signoff-run signoff-power
+
 signoff: $(BUILD)/final/ldt.gds
-	status=0; \
-	$(MAKE) views || status=1; \
-	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldt || status=1; \
-	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) -D workload=test=mbist --only power,ir \
-	  --out $(BUILD)/signoff/power_mbist || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $$status
+	$(MAKE) -j 4 -k views signoff-run signoff-power own-checks
+
+signoff-run: $(BUILD)/final/ldt.gds
+	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldt
+
+signoff-power: $(BUILD)/final/ldt.gds
+	signoff run signoff/ldt.toml -j 2 -D build=$(BUILD) -D workload=test=mbist --only power,ir \
+	  --out $(BUILD)/signoff/power_mbist
