@@ -81,27 +81,31 @@ output after reset and `jtag_tdo` high impedance outside the shift states
 database (`flow/checks/placed.tcl`), TopMetal2 spacing by rule TM2.bR on
 the GDS (`flow/checks/tm2_spacing.py`) and clock-pin slew where an SDC sets
 a clock-path limit (`flow/checks/clock_slew.tcl`; no SDC sets one, so it
-reports that and measures nothing).
+reports that and measures nothing). `make views` checks that the hand-off
+views name the same ports with the same directions and bus widths, and that
+the scan chain files agree (`flow/checks/views_agree.py`).
 
 ## Test command
 
     .ci/run
 
-It runs `make ci`: the sign-off checks `lock`, `design`, `bench`, `mutants`
-and `coverage` on the RTL, the model's own tests, the unit testbenches, the
-scorer-width test (`tests/lanes/run.sh`), and the flow through global
-placement followed by `signoff run --early` on that database, which holds
-every mode's constraints to the limits. `make check` holds the placed design
-and the flow's settings to the floorplan and scan targets; it runs after
-detailed placement, outside CI, and reports the items listed in
-`signoff/pending` as open.
+It runs `make ci` with four targets at a time: the sign-off checks `lock`,
+`design`, `bench`, `mutants` and `coverage` on the RTL, the model's own
+tests, the unit testbenches, the scorer-width test (`tests/lanes/run.sh`),
+and the flow through global placement and scan stitching. On that database
+`make check CHECK_STAGE=stitch` holds the placed design and the flow's
+settings to the floorplan and scan targets (utilization, keep-outs, pin
+sides, macro orientation, chains, routing layers) and `signoff run --early`
+holds every mode's constraints to the limits. `make check` reports the
+items listed in `signoff/pending` as open.
 
 ## Building
 
     make synth | floorplan | scan | pdn | global | stitch | place
     make cts | groute | route | eco | final
     make check       # placed design against the floorplan and scan targets
-    make views       # GDS, LEF, Liberty, netlists, SPEF and SDC in build/views
+    make views       # GDS, LEF, Liberty (slow, typ, fast), netlists, SPEF, SDC per mode, pin order,
+                     # supply taps and scan chains in build/views, checked by flow/checks/views_agree.py
     make own-checks  # the project's own checks on the final layout
     make signoff     # views, the whole sign-off run, power on both workloads, own checks
     make ci          # the test command
