@@ -169,9 +169,10 @@ runs/placed.png: $(BUILD)/placed.odb flow/picture.tcl flow/picture.py
 	$(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 flow/picture.py $(BUILD)/placed.def $@ 1200
 
-# layout picture of the final design, for the README
-runs/layout.png: $(BUILD)/final/ldt.gds flow/picture.py
-	python3 flow/picture.py $(BUILD)/final/ldt.def $@ 1200
+# layout picture of the final design for the README: routing on Metal2 to
+# Metal5 and the supply straps, from the GDS
+runs/layout.png: $(BUILD)/final/ldt.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $@ 1200
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/scan $(BUILD)/signoff/early \

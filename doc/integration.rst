@@ -327,10 +327,12 @@ Open items
 What the block still misses is listed in ``signoff/pending`` with its
 figure. Items that concern integration:
 
-* The views in ``build/views`` come from the last routed database. Until
-  the block is routed at the 2,706 by 1,353 um outline, ``ldt_pins.txt``
-  and ``ldt_supply_taps.txt`` give the positions at the outline of that
-  database.
+* The block is not signed off. At the slow corner one Kalman engine path
+  misses setup by 0.283 ns and the core reset tree misses recovery by
+  0.585 ns in ``func``, ``capture`` and ``mbist``, so the Liberty models'
+  internal timing is not yet met there; the ports' budgets are.
+* 91 pins exceed the slew limit and 100 the capacitance limit at slow,
+  on the memory test's broadcast nets and ahead of some BIST pins.
 * The abstract has not yet been placed and routed in a chip. Its signal
   pins lie inside the Metal1 to Metal5 obstruction, as in OpenROAD's own
   abstracts, and pin access from outside the outline is still to be shown

@@ -108,3 +108,65 @@ Repair therefore stays after the tree (placement estimate) and after
 routing (extracted wires). Global route ended with overflow 0 after the
 release run's detailed routing started on these figures; the routed WNS
 below confirms the judgment.
+
+ECO stage
+---------
+
+The stage now works in rounds on the extracted routed database. Each round
+is routed with fill and antenna repair, extracted, and kept only if setup
+is no worse, no hold, electrical or router miss is added, and it mended
+what it was for; otherwise the database stays as it was. Tried on the
+second run's routed database, the first round lost 3.4 ns of setup and was
+dropped: ``repair_design`` had buffered every read data net for its
+fanout, since the antenna diodes beside each capture register count as
+loads. The diodes are now taken off the nets for that repair and put back
+on the net of the pin that each one guards. The setup round on that
+database took −1.786 ns (TNS −9.07 ns) to −0.752 ns (TNS −1.80 ns).
+
+In the release run (``eco_rounds.txt``, flow view with ``scan_en`` free)::
+
+    design_hold before     setup -1.486 ns (tns -51.82), hold slow 0.088 fast 0.034 ns (tns 0.00), electrical 241, router markers 0
+    design_hold after      setup -1.321 ns (tns -45.11), hold slow 0.159 fast 0.065 ns (tns 0.00), electrical 140, router markers 0
+    design_hold: kept
+    setup before           setup -1.321 ns (tns -45.11), hold slow 0.159 fast 0.065 ns (tns 0.00), electrical 140, router markers 0
+    setup after            setup -0.019 ns (tns -0.03), hold slow 0.159 fast 0.065 ns (tns 0.00), electrical 131, router markers 0
+    setup: kept
+
+The flow's own view leaves ``scan_en`` free, so its worst paths before the
+setup round ran from ``scan_en`` at the functional period, which sign-off
+holds constant outside shift. Sign-off's extraction (1.12 times nominal at
+slow, against the flow's 1.11 on its own extraction) read the remaining
+paths below.
+
+What the release run left
+-------------------------
+
+* Setup −0.283 ns at slow in func, capture and mbist, 8 endpoints, from
+  ``u_kalman_engine.pc[1]`` to ``memory_operand``: a ``nor2_1`` drives a
+  long net there (1.16 ns). Recovery −0.585 ns at slow in func and mbist,
+  20 endpoints, on the core reset tree from ``u_core_reset_sync``: four
+  ``buf_1`` stages drive 150 to 340 fF each once routed. The setup round
+  sizes only, and did not take the recovery paths; a round that sizes the
+  reset tree, or a tree built with a higher-drive buffer after the clock
+  tree, is the fix.
+* 91 pins over slew and 100 over capacitance at slow. The worst are the
+  memory test's broadcast address and data nets (``wire32028`` drives
+  632.8 fF against 300), whose buffers ``repair_design`` placed on the
+  extracted wires, and the hold delay cells ahead of some BIST pins of
+  ``u_win_table0``, inserted after that repair in the same round; and
+  ``u_kalman_cov`` ``A_DOUT[35]`` at 140.6 fF against 64. A final
+  electrical round after hold repair is the fix.
+* Scan: the chains stitched with a longest hop of 175.4 um, but
+  legalization and repair moved waypoint flops in the north channels, and
+  the final database has hops of 200.3 to 226.8 um there.
+* The capture registers of ``u_band_bank3`` and ``u_band_bank7`` stood
+  within 45 um after the tree and at 169.4 and 133.7 um on the final
+  database, because the ECO rounds legalize resized cells again.
+* ``u_band_bank0`` is clocked 0.513 ns ahead of its capture registers,
+  0.013 ns beyond the plan; the other ten macros are within it.
+* Utilization is 55.6% placed and 58.7% routed against 56 ± 2%; the tree,
+  hold cells, diodes and repair add 9.7% of cell area.
+* The ``crossings`` check found the test reset's bypass in shift mode
+  without an entry, which ``scan_en`` timed in shift exposed; the entry
+  for capture now names shift too, and ``crossings`` passes on the release
+  database with it (run with ``--only crossings`` after the release run).

@@ -109,5 +109,5 @@ reason = "fail bits are held from the end of a run and read through the data reg
 [[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
-modes = ["capture"]
-reason = "in capture mode test_mode takes the test reset straight from its port to every TAP register, and the tester holds it static"
+modes = ["shift", "capture"]
+reason = "in shift and capture test_mode takes the test reset straight from its port to every TAP register, and the tester holds it static"
