@@ -85,9 +85,10 @@ every macro is clocked 0.384 to 0.509 ns ahead of its capture registers
 (route stage summary, extracted wires), against 0.075 ns for
 ``u_win_table0`` and 0.271 ns for ``u_band_bank3`` in the second run. The
 mean ``axi_clk`` insertion delay is 2.174 ns against 1.997 ns for ``clk``,
-0.18 ns later, inside the 0 to 0.5 ns the constraints give; it was 0.83 ns
-later in the second run, where its root wires detoured around the
-covariance macro.
+0.18 ns later by the flow's extraction, inside the 0 to 0.5 ns the
+constraints give (sign-off's mean arrivals at slow: 1.859 ns for
+``axi_clk``, 1.941 ns for ``clk``); it was 0.83 ns later in the second run,
+where its root wires detoured around the covariance macro.
 
 Global route against placement
 ------------------------------
@@ -170,3 +171,42 @@ What the release run left
   without an entry, which ``scan_en`` timed in shift exposed; the entry
   for capture now names shift too, and ``crossings`` passes on the release
   database with it (run with ``--only crossings`` after the release run).
+
+Sign-off of the release run
+---------------------------
+
+``make signoff`` ran views, the whole sign-off run (``--record``), power
+on the memory test and the own checks side by side from 09:25; the flow
+before it took 102 minutes on 8 threads (synthesis 1.5, global placement
+10.5, clock tree 6.5, global route 3.6, detailed route 31, ECO rounds 40,
+final 6.5). A ``--release`` run of the same database took 49 minutes.
+
+=====================  ==========================  ==========================  ==========================
+Mode                   slow (setup / hold, ns)     typical                     fast
+=====================  ==========================  ==========================  ==========================
+func                   −0.283 (recovery −0.585)    +2.625 / +0.118             +3.333 / +0.065
+                       / +0.197
+capture                −0.283 / +0.197             +2.625 / +0.118             +3.333 / +0.065
+mbist                  −0.283 (recovery −0.585)    +2.625 / +0.118             +3.333 / +0.065
+                       / +0.197
+shift                  +5.553 / +0.197             +6.044 / +0.118             +6.315 / +0.065
+=====================  ==========================  ==========================  ==========================
+
+Setup misses 8 endpoints by 1.103 ns in all, recovery 20 endpoints by
+6.66 ns in all; no hold miss. DRC found no marker on the kit's 590 rules,
+LVS compared 207,530 instances, 68,487 nets and 235 ports without a fault,
+and ``routing``, ``antenna``, ``grid``, ``macros``, ``parasitics``,
+``corners``, ``clocks`` (44 of 44), ``gatesim`` (22 of 22), ``equiv``,
+``rtl``, ``sdc``, ``constrained``, ``exceptions``, ``bench``,
+``coverage``, ``mutants`` and ``goals`` (die 3,661,218 um², aspect 2.0)
+pass. Power is 101.9 mW on sustained tracking at typical (clock 28.4,
+macros 17.9, leakage 0.017 mW) with a static drop of 0.449% (5.39 mV on
+VSS), and 99.3 mW on the memory test with 0.434%. Electrical misses are
+91 pins over slew and 100 over capacitance at slow.
+
+The own checks ran on the final database: shift through all 10 chains,
+memory BIST on the final netlist with and without a planted stuck bit,
+the four-state simulation, TM2.bR (no TopMetal2 line within 5 um of a wider
+one over 50 um) and the views' agreement pass; the layout check fails on
+the scan hops, two capture distances and one clock advance, and reports
+utilization open, as listed above.

@@ -105,6 +105,17 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - not routed
      - 56.1% utilization
 
+   * - release run, ``make signoff`` from a clean checkout
+     - 3778f8c
+     - sign-off
+     - 63,272 placed, 71,002 routed
+     - −0.283 (recovery −0.585)
+     - −1.10 (recovery −6.66)
+     - +0.065
+     - 0
+     - 0 markers
+     - 58.7% utilization
+
 Records
 -------
 
@@ -116,3 +127,6 @@ Records
   proposal.
 * ``covariance.rst``: the covariance macro on the north edge against an
   upright place at the east edge, compared at global route.
+* ``closure.rst``: the release run on the fixed outline, its fixes, ECO
+  rounds and sign-off.
+* ``release_paths.txt``: the release run's worst setup and recovery paths.
