@@ -210,3 +210,12 @@ the four-state simulation, TM2.bR (no TopMetal2 line within 5 um of a wider
 one over 50 um) and the views' agreement pass; the layout check fails on
 the scan hops, two capture distances and one clock advance, and reports
 utilization open, as listed above.
+
+The ``--release`` run from the repository (with ``signoff/pending`` and the
+crossing entry as committed after the run) gave SIGNOFF FAIL with 27 checks
+passed, ``slack`` and ``electrical`` failed, and ``record`` in error because
+``runs/signoff.csv`` had not yet been written by the whole run; ``rtl``,
+``drc`` and ``crossings`` passed there. The same run in the clean checkout
+(before those commits) also failed ``crossings`` and named the ``rtl`` and
+``drc`` pending rows as stale. CI (``.ci/run`` from a fresh clone) passed in
+19 min 14 s and again in 22 min 5 s, both times beside two other runs.

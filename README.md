@@ -83,6 +83,18 @@ The fixes named for these in `runs/closure.rst` (a final electrical round
 after hold repair, sizing of the reset tree, waypoints held in a placement
 region, resized capture registers kept in place) were not run.
 
+## Release 1.0
+
+Release 1.0 is the release run of `runs/closure.rst`: `make signoff` from a
+clean checkout of commit 3778f8c (6bfd841 only runs the sign-off parts side
+by side) with an empty `build/` under /var/cache, followed by
+`signoff run signoff/ldt.toml --release` on its database. The views,
+netlists and GDS of `build/views` come from that database. Both verdicts are
+SIGNOFF FAIL, on `slack` and `electrical`; the `--release` run from the
+repository at the recording commit passed the other 27 checks and failed
+`record` as well, since `runs/signoff.csv` was not yet written. The block is
+released as not signed off, with the misses above.
+
 ## Layout of the repository
 
 | Folder | Contents |
