@@ -219,3 +219,10 @@ passed, ``slack`` and ``electrical`` failed, and ``record`` in error because
 (before those commits) also failed ``crossings`` and named the ``rtl`` and
 ``drc`` pending rows as stale. CI (``.ci/run`` from a fresh clone) passed in
 19 min 14 s and again in 22 min 5 s, both times beside two other runs.
+
+The whole run inside ``make signoff`` ended after the kit's extra DRC rules
+(6,584 s for ``drc``), with no marker on them either, and wrote
+``runs/signoff.csv`` (``--record``, 17 figures). Its verdict, SIGNOFF FAIL,
+names ``rtl``, ``drc`` and ``record`` only for their stale pending rows and
+``crossings`` for the shift entry, all mended after it, and leaves
+``slack`` and ``electrical`` open.

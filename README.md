@@ -31,7 +31,7 @@ fast corner (1.32 V, −40 C, minimum RC) with 5% derate, 0.26 ns setup and
 | Hold | every mode and corner | +0.197 ns at slow, +0.118 ns at typical, +0.065 ns at fast, in every mode | met |
 | Electrical | Liberty and SDC limits | 91 pins over slew and 100 over capacitance at slow, worst the BIST broadcast address (632.8 fF against 300 fF) and `u_kalman_cov` `A_DOUT[35]` (140.6 fF against 64 fF) | open |
 | Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44; `clk` 1.94 ns mean latency at slow, 0.27 ns skew, 84 ps clock slew; macros 0.396 to 0.513 ns ahead at slow (`u_band_bank0` 0.013 ns over) | open (one macro) |
-| DRC, LVS | kit decks clean | DRC 0 markers on the kit's 590 rules; LVS 11 of 11 (207,530 instances, 68,487 nets, 235 ports) | met |
+| DRC, LVS | kit decks clean | DRC 0 markers on the kit's 590 rules and on its extra rules (whole run); LVS 11 of 11 (207,530 instances, 68,487 nets, 235 ports) | met |
 | Routing | no violation, Metal2 to Metal5 | `routing` and `antenna` pass, global route overflow 0 | met |
 | Gate-level simulation | bench on both netlists, shift and memory BIST on the final netlist | `gatesim` 22 of 22; shift through all 10 chains and memory BIST (pass, and one planted stuck bit seen on its own fail bit through `jtag_tdo`) pass on the final netlist | met |
 | Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 101.9 mW at typical, drop 0.449% on VSS and 0.367% on VDD; memory test on all macros 99.3 mW, 0.434% | met |
@@ -92,7 +92,13 @@ by side) with an empty `build/` under /var/cache, followed by
 netlists and GDS of `build/views` come from that database. Both verdicts are
 SIGNOFF FAIL, on `slack` and `electrical`; the `--release` run from the
 repository at the recording commit passed the other 27 checks and failed
-`record` as well, since `runs/signoff.csv` was not yet written. The block is
+`record` as well, since `runs/signoff.csv` was not yet written. The whole
+run inside `make signoff` (extra DRC rules included, 110 minutes for DRC)
+wrote `runs/signoff.csv` with `--record`; its verdict, SIGNOFF FAIL, also
+names the `rtl`, `drc` and `record` pending rows and the `crossings` entry
+that were mended after it, and leaves `slack` and `electrical` open.
+No run has yet compared its figures with the committed `runs/signoff.csv`.
+The block is
 released as not signed off, with the misses above.
 
 ## Layout of the repository
