@@ -61,8 +61,10 @@ estimate_parasitics -placement
 # ahead of the registers that capture the macro's read data; each trial's
 # measurement corrects the estimate, and the tap measured nearest is kept.
 # The advance gives the macro inputs hold margin and the read path setup time.
-set advance 0.4
-set trials 5
+# The target lies under the middle of the 0.3 to 0.5 ns window: routing
+# added 0.00 to 0.11 ns to each macro's advance over the tree's estimate.
+set advance 0.37
+set trials 8
 set tree {}
 set queue [list [$block findNet clk]]
 while {[llength $queue]} {

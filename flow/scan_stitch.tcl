@@ -115,10 +115,23 @@ if {[llength $cover]} {
       if {$y > $bottom} continue
       lappend nearest [list $inst [expr {abs($x - $mouth_x) + $bottom - $y}]]
     }
+    # each pair is held by an exclusive region 20 um tall across the channel,
+    # so that legalization and later repair keep it there; the channel's
+    # blockage is cut around the region when it turns hard
+    set groups {}
+    foreach end {foot head} low [list [expr {$bottom + 15.0}] [expr {$top - 35.0}]] {
+      set name scan_waypoints_${k}_$end
+      set region [odb::dbRegion_create $block $name]
+      $region setRegionType EXCLUSIVE
+      odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($low * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round(($low + 20.0) * $dbu)}]
+      lappend groups [odb::dbGroup_create $region $name]
+    }
     foreach entry [lrange [lsort -real -index 1 $nearest] 0 3] y [list [expr {$bottom + 20.0}] [expr {$bottom + 30.0}] \
-      [expr {$top - 30.0}] [expr {$top - 20.0}]] {
+      [expr {$top - 30.0}] [expr {$top - 20.0}]] group [concat [lrepeat 2 [lindex $groups 0]] [lrepeat 2 [lindex $groups 1]]] {
       set inst [lindex $entry 0]
       $inst setLocation [expr {round($mouth_x * $dbu)}] [expr {round($y * $dbu)}]
+      $group addInst $inst
       lappend fixed $inst
       incr moved
       puts "waypoint [$inst getName] in the channel at [format %.1f $mouth_x] um"

@@ -5,8 +5,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # wire RC before extraction: the platform's per-layer values, with the
-# slow corner at maximum and the fast corner at minimum RC, 11% either side
-# as in sign-off extraction
+# slow corner at maximum and the fast corner at minimum RC, 11% either side.
+# Sign-off's extraction scales capacitance alone, by 1.12 and 0.88, so the
+# estimate keeps 11% more resistance than sign-off at slow as a margin.
 set layer_rc {
   Metal1 8.54576e-03 1e-10
   Metal2 2.53519e-03 1.69121e-04

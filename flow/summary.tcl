@@ -101,17 +101,33 @@ proc macro_advance_lines {} {
   return $lines
 }
 
-# parasitics from the routed wires, scaled 11% either side for the slow and
-# fast corners like the wire RC of the earlier stages
+# parasitics from the routed wires: one nominal extraction, read at the slow
+# corner with capacitance 1.12 times and at the fast corner 0.88 times
+# nominal, resistance nominal, as the sign-off extraction scales its corners
+# (its SPEF header's C_UNIT). adjust_rc left the extracted values nominal at
+# both corners, so the flow read 12% less capacitance at slow than sign-off.
 proc read_extracted {name} {
   global build
   define_process_corner -ext_model_index 0 X
-  foreach {corner scale} {slow 1.11 fast 0.89} {
-    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef $build/${name}_$corner.spef
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build/${name}_nominal.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set source [open $build/${name}_nominal.spef]
+    set target [open $build/${name}_$corner.spef w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $target $line
+    }
+    close $source
+    close $target
+    if {!$scaled} { error "no C_UNIT line in $build/${name}_nominal.spef" }
     read_spef -corner $corner $build/${name}_$corner.spef
   }
+  file delete $build/${name}_nominal.spef
 }
 
 # detailed routing around filler cells, then rounds of antenna repair; the
