@@ -289,9 +289,9 @@ MODE is ``func``, ``shift``, ``capture`` or ``mbist``. The corners are:
 =========  ===============================  ==========================================
 Corner     Cells and macros                 Parasitics
 =========  ===============================  ==========================================
-``slow``   1.08 V, 125 C                    maximum RC, 1.11 times the nominal rules
+``slow``   1.08 V, 125 C                    capacitance 1.12 times nominal, resistance nominal
 ``typ``    1.2 V, 25 C                      nominal rules
-``fast``   1.32 V, −40 C (macros −55 C)     minimum RC, 0.89 times the nominal rules
+``fast``   1.32 V, −40 C (macros −55 C)     capacitance 0.88 times nominal, resistance nominal
 =========  ===============================  ==========================================
 
 Sign-off closes every mode at the slow and the fast corner and also times

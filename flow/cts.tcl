@@ -26,9 +26,14 @@ foreach inst [$block getInsts] {
 
 # register trees. Leaves take 8 sinks at most because Liberty's fanout limit of
 # 8 covers clock nets too. Dummy loads are off: with both corners loaded the
-# tree builder finds no master for them (CTS-0118).
+# tree builder finds no master for them (CTS-0118). The release run's tree
+# was 5% of the cell area: a buf_8 at each of 1,105 leaves that drive about
+# 40 fF, and a buf_16 at each root and its copies (564), among them three at
+# each of the 84 byte clocks of 8 registers. A buf_2 leaf (0.6 pF limit) and
+# buf_8 roots drive those loads with 14.5 and 21.8 um2 less each.
 repair_clock_inverters
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 report_cts -out_file $build/reports/cts_tree.rpt

@@ -205,16 +205,17 @@ switch $view {
       error "$unrouted signal nets have no wires, so the database is not routed"
     }
 
-    # the extraction rules are nominal. Sign-off extracts the slow corner at
-    # maximum RC and the fast corner at minimum RC, 11% either side.
-    set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $session_corner]
+    # the extraction rules are nominal. Sign-off's extraction scales
+    # capacitance by 1.12 at the slow corner and 0.88 at the fast corner and
+    # keeps resistance nominal (its SPEF header's C_UNIT); the view follows.
+    set rc_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $session_corner]
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file /opt/orfs/flow/platforms/ihp-sg13g2/rcx_patterns.rules
-    adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
+    adjust_rc -res_factor 1.0 -cc_factor $rc_scale -gndc_factor $rc_scale
     set spef $views/ldt_$session_corner.spef
     write_spef $spef
     check_written $spef
-    prepend_line $spef "// $generator, RC scaled by $rc_scale"
+    prepend_line $spef "// $generator, capacitance scaled by $rc_scale"
     read_spef $spef
 
     # functional timing without port drivers. write_timing_model adds the
