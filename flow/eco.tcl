@@ -4,6 +4,7 @@ read_db $build/eco_accepted.odb
 source flow/corners.tcl
 source flow/settings.tcl
 source flow/summary.tcl
+source flow/eco_electrical.tcl
 set ::ldt_flow 1
 set ::clock_tree_built 1
 read_sdc constraints/ldt_func.sdc
@@ -12,6 +13,7 @@ file mkdir $build/reports
 # the accepted database's own extraction; extracting here would alter the
 # wires that the router then works on
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_accepted_$corner.spef
 }
@@ -55,6 +57,7 @@ puts $record [figure_line "$round before" $before]
 set needed [switch $round {
   design_hold { expr {[dict get $before electrical] > 0 || [dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
   setup { expr {[dict get $before setup] < 0} }
+  electrical { expr {[dict get $before electrical] > 0} }
   default { error "unknown ECO round $round" }
 }]
 if {!$needed} {
@@ -78,6 +81,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 if {$round eq "design_hold"} {
+  # the macros' clock advance and then the cause of each pin over its
+  # limit, while every net still has its extracted parasitics
+  macro_advance_repair
+  electrical_repair design
   # the antenna diodes beside the macro pins and the gates that macros drive
   # count as loads, so each read data net seems to drive twice its fanout and
   # would get a buffer on its read path. They are taken off for the repair
@@ -100,26 +107,48 @@ if {$round eq "design_hold"} {
     lappend guarded [list $diode [lindex $nearest 0]]
     $diode disconnect
   }
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin 15 -cap_margin 15
   foreach pair $guarded {
     lassign $pair diode pin
     $diode connect [$pin getNet]
   }
   puts "antenna diodes taken off and put back: [llength $guarded]"
   repair_timing -hold -hold_margin 0.05
-} else {
+} elseif {$round eq "setup"} {
   repair_timing -setup -repair_tns 100 -skip_buffering
+} else {
+  electrical_repair final
 }
 
-# only the new and resized cells move
+# only the new and resized cells and their neighbours within about 10 um
+# move, so that a resized cell is legalized where it stands and not where
+# the next free gap happens to be
+set grid [expr {10 * $dbu}]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} continue
+  lassign [$inst getLocation] x y
+  dict set changed [expr {$x / $grid}],[expr {$y / $grid}] 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
   if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+  lassign [$inst getLocation] x y
+  set near 0
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {[dict exists $changed [expr {$x / $grid + $dx}],[expr {$y / $grid + $dy}]]} { set near 1 }
+    }
+  }
+  if {$near} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+set placed [llength [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] in {PLACED LOCKED} ? 1 : [continue]} }]]
+puts "cells free to move in legalization: [expr {$placed - [llength $locked]}] of $placed"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
