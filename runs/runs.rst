@@ -116,6 +116,40 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0 markers
      - 58.7% utilization
 
+   * - tree with a ``buf_4`` trunk, on the fourth run's placement (not kept)
+     - 076d12b with ``-tree_buf sg13g2_buf_4``
+     - tree
+     - 68,384
+     - −0.043 (estimate)
+     - −0.15
+     - +0.042 at fast
+     - n/a
+     - n/a
+     - 57.5% utilization, ``clk`` latency 2.77 ns
+
+   * - ECO ``setup`` round with buffering, on a copy of the fourth run's
+       ``setup`` round output (not kept)
+     - c6d7bcb, ``repair_timing`` without ``-skip_buffering``
+     - ECO round
+     - n/a
+     - −0.095 (flow's extraction)
+     - −0.43
+     - +0.023 at fast
+     - n/a
+     - 0 markers
+     - n/a
+
+   * - fourth run, ``make signoff`` from a clean checkout
+     - c6d7bcb
+     - sign-off
+     - 63,272 placed, 71,532 routed
+     - +0.157 (recovery +0.299)
+     - 0
+     - +0.048
+     - 0
+     - 0 markers
+     - 58.04% utilization
+
 Records
 -------
 
@@ -130,3 +164,6 @@ Records
 * ``closure.rst``: the release run on the fixed outline, its fixes, ECO
   rounds and sign-off.
 * ``release_paths.txt``: the release run's worst setup and recovery paths.
+* ``fourth_run.rst``: the fourth run, with the flow's parasitics read as
+  sign-off reads them, electrical repair at each cause, and its sign-off.
+* ``fourth_paths.txt``: the fourth run's worst setup and recovery paths.

@@ -11,40 +11,45 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**: the `signoff` command, the project's
-sign-off, gives SIGNOFF FAIL on the release run. The misses stand in
+The block is **not signed off**. On the fourth run (`runs/fourth_run.rst`),
+`make signoff` from a clean checkout of commit c6d7bcb gives SIGNOFF FAIL:
+timing is met in every mode and corner, and the one miss that sign-off
+judges is electrical, five pins at the slow corner just over their limits.
+The run's `slack` check also failed on its own pending row, which nothing
+failed under any more and which is now removed. The misses stand in
 `signoff/pending` with their figures and causes, and are listed under
 "Open" below.
 
 ## Targets and results
 
-Figures come from the release run (`runs/closure.rst`): `make signoff` from
-a clean checkout of commit 3778f8c with an empty `build/`, whose flow
-scripts and RTL equal those of the release commit. Sign-off timing is at
-the slow corner (1.08 V, 125 C, maximum RC), the typical corner and the
-fast corner (1.32 V, −40 C, minimum RC) with 5% derate, 0.26 ns setup and
-0.05 ns hold uncertainty, on parasitics extracted by the sign-off command.
+Figures come from the fourth run: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit c6d7bcb with an empty
+`build/` (`runs/fourth_run.rst`). Sign-off timing is at the slow corner
+(1.08 V, 125 C, capacitance 1.12 times nominal), the typical corner and the
+fast corner (1.32 V, −40 C, capacitance 0.88 times nominal) with 5% derate,
+0.26 ns setup and 0.05 ns hold uncertainty, on parasitics extracted by the
+sign-off command.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS −0.283 ns at slow (8 endpoints, 1.103 ns in all, `u_kalman_engine.pc` to `memory_operand`), recovery −0.585 ns at slow in func and mbist on the core reset tree (20 endpoints, 6.66 ns in all); +2.625 ns at typical, +3.333 ns at fast; shift +5.553, +6.044, +6.315 ns | open |
-| Hold | every mode and corner | +0.197 ns at slow, +0.118 ns at typical, +0.065 ns at fast, in every mode | met |
-| Electrical | Liberty and SDC limits | 91 pins over slew and 100 over capacitance at slow, worst the BIST broadcast address (632.8 fF against 300 fF) and `u_kalman_cov` `A_DOUT[35]` (140.6 fF against 64 fF) | open |
-| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44; `clk` 1.94 ns mean latency at slow, 0.27 ns skew, 84 ps clock slew; macros 0.396 to 0.513 ns ahead at slow (`u_band_bank0` 0.013 ns over) | open (one macro) |
-| DRC, LVS | kit decks clean | DRC 0 markers on the kit's 590 rules and on its extra rules (whole run); LVS 11 of 11 (207,530 instances, 68,487 nets, 235 ports) | met |
+| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.157 ns at slow (`clk`), recovery +0.299 ns on the core reset tree, `axi_clk` +0.477 ns; +2.455 ns at typical, +3.223 ns at fast; shift +5.584 ns at slow (`jtag_tck`); no negative slack anywhere | met |
+| Hold | every mode and corner | +0.233 ns at slow, +0.129 ns at typical, +0.048 ns at fast | met |
+| Electrical | Liberty and SDC limits | at slow, in every mode: `u_band_bank2` `A_BIST_DIN[8]` slew 0.667 ns against 0.595 ns, and four nets at 302.7 to 314.5 fF against 300 fF; none at typical or fast | open |
+| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44; macros 0.329 to 0.460 ns ahead at slow, `u_win_table1` 0.523 ns | open (one macro) |
+| DRC, LVS | kit decks clean | DRC 0 markers on the kit's rules and on its extra rules (3 of 3 items); LVS 11 of 11 | met |
 | Routing | no violation, Metal2 to Metal5 | `routing` and `antenna` pass, global route overflow 0 | met |
 | Gate-level simulation | bench on both netlists, shift and memory BIST on the final netlist | `gatesim` 22 of 22; shift through all 10 chains and memory BIST (pass, and one planted stuck bit seen on its own fail bit through `jtag_tdo`) pass on the final netlist | met |
-| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 101.9 mW at typical, drop 0.449% on VSS and 0.367% on VDD; memory test on all macros 99.3 mW, 0.434% | met |
+| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 90.7 mW at typical, drop 0.44% on VSS and 0.33% on VDD; memory test on all macros 88.2 mW, 0.42% and 0.32% | met |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 (a run is 5,129 cycles with the BIST stage) | met |
-| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 63,272 placed (53,975 synthesized cells); 71,002 routed with ties, hold cells and antenna diodes | met (corrected plan) |
-| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 55.6% placed, 58.7% routed | open (routed) |
-| Scan | 10 chains within 5 flops, hops at most 200 um | 916 to 917 flops, 42 lockup latches; longest hop 175.4 um stitched, 226.8 um on the final database | open |
-| Read capture | each macro's capture registers within 100 um | 30 to 63 um for 9 macros; `u_band_bank3` 169.4 um, `u_band_bank7` 133.7 um on the final database | open |
-| Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | 11 runs pass; mutants 96.7% (control 85%); lines 99.4%, branches 99.0% | met |
-| Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | `sdc`, `constrained`, `exceptions` pass; `crossings` missed one entry for the test reset in shift, added after the run and passing on the release database | met after the run |
-| Equivalence | RTL, synthesized and final netlists | `equiv` passes; `rtl` proves 29,593 of 29,642 points, 49 rest on 20,000 random cycles with no difference | met |
+| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 63,272 placed (53,975 synthesized cells); 71,532 routed with ties, hold cells and antenna diodes | met (corrected plan) |
+| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 55.6% placed, 58.04% routed | open (routed, 0.04 points over) |
+| Scan | 10 chains within 5 flops, hops at most 200 um | 916 to 917 flops, 42 lockup latches; longest hop 176.2 um after placement and on the final database | met |
+| Read capture | each macro's capture registers within 100 um | 26.4 to 79.2 um for 10 macros; `u_band_bank7` 116.9 um on the final database (40.1 um after routing) | open |
+| Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | bench, `mutants` and `coverage` pass | met |
+| Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | all pass | met |
+| Equivalence | RTL, synthesized and final netlists | `equiv` passes; `rtl` passes, with 41 of 29,642 points resting on 20,000 random cycles | met |
 
 The planned size was first estimated at about 32,000 placed instances and
 corrected at first synthesis to about 63,000 at `SCORER_LANES` 16, after
@@ -58,34 +63,34 @@ reason recorded in `runs/`: the BIST register stage beside each macro
 
 ## Closed and open
 
-Closed in the release run: the covariance macro's wall (`runs/covariance.rst`),
-the lost macro clock advance, hold at every corner, the window writer and
-AXI4-Lite paths, the BIST broadcast (now one cycle to each stage), the
-`rtl` check's register merging, the supply taps on the 5 nm grid, the
-`axi_clk` insertion delay, and the size against the corrected plan.
+Closed in the fourth run (`runs/fourth_run.rst`): setup and recovery at
+slow, the scan hops at the north-channel waypoints, and the rest of the
+electrical misses (from 91 slew and 100 capacitance pins at slow to 1 and
+4). The causes: the flow read routed capacitance 12% below sign-off, so
+its ECO rounds repaired against optimistic wires; the ECO's electrical
+repair now acts at each pin's cause; the waypoint flops are held in
+exclusive regions; the macros' clock feed buffers are sized on the routed
+database.
 
 Open, each in `signoff/pending`:
 
-* setup at slow on one Kalman engine path (−0.283 ns) and recovery on the
-  core reset tree (−0.585 ns), both behind `buf_1` and `nor2_1` stages that
-  drive 150 to 340 fF once routed;
-* slew and capacitance on the BIST broadcast nets and on the hold delay
-  cells ahead of some BIST pins, because the ECO round that mends
-  electrical limits runs before its hold repair;
-* scan hops of 200 to 227 um at the waypoint flops in the north channels,
-  which legalization and repair moved after stitching;
-* two macros' capture registers moved beyond 100 um in the ECO rounds,
-  which legalize resized cells again, and `u_band_bank0` clocked 0.013 ns
-  beyond the planned advance;
-* routed utilization 58.7% against 56 ± 2%.
+* electrical at slow: one macro BIST input's slew and four nets a few
+  percent over 300 fF, left by the last round's buffering by the placement
+  estimate, which reads long nets up to 31% below extraction;
+* `u_band_bank7`'s capture register for `A_DOUT[27]` at 116.9 um and
+  `u_win_table1` clocked 0.523 ns ahead on the final database: the ECO's
+  legalization freed the cells around each change, registers and clock
+  buffers among them, and moved them;
+* routed utilization 58.04% against 56 ± 2%.
 
-The fixes named for these in `runs/closure.rst` (a final electrical round
-after hold repair, sizing of the reset tree, waypoints held in a placement
-region, resized capture registers kept in place) were not run.
+The next fixes (keep registers and clock buffers locked in the ECO's
+legalization; one more electrical pass on what the last round rerouted;
+the estimate's wire capacitance raised to match extraction) are named in
+`runs/fourth_run.rst` and were not run.
 
 ## Release 1.0
 
-Release 1.0 is the release run of `runs/closure.rst`: `make signoff` from a
+Release 1.0 came before the fourth run. It is the release run of `runs/closure.rst`: `make signoff` from a
 clean checkout of commit 3778f8c (6bfd841 only runs the sign-off parts side
 by side) with an empty `build/` under /var/cache, followed by
 `signoff run signoff/ldt.toml --release` on its database. The views,
@@ -97,9 +102,9 @@ run inside `make signoff` (extra DRC rules included, 110 minutes for DRC)
 wrote `runs/signoff.csv` with `--record`; its verdict, SIGNOFF FAIL, also
 names the `rtl`, `drc` and `record` pending rows and the `crossings` entry
 that were mended after it, and leaves `slack` and `electrical` open.
-No run has yet compared its figures with the committed `runs/signoff.csv`.
-The block is
-released as not signed off, with the misses above.
+The block was released as not signed off, with the misses listed in
+`runs/closure.rst`. The fourth run's whole sign-off run wrote a new
+`runs/signoff.csv`, which replaces that one.
 
 ## Layout of the repository
 
@@ -164,7 +169,9 @@ items listed in `signoff/pending` as open.
 
 Link `build/` to a folder outside the checkout before a long run. Each stage
 writes a database in `build/` and is redone only when the content of its
-inputs changes. In the release run, synthesis to GDS took 102 minutes on 8
-threads, 40 of them in the two ECO rounds, and a `--release` sign-off run
-of the result took 49 minutes; the kit's extra DRC rules, which a whole run
-without `--release` adds, take over an hour more.
+inputs changes. In the fourth run, synthesis to GDS took about 140 minutes
+on 8 threads, 76 of them in the three ECO rounds and 33 in detailed
+routing; the whole sign-off run inside `make signoff` took 77
+minutes, set by DRC with the kit's extra rules (4,628 s), with the views,
+the memory-test power run and the own checks beside it. In the release run a
+`--release` sign-off run, without those rules, took 49 minutes.
