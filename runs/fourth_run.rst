@@ -193,6 +193,10 @@ side by side, 77 minutes, set by DRC (4,628 s). The verdict is SIGNOFF FAIL:
 26 checks pass, ``electrical`` is open and ``slack`` failed only because
 its pending row from the release run had nothing under it any more ("remove
 the row"); the row is now removed. ``runs/signoff.csv`` is this run's.
+``signoff run signoff/ldt.toml --release`` on the same database, from the
+commit that records this run (b086e11), took 37 minutes and gives SIGNOFF
+FAIL on ``electrical`` alone: 28 checks pass, ``slack`` and ``record``
+(the figures within 2% of ``runs/signoff.csv``) among them.
 
 Setup and hold worst slack in ns, every path group; TNS is 0 everywhere:
 

@@ -139,7 +139,8 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0 markers
      - n/a
 
-   * - fourth run, ``make signoff`` from a clean checkout
+   * - fourth run, ``make signoff`` from a clean checkout (``--release``
+       from b086e11: FAIL on ``electrical`` alone)
      - c6d7bcb
      - sign-off
      - 63,272 placed, 71,532 routed

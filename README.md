@@ -16,7 +16,9 @@ The block is **not signed off**. On the fourth run (`runs/fourth_run.rst`),
 timing is met in every mode and corner, and the one miss that sign-off
 judges is electrical, five pins at the slow corner just over their limits.
 The run's `slack` check also failed on its own pending row, which nothing
-failed under any more and which is now removed. The misses stand in
+failed under any more and which is now removed. `signoff run --release` on
+the same database from commit b086e11 (37 minutes) gives SIGNOFF FAIL on
+`electrical` alone: 28 checks pass, `slack` and `record` among them. The misses stand in
 `signoff/pending` with their figures and causes, and are listed under
 "Open" below.
 
