@@ -114,14 +114,14 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	cat $(BUILD)/reports/route_summary.txt
 
-$(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/eco_electrical.tcl $(STAGE_TCL),)
-
 # rounds of repair on the extracted routed database; each round is kept only
 # if it mends what it was for without adding a miss: the macros' clock
 # advance, electrical limits and hold; setup by sizing; then electrical
-# limits again for what the sizing added
-ECO_ROUNDS = design_hold setup electrical
+# limits twice, for what the sizing and then the first of them added
+ECO_ROUNDS = design_hold setup electrical electrical_again
+
+$(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
+	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/eco_electrical.tcl $(STAGE_TCL),$(ECO_ROUNDS))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	cp $(BUILD)/route.odb $(BUILD)/eco_accepted.odb

@@ -10,10 +10,53 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 file mkdir $build/reports
 
-# one tie cell drives every unused reset and byte mask pin after synthesis;
-# copies near their loads keep each within the fanout limit
-repair_tie_fanout -max_fanout 8 sg13g2_tiehi/L_HI
-repair_tie_fanout -max_fanout 8 sg13g2_tielo/L_LO
+# one tie cell drives every unused reset and byte mask pin after synthesis.
+# repair_tie_fanout gives each load a copy of its own beside it: in the
+# fourth run 1,605 tie-high cells (11,650 um2, 0.34% of the core), 833 of
+# them with a single load. Loads whose copies stand in one 30 um square then
+# share the first copy there, 8 loads at most (Liberty's fanout limit), and
+# the other copies go.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+proc share_ties {master port} {
+  global block dbu
+  set grid [expr {30 * $dbu}]
+  set squares {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set net [[$inst findITerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend squares [expr {$x / $grid}],[expr {$y / $grid}] $inst
+  }
+  set kept 0
+  set removed 0
+  dict for {square insts} $squares {
+    set keep ""
+    foreach inst $insts {
+      set output [$inst findITerm $port]
+      set net [$output getNet]
+      set sinks [lmap iterm [$net getITerms] { expr {$iterm eq $output ? [continue] : $iterm} }]
+      if {$keep ne "" && $loads + [llength $sinks] <= 8} {
+        foreach iterm $sinks {
+          $iterm disconnect
+          $iterm connect $keep
+        }
+        incr loads [llength $sinks]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      } else {
+        set keep $net
+        set loads [llength $sinks]
+        incr kept
+      }
+    }
+  }
+  puts "$master: $kept tie cells kept, $removed removed, their loads joined to the kept cell in their square"
+}
+share_ties sg13g2_tiehi L_HI
+share_ties sg13g2_tielo L_LO
 
 # the macros' clock pins stay off the register tree and are fed ahead of it below
 set macros {}

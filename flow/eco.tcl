@@ -57,7 +57,7 @@ puts $record [figure_line "$round before" $before]
 set needed [switch $round {
   design_hold { expr {[dict get $before electrical] > 0 || [dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
   setup { expr {[dict get $before setup] < 0} }
-  electrical { expr {[dict get $before electrical] > 0} }
+  electrical - electrical_again { expr {[dict get $before electrical] > 0} }
   default { error "unknown ECO round $round" }
 }]
 if {!$needed} {
@@ -116,13 +116,21 @@ if {$round eq "design_hold"} {
   repair_timing -hold -hold_margin 0.05
 } elseif {$round eq "setup"} {
   repair_timing -setup -repair_tns 100 -skip_buffering
-} else {
+} elseif {$round eq "electrical"} {
   electrical_repair final
+} else {
+  # the nets that the first electrical round's new cells and wires pushed
+  # over a limit (4 pins at 302 to 315 fF and one macro input's slew in the
+  # fourth run) are repaired once more
+  electrical_repair again
 }
 
-# only the new and resized cells and their neighbours within about 10 um
-# move, so that a resized cell is legalized where it stands and not where
-# the next free gap happens to be
+# only the new and resized cells and the combinational cells within about
+# 10 um of them move, so that a resized cell is legalized where it stands
+# and not where the next free gap happens to be. Registers, latches, clock
+# gates and clock buffers stay where they were routed: in the fourth run,
+# freed neighbours took a macro's read capture register from 40.1 to 116.9 um
+# of its pin and moved clock buffers of another macro's capture registers.
 set grid [expr {10 * $dbu}]
 set changed {}
 foreach inst [$block getInsts] {
@@ -136,11 +144,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
   if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
-  lassign [$inst getLocation] x y
   set near 0
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {[dict exists $changed [expr {$x / $grid + $dx}],[expr {$y / $grid + $dy}]]} { set near 1 }
+  if {![holds_state $inst] && ![drives_clock $inst]} {
+    lassign [$inst getLocation] x y
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $changed [expr {$x / $grid + $dx}],[expr {$y / $grid + $dy}]]} { set near 1 }
+      }
     }
   }
   if {$near} continue

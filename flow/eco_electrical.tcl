@@ -54,6 +54,22 @@ proc on_clock {net} {
   return 0
 }
 
+# flip-flops, latches and clock gates of the kit
+proc holds_state {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [$master getName]]}]
+}
+
+# a cell that drives a clock net: tree and macro clock buffers, clock gates
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [on_clock $net]} { return 1 }
+  }
+  return 0
+}
+
 proc iterm_location {iterm} {
   global dbu
   set box [$iterm getBBox]
@@ -176,7 +192,7 @@ proc electrical_repair {tag} {
       continue
     }
     set stronger ""
-    set sequential [expr {[[$inst getMaster] isSequential] || [string match sg13g2_*df* $master]}]
+    set sequential [holds_state $inst]
     if {![[$inst getMaster] isBlock] && !$sequential && [regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
       foreach candidate [dict keys $cap_limits] {
         if {[string first ${family}_ $candidate] != 0 || ![string is integer -strict [set strength [string range $candidate [string length ${family}_] end]]] || $strength <= $drive} continue
