@@ -117,18 +117,26 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 # rounds of repair on the extracted routed database; each round is kept only
 # if it mends what it was for without adding a miss: the macros' clock
 # advance, electrical limits and hold; setup by sizing; then electrical
-# limits twice, for what the sizing and then the first of them added
-ECO_ROUNDS = design_hold setup electrical electrical_again
+# limits twice, for what the sizing and then the first of them added; last,
+# the pins within 10% of a limit
+ECO_ROUNDS = design_hold setup electrical electrical_again electrical_margin
+# a round that has not ended by then is dropped (the longest took 36 minutes;
+# the router's third guide iteration has stalled for over 20 minutes on a
+# few ECO trials at 4 threads)
+ECO_ROUND_SECONDS = 3600
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/eco_electrical.tcl $(STAGE_TCL),$(ECO_ROUNDS))
+	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/eco_electrical.tcl $(STAGE_TCL),$(ECO_ROUNDS) $(ECO_ROUND_SECONDS))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	cp $(BUILD)/route.odb $(BUILD)/eco_accepted.odb
 	for corner in slow fast; do cp $(BUILD)/route_$$corner.spef $(BUILD)/eco_accepted_$$corner.spef; done
 	rm -f $(BUILD)/reports/eco_rounds.txt
 	for round in $(ECO_ROUNDS); do \
-	  ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1 || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
+	  ECO_ROUND=$$round timeout $(ECO_ROUND_SECONDS) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1; status=$$?; \
+	  if [ $$status -eq 124 ]; then \
+	    echo "$$round: stopped after $(ECO_ROUND_SECONDS) s, dropped, the routed database stays as it was" >> $(BUILD)/reports/eco_rounds.txt; \
+	  elif [ $$status -ne 0 ]; then tail -20 $(LOGS)/eco_$$round.log; exit 1; fi; \
 	done
 	mv $(BUILD)/eco_accepted.odb $@
 	cat $(BUILD)/reports/eco_rounds.txt

@@ -18,6 +18,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_accepted_$corner.spef
 }
 
+# a pin above this fraction of its limit at slow counts as near it
+set near_fraction 0.9
+
 # figures that decide whether a round is kept: setup at slow, hold at both
 # corners, electrical misses by the reported list, and the router's markers
 proc eco_figures {name drc_report} {
@@ -35,7 +38,8 @@ proc eco_figures {name drc_report} {
   }
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
-  return [dict create \
+  set near [llength [near_limit_pins $::near_fraction]]
+  return [dict create near $near \
     setup [expr {1e9 * [sta::worst_slack_scene $slow max]}] \
     setup_tns [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}] \
     hold_slow [expr {1e9 * [sta::worst_slack_scene $slow min]}] \
@@ -45,9 +49,9 @@ proc eco_figures {name drc_report} {
 }
 
 proc figure_line {label figures} {
-  return [format "%-22s setup %.3f ns (tns %.2f), hold slow %.3f fast %.3f ns (tns %.2f), electrical %d, router markers %d" \
+  return [format "%-22s setup %.3f ns (tns %.2f), hold slow %.3f fast %.3f ns (tns %.2f), electrical %d (within 10%%: %d), router markers %d" \
     $label [dict get $figures setup] [dict get $figures setup_tns] [dict get $figures hold_slow] \
-    [dict get $figures hold_fast] [dict get $figures hold_tns] [dict get $figures electrical] [dict get $figures markers]]
+    [dict get $figures hold_fast] [dict get $figures hold_tns] [dict get $figures electrical] [dict get $figures near] [dict get $figures markers]]
 }
 
 set before [eco_figures ${round}_before ""]
@@ -58,6 +62,7 @@ set needed [switch $round {
   design_hold { expr {[dict get $before electrical] > 0 || [dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
   setup { expr {[dict get $before setup] < 0} }
   electrical - electrical_again { expr {[dict get $before electrical] > 0} }
+  electrical_margin { expr {[dict get $before electrical] > 0 || [dict get $before near] > 0} }
   default { error "unknown ECO round $round" }
 }]
 if {!$needed} {
@@ -118,11 +123,15 @@ if {$round eq "design_hold"} {
   repair_timing -setup -repair_tns 100 -skip_buffering
 } elseif {$round eq "electrical"} {
   electrical_repair final
-} else {
+} elseif {$round eq "electrical_again"} {
   # the nets that the first electrical round's new cells and wires pushed
   # over a limit (4 pins at 302 to 315 fF and one macro input's slew in the
   # fourth run) are repaired once more
   electrical_repair again
+} else {
+  # and the pins within 10% of a limit, which sign-off's own extraction
+  # may read over it
+  electrical_repair margin $near_fraction
 }
 
 # only the new and resized cells and the combinational cells within about
@@ -195,9 +204,13 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 puts $record [figure_line "$round after" $after]
 
 # a round is kept only if setup is no worse, no hold, electrical or routing
-# miss is added, and the round mended what it was for
+# miss is added, and the round mended what it was for. An electrical round
+# may give up 20 ps of the flow's setup at slow: a pin over its limit fails
+# sign-off outright, and the flow's slow view read setup 0.28 ns below
+# sign-off's in the fourth run (-0.119 against +0.157 ns)
 set margin 0.005
-set worse [expr {[dict get $after setup] < min(0.0, [dict get $before setup]) - $margin
+set setup_margin [expr {[string match electrical* $round] ? 0.020 : $margin}]
+set worse [expr {[dict get $after setup] < min(0.0, [dict get $before setup]) - $setup_margin
   || [dict get $after hold_slow] < min(0.0, [dict get $before hold_slow]) - $margin
   || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
   || [dict get $after electrical] > [dict get $before electrical]
@@ -205,7 +218,8 @@ set worse [expr {[dict get $after setup] < min(0.0, [dict get $before setup]) - 
 set better [expr {[dict get $after setup] > [dict get $before setup] + $margin
   || [dict get $after setup_tns] > [dict get $before setup_tns] + $margin
   || [dict get $after hold_tns] > [dict get $before hold_tns] + $margin
-  || [dict get $after electrical] < [dict get $before electrical]}]
+  || [dict get $after electrical] < [dict get $before electrical]
+  || [dict get $after near] < [dict get $before near]}]
 if {!$worse && $better} {
   file rename -force $build/eco_candidate.odb $build/eco_accepted.odb
   foreach corner {slow fast} {

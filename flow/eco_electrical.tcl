@@ -105,13 +105,58 @@ proc violating_pins {report} {
   return [dict keys $names]
 }
 
-proc electrical_repair {tag} {
+# pins within a fraction of their limit at slow: drivers whose net holds
+# more than that fraction of the cell's capacitance limit, and macro inputs
+# whose slew is above that fraction of the macros' 0.5952 ns limit (SRAM
+# Liberty, slow corner). The fourth run's sign-off found 4 nets at 302 to
+# 315 fF that the flow's last reading had put at or just under 300 fF.
+set macro_slew_limit 0.5952
+proc near_limit_pins {fraction} {
+  global block cap_limits macro_slew_limit
+  if {![info exists cap_limits]} { set cap_limits [cell_cap_limits] }
+  set scene [sta::find_scene slow]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [on_clock $net]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match sg13g2_tie* $master]} continue
+    if {![dict exists $cap_limits $master]} { error "no capacitance limit for $master" }
+    set cap [expr {1e12 * [[net_object [$net getName]] capacitance $scene max]}]
+    if {$cap > $fraction * [dict get $cap_limits $master]} {
+      lappend names [$inst getName]/[[$driver getMTerm] getName]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [on_clock [$iterm getNet]]} continue
+      set slew [get_property [iterm_pin $iterm] slew_max]
+      if {$slew > $fraction * $macro_slew_limit} {
+        lappend names [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $names
+}
+
+# tag names the new cells; margin, if not 1, adds the pins within that
+# fraction of their limit to the violators
+proc electrical_repair {tag {margin 1.0}} {
   global build block dbu cap_limits
   if {![info exists cap_limits]} { set cap_limits [cell_cap_limits] }
   set scene [sta::find_scene slow]
   set macro_loads {}
   set driven {}
-  foreach name [violating_pins $build/reports/eco_${tag}_violators.rpt] {
+  set listed [violating_pins $build/reports/eco_${tag}_violators.rpt]
+  if {$margin < 1.0} {
+    set near [near_limit_pins $margin]
+    puts "electrical repair $tag: [llength $listed] pins over their limits, [llength $near] within [expr {round(100 * (1 - $margin))}]% of them"
+    set listed [lsort -unique [concat $listed $near]]
+  }
+  foreach name $listed {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       if {[$block findBTerm $name] ne "NULL"} continue
