@@ -120,7 +120,16 @@ if {$round eq "design_hold"} {
   puts "antenna diodes taken off and put back: [llength $guarded]"
   repair_timing -hold -hold_margin 0.05
 } elseif {$round eq "setup"} {
+  # registers, latches and clock gates keep their size. A larger register
+  # seldom fits beside its neighbours, which stay locked, and its clock
+  # leaf does not follow it: in the fifth run the sizing upsized 8 of
+  # u_band_bank7's read capture registers, legalization took them up to
+  # 82 um away, one to 111.9 um from its macro pin, and their clock pins'
+  # slew at typical rose to 176 ps against 150 ps
+  set state [lmap inst [$block getInsts] { expr {[holds_state $inst] ? [sta::find_instance [$inst getName]] : [continue]} }]
+  set_dont_touch $state
   repair_timing -setup -repair_tns 100 -skip_buffering
+  unset_dont_touch $state
 } elseif {$round eq "electrical"} {
   electrical_repair final
 } elseif {$round eq "electrical_again"} {
