@@ -150,6 +150,29 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0
      - 0 markers
      - 58.04% utilization
+   * - fifth run, ``make signoff`` from a clean checkout: FAIL on
+       ``clocks`` (8 clock pins at typical) and ``electrical`` (one pin)
+     - 7b0203c
+     - sign-off
+     - 63,272 placed, 70,222 routed
+     - +0.064
+     - 0
+     - +0.049
+     - 0
+     - 0 markers
+     - 57.8% utilization
+   * - fifth run's ECO rerun, ``make signoff`` with the fifth run's stages
+       to detailed routing: FAIL on ``clocks`` (the same 8 pins);
+       ``electrical`` met, failing only on its emptied pending row
+     - d366986
+     - sign-off
+     - 63,272 placed, 70,223 routed
+     - +0.060
+     - 0
+     - +0.049
+     - 0
+     - 0 markers
+     - 57.8% utilization
 
 Records
 -------
@@ -168,3 +191,7 @@ Records
 * ``fourth_run.rst``: the fourth run, with the flow's parasitics read as
   sign-off reads them, electrical repair at each cause, and its sign-off.
 * ``fourth_paths.txt``: the fourth run's worst setup and recovery paths.
+* ``fifth_run.rst``: the fifth run, with shared tie cells and registers
+  held in the ECO, its sign-off, and the rerun of its ECO stage.
+* ``fifth_paths.txt``: the worst setup and recovery paths of the fifth
+  run's ECO rerun.

@@ -11,22 +11,30 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. On the fourth run (`runs/fourth_run.rst`),
-`make signoff` from a clean checkout of commit c6d7bcb gives SIGNOFF FAIL:
-timing is met in every mode and corner, and the one miss that sign-off
-judges is electrical, five pins at the slow corner just over their limits.
-The run's `slack` check also failed on its own pending row, which nothing
-failed under any more and which is now removed. `signoff run --release` on
-the same database from commit b086e11 (37 minutes) gives SIGNOFF FAIL on
-`electrical` alone: 28 checks pass, `slack` and `record` among them. The misses stand in
+The block is **not signed off**. The latest run (`runs/fifth_run.rst`) is
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
+commit d366986, with `build/` holding the fifth run's stages up to
+detailed routing, whose inputs are unchanged by content; `make` redid the
+ECO stage and everything after it. Its verdict is SIGNOFF FAIL on two
+checks:
+
+* `clocks`: at the typical corner, 8 clock pins of the band reader's
+  capture registers beside `u_band_bank7` have a slew of up to 176.55 ps
+  against 150 ps. The ECO upsizes these registers and legalization moves
+  them away from their clock leaf.
+* `electrical`: every limit is met, at every mode and corner. The check
+  fails only because its pending row had nothing under it any more, and
+  that row is now removed.
+
+Timing is met in every mode and corner, and `slack` passes (78 of 78).
+The pictured layout is the fourth run's. The open items stand in
 `signoff/pending` with their figures and causes, and are listed under
 "Open" below.
 
 ## Targets and results
 
-Figures come from the fourth run: `make signoff THREADS=8
-SIGNOFF_ARGS=--record` from a clean checkout of commit c6d7bcb with an empty
-`build/` (`runs/fourth_run.rst`). Sign-off timing is at the slow corner
+Figures come from the run above (d366986, `runs/fifth_run.rst`) unless a
+row names another. Sign-off timing is at the slow corner
 (1.08 V, 125 C, capacitance 1.12 times nominal), the typical corner and the
 fast corner (1.32 V, −40 C, capacitance 0.88 times nominal) with 5% derate,
 0.26 ns setup and 0.05 ns hold uncertainty, on parasitics extracted by the
@@ -34,21 +42,21 @@ sign-off command.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.157 ns at slow (`clk`), recovery +0.299 ns on the core reset tree, `axi_clk` +0.477 ns; +2.455 ns at typical, +3.223 ns at fast; shift +5.584 ns at slow (`jtag_tck`); no negative slack anywhere | met |
-| Hold | every mode and corner | +0.233 ns at slow, +0.129 ns at typical, +0.048 ns at fast | met |
-| Electrical | Liberty and SDC limits | at slow, in every mode: `u_band_bank2` `A_BIST_DIN[8]` slew 0.667 ns against 0.595 ns, and four nets at 302.7 to 314.5 fF against 300 fF; none at typical or fast | open |
-| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44; macros 0.329 to 0.460 ns ahead at slow, `u_win_table1` 0.523 ns | open (one macro) |
+| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.060 ns at slow, +2.542 ns at typical, +3.294 ns at fast; shift +5.607 ns at slow (`jtag_tck`); no negative slack anywhere | met |
+| Hold | every mode and corner | +0.238 ns at slow, +0.124 ns at typical, +0.049 ns at fast | met |
+| Electrical | Liberty and SDC limits | none over at any mode or corner (`electrical` 37 of 37 items; its pending row is removed) | met |
+| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 40 of 44: 8 clock pins at typical over 150 ps, worst 176.55 ps; macros 0.361 to 0.487 ns ahead at slow | open (clock slew) |
 | DRC, LVS | kit decks clean | DRC 0 markers on the kit's rules and on its extra rules (3 of 3 items); LVS 11 of 11 | met |
 | Routing | no violation, Metal2 to Metal5 | `routing` and `antenna` pass, global route overflow 0 | met |
 | Gate-level simulation | bench on both netlists, shift and memory BIST on the final netlist | `gatesim` 22 of 22; shift through all 10 chains and memory BIST (pass, and one planted stuck bit seen on its own fail bit through `jtag_tdo`) pass on the final netlist | met |
-| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 90.7 mW at typical, drop 0.44% on VSS and 0.33% on VDD; memory test on all macros 88.2 mW, 0.42% and 0.32% | met |
+| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 90.7 mW at typical, drop 0.44% on VSS and 0.33% on VDD; memory test on all macros 88.2 mW, 0.43% and 0.32% | met |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 (a run is 5,129 cycles with the BIST stage) | met |
-| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 63,272 placed (53,975 synthesized cells); 71,532 routed with ties, hold cells and antenna diodes | met (corrected plan) |
-| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 55.6% placed, 58.04% routed | open (routed, 0.04 points over) |
+| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 63,272 placed (53,975 synthesized cells); 70,223 routed with ties, hold cells and antenna diodes | met (corrected plan) |
+| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 55.6% placed, 57.8% routed | met |
 | Scan | 10 chains within 5 flops, hops at most 200 um | 916 to 917 flops, 42 lockup latches; longest hop 176.2 um after placement and on the final database | met |
-| Read capture | each macro's capture registers within 100 um | 26.4 to 79.2 um for 10 macros; `u_band_bank7` 116.9 um on the final database (40.1 um after routing) | open |
+| Read capture | each macro's capture registers within 100 um | 23.4 to 85.3 um for 10 macros; `u_band_bank7` 111.9 um (`capture[237]` of the band reader, moved by the ECO) | open |
 | Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | bench, `mutants` and `coverage` pass | met |
 | Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | all pass | met |
 | Equivalence | RTL, synthesized and final netlists | `equiv` passes; `rtl` passes, with 41 of 29,642 points resting on 20,000 random cycles | met |
@@ -66,29 +74,35 @@ reason recorded in `runs/`: the BIST register stage beside each macro
 ## Closed and open
 
 Closed in the fourth run (`runs/fourth_run.rst`): setup and recovery at
-slow, the scan hops at the north-channel waypoints, and the rest of the
-electrical misses (from 91 slew and 100 capacitance pins at slow to 1 and
-4). The causes: the flow read routed capacitance 12% below sign-off, so
-its ECO rounds repaired against optimistic wires; the ECO's electrical
-repair now acts at each pin's cause; the waypoint flops are held in
-exclusive regions; the macros' clock feed buffers are sized on the routed
-database.
+slow, the scan hops at the north-channel waypoints, and most electrical
+misses. The causes: the flow read routed capacitance 12% below sign-off;
+the ECO's electrical repair now acts at each pin's cause; the waypoint
+flops are held in exclusive regions; the macros' clock feed buffers are
+sized on the routed database.
+
+Closed in the fifth run and its ECO rerun (`runs/fifth_run.rst`):
+
+* the last electrical pins: a second electrical round repairs what the
+  first one's own cells and wires push over a limit;
+* the macros' clock advance (0.361 to 0.487 ns): registers, latches,
+  clock gates and clock drivers stay locked in the ECO's legalization;
+* routed utilization (57.8%, from 58.04%): tie cells are shared by the
+  loads within 30 um, 8 at most, in place of one per load (1,252 fewer).
 
 Open, each in `signoff/pending`:
 
-* electrical at slow: one macro BIST input's slew and four nets a few
-  percent over 300 fF, left by the last round's buffering by the placement
-  estimate, which reads long nets up to 31% below extraction;
-* `u_band_bank7`'s capture register for `A_DOUT[27]` at 116.9 um and
-  `u_win_table1` clocked 0.523 ns ahead on the final database: the ECO's
-  legalization freed the cells around each change, registers and clock
-  buffers among them, and moved them;
-* routed utilization 58.04% against 56 ± 2%.
+* `clocks`: 8 clock pins at typical over 150 ps (up to 176.55 ps);
+* `u_band_bank7`'s read capture distance, 111.9 um.
 
-The next fixes (keep registers and clock buffers locked in the ECO's
-legalization; one more electrical pass on what the last round rerouted;
-the estimate's wire capacitance raised to match extraction) are named in
-`runs/fourth_run.rst` and were not run.
+Both come from one cause. The ECO upsizes 8 of the band reader's capture
+registers beside `u_band_bank7`. Their neighbours now stay locked, so
+legalization moves the wider registers up to 82 um, away from their
+macro pin and from their clock leaf. Holding register sizes in the
+`setup` round alone did not stop it, since `repair_design` in the first
+round also resizes drivers, and holding registers there stops
+`repair_design` from buffering before their pins. The next fix is to keep
+the larger flip-flops out of the ECO's choice of cells. It is named in
+`runs/fifth_run.rst` and was not run.
 
 ## Release 1.0
 
@@ -105,8 +119,8 @@ wrote `runs/signoff.csv` with `--record`; its verdict, SIGNOFF FAIL, also
 names the `rtl`, `drc` and `record` pending rows and the `crossings` entry
 that were mended after it, and leaves `slack` and `electrical` open.
 The block was released as not signed off, with the misses listed in
-`runs/closure.rst`. The fourth run's whole sign-off run wrote a new
-`runs/signoff.csv`, which replaces that one.
+`runs/closure.rst`. The whole sign-off run of the fifth run's ECO rerun
+wrote the current `runs/signoff.csv`, which replaces that one.
 
 ## Layout of the repository
 
@@ -171,9 +185,10 @@ items listed in `signoff/pending` as open.
 
 Link `build/` to a folder outside the checkout before a long run. Each stage
 writes a database in `build/` and is redone only when the content of its
-inputs changes. In the fourth run, synthesis to GDS took about 140 minutes
-on 8 threads, 76 of them in the three ECO rounds and 33 in detailed
-routing; the whole sign-off run inside `make signoff` took 77
-minutes, set by DRC with the kit's extra rules (4,628 s), with the views,
-the memory-test power run and the own checks beside it. In the release run a
+inputs changes. In the fifth run, synthesis to GDS took about 130 minutes
+on 8 threads, 78 of them in the four ECO rounds and 31 in detailed
+routing; the ECO rerun's five rounds took 111 minutes. The whole sign-off
+run inside `make signoff` takes about 80 minutes, set by DRC with the
+kit's extra rules (4,676 s in the fifth run), with the views, the
+memory-test power run and the own checks beside it. In the release run a
 `--release` sign-off run, without those rules, took 49 minutes.
