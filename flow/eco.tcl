@@ -71,6 +71,21 @@ if {!$needed} {
   exit
 }
 
+# registers, latches and clock gates keep their size in every round. A
+# larger register seldom fits beside its neighbours, which stay locked in
+# legalization, and its clock leaf does not follow it: in the fifth run
+# repair_design upsized 8 of u_band_bank7's read capture registers,
+# legalization took them up to 82 um away, one to 111.9 um from its macro
+# pin, and their clock pins' slew at typical rose to 176 ps against 150 ps.
+# Holding only the setup round's choice (set_dont_touch) did not stop it,
+# and dont_touch on the registers stops repair_design from buffering their
+# pins (RSZ-3006); kept out of every choice, a register's overloaded output
+# gets a buffer instead.
+set state_cells [lmap cell [get_lib_cells */sg13g2_*] { expr {[regexp {^sg13g2_(s?df|dl[hl]|s?lgcp)} [get_name $cell]] ? $cell : [continue]} }]
+if {[llength $state_cells] == 0} { error "no flip-flop, latch or clock gate found in the libraries" }
+set_dont_use $state_cells
+puts "cells kept out of the repairs' choice: [llength $state_cells] library cells of registers, latches and clock gates"
+
 # cells and pins as routed
 set cells {}
 foreach inst [$block getInsts] {
@@ -120,16 +135,7 @@ if {$round eq "design_hold"} {
   puts "antenna diodes taken off and put back: [llength $guarded]"
   repair_timing -hold -hold_margin 0.05
 } elseif {$round eq "setup"} {
-  # registers, latches and clock gates keep their size. A larger register
-  # seldom fits beside its neighbours, which stay locked, and its clock
-  # leaf does not follow it: in the fifth run the sizing upsized 8 of
-  # u_band_bank7's read capture registers, legalization took them up to
-  # 82 um away, one to 111.9 um from its macro pin, and their clock pins'
-  # slew at typical rose to 176 ps against 150 ps
-  set state [lmap inst [$block getInsts] { expr {[holds_state $inst] ? [sta::find_instance [$inst getName]] : [continue]} }]
-  set_dont_touch $state
   repair_timing -setup -repair_tns 100 -skip_buffering
-  unset_dont_touch $state
 } elseif {$round eq "electrical"} {
   electrical_repair final
 } elseif {$round eq "electrical_again"} {
