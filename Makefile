@@ -117,9 +117,10 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 # rounds of repair on the extracted routed database; each round is kept only
 # if it mends what it was for without adding a miss: the macros' clock
 # advance, electrical limits and hold; setup by sizing; then electrical
-# limits twice, for what the sizing and then the first of them added; last,
-# the pins within 10% of a limit
-ECO_ROUNDS = design_hold setup electrical electrical_again electrical_margin
+# limits twice, for what the sizing and then the first of them added; the
+# pins within 10% of a limit; last, electrical limits once more, for what
+# that round added
+ECO_ROUNDS = design_hold setup electrical electrical_again electrical_margin electrical_last
 # a round that has not ended by then is dropped (the longest took 36 minutes;
 # the router's third guide iteration has stalled for over 20 minutes on a
 # few ECO trials at 4 threads)

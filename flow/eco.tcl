@@ -61,7 +61,7 @@ puts $record [figure_line "$round before" $before]
 set needed [switch $round {
   design_hold { expr {[dict get $before electrical] > 0 || [dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
   setup { expr {[dict get $before setup] < 0} }
-  electrical - electrical_again { expr {[dict get $before electrical] > 0} }
+  electrical - electrical_again - electrical_last { expr {[dict get $before electrical] > 0} }
   electrical_margin { expr {[dict get $before electrical] > 0 || [dict get $before near] > 0} }
   default { error "unknown ECO round $round" }
 }]
@@ -143,10 +143,16 @@ if {$round eq "design_hold"} {
   # over a limit (4 pins at 302 to 315 fF and one macro input's slew in the
   # fourth run) are repaired once more
   electrical_repair again
-} else {
+} elseif {$round eq "electrical_margin"} {
   # and the pins within 10% of a limit, which sign-off's own extraction
   # may read over it
   electrical_repair margin $near_fraction
+} else {
+  # last, the pins that the margin round's cells and wires pushed over a
+  # limit: in the run at bdeda67 it took 35 pins within 10% to 5 and left
+  # u_band_bank3's A_BIST_ADDR[0] at 0.62 ns against 0.5952 ns, behind a
+  # placement buffer 430 um from the pin
+  electrical_repair last
 }
 
 # only the new and resized cells and the combinational cells within about
