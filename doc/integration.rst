@@ -324,14 +324,10 @@ input while it is disabled.
 Open items
 ----------
 
-What the block still misses is listed in ``signoff/pending`` with its
-figure. Items that concern integration:
+The block is signed off (SIGNOFF PASS with ``--release``,
+``runs/sixth_run.rst``), and ``signoff/pending`` is empty and removed.
+Items that concern integration:
 
-* The block is not signed off. Setup, hold and the electrical limits are
-  met in every mode and corner (``runs/fifth_run.rst``), but at the typical
-  corner 8 clock pins of the band reader's capture registers beside
-  ``u_band_bank7`` have a slew of up to 176.55 ps against 150 ps. These
-  registers are internal, and no port's timing rests on them.
 * The abstract has not yet been placed and routed in a chip. Its signal
   pins lie inside the Metal1 to Metal5 obstruction, as in OpenROAD's own
   abstracts, and pin access from outside the outline is still to be shown

@@ -180,3 +180,5 @@ next fix is to keep the larger flip-flops out of the ECO's choice
 (``set_dont_use`` on the ``_2`` registers while the rounds repair), so
 that such nets are buffered and no register changes width. It was not
 run: a rerun of the ECO and the sign-off takes over three hours.
+
+That fix was run next, with a last electrical round: ``sixth_run.rst``.

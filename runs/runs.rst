@@ -173,6 +173,29 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0
      - 0 markers
      - 57.8% utilization
+   * - sixth run, ``make signoff`` with ``--release`` and the fifth run's
+       stages to detailed routing, registers out of the ECO's choice: FAIL
+       on ``electrical`` alone (one macro input's slew at slow)
+     - bdeda67
+     - sign-off
+     - 63,272 placed, 70,287 routed
+     - +0.053
+     - 0
+     - +0.029
+     - 0
+     - 0 markers
+     - 57.8% utilization
+   * - sixth run again, with a last electrical round: **SIGNOFF PASS**
+       with ``--release``
+     - 101f88e
+     - sign-off
+     - 63,272 placed, 70,294 routed
+     - +0.053
+     - 0
+     - +0.029
+     - 0
+     - 0 markers
+     - 57.8% utilization
 
 Records
 -------
@@ -195,3 +218,5 @@ Records
   held in the ECO, its sign-off, and the rerun of its ECO stage.
 * ``fifth_paths.txt``: the worst setup and recovery paths of the fifth
   run's ECO rerun.
+* ``sixth_run.rst``: registers kept out of the ECO's choice, a last
+  electrical round, and the sign-off that passed.

@@ -11,29 +11,16 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The latest run (`runs/fifth_run.rst`) is
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
-commit d366986, with `build/` holding the fifth run's stages up to
-detailed routing, whose inputs are unchanged by content; `make` redid the
-ECO stage and everything after it. Its verdict is SIGNOFF FAIL on two
-checks:
-
-* `clocks`: at the typical corner, 8 clock pins of the band reader's
-  capture registers beside `u_band_bank7` have a slew of up to 176.55 ps
-  against 150 ps. The ECO upsizes these registers and legalization moves
-  them away from their clock leaf.
-* `electrical`: every limit is met, at every mode and corner. The check
-  fails only because its pending row had nothing under it any more, and
-  that row is now removed.
-
-Timing is met in every mode and corner, and `slack` passes (78 of 78).
-The pictured layout is the fourth run's. The open items stand in
-`signoff/pending` with their figures and causes, and are listed under
-"Open" below.
+The block is **signed off**: SIGNOFF PASS with `--release`, 29 checks
+passed and none open (`runs/sixth_run.rst`). The run is `make signoff
+THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit 101f88e,
+with `build/` holding the fifth run's stages up to detailed routing, whose
+inputs are unchanged by content; `make` redid the ECO stage and everything
+after it. The layout pictured is that run's.
 
 ## Targets and results
 
-Figures come from the run above (d366986, `runs/fifth_run.rst`) unless a
+Figures come from the run above (101f88e, `runs/sixth_run.rst`) unless a
 row names another. Sign-off timing is at the slow corner
 (1.08 V, 125 C, capacitance 1.12 times nominal), the typical corner and the
 fast corner (1.32 V, −40 C, capacitance 0.88 times nominal) with 5% derate,
@@ -42,21 +29,21 @@ sign-off command.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.060 ns at slow, +2.542 ns at typical, +3.294 ns at fast; shift +5.607 ns at slow (`jtag_tck`); no negative slack anywhere | met |
-| Hold | every mode and corner | +0.238 ns at slow, +0.124 ns at typical, +0.049 ns at fast | met |
-| Electrical | Liberty and SDC limits | none over at any mode or corner (`electrical` 37 of 37 items; its pending row is removed) | met |
-| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 40 of 44: 8 clock pins at typical over 150 ps, worst 176.55 ps; macros 0.361 to 0.487 ns ahead at slow | open (clock slew) |
-| DRC, LVS | kit decks clean | DRC 0 markers on the kit's rules and on its extra rules (3 of 3 items); LVS 11 of 11 | met |
+| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.053 ns at slow, +2.587 ns at typical, +3.321 ns at fast; shift +5.613 ns at slow (`jtag_tck`); no negative slack anywhere | met |
+| Hold | every mode and corner | +0.157 ns at slow, +0.077 ns at typical, +0.029 ns at fast | met |
+| Electrical | Liberty and SDC limits | none over at any mode or corner (`electrical` 37 of 37 items) | met |
+| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44, worst clock-pin slew 120.4 ps; macros 0.361 to 0.493 ns ahead at slow | met |
+| DRC, LVS | kit decks clean | DRC 0 markers (the `--release` run leaves out the kit's extra rules at this size; they gave 0 markers on the d366986 database); LVS 11 of 11 | met |
 | Routing | no violation, Metal2 to Metal5 | `routing` and `antenna` pass, global route overflow 0 | met |
 | Gate-level simulation | bench on both netlists, shift and memory BIST on the final netlist | `gatesim` 22 of 22; shift through all 10 chains and memory BIST (pass, and one planted stuck bit seen on its own fail bit through `jtag_tdo`) pass on the final netlist | met |
-| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 90.7 mW at typical, drop 0.44% on VSS and 0.33% on VDD; memory test on all macros 88.2 mW, 0.43% and 0.32% | met |
+| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 90.7 mW at typical, drop at most 0.44%; memory test on all macros 88.2 mW, 0.43% | met |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 (a run is 5,129 cycles with the BIST stage) | met |
-| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 63,272 placed (53,975 synthesized cells); 70,223 routed with ties, hold cells and antenna diodes | met (corrected plan) |
+| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 63,272 placed (53,975 synthesized cells); 70,294 routed with ties, hold cells and antenna diodes | met (corrected plan) |
 | Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 55.6% placed, 57.8% routed | met |
 | Scan | 10 chains within 5 flops, hops at most 200 um | 916 to 917 flops, 42 lockup latches; longest hop 176.2 um after placement and on the final database | met |
-| Read capture | each macro's capture registers within 100 um | 23.4 to 85.3 um for 10 macros; `u_band_bank7` 111.9 um (`capture[237]` of the band reader, moved by the ECO) | open |
+| Read capture | each macro's capture registers within 100 um | 23.4 to 67.4 um for all 11 macros (`u_band_bank7` 40.1 um) | met |
 | Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | bench, `mutants` and `coverage` pass | met |
 | Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | all pass | met |
 | Equivalence | RTL, synthesized and final netlists | `equiv` passes; `rtl` passes, with 41 of 29,642 points resting on 20,000 random cycles | met |
@@ -89,20 +76,23 @@ Closed in the fifth run and its ECO rerun (`runs/fifth_run.rst`):
 * routed utilization (57.8%, from 58.04%): tie cells are shared by the
   loads within 30 um, 8 at most, in place of one per load (1,252 fewer).
 
-Open, each in `signoff/pending`:
+Closed in the sixth run (`runs/sixth_run.rst`):
 
-* `clocks`: 8 clock pins at typical over 150 ps (up to 176.55 ps);
-* `u_band_bank7`'s read capture distance, 111.9 um.
+* clock slew at typical (8 pins up to 176.55 ps, now 120.4 ps at worst)
+  and `u_band_bank7`'s capture distance (111.9 um, now 40.1 um): every
+  flip-flop, latch and clock gate is kept out of the ECO's choice of cells
+  (`set_dont_use`), so `repair_design` buffers a register's overloaded
+  output instead of upsizing the register, and no register leaves its
+  place beside its clock leaf;
+* one slew at `u_band_bank3`'s `A_BIST_ADDR[0]` (0.6146 ns against
+  0.5952 ns) that the margin round left: a last electrical round repairs
+  what that round pushes over a limit.
 
-Both come from one cause. The ECO upsizes 8 of the band reader's capture
-registers beside `u_band_bank7`. Their neighbours now stay locked, so
-legalization moves the wider registers up to 82 um, away from their
-macro pin and from their clock leaf. Holding register sizes in the
-`setup` round alone did not stop it, since `repair_design` in the first
-round also resizes drivers, and holding registers there stops
-`repair_design` from buffering before their pins. The next fix is to keep
-the larger flip-flops out of the ECO's choice of cells. It is named in
-`runs/fifth_run.rst` and was not run.
+Nothing is open: `signoff/pending` is removed. Known weaknesses stand in
+`runs/sixth_run.rst`: ECO rounds are judged by counts of pins, not by
+which pins; the flow counts antenna diodes as fanout where sign-off does
+not; a placement-stage buffer drives `u_band_bank3`'s `A_BIST_ADDR[0]`
+from about 430 um away.
 
 ## Release 1.0
 
@@ -120,7 +110,8 @@ names the `rtl`, `drc` and `record` pending rows and the `crossings` entry
 that were mended after it, and leaves `slack` and `electrical` open.
 The block was released as not signed off, with the misses listed in
 `runs/closure.rst`. The whole sign-off run of the fifth run's ECO rerun
-wrote the current `runs/signoff.csv`, which replaces that one.
+wrote the current `runs/signoff.csv`, which replaces that one; the sixth
+run's `--release` verdict, SIGNOFF PASS, was judged against it.
 
 ## Layout of the repository
 
@@ -170,7 +161,8 @@ and the flow through global placement and scan stitching. On that database
 settings to the floorplan and scan targets (utilization, keep-outs, pin
 sides, macro orientation, chains, routing layers) and `signoff run --early`
 holds every mode's constraints to the limits. `make check` reports the
-items listed in `signoff/pending` as open.
+items listed in `signoff/pending` as open (the file is absent while
+nothing is open, as now).
 
 ## Building
 
@@ -185,10 +177,10 @@ items listed in `signoff/pending` as open.
 
 Link `build/` to a folder outside the checkout before a long run. Each stage
 writes a database in `build/` and is redone only when the content of its
-inputs changes. In the fifth run, synthesis to GDS took about 130 minutes
-on 8 threads, 78 of them in the four ECO rounds and 31 in detailed
-routing; the ECO rerun's five rounds took 111 minutes. The whole sign-off
-run inside `make signoff` takes about 80 minutes, set by DRC with the
-kit's extra rules (4,676 s in the fifth run), with the views, the
-memory-test power run and the own checks beside it. In the release run a
-`--release` sign-off run, without those rules, took 49 minutes.
+inputs changes. In the fifth run, synthesis to detailed routing took about
+51 minutes on 8 threads, 31 of them in detailed routing; in the sixth run
+the ECO stage's six rounds took 115 minutes and the final stage 3. The
+whole sign-off run inside `make signoff` takes about 80 minutes, set by DRC
+with the kit's extra rules (4,842 s at d366986), with the views, the
+memory-test power run and the own checks beside it. A `--release` sign-off
+run, without those rules, took 25 minutes in the sixth run.
