@@ -220,3 +220,5 @@ Records
   run's ECO rerun.
 * ``sixth_run.rst``: registers kept out of the ECO's choice, a last
   electrical round, and the sign-off that passed.
+* ``sixth_paths.txt``: the worst setup and recovery paths of the run that
+  passed.

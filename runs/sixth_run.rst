@@ -139,6 +139,11 @@ of 19 against ``runs/signoff.csv`` as recorded at d366986.
   0.493 ns at slow, longest scan hop 176.2 um; shift through all 10 chains
   and the memory BIST on the final netlist pass with 0 errors.
 
+The worst setup path (func, slow: ``u_kalman_engine.pc[3]`` to ``ir[24]``,
++0.053 ns) and the worst recovery path (+0.394 ns) are in
+``sixth_paths.txt``, cut from sign-off's report by
+``flow/paths_excerpt.py``.
+
 Weaknesses
 ----------
 
