@@ -11,17 +11,21 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-The block is **signed off**: SIGNOFF PASS with `--release`, 29 checks
-passed and none open (`runs/sixth_run.rst`). The run is `make signoff
-THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout of commit 101f88e,
-with `build/` holding the fifth run's stages up to detailed routing, whose
-inputs are unchanged by content; `make` redid the ECO stage and everything
-after it. The layout pictured is that run's.
+The block is **not signed off**. The SIGNOFF PASS with `--release` at
+commit 101f88e (`runs/sixth_run.rst`) came from a `make signoff` whose
+`build/` held the fifth run's stages up to detailed routing; only the ECO
+stage and what follows it were rebuilt. The specification signs a block off
+on one `make signoff` that rebuilds every stage from a clean checkout, and a
+rebuild of commit 69a063e from an empty `build/` did not reproduce the pass:
+the tree stage and everything after it differ with the same inputs, the
+routed database was 2.0 ns and 439 pins short before the ECO, and two ECO
+rounds were dropped after an hour in the detailed router. Its misses stand
+in `signoff/pending`. The layout pictured is the 101f88e run's.
 
 ## Targets and results
 
-Figures come from the run above (101f88e, `runs/sixth_run.rst`) unless a
-row names another. Sign-off timing is at the slow corner
+Figures come from the run at 101f88e with a reused `build/`
+(`runs/sixth_run.rst`) unless a row names another; they are not a sign-off. Sign-off timing is at the slow corner
 (1.08 V, 125 C, capacitance 1.12 times nominal), the typical corner and the
 fast corner (1.32 V, −40 C, capacitance 0.88 times nominal) with 5% derate,
 0.26 ns setup and 0.05 ns hold uncertainty, on parasitics extracted by the
@@ -88,7 +92,11 @@ Closed in the sixth run (`runs/sixth_run.rst`):
   0.5952 ns) that the margin round left: a last electrical round repairs
   what that round pushes over a limit.
 
-Nothing is open: `signoff/pending` is removed. Known weaknesses stand in
+Open since the rebuild from an empty `build/` at 69a063e (figures in the
+flow's own view at slow, listed in `signoff/pending`): setup, at −0.038 ns
+after the ECO's setup round, and 395 pins over a Liberty limit, because the
+`design_hold` and `electrical` rounds were stopped after 3,600 s in the
+router's third guides tiles iteration and dropped. Known weaknesses stand in
 `runs/sixth_run.rst`: ECO rounds are judged by counts of pins, not by
 which pins; the flow counts antenna diodes as fanout where sign-off does
 not; a placement-stage buffer drives `u_band_bank3`'s `A_BIST_ADDR[0]`
