@@ -54,6 +54,9 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
+# data transition limit: below the Liberty's last characterized input slew
+# but one (1.263 ns), so that no delay is read from the tables' outer edge
+set_max_transition 1.2 [current_design]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -80,6 +83,12 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+if {[info exists ::ldt_flow] && $ldt_mode eq "func"} {
+  # the flow leaves scan_en free in func, where it would meet the core clock.
+  # It only switches while shifting, with 24 ns of the 40 ns shift period left
+  # after its budget, so the flow gives it that time and keeps its hold check.
+  set_input_delay {*}$outside -max [expr {$clk_period - 24.0}] [get_ports scan_en]
+}
 set_input_delay {*}$outside -max 0.0 [get_ports test_mode]
 set_input_delay {*}$outside -min 0.0 [get_ports test_mode]
 

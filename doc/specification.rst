@@ -1104,3 +1104,61 @@ so they have 25 − 18 − 0.26 = 6.74 ns. The ``axi_clk`` source latency of up
 to 0.5 ns comes on top of the AXI4-Lite figures. The reset ports and the
 crossings between ``jtag_tck`` and ``clk`` are bounded to one ``clk`` period,
 with hold not checked, as their SDC states.
+
+Transition limit
+----------------
+
+Every mode's SDC limits the transition at every pin to 1.2 ns. The kit's
+standard-cell Liberty characterizes input transitions at 0.019, 0.097,
+0.174, 0.329, 0.641, 1.263 and 2.507 ns, and its own limit is the last of
+these. Between 1.263 and 2.507 ns every delay and constraint is read from
+the widest step of its table, where interpolation is least accurate, so the
+limit stays below the last step but one. At the slow corner a stage that
+switches at 1.2 ns takes about 1 ns, an eighth of the 8.695 ns period, so
+no path can hide such a stage without it showing in setup. The SRAM
+macros keep their own lower limits (0.595 ns at the slow corner on the
+512x32 macro's inputs). The placement and tree stages repair to this limit,
+and sign-off holds it at every corner.
+
+Wire estimate
+-------------
+
+Before routing, the flow times and repairs on estimated wires. The values
+are fitted to the extracted wires of a routed run (the run at commit
+101f88e, 67,309 nets): each net's routed length on each layer, read from the
+database, against its extracted nominal capacitance and resistance, by least
+squares.
+
+=========  ==================  ==================  ==================  ==================
+Layer      Kit's C (fF/um)     Extracted C         Kit's R (ohm/um)    Extracted R
+=========  ==================  ==================  ==================  ==================
+Metal2     0.169               0.138               2.54                2.42
+Metal3     0.183               0.157               1.54                1.25
+Metal4     0.166               0.145               0.63                0.65
+Metal5     0.086               0.200               0.68                0.63
+=========  ==================  ==================  ==================  ==================
+
+The kit's values come from the flow scripts' correlation for the platform.
+Metal5 carries the long nets and runs beside the supply straps, and its
+capacitance is more than twice the kit's figure. Global route takes the
+fitted layer values.
+
+The placement estimate has no layers: it takes one capacitance and one
+resistance per micron of Steiner length. Over all 56,755 signal nets the
+extracted capacitance is 0.172 fF per micron of Steiner length, and routed
+length was 1.00 to 1.08 times the Steiner length in every length class.
+Resistance per micron of Steiner length falls with length, from 8.8 ohm on
+nets under 20 um (vias and pin access) to 1.0 ohm on nets over 400 um, the
+only nets where wire resistance counts. The estimate takes 0.172 fF and
+1.0 ohm per micron for signals, and 0.160 fF and 1.5 ohm for clock nets,
+which route mostly on Metal2 and Metal3. The slow corner scales
+capacitance by 1.12 and the fast corner by 0.88, as sign-off's extraction
+does; resistance stays nominal.
+
+On the same routed database, the previous estimate (the kit's layer values
+averaged over Metal2 to Metal5, scaled by 1.11) read the worst 100
+endpoints outside the reset and ``scan_en`` paths 0.44 ns better on average
+than the extracted wires, and 15 of them within 0.2 ns. The fitted
+estimate reads them 0.002 ns worse on average, 88 of them within 0.2 ns,
+and 4 more than 0.4 ns too well, on paths through cells whose slew is over
+the transition limit above.
