@@ -229,11 +229,14 @@ test-bench:
 mbist-gate: $(BUILD)/final/ldt.gds
 	tests/mbist_gate/run.sh $(BUILD)/final/ldt.v $(abspath $(BUILD))/own/mbist_gate
 
-# hand-off views from the final database, each timing corner in a session of
-# its own so that the fast corner's model holds fast delays only
+# hand-off views from the final database, each timing corner and mode in a
+# session of its own so that the fast corner's model holds fast delays only.
+# mbist has the clocks, port budgets and port constants of func, so the func
+# models serve it.
 .PHONY: views own-checks signoff
 VIEWS = $(BUILD)/views
 VIEW_ENV = FINAL_ODB=$(BUILD)/final/ldt.odb VIEWS_DIR=$(VIEWS)
+MODEL_MODES = func shift capture
 
 views: $(BUILD)/final/ldt.gds
 	rm -rf $(VIEWS)
@@ -244,6 +247,11 @@ views: $(BUILD)/final/ldt.gds
 	$(VIEW_ENV) VIEW=layout $(OPENROAD) flow/views.tcl > $(LOGS)/views_layout.log 2>&1 || { tail -20 $(LOGS)/views_layout.log; exit 1; }
 	for corner in slow typ fast; do \
 	  $(VIEW_ENV) VIEW=corner CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(MODEL_MODES); do \
+	  for corner in slow typ fast; do \
+	    $(VIEW_ENV) VIEW=model MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$${mode}_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
 	for mode in $(MODES); do \
 	  $(VIEW_ENV) VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \

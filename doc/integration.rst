@@ -268,23 +268,24 @@ GDS                 ``ldt.gds``                         the layout with the kit'
                                                         merged
 LEF                 ``ldt.lef``                         the abstract: outline, signal pins, supply taps and
                                                         the obstructions above
-Liberty             ``ldt_slow.lib``, ``ldt_typ.lib``,  timing model of the ports in the ``func`` mode,
-                    ``ldt_fast.lib``                    VDD and VSS as supply pins
+Liberty             ``ldt_MODE_CORNER.lib``             timing model of the ports in one mode at one
+                                                        corner, VDD and VSS as supply pins
 netlist             ``ldt.v``, ``ldt_pg.v``             final Verilog netlist with the scan chains,
                                                         without and with supply connections
 SPEF                ``ldt_slow.spef``,                  parasitics of the final layout
                     ``ldt_typ.spef``,
                     ``ldt_fast.spef``
-SDC                 ``ldt_MODE.sdc``                    each mode's constraints as signed off, with
-                                                        ``ldt_common.sdc`` in line
-SDC                 ``ldt_MODE_resolved.sdc``           the same as resolved by OpenROAD, with each port
-                                                        budget referred to a named register clock pin
+SDC                 ``ldt_MODE.sdc``                    each mode's constraints as resolved by OpenROAD,
+                                                        with each port budget referred to a named
+                                                        register clock pin
 pin order           ``ldt_pins.txt``                    every signal pin with edge, order, layer and box
 supply taps         ``ldt_supply_taps.txt``             every supply tap with edge, layer and box
 scan chains         ``ldt_scan_chains.def``, ``.txt``   the chain definition (above)
 ==================  ==================================  ==================================================
 
-MODE is ``func``, ``shift``, ``capture`` or ``mbist``. The corners are:
+MODE is ``func``, ``shift``, ``capture`` or ``mbist`` for the SDC and
+``func``, ``shift`` or ``capture`` for the Liberty models. CORNER is one of
+the corners:
 
 =========  ===============================  ==========================================
 Corner     Cells and macros                 Parasitics
@@ -296,16 +297,24 @@ Corner     Cells and macros                 Parasitics
 
 Sign-off closes every mode at the slow and the fast corner and also times
 the typical one. Each Liberty model is written in an OpenROAD session with
-only its own corner loaded, since with several corners loaded the fast
-model takes the slow corner's clock latency. The models are written without
-the SDC's port drivers, so their arcs start at the pins and the chip's
-timing adds its own drivers. They cover the ``func`` mode only, so the chip
-times the ``shift``, ``capture`` and ``mbist`` modes with the netlist, the
-SPEF and the mode's SDC.
+only its own corner and the mode's SDC loaded, since with several corners
+loaded the fast model takes the slow corner's clock latency. The models
+are written without the SDC's port drivers, so their arcs start at the
+pins and the chip's timing adds its own drivers. The models of the three
+modes differ, because ``shift`` times ``scan_en`` as data, and ``shift``
+and ``capture`` hold ``test_mode``, ``rst_n`` and ``axi_rst_n`` constant.
+The ``mbist`` mode is timed with the ``func`` models. It has the same
+clocks, port budgets and constant ports as ``func``, and its one
+difference, the macros' BIST enable held at 1, is on no path between a
+port and a register, so its model is the same as that of ``func``.
 
-``ldt_MODE.sdc`` sources the sign-off command's port budget procedures
-(``/opt/signoff/sdc.tcl``), as the block's sign-off reads it.
-``ldt_MODE_resolved.sdc`` needs no procedures and reads in any SDC tool.
+The block's own SDC refers each port budget to the clock's mean arrival
+through the sign-off command's procedures. Each ``ldt_MODE.sdc`` is that
+SDC read by OpenROAD at the slow and the fast corner and written back by
+``write_sdc``, so it names the register clock pin that the procedures chose
+and gives every delay and limit as a plain value. It sources no other file
+and reads in any SDC tool.
+
 The netlist keeps the RTL's bus ports, and the abstract and the pin order
 name their bits ``m_st_tdata[0]`` and so on. The Liberty view is a model
 of the block's ports and does not replace timing of the chip with the
@@ -332,4 +341,3 @@ Items that concern integration:
   pins lie inside the Metal1 to Metal5 obstruction, as in OpenROAD's own
   abstracts, and pin access from outside the outline is still to be shown
   by a chip-level route.
-* The Liberty models cover the ``func`` mode only.

@@ -216,23 +216,28 @@ switch $view {
     write_spef $spef
     check_written $spef
     prepend_line $spef "// $generator, capacitance scaled by $rc_scale"
-    read_spef $spef
+  }
 
-    # functional timing without port drivers. write_timing_model adds the
+  model {
+    set mode $::env(MODE)
+    source flow/corner_one.tcl
+    read_spef $views/ldt_$session_corner.spef
+
+    # the mode's timing without port drivers. write_timing_model adds the
     # clock port's driving cell to every arc, and the chip adds its own.
     set ::clock_tree_built 1
     rename set_driving_cell set_driving_cell_sdc
     proc set_driving_cell {args} {}
-    read_sdc constraints/ldt_func.sdc
+    read_sdc constraints/ldt_$mode.sdc
     rename set_driving_cell {}
     rename set_driving_cell_sdc set_driving_cell
-    set liberty $views/ldt_$session_corner.lib
-    write_timing_model -scene $session_corner -library_name ldt_$session_corner -cell_name ldt $liberty
+    set liberty $views/ldt_${mode}_$session_corner.lib
+    write_timing_model -scene $session_corner -library_name ldt_${mode}_$session_corner -cell_name ldt $liberty
     check_written $liberty
     set input [open $liberty]
     set text [read $input]
     close $input
-    if {![regsub {comment +: "";} $text "comment : \"$generator, mode func\";" text]} {
+    if {![regsub {comment +: "";} $text "comment : \"$generator, mode $mode\";" text]} {
       error "$liberty has no comment attribute"
     }
 
@@ -254,41 +259,21 @@ switch $view {
   }
 
   sdc {
+    # the mode's constraints as read at the slow and fast corners and written
+    # back by the tool, so that each port budget names its register clock
+    # pin and the view needs none of the sign-off command's procedures
     set mode $::env(MODE)
-
-    # the mode's constraints as signed off, with the common file in line
-    set constraints constraints/ldt_$mode.sdc
-    set input [open $constraints]
-    set text ""
-    foreach line [split [string trimright [read $input]] \n] {
-      if {[regexp {^source (constraints/\S+)$} $line -> included]} {
-        set common [open $included]
-        append text [string trimright [read $common]] \n
-        close $common
-      } else {
-        append text $line \n
-      }
-    }
-    close $input
-    set output [open $views/ldt_$mode.sdc w]
-    puts $output "# $generator: $constraints with its sourced files in line"
-    puts -nonewline $output $text
-    close $output
-    check_written $views/ldt_$mode.sdc
-
-    # the same, resolved by the tool to plain SDC with reference pins, for
-    # tools without the sign-off command's port budget procedures
     source flow/corners.tcl
     read_spef -corner slow $views/ldt_slow.spef
     read_spef -corner fast $views/ldt_fast.spef
     set ::clock_tree_built 1
     read_sdc constraints/ldt_$mode.sdc
-    write_sdc -no_timestamp $views/ldt_${mode}_resolved.sdc
-    check_written $views/ldt_${mode}_resolved.sdc
-    prepend_line $views/ldt_${mode}_resolved.sdc "# $generator: $constraints as read at the slow and fast corners"
+    write_sdc -no_timestamp $views/ldt_$mode.sdc
+    check_written $views/ldt_$mode.sdc
+    prepend_line $views/ldt_$mode.sdc "# $generator: constraints/ldt_$mode.sdc as read at the slow and fast corners"
   }
 
   default {
-    error "VIEW is '$view', not layout, corner or sdc"
+    error "VIEW is '$view', not layout, corner, model or sdc"
   }
 }

@@ -1,12 +1,30 @@
 #!/usr/bin/env python3
 # views_agree.py VIEWS_DIR: the hand-off views name the same ports, with the
-# same directions and bus widths, and the scan chain files agree with them
+# same directions and bus widths, each SDC stands alone, and the scan chain
+# files agree with them
 import re
 import sys
 from pathlib import Path
 
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift", "capture", "mbist")
+# mbist is timed with the func models
+MODEL_MODES = ("func", "shift", "capture")
+SDC_COMMANDS = {
+    "current_design", "create_clock", "create_generated_clock", "group_path", "set_case_analysis",
+    "set_clock_gating_check", "set_clock_groups", "set_clock_latency", "set_clock_sense",
+    "set_clock_transition", "set_clock_uncertainty", "set_data_check", "set_disable_timing", "set_drive",
+    "set_driving_cell", "set_false_path", "set_fanout_load", "set_ideal_network", "set_input_delay",
+    "set_input_transition", "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero",
+    "set_max_capacitance", "set_max_delay", "set_max_fanout", "set_max_time_borrow", "set_max_transition",
+    "set_min_delay", "set_min_pulse_width", "set_multicycle_path", "set_operating_conditions",
+    "set_output_delay", "set_port_fanout_number", "set_propagated_clock", "set_resistance", "set_sense",
+    "set_timing_derate", "set_units", "set_wire_load_mode", "set_wire_load_model",
+}
+SDC_QUERIES = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "current_design", "get_cells", "get_clocks",
+    "get_lib_cells", "get_lib_pins", "get_nets", "get_pins", "get_ports", "list",
+}
 EDGES = ("west", "south", "east", "north")
 BIT = re.compile(r"(.+)\[(\d+)\]$")
 failures = []
@@ -231,7 +249,106 @@ def read_liberty(path):
             if members != {f"{name}[{index}]" for index in range(min(msb, lsb), max(msb, lsb) + 1)}:
                 fail(f"{path.name}: bus {name} lists other bits than its type")
             ports[name] = (attributes.get("direction"), msb, lsb)
-    return ports, supplies
+    return library[1], ports, supplies
+
+
+def sdc_commands(path):
+    """(line, words, nested) for every command of a Tcl script, bracketed ones too"""
+    text = read_text(path)
+    commands = []
+
+    def braced(at):
+        depth, end = 1, at + 1
+        while end < len(text) and depth:
+            if text[end] == "\\":
+                end += 2
+                continue
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        if depth:
+            raise Unreadable(f"{path.name}:{text.count(chr(10), 0, at) + 1}: unbalanced braces")
+        return text[at + 1:end - 1], end
+
+    def command(at, nested):
+        line = text.count("\n", 0, at) + 1
+        words = []
+        while at < len(text):
+            character = text[at]
+            if text.startswith("\\\n", at) or character in " \t":
+                at += 2 if character == "\\" else 1
+            elif character in "\n;" and not nested:
+                at += 1
+                break
+            elif character == "\n":
+                at += 1
+            elif character == "]":
+                if not nested:
+                    raise Unreadable(f"{path.name}:{line}: unmatched ]")
+                commands.append((line, words, True))
+                return at + 1
+            elif character == "#" and not words and not nested:
+                at = text.find("\n", at)
+                at = len(text) if at < 0 else at
+            elif character == "{":
+                word, at = braced(at)
+                words.append(word)
+            elif character == '"':
+                end = text.find('"', at + 1)
+                if end < 0 or "[" in text[at:end]:
+                    raise Unreadable(f"{path.name}:{line}: unparsed quoted word")
+                words.append(text[at + 1:end])
+                at = end + 1
+            else:
+                word = ""
+                while at < len(text) and text[at] not in " \t\n;" and not (nested and text[at] == "]"):
+                    if text.startswith("\\\n", at):
+                        break
+                    if text[at] == "[":
+                        at = command(at + 1, True)
+                        word += "[]"
+                    elif text[at] == "\\":
+                        word += text[at + 1:at + 2]
+                        at += 2
+                    else:
+                        word += text[at]
+                        at += 1
+                words.append(word)
+        if nested:
+            raise Unreadable(f"{path.name}:{line}: unclosed [")
+        if words:
+            commands.append((line, words, False))
+        return at
+
+    at = 0
+    while at < len(text):
+        at = command(at, False)
+    return commands
+
+
+def check_sdc(path, netlist, instances):
+    """plain SDC on the netlist's own ports and pins, sourcing nothing"""
+    clocks = 0
+    for line, words, nested in sdc_commands(path):
+        name = words[0]
+        where = f"{path.name}:{line}"
+        if name == "source":
+            fail(f"{where}: sources {' '.join(words[1:])}, so the view does not stand alone")
+        elif name not in (SDC_QUERIES if nested else SDC_COMMANDS):
+            fail(f"{where}: {name} is no SDC {'object query' if nested else 'command'}")
+        clocks += name == "create_clock"
+        for argument in words[1:] if name in ("get_ports", "get_pins") else ():
+            if argument.startswith("-"):
+                fail(f"{where}: unparsed option {argument} of {name}")
+                continue
+            for item in argument.split():
+                if name == "get_ports":
+                    base = BIT.match(item).group(1) if BIT.match(item) else item
+                    if base not in netlist:
+                        fail(f"{where}: port {item} not in the netlist")
+                elif "/" not in item or item.rsplit("/", 1)[0] not in instances:
+                    fail(f"{where}: pin {item} not in the netlist")
+    if not clocks:
+        fail(f"{path.name}: no clocks")
 
 
 def read_spef_ports(path):
@@ -343,27 +460,29 @@ def main():
         fail(f"supplies: ldt_pg.v {sorted(supplies)}, ldt.lef {lef_supplies}, ldt_supply_taps.txt {taps}")
     print(f"abstract: {size[0]} x {size[1]} um, {len(lef_bits)} signal pins, taps {taps}")
 
-    # timing models and parasitics
+    # timing models by mode and corner, parasitics by corner
     for corner in CORNERS:
-        name = f"ldt_{corner}.lib"
-        ports, pg_pins = read_liberty(views / name)
-        compare(netlist, name, ports)
-        if pg_pins != supplies:
-            fail(f"{name}: supply pins {sorted(pg_pins)}, the netlist has {sorted(supplies)}")
+        for mode in MODEL_MODES:
+            name = f"ldt_{mode}_{corner}.lib"
+            library, ports, pg_pins = read_liberty(views / name)
+            if library != name.removesuffix(".lib"):
+                fail(f"{name}: library {library}")
+            compare(netlist, name, ports)
+            if pg_pins != supplies:
+                fail(f"{name}: supply pins {sorted(pg_pins)}, the netlist has {sorted(supplies)}")
         name = f"ldt_{corner}.spef"
         compare(ranges, name, buses(read_spef_ports(views / name), name))
+    print(f"timing models: {len(MODEL_MODES) * len(CORNERS)}, modes {' '.join(MODEL_MODES)}")
 
-    # constraints: each mode as signed off and resolved, naming only ports
+    # constraints: each mode's SDC alone, naming only the netlist's ports and pins
     for mode in MODES:
-        read_text(views / f"ldt_{mode}.sdc")
-        resolved = read_text(views / f"ldt_{mode}_resolved.sdc")
-        if "create_clock" not in resolved:
-            fail(f"ldt_{mode}_resolved.sdc: no clocks")
-        for group in re.findall(r"get_ports \{([^}]*)\}", resolved):
-            for port in group.split():
-                base = BIT.match(port).group(1) if BIT.match(port) else port
-                if base not in netlist:
-                    fail(f"ldt_{mode}_resolved.sdc: port {port} not in the netlist")
+        check_sdc(views / f"ldt_{mode}.sdc", netlist, instances)
+    expected = {f"ldt_{mode}_{corner}.lib" for mode in MODEL_MODES for corner in CORNERS}
+    expected |= {f"ldt_{mode}.sdc" for mode in MODES}
+    found = {path.name for path in views.iterdir() if path.suffix in (".lib", ".sdc")}
+    if found != expected:
+        fail(f"unexpected Liberty or SDC files: {' '.join(sorted(found - expected))}"
+             f" missing: {' '.join(sorted(expected - found))}")
 
     # scan chains: ends on scan ports, the table agrees with the definition
     chains = read_chains(views / "ldt_scan_chains.def")

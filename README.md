@@ -169,8 +169,9 @@ nothing is open, as now).
     make synth | floorplan | scan | pdn | global | stitch | place
     make cts | groute | route | eco | final
     make check       # placed design against the floorplan and scan targets
-    make views       # GDS, LEF, Liberty (slow, typ, fast), netlists, SPEF, SDC per mode, pin order,
-                     # supply taps and scan chains in build/views, checked by flow/checks/views_agree.py
+    make views       # GDS, LEF, Liberty (func, shift, capture at slow, typ, fast), netlists, SPEF,
+                     # SDC per mode without outside files, pin order, supply taps and scan chains
+                     # in build/views, checked by flow/checks/views_agree.py
     make own-checks  # the project's own checks on the final layout
     make signoff     # views, the whole sign-off run, power on both workloads and own checks, side by side
     make ci          # the test command
