@@ -34,15 +34,19 @@ def paths(points, source):
     return cost_to, parent
 
 
-def sectors(points, sizes, mouth, quotas):
+def sectors(points, sizes, mouth, quotas, blocks):
     """Split a channel's units among its chains. Near the mouth the chains
     take the units in turn, so that all of them pass a narrow neck between
     empty ground. Beyond that each takes a run of the shortest-path tree from
-    the mouth, its subtrees swept from east through north to west."""
+    the mouth, its subtrees swept from east through north to west. A block
+    goes whole to the chain whose run holds most of it."""
     count = len(quotas)
     cost_to, parent = paths(points, mouth)
+    blocked = np.zeros(len(points), bool)
+    for block in blocks:
+        blocked[block] = True
     rank = np.argsort(cost_to)
-    shared = rank[:SHARED * count]
+    shared = rank[~blocked[rank]][:SHARED * count]
     groups = [shared[k::count] for k in range(count)]
 
     direction = np.arctan2(points[:, 1] - mouth[1], points[:, 0] - mouth[0])
@@ -50,7 +54,7 @@ def sectors(points, sizes, mouth, quotas):
     near[shared] = True
     children = [[] for _ in points]
     roots = []
-    for node in rank[len(shared):]:
+    for node in rank[~near[rank]]:
         if parent[node] >= 0 and not near[parent[node]]:
             children[parent[node]].append(node)
         else:
@@ -63,9 +67,23 @@ def sectors(points, sizes, mouth, quotas):
         stack.extend(sorted(children[node], key=lambda child: -direction[child]))
     sweep = np.array(sweep, int)
 
-    remaining = [quotas[k] - sizes[groups[k]].sum() for k in range(count)]
-    bounds = np.searchsorted(np.cumsum(sizes[sweep]), np.cumsum(remaining)[:-1], side="right")
-    return [np.concatenate([group, run]) for group, run in zip(groups, np.split(sweep, bounds))]
+    def runs(order, remaining):
+        bounds = np.searchsorted(np.cumsum(sizes[order]), np.cumsum(remaining)[:-1], side="right")
+        return np.split(order, bounds)
+
+    remaining = np.array([quotas[k] - sizes[groups[k]].sum() for k in range(count)])
+    owner = np.zeros(len(points), int)
+    for k, run in enumerate(runs(sweep, remaining)):
+        owner[run] = k
+    whole = [[] for _ in range(count)]
+    for block in blocks:
+        k = int(np.argmax(np.bincount(owner[block], weights=sizes[block], minlength=count)))
+        whole[k].append(block)
+        remaining[k] -= sizes[block].sum()
+        if remaining[k] < 0:
+            raise SystemExit(f"scan_order: {int(sizes[block].sum())} flops beyond a channel mouth exceed a chain's quota")
+    rest = runs(sweep[~blocked[sweep]], remaining)
+    return [np.concatenate([groups[k], rest[k], *whole[k]]) for k in range(count)]
 
 
 def tree_tour(points):
@@ -185,23 +203,45 @@ def main(source, target):
     # units in the strip go with the channel of their nearest waypoint, so
     # that the chains which take them also take the way down to the band
     across = points[:, 0].copy()
+    blocks = []
     if strip is not None:
         above = points[:, 1] > strip[0]
-        nearest = np.argmin(np.abs(points[above, 0][:, None] - strip[1][None, :]), axis=1)
-        across[above] = strip[1][nearest]
+        nearest = np.argmin(np.abs(points[:, 0][:, None] - strip[1][None, :]), axis=1)
+        across[above] = strip[1][nearest[above]]
+        # a channel's waypoints, the flops within 20 um of its mouth and a hop
+        # below the strip, let one chain in and out of the strip, so that chain
+        # takes them together with the strip units nearest the mouth
+        below = (points[:, 1] <= strip[0]) & (points[:, 1] > strip[0] - LIMIT)
+        for mouth, x in enumerate(strip[1]):
+            waypoints = below & (np.abs(points[:, 0] - x) < 20.0)
+            blocks.append(np.where((above & (nearest == mouth)) | waypoints)[0])
     west = np.argsort(across, kind="stable")
     bounds = np.searchsorted(np.cumsum(sizes[west]), np.cumsum([quota[members[c]].sum() for c in channels])[:-1], side="right")
-    strips = np.split(west, bounds)
+    shares = np.split(west, bounds)
 
     picked = {}
-    for channel, strip in zip(channels, strips):
+    for channel, share in zip(channels, shares):
         ring = members[channel]
-        groups = sectors(points[strip], sizes[strip], heads[ring].mean(axis=0), quota[ring])
+        inside = [np.where(np.isin(share, block))[0] for block in blocks]
+        groups = sectors(points[share], sizes[share], heads[ring].mean(axis=0), quota[ring], [block for block in inside if len(block)])
         for k, group in zip(ring, groups):
-            picked[k] = strip[group]
+            picked[k] = share[group]
 
     tours = [list(tour_of(points, heads[k], picked[k])) for k in range(len(chains))]
     tours = mend_long_hops(points, sizes, heads, tours, quota)
+
+    # an order over the limit fails the stitch stage here
+    problems = []
+    for k, chain in enumerate(chains):
+        path = np.vstack([heads[k][None, :], points[tours[k]], heads[k][None, :]])
+        for position in np.where(distance(path[:-1], path[1:]) > LIMIT)[0]:
+            problems.append(f"chain {chain[0]}: hop of {distance(path[position], path[position + 1]):.1f} um "
+                            f"from {path[position].round(1).tolist()} to {path[position + 1].round(1).tolist()}")
+    loads = [sizes[tour].sum() for tour in tours]
+    if max(loads) - min(loads) > 5:
+        problems.append(f"chains out of balance: {' '.join(str(int(load)) for load in loads)} flops")
+    if problems:
+        raise SystemExit("scan_order: no order within the limits\n" + "\n".join(problems))
     with open(target, "w") as out:
         for k, chain in enumerate(chains):
             out.write(chain[0] + " " + " ".join(str(int(unit)) for unit in tours[k]) + "\n")
