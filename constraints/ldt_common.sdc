@@ -28,8 +28,12 @@ switch $ldt_mode {
   capture { set test_mode 1; set scan_en 0 }
   mbist   { set test_mode 0; set scan_en 0 }
 }
-# static test controls of the mode
-set_case_analysis $test_mode [get_ports test_mode]
+# static test controls of the mode. The flow leaves test_mode free too:
+# synthesis folds the reset muxes into their loads, so nets that switch only
+# in test would be constant in func and never repaired.
+if {![info exists ::ldt_flow]} {
+  set_case_analysis $test_mode [get_ports test_mode]
+}
 if {![info exists ::ldt_flow] && $ldt_mode ne "shift"} {
   # the shift enable of the mode
   set_case_analysis $scan_en [get_ports scan_en]
