@@ -121,10 +121,11 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 # pins within 10% of a limit; last, electrical limits once more, for what
 # that round added
 ECO_ROUNDS = design_hold setup electrical electrical_again electrical_margin electrical_last
-# a round that has not ended by then is dropped (the longest took 36 minutes;
-# the router's third guide iteration has stalled for over 20 minutes on a
-# few ECO trials at 4 threads)
-ECO_ROUND_SECONDS = 3600
+# a round that has not ended by then fails the stage, because a repair that
+# could not run is not a pass. 20 minutes is less than one detailed route
+# of the whole design (26 minutes at 8 threads in the route stage), so a
+# round that takes longer is reworking far more than its own changes.
+ECO_ROUND_SECONDS = 1200
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/eco_electrical.tcl $(STAGE_TCL),$(ECO_ROUNDS) $(ECO_ROUND_SECONDS))
@@ -136,7 +137,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	for round in $(ECO_ROUNDS); do \
 	  ECO_ROUND=$$round timeout $(ECO_ROUND_SECONDS) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1; status=$$?; \
 	  if [ $$status -eq 124 ]; then \
-	    echo "$$round: stopped after $(ECO_ROUND_SECONDS) s, dropped, the routed database stays as it was" >> $(BUILD)/reports/eco_rounds.txt; \
+	    echo "FAIL ECO round $$round stopped after $(ECO_ROUND_SECONDS) s"; tail -5 $(LOGS)/eco_$$round.log; exit 1; \
 	  elif [ $$status -ne 0 ]; then tail -20 $(LOGS)/eco_$$round.log; exit 1; fi; \
 	done
 	mv $(BUILD)/eco_accepted.odb $@

@@ -1,0 +1,96 @@
+ECO routing time
+================
+
+Each ECO round ends with ``route_with_fill``: one detailed route of the
+whole design, then up to three antenna rounds that each route it again. In
+a clean rebuild the rounds ``design_hold`` and ``electrical`` reached the
+stage's 3,600 s limit in the router's third guides tiles iteration and
+were dropped without failing the stage. The figures below are from the
+routed database of commit 101f88e, whose flow scripts match this one.
+
+Router time
+-----------
+
+The ``design_hold`` round of that build (8 threads, 1,443 nets rerouted)
+logged:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+       Completing 50% with 43 violations.
+       elapsed time = 00:00:14, memory = 7285.79 (MB).
+       Completing 60% with 15 violations.
+       elapsed time = 00:03:53, memory = 6319.60 (MB).
+       Completing 90% with 15 violations.
+       elapsed time = 00:26:18, memory = 6357.90 (MB).
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 00:27:12, elapsed time = 00:26:18, memory = 6287.92 (MB), peak = 10452.85 (MB)
+
+=====================================  =======  =======  =======
+Detailed route of ``design_hold``      Threads  Elapsed  CPU
+=====================================  =======  =======  =======
+first call, whole design               8        6:22     43:31
+second call, after antenna repair      8        29:50    52:45
+of which the guides tiles iteration    8        26:18    27:12
+route stage, first call                8        21:51    2:41:19
+=====================================  =======  =======  =======
+
+Stall
+-----
+
+The stall is one worker, not a slow iteration. In the guides tiles
+iteration the CPU time equals the elapsed time, so a single thread works
+alone, and peak memory rises from 6.3 to 10.4 GB while it runs. Two
+earlier trials were stopped in the same iteration with 11 to 12 GB in
+use. The thread count does not matter, because more threads cannot share
+one worker.
+
+It follows the antenna repair. The guides tiles iteration of the first
+call in the same round took 12 s with 17 violations, and in every stalled
+log the slow one is in a call after ``repair_antennas``. Fillers are placed
+before both calls, so they do not explain the difference. Which net's
+guides make the worker so large, and whether nets without guides are
+involved, was not found.
+
+Routing only the changed nets
+-----------------------------
+
+``detailed_route`` has no option that selects nets. ``-droute_end_iter``
+only ends the iterations early, with violations left. On a routed
+database every net keeps its guides, so track assignment is redone for all
+of them and iteration 0 rips up the whole die:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     664391
+   [INFO DRT-0184] Done with 219141 vertical wires in 8 frboxes and 329950 horizontal wires in 4 frboxes.
+   [INFO DRT-0199]   Number of violations = 10692.
+
+A trial on the same round cleared the guides of every net that kept its
+wires (64,274 nets, 3,274 left to route). Track assignment then handled
+38,678 wires, but the kept wires still took part, the workers still
+covered the whole die, and the iterations cost the same:
+
+=========  ================================  ================================
+Iteration  All guides, 8 threads             Changed nets' guides, 4 threads
+=========  ================================  ================================
+0          10,692 violations, CPU 19:22      15,080 violations, CPU 28:29
+1          927 violations, CPU 14:47         1,079 violations, CPU 18:45
+=========  ================================  ================================
+
+It was not adopted. The recipe that holds other wires, with the held nets
+made special in a session read from DEF, was not tried.
+
+Round limit
+-----------
+
+A round stopped by ``timeout`` (status 124) now fails ``make eco`` with
+``FAIL ECO round NAME stopped after 1200 s``, seen with a 5 s limit. The
+limit is 1,200 s, less than one detailed route of the whole design, so
+``design_hold`` fails the stage until the stall is removed.
+
+Not checked
+-----------
+
+No round was run to its end with this change, and the time of a whole
+``make eco`` at 8 threads was not measured.
