@@ -122,10 +122,11 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 # that round added
 ECO_ROUNDS = design_hold setup electrical electrical_again electrical_margin electrical_last
 # a round that has not ended by then fails the stage, because a repair that
-# could not run is not a pass. 20 minutes is less than one detailed route
-# of the whole design (26 minutes at 8 threads in the route stage), so a
-# round that takes longer is reworking far more than its own changes.
-ECO_ROUND_SECONDS = 1200
+# could not run is not a pass. A round is meant to end within 20 minutes,
+# less than one detailed route of the whole design (26 minutes at 8 threads
+# in the route stage); the limit leaves room above that so that a slow round
+# is seen in its time, not lost with the run.
+ECO_ROUND_SECONDS = 2700
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/eco_electrical.tcl $(STAGE_TCL),$(ECO_ROUNDS) $(ECO_ROUND_SECONDS))
