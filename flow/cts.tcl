@@ -250,7 +250,6 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -10,6 +10,11 @@ read_sdc constraints/ldt_func.sdc
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# cells are mirrored here and not at the end of the tree stage, where the
+# choice between mirror images of equal wire length changed from run to run
+# on the same database. On a freshly read database the choice repeats.
+optimize_mirroring
+
 # antenna diodes at the macros: one beside each macro input and one beside
 # each gate that a macro output drives. The kit's antenna deck counts a
 # driver or diode only where a low metal joins it, so these nets can pass
