@@ -74,7 +74,7 @@ $(BUILD)/stitch.odb: $(STAMPS)/stitch.hash
 	tail -1 $(BUILD)/scan/hops.rpt
 
 $(STAMPS)/placed.hash: $(BUILD)/stitch.odb FORCE
-	$(call hash_inputs,$< flow/detail_place.tcl flow/settings.tcl constraints/ldt_common.sdc constraints/ldt_func.sdc,)
+	$(call hash_inputs,$< flow/detail_place.tcl flow/reset_tree.tcl flow/settings.tcl constraints/ldt_common.sdc constraints/ldt_func.sdc,)
 
 $(BUILD)/placed.odb: $(STAMPS)/placed.hash
 	$(OPENROAD) flow/detail_place.tcl > $(LOGS)/placed.log 2>&1 || { tail -20 $(LOGS)/placed.log; exit 1; }

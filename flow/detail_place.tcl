@@ -4,6 +4,7 @@ source flow/corners.tcl
 source flow/settings.tcl
 set ::ldt_flow 1
 read_sdc constraints/ldt_func.sdc
+source flow/reset_tree.tcl
 
 # the stitched chains bring new loads and the lockup latches
 estimate_parasitics -placement
