@@ -189,16 +189,18 @@ foreach iterm [[output_net $axi_first] getITerms] {
 }
 if {$axi_sync eq ""} { error "second register of the AXI reset synchronizer not found" }
 
+# The test_mode side of the AXI reset is constant in func mode, where
+# repair_design leaves it alone, and gets a tree of its own as well.
 set trees {}
-foreach {name sync} [list core $core_sync axi $axi_sync] {
-  set cone [reach [list [output_net $sync]] $constants]
+foreach {name sync} [list core $core_sync axi $axi_sync test ""] {
+  set cone [expr {$sync eq "" ? $constants : [reach [list [output_net $sync]] $constants]}]
   set roots {}
   dict for {net flag} $cone {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [is_buffer [$driver getInst]] || [$driver getInst] eq $sync} continue
     if {[llength [lindex [sinks $net] 0]] > 8} { lappend roots [$driver getInst] }
   }
-  if {![llength $roots]} { error "reset $name: no net of the reset cone drives more than 8 loads" }
+  if {![llength $roots] && $sync ne ""} { error "reset $name: no net of the reset cone drives more than 8 loads" }
   set index 0
   foreach root $roots {
     set label [expr {[llength $roots] > 1 ? "${name}$index" : $name}]
@@ -245,9 +247,10 @@ for {set round 0} {$round < 8} {incr round} {
   if {!$changed} break
 }
 
-# the trees are kept as built until the clock tree stage: dont_touch stops
-# repair_design and repair_timing from rebuffering or resizing them, which
-# would unbalance the levels
+# the trees are kept as built: dont_touch stops repair_design and
+# repair_timing from rebuffering or resizing them, which would unbalance the
+# levels. global_connect skips dont_touch cells, so the supplies go first.
+global_connect
 foreach tree $trees {
   lassign $tree name gate count removed levels buffers rooted
   set nets [list [output_net $gate]]
