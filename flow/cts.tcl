@@ -10,6 +10,17 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 file mkdir $build/reports
 
+# the reset trees are held as built through placement only; from here on a
+# reset net that the tree or routing pushes over a limit can be repaired
+set held 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    incr held
+  }
+}
+puts "cells and nets released from dont_touch: $held"
+
 # one tie cell drives every unused reset and byte mask pin after synthesis.
 # repair_tie_fanout gives each load a copy of its own beside it: in the
 # fourth run 1,605 tie-high cells (11,650 um2, 0.34% of the core), 833 of
