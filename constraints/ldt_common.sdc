@@ -130,3 +130,11 @@ set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 set_input_delay 0.0 -clock jtag_tck [get_ports jtag_trst_n]
 set_max_delay 8.695 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+if {[info exists ::ldt_flow]} {
+  # with test_mode free, the flow would also time the test legs of the reset
+  # muxes from these ports to the AXI4-Lite outputs. Every mode holds
+  # test_mode by case analysis, and shift and capture hold the resets
+  # released, so no such path is ever timed in sign-off.
+  set_false_path -from [get_ports {test_mode rst_n axi_rst_n}] -to [all_outputs]
+}
