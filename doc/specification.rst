@@ -1002,6 +1002,28 @@ is not balanced against them. Every clock net is buffered to a fanout of 8
 at most. In shift the tester drives ``clk`` and ``axi_clk`` at 25 MHz, and
 the lockup latches cover the skew between their trees.
 
+Reset distribution
+------------------
+
+The core reset leaves ``u_core_reset_sync`` through the ``test_mode``
+multiplexer and reaches the ``RESET_B`` pins of about 8,400 ``clk`` flops.
+Synthesis folds the AXI4-Lite reset's multiplexer into its loads, so that
+reset leaves through three gates after the synchronizer's second flop, and
+its ``test_mode`` leg through a fourth gate that is constant outside test.
+Each of these nets is rebuilt at the placement stage, after scan
+stitching, as a buffer tree: the sinks are split along the longer side of
+their bounding box into groups of at most 8, a buffer is placed at each
+group's centre, and the buffers are grouped the same way level by level,
+so that every sink sees the same number of levels. Each buffer is sized
+until its loads' transition at the slow corner is under 0.8 ns by the
+placement estimate, a third under the transition limit, which leaves room
+for the detours of routing. The trees are held as built through placement
+repair and released at the tree stage.
+
+Recovery and removal are checked at every flop. The core reset has a full
+``clk`` period from the synchronizer's second flop, so a tree of about
+2 ns at the slow corner leaves several nanoseconds of recovery slack.
+
 Power grid and IR drop
 ----------------------
 

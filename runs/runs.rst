@@ -222,3 +222,7 @@ Records
   electrical round, and the sign-off that passed.
 * ``sixth_paths.txt``: the worst setup and recovery paths of the run that
   passed.
+* ``repeatability.rst``: the tree stage run twice from one placed
+  database, the command whose result moved, and how it was pinned.
+* ``eco_routing.rst``: the ECO rounds' router time and the stall after
+  antenna repair.
