@@ -260,7 +260,14 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+
+# hold buffers and legalization each cost setup on the tightest paths, so
+# sizing repairs them again, twice, each time followed by legalization
+for {set pass 0} {$pass < 2} {incr pass} {
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -skip_buffering
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 
