@@ -157,11 +157,10 @@ proc electrical_repair {tag {margin 1.0}} {
     set listed [lsort -unique [concat $listed $near]]
   }
   foreach name $listed {
+    # a port is found as a pin too but has no instance terminal
+    if {[$block findBTerm $name] ne "NULL"} continue
     set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      if {[$block findBTerm $name] ne "NULL"} continue
-      error "violator $name is neither a pin nor a port"
-    }
+    if {$pin eq "NULL" || $pin eq ""} { error "violator $name is neither a pin nor a port" }
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [on_clock $net]} continue
