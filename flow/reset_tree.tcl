@@ -112,14 +112,16 @@ proc clear_spot {x y} {
   return [list $x $y]
 }
 
-# a buffer centred on a spot, driving the given pins from the net
+# a buffer centred on a spot, driving the given pins from the net. The net
+# takes a name of its own: a net named as an instance makes its SPEF nodes
+# read as that instance's pins
 proc add_buffer {name net iterms x y} {
   global block
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $output
