@@ -94,3 +94,75 @@ Not checked
 
 No round was run to its end with this change, and the time of a whole
 ``make eco`` at 8 threads was not measured.
+
+Antenna repair before routing
+-----------------------------
+
+The round now runs ``repair_antennas sg13g2_antennanp -iterations 5
+-ratio_margin 20`` after ``global_route -end_incremental``, as the global
+route stage does, so that fewer diodes are left to the antenna rounds of
+``route_with_fill``. It was tried on the routed database of commit 101f88e
+with the current flow scripts, at 4 threads on a shared machine. The new
+constraints give that database many more electrical misses than before, so
+the ``design_hold`` round rerouted 4,522 nets and not 1,443.
+
+With the kept wires in place the database counts as detailed routed, and
+the repair acts on every net:
+
+.. code-block:: text
+
+   [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+   [INFO GRT-0012] Found 90 antenna violations.
+   [INFO GRT-0015] Inserted 243 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
+
+Nets with wires are checked on their wires. Every net without wires gets
+wires made from its global route, and they stay in the database: 61,465
+nets had wires before the repair and 67,679 after. No net lost its wires.
+The router then stopped in its first iteration:
+
+.. code-block:: text
+
+   Warning: marker bloat 4x width but could not find two grids to add marker cost
+   [ERROR DRT-1231] Pin bank_addr\[32\]_reg/SCD does not have access point
+
+The round therefore removes these wires again (6,214 nets) before
+``route_with_fill``. The router then ran to 0 violations. The repair took
+23 s.
+
+The antenna rounds still ran. After the first detailed route,
+``check_antennas`` found 23 nets (26 pins) over their ratio, so
+``repair_antennas`` added 32 diodes and the whole design was routed
+again. The route stage behaves the same way. After the global route
+stage's repair with the same margin, 18 nets in that build and 19 in a
+later one failed after detailed routing. Every detailed route reroutes
+the whole die, so nets that passed on their global routes or old wires
+can fail on their new ones. A margin that only acts before detailed
+routing cannot remove the antenna rounds.
+
+=====================================  ===========  ===========
+``design_hold`` round                  101f88e      this change
+=====================================  ===========  ===========
+threads                                8            4
+nets routed again                      1,443        4,522
+diodes before detailed routing         0            243
+first detailed route, elapsed          6:22         20:12
+first detailed route, CPU              43:31        1:17:05
+antenna nets after the first route     31           23
+diodes in the first antenna round      103          32
+second detailed route, elapsed         29:50        8:15
+second detailed route, CPU             52:45        30:19
+antenna nets after the second route    1            1
+=====================================  ===========  ===========
+
+The second detailed route reached its guides tiles iteration with 18
+violations and spent 33 s there (peak 6.3 GB), without a stall. One net
+still failed, so a third route was needed. The stall in the earlier
+second route was not explained. The router's
+``-verbose`` output does not name the nets of the guides tiles workers,
+and no ``-drc_report_iter_step`` report was written.
+
+The third detailed route, the figures and the total time of the round were
+not seen to the end. No round ran at 8 threads or on a database of the
+current flow, and the same round without the change was not run on this
+database, so the two columns differ in the number of rerouted nets as well.
