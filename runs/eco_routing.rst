@@ -98,10 +98,10 @@ No round was run to its end with this change, and the time of a whole
 Antenna repair before routing
 -----------------------------
 
-The round now runs ``repair_antennas sg13g2_antennanp -iterations 5
+A trial ran ``repair_antennas sg13g2_antennanp -iterations 5
 -ratio_margin 20`` after ``global_route -end_incremental``, as the global
-route stage does, so that fewer diodes are left to the antenna rounds of
-``route_with_fill``. It was tried on the routed database of commit 101f88e
+route stage does, so that fewer diodes would be left to the antenna rounds
+of ``route_with_fill``. It was tried on the routed database of commit 101f88e
 with the current flow scripts, at 4 threads on a shared machine. The new
 constraints give that database many more electrical misses than before, so
 the ``design_hold`` round rerouted 4,522 nets and not 1,443.
@@ -126,7 +126,7 @@ The router then stopped in its first iteration:
    Warning: marker bloat 4x width but could not find two grids to add marker cost
    [ERROR DRT-1231] Pin bank_addr\[32\]_reg/SCD does not have access point
 
-The round therefore removes these wires again (6,214 nets) before
+The trial therefore removed these wires again (6,214 nets) before
 ``route_with_fill``. The router then ran to 0 violations. The repair took
 23 s.
 
@@ -166,3 +166,8 @@ The third detailed route, the figures and the total time of the round were
 not seen to the end. No round ran at 8 threads or on a database of the
 current flow, and the same round without the change was not run on this
 database, so the two columns differ in the number of rerouted nets as well.
+
+The change was not adopted: it did not remove the antenna rounds, and it
+adds a repair on every net of the design and a second removal of wires to
+each round. The flow keeps the antenna rounds after detailed routing, and
+each ECO round's router time is recorded in the run that uses it.
