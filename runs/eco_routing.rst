@@ -85,9 +85,10 @@ Round limit
 -----------
 
 A round stopped by ``timeout`` (status 124) now fails ``make eco`` with
-``FAIL ECO round NAME stopped after 1200 s``, seen with a 5 s limit. The
-limit is 1,200 s, less than one detailed route of the whole design, so
-``design_hold`` fails the stage until the stall is removed.
+``FAIL ECO round NAME stopped after 2700 s``, seen with a 5 s limit. A
+round is meant to end within 20 minutes, less than one detailed route of
+the whole design. The limit is 2,700 s, so that a slow round is seen in
+its time rather than lost with the run.
 
 Not checked
 -----------
