@@ -259,7 +259,7 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 
 # hold buffers and legalization each cost setup on the tightest paths, so
 # sizing repairs them again, twice, each time followed by legalization
