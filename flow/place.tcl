@@ -12,6 +12,45 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# a cell whose centre global placement left inside a macro halo moves just
+# outside it, to the nearest edge that opens on free ground rather than on
+# a channel, so that the placed design keeps the halos before legalization
+proc in_blockage {x y} {
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set area [$blockage getBBox]
+    if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} { return 1 }
+  }
+  return 0
+}
+set core [$block getCoreArea]
+set halos [lmap blockage [$block getBlockages] { expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]} }]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set width [$box getDX]
+  set height [$box getDY]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach halo $halos {
+    if {$x <= [$halo xMin] || $x >= [$halo xMax] || $y <= [$halo yMin] || $y >= [$halo yMax]} continue
+    set exits {}
+    foreach {distance x0 y0} [list \
+      [expr {$x - [$halo xMin]}] [expr {[$halo xMin] - $width - 1}] [$box yMin] \
+      [expr {[$halo xMax] - $x}] [expr {[$halo xMax] + 1}] [$box yMin] \
+      [expr {$y - [$halo yMin]}] [$box xMin] [expr {[$halo yMin] - $height - 1}] \
+      [expr {[$halo yMax] - $y}] [$box xMin] [expr {[$halo yMax] + 1}]] {
+      if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x0 + $width > [$core xMax] || $y0 + $height > [$core yMax]} continue
+      lappend exits [list [expr {$distance + ([in_blockage [expr {$x0 + $width / 2}] [expr {$y0 + $height / 2}]] ? 1e9 : 0)}] $x0 $y0]
+    }
+    lassign [lindex [lsort -real -index 0 $exits] 0] distance x0 y0
+    $inst setLocation $x0 $y0
+    incr moved
+    break
+  }
+}
+puts "cells moved out of the macro halos: $moved"
+
 # read capture registers against their macro's pin edge, each under its
 # read data pin, since placement alone left them up to 1.3 mm away
 proc capture_pins {net} {

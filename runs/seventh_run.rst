@@ -1,0 +1,104 @@
+Seventh run: closure before the ECO, release 1.1
+================================================
+
+The sixth run's pass (``sixth_run.rst``, 101f88e) came from a ``build/``
+that held the fifth run's stages up to detailed routing. A rebuild of
+69a063e from an empty ``build/`` (8 threads, nothing else running) did not
+reproduce it:
+
+================  ==========================================  ==========================
+Stage             Rebuild at 69a063e                          Fifth run's stages, reused
+================  ==========================================  ==========================
+synthesis         53,975 cells                                53,975
+placement         63,272 cells, 55.6%, setup +0.014 ns        the same
+tree              66,883 cells, 57.2%, setup +0.003 ns,       57.1%, −0.006 ns, −0.015 ns
+                  hold at fast +0.049 ns, 0 pins over a limit
+global route      setup −1.424 ns, TNS −310.10 ns, 84 pins    −1.447 ns
+detailed route    setup −2.020 ns, TNS −134.68 ns, 439 pins   −2.377 ns, 447 pins
+ECO               ``design_hold`` and ``electrical`` stopped  every round kept
+                  after 3,600 s and dropped; setup −0.038 ns,
+                  395 pins over a limit
+================  ==========================================  ==========================
+
+All figures in this record are the flow's own view at the slow corner
+unless a line says otherwise.
+
+Causes
+------
+
+The flow closed only in the ECO. Routing found 439 pins over a limit where
+the tree stage saw none, and the worst 30 endpoints read 1.4 ns worse at
+global route than by the placement estimate. Four causes were found.
+
+* The wire estimate. On the sixth run's routed database the placement
+  estimate read the worst 100 endpoints outside the reset and ``scan_en``
+  paths 0.44 ns better on average than their extracted wires, and 15 of
+  them within 0.2 ns. Metal5, which carries the long nets beside the supply
+  straps, extracts at 0.200 fF/um against the platform's 0.086. The
+  estimate was fitted again (specification, section "Wire estimate"): on
+  the same database it then reads the same endpoints 0.002 ns worse on
+  average, 88 of them within 0.2 ns.
+* No data transition limit. Liberty's 2.507 ns was the only one, so a
+  ``buf_1`` could drive 0.35 pF of reset net at 2.2 ns and pass every
+  repair. Every mode's SDC now sets 1.2 ns (specification, section
+  "Transition limit").
+* The reset distribution. The core reset reached 8,381 ``RESET_B`` pins
+  through about 1,380 placement buffers, eight in series on the worst
+  recovery path. It is now a designed tree (``flow/reset_tree.tcl``,
+  specification, section "Reset distribution").
+* Nets that switch only in test. Synthesis folds the AXI reset's
+  ``test_mode`` multiplexer into its loads, and one ``nand2_1`` drove 51
+  loads at 2.47 ns. It was constant in the flow's view, which held
+  ``test_mode`` at 0, so no repair saw it. The flow now leaves
+  ``test_mode`` free, and times no path from it or the reset ports to the
+  AXI4-Lite outputs, which exist only with ``test_mode`` free.
+
+Two more changes came from the trial runs below. The flow timed
+``scan_en`` against the core clock with 1 ns of input delay, 7.4 ns of a
+path that has 24 ns in shift, and its paths were the worst after routing
+(−2.34 ns); the flow now gives it its shift budget. At the tree stage,
+hold buffers and legalization took 0.2 ns from the tightest paths after
+setup repair; a sizing repair now follows hold repair, twice, each with
+legalization.
+
+The tree stage's differences between runs came from ``optimize_mirroring``
+(``repeatability.rst``). The router's stall in the ECO follows each
+antenna repair on a routed database (``eco_routing.rst``); it was not
+removed, and a round that runs out of time now fails the stage.
+
+Trial runs
+----------
+
+Each trial started from the stages of an earlier build whose inputs it
+shared, and ran at 5 to 8 threads beside other work.
+
+====================  ======================  ======================  ======================
+Stage                 E1 (bf6c6b7)            E3 (620e10c)            tree only (1a4e692)
+====================  ======================  ======================  ======================
+change                estimate, 1.2 ns limit  and ``test_mode``,      and sizing after hold,
+                                              reset trees, scan_en    on E3's placement
+placement             64,461 cells, 56.1%,    64,410 cells, 56.1%,
+                      +0.060 ns               −0.190 ns
+tree                  57.7%, +0.040 ns,       57.8%, −0.356 ns,       57.8%, −0.138 ns
+                      52 pins                 0 pins                  (TNS −0.34 ns)
+global route          −0.576 ns, TNS −37.40,  −0.724 ns, TNS −48.00,
+                      overflow 0              overflow 0, 193 pins
+detailed route        (constraints changed    −0.240 ns, TNS −2.28,
+                      while it ran)           318 pins, hold at fast
+                                              +0.021 ns
+====================  ======================  ======================  ======================
+
+E1's tree stage missed the 52 loads of the test-only net, and its routed
+database was timed under constraints that changed while it ran, so only
+its wires were used: on that database the fitted estimate read the worst
+100 endpoints outside the reset, ``scan_en`` and test paths 0.039 ns worse
+on average than extraction, 92 of them within 0.2 ns.
+
+E3 met the routed setup target before the ECO (−0.240 ns against −0.3 ns)
+and missed the pin target (318 against fewer than 50). Of its 299 slew
+misses, 277 were under 1.5 ns, a few tenths over the limit on nets that
+the tree stage had repaired to 10% under it; the tree stage now repairs to
+20% under. The fanout misses of its reset tree buffers (9 and 10 against
+8) count antenna diodes, which sign-off sets aside. Its SPEF could not be
+read for the reset tree's nets, which were named as their buffers; they
+are now named apart.
