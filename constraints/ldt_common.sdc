@@ -132,9 +132,13 @@ set_max_delay 8.695 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 if {[info exists ::ldt_flow]} {
-  # with test_mode free, the flow would also time the test legs of the reset
-  # muxes from these ports to the AXI4-Lite outputs. Every mode holds
-  # test_mode by case analysis, and shift and capture hold the resets
-  # released, so no such path is ever timed in sign-off.
-  set_false_path -from [get_ports {test_mode rst_n axi_rst_n}] -to [all_outputs]
+  # test_mode is free in the flow only so that its nets are repaired. Every
+  # mode holds it by case analysis, so no path from it is ever timed in
+  # sign-off, and the flow times none either: hold repair once put a 1.3 ns
+  # delay cell on it and turned its paths into setup misses. With test_mode
+  # free the reset ports also reach the AXI4-Lite outputs through the test
+  # legs of the reset muxes, paths that shift and capture, which hold the
+  # resets released, never time.
+  set_false_path -from [get_ports test_mode]
+  set_false_path -from [get_ports {rst_n axi_rst_n}] -to [all_outputs]
 }

@@ -102,3 +102,20 @@ the tree stage had repaired to 10% under it; the tree stage now repairs to
 8) count antenna diodes, which sign-off sets aside. Its SPEF could not be
 read for the reset tree's nets, which were named as their buffers; they
 are now named apart.
+
+On E3, the tree stage's placement estimate read the worst 100 routed
+endpoints 0.062 ns better on average than their extracted wires, 91 of
+them within 0.2 ns (tree-stage database against the routed one, same
+constraints).
+
+E3's ECO stage was run as a trial beside the release run, at 6 threads:
+
+======================  ===================================================  =======
+Round                   Figures after the round                              Time
+======================  ===================================================  =======
+``design_hold``         setup −0.200 ns, hold at fast +0.026 ns, 26 pins     30 min
+                        over a limit (318 before), 821 nets routed again
+``setup``               setup −0.012 ns (TNS −0.01 ns)                       11 min
+``electrical``          0 pins over a limit, 5 within 10%                    18 min
+``electrical_again``    nothing to repair                                    2 min
+======================  ===================================================  =======
