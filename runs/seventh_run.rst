@@ -119,3 +119,23 @@ Round                   Figures after the round                              Tim
 ``electrical``          0 pins over a limit, 5 within 10%                    18 min
 ``electrical_again``    nothing to repair                                    2 min
 ======================  ===================================================  =======
+
+Release attempts
+----------------
+
+Each attempt was ``make signoff THREADS=8 SIGNOFF_ARGS="--release
+--record"`` from a fresh clone with an empty ``build/``.
+
+* 47c5c48, stopped at the tree stage: the stitched-design check, run on the
+  same placement, failed on 64 cells whose centres global placement had left
+  in macro halos (``_71230_`` beside ``u_band_bank5`` among them). Global
+  placement now moves such cells just outside the halo, onto free ground
+  (c97e075; 103 cells in the next run).
+* c97e075, stopped in the ECO stage. Before the ECO the routed database met
+  setup (+0.015 ns, TNS 0) with 165 pins over a limit and hold at fast
+  −0.061 ns; synthesis to detailed routing took 64 minutes, 33 of them in
+  detailed routing. The ``design_hold`` round took the pins to 9 and hold
+  to +0.049 ns, but setup to −0.877 ns: its hold repair had put a 1.3 ns
+  delay cell (``hold35355``, ``sg13g2_dlygate4sd3_1``) on ``test_mode``,
+  which the flow left free, and the round was dropped. The flow now times
+  no path from ``test_mode`` (4ffc421), which every mode holds constant.
