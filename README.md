@@ -19,8 +19,8 @@ on one `make signoff` that rebuilds every stage from a clean checkout, and a
 rebuild of commit 69a063e from an empty `build/` did not reproduce the pass:
 the tree stage and everything after it differ with the same inputs, the
 routed database was 2.0 ns and 439 pins short before the ECO, and two ECO
-rounds were dropped after an hour in the detailed router. Its misses stand
-in `signoff/pending`. The layout pictured is the 101f88e run's.
+rounds were dropped after an hour in the detailed router. The layout
+pictured is the 101f88e run's.
 
 ## Targets and results
 
@@ -93,7 +93,7 @@ Closed in the sixth run (`runs/sixth_run.rst`):
   what that round pushes over a limit.
 
 Open since the rebuild from an empty `build/` at 69a063e (figures in the
-flow's own view at slow, listed in `signoff/pending`): setup, at −0.038 ns
+flow's own view at slow): setup, at −0.038 ns
 after the ECO's setup round, and 395 pins over a Liberty limit, because the
 `design_hold` and `electrical` rounds were stopped after 3,600 s in the
 router's third guides tiles iteration and dropped. Known weaknesses stand in
