@@ -196,6 +196,49 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0
      - 0 markers
      - 57.8% utilization
+   * - rebuild of 69a063e from an empty ``build/``: ECO rounds dropped
+       after an hour in the router (flow's view)
+     - 69a063e
+     - ECO
+     - 63,272 placed
+     - −2.020 before the ECO, −0.038 after
+     - −134.68 before the ECO
+     - n/a
+     - 0
+     - n/a
+     - 439 pins over a limit before the ECO, 395 after
+   * - trial E1: wire estimate fitted, 1.2 ns transition limit (flow's view)
+     - bf6c6b7
+     - global route
+     - 64,461 placed
+     - −0.576
+     - −37.40
+     - n/a
+     - 0
+     - n/a
+     - 57.7% at the tree stage
+   * - trial E3: and ``test_mode`` free, reset trees, ``scan_en`` budget
+       (flow's view, before the ECO)
+     - 620e10c
+     - detailed route
+     - 64,410 placed
+     - −0.240
+     - −2.28
+     - +0.021
+     - 0
+     - 0 markers
+     - 318 pins over a limit; 58.2% with diodes
+   * - release attempt at c97e075, stopped in the ECO (flow's view, before
+       the ECO)
+     - c97e075
+     - detailed route
+     - 64,405 placed
+     - +0.015
+     - 0
+     - −0.061
+     - 0
+     - 0 markers
+     - 165 pins over a limit
 
 Records
 -------
@@ -226,3 +269,5 @@ Records
   database, the command whose result moved, and how it was pinned.
 * ``eco_routing.rst``: the ECO rounds' router time and the stall after
   antenna repair.
+* ``seventh_run.rst``: closure before the ECO from an empty ``build/``,
+  its trial runs and release attempts, and release 1.1.
