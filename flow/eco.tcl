@@ -231,7 +231,12 @@ puts $record [figure_line "$round after" $after]
 # sign-off's in the fourth run (-0.119 against +0.157 ns)
 set margin 0.005
 set setup_margin [expr {[string match electrical* $round] ? 0.020 : $margin}]
-set worse [expr {[dict get $after setup] < min(0.0, [dict get $before setup]) - $setup_margin
+# the first round may take setup down to -0.3 ns, the target before the ECO:
+# its hold and electrical repairs load paths that the setup round then sizes
+# back (on one run from -0.200 to -0.012 ns), and a round dropped for that
+# leaves hold unrepaired
+set setup_floor [expr {$round eq "design_hold" ? -0.3 : 0.0}]
+set worse [expr {[dict get $after setup] < min($setup_floor, [dict get $before setup]) - $setup_margin
   || [dict get $after hold_slow] < min(0.0, [dict get $before hold_slow]) - $margin
   || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
   || [dict get $after electrical] > [dict get $before electrical]
