@@ -154,8 +154,9 @@ the GDS (`flow/checks/tm2_spacing.py`), the capture distance and clock
 advance of every macro (in the layout check) and clock-pin slew where an SDC sets
 a clock-path limit (`flow/checks/clock_slew.tcl`; no SDC sets one, so it
 reports that and measures nothing). `make views` checks that the hand-off
-views name the same ports with the same directions and bus widths, and that
-the scan chain files agree (`flow/checks/views_agree.py`).
+views, the Liberty of each mode and corner among them, name the same ports
+with the same directions and bus widths, that each mode's SDC stands alone,
+and that the scan chain files agree (`flow/checks/views_agree.py`).
 
 ## Test command
 
@@ -170,7 +171,7 @@ settings to the floorplan and scan targets (utilization, keep-outs, pin
 sides, macro orientation, chains, routing layers) and `signoff run --early`
 holds every mode's constraints to the limits. `make check` reports the
 items listed in `signoff/pending` as open (the file is absent while
-nothing is open, as now).
+nothing is open).
 
 ## Building
 
@@ -186,10 +187,12 @@ nothing is open, as now).
 
 Link `build/` to a folder outside the checkout before a long run. Each stage
 writes a database in `build/` and is redone only when the content of its
-inputs changes. In the fifth run, synthesis to detailed routing took about
-51 minutes on 8 threads, 31 of them in detailed routing; in the sixth run
-the ECO stage's six rounds took 115 minutes and the final stage 3. The
-whole sign-off run inside `make signoff` takes about 80 minutes, set by DRC
-with the kit's extra rules (4,842 s at d366986), with the views, the
-memory-test power run and the own checks beside it. A `--release` sign-off
-run, without those rules, took 25 minutes in the sixth run.
+inputs changes; the hashes include the paths of the inputs, so a copied
+`build/` is redone from the floorplan on. In the seventh run, from an empty
+`build/` on 8 threads, synthesis to detailed routing took 54 minutes, 27 of
+them in detailed routing. An ECO round takes 10 to 30 minutes, most of it
+in detailed routing and the antenna rounds that follow it
+(`runs/eco_routing.rst`); a round over 2,700 s fails the stage. A
+`--release` sign-off run, without the kit's extra DRC rules, took 25
+minutes in the sixth run, with the views, the memory-test power run and
+the own checks beside it.
