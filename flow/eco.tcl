@@ -60,7 +60,7 @@ puts $record [figure_line "$round before" $before]
 
 set needed [switch $round {
   design_hold { expr {[dict get $before electrical] > 0 || [dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
-  setup { expr {[dict get $before setup] < 0} }
+  setup - setup_last { expr {[dict get $before setup] < 0} }
   electrical - electrical_again - electrical_last { expr {[dict get $before electrical] > 0} }
   electrical_margin { expr {[dict get $before electrical] > 0 || [dict get $before near] > 0} }
   default { error "unknown ECO round $round" }
@@ -134,7 +134,7 @@ if {$round eq "design_hold"} {
   }
   puts "antenna diodes taken off and put back: [llength $guarded]"
   repair_timing -hold -hold_margin 0.05
-} elseif {$round eq "setup"} {
+} elseif {$round in {setup setup_last}} {
   repair_timing -setup -repair_tns 100 -skip_buffering
 } elseif {$round eq "electrical"} {
   electrical_repair final
@@ -231,11 +231,12 @@ puts $record [figure_line "$round after" $after]
 # sign-off's in the fourth run (-0.119 against +0.157 ns)
 set margin 0.005
 set setup_margin [expr {[string match electrical* $round] ? 0.020 : $margin}]
-# the first round may take setup down to -0.3 ns, the target before the ECO:
-# its hold and electrical repairs load paths that the setup round then sizes
-# back (on one run from -0.200 to -0.012 ns), and a round dropped for that
-# leaves hold unrepaired
-set setup_floor [expr {$round eq "design_hold" ? -0.3 : 0.0}]
+# the hold and electrical rounds may take setup down to -0.3 ns, the target
+# before the ECO: their buffers load paths that a setup round then sizes back
+# (on one run from -0.200 to -0.012 ns), and a round dropped for that leaves
+# hold or electrical limits unrepaired (in one run hold at fast -0.027 ns and
+# 168 pins, for 0.18 and 0.06 ns of setup)
+set setup_floor [expr {$round eq "design_hold" || [string match electrical* $round] ? -0.3 : 0.0}]
 set worse [expr {[dict get $after setup] < min($setup_floor, [dict get $before setup]) - $setup_margin
   || [dict get $after hold_slow] < min(0.0, [dict get $before hold_slow]) - $margin
   || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
