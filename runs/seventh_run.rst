@@ -139,3 +139,26 @@ Each attempt was ``make signoff THREADS=8 SIGNOFF_ARGS="--release
   delay cell (``hold35355``, ``sg13g2_dlygate4sd3_1``) on ``test_mode``,
   which the flow left free, and the round was dropped. The flow now times
   no path from ``test_mode`` (4ffc421), which every mode holds constant.
+* 4ffc421 (signed off at 1a02987, see below), stopped in the ECO stage.
+  Synthesis to detailed routing took 54 minutes (synthesis 1, global
+  placement 7, placement 5, tree 8, global route 4, detailed route 27).
+  Before the ECO the routed database read setup −0.072 ns (TNS −0.11 ns),
+  hold at fast −0.027 ns and 168 pins over a limit:
+
+  ======================  ==============================================  =======
+  Round                   Result                                          Time
+  ======================  ==============================================  =======
+  ``design_hold``         setup −0.255 ns, hold at fast +0.036 ns, 18     23 min
+                          pins; dropped for the setup it cost
+  ``setup``               setup +0.006 ns; kept                            9 min
+  ``electrical``          12 pins, setup −0.057 ns; dropped for the       21 min
+                          setup it cost
+  ======================  ==============================================  =======
+
+  With hold and 168 pins left unrepaired, the rest of the stage could not
+  close either, and the run was stopped in ``electrical_again`` so that
+  its database could be finished and signed off for its figures. The
+  rounds' rule of acceptance was the cause: a round was dropped when it
+  cost setup, although a setup round can size it back. The hold and
+  electrical rounds may now take setup down to −0.3 ns, the target before
+  the ECO, and a last setup round follows them (cfb80b1, 5795b44).
