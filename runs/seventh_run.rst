@@ -139,7 +139,7 @@ Each attempt was ``make signoff THREADS=8 SIGNOFF_ARGS="--release
   delay cell (``hold35355``, ``sg13g2_dlygate4sd3_1``) on ``test_mode``,
   which the flow left free, and the round was dropped. The flow now times
   no path from ``test_mode`` (4ffc421), which every mode holds constant.
-* 4ffc421 (signed off at 1a02987, see below), stopped in the ECO stage.
+* 4ffc421, stopped in the ECO stage and signed off for its figures (below).
   Synthesis to detailed routing took 54 minutes (synthesis 1, global
   placement 7, placement 5, tree 8, global route 4, detailed route 27).
   Before the ECO the routed database read setup −0.072 ns (TNS −0.11 ns),
@@ -162,3 +162,68 @@ Each attempt was ``make signoff THREADS=8 SIGNOFF_ARGS="--release
   cost setup, although a setup round can size it back. The hold and
   electrical rounds may now take setup down to −0.3 ns, the target before
   the ECO, and a last setup round follows them (cfb80b1, 5795b44).
+
+Sign-off of the seventh run
+---------------------------
+
+While the run was in detailed routing, its clone was moved from 4ffc421 to
+1a02987, which removes the two rows of ``signoff/pending`` and changes
+records only: under ``--release`` a row under which nothing fails fails
+its check. No flow input differs between the two commits. After the run
+was stopped, the database accepted after the ``setup`` round was copied to
+``build/eco.odb`` and ``make signoff THREADS=8 SIGNOFF_ARGS=--release -o
+build/eco.odb`` ran the final stage, the views, the sign-off, the
+memory-test power run and the own checks on it. This is not a release
+run: its ECO stage did not run to its end.
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 37 items passed
+         fail slew/func/slow_1p08V_125C: 142 pins over; worst u_band_bank3.stage_bist_din[9]_reg/SCE 2.159 ns (at most 1.2)
+         fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_band_bank3.u_macro/A_DOUT[31] 80.05 fF (at most 64)
+         fail slew/func/typ_1p20V_25C: 20 pins over; worst u_band_bank2.u_macro/A_DIN[20] 0.809 ns (at most 0.476)
+   FAIL  slack        74 of 78 items passed
+         fail hold/func/fast_1p32V_m40C: -0.011907 ns (at least 0), table0_din[7]_reg/Q to u_win_table0.u_macro/A_DIN[7]
+   FAIL  record       18 of 19 items passed
+         fail excepted_endpoints: 416, recorded as 452 (within 0.02)
+   SIGNOFF FAIL ldt (not signed off): 26 passed; failed: slack, electrical, record
+
+Setup and hold WNS in ns (setup / hold):
+
+=======  ===================  ===================  ===================
+Mode     slow                 typical              fast
+=======  ===================  ===================  ===================
+func     +0.032 / +0.035      +2.475 / +0.012      +3.212 / −0.012
+capture  +0.032 / +0.035      +2.475 / +0.012      +3.212 / −0.012
+mbist    +0.032 / +0.035      +2.475 / +0.012      +3.212 / −0.012
+shift    +5.635 / +0.035      +6.084 / +0.012      +6.337 / −0.012
+=======  ===================  ===================  ===================
+
+Recovery at slow is +3.511 ns in func, on the core reset tree
+(``u_core_reset_sync.second_reg`` to
+``u_mbist.g_compare_512x32[3].u_compare.captured[15]_reg``), against
++0.394 ns in the sixth run, and removal at slow +0.958 ns, set by the test
+reset. ``drc`` (0 markers), ``lvs`` (11 of 11),
+``routing``, ``antenna``, ``gatesim`` (22 of 22), ``clocks`` (44 of 44,
+worst clock-pin slew 128.8 ps at typical), ``power`` (91.2 mW sustained
+tracking), ``ir`` (0.44%), ``equiv``, ``rtl``, ``crossings``, ``sdc``,
+``constrained``, ``exceptions``, ``mutants`` and ``coverage`` passed. The
+memory-test power run gave 88.6 mW and 0.43%. The views were written and
+``views_agree.py`` passed on them.
+
+Own checks: the shift simulation through all 10 chains, the memory BIST
+on the final netlist with and without a planted stuck bit, both
+four-state simulations and TopMetal2 spacing passed. The layout check
+failed on utilization (58.2%) and on the clock advance of ``u_band_bank2``,
+``3``, ``5`` and ``6`` (0.507 to 0.529 ns against 0.5 ns at most); every
+macro's capture registers stand within 68.5 um and the longest scan hop
+is 176.2 um. No SDC sets a clock-path slew limit, so the clock slew script
+measured nothing.
+
+The hold miss, the electrical misses and the clock advance are what the
+dropped ``design_hold`` and ``electrical`` rounds repair. A trial on a
+copy of this run's routed database, with the first round allowed to cost
+setup down to −0.3 ns, kept ``design_hold`` with the same figures as in
+the run (setup −0.255 ns, hold at fast +0.036 ns, 18 pins); the rounds
+after it were not run to their end in this session. A run from an empty
+``build/`` with the changed rules (5795b44) is the next step.

@@ -11,46 +11,50 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The SIGNOFF PASS with `--release` at
-commit 101f88e (`runs/sixth_run.rst`) came from a `make signoff` whose
-`build/` held the fifth run's stages up to detailed routing; only the ECO
-stage and what follows it were rebuilt. The specification signs a block off
-on one `make signoff` that rebuilds every stage from a clean checkout, and a
-rebuild of commit 69a063e from an empty `build/` did not reproduce the pass:
-the tree stage and everything after it differ with the same inputs, the
-routed database was 2.0 ns and 439 pins short before the ECO, and two ECO
-rounds were dropped after an hour in the detailed router. The layout
-pictured is the 101f88e run's.
+The block is **not signed off**. The seventh run (`runs/seventh_run.rst`)
+rebuilt every stage from an empty `build/` at commit 4ffc421 and met setup
+before the ECO, with 168 pins over a limit where a rebuild of 69a063e had
+439 and 2.0 ns of setup to find. Its ECO dropped the rounds that repair
+hold and electrical limits for the setup they cost, so the run was stopped
+in the ECO, and its database, finished after the ECO's setup round, was
+signed off with `--release` for its figures: SIGNOFF FAIL, on hold at the fast
+corner (−0.012 ns at one macro input) and on electrical limits (142 pins
+over the 1.2 ns transition limit at slow). The rule that dropped those
+rounds is changed (5795b44), but no run from an empty `build/` has been
+made with it. The misses stand in `signoff/pending`. The layout pictured is
+the seventh run's.
 
 ## Targets and results
 
-Figures come from the run at 101f88e with a reused `build/`
-(`runs/sixth_run.rst`) unless a row names another; they are not a sign-off. Sign-off timing is at the slow corner
-(1.08 V, 125 C, capacitance 1.12 times nominal), the typical corner and the
-fast corner (1.32 V, −40 C, capacitance 0.88 times nominal) with 5% derate,
+Figures come from the seventh run's sign-off (`runs/seventh_run.rst`):
+`signoff run --release` through `make signoff THREADS=8`, on the database
+that `make` built from an empty `build/` at commit 4ffc421, finished after
+the ECO's `setup` round. Sign-off timing is at the slow corner (1.08 V,
+125 C, capacitance 1.12 times nominal), the typical corner and the fast
+corner (1.32 V, −40 C, capacitance 0.88 times nominal) with 5% derate,
 0.26 ns setup and 0.05 ns hold uncertainty, on parasitics extracted by the
 sign-off command.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.053 ns at slow, +2.587 ns at typical, +3.321 ns at fast; shift +5.613 ns at slow (`jtag_tck`); no negative slack anywhere | met |
-| Hold | every mode and corner | +0.157 ns at slow, +0.077 ns at typical, +0.029 ns at fast | met |
-| Electrical | Liberty and SDC limits | none over at any mode or corner (`electrical` 37 of 37 items) | met |
-| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44, worst clock-pin slew 120.4 ps; macros 0.361 to 0.493 ns ahead at slow | met |
-| DRC, LVS | kit decks clean | DRC 0 markers (the `--release` run leaves out the kit's extra rules at this size; they gave 0 markers on the d366986 database); LVS 11 of 11 | met |
-| Routing | no violation, Metal2 to Metal5 | `routing` and `antenna` pass, global route overflow 0 | met |
+| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.032 ns at slow, +2.475 ns at typical, +3.212 ns at fast; shift +5.635 ns at slow | met |
+| Hold | every mode and corner | +0.035 ns at slow, +0.012 ns at typical, −0.012 ns at fast (one endpoint, `u_win_table0` `A_DIN[7]`) | missed at fast |
+| Electrical | Liberty and SDC limits, data transition 1.2 ns | `electrical` 13 of 37 items; 142 pins over 1.2 ns at slow (worst 2.159 ns), 5 macro read data pins over 64 fF (80.05 fF), macro input slews at typical and fast | missed |
+| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44, worst clock-pin slew 128.8 ps at typical; macros 0.371 to 0.529 ns ahead at slow | trees met; clock advance missed at 4 macros |
+| DRC, LVS | kit decks clean | `drc` 3 of 3, 0 markers (the `--release` run leaves out the kit's extra rules at this size); `lvs` 11 of 11 | met |
+| Routing | no violation, Metal2 to Metal5 | `routing` 6 of 6, `antenna` 1 of 1, global route overflow 0 | met |
 | Gate-level simulation | bench on both netlists, shift and memory BIST on the final netlist | `gatesim` 22 of 22; shift through all 10 chains and memory BIST (pass, and one planted stuck bit seen on its own fail bit through `jtag_tdo`) pass on the final netlist | met |
-| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 90.7 mW at typical, drop at most 0.44%; memory test on all macros 88.2 mW, 0.43% | met |
+| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 91.2 mW at typical, drop at most 0.44%; memory test on all macros 88.6 mW, 0.43% | met |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | met |
-| Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 (a run is 5,129 cycles with the BIST stage) | met |
-| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 63,272 placed (53,975 synthesized cells); 70,294 routed with ties, hold cells and antenna diodes | met (corrected plan) |
-| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 55.6% placed, 57.8% routed | met |
-| Scan | 10 chains within 5 flops, hops at most 200 um | 916 to 917 flops, 42 lockup latches; longest hop 176.2 um after placement and on the final database | met |
-| Read capture | each macro's capture registers within 100 um | 23.4 to 67.4 um for all 11 macros (`u_band_bank7` 40.1 um) | met |
-| Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | bench, `mutants` and `coverage` pass | met |
-| Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | all pass | met |
-| Equivalence | RTL, synthesized and final netlists | `equiv` passes; `rtl` passes, with 41 of 29,642 points resting on 20,000 random cycles | met |
+| Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 | met |
+| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 64,321 placed (53,975 synthesized cells); 70,972 routed with ties, hold cells and antenna diodes | met (corrected plan) |
+| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 56.1% placed, 58.2% on the final database | outline met; utilization missed |
+| Scan | 10 chains within 5 flops, hops at most 200 um | 916 to 917 flops, 30 lockup latches; longest hop 175.4 um after placement, 176.2 um on the final database | met |
+| Read capture | each macro's capture registers within 100 um | 23.3 to 68.5 um for all 11 macros | met |
+| Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | `bench` 16 of 16, `mutants` 2 of 2, `coverage` 3 of 3 | met |
+| Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | `sdc` 40 of 40, `constrained` 33 of 33, `exceptions` 3 of 3, `crossings` 15 of 15 | met |
+| Equivalence | RTL, synthesized and final netlists | `equiv` 6 of 6; `rtl` 7 of 7, with 49 of 29,642 points resting on 20,000 random cycles | met |
 
 The planned size was first estimated at about 32,000 placed instances and
 corrected at first synthesis to about 63,000 at `SCORER_LANES` 16, after
@@ -62,64 +66,72 @@ reason recorded in `runs/`: the BIST register stage beside each macro
 (567bad6), and `keep` on every flop in synthesis for the `rtl` check
 (1db9639).
 
-## Closed and open
+## Closure before the ECO
 
-Closed in the fourth run (`runs/fourth_run.rst`): setup and recovery at
-slow, the scan hops at the north-channel waypoints, and most electrical
-misses. The causes: the flow read routed capacitance 12% below sign-off;
-the ECO's electrical repair now acts at each pin's cause; the waypoint
-flops are held in exclusive regions; the macros' clock feed buffers are
-sized on the routed database.
+A rebuild of 69a063e from an empty `build/` showed that the flow closed
+only in its ECO, and that the ECO's router could stall for over an hour.
+The seventh run's changes move closure ahead of routing:
 
-Closed in the fifth run and its ECO rerun (`runs/fifth_run.rst`):
+* the wire estimate is fitted to extracted routed wires (specification,
+  "Wire estimate"); on one routed database the tree stage's estimate read
+  the worst 100 routed endpoints 0.062 ns better on average than
+  extraction, 91 of them within 0.2 ns;
+* every mode's SDC limits data transitions to 1.2 ns (specification,
+  "Transition limit"), and the placement and tree stages repair to it;
+* the core and AXI resets are designed buffer trees (`flow/reset_tree.tcl`,
+  specification, "Reset distribution");
+* the flow leaves `test_mode` free for repair and times no path from it,
+  gives `scan_en` its shift budget, and repairs setup by sizing after hold
+  repair at the tree stage;
+* `optimize_mirroring` moved to global routing, after which the tree and
+  global route stages repeat to the byte (`runs/repeatability.rst`).
 
-* the last electrical pins: a second electrical round repairs what the
-  first one's own cells and wires push over a limit;
-* the macros' clock advance (0.361 to 0.487 ns): registers, latches,
-  clock gates and clock drivers stay locked in the ECO's legalization;
-* routed utilization (57.8%, from 58.04%): tie cells are shared by the
-  loads within 30 um, 8 at most, in place of one per load (1,252 fewer).
+| Stage (flow's view at slow) | Rebuild of 69a063e | Seventh run (4ffc421) |
+|---|---|---|
+| tree | 57.2%, setup +0.003 ns | 57.7%, setup 0.000 ns, 0 pins over a limit |
+| global route | setup −1.424 ns, TNS −310.10 ns | setup −0.643 ns, TNS −44.18 ns |
+| detailed route | setup −2.020 ns, TNS −134.68 ns, 439 pins | setup −0.072 ns, TNS −0.11 ns, 168 pins |
+| ECO | two rounds stopped after 3,600 s | rounds of 9 to 23 minutes, two dropped for setup |
 
-Closed in the sixth run (`runs/sixth_run.rst`):
+## Open
 
-* clock slew at typical (8 pins up to 176.55 ps, now 120.4 ps at worst)
-  and `u_band_bank7`'s capture distance (111.9 um, now 40.1 um): every
-  flip-flop, latch and clock gate is kept out of the ECO's choice of cells
-  (`set_dont_use`), so `repair_design` buffers a register's overloaded
-  output instead of upsizing the register, and no register leaves its
-  place beside its clock leaf;
-* one slew at `u_band_bank3`'s `A_BIST_ADDR[0]` (0.6146 ns against
-  0.5952 ns) that the margin round left: a last electrical round repairs
-  what that round pushes over a limit.
+The misses of the seventh run, each in `signoff/pending` with its cause:
 
-Open since the rebuild from an empty `build/` at 69a063e (figures in the
-flow's own view at slow): setup, at −0.038 ns
-after the ECO's setup round, and 395 pins over a Liberty limit, because the
-`design_hold` and `electrical` rounds were stopped after 3,600 s in the
-router's third guides tiles iteration and dropped. Known weaknesses stand in
-`runs/sixth_run.rst`: ECO rounds are judged by counts of pins, not by
-which pins; the flow counts antenna diodes as fanout where sign-off does
-not; a placement-stage buffer drives `u_band_bank3`'s `A_BIST_ADDR[0]`
-from about 430 um away.
+* hold at fast, −0.012 ns at one macro input, and the electrical limits
+  (142 pins over the transition limit at slow): the ECO's `design_hold`
+  and `electrical` rounds mended them in the flow's view but were dropped
+  for 0.18 and 0.06 ns of setup. The hold and electrical rounds may now
+  cost setup down to −0.3 ns, and a last setup round follows them
+  (5795b44). A trial of the first change on the seventh run's routed
+  database kept the `design_hold` round; no run from an empty `build/`
+  has tested either;
+* the clock advance of four band banks, 0.507 to 0.529 ns against 0.3 to
+  0.5 ns, which the same `design_hold` round repairs;
+* utilization, 58.2% on the final database against 56 ± 2%: repairs to
+  the transition limit and the reset trees added about 0.4 points to the
+  sixth run's figure;
+* `record`: the excepted endpoints moved from 452 to 416 with the new
+  netlist, and the failing run was not recorded.
+
+ECO rounds still take 9 to 30 minutes against a target of 20, most of it
+in detailed routing: `detailed_route` reroutes the whole die after every
+antenna repair, and routing only the changed nets was not achieved
+(`runs/eco_routing.rst`). Known weaknesses stand in `runs/sixth_run.rst`
+and `runs/seventh_run.rst`: ECO rounds are judged by counts of pins, not
+by which pins; the flow counts antenna diodes as fanout where sign-off
+does not.
+
+Release 1.1 is not made, since no run from an empty `build/` has passed.
 
 ## Release 1.0
 
-Release 1.0 came before the fourth run. It is the release run of `runs/closure.rst`: `make signoff` from a
-clean checkout of commit 3778f8c (6bfd841 only runs the sign-off parts side
-by side) with an empty `build/` under /var/cache, followed by
-`signoff run signoff/ldt.toml --release` on its database. The views,
-netlists and GDS of `build/views` come from that database. Both verdicts are
-SIGNOFF FAIL, on `slack` and `electrical`; the `--release` run from the
-repository at the recording commit passed the other 27 checks and failed
-`record` as well, since `runs/signoff.csv` was not yet written. The whole
-run inside `make signoff` (extra DRC rules included, 110 minutes for DRC)
-wrote `runs/signoff.csv` with `--record`; its verdict, SIGNOFF FAIL, also
-names the `rtl`, `drc` and `record` pending rows and the `crossings` entry
-that were mended after it, and leaves `slack` and `electrical` open.
-The block was released as not signed off, with the misses listed in
-`runs/closure.rst`. The whole sign-off run of the fifth run's ECO rerun
-wrote the current `runs/signoff.csv`, which replaces that one; the sixth
-run's `--release` verdict, SIGNOFF PASS, was judged against it.
+Release 1.0 came before the fourth run (`runs/closure.rst`): `make signoff`
+from a clean checkout of commit 3778f8c, SIGNOFF FAIL on `slack` and
+`electrical`, released as not signed off, with its views, netlists and GDS
+from that database. The fourth to sixth runs closed its misses on a
+`build/` that kept the fifth run's stages up to detailed routing, and the
+sixth run's SIGNOFF PASS at 101f88e (`runs/sixth_run.rst`) was not
+reproduced from an empty `build/`.
 
 ## Layout of the repository
 
