@@ -12,7 +12,8 @@ Stage             Rebuild at 69a063e                          Fifth run's stages
 synthesis         53,975 cells                                53,975
 placement         63,272 cells, 55.6%, setup +0.014 ns        the same
 tree              66,883 cells, 57.2%, setup +0.003 ns,       57.1%, −0.006 ns, −0.015 ns
-                  hold at fast +0.049 ns, 0 pins over a limit
+                  hold at fast +0.049 ns,
+                  0 pins over a limit
 global route      setup −1.424 ns, TNS −310.10 ns, 84 pins    −1.447 ns
 detailed route    setup −2.020 ns, TNS −134.68 ns, 439 pins   −2.377 ns, 447 pins
 ECO               ``design_hold`` and ``electrical`` stopped  every round kept
