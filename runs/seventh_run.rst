@@ -17,8 +17,8 @@ tree              66,883 cells, 57.2%, setup +0.003 ns,       57.1%, −0.006 ns
 global route      setup −1.424 ns, TNS −310.10 ns, 84 pins    −1.447 ns
 detailed route    setup −2.020 ns, TNS −134.68 ns, 439 pins   −2.377 ns, 447 pins
 ECO               ``design_hold`` and ``electrical`` stopped  every round kept
-                  after 3,600 s and dropped; setup −0.038 ns,
-                  395 pins over a limit
+                  after 3,600 s and dropped; setup
+                  −0.038 ns, 395 pins over a limit
 ================  ==========================================  ==========================
 
 All figures in this record are the flow's own view at the slow corner
