@@ -225,6 +225,8 @@ The hold miss, the electrical misses and the clock advance are what the
 dropped ``design_hold`` and ``electrical`` rounds repair. A trial on a
 copy of this run's routed database, with the first round allowed to cost
 setup down to −0.3 ns, kept ``design_hold`` with the same figures as in
-the run (setup −0.255 ns, hold at fast +0.036 ns, 18 pins); the rounds
-after it were not run to their end in this session. A run from an empty
+the run (setup −0.255 ns, hold at fast +0.036 ns, 18 pins). Its
+``setup`` round, at 4 threads beside the sign-off, was still in the
+router, in a phase that used one thread, 50 minutes after it began; the
+rounds after it were not run. A run from an empty
 ``build/`` with the changed rules (5795b44) is the next step.
