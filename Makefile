@@ -126,8 +126,13 @@ ECO_ROUNDS = design_hold setup electrical electrical_again electrical_margin ele
 # could not run is not a pass. A round is meant to end within 20 minutes,
 # less than one detailed route of the whole design (26 minutes at 8 threads
 # in the route stage); the limit leaves room above that so that a slow round
-# is seen in its time, not lost with the run.
-ECO_ROUND_SECONDS = 2700
+# is seen in its time, not lost with the run. The router's guides tiles
+# iteration can run as one worker on one thread: 26 minutes in one round of
+# the sixth run, 12.8 minutes in the first call of a trial's setup round on
+# the seventh run's database, and over 50 minutes in another trial of the
+# same round, so a round with two or three calls of the router needs up to
+# 90 minutes before it can be said not to end.
+ECO_ROUND_SECONDS = 5400
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
 	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/eco_electrical.tcl $(STAGE_TCL),$(ECO_ROUNDS) $(ECO_ROUND_SECONDS))

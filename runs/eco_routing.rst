@@ -88,7 +88,11 @@ A round stopped by ``timeout`` (status 124) now fails ``make eco`` with
 ``FAIL ECO round NAME stopped after 2700 s``, seen with a 5 s limit. A
 round is meant to end within 20 minutes, less than one detailed route of
 the whole design. The limit is 2,700 s, so that a slow round is seen in
-its time rather than lost with the run.
+its time rather than lost with the run. The limit was raised to 5,400 s after a trial's
+``setup`` round on the seventh run's database spent 12.8 minutes in one
+guides tiles worker in its first router call and then routed again after
+its antenna repair; an earlier trial of the same round was still in the
+router after 50 minutes.
 
 Not checked
 -----------

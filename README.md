@@ -204,7 +204,7 @@ inputs changes; the hashes include the paths of the inputs, so a copied
 `build/` on 8 threads, synthesis to detailed routing took 54 minutes, 27 of
 them in detailed routing. An ECO round takes 10 to 30 minutes, most of it
 in detailed routing and the antenna rounds that follow it
-(`runs/eco_routing.rst`); a round over 2,700 s fails the stage. A
+(`runs/eco_routing.rst`); a round over 5,400 s fails the stage. A
 `--release` sign-off run, without the kit's extra DRC rules, took 25
 minutes in the sixth run, with the views, the memory-test power run and
 the own checks beside it.
