@@ -134,8 +134,15 @@ if {$round eq "design_hold"} {
   }
   puts "antenna diodes taken off and put back: [llength $guarded]"
   repair_timing -hold -hold_margin 0.05
-} elseif {$round in {setup setup_last}} {
+} elseif {$round eq "setup"} {
   repair_timing -setup -repair_tns 100 -skip_buffering
+} elseif {$round eq "setup_last"} {
+  # no electrical round follows, so the pins that the sizing pushes over a
+  # limit are mended in the same round: on the seventh run's database the
+  # setup round's sizing took the flow's count from 18 to 25 pins, nearly
+  # all slews of 1.21 to 1.28 ns on nets whose loads it had made larger
+  repair_timing -setup -repair_tns 100 -skip_buffering
+  electrical_repair setup_last
 } elseif {$round eq "electrical"} {
   electrical_repair final
 } elseif {$round eq "electrical_again"} {
@@ -237,10 +244,14 @@ set setup_margin [expr {[string match electrical* $round] ? 0.020 : $margin}]
 # hold or electrical limits unrepaired (in one run hold at fast -0.027 ns and
 # 168 pins, for 0.18 and 0.06 ns of setup)
 set setup_floor [expr {$round eq "design_hold" || [string match electrical* $round] ? -0.3 : 0.0}]
+# The first setup round may add pins over a limit, since four electrical
+# rounds follow it: on the seventh run's database it took setup from -0.255
+# to +0.006 ns and the count from 18 to 25, and was dropped for that.
+set electrical_added [expr {$round ne "setup" && [dict get $after electrical] > [dict get $before electrical]}]
 set worse [expr {[dict get $after setup] < min($setup_floor, [dict get $before setup]) - $setup_margin
   || [dict get $after hold_slow] < min(0.0, [dict get $before hold_slow]) - $margin
   || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
-  || [dict get $after electrical] > [dict get $before electrical]
+  || $electrical_added
   || [dict get $after markers] > 0}]
 set better [expr {[dict get $after setup] > [dict get $before setup] + $margin
   || [dict get $after setup_tns] > [dict get $before setup_tns] + $margin
