@@ -286,8 +286,16 @@ own-checks: $(BUILD)/final/ldt.gds
 
 # every result from a clean checkout: the flow to GDS, the hand-off views,
 # the whole sign-off run, power on the memory test beside the sustained
-# workload, and the own checks. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+# workload, and the own checks. SIGNOFF_ARGS=--release applies the release
+# bars, whose record check compares the run's figures with runs/signoff.csv.
 SIGNOFF_ARGS ?=
+
+# the figures of the final database into runs/signoff.csv, for a commit ahead
+# of the release run: the sign-off command writes the record only in a run
+# of its own, without --release
+.PHONY: signoff-record
+signoff-record: $(BUILD)/final/ldt.gds
+	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) --record --out $(BUILD)/signoff/record
 
 # the four parts read the final database only, so they run side by side
 .PHONY: signoff-run signoff-power

@@ -239,6 +239,18 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0
      - 0 markers
      - 165 pins over a limit
+   * - seventh run from an empty ``build/``, ECO stopped after its
+       ``setup`` round, signed off with ``--release`` for its figures:
+       FAIL on ``slack`` (hold at fast), ``electrical`` and ``record``
+     - 4ffc421
+     - sign-off
+     - 64,321 placed, 70,972 routed
+     - +0.032
+     - 0
+     - −0.012 at fast
+     - 0
+     - 0 markers
+     - 58.2% utilization; 142 pins over a limit
 
 Records
 -------

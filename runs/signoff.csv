@@ -2,17 +2,17 @@ name,figure,value
 ldt,bench_frame_loop_cycles,5088
 ldt,bench_mbist_cycles,5163
 ldt,bench_row_cycles,71.5
-ldt,cell_area_um2,1.14668e+06
+ldt,cell_area_um2,1.16362e+06
 ldt,core_area_um2,3.45282e+06
 ldt,die_area_um2,3.66122e+06
 ldt,die_aspect_ratio,2
-ldt,excepted_endpoints,452
+ldt,excepted_endpoints,416
 ldt,exceptions,10
-ldt,hold_slack_ns,0.048677
+ldt,hold_slack_ns,0.051331
 ldt,max_delays_ns,8.695
 ldt,period_ns,8.695
-ldt,power_mw,90.727
-ldt,setup_slack_ns,0.05967
+ldt,power_mw,91.1588
+ldt,setup_slack_ns,0.151166
 ldt,synth_cells,53975
-ldt,timed_endpoints,104800
-ldt,wire_length_um,4.62242e+06
+ldt,timed_endpoints,104734
+ldt,wire_length_um,4.54969e+06

@@ -195,6 +195,7 @@ nothing is open).
                      # in build/views, checked by flow/checks/views_agree.py
     make own-checks  # the project's own checks on the final layout
     make signoff     # views, the whole sign-off run, power on both workloads and own checks, side by side
+    make signoff-record  # the final database's figures into runs/signoff.csv, in a run without --release
     make ci          # the test command
 
 Link `build/` to a folder outside the checkout before a long run. Each stage
