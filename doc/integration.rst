@@ -333,8 +333,10 @@ input while it is disabled.
 Open items
 ----------
 
-The block is signed off (SIGNOFF PASS with ``--release``,
-``runs/sixth_run.rst``), and ``signoff/pending`` is empty and removed.
+The block is signed off as release 1.1 (SIGNOFF PASS with ``--release``
+on a database built from an empty ``build/``, ``runs/eighth_run.rst``).
+``signoff/pending`` holds one item of the project's own, the final
+utilization of 58.3% against 56 ± 2%, which does not concern integration.
 Items that concern integration:
 
 * The abstract has not yet been placed and routed in a chip. Its signal

@@ -251,6 +251,17 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0
      - 0 markers
      - 58.2% utilization; 142 pins over a limit
+   * - eighth run from an empty ``build/``, ECO rounds of b121134:
+       **SIGNOFF PASS** with ``--release`` (release 1.1)
+     - 214684f
+     - sign-off
+     - 64,321 placed, 71,180 routed
+     - +0.151
+     - 0
+     - +0.051 at fast
+     - 0
+     - 0 markers
+     - 58.3% utilization
 
 Records
 -------
@@ -282,4 +293,6 @@ Records
 * ``eco_routing.rst``: the ECO rounds' router time and the stall after
   antenna repair.
 * ``seventh_run.rst``: closure before the ECO from an empty ``build/``,
-  its trial runs and release attempts, and release 1.1.
+  its trial runs and release attempts.
+* ``eighth_run.rst``: release 1.1, from an empty ``build/`` to SIGNOFF
+  PASS with ``--release``, its ECO rounds and the record run.

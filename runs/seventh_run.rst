@@ -1,5 +1,5 @@
-Seventh run: closure before the ECO, release 1.1
-================================================
+Seventh run: closure before the ECO
+===================================
 
 The sixth run's pass (``sixth_run.rst``, 101f88e) came from a ``build/``
 that held the fifth run's stages up to detailed routing. A rebuild of
@@ -230,3 +230,5 @@ the run (setup −0.255 ns, hold at fast +0.036 ns, 18 pins). Its
 router, in a phase that used one thread, 50 minutes after it began; the
 rounds after it were not run. A run from an empty
 ``build/`` with the changed rules (5795b44) is the next step.
+
+That run is ``eighth_run.rst``.

@@ -11,45 +11,39 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-The block is **not signed off**. The seventh run (`runs/seventh_run.rst`)
-rebuilt every stage from an empty `build/` at commit 4ffc421 and met setup
-before the ECO, with 168 pins over a limit where a rebuild of 69a063e had
-439 and 2.0 ns of setup to find. Its ECO dropped the rounds that repair
-hold and electrical limits for the setup they cost, so the run was stopped
-in the ECO, and its database, finished after the ECO's setup round, was
-signed off with `--release` for its figures: SIGNOFF FAIL, on hold at the fast
-corner (−0.012 ns at one macro input) and on electrical limits (142 pins
-over the 1.2 ns transition limit at slow). The rule that dropped those
-rounds is changed (5795b44), but no run from an empty `build/` has been
-made with it. The misses stand in `signoff/pending`. The layout pictured is
-the seventh run's.
+The block is **signed off**: release 1.1. `make signoff THREADS=8
+SIGNOFF_ARGS=--release` on the eighth run's database, built by `make` from
+an empty `build/` in a fresh clone, gave SIGNOFF PASS at commit 214684f
+(`runs/eighth_run.rst`). The project's own checks pass but one: utilization
+on the final database is 58.3% against 56 ± 2%, and stands in
+`signoff/pending`. The layout pictured is the eighth run's.
 
 ## Targets and results
 
-Figures come from the seventh run's sign-off (`runs/seventh_run.rst`):
+Figures come from the eighth run's release sign-off (`runs/eighth_run.rst`):
 `signoff run --release` through `make signoff THREADS=8`, on the database
-that `make` built from an empty `build/` at commit 4ffc421, finished after
-the ECO's `setup` round. Sign-off timing is at the slow corner (1.08 V,
-125 C, capacitance 1.12 times nominal), the typical corner and the fast
-corner (1.32 V, −40 C, capacitance 0.88 times nominal) with 5% derate,
-0.26 ns setup and 0.05 ns hold uncertainty, on parasitics extracted by the
-sign-off command.
+that `make` built from an empty `build/`. Sign-off timing is at the slow
+corner (1.08 V, 125 C, capacitance 1.12 times nominal), the typical corner
+and the fast corner (1.32 V, −40 C, capacitance 0.88 times nominal) with 5%
+derate, 0.26 ns setup and 0.05 ns hold uncertainty, on parasitics
+extracted by the sign-off command.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.032 ns at slow, +2.475 ns at typical, +3.212 ns at fast; shift +5.635 ns at slow | met |
-| Hold | every mode and corner | +0.035 ns at slow, +0.012 ns at typical, −0.012 ns at fast (one endpoint, `u_win_table0` `A_DIN[7]`) | missed at fast |
-| Electrical | Liberty and SDC limits, data transition 1.2 ns | `electrical` 13 of 37 items; 142 pins over 1.2 ns at slow (worst 2.159 ns), 5 macro read data pins over 64 fF (80.05 fF), macro input slews at typical and fast | missed |
-| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44, worst clock-pin slew 128.8 ps at typical; macros 0.371 to 0.529 ns ahead at slow | trees met; clock advance missed at 4 macros |
-| DRC, LVS | kit decks clean | `drc` 3 of 3, 0 markers (the `--release` run leaves out the kit's extra rules at this size); `lvs` 11 of 11 | met |
+| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.151 ns at slow, +2.475 ns at typical, +3.212 ns at fast; shift +5.635 ns at slow | met |
+| Hold | every mode and corner | +0.192 ns at slow, +0.108 ns at typical, +0.051 ns at fast | met |
+| Recovery, removal | every mode and corner | recovery +3.622 ns at slow on the core reset tree, removal +0.322 ns at fast | met |
+| Electrical | Liberty and SDC limits, data transition 1.2 ns | `electrical` 37 of 37; 0 pins over a limit | met |
+| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44, worst clock-pin slew 134.2 ps at typical; macros 0.331 to 0.450 ns ahead at slow | met |
+| DRC, LVS | kit decks clean | `drc` 3 of 3, 0 markers (the `--release` run leaves out the kit's extra rules at this size; the record run before it ran them, 0 markers); `lvs` 11 of 11 | met |
 | Routing | no violation, Metal2 to Metal5 | `routing` 6 of 6, `antenna` 1 of 1, global route overflow 0 | met |
 | Gate-level simulation | bench on both netlists, shift and memory BIST on the final netlist | `gatesim` 22 of 22; shift through all 10 chains and memory BIST (pass, and one planted stuck bit seen on its own fail bit through `jtag_tdo`) pass on the final netlist | met |
 | Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 91.2 mW at typical, drop at most 0.44%; memory test on all macros 88.6 mW, 0.43% | met |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 | met |
-| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 64,321 placed (53,975 synthesized cells); 70,972 routed with ties, hold cells and antenna diodes | met (corrected plan) |
-| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 56.1% placed, 58.2% on the final database | outline met; utilization missed |
+| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 64,321 placed (53,975 synthesized cells); 71,180 routed with ties, hold cells and antenna diodes | met (corrected plan) |
+| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 56.1% placed, 58.3% on the final database | outline met; final utilization missed |
 | Scan | 10 chains within 5 flops, hops at most 200 um | 916 to 917 flops, 30 lockup latches; longest hop 175.4 um after placement, 176.2 um on the final database | met |
 | Read capture | each macro's capture registers within 100 um | 23.3 to 68.5 um for all 11 macros | met |
 | Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | `bench` 16 of 16, `mutants` 2 of 2, `coverage` 3 of 3 | met |
@@ -84,44 +78,51 @@ The seventh run's changes move closure ahead of routing:
   gives `scan_en` its shift budget, and repairs setup by sizing after hold
   repair at the tree stage;
 * `optimize_mirroring` moved to global routing, after which the tree and
-  global route stages repeat to the byte (`runs/repeatability.rst`).
+  global route stages repeat to the byte (`runs/repeatability.rst`); the
+  eighth run's routed database equals the seventh run's to the byte.
 
-| Stage (flow's view at slow) | Rebuild of 69a063e | Seventh run (4ffc421) |
+The ECO's hold and electrical rounds may cost setup down to −0.3 ns, the
+first setup round may add pins over a limit that the electrical rounds
+after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
+
+| Stage (flow's view at slow) | Rebuild of 69a063e | Eighth run (b121134) |
 |---|---|---|
 | tree | 57.2%, setup +0.003 ns | 57.7%, setup 0.000 ns, 0 pins over a limit |
 | global route | setup −1.424 ns, TNS −310.10 ns | setup −0.643 ns, TNS −44.18 ns |
 | detailed route | setup −2.020 ns, TNS −134.68 ns, 439 pins | setup −0.072 ns, TNS −0.11 ns, 168 pins |
-| ECO | two rounds stopped after 3,600 s | rounds of 9 to 23 minutes, two dropped for setup |
+| ECO | two rounds stopped after 3,600 s | seven rounds in 91 minutes, none stopped; setup +0.005 ns, hold at fast +0.036 ns, 0 pins |
 
 ## Open
 
-The misses of the seventh run, each in `signoff/pending` with its cause:
+* Utilization, 58.3% on the final database against 56 ± 2%
+  (`signoff/pending`): buffers take 3.4 points of the core, hold delay
+  cells 0.7 and antenna diodes 0.45. Downsizing off the critical paths
+  gained 0.17 points and broke 823 pins' limits, and was not adopted.
+* Targets of the closure work that were missed: 168 pins over a limit
+  before the ECO against fewer than 50, and ECO rounds of 26 and 35
+  minutes against 20. `detailed_route` reroutes the whole die in every
+  round, and after every antenna repair (`runs/eco_routing.rst`).
+* The whole `make signoff` was not timed in one piece: the eighth run was
+  restarted twice at the start of its ECO stage and its sign-off was run
+  again for the record. Its parts took 58 minutes to route, 91 minutes of
+  ECO, 4 minutes to the GDS and 22 minutes of release sign-off, about 3 hours
+  in all.
+* Known weaknesses stand in `runs/sixth_run.rst`, `runs/seventh_run.rst`
+  and `runs/eighth_run.rst`: ECO rounds are judged by counts of pins, not
+  by which pins; the flow counts antenna diodes as fanout where sign-off
+  does not; the flow's setup at slow read 0.146 ns below sign-off's.
 
-* hold at fast, −0.012 ns at one macro input, and the electrical limits
-  (142 pins over the transition limit at slow): the ECO's `design_hold`
-  and `electrical` rounds mended them in the flow's view but were dropped
-  for 0.18 and 0.06 ns of setup. The hold and electrical rounds may now
-  cost setup down to −0.3 ns, and a last setup round follows them
-  (5795b44). A trial of the first change on the seventh run's routed
-  database kept the `design_hold` round; no run from an empty `build/`
-  has tested either;
-* the clock advance of four band banks, 0.507 to 0.529 ns against 0.3 to
-  0.5 ns, which the same `design_hold` round repairs;
-* utilization, 58.2% on the final database against 56 ± 2%: repairs to
-  the transition limit and the reset trees added about 0.4 points to the
-  sixth run's figure;
-* `record`: the excepted endpoints moved from 452 to 416 with the new
-  netlist, and the failing run was not recorded.
+## Release 1.1
 
-ECO rounds still take 9 to 30 minutes against a target of 20, most of it
-in detailed routing: `detailed_route` reroutes the whole die after every
-antenna repair, and routing only the changed nets was not achieved
-(`runs/eco_routing.rst`). Known weaknesses stand in `runs/sixth_run.rst`
-and `runs/seventh_run.rst`: ECO rounds are judged by counts of pins, not
-by which pins; the flow counts antenna diodes as fanout where sign-off
-does not.
-
-Release 1.1 is not made, since no run from an empty `build/` has passed.
+Commit 214684f, the eighth run (`runs/eighth_run.rst`): `make signoff
+THREADS=8 SIGNOFF_ARGS=--release` on the database that `make` built from an
+empty `build/` in a fresh clone, SIGNOFF PASS, with the own checks passing
+but final utilization. Synthesis to detailed routing took 58 minutes, the
+ECO 91, the release sign-off 22. Its hand-off views (`make
+views`) are GDS, LEF, Liberty for `func`, `shift` and `capture` at slow,
+typical and fast (`mbist` shares `func`'s), netlists, SPEF at each corner,
+each mode's SDC without outside files, and the scan chains; they come from
+the run's database and are not committed.
 
 ## Release 1.0
 
@@ -201,11 +202,11 @@ nothing is open).
 Link `build/` to a folder outside the checkout before a long run. Each stage
 writes a database in `build/` and is redone only when the content of its
 inputs changes; the hashes include the paths of the inputs, so a copied
-`build/` is redone from the floorplan on. In the seventh run, from an empty
-`build/` on 8 threads, synthesis to detailed routing took 54 minutes, 27 of
-them in detailed routing. An ECO round takes 10 to 30 minutes, most of it
-in detailed routing and the antenna rounds that follow it
-(`runs/eco_routing.rst`); a round over 5,400 s fails the stage. A
-`--release` sign-off run, without the kit's extra DRC rules, took 25
-minutes in the sixth run, with the views, the memory-test power run and
-the own checks beside it.
+`build/` is redone from the floorplan on. In the eighth run, from an empty
+`build/` on 8 threads, synthesis to detailed routing took 58 minutes, 28 of
+them in detailed routing, and the ECO 91 minutes in seven rounds of 1 to 35
+minutes, most of it in detailed routing and the antenna rounds that follow
+it (`runs/eco_routing.rst`); a round over 5,400 s fails the stage. Its
+`--release` sign-off run, without the kit's extra DRC rules, took 22
+minutes with the views, the memory-test power run and the own checks
+beside it; `make signoff-record`, with those rules, took 73.
