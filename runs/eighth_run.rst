@@ -189,6 +189,13 @@ scan hop is 176.2 um. The views were written and ``views_agree.py`` passed
 on them. No SDC sets a clock-path slew limit, so the clock slew script
 measured nothing.
 
+The clone was then moved to 42c4aeb, which changes only records and
+documents, and ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` was run
+once more on the same database, again in 22 minutes, with no stage
+rebuilt: SIGNOFF PASS, 29 passed, with the same figures in every mode and
+corner, and the own checks as before. ``.ci/run`` passed from a fresh clone
+of 42c4aeb in 13 minutes.
+
 Times
 -----
 

@@ -13,7 +13,8 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
 The block is **signed off**: release 1.1. `make signoff THREADS=8
 SIGNOFF_ARGS=--release` on the eighth run's database, built by `make` from
-an empty `build/` in a fresh clone, gave SIGNOFF PASS at commit 214684f
+an empty `build/` in a fresh clone, gave SIGNOFF PASS at commit 214684f,
+and again, with the same figures, at 42c4aeb, which changes records only
 (`runs/eighth_run.rst`). The project's own checks pass but one: utilization
 on the final database is 58.3% against 56 ± 2%, and stands in
 `signoff/pending`. The layout pictured is the eighth run's.
@@ -114,7 +115,7 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
 ## Release 1.1
 
-Commit 214684f, the eighth run (`runs/eighth_run.rst`): `make signoff
+Commits 214684f and 42c4aeb, the eighth run (`runs/eighth_run.rst`): `make signoff
 THREADS=8 SIGNOFF_ARGS=--release` on the database that `make` built from an
 empty `build/` in a fresh clone, SIGNOFF PASS, with the own checks passing
 but final utilization. Synthesis to detailed routing took 58 minutes, the
