@@ -167,8 +167,9 @@ to its compare register (+0.151 ns); the flow's last reading of setup,
 slow, on the core reset tree (``u_core_reset_sync.second_reg`` to
 ``u_mbist.g_compare_512x32[3].u_compare.captured[15]_reg``), and +6.694 ns
 at fast; removal is +0.966 ns at slow and +0.322 ns at fast, set by the
-test reset. Both paths are in ``eighth_paths.txt``, cut from sign-off's
-report by ``flow/paths_excerpt.py``.
+test reset. Both paths, and the worst hold path at fast, are in
+``eighth_paths.txt``, cut from sign-off's reports by
+``flow/paths_excerpt.py``.
 
 No pin is over a limit. The nearest at slow are ``u_band_bank2``'s
 ``A_BIST_ADDR[0]`` at 0.566 ns against the macro's 0.5952 ns and
