@@ -12,7 +12,7 @@ STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan scan pdn global stitch place check early ci-flow picture clean FORCE
+.PHONY: synth floorplan scan pdn global stitch place check early ci-flow picture added-cells clean FORCE
 
 synth: $(BUILD)/synth/ldt.v
 floorplan: $(BUILD)/floorplan.odb
@@ -192,6 +192,19 @@ runs/placed.png: $(BUILD)/placed.odb flow/picture.tcl flow/picture.py
 # Metal5 and the supply straps, from the GDS
 runs/layout.png: $(BUILD)/final/ldt.gds flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $@ 1200
+
+# cells that each stage adds, by kind, from every stage's database
+ADDED_STAGES = floorplan scan global stitch placed cts groute route eco
+ADDED_TITLE ?= Added cells
+
+added-cells: $(BUILD)/eco.odb
+	mkdir -p $(BUILD)/cells
+	for stage in $(ADDED_STAGES); do \
+	  STAGE=$$stage OUT=$(BUILD)/cells/$$stage.txt $(OPENROAD) flow/cell_list.tcl > $(LOGS)/cells_$$stage.log 2>&1 \
+	    || { tail -5 $(LOGS)/cells_$$stage.log; exit 1; }; \
+	done
+	python3 flow/added_cells.py $(BUILD)/cells $(BUILD)/reports/added_cells.rst "$(ADDED_TITLE)"
+	cat $(BUILD)/reports/added_cells.rst
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/scan $(BUILD)/signoff/early \
