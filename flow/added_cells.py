@@ -63,7 +63,8 @@ def kind(stage, name, master, root):
         match = re.match(r"eco_(design|final|again|margin|last|setup_last)_", name)
         if match:
             return ECO_TAGS[match.group(1)]
-        if master.startswith("sg13g2_dlygate") or re.fullmatch(r"hold\d+", name):
+        # only the design_hold round runs repair_design and hold repair
+        if master.startswith("sg13g2_dlygate") or re.fullmatch(r"hold\d+", name) or REPAIR_NAMES.fullmatch(name):
             return ECO_TAGS["design"]
         return "ECO other"
     if name.startswith(("clkbuf_", "delaybuf_")) or root in CLOCKS:

@@ -63,14 +63,18 @@ module macro_pins (
 
 endmodule
 
-// stuck-at 0 on output bit 13 of the macro that +stuck_macro names, while the
-// bench asks for it. The read register is cleared after every edge, because a
-// force on it stopped every process of the bench in Verilator.
+// bit 13 of the top word of the macro that +stuck_macro names is held at 0
+// in the kit model's array while the bench asks for it, so a run must reach
+// that macro's last address to see the fault. The bench's own line still
+// speaks of the whole output bit, so this one names the word. A force on the
+// model stopped every process of the bench in Verilator, hence the write
+// after every edge.
 module stuck_bit_512x32 (
   input logic clk
 );
 
   int index = -1;
+  bit planted = 1'b0;
 
   initial begin
     index = ldt_tb.macro_index($sformatf("%m"));
@@ -78,7 +82,11 @@ module stuck_bit_512x32 (
 
   always @(negedge clk) begin
     if (ldt_tb.stuck_active && index == ldt_tb.stuck_macro) begin
-      RM_IHPSG13_1P_512x32_c2_bm_bist.i_SRAM_1P_behavioral_bm_bist.dr_r[13] = 1'b0;
+      RM_IHPSG13_1P_512x32_c2_bm_bist.i_SRAM_1P_behavioral_bm_bist.memory[511][13] = 1'b0;
+      if (!planted) begin
+        $display("planted: bit 13 of word 511 of %s stuck at 0", ldt_tb.macro_names[index]);
+        planted = 1'b1;
+      end
     end
   end
 
@@ -89,6 +97,7 @@ module stuck_bit_64x64 (
 );
 
   int index = -1;
+  bit planted = 1'b0;
 
   initial begin
     index = ldt_tb.macro_index($sformatf("%m"));
@@ -96,7 +105,11 @@ module stuck_bit_64x64 (
 
   always @(negedge clk) begin
     if (ldt_tb.stuck_active && index == ldt_tb.stuck_macro) begin
-      RM_IHPSG13_1P_64x64_c2_bm_bist.i_SRAM_1P_behavioral_bm_bist.dr_r[13] = 1'b0;
+      RM_IHPSG13_1P_64x64_c2_bm_bist.i_SRAM_1P_behavioral_bm_bist.memory[63][13] = 1'b0;
+      if (!planted) begin
+        $display("planted: bit 13 of word 63 of %s stuck at 0", ldt_tb.macro_names[index]);
+        planted = 1'b1;
+      end
     end
   end
 

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # memory BIST of the full-chip bench on a netlist without supply pins:
 # tests/mbist_gate/run.sh NETLIST [WORK] [STUCK_MACRO]
-# runs test=mbist as it is, then with output bit 13 of macro STUCK_MACRO (0 to 10)
-# stuck at 0, which must set that macro's fail bit alone, then test=mbist_abort
+# runs test=mbist as it is, then with bit 13 of the top word stuck at 0 in the
+# 512x32 macro STUCK_MACRO (0 to 9) and in u_kalman_cov, each of which must set
+# that macro's fail bit alone, then test=mbist_abort
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 netlist=${1:?netlist}
 work=${2:-/tmp/mbist_gate}
-stuck=${3:-5}
+macro=${3:-5}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 for file in "$netlist" "$liberty" tests/bench/sg13g2_slgcp_1.sv tests/bench/sg13g2_ebufn_2.sv "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -21,7 +22,7 @@ if grep -qE '^\s*(input|inout)\s+(VDD|VSS)\b' "$netlist"; then
 fi
 macros=$(grep -cE '^\s*RM_IHPSG13_1P_(512x32|64x64)_c2_bm_bist\s' "$netlist" || true)
 [ "$macros" = 11 ] || { echo "MBIST GATE FAIL: $macros macros in $netlist, expected 11"; exit 1; }
-[[ "$stuck" =~ ^([0-9]|10)$ ]] || { echo "MBIST GATE FAIL: no macro $stuck"; exit 1; }
+[[ "$macro" =~ ^[0-9]$ ]] || { echo "MBIST GATE FAIL: no 512x32 macro $macro"; exit 1; }
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -49,26 +50,39 @@ echo "built in $(( $(date +%s) - start )) s"
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 failed=0
 run() {
-  local name=$1 seed=$2 expected=$3
-  shift 3
-  local start log verdict registers
+  local name=$1 seed=$2 expected=$3 planted=$4
+  shift 4
+  local start log verdict registers fault
   log="$work/$name.log"
   start=$(date +%s)
   timeout 1200 "$work/obj/ldt_tb" "$@" +macro_pins +period_ns="$period" +verilator+rand+reset+2 +verilator+seed+"$seed" \
     > "$log" 2>&1 || true
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   registers=$(grep -oE "MBIST register [01]{13} at done" "$log" | awk '{print $3}' | sort -u | tr '\n' ' ' || true)
+  fault=$(grep -E "^planted: " "$log" | sed 's/^planted: //' || true)
   printf '%-14s %-11s %5d s  MBIST register %s\n' "$name" "${verdict:-no verdict}" "$(( $(date +%s) - start ))" "${registers:-not read}"
   grep -m3 -E "^ERROR|^%Error" "$log" | sed 's/^/    /' || true
-  grep -E "^FIGURE|loaded after access|^A_BIST_EN changed" "$log" | sed 's/^/    /' || true
-  if [ "$verdict" != "BENCH PASS" ] || [ "$registers" != "$expected " ]; then
+  grep -E "^planted: |^FIGURE|loaded after access|^A_BIST_EN changed" "$log" | sed 's/^/    /' || true
+  if [ "$verdict" != "BENCH PASS" ] || [ "$registers" != "$expected " ] || [ "$fault" != "$planted" ]; then
     failed=1
   fi
 }
 
-run mbist 1 0000000000010 +test=mbist
-run mbist_stuck 2 "$(python3 -c "print(format(2 | 1 << (2 + $stuck), '013b'))")" +test=mbist +stuck_macro="$stuck"
-run mbist_abort 3 0000000000010 +test=mbist_abort
+names=(u_band_bank0 u_band_bank1 u_band_bank2 u_band_bank3 u_band_bank4 u_band_bank5 u_band_bank6 u_band_bank7
+  u_win_table0 u_win_table1 u_kalman_cov)
+fail_bit() {
+  python3 -c "print(format(2 | 1 << (2 + $1), '013b'))"
+}
+
+run mbist 1 0000000000010 "" +test=mbist
+
+# a fault in the top word of each macro type, so a run that skips a macro or
+# the end of its address range reads no fail bit for it
+run "mbist_stuck_$macro" 2 "$(fail_bit "$macro")" "bit 13 of word 511 of ${names[$macro]} stuck at 0" \
+  +test=mbist +stuck_macro="$macro"
+run mbist_stuck_10 4 "$(fail_bit 10)" "bit 13 of word 63 of u_kalman_cov stuck at 0" +test=mbist +stuck_macro=10
+
+run mbist_abort 3 0000000000010 "" +test=mbist_abort
 
 if [ $failed != 0 ]; then
   echo "MBIST GATE FAIL"
