@@ -246,7 +246,8 @@ test-lanes:
 test-bench:
 	BENCH_BUILD=$(abspath $(BUILD))/bench tests/bench/run.sh
 
-# memory BIST on the final netlist, with a stuck bit planted in one macro
+# memory BIST on the final netlist, with a fault planted at the top word
+# of a band bank and of u_kalman_cov
 mbist-gate: $(BUILD)/final/ldt.gds
 	tests/mbist_gate/run.sh $(BUILD)/final/ldt.v $(abspath $(BUILD))/own/mbist_gate
 

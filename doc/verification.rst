@@ -314,8 +314,11 @@ each of the 11 macros. Without it the bench runs as before and the runs
 below skip the checks that need the pins.
 
 The plusarg ``+stuck_macro=N`` (0 to 10, in the order of the fail bits)
-holds output bit 13 of macro N at 0 during the two March C- runs of
-``test=mbist``, which must then end with exactly that macro's fail bit set.
+turns on a fault that ``macro_pins.sv`` plants in macro N during the two
+March C- runs of ``test=mbist``: bit 13 of the macro's highest word (511 in
+a 512x32 macro, 63 in ``u_kalman_cov``) is held at 0 in the kit model's
+array. The run must then end with exactly that macro's fail bit set, which
+a BIST that skips the macro or the top of its address range cannot do.
 
 Runs
 ~~~~
@@ -394,9 +397,10 @@ Run                        Checks
 
 R1 and R2 (decorrelated measurements) are also covered by the bit-exact
 comparison in every case run. A March C- run is judged by its result alone.
-The stuck output bit of ``+stuck_macro`` shows that each macro's reads reach
-its own fail bit and no other, but the bench cannot show that every address
-of ``u_kalman_cov`` was tested. The review findings on the floorplan, scan,
+The fault of ``+stuck_macro`` shows that each macro's reads reach its own
+fail bit and no other, and that the BIST reaches the highest address of
+both macro types, ``u_kalman_cov`` included. It does not show that every
+other address was tested. The review findings on the floorplan, scan,
 hold, sizing, the power grid and the divider delay are not simulation
 matters.
 
@@ -480,7 +484,7 @@ Memory BIST on the netlist
 
 ``tests/mbist_gate/run.sh NETLIST [WORK] [STUCK_MACRO]`` builds the same
 bench and probes around a netlist without supply pins, normally
-``$BUILD/final/ldt.v``, and runs three runs of it. The standard cells are
+``$BUILD/final/ldt.v``, and runs four runs of it. The standard cells are
 modelled from the kit's Liberty as in the scan simulation, and the macros
 by the kit's models with ``FUNCTIONAL`` defined. The clock gate and the TDO
 buffer use the bench's stand-ins, because Verilator loses the high impedance
@@ -494,13 +498,16 @@ Run                 Seed  Passes when
 ==================  ====  =================================================
 ``mbist``           1     ``test=mbist`` passes, both runs read
                           ``0000000000010`` (done, no fail bit)
-``mbist_stuck``     2     ``test=mbist +stuck_macro=N`` passes, both runs
-                          read done with the fail bit of macro N alone
-                          (N is 5, ``u_band_bank5``, unless given)
+``mbist_stuck_N``   2     ``test=mbist +stuck_macro=N`` passes, both runs
+                          read done with the fail bit of macro N alone,
+                          with the fault at word 511 (N is a 512x32 macro,
+                          0 to 9, and 5, ``u_band_bank5``, unless given)
+``mbist_stuck_10``  4     the same in ``u_kalman_cov``, fault at word 63
 ``mbist_abort``     3     ``test=mbist_abort`` passes
 ==================  ====  =================================================
 
 The script fails when the netlist is missing, has supply pins or lacks any
 of the 11 macros, when the build or a run exceeds its time limit, and when a
-run ends without ``BENCH PASS`` or reads another register value. It ends
+run ends without ``BENCH PASS``, reads another register value or does not
+report the planted fault that it expects. It ends
 with ``MBIST GATE PASS`` or ``MBIST GATE FAIL``.
