@@ -258,8 +258,29 @@ write_summary cts_tree [macro_advance_lines]
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+
+# sizing down off the critical paths, then the limits that it breaks
+repair_timing -recover_power 100 -setup_margin 0.1
+repair_design
+
+# long nets alone are repaired again with a margin: in the eighth run nets
+# over 200 um routed with up to twice their estimated slew (detours past
+# the macros), and shorter nets within a fifth of it
+set short_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < 200 * $dbu} {
+    $net setDoNotTouch 1
+    lappend short_nets $net
+  }
+}
+repair_design -slew_margin 33 -cap_margin 33
+foreach net $short_nets { $net setDoNotTouch 0 }
+
+# in the eighth run the repairs after this one and routing took the worst
+# hold endpoint at fast from the margin's +0.050 ns to -0.027 ns
 repair_timing -hold -hold_margin 0.05
-repair_design -slew_margin 20 -cap_margin 20
 
 # hold buffers and legalization each cost setup on the tightest paths, so
 # sizing repairs them again, twice, each time followed by legalization
@@ -268,6 +289,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
   repair_timing -setup -repair_tns 100 -skip_buffering
   detailed_placement
 }
+
+# the pins that sizing and legalization pushed over a limit
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 global_connect
 
