@@ -105,10 +105,9 @@ if {$round eq "design_hold"} {
   # limit, while every net still has its extracted parasitics
   macro_advance_repair
   electrical_repair design
-  # the antenna diodes beside the macro pins and the gates that macros drive
-  # count as loads, so each read data net seems to drive twice its fanout and
-  # would get a buffer on its read path. They are taken off for the repair
-  # and put back on the net of the pin that each one guards.
+  # antenna diodes count as loads, so a net with a diode can seem to drive
+  # over its fanout and would get a buffer on its path. They are taken off
+  # for the repair and put back on the net of the pin that each one guards.
   set guarded {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
