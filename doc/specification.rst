@@ -1184,3 +1184,83 @@ than the extracted wires, and 15 of them within 0.2 ns. The fitted
 estimate reads them 0.002 ns worse on average, 88 of them within 0.2 ns,
 and 4 more than 0.4 ns too well, on paths through cells whose slew is over
 the transition limit above.
+
+Added cells and repair margins
+------------------------------
+
+Placement, the clock trees and repair add about 17,000 cells to the
+53,975 of synthesis, and routing adds the antenna diodes. The table of
+each run (``make added-cells``, ``flow/added_cells.py``) groups them by
+kind and stage. In the eighth run (release 1.1) placement repair took 1.97
+points of the core, the clock trees 0.86, hold delay cells 0.73, antenna
+diodes 0.44, the reset trees 0.33 and the ``scan_en`` tree 0.32.
+
+The fanout limit is 8. It is the default of the kit's Liberty, and
+sign-off holds every net to it, clock nets included, so the SDC's
+``set_max_fanout 8`` only restates it and no data net can go without it.
+After scan replacement, 737 nets have more than 8 loads and need at least
+8,134 buffers between them, 1,321 of them on ``scan_en`` (9,248 loads) and
+1,197 on the core reset (8,381 loads). Placement repair and the reset and
+``scan_en`` trees are mostly these buffers, nearly all ``sg13g2_buf_1``.
+
+A clock leaf drives 8 sinks, the fanout limit. A ``sg13g2_buf_2`` leaf with
+8 sinks gives at most 134.2 ps at a clock pin at typical (eighth run,
+sign-off) against the 150 ps limit, so the slew limit would allow little
+more. The levels above the leaves use ``sg13g2_buf_8``. A tree of
+``sg13g2_buf_4`` saved 0.06 points on the eighth run's placement but
+lengthened the ``clk`` insertion delay at slow from 2.30 to 2.97 ns and
+left two macros 0.284 ns ahead of their capture registers, under the
+0.3 ns of the clock structure above, so it was not taken.
+
+The placement estimate and the extracted wires of the eighth run's routed
+database give this ratio of routed to estimated worst load slew at the
+slow corner, by the net's half-perimeter (``flow/estimate_ratio.tcl``,
+nets estimated under 0.05 ns left out):
+
+=============  ======  =====  =====  =====  ==========================
+Length (um)    Nets    Mean   95%    99%    Routed over 1.2 ns
+=============  ======  =====  =====  =====  ==========================
+under 100      56,619  0.99   1.08   1.15   0
+100 to 200     4,393   0.98   1.16   1.33   0
+200 to 400     2,642   1.03   1.35   2.15   7
+400 to 1,000   1,865   1.05   1.54   2.05   24
+over 1,000     326     1.10   1.57   1.70   0
+=============  ======  =====  =====  =====  ==========================
+
+Nets under 200 um follow the estimate, and the tree stage repairs them to
+the limits without a margin. Nets over 200 um take a margin of a third
+(1.2 ns read as 0.8 ns), the reciprocal of their 95th percentile, in a
+second repair that leaves the shorter nets alone. The earlier blanket
+margin of 20% on every net added 37 buffers and 79 larger cells and still
+left the 31 long nets over the limit after routing.
+
+Hold is repaired at the tree stage with a margin of 0.05 ns, because the
+later repairs and routing took the worst endpoint at fast from +0.050 to
+−0.027 ns in the eighth run. Without delay cells the tree stage of that
+run missed hold at fast at 1,660 endpoints (``runs/hold_classes_eighth.rst``).
+Most are macro inputs, which need 0.08 to 0.16 ns on average: the macros'
+hold time is 0.27 to 0.29 ns at fast, and their clock is only about
+0.04 ns ahead of the registers that launch into them at that corner. A
+larger advance would be limited by the 0.3 to 0.5 ns window at slow. The
+666 AXI4-Lite register inputs from ports need 0.19 ns on average and share
+about 105 delay cells at the ports, and the 37 AXI4-Lite outputs need
+0.28 ns. Scan shift into ``SCD`` (25 endpoints) and crossings from
+``axi_clk`` to ``clk`` (13) are few. The margin adds cells at the 233
+endpoints whose slack lies between 0 and 0.05 ns, about 0.04 points.
+
+The SRAM LEFs state every pin's gate area and ratio limit, so the router's
+antenna check sees the macro pins, and no diode is placed beside them. On
+the eighth run's routed database without its 2,501 diodes beside the
+macros, ``check_antennas`` found 9 nets over their ratio and the kit's
+antenna deck none. Diodes come only from the router's repair after global
+routing, with a ratio margin of 20% because detailed routing still leaves
+some 20 nets over, and after detailed routing.
+
+Before the repairs that meet the transition and capacitance limits, the
+tree stage sizes cells down off the critical paths
+(``repair_timing -recover_power`` with 0.1 ns of setup margin), and hold
+is repaired after both. On the eighth run's placement this resized 2,162
+cells, gave back 0.15 points, and left 214 slews for the repair that
+follows. The register transfer level is unchanged: the scan flop with reset
+is the kit's only scan flop, so registers without reset would save no
+more than their share of the 0.33 points of the reset trees.
