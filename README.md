@@ -159,8 +159,9 @@ kit in `$PDK_ROOT`.
 The project's own checks (`make own-checks`) stand beside it for what it
 does not judge: a shift simulation through every scan chain of the final
 netlist (`tests/scan`), the bench's memory BIST run on the final netlist
-and again with one stuck bit planted in one macro, whose fail bit alone
-must show through `jtag_tdo` (`tests/mbist_gate`), a four-state simulation with no unknown control
+and again with a fault planted at the highest word of a band bank and of
+`u_kalman_cov`, whose fail bit alone must show through `jtag_tdo`
+(`tests/mbist_gate`), a four-state simulation with no unknown control
 output after reset and `jtag_tdo` high impedance outside the shift states
 (`flow/checks/xstate.sh`), the floorplan and scan targets on the final
 database (`flow/checks/placed.tcl`), TopMetal2 spacing by rule TM2.bR on
@@ -198,6 +199,7 @@ nothing is open).
     make own-checks  # the project's own checks on the final layout
     make signoff     # views, the whole sign-off run, power on both workloads and own checks, side by side
     make signoff-record  # the final database's figures into runs/signoff.csv, in a run without --release
+    make added-cells # the cells that each stage adds, by kind, into build/reports/added_cells.rst
     make ci          # the test command
 
 Link `build/` to a folder outside the checkout before a long run. Each stage
