@@ -54,6 +54,9 @@ proc figure_line {label figures} {
     [dict get $figures hold_fast] [dict get $figures hold_tns] [dict get $figures electrical] [dict get $figures near] [dict get $figures markers]]
 }
 
+# paths within this of a setup miss at slow, in ns, for the last round
+set path_margin 0.03
+
 set before [eco_figures ${round}_before ""]
 set record [open $build/reports/eco_rounds.txt a]
 puts $record [figure_line "$round before" $before]
@@ -61,6 +64,7 @@ puts $record [figure_line "$round before" $before]
 set needed [switch $round {
   design_hold { expr {[dict get $before electrical] > 0 || [dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
   setup - setup_last { expr {[dict get $before setup] < 0} }
+  setup_paths { expr {[dict get $before setup] < $::path_margin} }
   electrical - electrical_again - electrical_last { expr {[dict get $before electrical] > 0} }
   electrical_margin { expr {[dict get $before electrical] > 0 || [dict get $before near] > 0} }
   default { error "unknown ECO round $round" }
@@ -142,6 +146,27 @@ if {$round eq "design_hold"} {
   # all slews of 1.21 to 1.28 ns on nets whose loads it had made larger
   repair_timing -setup -repair_tns 100 -skip_buffering
   electrical_repair setup_last
+} elseif {$round eq "setup_paths"} {
+  # the buffers on the paths that are still within the margin of a setup
+  # miss take sg13g2_buf_4 where they are smaller. Sizing down at the tree
+  # stage had left u_band_bank3's read path from A_DOUT[31] with a buf_1 and
+  # a buf_2 that the setup rounds did not size back, and sign-off read it at
+  # -0.027 ns where the flow read -0.050 ns (ninth run).
+  set resized 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $path_margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [holds_state $inst] || [drives_clock $inst]} continue
+      # the reset trees keep their balanced sizes and the ports their buffers
+      if {[regexp {^(reset_|input[0-9]|output[0-9])} [$inst getName]]} continue
+      if {![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} continue
+      replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_4
+      incr resized
+    }
+  }
+  puts "buffers on paths within $path_margin ns of a setup miss taken to sg13g2_buf_4: $resized"
 } elseif {$round eq "electrical"} {
   electrical_repair final
 } elseif {$round eq "electrical_again"} {
