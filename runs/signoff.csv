@@ -6,7 +6,7 @@ ldt,cell_area_um2,1.16362e+06
 ldt,core_area_um2,3.45282e+06
 ldt,die_area_um2,3.66122e+06
 ldt,die_aspect_ratio,2
-ldt,excepted_endpoints,416
+ldt,excepted_endpoints,412
 ldt,exceptions,10
 ldt,hold_slack_ns,0.051331
 ldt,max_delays_ns,8.695

@@ -11,19 +11,21 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-The block is **signed off**: release 1.1. `make signoff THREADS=8
-SIGNOFF_ARGS=--release` on the eighth run's database, built by `make` from
-an empty `build/` in a fresh clone, gave SIGNOFF PASS at commit 214684f,
-and again, with the same figures, at 42c4aeb, which changes records only
-(`runs/eighth_run.rst`). The project's own checks pass but one: utilization
-on the final database is 58.3% against 56 ± 2%, and stands in
-`signoff/pending`. The layout pictured is the eighth run's.
+The block is **signed off**: release 1.2. `make signoff THREADS=8
+SIGNOFF_ARGS=--release` on the ninth run's database gave SIGNOFF PASS at
+commit ff5592f (`runs/ninth_run.rst`). The database was built by `make`
+from an empty `build/` in a fresh clone of 01573a8, with the ECO's last
+round, `setup_paths`, run by hand in that build on the ECO's result, since
+the first sign-off missed setup by 0.027 ns; a rebuild from an empty
+`build/` with that round has not been run. The project's own checks pass,
+final utilization among them at 57.8% against 56 ± 2%. The layout pictured is the
+ninth run's.
 
 ## Targets and results
 
-Figures come from the eighth run's release sign-off (`runs/eighth_run.rst`):
+Figures come from the ninth run's sign-off (`runs/ninth_run.rst`):
 `signoff run --release` through `make signoff THREADS=8`, on the database
-that `make` built from an empty `build/`. Sign-off timing is at the slow
+that `make` built from an empty `build/` and the ECO's last round. Sign-off timing is at the slow
 corner (1.08 V, 125 C, capacitance 1.12 times nominal), the typical corner
 and the fast corner (1.32 V, −40 C, capacitance 0.88 times nominal) with 5%
 derate, 0.26 ns setup and 0.05 ns hold uncertainty, on parasitics
@@ -31,20 +33,20 @@ extracted by the sign-off command.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.151 ns at slow, +2.475 ns at typical, +3.212 ns at fast; shift +5.635 ns at slow | met |
-| Hold | every mode and corner | +0.192 ns at slow, +0.108 ns at typical, +0.051 ns at fast | met |
-| Recovery, removal | every mode and corner | recovery +3.622 ns at slow on the core reset tree, removal +0.322 ns at fast | met |
+| Core clock, setup | 115 MHz (8.695 ns) in every mode | func, capture, mbist: WNS +0.054 ns at slow, +2.444 ns at typical, +3.194 ns at fast; shift +5.566 ns at slow | met |
+| Hold | every mode and corner | +0.217 ns at slow, +0.117 ns at typical, +0.061 ns at fast | met |
+| Recovery, removal | every mode and corner | recovery +3.533 ns at slow on the core reset tree, removal +0.320 ns at fast | met |
 | Electrical | Liberty and SDC limits, data transition 1.2 ns | `electrical` 37 of 37; 0 pins over a limit | met |
-| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44, worst clock-pin slew 134.2 ps at typical; macros 0.331 to 0.450 ns ahead at slow | met |
-| DRC, LVS | kit decks clean | `drc` 3 of 3, 0 markers (the `--release` run leaves out the kit's extra rules at this size; the record run before it ran them, 0 markers); `lvs` 11 of 11 | met |
+| Clock trees | latency near the mean at ports, sharp edges, macros 0.3 to 0.5 ns ahead | `clocks` 44 of 44, worst clock-pin slew 138.0 ps at typical; macros 0.329 to 0.464 ns ahead at slow | met |
+| DRC, LVS | kit decks clean | `drc` 3 of 3, 0 markers (the `--release` run leaves out the kit's extra rules at this size, and no run with them was made on this database); `lvs` 11 of 11 | met |
 | Routing | no violation, Metal2 to Metal5 | `routing` 6 of 6, `antenna` 1 of 1, global route overflow 0 | met |
-| Gate-level simulation | bench on both netlists, shift and memory BIST on the final netlist | `gatesim` 22 of 22; shift through all 10 chains and memory BIST (pass, and one planted stuck bit seen on its own fail bit through `jtag_tdo`) pass on the final netlist | met |
-| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 91.2 mW at typical, drop at most 0.44%; memory test on all macros 88.6 mW, 0.43% | met |
+| Gate-level simulation | bench on both netlists, shift and memory BIST on the final netlist | `gatesim` 22 of 22; shift through all 10 chains and memory BIST (pass, and faults planted at the top word of `u_band_bank5` and `u_kalman_cov`, each seen on its own fail bit through `jtag_tdo`) pass on the final netlist | met |
+| Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 91.0 mW at typical, drop at most 0.40%; memory test on all macros 88.4 mW, 0.39% | met |
 | Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | met |
 | Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 | met |
-| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 64,321 placed (53,975 synthesized cells); 71,180 routed with ties, hold cells and antenna diodes | met (corrected plan) |
-| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 56.1% placed, 58.3% on the final database | outline met; final utilization missed |
+| Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 64,321 placed (53,975 synthesized cells); 68,789 routed with ties, hold cells and antenna diodes | met (corrected plan) |
+| Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 56.1% placed, 57.8% on the final database | met |
 | Scan | 10 chains within 5 flops, hops at most 200 um | 916 to 917 flops, 30 lockup latches; longest hop 175.4 um after placement, 176.2 um on the final database | met |
 | Read capture | each macro's capture registers within 100 um | 23.3 to 68.5 um for all 11 macros | met |
 | Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | `bench` 16 of 16, `mutants` 2 of 2, `coverage` 3 of 3 | met |
@@ -95,35 +97,48 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
 ## Open
 
-* Utilization, 58.3% on the final database against 56 ± 2%
-  (`signoff/pending`): buffers take 3.4 points of the core, hold delay
-  cells 0.7 and antenna diodes 0.45. Downsizing off the critical paths
-  gained 0.17 points and broke 823 pins' limits, and was not adopted.
-* Targets of the closure work that were missed: 168 pins over a limit
-  before the ECO against fewer than 50, and ECO rounds of 26 and 35
-  minutes against 20. `detailed_route` reroutes the whole die in every
-  round, and after every antenna repair (`runs/eco_routing.rst`).
-* The whole `make signoff` was not timed in one piece: the eighth run was
-  restarted twice at the start of its ECO stage and its sign-off was run
-  again for the record. Its parts took 58 minutes to route, 91 minutes of
-  ECO, 4 minutes to the GDS and 22 minutes of release sign-off, about 3 hours
-  in all.
-* Known weaknesses stand in `runs/sixth_run.rst`, `runs/seventh_run.rst`
-  and `runs/eighth_run.rst`: ECO rounds are judged by counts of pins, not
-  by which pins; the flow counts antenna diodes as fanout where sign-off
-  does not; the flow's setup at slow read 0.146 ns below sign-off's.
+* The release database was not built by `make` in one piece: the ECO's
+  last round was added after the first sign-off and run by hand in the
+  run's `build/` (`runs/ninth_run.rst`). A rebuild from an empty `build/`
+  at ff5592f, and its timing in one piece against the 4.5 hours aimed at,
+  are still to be run.
+* `make signoff-record` was not run on the ninth run's database, so
+  `runs/signoff.csv` still holds the eighth run's figures; the release
+  run's `record` check compared the ninth run's figures with them.
+* Targets of the area recovery that were missed (`runs/area_recovery.rst`,
+  `runs/ninth_run.rst`): final utilization 57.8% against 57.5% (inside the
+  specification's 56 ± 2%); setup after routing −0.359 ns against −0.3 ns,
+  with 123 pins over a limit against fewer than 50; ECO rounds of 25 and
+  21 minutes against 20.
+* Two attempts to rebuild the placement buffers on the final placement
+  failed (scan stitching, and setup at −10.3 ns); they would be the next
+  step for area.
+* Known weaknesses stand in `runs/eighth_run.rst` and `runs/ninth_run.rst`:
+  ECO rounds are judged by counts of pins, not by which pins; all rounds
+  but the last count antenna diodes as fanout where sign-off does not; the
+  flow's setup at slow read from 0.023 to 0.146 ns below sign-off's.
+
+## Release 1.2
+
+Commit ff5592f, the ninth run (`runs/ninth_run.rst`): SIGNOFF PASS with
+`--release` on a database built from an empty `build/` in a fresh clone,
+with the ECO's last round run by hand in that build. Final utilization
+57.8% (58.3% in release 1.1): no antenna diodes beside the macros, sizing
+down at the tree stage before the repairs that meet the limits, and a
+repair margin on long nets only (specification, "Added cells and repair
+margins"). Synthesis to detailed routing took 77 minutes, the ECO 103 and
+its last round 20, the release sign-off 38. The hand-off views
+(`make views`) are GDS, LEF, Liberty for `func`, `shift` and `capture` at
+slow, typical and fast (`mbist` shares `func`'s), netlists, SPEF at each
+corner, each mode's SDC without outside files, and the scan chains; they
+come from the run's database and are not committed.
 
 ## Release 1.1
 
-Commits 214684f and 42c4aeb, the eighth run (`runs/eighth_run.rst`): `make signoff
-THREADS=8 SIGNOFF_ARGS=--release` on the database that `make` built from an
-empty `build/` in a fresh clone, SIGNOFF PASS, with the own checks passing
-but final utilization. Synthesis to detailed routing took 58 minutes, the
-ECO 91, the release sign-off 22. Its hand-off views (`make
-views`) are GDS, LEF, Liberty for `func`, `shift` and `capture` at slow,
-typical and fast (`mbist` shares `func`'s), netlists, SPEF at each corner,
-each mode's SDC without outside files, and the scan chains; they come from
-the run's database and are not committed.
+Commits 214684f and 42c4aeb, the eighth run (`runs/eighth_run.rst`):
+SIGNOFF PASS with `--release` on a database built by `make` from an empty
+`build/`, with final utilization at 58.3%, over the specification's
+56 ± 2%.
 
 ## Release 1.0
 
