@@ -262,6 +262,18 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0
      - 0 markers
      - 58.3% utilization
+   * - ninth run from an empty ``build/`` with the area recovery, the
+       ECO's last round run by hand: FAIL on ``slack`` (−0.027 ns), then
+       on ``record`` alone (release 1.2, ``ninth_run.rst``)
+     - ff5592f
+     - sign-off
+     - 64,321 placed, 68,789 routed
+     - +0.054
+     - 0
+     - +0.061 at fast
+     - 0
+     - 0 markers
+     - 57.8% utilization
 
 Records
 -------
@@ -308,3 +320,8 @@ Records
   the macros.
 * ``added_cells_tree_trial.rst``: the added cells of the adopted trial
   through global route.
+* ``ninth_run.rst``: release 1.2, the area recovery from an empty
+  ``build/``, its ECO rounds, the last round added after the first
+  sign-off, and the release sign-off.
+* ``added_cells_ninth.rst``: the cells that each stage of the ninth run
+  added, by kind.

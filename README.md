@@ -88,12 +88,12 @@ The ECO's hold and electrical rounds may cost setup down to −0.3 ns, the
 first setup round may add pins over a limit that the electrical rounds
 after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
-| Stage (flow's view at slow) | Rebuild of 69a063e | Eighth run (b121134) |
+| Stage (flow's view at slow) | Eighth run (b121134) | Ninth run (ff5592f) |
 |---|---|---|
-| tree | 57.2%, setup +0.003 ns | 57.7%, setup 0.000 ns, 0 pins over a limit |
-| global route | setup −1.424 ns, TNS −310.10 ns | setup −0.643 ns, TNS −44.18 ns |
-| detailed route | setup −2.020 ns, TNS −134.68 ns, 439 pins | setup −0.072 ns, TNS −0.11 ns, 168 pins |
-| ECO | two rounds stopped after 3,600 s | seven rounds in 91 minutes, none stopped; setup +0.005 ns, hold at fast +0.036 ns, 0 pins |
+| tree | 57.75%, setup 0.000 ns, 0 pins over a limit | 57.65%, setup 0.000 ns, hold at fast +0.050 ns, 0 pins |
+| global route | setup −0.643 ns, TNS −44.18 ns | setup −0.609 ns, TNS −57.18 ns, 284 diodes (2,767) |
+| detailed route | setup −0.072 ns, TNS −0.11 ns, 168 pins | setup −0.359 ns, TNS −5.25 ns, 123 pins |
+| ECO | seven rounds in 91 minutes; setup +0.005 ns, hold at fast +0.036 ns, 0 pins | eight rounds in 123 minutes, none stopped; setup +0.031 ns, hold at fast +0.046 ns, 0 pins but a fanout counted with a diode |
 
 ## Open
 
