@@ -166,7 +166,14 @@ mbist    +0.054 / +0.217      +2.444 / +0.117      +3.194 / +0.061
 shift    +5.566 / +0.217      +6.046 / +0.117      +6.316 / +0.061
 =======  ===================  ===================  ===================
 
-Recovery is +3.533 ns at slow and removal +0.320 ns at fast. Setup at
+The worst setup path at slow runs from ``u_band_bank3``'s ``A_DOUT[18]``
+through four ``sg13g2_buf_4`` to ``u_band_reader.capture[114]_reg``
+(+0.054 ns); the ECO's ``design_hold`` round had brought that macro's
+advance from 0.503 to 0.349 ns, into the window but 0.15 ns less for its
+read paths. Hold at fast is set by ``u_win_table0``'s address input from
+``table0_addr[3]_reg`` (+0.061 ns). Recovery is +3.533 ns at slow and
+removal +0.320 ns at fast. The three paths are in ``ninth_paths.txt``,
+cut by ``flow/paths_excerpt.py`` from the sign-off run at 5de7bc0. Setup at
 slow is 0.097 ns under release 1.1's +0.151 ns, and misses the +0.131 ns
 aimed at; hold at fast is 0.010 ns better. Power at typical is 90.96 mW on
 the sustained-tracking workload (91.16 mW in release 1.1), with an IR drop
