@@ -333,11 +333,11 @@ input while it is disabled.
 Open items
 ----------
 
-The block is signed off as release 1.1 (SIGNOFF PASS with ``--release``
-on a database built from an empty ``build/``, ``runs/eighth_run.rst``).
-``signoff/pending`` holds one item of the project's own, the final
-utilization of 58.3% against 56 ± 2%, which does not concern integration.
-Items that concern integration:
+The block is signed off as release 1.2 (SIGNOFF PASS with ``--release``,
+``runs/ninth_run.rst``), on a database built from an empty ``build/`` with
+the ECO's last round run in that build by hand; a rebuild of it in one
+piece is still to be run. No item of the project's own is open. Items that
+concern integration:
 
 * The abstract has not yet been placed and routed in a chip. Its signal
   pins lie inside the Metal1 to Metal5 obstruction, as in OpenROAD's own

@@ -153,7 +153,14 @@ check's three figures in ``runs/signoff.csv`` (12 minutes); the others are
 still the eighth run's, and the record run of the whole database (``make
 signoff-record``, 73 minutes in the eighth run) was not run. The release
 sign-off was then run again on the same database at 5de7bc0 (``make
-signoff-run``).
+signoff-run THREADS=8 SIGNOFF_ARGS=--release``, 36 minutes, with a CI run
+beside it):
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed, 587 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ldt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Setup and hold WNS in ns (setup / hold), from the run at ff5592f:
 

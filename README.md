@@ -11,9 +11,9 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
 ![routed layout](runs/layout.png)
 
-The block is **signed off**: release 1.2. `make signoff THREADS=8
-SIGNOFF_ARGS=--release` on the ninth run's database gave SIGNOFF PASS at
-commit ff5592f (`runs/ninth_run.rst`). The database was built by `make`
+The block is **signed off**: release 1.2. The release sign-off (`make
+signoff-run THREADS=8 SIGNOFF_ARGS=--release`) on the ninth run's database
+gave SIGNOFF PASS, 29 passed, at commit 5de7bc0 (`runs/ninth_run.rst`). The database was built by `make`
 from an empty `build/` in a fresh clone of 01573a8, with the ECO's last
 round, `setup_paths`, run by hand in that build on the ECO's result, since
 the first sign-off missed setup by 0.027 ns; a rebuild from an empty
@@ -103,8 +103,10 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   at ff5592f, and its timing in one piece against the 4.5 hours aimed at,
   are still to be run.
 * `make signoff-record` was not run on the ninth run's database, so
-  `runs/signoff.csv` still holds the eighth run's figures; the release
-  run's `record` check compared the ninth run's figures with them.
+  `runs/signoff.csv` holds the eighth run's figures but for the three of
+  the `exceptions` check, renewed by `--record --only exceptions`; the
+  release run's `record` check compared the ninth run's figures with them,
+  and the kit's extra DRC rules were not run on this database.
 * Targets of the area recovery that were missed (`runs/area_recovery.rst`,
   `runs/ninth_run.rst`): final utilization 57.8% against 57.5% (inside the
   specification's 56 ± 2%); setup after routing −0.359 ns against −0.3 ns,
@@ -120,9 +122,9 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
 ## Release 1.2
 
-Commit ff5592f, the ninth run (`runs/ninth_run.rst`): SIGNOFF PASS with
-`--release` on a database built from an empty `build/` in a fresh clone,
-with the ECO's last round run by hand in that build. Final utilization
+Commit 5de7bc0, the ninth run (`runs/ninth_run.rst`): SIGNOFF PASS with
+`--release` on a database built from an empty `build/` in a fresh clone of
+01573a8, with the ECO's last round (ff5592f) run by hand in that build. Final utilization
 57.8% (58.3% in release 1.1): no antenna diodes beside the macros, sizing
 down at the tree stage before the repairs that meet the limits, and a
 repair margin on long nets only (specification, "Added cells and repair
