@@ -266,6 +266,16 @@ column sums to the scorer, chunk ``k`` covering columns ``base + 32k`` to
 position of a 128-pixel window with its ±16 columns of support. Each chunk
 takes ``VSUM`` bank reads. The left window is read first, then the right. An
 empty window is still read (fixed timing) and flagged, and weighs nothing.
+No scored position uses a column more than 16 right of the window's end,
+so a bank word that lies wholly beyond ``col_win_end`` + 16 is not read and
+is zeroed in the crossbar, as a word outside columns 0 to 511 is. The
+chunk sequence and its timing stay the same. In the workload, whose
+windows are 49 to 64 columns wide, this leaves out 47% of the band reads.
+A macro costs power only in a cycle that reads or writes it (its Liberty
+gives 36.0 pJ a read and 42.3 pJ a write, and nothing for an enabled idle
+cycle), and the window tables and ``u_kalman_cov`` are enabled only for
+accesses whose data is used, so the skipped band reads are the only
+memory enable change.
 
 Chunk stream (``ldt_column_summer`` to ``ldt_scorer_array``):
 
@@ -992,7 +1002,9 @@ each of them into a hold path. The chip's divider delivers ``axi_clk`` 0 to
 source latency of 0 to 0.5 ns on ``axi_clk``. The ``axi_clk`` tree also
 feeds the 84 clock gates (``sg13g2_slgcp_1``) of the register file's
 settings bytes. Each gate opens for a write of its byte or for
-``axi_rst``, and its test enable is ``scan_en``.
+``axi_rst``, and its test enable is ``scan_en``. In the ``clk`` tree 45
+more gates stop the clocks of registers that hold (section "Clock
+gating").
 
 ``jtag_tck`` enters in the third south channel and drives the flops of the
 test access port only, on the rising edge and, for ``jtag_tdo`` and
@@ -1001,6 +1013,85 @@ clocks and crosses only through synchronizers and held data, so its tree
 is not balanced against them. Every clock net is buffered to a fanout of 8
 at most. In shift the tester drives ``clk`` and ``axi_clk`` at 25 MHz, and
 the lockup latches cover the skew between their trees.
+
+Clock gating
+------------
+
+In the sustained-tracking workload of release 1.2 the clock took most of
+the power: 45.9 mW in 9,230 flops and 17.6 mW in the tree, of 90.96 mW,
+while only the register file's 84 byte clocks were gated. A flop that
+holds its value still draws about 4.5 uW at 115 MHz in its clock pin, and
+its share of the tree about 1.9 uW more. Between rows, outside the frame
+loop and outside memory test most registers hold, so 45 gates now stop
+their clocks there.
+
+Every gate is an ``ldt_clock_gate`` (``sg13g2_slgcp_1``) fed from ``clk``
+or, inside the Kalman engine, from the engine's own gated clock. Its
+enable is the load condition of the registers behind it, or a superset of
+it, and those registers keep their own load conditions, so a gate only
+removes edges in which its registers hold. Where a gate covers a whole
+unit, its enable is the union of every condition under which a register
+of the unit changes. The test enable of every gate is ``scan_en``, so in
+shift every flop is clocked. Each enable comes from flops through a few
+gates, and the gating checks are timed in every mode and corner.
+
+================================================  =====  ===========================================================  ======  =========
+Gate                                              Flops  Enable                                                       Closed  Estimate
+================================================  =====  ===========================================================  ======  =========
+``u_kalman_engine.u_engine_gate``                 298    engine busy, a settings copy, ``kal_start``, ``cfg_load``,   87.5%   1.56 mW
+                                                         a packet, ``mbist_active``, the first edge after reset
+``u_kalman_engine.u_registers_gate``              480    ``write2_valid``                                             98.9%   2.85 mW
+``u_kalman_engine.u_accumulator_gate``            128    ``load_valid[1] | product_valid[4]``                         96.4%   0.74 mW
+``u_kalman_engine.u_product_gate``                405    a product issued or in flight, a memory load                 93.1%   2.26 mW
+``u_kalman_engine.u_window_writer.``              256    a window parameter written, or the writer running            97.1%   1.49 mW
+``u_difference_gate``
+``u_mbist.u_run_gate``                            453    a memory test requested or running                           100%    2.7 mW
+``u_stage_gate`` of the 11 macro wrappers         524    ``bist_en | stage_bist_en``                                  100%    3.1 mW
+``u_accumulator.u_ring_gate``                     981    a clear, ``FOLD_G``, ``FOLD_H``, an operand, product or      34%     2.0 mW
+                                                         carry in flight
+``u_accumulator.u_fold_gate``                     142    fold state not ``IDLE``, an operand or product in flight     16.1%   0.14 mW
+``u_accumulator.u_row_gate``                      143    a row handshake, a fold start, ``frame_open``,               96.4%   0.83 mW
+                                                         ``mbist_active``
+``u_accumulator.u_power_gate``                    93     a power step in flight                                       88.0%   0.49 mW
+``u_pixel_ingress.u_beat_gate``                   132    a beat pushed or stepped                                     21.7%   0.17 mW
+``u_pixel_ingress.u_tail_gate``                   66     a push into a queue that is neither empty nor drained        98.9%   0.39 mW
+``u_band_writer.u_start_gate``                    32     a row start accepted, ``mbist_active``                       98.8%   0.19 mW
+``u_band_writer.g_gather[k].u_gather_gate``       4x64   a beat for word ``k``, a bank write cycle, ``mbist_active``  61 to   1.01 mW
+                                                                                                                      80%
+``u_band_reader.u_job_gate``                      44     a job taken                                                  95.1%   0.25 mW
+``u_band_reader.u_capture_gate``                  256    a read issued in the cycle before, ``mbist_active``          43.0%   0.66 mW
+``u_band_reader.u_pixel_gate``                    256    the capture or the tags changed at the edge before           41.1%   0.63 mW
+``u_column_summer.u_tag_gate``                    82     ``chunk_start``                                              85.6%   0.42 mW
+``u_column_summer.u_partial_gate``                320    ``pix_valid``                                                42.4%   0.81 mW
+``u_column_summer.u_out_gate``                    361    a chunk sum loaded                                           85.6%   1.85 mW
+``u_scorer_array.u_config_gate``                  48     ``cfg_load``                                                 100%    0.29 mW
+``u_scorer_array.u_stage1_gate`` to               1,588  the valid of the stage before                                58 to   6.72 mW
+``u_sum_gate`` (seven gates)                                                                                          71.2%
+``u_scorer_array.u_result_gate``                  132    a product in flight, a row result not yet loaded             83.1%   0.66 mW
+``u_window_control.u_table_gate``                 177    a table write, the row lookup                                96.2%   1.02 mW
+``u_state_egress.u_packet_gate``                  192    a packet word written while none is sent                     100%    1.15 mW
+================================================  =====  ===========================================================  ======  =========
+
+The closed share is counted over the 212,249 cycles of the ``workload``
+run of the testbench, and the estimate is flops x closed share x 6 uW.
+The accumulator's rings and their phases stop together, and the read port
+finds an entry relative to the phase, so a fold that starts from another
+turn of the rings reaches the same sums. ``acc_data`` then differs from
+the ungated design in mid-fold, where reads are not valid, and agrees
+once ``acc_idle`` is high.
+
+Each unit has a lockstep test (``tests/gating``) that runs the gated unit
+beside a copy with ``scan_en`` high, with every gate open, on
+constrained-random inputs, and compares every output in every cycle
+(``acc_data`` of the accumulator after valid reads).
+
+Gate placement follows one rule. After global placement each gate moves to
+the centroid of the registers that it clocks, so that its gated net is
+short, and where that leaves more than 300 um of enable wire, it moves back
+toward the enable's driver until the wire is 300 um. At the slow corner a
+unit-drive cell on Metal2 or Metal3 takes about 0.7 ns/mm, so that wire
+spends about 0.22 ns of the gating check. A gate stays inside the box of
+its clock domain's registers.
 
 Reset distribution
 ------------------

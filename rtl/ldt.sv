@@ -199,6 +199,7 @@ module ldt #(
   ldt_pixel_ingress u_pixel_ingress (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .s_pix_tdata(s_pix_tdata),
     .s_pix_tvalid(s_pix_tvalid),
@@ -219,6 +220,7 @@ module ldt #(
   ldt_band_writer u_band_writer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .beat_valid(beat_valid),
     .beat_ready(beat_ready),
@@ -264,6 +266,7 @@ module ldt #(
   ldt_band_reader u_band_reader (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .vsum(vsum),
     .write_now(write_now),
@@ -308,6 +311,7 @@ module ldt #(
   ldt_column_summer u_column_summer (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .pix_valid(pix_valid),
     .pix_first(pix_first),
@@ -365,6 +369,7 @@ module ldt #(
   ldt_window_control u_window_control (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .restart(restart),
     .cfg_vsum(cfg_vsum),
@@ -424,6 +429,7 @@ module ldt #(
   ) u_scorer_array (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .cfg_load(cfg_load),
     .cfg_bar_width(cfg_bar_width),
@@ -450,6 +456,7 @@ module ldt #(
   ldt_accumulator u_accumulator (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .frame_open(frame_open),
     .frame_end(frame_end),
@@ -482,6 +489,7 @@ module ldt #(
   ldt_kalman_engine u_kalman_engine (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .mbist_active(mbist_active),
     .cfg_load(cfg_load),
     .cfg_window_half(cfg_window_half),
@@ -521,6 +529,7 @@ module ldt #(
   ldt_state_egress u_state_egress (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .pkt_we(pkt_we),
     .pkt_index(pkt_index),
     .pkt_word(pkt_word),
@@ -552,6 +561,7 @@ module ldt #(
   ldt_mbist u_mbist (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .mbist_select(mbist_select),
     .mbist_request(mbist_request),
     .mbist_acknowledge(mbist_acknowledge),
@@ -578,6 +588,7 @@ module ldt #(
   ldt_sram_512x32 u_band_bank0 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(bank_men[0]),
     .wen(bank_wen[0]),
     .ren(bank_ren[0]),
@@ -595,6 +606,7 @@ module ldt #(
   ldt_sram_512x32 u_band_bank1 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(bank_men[1]),
     .wen(bank_wen[1]),
     .ren(bank_ren[1]),
@@ -612,6 +624,7 @@ module ldt #(
   ldt_sram_512x32 u_band_bank2 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(bank_men[2]),
     .wen(bank_wen[2]),
     .ren(bank_ren[2]),
@@ -629,6 +642,7 @@ module ldt #(
   ldt_sram_512x32 u_band_bank3 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(bank_men[3]),
     .wen(bank_wen[3]),
     .ren(bank_ren[3]),
@@ -646,6 +660,7 @@ module ldt #(
   ldt_sram_512x32 u_band_bank4 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(bank_men[4]),
     .wen(bank_wen[4]),
     .ren(bank_ren[4]),
@@ -663,6 +678,7 @@ module ldt #(
   ldt_sram_512x32 u_band_bank5 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(bank_men[5]),
     .wen(bank_wen[5]),
     .ren(bank_ren[5]),
@@ -680,6 +696,7 @@ module ldt #(
   ldt_sram_512x32 u_band_bank6 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(bank_men[6]),
     .wen(bank_wen[6]),
     .ren(bank_ren[6]),
@@ -697,6 +714,7 @@ module ldt #(
   ldt_sram_512x32 u_band_bank7 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(bank_men[7]),
     .wen(bank_wen[7]),
     .ren(bank_ren[7]),
@@ -714,6 +732,7 @@ module ldt #(
   ldt_sram_512x32 u_win_table0 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(table0_men),
     .wen(table0_wen),
     .ren(table0_ren),
@@ -731,6 +750,7 @@ module ldt #(
   ldt_sram_512x32 u_win_table1 (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(table1_men),
     .wen(table1_wen),
     .ren(table1_ren),
@@ -748,6 +768,7 @@ module ldt #(
   ldt_sram_64x64 u_kalman_cov (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .men(cov_men),
     .wen(cov_wen),
     .ren(cov_ren),

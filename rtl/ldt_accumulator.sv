@@ -1,6 +1,7 @@
 module ldt_accumulator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_active,
   input  logic        frame_open,
   input  logic        frame_end,
@@ -16,9 +17,9 @@ module ldt_accumulator (
   output logic        acc_idle
 );
 
-  // the sums sit in two rings that turn every cycle: G0..G6 of the left marking then of the
-  // right one (41 bits), and H0..H3 of both (50 bits). A ring entry is updated as it passes
-  // from the head to the tail.
+  // the sums sit in two rings that turn one entry a cycle: G0..G6 of the left marking then
+  // of the right one (41 bits), and H0..H3 of both (50 bits). A ring entry is updated as it
+  // passes from the head to the tail.
   localparam int G_ITEMS = 14;
   localparam int H_ITEMS = 8;
 
@@ -34,16 +35,14 @@ module ldt_accumulator (
   logic [3:0]  clear_count;
   logic        clearing;
   logic        frame_ended;
+  logic        fold_enable;
+  logic        fold_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      g_phase <= '0;
-      h_phase <= '0;
       clear_count <= 4'(G_ITEMS);
       frame_ended <= 1'b1;
     end else begin
-      g_phase <= (g_phase == 4'(G_ITEMS - 1)) ? 4'd0 : g_phase + 4'd1;
-      h_phase <= h_phase + 3'd1;
       if (mbist_active || frame_open) begin
         clear_count <= 4'(G_ITEMS);
       end else if (clearing) begin
@@ -71,19 +70,27 @@ module ldt_accumulator (
   logic        fold_end;
   logic [4:0]  count;
 
+  logic        row_enable;
+  logic        row_clk;
+
   assign start = held[0] && held[1] && state == IDLE && !clearing && !frame_open && !mbist_active;
   assign fold_end = state == FOLD_H && count == 5'd23;
   assign row_ready = !mbist_active && !held[row_marking];
+
+  // row bank: held results and the row counts, loaded on a handshake or at the start of a fold
+  assign row_enable = (row_valid && row_ready) || start || mbist_active || frame_open;
+
+  ldt_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(row_enable),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held[0] <= 1'b0;
       held[1] <= 1'b0;
-      held_row <= '0;
-      for (int m = 0; m < 2; m++) begin
-        held_weight[m] <= '0;
-        held_moment[m] <= '0;
-      end
     end else if (mbist_active) begin
       held[0] <= 1'b0;
       held[1] <= 1'b0;
@@ -92,6 +99,17 @@ module ldt_accumulator (
       held[1] <= 1'b0;
     end else if (row_valid && row_ready) begin
       held[row_marking] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_row <= '0;
+      for (int m = 0; m < 2; m++) begin
+        held_weight[m] <= '0;
+        held_moment[m] <= '0;
+      end
+    end else if (row_valid && row_ready && !fold_end) begin
       held_row <= row_index;
       held_weight[row_marking] <= row_weight;
       held_moment[row_marking] <= row_moment;
@@ -220,7 +238,7 @@ module ldt_accumulator (
   logic        operand_power;
   logic [1:0]  operand_shift;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fold_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_digit <= '0;
       operand_factor <= '0;
@@ -282,7 +300,7 @@ module ldt_accumulator (
   logic        product_power;
   logic signed [17:0] product_base;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fold_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
       product_g <= 1'b0;
@@ -301,6 +319,14 @@ module ldt_accumulator (
   // t(k + 1) = floor(t(k) (r - 256) / 256) = floor(t(k) r / 256) - t(k)
   logic [2:0] power_target;
   logic [2:0] power_target_next;
+  logic       power_clk;
+
+  ldt_clock_gate u_power_gate (
+    .clk(clk),
+    .enable(operand_power || product_power),
+    .test_enable(scan_en),
+    .gated_clk(power_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,7 +336,7 @@ module ldt_accumulator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n) begin
       power_target <= 3'd2;
       for (int k = 2; k < 7; k++) begin
@@ -352,7 +378,18 @@ module ldt_accumulator (
   assign g_low = {1'b0, g_ring[0][24:0]} + {1'b0, g_addend[24:0]};
   assign h_low = {1'b0, h_ring[0][24:0]} + {1'b0, h_addend[24:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fold bank: operands, products and the upper halves of the adds, which hold zero
+  // outside a fold
+  assign fold_enable = state != IDLE || operand_g || operand_h || product_g || product_h || upper_pending;
+
+  ldt_clock_gate u_fold_gate (
+    .clk(clk),
+    .enable(fold_enable),
+    .test_enable(scan_en),
+    .gated_clk(fold_clk)
+  );
+
+  always_ff @(posedge fold_clk or negedge rst_n) begin
     if (!rst_n) begin
       g_carry <= 1'b0;
       h_carry <= 1'b0;
@@ -368,8 +405,26 @@ module ldt_accumulator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ring bank: the rings and their phases stop together whenever no clear, fold step or
+  // carry is in flight, since the read port finds an entry relative to the phase. A fold
+  // then starts from another turn of the rings, so acc_data differs in mid-fold, where
+  // reads are not valid, and agrees again once acc_idle is high.
+  logic ring_enable;
+  logic ring_clk;
+
+  assign ring_enable = clearing || state == FOLD_G || state == FOLD_H || operand_g || operand_h || product_g || product_h || upper_pending;
+
+  ldt_clock_gate u_ring_gate (
+    .clk(clk),
+    .enable(ring_enable),
+    .test_enable(scan_en),
+    .gated_clk(ring_clk)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
+      g_phase <= '0;
+      h_phase <= '0;
       for (int p = 0; p < G_ITEMS; p++) begin
         g_ring[p] <= '0;
       end
@@ -377,6 +432,8 @@ module ldt_accumulator (
         h_ring[p] <= '0;
       end
     end else begin
+      g_phase <= (g_phase == 4'(G_ITEMS - 1)) ? 4'd0 : g_phase + 4'd1;
+      h_phase <= h_phase + 3'd1;
       for (int p = 0; p < G_ITEMS - 2; p++) begin
         g_ring[p] <= g_ring[p + 1];
       end
@@ -399,7 +456,7 @@ module ldt_accumulator (
   assign start_weight[0] = held_weight[0];
   assign start_weight[1] = held_weight[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 2; m++) begin
         rows[m] <= '0;

@@ -1,6 +1,7 @@
 module ldt_band_reader (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             mbist_active,
   input  logic [2:0]       vsum,
 
@@ -78,6 +79,14 @@ module ldt_band_reader (
   logic [7:0][31:0] masked;
   logic [7:0][31:0] rotated;
 
+  logic             job_load;
+  logic             read_done;
+  logic             capture_load;
+  logic             pixel_load;
+  logic             job_clk;
+  logic             capture_clk;
+  logic             pixel_clk;
+
   // read sequence
   // reads go oldest row first, VSUM reads a chunk, six chunks a window,
   // left window then right. A chunk starts only with a free output credit.
@@ -98,16 +107,36 @@ module ldt_band_reader (
   assign left_origin = {1'b0, job_window[8:2]} - 8'd4;
   assign right_origin = {1'b0, window[24:18]} - 8'd4;
 
+  // job registers
+  // a job is taken only in the last chunk of a marking window, or when idle
+  assign job_load = job_valid & (~active | (marking & (chunk == 3'd5)));
+
+  ldt_clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_load),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= 9'd0;
+      window <= 32'd0;
+      first_slot <= 5'd0;
+    end else if (!mbist_active && take_job) begin
+      row <= job_row;
+      window <= job_window;
+      first_slot <= job_slot - {3'd0, last_step_value};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      row <= 9'd0;
-      window <= 32'd0;
       marking <= 1'b0;
       chunk <= 3'd0;
       step <= 2'd0;
       slot <= 5'd0;
-      first_slot <= 5'd0;
       group <= 7'd0;
       shift <= 3'd0;
       credits <= 2'd0;
@@ -119,12 +148,9 @@ module ldt_band_reader (
 
       if (take_job) begin
         active <= 1'b1;
-        row <= job_row;
-        window <= job_window;
         marking <= 1'b0;
         chunk <= 3'd0;
         step <= 2'd0;
-        first_slot <= job_slot - {3'd0, last_step_value};
         slot <= job_slot - {3'd0, last_step_value};
         group <= {{2{left_origin[7]}}, left_origin[7:3]};
         shift <= left_origin[2:0];
@@ -159,11 +185,19 @@ module ldt_band_reader (
   assign lower_inside = group[6:4] == 3'd0;
   assign upper_inside = group_upper[6:4] == 3'd0;
 
+  // no scored position uses a column more than 16 right of the window end, so
+  // words past that are not read and are zeroed in the crossbar too
+  logic [7:0] last_word;
+
+  assign last_word = {1'b0, chunk_win_end[8:2]} + 8'd4;
+
   for (genvar b = 0; b < 8; b++) begin : g_address
-    logic use_upper;
+    logic       use_upper;
+    logic [7:0] word;
 
     assign use_upper = b < shift;
-    assign read_enable[b] = use_upper ? upper_inside : lower_inside;
+    assign word = {1'b0, use_upper ? group_upper[3:0] : group[3:0], 3'(b)};
+    assign read_enable[b] = (use_upper ? upper_inside : lower_inside) & (word <= last_word);
     assign read_address[b] = {slot, use_upper ? group_upper[3:0] : group[3:0]};
   end
 
@@ -219,7 +253,28 @@ module ldt_band_reader (
   // capture register
   // bank data arrives late in the cycle, so it goes straight into a flop
   // placed at the macro pins. The macro holds its output between reads.
+  // It is clocked after a functional read and while mbist_active is set,
+  // because the last read of a memory test reaches the macro outputs at least
+  // two cycles before mbist_active falls. The macros keep their outputs
+  // through a reset, so read_done resets high to take them in once.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b1;
+    end else begin
+      read_done <= |bank_ren;
+    end
+  end
+
+  assign capture_load = read_done | mbist_active;
+
+  ldt_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_load),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= '0;
     end else begin
@@ -233,17 +288,41 @@ module ldt_band_reader (
     assign rotated[b] = masked[3'(tag_shift[2] + 3'(b))];
   end
 
+  // pixel output
+  // pix_data is seen in every cycle, so it is clocked whenever an input of
+  // the crossbar changed at the edge before, not by pix_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_load <= 1'b0;
+    end else begin
+      pixel_load <= capture_load | (tag_mask[1] != tag_mask[2]) | (tag_shift[1] != tag_shift[2]);
+    end
+  end
+
+  ldt_clock_gate u_pixel_gate (
+    .clk(clk),
+    .enable(pixel_load),
+    .test_enable(scan_en),
+    .gated_clk(pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pix_data <= '0;
+    end else begin
+      pix_data <= rotated;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_valid <= 1'b0;
       pix_first <= 1'b0;
       pix_last <= 1'b0;
-      pix_data <= '0;
     end else begin
       pix_valid <= tag_valid[2] & ~mbist_active;
       pix_first <= tag_first[2];
       pix_last <= tag_last[2];
-      pix_data <= rotated;
     end
   end
 

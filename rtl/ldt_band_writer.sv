@@ -1,6 +1,7 @@
 module ldt_band_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             mbist_active,
 
   input  logic             beat_valid,
@@ -32,6 +33,8 @@ module ldt_band_writer (
   logic             accept;
   logic             group_end;
   logic             row_end;
+  logic             start_clk;
+  logic [3:0]       gather_clk;
 
   assign row_start = (group == 4'd0) & (beat_slot == 2'd0) & ~padding;
   assign beat_ready = ~padding & (~row_start | slot_free);
@@ -61,7 +64,6 @@ module ldt_band_writer (
       data_cycle <= 1'b0;
       row_seq <= 8'd0;
       slot_free <= 1'b1;
-      band_frame_start <= '0;
     end else if (mbist_active) begin
       beat_slot <= 2'd0;
       group <= 4'd0;
@@ -69,7 +71,6 @@ module ldt_band_writer (
       data_cycle <= 1'b0;
       row_seq <= 8'd0;
       slot_free <= 1'b1;
-      band_frame_start <= '0;
     end else begin
       if (group_end) begin
         beat_slot <= 2'd0;
@@ -90,26 +91,49 @@ module ldt_band_writer (
       data_cycle <= write_now;
       row_seq <= row_seq_next;
       slot_free <= (row_seq_next - keep_seq) < 8'd32;
-
-      if (accept && row_start) begin
-        band_frame_start[row_seq[4:0]] <= beat_frame_start;
-      end
     end
   end
 
-  // gather register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // frame start flag of each band slot
+  ldt_clock_gate u_start_gate (
+    .clk(clk),
+    .enable((accept && row_start) || mbist_active),
+    .test_enable(scan_en),
+    .gated_clk(start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gather <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (accept && (beat_slot == k[1:0])) begin
-          gather[k] <= beat_data;
-        end else if (data_cycle || mbist_active) begin
-          gather[k] <= 64'd0;
-        end
+      band_frame_start <= '0;
+    end else if (mbist_active) begin
+      band_frame_start <= '0;
+    end else if (accept && row_start) begin
+      band_frame_start[row_seq[4:0]] <= beat_frame_start;
+    end
+  end
+
+  // gather register, one clock gate a word
+  for (genvar k = 0; k < 4; k++) begin : g_gather
+    logic [63:0] word;
+
+    ldt_clock_gate u_gather_gate (
+      .clk(clk),
+      .enable((accept && (beat_slot == 2'(k))) || data_cycle || mbist_active),
+      .test_enable(scan_en),
+      .gated_clk(gather_clk[k])
+    );
+
+    always_ff @(posedge gather_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else if (accept && (beat_slot == 2'(k))) begin
+        word <= beat_data;
+      end else if (data_cycle || mbist_active) begin
+        word <= 64'd0;
       end
     end
+
+    assign gather[k] = word;
   end
 
 endmodule

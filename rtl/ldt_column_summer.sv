@@ -1,6 +1,7 @@
 module ldt_column_summer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         mbist_active,
 
   input  logic         pix_valid,
@@ -45,19 +46,36 @@ module ldt_column_summer (
   logic                     chunk_done;
   logic                     load_from_sum;
   logic                     load_from_partial;
+  logic                     out_load;
+  logic                     tag_clk;
+  logic                     partial_clk;
+  logic                     out_clk;
 
   // chunk descriptions, two in flight at most
   assign tag_in = {chunk_row, chunk_win_empty, chunk_win_end, chunk_win_start, chunk_marking, chunk_index, chunk_base};
   assign tag_out = tag_store[tag_read];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ldt_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(chunk_start),
+    .test_enable(scan_en),
+    .gated_clk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_store <= '0;
+    end else if (!mbist_active && chunk_start) begin
+      tag_store[tag_write] <= tag_in;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       tag_write <= 1'b0;
     end else if (mbist_active) begin
       tag_write <= 1'b0;
     end else if (chunk_start) begin
-      tag_store[tag_write] <= tag_in;
       tag_write <= ~tag_write;
     end
   end
@@ -77,17 +95,27 @@ module ldt_column_summer (
   assign load_from_sum = chunk_done & out_free & ~partial_full;
   assign chunk_taken = col_valid & col_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ldt_clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(pix_valid),
+    .test_enable(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial <= '0;
+    end else if (!mbist_active && pix_valid && !load_from_sum) begin
+      partial <= sum;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       partial_full <= 1'b0;
     end else if (mbist_active) begin
       partial_full <= 1'b0;
     end else begin
-      if (pix_valid && !load_from_sum) begin
-        partial <= sum;
-      end
-
       if (load_from_partial) begin
         partial_full <= 1'b0;
       end else if (chunk_done && !load_from_sum) begin
@@ -97,9 +125,17 @@ module ldt_column_summer (
   end
 
   // output
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign out_load = load_from_partial | load_from_sum;
+
+  ldt_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
-      col_valid <= 1'b0;
       col_sum <= '0;
       col_base <= 11'd0;
       col_index <= 3'd0;
@@ -108,14 +144,21 @@ module ldt_column_summer (
       col_win_end <= 9'd0;
       col_win_empty <= 1'b0;
       col_row <= 9'd0;
+    end else if (!mbist_active && (load_from_partial || load_from_sum)) begin
+      col_sum <= load_from_partial ? partial : sum;
+      {col_row, col_win_empty, col_win_end, col_win_start, col_marking, col_index, col_base} <= tag_out;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_valid <= 1'b0;
       tag_read <= 1'b0;
     end else if (mbist_active) begin
       col_valid <= 1'b0;
       tag_read <= 1'b0;
     end else if (load_from_partial || load_from_sum) begin
       col_valid <= 1'b1;
-      col_sum <= load_from_partial ? partial : sum;
-      {col_row, col_win_empty, col_win_end, col_win_start, col_marking, col_index, col_base} <= tag_out;
       tag_read <= ~tag_read;
     end else if (col_ready) begin
       col_valid <= 1'b0;

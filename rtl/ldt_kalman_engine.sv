@@ -1,6 +1,7 @@
 module ldt_kalman_engine (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             mbist_active,
   input  logic             cfg_load,
   input  logic [6:0]       cfg_window_half,
@@ -69,6 +70,12 @@ module ldt_kalman_engine (
   localparam logic [5:0] SHADOW_BASE = 6'd52;
   localparam int SHADOW_WORDS = 12;
 
+  // gated clocks
+  logic engine_clk;
+  logic registers_clk;
+  logic accumulator_clk;
+  logic product_clk;
+
   // settings copy into the memory, two to a word, in the cycles after cfg_load
   logic [6:0]  window_half;
   logic        copying;
@@ -91,7 +98,7 @@ module ldt_kalman_engine (
     copy_word = {setting[2 * copy_count], setting[2 * copy_count + 1]};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_half <= 7'd32;
       copying <= 1'b0;
@@ -251,6 +258,54 @@ module ldt_kalman_engine (
 
   assign quiet = ~(|product_valid) & ~(|load_valid) & ~write1_valid & ~write2_valid;
 
+  // clock gates
+  logic reset_done;
+  logic engine_active;
+  logic product_active;
+
+  // wt_data takes the window of the reset state on the first edge after reset
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  // wt_addr follows a clear of the writer one cycle late, so mbist_active must stay high
+  // for two cycles at least, which its controller always does
+  assign engine_active = ~reset_done | running | start_pending | copying | kal_done | ~quiet | writer_busy | pkt_we | pkt_send | kal_start | cfg_load | mbist_active;
+  assign product_active = (running & ir_valid & is_product) | (|product_valid[3:0]) | load_valid[0];
+
+  ldt_clock_gate u_engine_gate (
+    .clk(clk),
+    .enable(engine_active),
+    .test_enable(scan_en),
+    .gated_clk(engine_clk)
+  );
+
+  // bank gates under the unit clock
+  ldt_clock_gate u_registers_gate (
+    .clk(engine_clk),
+    .enable(write2_valid),
+    .test_enable(scan_en),
+    .gated_clk(registers_clk)
+  );
+
+  ldt_clock_gate u_accumulator_gate (
+    .clk(engine_clk),
+    .enable(load_valid[1] | product_valid[4]),
+    .test_enable(scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  ldt_clock_gate u_product_gate (
+    .clk(engine_clk),
+    .enable(product_active),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
   always_comb begin
     can_issue = 1'b1;
     if (uses_ra & (ra != 4'd0) & register_busy_a) begin
@@ -301,7 +356,7 @@ module ldt_kalman_engine (
   end
 
   // fetch and control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       start_pending <= 1'b0;
@@ -471,7 +526,7 @@ module ldt_kalman_engine (
   assign extract_position = write1_shift + 7'd32;
   assign extract_window = 33'($signed({extract_source, 33'd0}) >>> extract_position);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       write1_valid <= 1'b0;
       write1_rd <= '0;
@@ -541,7 +596,7 @@ module ldt_kalman_engine (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge registers_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 1; i < 16; i++) begin
         registers[i] <= '0;
@@ -588,17 +643,34 @@ module ldt_kalman_engine (
 
   // multiply pipeline: operands, multiplier input, tree, product, shift, accumulate
   ldt_multiplier u_multiplier (
-    .clk(clk),
+    .clk(product_clk),
     .rst_n(rst_n),
     .a(multiplier_a),
     .b(multiplier_b),
     .product(product)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= '0;
       product_acc <= '0;
+      load_valid <= '0;
+      load_acc <= '0;
+      load_port <= 1'b0;
+    end else if (mbist_active) begin
+      product_valid <= '0;
+      load_valid <= '0;
+    end else begin
+      product_valid <= {product_valid[3:0], issue & is_product};
+      product_acc <= {product_acc[3:0], acc};
+      load_valid <= {load_valid[0], issue & loads_acc};
+      load_acc <= {load_acc[0], acc};
+      load_port <= (op == OP_ACC);
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int s = 0; s < 5; s++) begin
         product_op[s] <= '0;
       end
@@ -612,16 +684,8 @@ module ldt_kalman_engine (
       operand_b <= '0;
       multiplier_a <= '0;
       multiplier_b <= '0;
-      load_valid <= '0;
-      load_acc <= '0;
-      load_port <= 1'b0;
       load_data <= '0;
-    end else if (mbist_active) begin
-      product_valid <= '0;
-      load_valid <= '0;
-    end else begin
-      product_valid <= {product_valid[3:0], issue & is_product};
-      product_acc <= {product_acc[3:0], acc};
+    end else if (!mbist_active) begin
       // the second pass adds its partial product 16 bits up
       product_op[0] <= second_pass ? ((op == OP_MSU) ? 2'd3 : 2'd2) : op[1:0];
       product_shifts[0] <= {1'b0, product_shift} + {second_pass, 1'b0};
@@ -642,9 +706,6 @@ module ldt_kalman_engine (
       end else begin
         multiplier_b <= operand_b[31:15];
       end
-      load_valid <= {load_valid[0], issue & loads_acc};
-      load_acc <= {load_acc[0], acc};
-      load_port <= (op == OP_ACC);
       load_data <= load_port ? acc_data : cov_dout;
     end
   end
@@ -692,7 +753,7 @@ module ldt_kalman_engine (
     total = prefix_sum(base, product_addend, product_op[4] == 2'd3);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator[0] <= '0;
       accumulator[1] <= '0;
@@ -708,7 +769,7 @@ module ldt_kalman_engine (
   end
 
   // state packet, one word a cycle into the egress buffer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       pkt_we <= 1'b0;
       pkt_index <= '0;
@@ -744,8 +805,9 @@ module ldt_kalman_engine (
 
   // window writer
   ldt_window_writer u_window_writer (
-    .clk(clk),
+    .clk(engine_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(mbist_active),
     .window_half(window_half),
     .param_we(issue & (op == OP_WPA)),

@@ -1,6 +1,7 @@
 module ldt_mbist (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             mbist_select,
   input  logic             mbist_request,
   output logic             mbist_acknowledge,
@@ -57,6 +58,9 @@ module ldt_mbist (
   logic read_64x64;
   logic read_expected;
   logic low_64;
+  logic waiting;
+  logic running;
+  logic run_clk;
 
   // crossings from the test clock
   ldt_sync2 u_select_sync (
@@ -78,12 +82,16 @@ module ldt_mbist (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_late <= 1'b0;
-      warmup <= 3'd0;
     end else begin
       request_late <= request_sync;
-      if (!warmup[2]) begin
-        warmup <= warmup + 3'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      warmup <= 3'd0;
+    end else if (!warmup[2]) begin
+      warmup <= warmup + 3'd1;
     end
   end
 
@@ -92,6 +100,19 @@ module ldt_mbist (
   assign primed = warmup[2];
   assign new_request = primed && (request_late != request_seen);
   assign start = new_request && select_sync;
+
+  // clock of every register past the synchronizers, stopped while the
+  // controller waits for a request. A finished run that is still selected
+  // waits in DONE, and its compare pipeline has drained by then.
+  assign waiting = (state == IDLE) || ((state == DONE) && select_sync);
+  assign running = !primed || new_request || !waiting;
+
+  ldt_clock_gate u_run_gate (
+    .clk(clk),
+    .enable(running),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
 
   // march position
   assign single_op = (element == 3'd0) || (element == LAST_ELEMENT);
@@ -105,7 +126,7 @@ module ldt_mbist (
   assign low_64 = (address[8:6] == 3'd0);
 
   // controller
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       request_seen <= 1'b0;
@@ -203,7 +224,7 @@ module ldt_mbist (
   // keep stops synthesis from merging these flops into the stages beside the
   // macros, which hold the same values but must drive their macro alone
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_read_512x32 <= 1'b0;
       pin_read_64x64 <= 1'b0;
@@ -216,7 +237,7 @@ module ldt_mbist (
   end
 
   // and while the read data is on the macro outputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_512x32 <= 1'b0;
       read_64x64 <= 1'b0;
@@ -249,7 +270,7 @@ module ldt_mbist (
     ldt_mbist_compare #(
       .WIDTH(32)
     ) u_compare (
-      .clk(clk),
+      .clk(run_clk),
       .rst_n(rst_n),
       .clear(start),
       .read(read_512x32),
@@ -262,7 +283,7 @@ module ldt_mbist (
   ldt_mbist_compare #(
     .WIDTH(64)
   ) u_compare_64x64 (
-    .clk(clk),
+    .clk(run_clk),
     .rst_n(rst_n),
     .clear(start),
     .read(read_64x64),

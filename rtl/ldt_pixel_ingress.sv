@@ -1,6 +1,7 @@
 module ldt_pixel_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_active,
 
   input  logic [63:0] s_pix_tdata,
@@ -49,6 +50,8 @@ module ldt_pixel_ingress (
   logic        pass_row_end;
   logic        row_done;
   logic        emit;
+  logic        beat_clk;
+  logic        tail_clk;
 
   // input queue
   // two entries let tready come straight from flops at full rate.
@@ -68,24 +71,61 @@ module ldt_pixel_ingress (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 2'd0;
-      queue_head <= '0;
-      queue_tail <= '0;
     end else begin
       if (push && !pop) begin
         queue_count <= queue_count + 2'd1;
-        if (queue_count == 2'd0) begin
-          queue_head <= queue_in;
-        end else begin
-          queue_tail <= queue_in;
-        end
       end else if (pop && !push) begin
         queue_count <= queue_count - 2'd1;
+      end
+    end
+  end
+
+  // the head shares the gate of the beat registers, as step covers every pop
+  ldt_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(push || step),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+    end else begin
+      if (push && !pop) begin
+        if (queue_count == 2'd0) begin
+          queue_head <= queue_in;
+        end
+      end else if (pop && !push) begin
         queue_head <= queue_tail;
       end else if (pop && push) begin
         if (queue_count == 2'd1) begin
           queue_head <= queue_in;
         end else begin
           queue_head <= queue_tail;
+        end
+      end
+    end
+  end
+
+  // a push with a pop never loads the tail, since a pop needs an entry and a push a free one
+  ldt_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(push && !pop && queue_count != 2'd0),
+    .test_enable(scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_tail <= '0;
+    end else begin
+      if (push && !pop) begin
+        if (queue_count != 2'd0) begin
+          queue_tail <= queue_in;
+        end
+      end else if (pop && push) begin
+        if (queue_count != 2'd1) begin
           queue_tail <= queue_in;
         end
       end
@@ -162,18 +202,24 @@ module ldt_pixel_ingress (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      beat_data <= '0;
-      beat_last <= 1'b0;
-      beat_frame_start <= 1'b0;
     end else if (mbist_active) begin
       beat_valid <= 1'b0;
     end else if (emit) begin
       beat_valid <= 1'b1;
+    end else if (beat_ready) begin
+      beat_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_data <= '0;
+      beat_last <= 1'b0;
+      beat_frame_start <= 1'b0;
+    end else if (!mbist_active && emit) begin
       beat_data <= pad_row ? 64'd0 : head_data;
       beat_last <= row_done;
       beat_frame_start <= start_frame;
-    end else if (beat_ready) begin
-      beat_valid <= 1'b0;
     end
   end
 

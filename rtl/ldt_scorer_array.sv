@@ -3,6 +3,7 @@ module ldt_scorer_array #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         mbist_active,
   input  logic         cfg_load,
   input  logic [4:0]   cfg_bar_width,
@@ -42,8 +43,16 @@ module ldt_scorer_array #(
   logic [3:0]  lag;
   logic [7:0]  end_offset;
   logic [15:0] start_level;
+  logic        config_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ldt_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(cfg_load),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < COPIES; c++) begin
         wide_shift[c] <= 4'd10;
@@ -110,6 +119,74 @@ module ldt_scorer_array #(
 
   assign row_pending = outstanding != 2'd0;
 
+  // pipeline clocks
+  // A stage's data is clocked only when the stage before it is valid. What a
+  // stage holds while it is not valid reaches no output, because the window
+  // sums and the carry that finally take it load only under a valid.
+  logic valid1;
+  logic valid2;
+  logic valid3;
+  logic valid3b;
+  logic valid4;
+  logic valid5a;
+  logic valid5;
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
+  logic stage3b_clk;
+  logic stage4_clk;
+  logic stage5a_clk;
+  logic sum_clk;
+
+  ldt_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  ldt_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(valid1 | mbist_active),
+    .test_enable(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  ldt_clock_gate u_stage3_gate (
+    .clk(clk),
+    .enable(valid2),
+    .test_enable(scan_en),
+    .gated_clk(stage3_clk)
+  );
+
+  ldt_clock_gate u_stage3b_gate (
+    .clk(clk),
+    .enable(valid3),
+    .test_enable(scan_en),
+    .gated_clk(stage3b_clk)
+  );
+
+  ldt_clock_gate u_stage4_gate (
+    .clk(clk),
+    .enable(valid3b),
+    .test_enable(scan_en),
+    .gated_clk(stage4_clk)
+  );
+
+  ldt_clock_gate u_stage5a_gate (
+    .clk(clk),
+    .enable(valid4),
+    .test_enable(scan_en),
+    .gated_clk(stage5a_clk)
+  );
+
+  ldt_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(valid5a | valid5),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
   // columns of the step
   // with 24 lanes four steps cover three chunks, and the last two groups of a chunk are kept
   // for the step after it
@@ -154,7 +231,7 @@ module ldt_scorer_array #(
       end else begin : g_thirds
         logic [79:0] kept [2];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge stage1_clk or negedge rst_n) begin
           if (!rst_n) begin
             kept[0] <= '0;
             kept[1] <= '0;
@@ -242,7 +319,7 @@ module ldt_scorer_array #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 16; k++) begin
         column_history[k] <= '0;
@@ -254,7 +331,6 @@ module ldt_scorer_array #(
     end
   end
 
-  logic        valid1;
   logic        first1;
   logic        last1;
   logic [5:0]  low1;
@@ -264,6 +340,13 @@ module ldt_scorer_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
+    end else begin
+      valid1 <= advance;
+    end
+  end
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first1 <= 1'b0;
       last1 <= 1'b0;
       low1 <= '0;
@@ -272,7 +355,6 @@ module ldt_scorer_array #(
         difference1[i] <= '0;
       end
     end else begin
-      valid1 <= advance;
       first1 <= step == 4'd0;
       last1 <= window_last;
       low1 <= low_lane;
@@ -324,7 +406,7 @@ module ldt_scorer_array #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 16; k++) begin
         difference_history[k] <= '0;
@@ -340,7 +422,6 @@ module ldt_scorer_array #(
     end
   end
 
-  logic        valid2;
   logic        first2;
   logic        last2;
   logic [5:0]  low2;
@@ -350,6 +431,13 @@ module ldt_scorer_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid2 <= 1'b0;
+    end else begin
+      valid2 <= valid1 && !mbist_active;
+    end
+  end
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first2 <= 1'b0;
       last2 <= 1'b0;
       low2 <= '0;
@@ -358,7 +446,6 @@ module ldt_scorer_array #(
         response_step2[i] <= '0;
       end
     end else begin
-      valid2 <= valid1 && !mbist_active;
       first2 <= first1;
       last2 <= last1;
       low2 <= low1;
@@ -379,25 +466,27 @@ module ldt_scorer_array #(
   logic [8:0]  window_row;
   logic [9:0]  window_end;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       taken_marking <= 1'b0;
       taken_row <= '0;
       taken_end <= '0;
+    end else if (advance && window_last) begin
+      taken_marking <= col_marking;
+      taken_row <= col_row;
+      taken_end <= end_position;
+    end
+  end
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_marking <= 1'b0;
       window_row <= '0;
       window_end <= '0;
-    end else begin
-      if (advance && window_last) begin
-        taken_marking <= col_marking;
-        taken_row <= col_row;
-        taken_end <= end_position;
-      end
-      if (valid2 && last2) begin
-        window_marking <= taken_marking;
-        window_row <= taken_row;
-        window_end <= taken_end;
-      end
+    end else if (valid2 && last2) begin
+      window_marking <= taken_marking;
+      window_row <= taken_row;
+      window_end <= taken_end;
     end
   end
 
@@ -418,7 +507,6 @@ module ldt_scorer_array #(
     end
   end
 
-  logic        valid3;
   logic        first3;
   logic        last3;
   logic [5:0]  low3;
@@ -428,6 +516,13 @@ module ldt_scorer_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid3 <= 1'b0;
+    end else begin
+      valid3 <= valid2 && !mbist_active;
+    end
+  end
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first3 <= 1'b0;
       last3 <= 1'b0;
       low3 <= '0;
@@ -436,7 +531,6 @@ module ldt_scorer_array #(
         partial3[i] <= '0;
       end
     end else begin
-      valid3 <= valid2 && !mbist_active;
       first3 <= first2;
       last3 <= last2;
       low3 <= low2;
@@ -461,7 +555,6 @@ module ldt_scorer_array #(
     end
   end
 
-  logic        valid3b;
   logic        first3b;
   logic        last3b;
   logic [5:0]  low3b;
@@ -471,6 +564,13 @@ module ldt_scorer_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid3b <= 1'b0;
+    end else begin
+      valid3b <= valid3 && !mbist_active;
+    end
+  end
+
+  always_ff @(posedge stage3b_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first3b <= 1'b0;
       last3b <= 1'b0;
       low3b <= '0;
@@ -479,7 +579,6 @@ module ldt_scorer_array #(
         prefix3b[i] <= '0;
       end
     end else begin
-      valid3b <= valid3 && !mbist_active;
       first3b <= first3;
       last3b <= last3;
       low3b <= low3;
@@ -504,7 +603,7 @@ module ldt_scorer_array #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
     if (!rst_n) begin
       carry <= '0;
     end else if (valid3b) begin
@@ -523,7 +622,6 @@ module ldt_scorer_array #(
     end
   endgenerate
 
-  logic        valid4;
   logic        first4;
   logic        last4;
   logic [7:0]  weight4 [LANES];
@@ -531,13 +629,19 @@ module ldt_scorer_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid4 <= 1'b0;
+    end else begin
+      valid4 <= valid3b && !mbist_active;
+    end
+  end
+
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first4 <= 1'b0;
       last4 <= 1'b0;
       for (int i = 0; i < LANES; i++) begin
         weight4[i] <= '0;
       end
     end else begin
-      valid4 <= valid3b && !mbist_active;
       first4 <= first3b;
       last4 <= last3b;
       for (int i = 0; i < LANES; i++) begin
@@ -561,7 +665,6 @@ module ldt_scorer_array #(
     end
   end
 
-  logic        valid5a;
   logic        first5a;
   logic        last5a;
   logic [9:0]  quad_weight5 [QUADS];
@@ -570,6 +673,13 @@ module ldt_scorer_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid5a <= 1'b0;
+    end else begin
+      valid5a <= valid4 && !mbist_active;
+    end
+  end
+
+  always_ff @(posedge stage5a_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first5a <= 1'b0;
       last5a <= 1'b0;
       for (int q = 0; q < QUADS; q++) begin
@@ -577,7 +687,6 @@ module ldt_scorer_array #(
         quad_moment5[q] <= '0;
       end
     end else begin
-      valid5a <= valid4 && !mbist_active;
       first5a <= first4;
       last5a <= last4;
       for (int q = 0; q < QUADS; q++) begin
@@ -628,7 +737,6 @@ module ldt_scorer_array #(
     end
   end
 
-  logic        valid5;
   logic        first5;
   logic        last5;
   logic [12:0] weight5;
@@ -637,12 +745,18 @@ module ldt_scorer_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid5 <= 1'b0;
+    end else begin
+      valid5 <= valid5a && !mbist_active;
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first5 <= 1'b0;
       last5 <= 1'b0;
       weight5 <= '0;
       moment5 <= '0;
     end else begin
-      valid5 <= valid5a && !mbist_active;
       first5 <= first5a;
       last5 <= last5a;
       weight5 <= step_weight;
@@ -662,15 +776,19 @@ module ldt_scorer_array #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_weight <= '0;
-      window_rest <= '0;
       window_done <= 1'b0;
     end else begin
       window_done <= valid5 && last5 && !mbist_active;
-      if (valid5) begin
-        window_weight <= running_weight;
-        window_rest <= (first5 ? 24'd0 : window_rest) + 24'(moment5) - 24'(running_weight) * 24'(LANES);
-      end
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_weight <= '0;
+      window_rest <= '0;
+    end else if (valid5) begin
+      window_weight <= running_weight;
+      window_rest <= (first5 ? 24'd0 : window_rest) + 24'(moment5) - 24'(running_weight) * 24'(LANES);
     end
   end
 
@@ -683,27 +801,44 @@ module ldt_scorer_array #(
   logic        product_marking;
   logic [8:0]  product_row;
   logic        head_free;
+  logic        product_busy;
+  logic        row_stale;
+  logic        result_clk;
 
   assign head_free = !row_valid || row_ready;
 
-  // at most two results are outstanding, so a finished product waiting for the head of the
-  // queue is never overwritten by the next window
+  // result clock
+  // the result register copies the product in every cycle with head_free, which changes
+  // it only while it differs from the product, from a product change until the next load
+  assign product_busy = window_done || product_count != 3'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_count <= '0;
-      product_done <= 1'b0;
+      row_stale <= 1'b0;
+    end else begin
+      row_stale <= product_busy || (row_stale && (mbist_active || !head_free));
+    end
+  end
+
+  ldt_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(product_busy | row_stale),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  // at most two results are outstanding, so a finished product waiting for the head of the
+  // queue is never overwritten by the next window
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product <= '0;
       multiplicand <= '0;
       multiplier <= '0;
       product_weight <= '0;
       product_marking <= 1'b0;
       product_row <= '0;
-    end else if (mbist_active) begin
-      product_count <= '0;
-      product_done <= 1'b0;
-    end else begin
+    end else if (!mbist_active) begin
       if (window_done) begin
-        product_count <= 3'd5;
         product <= window_rest;
         multiplicand <= 24'(window_weight);
         multiplier <= window_end;
@@ -711,10 +846,25 @@ module ldt_scorer_array #(
         product_marking <= window_marking;
         product_row <= window_row;
       end else if (product_count != 3'd0) begin
-        product_count <= product_count - 3'd1;
         product <= product + (multiplier[0] ? multiplicand : 24'd0) + (multiplier[1] ? {multiplicand[22:0], 1'b0} : 24'd0);
         multiplicand <= {multiplicand[21:0], 2'b00};
         multiplier <= {2'b00, multiplier[9:2]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_count <= '0;
+      product_done <= 1'b0;
+    end else if (mbist_active) begin
+      product_count <= '0;
+      product_done <= 1'b0;
+    end else begin
+      if (window_done) begin
+        product_count <= 3'd5;
+      end else if (product_count != 3'd0) begin
+        product_count <= product_count - 3'd1;
       end
       if (product_count == 3'd1) begin
         product_done <= 1'b1;
@@ -728,14 +878,20 @@ module ldt_scorer_array #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
-      row_marking <= 1'b0;
-      row_index <= '0;
-      row_weight <= '0;
-      row_moment <= '0;
     end else if (mbist_active) begin
       row_valid <= 1'b0;
     end else if (head_free) begin
       row_valid <= product_done;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_marking <= 1'b0;
+      row_index <= '0;
+      row_weight <= '0;
+      row_moment <= '0;
+    end else if (!mbist_active && head_free) begin
       row_marking <= product_marking;
       row_index <= product_row;
       row_weight <= product_weight;

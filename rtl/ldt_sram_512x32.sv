@@ -1,6 +1,7 @@
 module ldt_sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -21,13 +22,24 @@ module ldt_sram_512x32 (
   logic        stage_bist_ren;
   logic [8:0]  stage_bist_addr;
   logic [31:0] stage_bist_din;
+  logic        stage_clk;
+
+  // the stage loads while bist_en is high and in the cycle after it falls.
+  // The macro takes its BIST pins only while A_BIST_EN is high, so the values
+  // held at the other pins are never used.
+  ldt_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(bist_en || stage_bist_en),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
 
   // bist stage beside the macro
   // keep stops synthesis from merging these flops with the other macros'
   // stages, which load the same broadcast. bist_en takes the stage with the
   // accesses, so the idle cycle around its change holds at the pins.
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_bist_en <= 1'b0;
       stage_bist_men <= 1'b0;
@@ -46,7 +58,7 @@ module ldt_sram_512x32 (
   // one flop a bit, since synthesis narrows a register of equal bits
   for (genvar i = 0; i < 32; i++) begin : g_stage_din
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk or negedge rst_n) begin
       if (!rst_n) begin
         stage_bist_din[i] <= 1'b0;
       end else begin

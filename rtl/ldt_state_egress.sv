@@ -1,6 +1,7 @@
 module ldt_state_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         pkt_we,
   input  logic [2:0]   pkt_index,
   input  logic [31:0]  pkt_word,
@@ -16,6 +17,7 @@ module ldt_state_egress (
   logic [5:0][31:0] packet;
   logic [2:0]       word;
   logic             sending;
+  logic             packet_clk;
 
   assign pkt_free = !sending;
   assign m_st_tvalid = sending;
@@ -24,7 +26,14 @@ module ldt_state_egress (
   assign state_last = packet[5:1];
 
   // packet buffer, written word by word while the egress is free
-  always_ff @(posedge clk or negedge rst_n) begin
+  ldt_clock_gate u_packet_gate (
+    .clk(clk),
+    .enable(pkt_we && !sending),
+    .test_enable(scan_en),
+    .gated_clk(packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       packet <= '0;
     end else if (pkt_we && !sending) begin

@@ -1,6 +1,7 @@
 module ldt_window_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_active,
   input  logic        restart,
 
@@ -84,6 +85,7 @@ module ldt_window_control (
   logic        read1;
   logic        write0;
   logic        write1;
+  logic        table_clk;
 
   // row availability
   // seq never passes band_rows, so any difference means the row is whole.
@@ -231,6 +233,14 @@ module ldt_window_control (
     end
   end
 
+  // table bank: window writes, the read capture and the job, all rare
+  ldt_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(wt_we || lookup_stage[1] || lookup_stage[2]),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
   // window lookup and row job
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,9 +248,6 @@ module ldt_window_control (
       lookup_row <= 9'd0;
       lookup_seq <= 8'd0;
       job_valid <= 1'b0;
-      job_row <= 9'd0;
-      job_seq <= 8'd0;
-      job_window <= 32'd0;
     end else if (mbist_active) begin
       lookup_stage <= 3'd0;
       job_valid <= 1'b0;
@@ -253,12 +260,21 @@ module ldt_window_control (
 
       if (lookup_stage[2]) begin
         job_valid <= 1'b1;
-        job_row <= lookup_row;
-        job_seq <= lookup_seq;
-        job_window <= active_half ? table1_data : table0_data;
       end else if (job_ready) begin
         job_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_row <= 9'd0;
+      job_seq <= 8'd0;
+      job_window <= 32'd0;
+    end else if (!mbist_active && lookup_stage[2]) begin
+      job_row <= lookup_row;
+      job_seq <= lookup_seq;
+      job_window <= active_half ? table1_data : table0_data;
     end
   end
 
@@ -275,12 +291,10 @@ module ldt_window_control (
       table0_wen <= 1'b0;
       table0_ren <= 1'b0;
       table0_addr <= 9'd0;
-      table0_din <= 32'd0;
       table1_men <= 1'b0;
       table1_wen <= 1'b0;
       table1_ren <= 1'b0;
       table1_addr <= 9'd0;
-      table1_din <= 32'd0;
     end else if (mbist_active) begin
       table0_men <= 1'b0;
       table0_wen <= 1'b0;
@@ -294,7 +308,6 @@ module ldt_window_control (
       table0_ren <= read0;
       if (write0) begin
         table0_addr <= wt_addr;
-        table0_din <= wt_data;
       end else if (read0) begin
         table0_addr <= row[8:0];
       end
@@ -304,19 +317,33 @@ module ldt_window_control (
       table1_ren <= read1;
       if (write1) begin
         table1_addr <= wt_addr;
-        table1_din <= wt_data;
       end else if (read1) begin
         table1_addr <= row[8:0];
       end
     end
   end
 
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table0_din <= 32'd0;
+      table1_din <= 32'd0;
+    end else if (!mbist_active) begin
+      if (write0) begin
+        table0_din <= wt_data;
+      end
+      if (write1) begin
+        table1_din <= wt_data;
+      end
+    end
+  end
+
   // capture registers at the table outputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  // they load only in the cycle before the job takes them, so the other cycles can hold
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       table0_data <= 32'd0;
       table1_data <= 32'd0;
-    end else begin
+    end else if (lookup_stage[1]) begin
       table0_data <= table0_dout;
       table1_data <= table1_dout;
     end

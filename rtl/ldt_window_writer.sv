@@ -1,6 +1,7 @@
 module ldt_window_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic [6:0]  window_half,
   input  logic        param_we,
@@ -29,6 +30,7 @@ module ldt_window_writer (
   logic [6:0]  clamp_width;
   logic [15:0] field;
   logic [15:0] left_field;
+  logic        difference_clk;
 
   // sklansky prefix adder, so that wide sums do not map to a ripple carry
   function automatic logic [63:0] prefix_sum(input logic [63:0] x, input logic [63:0] y, input logic carry_in);
@@ -50,7 +52,14 @@ module ldt_window_writer (
     return propagate ^ {group_generate[62:0], carry_in};
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  ldt_clock_gate u_difference_gate (
+    .clk(clk),
+    .enable(param_we | running),
+    .test_enable(scan_en),
+    .gated_clk(difference_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int m = 0; m < 2; m++) begin
         position[m] <= '0;

@@ -99,3 +99,57 @@ Each check took 333 to 342 s, of which about 300 s was the Verilator build
 (``-j 4``) and 7 to 14 s each run. The mutant still survives the mutants
 check of ``signoff``, whose bench compiles neither the probes nor the
 planted faults.
+
+Survivors of the clock gates
+----------------------------
+
+After the clock gates were added to ``u_mbist`` and the SRAM wrappers, the
+mutants check passed with two new survivors beside ``low_64`` and the window
+writer start. Each was applied by hand to a copy of ``rtl/``, and the unit
+and gating tests of the memory BIST were run on the copy (``RTL_DIR``) and on
+the unchanged RTL.
+
+Mutant 10 holds the next value of ``request_seen`` at 0 in ``IDLE``
+(``ldt_mbist.sv`` line 156). The bench loads MBIST only through the TAP,
+which raises the select no later than the request, so no request reaches the
+controller while the select is low. On the mutant such a request is
+acknowledged but stays pending, so its return is never acknowledged and a
+later select alone starts a run. ``tb_mbist`` now drives a second controller
+(``u_handshake``) at its ports. Three request toggles with the select low
+must each be acknowledged within 8 ``clk`` cycles without ``mbist_active``,
+the select alone must then start nothing, and a request with the select must
+open a run that leaving the select closes. The gating test fails on this
+mutant as well, because the always-clocked copy clears ``request_seen`` in
+every idle cycle and the gated copy does not.
+
+Mutant 104 removes the asynchronous reset of ``stage_bist_en`` (applied to
+``ldt_sram_512x32``, so all ten 512x32 wrappers lose it). ``A_BIST_EN`` then
+stays high from the fall of ``rst_n`` until the next ``clk`` edge, at which the
+stage loads the low ``bist_en``, and the bench samples the pins at edges
+only. ``tb_mbist`` now asserts ``rst_n`` in mid-run, with ``A_BIST_EN`` high at
+all 11 macros, and checks every BIST input of every macro 1 ns later.
+``tests/gating/mbist/run.sh`` first runs its bench with
+``+verilator+rand+reset+2 +power_up``, in which ``rst_n`` falls at 1 ns,
+before the first ``clk`` edge, and every stage output of both copies must be
+low at 2 ns. That run fails if no ``A_BIST_EN`` started high, and the lockstep run
+repeats the check 1 ns after each of its resets.
+
+=================================  ======================  ==================================================  ========================
+Mutant                             Test                    On the mutant                                       Unchanged RTL
+=================================  ======================  ==================================================  ========================
+10, ``request_seen`` at 0 in IDLE  ``tb_mbist``            FAIL 696000 falling request without select:         PASSED, 2,938,758 checks
+                                                           acknowledge 1, request 0 (3 errors)
+                                   ``tests/gating/mbist``  GATING FAIL 9477 mbist_acknowledge (seed 1)         GATING PASS
+104, ``stage_bist_en`` not reset   ``tb_mbist``            FAIL 1013798000 BIST pins at rst_n before an edge:  PASSED, 2,938,758 checks
+                                                           en 01111111111 (1 error)
+                                   ``tests/gating/mbist``  GATING FAIL 0 A_BIST_EN 0 high in reset (power-up,  GATING PASS
+                                                           seeds 1 to 6)
+=================================  ======================  ==================================================  ========================
+
+Seed 1 of the power-up run starts 14 of the 22 stages of the two copies with
+``A_BIST_EN`` high. Without ``+verilator+rand+reset+2`` the same run reports
+``GATING FAIL 0 no A_BIST_EN high before rst_n``. On mutant 104 the lockstep
+run alone also fails, at its first reset inside a run (cycles 15,084, 36,755
+and 15,110 for seeds 1 to 3). Both mutants still survive the mutants check of
+``signoff``, whose bench runs neither test. The mutants check was not run
+again.

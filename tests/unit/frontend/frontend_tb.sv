@@ -6,6 +6,7 @@ module frontend_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   always #4 clk = ~clk;
 
   // run settings from the generator
@@ -135,6 +136,7 @@ module frontend_tb;
   ldt_band_reader u_band_reader (
     .clk,
     .rst_n,
+    .scan_en,
     .mbist_active,
     .vsum,
     .write_now,

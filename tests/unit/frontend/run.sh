@@ -11,7 +11,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   --top-module frontend_tb -Mdir "$work/obj" -o frontend_tb \
   "$root/rtl/ldt_pixel_ingress.sv" "$root/rtl/ldt_band_writer.sv" \
   "$root/rtl/ldt_band_reader.sv" "$root/rtl/ldt_column_summer.sv" \
-  "$root/rtl/ldt_window_control.sv" \
+  "$root/rtl/ldt_window_control.sv" "$root/rtl/ldt_clock_gate.sv" "$root/tests/bench/sg13g2_slgcp_1.sv" \
   "$here/tb_sram_512x32.sv" "$here/frontend_tb.sv" > "$work/build.log"
 
 status=0

@@ -1,7 +1,7 @@
 ROOT ?= $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit/kalman
 RTL := $(addprefix $(ROOT)/rtl/, ldt_kalman_engine.sv ldt_kalman_microcode.sv ldt_multiplier.sv \
-	ldt_reciprocal.sv ldt_window_writer.sv)
+	ldt_reciprocal.sv ldt_window_writer.sv ldt_clock_gate.sv) $(ROOT)/tests/bench/sg13g2_slgcp_1.sv
 VECTORS ?= $(BUILD)/vectors.hex
 
 .PHONY: run lint clean

@@ -46,6 +46,7 @@ module tb_kalman;
   ldt_kalman_engine dut (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .mbist_active(mbist_active),
     .cfg_load(cfg_load),
     .cfg_window_half(cfg_window_half),

@@ -40,6 +40,7 @@ module scorer_tb;
   ) u_scorer (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .mbist_active(mbist_active),
     .cfg_load(cfg_load),
     .cfg_bar_width(cfg_bar_width),

@@ -1,6 +1,6 @@
 #!/bin/sh
 # builds and runs the unit testbenches of the test and control units
-# usage: run.sh [bench ...]   (default: every bench)
+# usage: run.sh [bench ...]   (default: every bench); RTL_DIR replaces rtl/
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -18,12 +18,12 @@ for file in "$stdcell" "$udp" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$sram/R
   fi
 done
 
-rtl="$root/rtl"
+rtl=${RTL_DIR:-$root/rtl}
 sources_primitives="$rtl/ldt_sync2.sv $rtl/ldt_reset_sync.sv $rtl/ldt_clock_gate.sv $rtl/ldt_tdo_buffer.sv $stdcell $udp"
 sources_tap="$rtl/ldt_tap.sv $rtl/ldt_reset_sync.sv $rtl/ldt_sync2.sv $rtl/ldt_tdo_buffer.sv $stdcell $udp"
-sources_mbist="$sources_tap $rtl/ldt_mbist.sv $rtl/ldt_mbist_compare.sv $rtl/ldt_sram_512x32.sv $rtl/ldt_sram_64x64.sv $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+sources_mbist="$sources_tap $rtl/ldt_clock_gate.sv $rtl/ldt_mbist.sv $rtl/ldt_mbist_compare.sv $rtl/ldt_sram_512x32.sv $rtl/ldt_sram_64x64.sv $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 sources_register_file="$rtl/ldt_register_file.sv $rtl/ldt_status_counters.sv $rtl/ldt_clock_gate.sv $stdcell $udp"
-sources_state_egress="$rtl/ldt_state_egress.sv"
+sources_state_egress="$rtl/ldt_state_egress.sv $rtl/ldt_clock_gate.sv $stdcell $udp"
 
 benches=${*:-"primitives tap mbist register_file state_egress"}
 mkdir -p "$build"

@@ -79,6 +79,7 @@ module tb_mbist;
   ldt_mbist u_mbist (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .mbist_select(mbist_select),
     .mbist_request(mbist_request),
     .mbist_acknowledge(mbist_acknowledge),
@@ -100,6 +101,7 @@ module tb_mbist;
     ldt_sram_512x32 u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .men(men[i]),
       .wen(wen[i]),
       .ren(ren[i]),
@@ -119,6 +121,7 @@ module tb_mbist;
   ldt_sram_64x64 u_cov (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .men(men[10]),
     .wen(wen[10]),
     .ren(ren[10]),
@@ -134,6 +137,35 @@ module tb_mbist;
   );
 
   assign seen_64x64 = (dout_64x64 & ~stuck_zero[10]) | stuck_one[10];
+
+  // a second controller driven at its ports, for select and request orders
+  // that the TAP never makes
+  logic handshake_select = 1'b0;
+  logic handshake_request = 1'b0;
+  logic handshake_acknowledge;
+  logic handshake_active;
+  logic [10:0] handshake_bist_en;
+
+  ldt_mbist u_handshake (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .mbist_select(handshake_select),
+    .mbist_request(handshake_request),
+    .mbist_acknowledge(handshake_acknowledge),
+    .mbist_fail(),
+    .mbist_active(handshake_active),
+    .bist_en(handshake_bist_en),
+    .bist_men(),
+    .bist_wen(),
+    .bist_ren(),
+    .bist_addr_512x32(),
+    .bist_addr_64x64(),
+    .bist_din_512x32(),
+    .bist_din_64x64(),
+    .dout_512x32('0),
+    .dout_64x64('0)
+  );
 
   task automatic check(input logic condition, input string message);
     checks++;
@@ -161,14 +193,31 @@ module tb_mbist;
   // BIST pins of the macros, behind the stage in each wrapper
   logic [10:0] pin_bist_en;
   logic [10:0] pin_bist_men;
+  logic [10:0] pin_bist_wen;
+  logic [10:0] pin_bist_ren;
+  logic [10:0][8:0] pin_bist_addr;
+  logic [10:0][63:0] pin_bist_din;
 
   for (genvar i = 0; i < 10; i++) begin : g_pins
     assign pin_bist_en[i] = g_macro[i].u_sram.u_macro.A_BIST_EN;
     assign pin_bist_men[i] = g_macro[i].u_sram.u_macro.A_BIST_MEN;
+    assign pin_bist_wen[i] = g_macro[i].u_sram.u_macro.A_BIST_WEN;
+    assign pin_bist_ren[i] = g_macro[i].u_sram.u_macro.A_BIST_REN;
+    assign pin_bist_addr[i] = g_macro[i].u_sram.u_macro.A_BIST_ADDR;
+    assign pin_bist_din[i] = {32'd0, g_macro[i].u_sram.u_macro.A_BIST_DIN};
   end
 
   assign pin_bist_en[10] = u_cov.u_macro.A_BIST_EN;
   assign pin_bist_men[10] = u_cov.u_macro.A_BIST_MEN;
+  assign pin_bist_wen[10] = u_cov.u_macro.A_BIST_WEN;
+  assign pin_bist_ren[10] = u_cov.u_macro.A_BIST_REN;
+  assign pin_bist_addr[10] = {3'd0, u_cov.u_macro.A_BIST_ADDR};
+  assign pin_bist_din[10] = u_cov.u_macro.A_BIST_DIN;
+
+  function automatic logic bist_pins_low();
+    return (pin_bist_en == '0) && (pin_bist_men == '0) && (pin_bist_wen == '0) && (pin_bist_ren == '0)
+        && (pin_bist_addr == '0) && (pin_bist_din == '0);
+  endfunction
 
   // one idle edge before and after every change of A_BIST_EN, on both ports
   logic [10:0] en_last = '0;
@@ -259,6 +308,25 @@ module tb_mbist;
     stuck_zero = '0;
   endtask
 
+  // clk cycles from a port change of u_handshake to its acknowledge, with
+  // the three request flops and the controller
+  localparam int HANDSHAKE_CYCLES = 8;
+
+  task automatic handshake_quiet(input int cycles, input string what);
+    for (int i = 0; i < cycles; i++) begin
+      @(negedge clk);
+      if (handshake_active || (handshake_bist_en != '0)) break;
+    end
+    check(!handshake_active && (handshake_bist_en == '0), $sformatf("%s: run started", what));
+  endtask
+
+  task automatic handshake_toggle(input string what);
+    handshake_request = !handshake_request;
+    handshake_quiet(HANDSHAKE_CYCLES, what);
+    check(handshake_acknowledge == handshake_request,
+      $sformatf("%s: acknowledge %b, request %b", what, handshake_acknowledge, handshake_request));
+  endtask
+
   initial begin
     logic [10:0] fail;
     logic [12:0] status;
@@ -268,6 +336,26 @@ module tb_mbist;
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     tap_reset_by_tms();
+
+    // requests without the select are acknowledged without a run
+    @(negedge clk);
+    check(handshake_acknowledge == handshake_request, "handshake acknowledge out of reset");
+    handshake_toggle("rising request without select");
+    handshake_toggle("falling request without select");
+    handshake_toggle("second rising request without select");
+
+    // the select alone starts nothing, as every request has been served
+    handshake_select = 1'b1;
+    handshake_quiet(4 * HANDSHAKE_CYCLES, "select after served requests");
+    check(handshake_acknowledge == handshake_request, "select after served requests: acknowledge changed");
+
+    // and a request with the select opens a run, which leaving it closes
+    handshake_request = !handshake_request;
+    repeat (HANDSHAKE_CYCLES) @(negedge clk);
+    check(handshake_active && (handshake_acknowledge != handshake_request), "request with select opens no run");
+    handshake_select = 1'b0;
+    repeat (2 * HANDSHAKE_CYCLES) @(negedge clk);
+    check(!handshake_active && (handshake_acknowledge == handshake_request), "run left without its acknowledge");
 
     // passing run on the kit models, counting every access
     for (int i = 0; i < MACROS; i++) begin
@@ -374,7 +462,11 @@ module tb_mbist;
     load(IR_MBIST);
     repeat (1000) @(posedge clk);
     @(negedge clk);
+    check(&pin_bist_en, "BIST pins enabled before rst_n");
     rst_n = 1'b0;
+    #1ns;
+    check(bist_pins_low(), $sformatf("BIST pins at rst_n before an edge: en %b men %b wen %b ren %b",
+      pin_bist_en, pin_bist_men, pin_bist_wen, pin_bist_ren));
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     check(!mbist_active && (bist_en == 11'd0), "rst_n ends the run");

@@ -30,6 +30,7 @@ module tb_state_egress;
   ldt_state_egress u_state_egress (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .pkt_we(pkt_we),
     .pkt_index(pkt_index),
     .pkt_word(pkt_word),

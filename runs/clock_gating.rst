@@ -1,0 +1,86 @@
+Clock gating and band reads
+===========================
+
+The sign-off power run of release 1.2 (ninth run, sustained tracking at
+typical) gave 90.96 mW. Grouped by cell kind (``runs/power_table_release12.rst``),
+flops took 45.9 mW and the clock tree 17.8 mW, while data switching in the
+logic took 5.0 mW. Only the register file's 84 byte clocks were gated. The
+per-register figures of that run showed 4,862 flops whose outputs changed
+in fewer than 5% of the cycles, drawing 18.8 mW, and the whole Kalman
+engine among them:
+
+=======================  ==========  =====  =============================
+Unit                     Flop power  Flops  Flops changing in under 5%
+                                            of cycles
+=======================  ==========  =====  =============================
+``u_accumulator``        10.18 mW    1,379  256
+``u_scorer_array``       9.12 mW     1,739  492
+top-level registers      8.30 mW     2,409  1,430
+``u_kalman_engine``      7.28 mW     1,566  1,566
+``u_mbist``              2.47 mW     444    124
+``u_band_reader``        2.22 mW     352    74
+``u_column_summer``      2.03 mW     405    83
+=======================  ==========  =====  =============================
+
+The top-level registers are unit outputs that synthesis names after the
+wires they drive (``col_sum``, ``pix_data``, ``bank_din``, ``state_last``
+and others).
+
+RTL changes
+-----------
+
+Each change gates registers that hold, with the load condition of those
+registers as the enable (section "Clock gating" of the specification
+lists every gate).
+
+* ``ldt_kalman_engine``: one gate for the whole engine, open while it runs,
+  copies settings, sends a packet or sees ``kal_start``, ``cfg_load`` or
+  ``mbist_active``, and for the first edge after reset (one flop,
+  ``reset_done``), where the ungated design loads ``wt_data``. Below it,
+  gates for the register file (``write2_valid``), the accumulators, the
+  product pipeline with the multiplier, and the window writer's
+  differences.
+* ``ldt_mbist``: one gate for everything but the two synchronizers and the
+  request edge, open while a test is requested or runs. Each macro
+  wrapper's BIST stage gets a gate opened by ``bist_en`` or
+  ``stage_bist_en``, so the stage still takes the cycle in which
+  ``bist_en`` falls.
+* ``ldt_accumulator``: the rings and their phases stop together outside a
+  clear, a fold and the carries behind it; the operand and product bank,
+  the held row results and the power steps get gates of their own.
+* ``ldt_scorer_array``: each pipeline stage's data is clocked by the valid
+  of the stage before it, the settings shadows by ``cfg_load``, and the
+  row result by a product in flight or a result not yet loaded (one flop,
+  ``row_stale``).
+* ``ldt_band_reader``: the job registers, the capture register (a read
+  issued in the cycle before, one flop ``read_done``) and ``pix_data`` (the
+  capture or its tags changed, one flop ``pixel_load``) get gates.
+* ``ldt_column_summer``: the tag store, the partial sums and the output
+  register get gates.
+* ``ldt_pixel_ingress``, ``ldt_band_writer``, ``ldt_window_control``,
+  ``ldt_state_egress``: the beat queue, the gathered bank words, the frame
+  start, the window table words and the state packet get gates.
+* ``ldt_band_reader``: a bank word that lies wholly beyond the window's end
+  plus 16 columns is no longer read. The macros' Liberty gives 36.0 pJ for
+  a read, 42.3 pJ for a write and nothing for an enabled idle cycle, and no
+  macro was enabled without an access, so the band reads were the only
+  memory power to recover: 450,912 of 954,936 band reads in the workload
+  lay beyond the window, which the filter never uses.
+
+Checks
+------
+
+================================  ==========================================================
+Check                             Result
+================================  ==========================================================
+lockstep, ``make test-gating``    every unit ``GATING PASS``: each gated unit beside a copy
+                                  with ``scan_en`` high compares every output every cycle
+                                  (``acc_data`` after valid reads) on constrained-random
+                                  inputs with resets and memory tests in mid-run
+lockstep on a narrowed enable     ``GATING FAIL``, tried for each unit on a scratch copy of
+                                  the RTL, for example without ``upper_pending`` in the
+                                  ring enable (``GATING FAIL 549 acc_data``) and without
+                                  ``kal_done`` in the engine enable
+testbench on RTL                  16 of 16 runs pass, the band read change included
+unit testbenches                  pass with ``scan_en`` tied low
+================================  ==========================================================
