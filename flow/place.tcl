@@ -12,6 +12,76 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# clock gates
+# A clock gate is placed at the centroid of the registers that it clocks, so
+# that the gated net is short. Where that leaves more than 300 um of wire
+# from its enable's driver, the gate moves from the centroid toward the
+# driver just far enough to bring the enable wire to 300 um, and it stays in
+# the box of its clock domain's registers.
+# At the slow corner a unit-drive cell (4.3 ps/fF) on Metal2/3 (0.165 fF/um)
+# takes about 0.7 ns/mm, so 300 um spends about 0.22 ns of the 0.25 ns that
+# the gating check's setup budget leaves to the enable wire.
+set enable_reach [expr {300.0 * $dbu}]
+set domain_boxes {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+  set domain [clock_source $clock_pin]
+  if {$domain eq ""} continue
+  set box [$inst getBBox]
+  if {[dict exists $domain_boxes $domain]} {
+    lassign [dict get $domain_boxes $domain] x0 y0 x1 y1
+    dict set domain_boxes $domain [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set domain_boxes $domain [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc centre_of {object} {
+  set box [expr {[string match *BTerm* $object] ? [[lindex [$object getBPins] 0] getBBox] : [[$object getInst] getBBox]}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [$gate getGroup] ne "NULL"} continue
+  set enable [[$gate findITerm GATE] getNet]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$enable eq "NULL" || $gated eq "NULL"} continue
+  set driver [$enable getFirstOutput]
+  if {$driver eq "NULL"} { set driver [lindex [$enable getBTerms] 0] }
+  set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {$driver eq "" || ![llength $sinks]} continue
+
+  set cx 0.0
+  set cy 0.0
+  foreach sink $sinks {
+    lassign [centre_of $sink] x y
+    set cx [expr {$cx + $x / [llength $sinks]}]
+    set cy [expr {$cy + $y / [llength $sinks]}]
+  }
+  lassign [centre_of $driver] dx dy
+  set span [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  if {$span > $enable_reach} {
+    set pull [expr {1.0 - $enable_reach / $span}]
+    set cx [expr {$cx + $pull * ($dx - $cx)}]
+    set cy [expr {$cy + $pull * ($dy - $cy)}]
+  }
+  set domain [clock_source [$gate findITerm CLK]]
+  if {[dict exists $domain_boxes $domain]} {
+    lassign [dict get $domain_boxes $domain] x0 y0 x1 y1
+    set cx [expr {min(max($cx, $x0), $x1)}]
+    set cy [expr {min(max($cy, $y0), $y1)}]
+  }
+
+  lassign [centre_of [$gate findITerm CLK]] gx gy
+  set master [$gate getMaster]
+  $gate setLocation [expr {round($cx - [$master getWidth] / 2.0)}] [expr {round($cy - [$master getHeight] / 2.0)}]
+  puts [format "clock gate %s (%s): moved %.1f um, %d registers, enable %.1f um from %s" [$gate getName] $domain \
+    [expr {(abs($cx - $gx) + abs($cy - $gy)) / $dbu}] [llength $sinks] \
+    [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}] [expr {[string match *BTerm* $driver] ? [$driver getName] : [[$driver getInst] getName]}]]
+}
+
 # a cell whose centre global placement left inside a macro halo moves just
 # outside it, to the nearest edge that opens on free ground rather than on
 # a channel, so that the placed design keeps the halos before legalization
@@ -92,6 +162,64 @@ foreach macro [$block getInsts] {
   }
 }
 puts "read capture registers moved to their pins: [dict size $captures]"
+
+# buffers that timing-driven placement put on the read nets while the capture
+# registers were still far off stay there after the move, up to 900 um from
+# the pin, so they are removed and the repair after legalization buffers
+# again only where a net needs it
+proc read_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[read_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+set detours {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set count 0
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach buffer [read_buffers [$iterm getNet]] {
+      dict set detours [$buffer getName] 1
+      incr count
+    }
+  }
+  if {$count} { puts "read net buffers on [$macro getName]: $count" }
+}
+
+# remove_buffers takes every buffer in the design, the port buffers included,
+# when its argument is empty or matches nothing, and it reads a single list
+# argument as one name. The names are therefore matched first and passed
+# one by one, and the instance count must drop by exactly their number.
+if {[dict size $detours]} {
+  set patterns [lmap name [dict keys $detours] { string map {[ \\[ ] \\]} $name }]
+  if {[llength [get_cells -quiet $patterns]] != [llength $patterns]} {
+    puts "ERROR: [llength [get_cells -quiet $patterns]] of [llength $patterns] read net buffers found by name"
+    exit 1
+  }
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$patterns
+  if {[llength [$block getInsts]] != $before - [llength $patterns]} {
+    puts "ERROR: remove_buffers took [expr {$before - [llength [$block getInsts]]}] cells, not the [llength $patterns] read net buffers"
+    exit 1
+  }
+}
+set left 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      incr left [llength [read_buffers [$iterm getNet]]]
+    }
+  }
+}
+puts "read net buffers removed: [expr {[dict size $detours] - $left}], left: $left"
 
 # memory test stage flops beside the BIST pins that they drive, one row
 # further out than the capture registers

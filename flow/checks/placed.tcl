@@ -291,7 +291,10 @@ puts "NOTE $elsewhere cells under the soft blockages of the north channels and a
 
 # read capture: every read data bit of every macro reaches a register
 # through buffers or delay cells only, and that register stands within
-# 100 um of the pin
+# 100 um of the pin. A buffer or delay cell on the way to a capture register
+# stands within 50 um of the pin, and one that serves logic loads alone
+# stands no more than 50 um beyond the farthest of them, since u_kalman_cov
+# feeds logic over 1 mm away directly and that wire needs its buffers.
 proc capture_pins {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -309,6 +312,28 @@ proc capture_pins {net} {
 proc centre {box} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+proc read_path_cells {net px py} {
+  set cells {}
+  set to_register 0
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    lassign [centre [$inst getBBox]] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      lassign [read_path_cells [[$inst findITerm X] getNet] $px $py] below below_register below_reach
+      lappend cells [list [$inst getName] $distance $below_register $below_reach] {*}$below
+      set to_register [expr {$to_register || $below_register}]
+      set reach [expr {max($reach, $below_reach)}]
+    } else {
+      if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} { set to_register 1 }
+      set reach [expr {max($reach, $distance)}]
+    }
+  }
+  return [list $cells $to_register $reach]
+}
 set capture {}
 foreach {name mb} $boxes {
   set inst [find_macro $name]
@@ -316,6 +341,10 @@ foreach {name mb} $boxes {
   set missing {}
   set registers {}
   set worst {0.0 "" ""}
+  set cells {}
+  set farthest {0.0 "" ""}
+  set beyond {0.0 "" ""}
+  set logic_side 0.0
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![string match {A_DOUT*} $pin]} continue
@@ -327,6 +356,13 @@ foreach {name mb} $boxes {
       continue
     }
     lassign [centre [$iterm getBBox]] px py
+    foreach cell [lindex [read_path_cells $net $px $py] 0] {
+      lassign $cell cell_name distance to_register reach
+      dict set cells $cell_name 1
+      if {$to_register && $distance > [lindex $farthest 0]} { set farthest [list $distance $pin $cell_name] }
+      if {!$to_register && $distance - $reach > [lindex $beyond 0]} { set beyond [list [expr {$distance - $reach}] $pin $cell_name] }
+      if {!$to_register && $distance > $logic_side} { set logic_side $distance }
+    }
     foreach load $found {
       set register [[$load getInst] getName]
       dict set registers $register 1
@@ -337,9 +373,13 @@ foreach {name mb} $boxes {
   }
   dict set capture $name [dict keys $registers]
   lassign $worst distance pin register
-  result capture [expr {$bits > 0 && ![llength $missing] && $distance <= 100.0}] \
-    [format "capture %s: %d read bits, %d capture registers, farthest %.1f um (%s to %s), 100 um allowed%s" \
-      $name $bits [dict size $registers] $distance $pin $register \
+  lassign $farthest reach cell_pin cell
+  lassign $beyond overshoot logic_pin logic_cell
+  result capture [expr {$bits > 0 && ![llength $missing] && $distance <= 100.0 && $reach <= 50.0 && $overshoot <= 50.0}] \
+    [format "capture %s: %d read bits, %d capture registers, farthest %.1f um (%s to %s), 100 um allowed; %d buffers or delay cells, farthest %.1f um toward the registers%s, 50 um allowed, farthest %.1f um toward logic alone and %.1f um beyond its loads%s, 50 um allowed%s" \
+      $name $bits [dict size $registers] $distance $pin $register [dict size $cells] $reach \
+      [expr {$cell eq "" ? "" : " ($cell_pin to $cell)"}] $logic_side $overshoot \
+      [expr {$logic_cell eq "" ? "" : " ($logic_pin to $logic_cell)"}] \
       [expr {[llength $missing] ? ", no register behind [lrange $missing 0 4]" : ""}]]
 }
 
