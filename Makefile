@@ -207,6 +207,13 @@ added-cells: $(BUILD)/eco.odb
 	python3 flow/added_cells.py $(BUILD)/cells $(BUILD)/reports/added_cells.rst "$(ADDED_TITLE)"
 	cat $(BUILD)/reports/added_cells.rst
 
+# power of a sign-off run by kind of cell and by unit, as runs/power_table_RUN.rst
+.PHONY: power-table
+power-table:
+	@test -n "$(RUN)" || { echo "power-table: give the run's name, e.g. make power-table RUN=release12"; exit 1; }
+	python3 flow/power_table.py $(BUILD)/signoff/ldt/power/instances.tsv runs/power_table_$(RUN).rst $(RUN)
+	cat runs/power_table_$(RUN).rst
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/scan $(BUILD)/signoff/early \
 	  $(BUILD)/floorplan.odb $(BUILD)/scan.odb $(BUILD)/pdn.odb $(BUILD)/global.odb $(BUILD)/stitch.odb \
@@ -215,12 +222,12 @@ clean:
 
 # the test command of continuous integration: checks on the RTL, the model,
 # the unit benches, then the flow through global placement with its checks
-.PHONY: ci ci-global ci-check test-rtl test-model test-units test-lanes test-bench mbist-gate
+.PHONY: ci ci-global ci-check test-rtl test-model test-units test-lanes test-bench test-gating mbist-gate
 
 ci-check: $(BUILD)/stitch.odb
 	$(MAKE) check CHECK_STAGE=stitch
 
-ci: test-rtl test-model test-units test-lanes test-bench ci-global
+ci: test-rtl test-model test-units test-lanes test-bench test-gating ci-global
 
 # the flow through global placement and scan stitching, with the floorplan,
 # scan and constraint checks of every mode
@@ -242,6 +249,14 @@ test-units:
 
 test-lanes:
 	LANES_BUILD=$(abspath $(BUILD))/lanes tests/lanes/run.sh
+
+# each gated unit beside a copy with every clock gate open
+test-gating:
+	tests/gating/kalman/run.sh $(abspath $(BUILD))/gating/kalman
+	tests/gating/mbist/run.sh $(abspath $(BUILD))/gating/mbist
+	tests/gating/accumulator/run.sh $(abspath $(BUILD))/gating/accumulator
+	tests/gating/control/run.sh $(abspath $(BUILD))/gating/control
+	tests/gating/datapath/run.sh $(abspath $(BUILD))/gating/datapath
 
 # every bench run with the probes at the macro pins
 test-bench:
