@@ -92,6 +92,19 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -sink_cluster
   -distance_between_buffers 200 -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 report_cts -out_file $build/reports/cts_tree.rpt
 
+# the tree builder's delay buffers on clk balance the gated branches by its
+# own estimate; they go, and the clock gates are fed below (see there)
+set delay_buffers [lmap inst [$block getInsts] { expr {[regexp {^delaybuf_[0-9]+_clk$} [$inst getName]] ? [$inst getName] : [continue]} }]
+if {[llength $delay_buffers]} {
+  set before [llength [$block getInsts]]
+  remove_buffers {*}$delay_buffers
+  if {[llength [$block getInsts]] != $before - [llength $delay_buffers]} {
+    puts "ERROR: remove_buffers took [expr {$before - [llength [$block getInsts]]}] cells, not the [llength $delay_buffers] delay buffers"
+    exit 1
+  }
+}
+puts "tree builder's delay buffers on clk removed: [llength $delay_buffers]"
+
 # a small tree can leave its root driving more than 8 buffers: those get a
 # level of buffers between, 8 loads each, in order across the die
 foreach net [$block getNets] {
@@ -146,6 +159,99 @@ proc tap_estimate {driver location} {
   lassign [$driver getLocation] dx dy
   set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu) / 1000.0}]
   return [expr {[get_property [get_pins [$driver getName]/X] arrival_max_rise] + 0.2 + 0.25 * $distance}]
+}
+
+# clock gates of the clk tree: the tree builder hangs each gate on a leaf
+# and balances the gated branches by delay buffers on the other branches,
+# from its own estimate. In the first run with 45 gates that put the clk
+# registers 3.03 to 4.74 ns late at slow (2.06 to 2.42 ns without gates),
+# their gates' means spreading from 3.21 to 4.66 ns. The delay buffers on
+# clk therefore go, and each gate is fed
+# from a buffer beside the tree net whose arrival brings its registers'
+# mean to the ungated mean, measured and corrected over a few trials, so
+# that the gated and free registers meet as one tree.
+proc downstream_registers {net {through_gates 1}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      lappend pins {*}[downstream_registers [[$inst findITerm X] getNet] $through_gates]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      if {$through_gates} { lappend pins {*}[downstream_registers [[$inst findITerm GCLK] getNet]] }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+set tree_nets {}
+foreach entry $tree { dict set tree_nets [[lindex $entry 1] getName] 1 }
+set free_pins [downstream_registers [$block findNet clk] 0]
+set gate_feeds {}
+set gate_target [mean [arrivals $free_pins slow]]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set clock_net [[$gate findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || ![dict exists $tree_nets [$clock_net getName]]} continue
+  set registers [downstream_registers [[$gate findITerm GCLK] getNet]]
+  if {![llength $registers]} continue
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set tap [odb::dbInst_create $block $master clkbuf_gate_tap_[llength $gate_feeds]]
+  $tap setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block clk_gate_feed_[llength $gate_feeds]]
+  $feed setSigType CLOCK
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $feed
+  [$tap findITerm X] connect $feed
+  $tap setLocation {*}[[[$clock_net getFirstOutput] getInst] getLocation]
+  [$tap findITerm A] connect $clock_net
+  lappend gate_feeds [list $gate $tap $registers $clock_net {} {} {}]
+}
+puts "clock gates fed from the clk tree: [llength $gate_feeds], ungated registers' mean [format %.3f $gate_target] ns"
+
+proc gate_tap {location target correction tried} {
+  global tree dbu
+  lassign $location x y
+  set best {}
+  foreach entry $tree {
+    lassign $entry driver net
+    if {[llength [$net getITerms]] > 8 || [$net getName] in $tried} continue
+    lassign [$driver getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > 800 * $dbu} continue
+    set miss [expr {abs([get_property [get_pins [$driver getName]/X] arrival_max_rise] + $correction - $target)}]
+    if {$best eq "" || $miss < [lindex $best 2]} { set best [list $driver $net $miss] }
+  }
+  return $best
+}
+
+for {set trial 1} {$trial <= $trials} {incr trial} {
+  estimate_parasitics -placement
+  set next {}
+  foreach feed $gate_feeds {
+    lassign $feed gate tap registers net offsets tried best
+    set tap_arrival [get_property [get_pins [$tap getName]/A] arrival_max_rise]
+    set miss [expr {[mean [arrivals $registers slow]] - $gate_target}]
+    puts [format "%s: %+.3f ns from the ungated mean on %s" [$gate getName] $miss [$net getName]]
+    lappend offsets [expr {[mean [arrivals $registers slow]] - $tap_arrival}]
+    lappend tried [$net getName]
+    if {$best eq "" || abs($miss) < abs([lindex $best 2])} { set best [list [$net getFirstOutput] $net $miss] }
+    set choice {}
+    if {$trial < $trials && abs($miss) > 0.05} {
+      set choice [gate_tap [$gate getLocation] [expr {$gate_target - [mean $offsets]}] 0.0 $tried]
+    }
+    if {$choice eq "" || $trial == $trials} {
+      set choice [list [[lindex $best 0] getInst] [lindex $best 1]]
+    }
+    lassign $choice driver net
+    [$tap findITerm A] disconnect
+    $tap setLocation {*}[$driver getLocation]
+    [$tap findITerm A] connect $net
+    lappend next [list $gate $tap $registers $net $offsets $tried $best]
+  }
+  set gate_feeds $next
 }
 
 proc next_tap {location target correction tried} {

@@ -284,23 +284,24 @@ module ldt_kalman_engine (
     .gated_clk(engine_clk)
   );
 
-  // bank gates under the unit clock
+  // bank gates, fed from clk beside the unit gate: each enable implies
+  // engine_active, and a gate under the unit gate would add its depth to the tree
   ldt_clock_gate u_registers_gate (
-    .clk(engine_clk),
+    .clk(clk),
     .enable(write2_valid),
     .test_enable(scan_en),
     .gated_clk(registers_clk)
   );
 
   ldt_clock_gate u_accumulator_gate (
-    .clk(engine_clk),
+    .clk(clk),
     .enable(load_valid[1] | product_valid[4]),
     .test_enable(scan_en),
     .gated_clk(accumulator_clk)
   );
 
   ldt_clock_gate u_product_gate (
-    .clk(engine_clk),
+    .clk(clk),
     .enable(product_active),
     .test_enable(scan_en),
     .gated_clk(product_clk)

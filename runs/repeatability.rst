@@ -1,136 +1,152 @@
-Repeatability of the tree stage
-===============================
+Repeatability of the tree stage and global routing
+==================================================
 
-Two clean builds of the tree stage at the same thread count have given
-different figures from the same placement (63,272 cells, setup +0.014 ns):
-57.2% utilization, setup WNS +0.003 ns and fast-corner hold WNS +0.049 ns in
-one, 57.1%, −0.006 ns and −0.015 ns in the other. This record repeats the
-stage on one machine at 4 threads from the placed database of the build made
-with the flow at commit 101f88e and compares the results cell by cell.
+A release is the database that ``make`` rebuilds, so the tree stage
+(``flow/cts.tcl``, target ``cts``) and global routing
+(``flow/global_route.tcl``, target ``groute``) must write the same
+``cts.odb`` and ``groute.odb``, byte for byte, whenever they run from the
+same input at 8 threads. Two builds from one placement were reported to
+differ at the tree stage (68,313 cells and setup WNS 0.000 ns in one,
+68,294 cells and +0.013 ns in the other) and in global routing. This
+record repeats both stages at 8 threads from the ninth run's placement.
 
-Method
-------
+Inputs and commands
+-------------------
 
-Each run copied that ``placed.odb`` into an empty build folder and ran::
+Every build folder (``/var/cache/ldt/repeat/a/build`` to ``d/build``) held
+a copy of ``placed.odb``, ``synth/``, ``scan/``, ``stamps/`` and
+``supply_taps.txt`` from the ninth run's build folder
+``/var/cache/ldt/rel13/build``. All five ``placed.odb`` files have the
+same sha256 (``160fd8dd…6005``). The flow and constraint files were copied
+once from the repository at 6eb7627, where ``flow/``, ``constraints/`` and
+the ``Makefile`` had no uncommitted change, and every run read that copy,
+so edits made in the repository meanwhile could not reach the runs. The
+tree stage's and global routing's files at 6eb7627 are those of 01573a8,
+from which the ninth run was built, and the ninth run's
+``stamps/cts.hash`` matches them. The tool is OpenROAD 26Q2.
 
-   BUILD=<folder> openroad -no_init -no_splash -exit -threads 4 flow/cts.tcl
+Each stage ran with the Makefile's own command, one run at a time::
 
-two at a time. A dump script outside the repository wrote every instance
-(name, master, location, orientation, placement status) and every net (its
-sorted pin list) as sorted text, and the dumps, logs and reports of the runs
-were compared. A debug copy of the script wrote the same dump after each
-step: tie repair and sharing, ``repair_clock_inverters``,
-``clock_tree_synthesis``, the split loop, the macro feed trials, the
-``axi_clk`` delay chain, both ``detailed_placement`` calls, both
-``repair_design`` calls, ``repair_timing -setup``, ``repair_timing -hold``
-and ``optimize_mirroring``.
+   BUILD=/var/cache/ldt/repeat/X/build openroad -no_init -no_splash -exit -threads 8 flow/cts.tcl
+   BUILD=/var/cache/ldt/repeat/X/build openroad -no_init -no_splash -exit -threads 8 flow/global_route.tcl
 
-What moves
-----------
+``make BUILD=… THREADS=8 cts`` was not used, because make first checks
+the chain from synthesis, and the RTL in the working tree has changed
+since the ninth run. Other jobs shared the 15-core machine, at a load
+average of 4 to 13.
 
-Every dump up to and including the second ``detailed_placement`` was the
-same in both runs, and so was every line of the log except one. The first
-and only difference is made by ``optimize_mirroring``::
+In folders a and b, a copy of each script kept outside the repository
+wrote the database and a sorted text dump after every step and changed
+nothing else. The dump lists every instance (master, location,
+orientation, placement status) and every net (its sorted pins). The steps
+of the tree stage are tie repair and sharing, ``clock_tree_synthesis``,
+the split of wide tree nets, the macro feed trials, the ``axi_clk`` delay
+chain with its legalization, the first timing estimate, all four
+``repair_design`` calls, ``repair_timing -setup``, ``repair_timing
+-recover_power``, ``repair_timing -hold``, both sizing passes and their
+legalization, the last legalization and the end. Those of global routing
+are ``optimize_mirroring``, ``detailed_placement``, ``global_route``, the
+estimate comparison, ``repair_antennas`` and the end. Folders c and d
+ran the repository's scripts unchanged. Global routing in every folder
+read that folder's own ``cts.odb``, and since each is the same as the
+ninth run's (below), every global routing run started from one database.
 
-   run a: [INFO DPL-0020] Mirrored 28925 instances
-   run b: [INFO DPL-0020] Mirrored 28924 instances
+Results
+-------
 
-   run a: I _47426_ sg13g2_nand2_1 459360 740880 R180 PLACED
-   run b: I _47426_ sg13g2_nand2_1 459360 740880 MX PLACED
+Every ``cts.odb`` and every ``groute.odb`` is byte for byte the same as
+the ninth run's (``cmp`` exit 0 on each pair, and between a and b and
+between c and d). The tree stage's summary
+reads the same in every run::
 
-Both runs report the same wire length before and after mirroring
-(4,052,855.2 um and 3,995,124.2 um), so the two orientations of that cell
-tie in the tool's measure, and the tie is broken differently. Eight whole
-runs, four of them with the thread count pinned as below, gave R180 five
-times and MX three times, and the build's own run mirrored 28,925 cells.
-The stage's summary and reports are the same in every run, because one
-cell's orientation does not change any figure at the printed precision,
-but ``cts.odb`` differs and every later stage starts from a different
-database.
+   cells 68313 (buffers and delay cells 13968), cell area 1142989 um2, utilization 57.7%
+   slow: setup wns 0.000 ns, tns 0.00 ns; hold wns 0.166 ns, tns 0.00 ns
+   fast: setup wns 3.095 ns, tns 0.00 ns; hold wns 0.050 ns, tns 0.00 ns
 
-``optimize_mirroring`` was then run on the database written just before it,
-in a fresh process: 20 runs, from both runs' databases, with and without
-reading the constraints, estimating parasitics and legalizing first, gave MX
-and 28,924 mirrored cells every time. The choice therefore depends on the
-state of the process that ran the earlier steps, most likely on where its
-objects lie in memory, and not on the database. Running
-``optimize_mirroring`` alone with ``set_thread_count 1`` does not pin it
-(run a R180 twice, run b R180 once and MX once), and the command takes the
-same 1.4 to 2.2 s at 1 and 4 threads, so it gains nothing from threads.
-The command has no seed option.
+and so does that of global routing::
 
-Change
-------
-
-``optimize_mirroring`` moves from the end of ``flow/cts.tcl`` to the start
-of ``flow/global_route.tcl``, right after the database is read and before
-the antenna diodes are placed. Global routing sees the same kind of
-mirrored placement as before. Run-time cost is nil, as the 2 s step only
-moves.
+   sg13g2_antennanp 284
+   slow: setup wns -0.609 ns, tns -57.18 ns; hold wns 0.129 ns, tns 0.00 ns
 
 .. list-table::
    :header-rows: 1
 
-   * - Tree stage
-     - Mirrored cells
-     - ``_47426_``
-     - Utilization
-     - Setup WNS (slow)
-     - Hold WNS (fast)
-     - ``cts.odb`` of the two runs
-   * - before, run a
-     - 28,925
-     - R180
-     - 57.1%
-     - −0.006 ns
-     - −0.015 ns
-     - differ in one orientation
-   * - before, run b
-     - 28,924
-     - MX
-     - 57.1%
-     - −0.006 ns
-     - −0.015 ns
-     -
-   * - after, runs a and b
-     - none
-     - MX
-     - 57.1%
-     - −0.015 ns
-     - −0.014 ns
-     - byte for byte the same
-   * - after, mirroring at the start of global routing, runs a and b
-     - 28,924
-     - MX
-     -
-     -
-     -
-     - same dump
+   * - Build folder
+     - Scripts
+     - Tree stage
+     - ``cts.odb`` against rel13
+     - Global routing
+     - ``groute.odb`` against rel13
+   * - ``rel13/build`` (ninth run)
+     - 01573a8, ``make``
+     - 14.7 min
+     - reference
+     - 4.3 min
+     - reference
+   * - ``repeat/a/build``
+     - 6eb7627, step writes
+     - 19.1 min
+     - same
+     - 5.6 min
+     - same
+   * - ``repeat/b/build``
+     - 6eb7627, step writes
+     - 18.0 min
+     - same
+     - 5.7 min
+     - same
+   * - ``repeat/c/build``
+     - 6eb7627
+     - 16.1 min
+     - same
+     - 4.1 min
+     - same
+   * - ``repeat/d/build``
+     - 6eb7627
+     - 15.2 min
+     - same
+     - 3.7 min
+     - same
 
-The tree stage's summary is now computed before mirroring, so its setup WNS
-estimate reads −0.015 ns in place of −0.006 ns for the same tree. The
-global routing stage's own figures are computed after mirroring as before.
+The ninth run's times are taken from its files' dates. In a and b the
+writes after each step added about 3 minutes to the tree stage and 1.5
+minutes to global routing.
 
-The whole global routing stage was then run twice from the new
-``cts.odb``. Both ``groute.odb`` files are byte for byte the same, and
-both summaries are the same as the build's own global routing summary
-(setup WNS −1.447 ns at the slow corner, 3,025 antenna diodes).
+All 20 step databases and dumps of the tree stage in a and b are the same,
+including those after ``repair_timing -recover_power``, after every
+``repair_design`` and ``repair_timing`` call at 8 threads and after every
+``detailed_placement``. So are the 7 of global routing. Every report of
+both stages is the same in a and b, and every log line but the router's
+own run time (``GRT-0303``, 50 s to 64 s). The logs and reports of c and d
+agree with each other and with the ninth run's in the same way.
 
-Placement
----------
-
-``flow/detail_place.tcl`` was run twice from the same build's
-``stitch.odb`` in the same way. Both ``placed.odb`` files are byte for byte
-the same as each other and as the build's own, with 26,767 cells mirrored
-in each. Its own ``optimize_mirroring`` could meet the same kind of tie on
-another placement, which these three runs would not show.
+No step differs, so the flow is left as it is. A change in
+``flow/cts.tcl`` or in the files that both stages source would also make
+``make`` rebuild every stage from the tree onwards for the same database.
 
 Open points
 -----------
 
-The figures 57.2%, +0.003 ns and +0.049 ns were not reproduced: every run
-here, and the build's own tree stage, gave 57.1%, −0.006 ns and −0.015 ns.
-One mirrored cell cannot account for a difference of that size, so that
-build most likely started from another placement, thread count or flow
-version. Only one thread count (4) was tried. Detailed routing, the ECO and
-sign-off were not repeated, and the whole flow was not run with the change.
+The reported 68,294 cells and +0.013 ns were not reproduced, and no build
+folder on this machine holds them. The build that gave them most likely
+differed in its input, flow files, tool or thread count. Note that
+``make`` runs at 4 threads unless ``THREADS`` is given, and that the area
+recovery trials ran at 3. Only 8 threads were tried here, so a dependence
+of the result on the thread count is neither shown nor ruled out. Five
+runs at 8 threads (four here and the ninth run) cannot rule out a rare
+race either. Detailed routing,
+the ECO and later stages were not repeated. The figures hold for
+``flow/cts.tcl`` as at 6eb7627, and the clock gate feeds added to it
+after that commit have not been repeated.
+
+Earlier finding: mirroring
+--------------------------
+
+At 4 threads, from the placement of commit 101f88e, ``optimize_mirroring``
+at the end of the tree stage broke a tie between two orientations of equal
+wire length differently from run to run (``_47426_`` in R180 or MX,
+28,925 or 28,924 cells mirrored). On a freshly read database the choice
+repeated in 20 runs, and ``set_thread_count 1`` did not pin it. The
+command therefore moved to the start of ``flow/global_route.tcl``, and two
+runs of each stage were then byte for byte the same. ``flow/detail_place.tcl``
+repeated to the byte in three runs from the same ``stitch.odb``.
