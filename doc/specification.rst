@@ -1002,7 +1002,7 @@ each of them into a hold path. The chip's divider delivers ``axi_clk`` 0 to
 source latency of 0 to 0.5 ns on ``axi_clk``. The ``axi_clk`` tree also
 feeds the 84 clock gates (``sg13g2_slgcp_1``) of the register file's
 settings bytes. Each gate opens for a write of its byte or for
-``axi_rst``, and its test enable is ``scan_en``. In the ``clk`` tree 45
+``axi_rst``, and its test enable is ``scan_en``. In the ``clk`` tree 56
 more gates stop the clocks of registers that hold (section "Clock
 gating").
 
@@ -1022,11 +1022,12 @@ the power: 45.9 mW in 9,230 flops and 17.6 mW in the tree, of 90.96 mW,
 while only the register file's 84 byte clocks were gated. A flop that
 holds its value still draws about 4.5 uW at 115 MHz in its clock pin, and
 its share of the tree about 1.9 uW more. Between rows, outside the frame
-loop and outside memory test most registers hold, so 45 gates now stop
+loop and outside memory test most registers hold, so 56 gates now stop
 their clocks there.
 
-Every gate is an ``ldt_clock_gate`` (``sg13g2_slgcp_1``) fed from ``clk``
-or, inside the Kalman engine, from the engine's own gated clock. Its
+Every gate is an ``ldt_clock_gate`` (``sg13g2_slgcp_1``) fed from ``clk``,
+and none feeds another, since a gate behind a gate adds the depth of a
+branch to the tree. Its
 enable is the load condition of the registers behind it, or a superset of
 it, and those registers keep their own load conditions, so a gate only
 removes edges in which its registers hold. Where a gate covers a whole
@@ -1045,7 +1046,8 @@ Gate                                              Flops  Enable                 
 ``u_kalman_engine.u_product_gate``                405    a product issued or in flight, a memory load                 93.1%   2.26 mW
 ``u_kalman_engine.u_window_writer.``              256    a window parameter written, or the writer running            97.1%   1.49 mW
 ``u_difference_gate``
-``u_mbist.u_run_gate``                            453    a memory test requested or running                           100%    2.7 mW
+``u_mbist.u_run_gate`` and a gate for each        453    a memory test requested or running                           100%    2.7 mW
+macro's compare (12 gates)
 ``u_stage_gate`` of the 11 macro wrappers         524    ``bist_en | stage_bist_en``                                  100%    3.1 mW
 ``u_accumulator.u_ring_gate``                     981    a clear, ``FOLD_G``, ``FOLD_H``, an operand, product or      34%     2.0 mW
                                                          carry in flight
@@ -1087,11 +1089,24 @@ constrained-random inputs, and compares every output in every cycle
 
 Gate placement follows one rule. After global placement each gate moves to
 the centroid of the registers that it clocks, so that its gated net is
-short, and where that leaves more than 300 um of enable wire, it moves back
-toward the enable's driver until the wire is 300 um. At the slow corner a
-unit-drive cell on Metal2 or Metal3 takes about 0.7 ns/mm, so that wire
-spends about 0.22 ns of the gating check. A gate stays inside the box of
-its clock domain's registers.
+short, and where that leaves more than 1 mm of enable wire, it moves back
+toward the enable's driver until the wire is 1 mm. The tree stage feeds
+each gate 0.5 to 1 ns ahead of its registers, so an enable launched by
+them has about 7 ns to the gating check at the slow corner, where a
+buffered millimetre of Metal2 or Metal3 takes about 0.5 ns. A gate stays
+inside the box of its clock domain's registers.
+
+The tree builder hangs every gate on a leaf of the ``clk`` tree and then
+balances the gated branches with delay buffers on the others, from its
+own delay estimate. With 45 gates this left the ``clk`` registers 3.03 to
+4.74 ns late at the slow corner (2.06 to 2.42 ns before the gates), so the
+tree stage removes those delay buffers. ``sg13g2_slgcp_1`` comes in one
+size, and one gate took 0.74 ns to drive its branch, so each gate drives a
+``sg13g2_buf_8`` beside it. Each gate on the ``clk`` tree is
+then fed from a buffer placed beside the tree net, at most 800 um away,
+whose measured arrival brings the mean arrival of the gate's registers to
+that of the ungated registers, over eight trials of measure and correct,
+as for the macro clocks.
 
 Reset distribution
 ------------------

@@ -187,6 +187,21 @@ proc downstream_registers {net {through_gates 1}} {
   return $pins
 }
 
+# sg13g2_slgcp_1 comes in one size only, and on the first run with taps the
+# Kalman engine's gate took 0.74 ns at slow to drive its branch. Every gate
+# of clk therefore drives a buffer beside it, which drives the branch.
+set gate_outputs 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_register_file.* [$gate getName]]} continue
+  lassign [$gate getLocation] gx gy
+  set output_net [[$gate findITerm GCLK] getNet]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -net [$output_net getName] \
+    -buffer_name clkbuf_gate_out_$gate_outputs -location [list [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]]]]
+  foreach pin {A X} { [[$buffer findITerm $pin] getNet] setSigType CLOCK }
+  incr gate_outputs
+}
+puts "clock gates with a buffer at their output: $gate_outputs"
+
 set tree_nets {}
 foreach entry $tree { dict set tree_nets [[lindex $entry 1] getName] 1 }
 set free_pins [downstream_registers [$block findNet clk] 0]

@@ -14,14 +14,15 @@ global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -p
 
 # clock gates
 # A clock gate is placed at the centroid of the registers that it clocks, so
-# that the gated net is short. Where that leaves more than 300 um of wire
+# that the gated net is short. Where that leaves more than 1 mm of wire
 # from its enable's driver, the gate moves from the centroid toward the
-# driver just far enough to bring the enable wire to 300 um, and it stays in
+# driver just far enough to bring the enable wire to 1 mm, and it stays in
 # the box of its clock domain's registers.
-# At the slow corner a unit-drive cell (4.3 ps/fF) on Metal2/3 (0.165 fF/um)
-# takes about 0.7 ns/mm, so 300 um spends about 0.22 ns of the 0.25 ns that
-# the gating check's setup budget leaves to the enable wire.
-set enable_reach [expr {300.0 * $dbu}]
+# The tree stage feeds each gate 0.5 to 1 ns ahead of its registers, so an
+# enable launched by them has about 7 ns to the gating check at slow, where
+# a buffered millimetre of Metal2/3 takes about 0.5 ns; a gate may therefore
+# lie up to 1 mm from its enable's driver.
+set enable_reach [expr {1000.0 * $dbu}]
 set domain_boxes {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]

@@ -805,8 +805,10 @@ module ldt_kalman_engine (
   assign pkt_word = (pkt_index == 3'd0) ? {13'd0, lost[1], lost[0], short_frame, frame_count} : cov_dout[63:32];
 
   // window writer
+  // the writer's position bank has a gate of its own, which would add its
+  // depth to the unit gate's branch, so the writer runs on clk
   ldt_window_writer u_window_writer (
-    .clk(engine_clk),
+    .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .clear(mbist_active),

@@ -266,11 +266,22 @@ module ldt_mbist (
     bist_din_64x64 = {64{data_bit}};
   end
 
+  // each compare sits beside its macro, so it has a gate of its own there:
+  // one gate for all of them would span the die with one deep branch
   for (genvar i = 0; i < 10; i++) begin : g_compare_512x32
+    logic compare_clk;
+
+    ldt_clock_gate u_compare_gate (
+      .clk(clk),
+      .enable(running),
+      .test_enable(scan_en),
+      .gated_clk(compare_clk)
+    );
+
     ldt_mbist_compare #(
       .WIDTH(32)
     ) u_compare (
-      .clk(run_clk),
+      .clk(compare_clk),
       .rst_n(rst_n),
       .clear(start),
       .read(read_512x32),
@@ -280,10 +291,19 @@ module ldt_mbist (
     );
   end
 
+  logic compare_64x64_clk;
+
+  ldt_clock_gate u_compare_64x64_gate (
+    .clk(clk),
+    .enable(running),
+    .test_enable(scan_en),
+    .gated_clk(compare_64x64_clk)
+  );
+
   ldt_mbist_compare #(
     .WIDTH(64)
   ) u_compare_64x64 (
-    .clk(run_clk),
+    .clk(compare_64x64_clk),
     .rst_n(rst_n),
     .clear(start),
     .read(read_64x64),
