@@ -153,11 +153,14 @@ def chunk_records(frame, windows, vsum):
             empty = int(start == 511 and width_m1 == 127)
             end = min(start + width_m1, 511)
             base = 4 * (start // 4) - 16
+            # words wholly beyond the window's end plus 16 columns are not read
+            last_word = end // 4 + 4
             for k in range(6):
                 first = base + 32 * k
                 value = 0
                 for i, s in enumerate(sums[first + MARGIN:first + MARGIN + 32]):
-                    value |= int(s) << (10 * i)
+                    if (first + i) // 4 <= last_word:
+                        value |= int(s) << (10 * i)
                 value |= empty << 320
                 value |= end << 321
                 value |= start << 330
