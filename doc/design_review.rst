@@ -228,3 +228,55 @@ the covariance macro and the BIST register stage beside each macro.
      - ``A_BIST_EN`` passes through the same stage as the accesses.
      - bench assertion of the idle cycle at every macro's pins, with the
        ``mbist_abort`` run leaving the instruction in mid-run
+
+Review of the clock gating
+--------------------------
+
+The clock gating and the band read change were reviewed in the same way
+against the requirements and the specification sections "Clock
+structure", "Clock gating" and "Reads for one window". No case gave a
+wrong result: every enable covered its registers' load conditions around
+reset, ``mbist_active``, ``cfg_load``, ``frame_open``, restart and
+back-pressure, scan shift clocks every flop, no scored position reads a
+skipped word, and the Kalman engine reads ``acc_data`` only while
+``acc_idle`` is high. Three findings concern the tree and its timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``u_band_reader.u_capture_gate`` clocks the capture registers of all
+       eight band banks, which lie beside macros up to 1.7 mm apart, so its
+       branch spans the die and its registers part from each macro's clock
+       high in the tree, which costs the read paths about 0.1 ns of OCV
+       more than a branch per bank.
+     - medium
+     - Open: one gate per bank beside its macro, enabled by that bank's
+       read in the cycle before or ``mbist_active``, as the memory BIST
+       compares have.
+     - sign-off setup at slow on the band read paths; tree-stage arrivals
+       of the gate's registers
+   * - G2
+     - The pixel ingress gates take ``s_pix_tvalid`` in their enable, an
+       input with 3.9 ns of input delay, which leaves about 3.4 ns to the
+       gating check rather than the 7 ns that an enable from flops has.
+     - low
+     - None: ``s_pix_tready`` must stay combinational; the gating check is
+       timed with the port's delay.
+     - sign-off gating checks in ``func`` at slow
+   * - G3
+     - The registers that drive the macros' data inputs (the gathered band
+       words and the window table words) are now on gated branches fed
+       from separate taps, so the clock paths that part between them and
+       the macros are longer and hold at fast needs more delay cells at
+       about 320 macro pins.
+     - medium
+     - Open: feed those gates against the macro clocks; the extra hold
+       cells are counted in the added-cells table.
+     - sign-off hold at fast; ``make added-cells``

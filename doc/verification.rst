@@ -511,3 +511,37 @@ of the 11 macros, when the build or a run exceeds its time limit, and when a
 run ends without ``BENCH PASS``, reads another register value or does not
 report the planted fault that it expects. It ends
 with ``MBIST GATE PASS`` or ``MBIST GATE FAIL``.
+
+Clock gate lockstep tests
+-------------------------
+
+``make test-gating`` runs one Verilator testbench for each group of gated
+units in ``tests/gating``. Each builds the unit twice from one generate
+loop, with ``scan_en`` low in the first copy and high in the second, so
+that the second has every clock gate open and behaves as the design
+without gating. Both copies take the same constrained-random inputs,
+including resets and memory tests in mid-run, and every output of the two
+is compared in every cycle. The accumulator's ``acc_data`` is compared
+after each read with ``acc_idle`` high, since the gated rings stand at
+another turn in mid-fold, where reads are not valid.
+
+===================  ====================================================  =========
+Folder               Units                                                 Cycles
+===================  ====================================================  =========
+``kalman``           ``ldt_kalman_engine`` with its window writer          1,000,000
+``mbist``            ``ldt_mbist`` and all 11 macro wrappers with the      200,000
+                     kit's macro models, and a power-up run from random
+                     flop values (``A_BIST_EN`` low as soon as reset is
+                     asserted)
+``accumulator``      ``ldt_accumulator``                                   250,000
+``control``          pixel ingress, band writer, window control, state     250,000
+                     egress
+``datapath``         band reader, column summer and scorer array,          200,000
+                     chained, at 16, 24 and 32 lanes                       each
+===================  ====================================================  =========
+
+A test fails on the first difference, when a gate never closed, or when a
+coverage count (folds, frames, packets, memory tests) is zero, and prints
+``GATING PASS`` or ``GATING FAIL`` with the cycle and the output. Each was
+seen to fail on a copy of the RTL with one term taken out of a gate's
+enable (``RTL_DIR`` selects the copy).

@@ -269,6 +269,11 @@ for {set trial 1} {$trial <= $trials} {incr trial} {
   set gate_feeds $next
 }
 
+# the last trial's moves have no wires yet: without them the macro targets
+# below read the gated capture registers 0.28 ns early in the tenth run, and
+# the macros came 0.43 to 0.68 ns ahead of them
+estimate_parasitics -placement
+
 proc next_tap {location target correction tried} {
   global tree dbu
   lassign $location x y

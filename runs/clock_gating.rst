@@ -84,3 +84,54 @@ lockstep on a narrowed enable     ``GATING FAIL``, tried for each unit on a scra
 testbench on RTL                  16 of 16 runs pass, the band read change included
 unit testbenches                  pass with ``scan_en`` tied low
 ================================  ==========================================================
+
+Clock tree with the gates
+-------------------------
+
+The tree builder hangs every gate on a leaf of the ``clk`` tree, builds a
+branch below each gate, and then balances the branches by delay buffers
+on the others, from its own delay estimate. The first tree with the 45
+gates (flow at e9e8d98, placement at 4 threads) was far from balanced:
+
+==============================================  ===============================  ==========  ============
+Tree                                            ``clk`` registers at slow (ns)   Tree-stage  Tree-stage
+                                                                                 cells       utilization
+==============================================  ===============================  ==========  ============
+ninth run, no gates in ``clk``                  2.06 to 2.42, mean 2.30          68,313      57.7%
+45 gates, tree builder alone                    3.03 to 4.74, mean 3.87          71,273      59.1%
+same placement, gates fed from measured taps    3.58 to 4.30                     n/a
+same, delay buffers removed first               1.71 to 3.17                     n/a
+release attempt at de4c964, same flow           1.73 to 3.29, mean 2.27          71,210      58.9%
+same placement, a ``buf_8`` at each gate        1.51 to 2.66                     n/a
+==============================================  ===============================  ==========  ============
+
+Rows with n/a ran the tree builder and the gate feeds alone, without the
+stage's repairs. The group means showed the cause. With the tree builder alone, the
+registers behind each gate sat between 3.21 and 4.66 ns, the Kalman
+engine's earliest because its bank gates hung behind the engine's gate.
+Once the delay buffers were gone and each gate was fed from the tree net
+whose measured arrival met the ungated registers' mean, most groups came
+within 0.2 ns of it, but three stayed late: the Kalman engine (0.95 ns,
+its gate taking 0.74 ns to drive its branch and the window writer's gate
+hanging behind it), the memory BIST (0.42 ns even when fed at the root,
+since its compare registers lie beside all 11 macros), and the column
+summer's partial sums. The attempt at de4c964 therefore inserted hold
+cells on 2,707 endpoints, from −1.048 ns, and reached 58.9% at the tree
+stage, over the outline's 58%; it was stopped in detailed routing with
+global-route setup at −0.913 ns.
+
+The changes at 2ae0221: every gate drives a ``sg13g2_buf_8`` beside it,
+since ``sg13g2_slgcp_1`` has one size; the window writer runs on ``clk``
+and each BIST compare gets a gate beside its macro, so that no gate feeds
+another and no branch spans the die; and a gate may lie up to 1 mm from
+its enable's driver, since the tree feeds it 0.5 to 1 ns ahead of its
+registers.
+
+Measured saving
+---------------
+
+The estimate from the workload's closed shares was 34 mW of flop and tree
+power. On the tenth run's routed database (``tenth_run.rst``) the sign-off
+power check read 43.5 mW against 90.96 mW for release 1.2: flops 27.8 mW
+less, the clock tree 7.7 mW less and the macros 9.7 mW less, the last
+from the band reads left out.
