@@ -105,6 +105,11 @@ buffers and delay cells           4.21 mW                     3.36 mW
 total                             90.96 mW                    43.55 mW
 ================================  ==========================  ==========================
 
+The same check on the memory-test workload (``-D workload=test=mbist``)
+passed and gave 44.5 mW against 88.44 mW. The IR-drop check passed on
+the sustained-tracking workload with 0.19% (0.398% in release 1.2); on the
+memory-test workload it had not ended at the stop.
+
 By unit, the Kalman engine fell from 7.28 to 0.97 mW, the memory BIST
 from 2.47 to 0.21 mW, the scorer from 9.12 to 4.68 mW (its flops and
 gated tree), and each band bank from about 2.5 to 1.1 mW, most of that

@@ -77,7 +77,9 @@ and "Reads for one window"). Each gated unit runs beside a copy with every
 gate open in a lockstep test (`make test-gating`). The sign-off power
 check on the tenth run's routed database, before its ECO, gave
 43.5 mW at typical on the sustained-tracking workload against 90.96 mW in
-release 1.2, under the 75 mW aimed at (`runs/power_table_tenth.rst`):
+release 1.2, under the 75 mW aimed at, with an IR drop of 0.19%, and
+44.5 mW on the memory-test workload against 88.44 mW
+(`runs/power_table_tenth.rst`):
 
 | Kind | Release 1.2 (ninth run) | Tenth run, routed |
 |---|---|---|
