@@ -116,13 +116,14 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 
 # rounds of repair on the extracted routed database; each round is kept only
 # if it mends what it was for without adding a miss: the macros' clock
-# advance, electrical limits and hold; setup by sizing; then electrical
+# advance, electrical limits and hold; setup by sizing; hold alone, which
+# has work only where the first round was dropped; then electrical
 # limits twice, for what the sizing and then the first of them added; the
 # pins within 10% of a limit; electrical limits once more, for what that
 # round added; then setup by sizing again, for what the electrical rounds
 # took, with the pins that this sizing pushes over a limit mended in it;
 # last, the buffers on paths within 50 ps of a setup miss take a larger size
-ECO_ROUNDS = design_hold setup electrical electrical_again electrical_margin electrical_last setup_last setup_paths
+ECO_ROUNDS = design_hold setup hold electrical electrical_again electrical_margin electrical_last setup_last setup_paths
 # a round that has not ended by then fails the stage, because a repair that
 # could not run is not a pass. A round is meant to end within 20 minutes,
 # less than one detailed route of the whole design (26 minutes at 8 threads

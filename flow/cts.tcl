@@ -202,6 +202,66 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates with a buffer at their output: $gate_outputs"
 
+# the tree builder gives each gated branch a tree of buf_8 of its own. In
+# the tenth run the 56 branches of clk held 1,166 buf_8 (27,500 um2, 0.8
+# points of the core) against 482 in the rest of clk: a root buffer alone
+# below each gate's output buffer, and 624 leaves of buf_8 that drive 4 to 8
+# registers each. The root goes, its loads hang on the gate's output
+# buffer, and each leaf takes the size of the free tree's leaves,
+# sg13g2_buf_2, or sg13g2_buf_4 where its net spans over 80 um.
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc resize_gated_leaves {net} {
+  global dbu
+  set resized 0
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {![is_buffer $inst]} continue
+    set output [[$inst findITerm X] getNet]
+    set below [input_loads $output]
+    if {[llength [lmap load $below { expr {[is_buffer [$load getInst]] ? 1 : [continue]} }]]} {
+      incr resized [resize_gated_leaves $output]
+      continue
+    }
+    set box [$output getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    set size [expr {$span <= 80 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    incr resized
+  }
+  return $resized
+}
+set roots_removed 0
+set leaves_resized 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [string match u_register_file.* [$gate getName]]} continue
+  set outputs [input_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $outputs] != 1 || ![string match clkbuf_gate_out_* [[[lindex $outputs 0] getInst] getName]]} {
+    puts "ERROR: [$gate getName] does not drive its output buffer alone"
+    exit 1
+  }
+  set branch [[[[lindex $outputs 0] getInst] findITerm X] getNet]
+  set loads [input_loads $branch]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set root [[lindex $loads 0] getInst]
+    set root_net [[$root findITerm X] getNet]
+    foreach iterm [input_loads $root_net] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+    incr roots_removed
+  }
+  incr leaves_resized [resize_gated_leaves $branch]
+}
+puts "gated branches: $roots_removed root buffers removed, $leaves_resized leaves resized from sg13g2_buf_8"
+
 set tree_nets {}
 foreach entry $tree { dict set tree_nets [[lindex $entry 1] getName] 1 }
 set free_pins [downstream_registers [$block findNet clk] 0]
@@ -227,13 +287,22 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates fed from the clk tree: [llength $gate_feeds], ungated registers' mean [format %.3f $gate_target] ns"
 
+# a gate hangs on the trunk only, never on a leaf net of sg13g2_buf_2: in
+# the tenth run's tree stage and its repeat, gates on leaf nets, up to four
+# on one, put their registers 0.3 to 0.6 ns after the ungated ones, since
+# each tap loads the weak leaf and the trials measured the leaf with fewer taps
+proc trunk_net {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_8"}]
+}
+
 proc gate_tap {location target correction tried} {
   global tree dbu
   lassign $location x y
   set best {}
   foreach entry $tree {
     lassign $entry driver net
-    if {[llength [$net getITerms]] > 8 || [$net getName] in $tried} continue
+    if {[llength [$net getITerms]] > 8 || [$net getName] in $tried || ![trunk_net $net]} continue
     lassign [$driver getLocation] dx dy
     if {abs($dx - $x) + abs($dy - $y) > 800 * $dbu} continue
     set miss [expr {abs([get_property [get_pins [$driver getName]/X] arrival_max_rise] + $correction - $target)}]
@@ -252,13 +321,17 @@ for {set trial 1} {$trial <= $trials} {incr trial} {
     puts [format "%s: %+.3f ns from the ungated mean on %s" [$gate getName] $miss [$net getName]]
     lappend offsets [expr {[mean [arrivals $registers slow]] - $tap_arrival}]
     lappend tried [$net getName]
-    if {$best eq "" || abs($miss) < abs([lindex $best 2])} { set best [list [$net getFirstOutput] $net $miss] }
+    if {[trunk_net $net] && ($best eq "" || abs($miss) < abs([lindex $best 2]))} { set best [list [$net getFirstOutput] $net $miss] }
     set choice {}
-    if {$trial < $trials && abs($miss) > 0.05} {
+    if {$trial < $trials && ($best eq "" || abs($miss) > 0.05)} {
       set choice [gate_tap [$gate getLocation] [expr {$gate_target - [mean $offsets]}] 0.0 $tried]
     }
-    if {$choice eq "" || $trial == $trials} {
+    if {($choice eq "" || $trial == $trials) && $best ne ""} {
       set choice [list [[lindex $best 0] getInst] [lindex $best 1]]
+    }
+    if {$choice eq ""} {
+      puts "ERROR: no trunk net of clk within reach of [$gate getName]"
+      exit 1
     }
     lassign $choice driver net
     [$tap findITerm A] disconnect
@@ -273,6 +346,11 @@ for {set trial 1} {$trial <= $trials} {incr trial} {
 # below read the gated capture registers 0.28 ns early in the tenth run, and
 # the macros came 0.43 to 0.68 ns ahead of them
 estimate_parasitics -placement
+foreach feed $gate_feeds {
+  lassign $feed gate tap registers net
+  puts [format "%s: %+.3f ns from the ungated mean on %s, kept" [$gate getName] \
+    [expr {[mean [arrivals $registers slow]] - $gate_target}] [$net getName]]
+}
 
 proc next_tap {location target correction tried} {
   global tree dbu

@@ -84,6 +84,7 @@ puts $record [figure_line "$round before" $before]
 
 set needed [switch $round {
   design_hold { expr {[dict get $before electrical] > 0 || [dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
+  hold { expr {[dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
   setup - setup_last { expr {[dict get $before setup] < 0} }
   setup_paths { expr {[dict get $before setup] < $::path_margin} }
   electrical - electrical_again - electrical_last { expr {[dict get $before electrical] > 0} }
@@ -160,6 +161,12 @@ if {$round eq "design_hold"} {
   repair_timing -hold -hold_margin 0.05
 } elseif {$round eq "setup"} {
   repair_timing -setup -repair_tns 100 -skip_buffering
+} elseif {$round eq "hold"} {
+  # hold alone, with no change to the macros' clock feeds, for a database
+  # whose design_hold round was dropped: in the tenth run that round's feed
+  # changes cost 0.24 ns of setup, and the routed database's hold misses at
+  # fast (-0.017 ns) were left with no round to mend them
+  repair_timing -hold -hold_margin 0.05
 } elseif {$round eq "setup_last"} {
   # no electrical round follows, so the pins that the sizing pushes over a
   # limit are mended in the same round: on the seventh run's database the
@@ -289,6 +296,10 @@ set setup_margin [expr {[string match electrical* $round] ? 0.020 : $margin}]
 # hold or electrical limits unrepaired (in one run hold at fast -0.027 ns and
 # 168 pins, for 0.18 and 0.06 ns of setup)
 set setup_floor [expr {$round eq "design_hold" || [string match electrical* $round] ? -0.3 : 0.0}]
+# the hold round's buffers sit on hold paths, which repair_timing keeps from
+# a setup miss in its own view; routing them may cost the tightest paths a
+# little, which the setup_last round sizes back
+if {$round eq "hold"} { set setup_floor -0.1 }
 # The first setup round may add pins over a limit, since four electrical
 # rounds follow it: on the seventh run's database it took setup from -0.255
 # to +0.006 ns and the count from 18 to 25, and was dropped for that.
