@@ -208,7 +208,8 @@ puts "clock gates with a buffer at their output: $gate_outputs"
 # below each gate's output buffer, and 624 leaves of buf_8 that drive 4 to 8
 # registers each. The root goes, its loads hang on the gate's output
 # buffer, and each leaf takes the size of the free tree's leaves,
-# sg13g2_buf_2, or sg13g2_buf_4 where its net spans over 80 um.
+# sg13g2_buf_2, or sg13g2_buf_4 where its net spans over 80 um. A buffer
+# between, whose net spans 150 um at most, takes sg13g2_buf_4.
 proc input_loads {net} {
   return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 }
@@ -225,6 +226,11 @@ proc resize_gated_leaves {net} {
     set below [input_loads $output]
     if {[llength [lmap load $below { expr {[is_buffer [$load getInst]] ? 1 : [continue]} }]]} {
       incr resized [resize_gated_leaves $output]
+      set box [$output getTermBBox]
+      if {[[$inst getMaster] getName] eq "sg13g2_buf_8" && [$box dx] + [$box dy] <= 150 * $dbu} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+        incr resized
+      }
       continue
     }
     set box [$output getTermBBox]
@@ -260,7 +266,7 @@ foreach gate [$block getInsts] {
   }
   incr leaves_resized [resize_gated_leaves $branch]
 }
-puts "gated branches: $roots_removed root buffers removed, $leaves_resized leaves resized from sg13g2_buf_8"
+puts "gated branches: $roots_removed root buffers removed, $leaves_resized buffers resized from sg13g2_buf_8"
 
 set tree_nets {}
 foreach entry $tree { dict set tree_nets [[lindex $entry 1] getName] 1 }
@@ -296,6 +302,11 @@ proc trunk_net {net} {
   return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_buf_8"}]
 }
 
+# a tap may lie 1,200 um from its gate: within 800 um the gates in the die's
+# corners (band banks 0 and 4 and their memory BIST compares) found only
+# trunk nets of the fourth level, at 1.77 ns, and their registers came
+# 0.45 ns after the ungated ones; the trunk's first levels, at 0.97 ns, lie
+# 1,045 um from them
 proc gate_tap {location target correction tried} {
   global tree dbu
   lassign $location x y
@@ -304,40 +315,57 @@ proc gate_tap {location target correction tried} {
     lassign $entry driver net
     if {[llength [$net getITerms]] > 8 || [$net getName] in $tried || ![trunk_net $net]} continue
     lassign [$driver getLocation] dx dy
-    if {abs($dx - $x) + abs($dy - $y) > 800 * $dbu} continue
+    if {abs($dx - $x) + abs($dy - $y) > 1200 * $dbu} continue
     set miss [expr {abs([get_property [get_pins [$driver getName]/X] arrival_max_rise] + $correction - $target)}]
     if {$best eq "" || $miss < [lindex $best 2]} { set best [list $driver $net $miss] }
   }
   return $best
 }
 
+# a tree net takes 8 loads at most (Liberty's fanout limit): a tap is
+# disconnected before its next net is chosen, and the measured net that a
+# gate or macro keeps must still have room, since other taps may have taken
+# it since it was measured (in a trial, two trunk nets came to 10 and 12
+# loads that way)
+proc has_room {net} {
+  return [expr {[llength [$net getITerms]] <= 8}]
+}
+proc nearest_measured {measured} {
+  foreach entry [lsort -real -index 1 [lmap entry $measured { list [lindex $entry 0] [expr {abs([lindex $entry 1])}] }]] {
+    set net [lindex $entry 0]
+    if {[has_room $net]} { return [list [[$net getFirstOutput] getInst] $net] }
+  }
+  return {}
+}
+
 for {set trial 1} {$trial <= $trials} {incr trial} {
   estimate_parasitics -placement
+  # the taps load the trunk, so the ungated registers' mean is measured again
+  set gate_target [mean [arrivals $free_pins slow]]
   set next {}
   foreach feed $gate_feeds {
-    lassign $feed gate tap registers net offsets tried best
+    lassign $feed gate tap registers net offsets tried measured
     set tap_arrival [get_property [get_pins [$tap getName]/A] arrival_max_rise]
     set miss [expr {[mean [arrivals $registers slow]] - $gate_target}]
     puts [format "%s: %+.3f ns from the ungated mean on %s" [$gate getName] $miss [$net getName]]
     lappend offsets [expr {[mean [arrivals $registers slow]] - $tap_arrival}]
     lappend tried [$net getName]
-    if {[trunk_net $net] && ($best eq "" || abs($miss) < abs([lindex $best 2]))} { set best [list [$net getFirstOutput] $net $miss] }
+    if {[trunk_net $net]} { lappend measured [list $net $miss] }
+    [$tap findITerm A] disconnect
     set choice {}
-    if {$trial < $trials && ($best eq "" || abs($miss) > 0.05)} {
+    if {$trial < $trials && (![llength $measured] || abs($miss) > 0.05)} {
       set choice [gate_tap [$gate getLocation] [expr {$gate_target - [mean $offsets]}] 0.0 $tried]
     }
-    if {($choice eq "" || $trial == $trials) && $best ne ""} {
-      set choice [list [[lindex $best 0] getInst] [lindex $best 1]]
-    }
+    if {$choice eq ""} { set choice [nearest_measured $measured] }
+    if {$choice eq ""} { set choice [gate_tap [$gate getLocation] [expr {$gate_target - [mean $offsets]}] 0.0 {}] }
     if {$choice eq ""} {
-      puts "ERROR: no trunk net of clk within reach of [$gate getName]"
+      puts "ERROR: no trunk net of clk with room within reach of [$gate getName]"
       exit 1
     }
     lassign $choice driver net
-    [$tap findITerm A] disconnect
     $tap setLocation {*}[$driver getLocation]
     [$tap findITerm A] connect $net
-    lappend next [list $gate $tap $registers $net $offsets $tried $best]
+    lappend next [list $gate $tap $registers $net $offsets $tried $measured]
   }
   set gate_feeds $next
 }
@@ -412,23 +440,27 @@ for {set trial 1} {$trial <= $trials} {incr trial} {
   estimate_parasitics -placement
   set next {}
   foreach feed $feeds {
-    lassign $feed macro tap location target choice errors tried best
+    lassign $feed macro tap location target choice errors tried measured
     lassign $choice driver net
     set arrival [get_property [get_pins [$macro getName]/A_CLK] arrival_max_rise]
     set miss [expr {$arrival - $target}]
     puts [format "%s: %+.3f ns from the target on %s" [$macro getName] $miss [$net getName]]
     lappend errors [expr {$arrival - [tap_estimate $driver $location]}]
     lappend tried [$net getName]
-    if {$best eq "" || abs($miss) < abs([lindex $best 2])} { set best [list $driver $net $miss] }
+    lappend measured [list $net $miss]
+    [$tap findITerm A] disconnect
+    set choice {}
     if {$trial < $trials && abs($miss) > 0.03} {
       set choice [next_tap $location $target [mean $errors] $tried]
-    } else {
-      set choice $best
     }
-    [$tap findITerm A] disconnect
+    if {$choice eq ""} { set choice [nearest_measured $measured] }
+    if {$choice eq ""} {
+      puts "ERROR: no clk tree net with room for the clock tap of [$macro getName]"
+      exit 1
+    }
     $tap setLocation {*}[[lindex $choice 0] getLocation]
     [$tap findITerm A] connect [lindex $choice 1]
-    lappend next [list $macro $tap $location $target $choice $errors $tried $best]
+    lappend next [list $macro $tap $location $target $choice $errors $tried $measured]
   }
   set feeds $next
 }
