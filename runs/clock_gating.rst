@@ -127,6 +127,61 @@ another and no branch spans the die; and a gate may lie up to 1 mm from
 its enable's driver, since the tree feeds it 0.5 to 1 ns ahead of its
 registers.
 
+Gated branches at the tree stage, after the tenth run
+-----------------------------------------------------
+
+The tenth run's tree stage (``tenth_run.rst``) left the ``clk`` registers
+spread over 1.0 ns and reached 58.5%. Each change below was tried as the
+tree stage alone (``flow/cts.tcl`` with its repairs) on the tenth run's
+placement, in a scratch build at 7 or 8 threads, and read with the
+per-gate arrival groups of the finished stage:
+
+=======================================================================================  ====================  ==========  ======  ===========
+Tree stage on the tenth run's placement                                                  ``clk`` at slow (ns)  Hold cells  Cells   Utilization
+=======================================================================================  ====================  ==========  ======  ===========
+tenth run (2ae0221)                                                                      1.89 to 2.90          1,843       70,067  58.5%
+e1ccb86: wires estimated before the macro targets                                        1.89 to 2.92          2,255       70,479  58.7%
+5b4726e: branch roots removed, buf_8 leaves to buf_2, gates on trunk nets only           1.83 to 2.75          2,110       70,277  58.4%
+72aeacb less its buf_4 rule: room on every net, mean measured per trial, 1,200 um reach  2.00 to 2.69          1,937       70,106  58.3%
+72aeacb                                                                                  1.93 to 2.66          2,007       70,171  58.3%
+=======================================================================================  ====================  ==========  ======  ===========
+
+What each change answered:
+
+* The tree builder gave each gated branch a tree of ``sg13g2_buf_8`` of
+  its own. The 56 branches held 1,166 of them (27,500 um2, 0.8 points of
+  the core) against 482 in the rest of ``clk``. Each branch had a root
+  buffer alone below the gate's output buffer, and 624 leaves of
+  ``buf_8`` driving 4 to 8 registers each. The roots went, the leaves took
+  ``buf_2`` (``buf_4`` over 80 um) and buffers between over at most
+  150 um took ``buf_4``. The clock tree fell from 47,140 to about
+  38,200 um2.
+* Four gates shared one ``buf_2`` leaf net, with the macro taps beside
+  them. The trials had measured that leaf with fewer taps on it, and the
+  gates' registers came 0.3 to 0.6 ns late (column summer partial sums,
+  pixel ingress, the Kalman engine's register file, window writer, state
+  egress). Gates now hang on trunk nets of ``buf_8`` only.
+* A tap kept its best measured net even when other taps had filled that
+  net since, and four trunk nets came to 9 to 12 loads, over Liberty's
+  fanout limit of 8, at the tree stage of 5b4726e. A net now keeps 8 loads
+  at most. Trunk nets fill up, so some gates take later nets.
+* The taps load the trunk. The ungated registers' mean moved from 2.08 to
+  about 2.29 ns between the first trial and the end of the stage, while
+  the trials still aimed at 2.08. It is now measured in each trial.
+* Within 800 um the gates in the die's corners found only fourth-level
+  trunk nets at 1.77 ns. The band banks 0 and 4 and their BIST compares
+  came 0.45 ns after the ungated registers. The trunk's first levels, at
+  0.97 ns, lie about 1,045 um from them, so a gate may now take a tap
+  1,200 um away.
+
+The spread fell from 1.0 to 0.7 ns and the hold cells from 2,255 to
+about 2,000, but the stage still ends at 58.3%. The latest branches are
+shallow ones that reach only late trunk nets: the BIST compares, band
+banks 0 and 5, the window tables and the scorer's late stages, at 0.2 to
+0.36 ns after the mean. Against the ninth run's tree stage, the extra
+area is the gates' enables in the logic (about 5,500 um2), the gated
+branches' tree (about 8,600 um2) and the hold cells (about 7,400 um2).
+
 Measured saving
 ---------------
 

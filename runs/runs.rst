@@ -287,6 +287,17 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0
      - n/a
      - 58.5% utilization at the tree stage
+   * - tree stage alone on the tenth run's placement, four trials of the
+       gated branches' trees and feeds (``clock_gating.rst``)
+     - e1ccb86 to 72aeacb
+     - tree
+     - 70,171 after the tree stage at 72aeacb
+     - +0.002
+     - 0
+     - +0.037 at fast
+     - n/a
+     - n/a
+     - 58.3% utilization at the tree stage
 
 Records
 -------
