@@ -182,6 +182,27 @@ banks 0 and 5, the window tables and the scorer's late stages, at 0.2 to
 area is the gates' enables in the logic (about 5,500 um2), the gated
 branches' tree (about 8,600 um2) and the hold cells (about 7,400 um2).
 
+``flow/hold_classes.tcl`` on the tree-stage database of 72aeacb
+(``hold_classes_tree_72aeacb.rst``) and of the ninth run
+(``hold_classes_tree_ninth.rst``) takes the delay cells out and classes
+the endpoints that then miss hold at fast. They grew from 1,642 to
+1,844, and their need grew more than their count:
+
+* the macros' data inputs need 0.143 ns on average, against 0.099 ns
+  (functional), and 0.192 against 0.157 ns (BIST). The macro targets
+  follow the read data's capture registers, while the inputs are
+  launched from registers behind other gates, which may sit earlier (the
+  launching groups were not listed);
+* scan shift into ``SCD`` needs cells at 88 endpoints, against 25, where a
+  chain passes between gated groups;
+* 68 inputs to ``clk`` registers need 0.067 ns, against none, since their
+  budgets refer to the mean of ``clk`` and some gated groups sit 0.3 ns
+  before it.
+
+Feeding the gates of the registers that launch into a macro with that
+macro's clock in view, rather than with the ungated mean alone, is the
+next step; it was not tried.
+
 Measured saving
 ---------------
 
