@@ -300,6 +300,12 @@ set setup_floor [expr {$round eq "design_hold" || [string match electrical* $rou
 # a setup miss in its own view; routing them may cost the tightest paths a
 # little, which the setup_last round sizes back
 if {$round eq "hold"} { set setup_floor -0.1 }
+# below the floor, the hold and electrical rounds may still give up 0.05 ns:
+# in the eleventh run routing left setup at -0.406 ns, and design_hold, which
+# took hold at fast from -0.038 to +0.003 ns and the pins over a limit from
+# 147 to 42 for 0.026 ns of setup, was dropped, leaving the macros' clock
+# advance unset (band bank 3 at 0.624 ns) and the hold misses to later rounds
+set setup_allowance [expr {$round in {design_hold hold} || [string match electrical* $round] ? 0.05 : 0.0}]
 # The first setup round may add pins over a limit, since four electrical
 # rounds follow it: on the seventh run's database it took setup from -0.255
 # to +0.006 ns and the count from 18 to 25, and was dropped for that.
@@ -310,7 +316,7 @@ set electrical_added [expr {$round ne "setup" && [dict get $after electrical] > 
 if {$round eq "setup_paths"} {
   set electrical_added [expr {[dict get $after electrical] - [dict get $after diode_fanout] > [dict get $before electrical] - [dict get $before diode_fanout]}]
 }
-set worse [expr {[dict get $after setup] < min($setup_floor, [dict get $before setup]) - $setup_margin
+set worse [expr {[dict get $after setup] < min($setup_floor, [dict get $before setup] - $setup_allowance) - $setup_margin
   || [dict get $after hold_slow] < min(0.0, [dict get $before hold_slow]) - $margin
   || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
   || $electrical_added
