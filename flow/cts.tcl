@@ -208,7 +208,7 @@ puts "clock gates with a buffer at their output: $gate_outputs"
 # below each gate's output buffer, and 624 leaves of buf_8 that drive 4 to 8
 # registers each. The root goes, its loads hang on the gate's output
 # buffer, and each leaf takes the size of the free tree's leaves,
-# sg13g2_buf_2, or sg13g2_buf_4 where its net spans over 80 um. A buffer
+# sg13g2_buf_2, or sg13g2_buf_4 where its net spans 80 to 250 um. A buffer
 # between, whose net spans 150 um at most, takes sg13g2_buf_4.
 proc input_loads {net} {
   return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -235,6 +235,11 @@ proc resize_gated_leaves {net} {
     }
     set box [$output getTermBBox]
     set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    # a leaf whose net spans over 250 um keeps its buf_8: in the eleventh
+    # run a buf_4 leaf of a BIST compare drove 876 um to the compare's
+    # check register, at 0.42 ns of slew at slow, and sign-off's clocks
+    # check found 29 clock pins over 150 ps at typical
+    if {$span > 250} continue
     set size [expr {$span <= 80 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
     if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
     $inst swapMaster [[ord::get_db] findMaster $size]
