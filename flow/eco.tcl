@@ -78,13 +78,19 @@ proc figure_line {label figures} {
 # paths within this of a setup miss at slow, in ns, for the last round
 set path_margin 0.05
 
+# the hold round works until hold at both corners reaches this, in ns: on a
+# copy of the eleventh run's routed database, design_hold left hold at fast
+# at +0.003 ns, under the +0.05 ns that sign-off is aimed at, and a round
+# that ran only on a miss had no work
+set hold_aim 0.03
+
 set before [eco_figures ${round}_before ""]
 set record [open $build/reports/eco_rounds.txt a]
 puts $record [figure_line "$round before" $before]
 
 set needed [switch $round {
   design_hold { expr {[dict get $before electrical] > 0 || [dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
-  hold { expr {[dict get $before hold_slow] < 0 || [dict get $before hold_fast] < 0} }
+  hold { expr {[dict get $before hold_slow] < $::hold_aim || [dict get $before hold_fast] < $::hold_aim} }
   setup - setup_last { expr {[dict get $before setup] < 0} }
   setup_paths { expr {[dict get $before setup] < $::path_margin} }
   electrical - electrical_again - electrical_last { expr {[dict get $before electrical] > 0} }
@@ -321,7 +327,8 @@ set worse [expr {[dict get $after setup] < min($setup_floor, [dict get $before s
   || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
   || $electrical_added
   || [dict get $after markers] > 0}]
-set better [expr {[dict get $after setup] > [dict get $before setup] + $margin
+set hold_better [expr {$round eq "hold" && min([dict get $after hold_slow], [dict get $after hold_fast]) > min([dict get $before hold_slow], [dict get $before hold_fast]) + $margin}]
+set better [expr {$hold_better || [dict get $after setup] > [dict get $before setup] + $margin
   || [dict get $after setup_tns] > [dict get $before setup_tns] + $margin
   || [dict get $after hold_tns] > [dict get $before hold_tns] + $margin
   || [dict get $after electrical] < [dict get $before electrical]
