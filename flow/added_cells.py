@@ -63,8 +63,11 @@ def kind(stage, name, master, root):
         match = re.match(r"eco_(design|final|again|margin|last|setup_last)_", name)
         if match:
             return ECO_TAGS[match.group(1)]
-        # only the design_hold round runs repair_design and hold repair
-        if master.startswith("sg13g2_dlygate") or re.fullmatch(r"hold\d+", name) or REPAIR_NAMES.fullmatch(name):
+        # hold repair runs in the design_hold and hold rounds, repair_design
+        # in design_hold alone
+        if master.startswith("sg13g2_dlygate") or re.fullmatch(r"hold\d+", name):
+            return "ECO hold repair (design_hold and hold rounds)"
+        if REPAIR_NAMES.fullmatch(name):
             return ECO_TAGS["design"]
         return "ECO other"
     if name.startswith(("clkbuf_", "delaybuf_")) or root in CLOCKS:

@@ -14,14 +14,28 @@ flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 The block is **signed off** at release 1.2 (`runs/ninth_run.rst`): the
 release sign-off (`make signoff-run THREADS=8 SIGNOFF_ARGS=--release`) on
 the ninth run's database gave SIGNOFF PASS, 29 passed, at commit 5de7bc0.
-Release 1.3, which stops the clocks of registers that hold with 56 clock
-gates and no longer reads band words that no scored position uses, is
-**not signed off**: its release run from an empty `build/` at 2ae0221
-(`runs/tenth_run.rst`) reached the ECO stage with hold at fast −0.017 ns
-unrepaired and 58.5% utilization at the tree stage, over the outline's
-58%, and was not completed. The layout pictured is the ninth run's.
+Release 1.3 stops the clocks of registers that hold with 56 clock gates
+and no longer reads band words that no scored position uses. It is **not
+signed off**. Its release run from an empty `build/` at 72aeacb (the
+eleventh run, `runs/eleventh_run.rst`) ran in one piece in 2 h 58 min,
+with sustained-tracking power at 42.8 mW against 90.96 mW. It gave
+SIGNOFF FAIL on two checks:
+- `clocks`: 29 register clock pins over 150 ps at typical, behind gated
+  branches' leaves that the tree stage had made too small;
+- `record`: the recorded figures predate the gating.
+
+Its own layout check failed on five items:
+- utilization 58.4%, over the outline's 58%;
+- two macros' read nets with buffers over 50 um from the pin;
+- two macros' clock advance over 0.5 ns.
+
+The layout pictured is the ninth run's; the eleventh run's is
+`runs/layout_eleventh.png`.
 
 ## Targets and results
+
+The table below is release 1.2's, the signed-off release. Release 1.3's
+attempt stands against the same targets in the next table.
 
 Figures come from the ninth run's sign-off (`runs/ninth_run.rst`):
 `signoff run --release` through `make signoff THREADS=8`, on the database
@@ -53,6 +67,26 @@ extracted by the sign-off command.
 | Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | `sdc` 40 of 40, `constrained` 33 of 33, `exceptions` 3 of 3, `crossings` 15 of 15 | met |
 | Equivalence | RTL, synthesized and final netlists | `equiv` 6 of 6; `rtl` 7 of 7, with 49 of 29,642 points resting on 20,000 random cycles | met |
 
+Release 1.3's attempt, the eleventh run at 72aeacb (`runs/eleventh_run.rst`), in one piece from an empty `build/`:
+
+| Target | Specification or aim | Eleventh run | State |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS with `--release` | SIGNOFF FAIL, 27 passed; failed `clocks`, `record` | missed |
+| Setup at slow | every mode; +0.10 ns aimed at | func, capture, mbist +0.075 ns; shift +4.373 ns; `slack` 78 of 78 | met; aim missed |
+| Hold at fast | every mode; +0.05 ns aimed at | +0.060 ns | met |
+| Clock gating checks | every corner | the gates' `GATE` and `SCE` checks count among `slack`'s endpoints, which pass; not listed apart | met, not listed |
+| Clock-pin slew | 150 ps at every corner and mode | 279.85 ps at typical, 29 of 9,278 register clock pins over | missed |
+| Macros ahead of capture | 0.3 to 0.5 ns | 0.372 to 0.644 ns; `u_band_bank3` and `u_band_bank6` over | missed |
+| Power, sustained tracking | 75 mW aimed at | 42.8 mW at typical, IR drop 0.18% | met |
+| Power, memory test | no higher than 88.3 mW | 43.6 mW, IR drop 0.19% | met |
+| Final utilization | 56 ± 2%; 57.7% aimed at | 58.4% | missed |
+| Read nets | no buffer over 50 um from the pin | `u_win_table0` 53.7 um, `u_kalman_cov` 1,016 um | missed |
+| Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.406 ns, 147 pins | missed |
+| ECO rounds | each within 20 minutes | 5.2 to 19.6 minutes, 89 in all | met |
+| Whole `make signoff` | within 4 hours at 8 threads | 2 h 58 min | met |
+| Tree stage and global route | repeat to the byte at 8 threads | shown at the tenth run's placement (`runs/repeatability.rst`); the eleventh run's tree stage repeated a trial on the same placement to the figure | met |
+| Scan, memory BIST, X states, views | own checks | pass | met |
+
 The planned size was first estimated at about 32,000 placed instances and
 corrected at first synthesis to about 63,000 at `SCORER_LANES` 16, after
 three reductions in the Kalman engine, scorer and accumulator
@@ -75,21 +109,20 @@ condition with `scan_en` as test enable, and no longer reads band words
 beyond the window's end plus 16 columns (specification, "Clock gating"
 and "Reads for one window"). Each gated unit runs beside a copy with every
 gate open in a lockstep test (`make test-gating`). The sign-off power
-check on the tenth run's routed database, before its ECO, gave
-43.5 mW at typical on the sustained-tracking workload against 90.96 mW in
-release 1.2, under the 75 mW aimed at, with an IR drop of 0.19%, and
-44.5 mW on the memory-test workload against 88.44 mW
-(`runs/power_table_tenth.rst`):
+check on the eleventh run's final database gave 42.8 mW at typical on the
+sustained-tracking workload, against 90.96 mW in release 1.2 and under
+the 75 mW aimed at. The IR drop was 0.18%. The memory-test workload gave
+43.6 mW against 88.44 mW (`runs/power_table_eleventh.rst`):
 
-| Kind | Release 1.2 (ninth run) | Tenth run, routed |
+| Kind | Release 1.2 (ninth run) | Eleventh run |
 |---|---|---|
-| flops | 45.94 mW | 18.12 mW |
-| clock tree | 17.77 mW | 10.07 mW |
+| flops | 45.94 mW | 18.08 mW |
+| clock tree | 17.77 mW | 9.30 mW |
 | clock gates | 0.07 mW (84) | 0.22 mW (140) |
 | macros | 17.86 mW | 8.14 mW |
 | logic | 5.03 mW | 3.58 mW |
-| buffers and delay cells | 4.21 mW | 3.36 mW |
-| total | 90.96 mW | 43.55 mW |
+| buffers and delay cells | 4.21 mW | 3.45 mW |
+| total | 90.96 mW | 42.82 mW |
 
 ## Closure before the ECO
 
@@ -116,59 +149,88 @@ The ECO's hold and electrical rounds may cost setup down to −0.3 ns, the
 first setup round may add pins over a limit that the electrical rounds
 after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
-| Stage (flow's view at slow) | Ninth run (ff5592f) | Tenth run (2ae0221) |
-|---|---|---|
-| tree | 57.65%, setup 0.000 ns, hold at fast +0.050 ns, 0 pins | 58.5%, setup +0.004 ns, hold at fast +0.039 ns, `clk` registers spread over 1.0 ns |
-| global route | setup −0.609 ns, TNS −57.18 ns, 284 diodes | setup −0.658 ns, TNS −50.51 ns, 285 diodes |
-| detailed route | setup −0.359 ns, TNS −5.25 ns, 123 pins | setup −0.153 ns, TNS −1.76 ns, hold at fast −0.017 ns, 123 pins |
-| ECO | eight rounds in 123 minutes, none stopped; setup +0.031 ns, hold at fast +0.046 ns | `design_hold` dropped (32 min), `setup` kept (21 min): setup +0.002 ns, hold at fast −0.017 ns, 119 pins; not completed |
+| Stage (flow's view at slow) | Ninth run (ff5592f) | Tenth run (2ae0221) | Eleventh run (72aeacb) |
+|---|---|---|---|
+| tree | 57.65%, setup 0.000 ns, hold at fast +0.050 ns, 0 pins | 58.5%, setup +0.004 ns, hold at fast +0.039 ns, `clk` registers spread over 1.0 ns | 58.3%, setup +0.002 ns, hold at fast +0.037 ns, spread 0.73 ns |
+| global route | setup −0.609 ns, TNS −57.18 ns, 284 diodes | setup −0.658 ns, TNS −50.51 ns, 285 diodes | setup −0.679 ns, TNS −57.61 ns, 247 diodes |
+| detailed route | setup −0.359 ns, TNS −5.25 ns, 123 pins | setup −0.153 ns, TNS −1.76 ns, hold at fast −0.017 ns, 123 pins | setup −0.406 ns, TNS −6.30 ns, hold at fast −0.038 ns, 147 pins |
+| ECO | eight rounds in 123 minutes, none stopped; setup +0.031 ns, hold at fast +0.046 ns | `design_hold` dropped (32 min), `setup` kept (21 min): setup +0.002 ns, hold at fast −0.017 ns, 119 pins; not completed | nine rounds in 89 minutes, `design_hold` dropped: setup −0.133 ns, hold at fast +0.049 ns, 2 pins |
 
 ## Open
 
-* Release 1.3 is not signed off. Its release run (`runs/tenth_run.rst`)
-  was not completed: the ECO's `design_hold` round was dropped, since the
-  macros' clock feeds that it shortened cost the read paths 0.24 ns of
-  setup, so the routed database's hold misses at fast (−0.017 ns on an
-  AXI4-Lite read and write path) stayed unrepaired, and no later round
-  repairs hold. The macros came 0.43 to 0.68 ns ahead of their capture
-  registers at the tree stage because their targets were read before the
-  gate feeds' wires were estimated; `flow/cts.tcl` now estimates them
-  first (after that run, and not yet run).
-* Final utilization over the outline's 56 ± 2%: the tenth run's tree stage
-  reached 58.5% (57.65% in the ninth run), mostly hold cells for gated
-  branches that the tree stage left up to 0.57 ns late (the column
-  summer's partial sums, the pixel ingress beats, the Kalman engine's
-  register file, the window writer); the band reader's one capture gate for
-  eight macros spans the die (`doc/design_review.rst`, G1).
-* Targets of this job, against the tenth run:
-  met are sustained-tracking power at most 75 mW (43.5 mW on the routed
-  database, before the ECO), routed setup −0.3 ns or better (−0.153 ns),
-  no buffer on a read net over 50 um from its pin, and the tree stage and
-  global route repeating to the byte at 8 threads
-  (`runs/repeatability.rst`); missed are fewer than 50 pins over a limit
-  after routing (123), every ECO round within 20 minutes (32 and 21),
-  final utilization at most 57.7% (58.5% at the tree stage) and macros
-  0.3 to 0.5 ns ahead (0.42 to 0.80 ns after routing); not measured are
-  sign-off setup, hold and gating checks per mode, clock-pin slew through
-  the gates, and the whole `make signoff` within 4 hours.
+* Release 1.3 is not signed off. The eleventh run (`runs/eleventh_run.rst`)
+  failed sign-off's `clocks` check: the tree stage gave `buf_4` to gated
+  branches' leaves whose nets span 300 to 970 um, and 29 register clock
+  pins came over 150 ps at typical (279.85 ps on a memory BIST compare
+  register). Such a leaf now keeps its `buf_8` (0a84907, not yet run).
+* The macros' clock advance: `design_hold` was dropped in the eleventh run
+  for 0.026 ns of setup below the ECO's floor, although it mended hold and
+  105 pins, and `u_band_bank3` and `u_band_bank6` stayed 0.644 and
+  0.567 ns ahead. The hold and electrical rounds may now give up 0.05 ns
+  below the floor (d39bf51), and the `hold` round works until hold reaches
+  +0.03 ns (62a754b). On a copy of the routed database, the ECO with the
+  first change kept `design_hold`, but ended at hold +0.003 ns at fast,
+  which led to the second. Neither has run from an empty `build/`.
+* Final utilization over the outline's 56 ± 2%: 58.4% in the eleventh run
+  (57.8% in release 1.2). Three attempts at the tree stage took it from
+  58.7% to 58.3% on the same placement (`runs/clock_gating.rst`):
+  - trimming the gated branches' trees;
+  - hanging the gates on trunk nets only;
+  - re-aiming the gate feeds.
+
+  It stays open in `signoff/pending` with 58.4% as the best figure. The
+  gating's own cost limits it:
+  - the enables' logic, about 5,500 um2;
+  - the gated branches' trees, about 8,600 um2 more than release 1.2's tree;
+  - hold cells, about 7,400 um2 more, for macro inputs, scan shift and
+    inputs whose launching and capturing registers sit behind gates
+    0.3 ns apart (`runs/hold_classes_tree_72aeacb.rst`).
+
+  On the extracted wires the gated groups spread over 0.95 ns against
+  0.73 ns estimated, since the placement estimate reads long clock feeds
+  about 0.16 ns per mm slow; fitting the clock wire estimate to extracted
+  feeds is the next step.
+* Read nets: the final database has buffers on `u_kalman_cov`'s read nets
+  up to 1,016 um from the pin (toward the Kalman engine's logic) and on
+  `u_win_table0`'s at 53.7 um, against 50 um; global placement removes
+  them, and the stage that adds them again was not traced.
+* Targets of the gating work missed in the eleventh run: sign-off setup at
+  slow +0.075 ns against the +0.10 ns aimed at, routed setup −0.406 ns
+  before the ECO with 147 pins over a limit (−0.3 ns and 50 aimed at),
+  and the points above. Met: power, hold at fast (+0.060 ns), ECO rounds
+  within 20 minutes, the whole run in 2 h 58 min.
+* `runs/signoff.csv` holds the eleventh run's figures from a record run
+  of the checks that give them (`signoff run --record --only`, see
+  `runs/eleventh_run.rst`).
 * The release check of 6eb7627 differed from the ninth run from the tree
   stage on; two repeats of the tree stage and of global route from the
   ninth run's placement gave byte-identical databases, so the cause lies
   before the tree stage or in the thread count, and was not found.
-* `make signoff-record` was not run on the ninth run's database, so
-  `runs/signoff.csv` holds the eighth run's figures but for the three of
-  the `exceptions` check.
-* Known weaknesses stand in `runs/eighth_run.rst`, `runs/ninth_run.rst`
-  and `runs/tenth_run.rst`: ECO rounds are judged by counts of pins, not by
-  which pins; all rounds but the last count antenna diodes as fanout where
-  sign-off does not; the mutant `u_kalman_engine.issue` and the
-  `u_mbist.low_64` mutant survive the locked bench (the memory BIST gate
-  test catches the second).
+* Known weaknesses stand in `runs/eighth_run.rst`, `runs/ninth_run.rst`,
+  `runs/tenth_run.rst` and `runs/eleventh_run.rst`:
+  - ECO rounds are judged by counts of pins, not by which pins;
+  - all rounds but the last count antenna diodes as fanout where
+    sign-off does not;
+  - the mutants `u_kalman_engine.issue` and `u_mbist.low_64` survive the
+    locked bench (the memory BIST gate test catches the second);
+  - the own clock slew check measures nothing, since no SDC sets a
+    clock-path limit, so only sign-off caught the eleventh run's slews.
 
 ## Release 1.3
 
-Not released. The tenth run (`runs/tenth_run.rst`) built 2ae0221 from an
-empty `build/` through routing and two ECO rounds; see "Open".
+Not released. The eleventh run (`runs/eleventh_run.rst`) built 72aeacb by
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` in one piece from an empty
+`build/`: SIGNOFF FAIL on `clocks` and `record`, 27 checks passed, and its
+own layout check failed on utilization, read-net buffers and two macros'
+advance. What it did meet:
+- power 42.8 mW (sustained tracking) and 43.6 mW (memory test);
+- setup +0.075 ns at slow and hold +0.060 ns at fast in every mode;
+- DRC, LVS, gate-level simulation and equivalence clean.
+
+The tenth run (`runs/tenth_run.rst`) was stopped in its ECO. The
+views were rebuilt from the eleventh run's database by that run (`make
+views`, `views_agree` passed) but, the release not being signed off, are
+not handed off.
 
 ## Release 1.2
 
@@ -255,9 +317,9 @@ and the flow through global placement and scan stitching. On that database
 `make check CHECK_STAGE=stitch` holds the placed design and the flow's
 settings to the floorplan and scan targets (utilization, keep-outs, pin
 sides, macro orientation, chains, routing layers) and `signoff run --early`
-holds every mode's constraints to the limits. `make check` reports the
-items listed in `signoff/pending` as open (the file is absent while
-nothing is open).
+holds every mode's constraints to the limits. `make check` and the own
+layout check report the items listed in `signoff/pending` as open; it
+lists the final utilization (see "Open").
 
 ## Building
 
