@@ -58,10 +58,11 @@ stage added 2,501 clock tree buffers (36,557 um2, 1.06 points of the core)
 and 2,008 hold cells (32,790 um2, 0.95 points), and the ECO 97 hold cells
 and 48 electrical repairs.
 
-Placement repeated the tenth run's to the figure, and the tree stage
-repeated the trial of 72aeacb on the tenth run's placement to the figure
-(70,171 cells, the same spreads and advances), as the repeatability record
-(``repeatability.rst``) leads one to expect. Detailed routing took 30
+The placed database equals the tenth run's byte for byte (``cmp``), built
+from fresh clones of two commits whose placement inputs are the same. The
+tree-stage database equals byte for byte the trial of 72aeacb that ran
+the tree stage at 7 threads on the tenth run's placed database, as the
+repeatability record (``repeatability.rst``) leads one to expect. Detailed routing took 30
 minutes (58 in the tenth run).
 
 On the extracted wires the ``clk`` registers spread over 0.95 ns again,

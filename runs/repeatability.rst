@@ -150,3 +150,14 @@ repeated in 20 runs, and ``set_thread_count 1`` did not pin it. The
 command therefore moved to the start of ``flow/global_route.tcl``, and two
 runs of each stage were then byte for byte the same. ``flow/detail_place.tcl``
 repeated to the byte in three runs from the same ``stitch.odb``.
+
+With the clock gates
+--------------------
+
+The tenth run (2ae0221) and the eleventh run (72aeacb), each from a fresh
+clone and an empty ``build/`` at 8 threads, wrote the same ``placed.odb``
+byte for byte (``cmp``); no input of placement changed between the two
+commits. The eleventh run's ``cts.odb`` equals byte for byte that of a
+trial of the tree stage at 72aeacb run at 7 threads on a copy of the
+tenth run's ``placed.odb``, so the tree stage with the gate feeds' trials
+repeats across thread counts of 7 and 8 as well.

@@ -84,7 +84,7 @@ Release 1.3's attempt, the eleventh run at 72aeacb (`runs/eleventh_run.rst`), in
 | Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.406 ns, 147 pins | missed |
 | ECO rounds | each within 20 minutes | 5.2 to 19.6 minutes, 89 in all | met |
 | Whole `make signoff` | within 4 hours at 8 threads | 2 h 58 min | met |
-| Tree stage and global route | repeat to the byte at 8 threads | shown at the tenth run's placement (`runs/repeatability.rst`); the eleventh run's tree stage repeated a trial on the same placement to the figure | met |
+| Tree stage and global route | repeat to the byte at 8 threads | both on the ninth run's placement (`runs/repeatability.rst`); the eleventh run's placed and tree-stage databases equal, byte for byte, the tenth run's placed database and a trial of the tree stage from it at 7 threads | met |
 | Scan, memory BIST, X states, views | own checks | pass | met |
 
 The planned size was first estimated at about 32,000 placed instances and
