@@ -154,7 +154,23 @@ of slew at slow on the extracted wires, and the ``u_mbist.compare_64x64``
 branch has nine ``buf_4`` leaves over 300 um. A leaf over 250 um now keeps
 its ``buf_8`` (0a84907, not yet run). ``record`` compares with the
 eighth and ninth runs' figures, which the gating moved (power from 91.2 to
-42.8 mW); the record run of this database is below.
+42.8 mW); the record run of this database follows.
+
+Record
+------
+
+``signoff run signoff/ldt.toml -D build=... --record --only`` with the 20
+checks that give the recorded figures (``design``, ``bench``, ``size``,
+``structure``, ``placement``, ``macros``, ``grid``, ``routing``,
+``antenna``, ``power``, ``ir``, ``lvs``, ``corners``, ``parasitics``,
+``slack``, ``clocks``, ``electrical``, ``sdc``, ``constrained``,
+``exceptions``) ran on this database from a clone of 72aeacb, beside the
+release sign-off, from 19:09 to 19:41. It failed on ``clocks`` alone, as
+the release run did, and renewed the 16 figures of ``runs/signoff.csv``:
+among them power 42.8147 mW (91.1588 in the eighth run's record), setup
++0.075347 ns, hold +0.059957 ns, 54,634 synthesized cells and 416
+excepted endpoints. The release sign-off was not run again against the
+renewed record, since ``clocks`` fails on this database in any case.
 
 Power
 -----
@@ -227,8 +243,12 @@ Round                  Figures after the round                             Kept
 
 It took 78 minutes. The macros' feeds were set, but hold at fast stayed at
 +0.003 ns, since the ``hold`` round worked only on a miss. The round now
-works until hold reaches +0.03 ns at both corners (62a754b). Neither
-change has run from an empty ``build/``.
+works until hold reaches +0.03 ns at both corners (62a754b). Run once more
+on that ECO's result with ``flow/eco.tcl`` at 62a754b, the ``hold`` round
+took hold at fast from +0.003 to +0.051 ns and at slow from +0.150 to
++0.172 ns, with setup unchanged at −0.159 ns, and was kept (7 minutes).
+Neither change has run from an empty ``build/``, and no sign-off ran on
+these copies.
 
 Times
 -----

@@ -170,7 +170,8 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   below the floor (d39bf51), and the `hold` round works until hold reaches
   +0.03 ns (62a754b). On a copy of the routed database, the ECO with the
   first change kept `design_hold`, but ended at hold +0.003 ns at fast,
-  which led to the second. Neither has run from an empty `build/`.
+  which led to the second; the `hold` round of 62a754b then took it to
+  +0.051 ns with setup unchanged. Neither has run from an empty `build/`.
 * Final utilization over the outline's 56 ± 2%: 58.4% in the eleventh run
   (57.8% in release 1.2). Three attempts at the tree stage took it from
   58.7% to 58.3% on the same placement (`runs/clock_gating.rst`):
