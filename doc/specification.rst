@@ -1076,10 +1076,10 @@ macro's compare (12 gates)
 
 The closed share is counted over the 212,249 cycles of the ``workload``
 run of the testbench, and the estimate is flops x closed share x 6 uW.
-Together the estimates come to 34 mW. On a routed database the sign-off
-power check read 43.5 mW against 90.96 mW without the gates and the band
-read change, of which 27.8 mW in the flops, 7.7 mW in the clock tree and
-9.7 mW in the macros.
+Together the estimates come to 34 mW. On the final database of the
+eleventh run the sign-off power check read 42.8 mW against 90.96 mW
+without the gates and the band read change, of which 27.9 mW in the
+flops, 8.5 mW in the clock tree and 9.7 mW in the macros.
 The accumulator's rings and their phases stop together, and the read port
 finds an entry relative to the phase, so a fold that starts from another
 turn of the rings reaches the same sums. ``acc_data`` then differs from
@@ -1106,11 +1106,15 @@ own delay estimate. With 45 gates this left the ``clk`` registers 3.03 to
 4.74 ns late at the slow corner (2.06 to 2.42 ns before the gates), so the
 tree stage removes those delay buffers. ``sg13g2_slgcp_1`` comes in one
 size, and one gate took 0.74 ns to drive its branch, so each gate drives a
-``sg13g2_buf_8`` beside it. Each gate on the ``clk`` tree is
-then fed from a buffer placed beside the tree net, at most 800 um away,
+``sg13g2_buf_8`` beside it. The tree builder's root buffer below that
+buffer goes, and the branch's leaves take ``sg13g2_buf_2`` where their net
+spans up to 80 um and ``sg13g2_buf_4`` up to 250 um, as the free tree's
+leaves do; buffers between whose net spans up to 150 um take
+``sg13g2_buf_4``. Each gate on the ``clk`` tree is then fed from a buffer
+placed beside a trunk net of ``sg13g2_buf_8``, at most 1,200 um away,
 whose measured arrival brings the mean arrival of the gate's registers to
-that of the ungated registers, over eight trials of measure and correct,
-as for the macro clocks.
+that of the ungated registers, measured again in each of eight trials, as
+for the macro clocks. No tree net takes more than 8 loads.
 
 Reset distribution
 ------------------

@@ -210,4 +210,6 @@ The estimate from the workload's closed shares was 34 mW of flop and tree
 power. On the tenth run's routed database (``tenth_run.rst``) the sign-off
 power check read 43.5 mW against 90.96 mW for release 1.2: flops 27.8 mW
 less, the clock tree 7.7 mW less and the macros 9.7 mW less, the last
-from the band reads left out.
+from the band reads left out. On the eleventh run's final database
+(``eleventh_run.rst``, ``power_table_eleventh.rst``) it read 42.8 mW:
+flops 27.9 mW less, the clock tree 8.5 mW less, the macros 9.7 mW less.
