@@ -209,11 +209,16 @@ failed five items:
 * utilization 58.4% (cells 1,168,305 um2, macros 847,688 um2, core
   3,452,818 um2), over the outline's 56 ± 2%;
 * ``capture u_win_table0``: a buffer 53.7 um from its read pin toward
-  the capture registers, and ``capture u_kalman_cov``: 253 buffers on its
-  read nets, one 1,016 um toward the Kalman engine's logic, against 50 um.
-  The placed database had none (the read-net buffers are removed at
-  global placement), so later stages added them; which stage was not
-  traced;
+  the capture registers, against 50 um; on the placed database the
+  farthest stood at 19.8 um, so a later stage moved or added it, which
+  one was not traced;
+* ``capture u_kalman_cov``: 253 buffers on its read nets, the branches
+  toward the Kalman engine's logic reaching 1,016 um, and a buffer on
+  ``A_DOUT[33]`` 159.1 um beyond its loads, against 50 um. The placed
+  database fails the same item (225 buffers, 159.1 um beyond the loads,
+  the layout check run on it after the release run): the removal at
+  global placement takes the buffers toward the capture registers, not
+  this detour on a branch toward the logic;
 * clock advance of ``u_band_bank3`` 0.644 ns and of ``u_band_bank6``
   0.567 ns, over 0.5 ns, since ``design_hold`` was dropped.
 

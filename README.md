@@ -80,7 +80,7 @@ Release 1.3's attempt, the eleventh run at 72aeacb (`runs/eleventh_run.rst`), in
 | Power, sustained tracking | 75 mW aimed at | 42.8 mW at typical, IR drop 0.18% | met |
 | Power, memory test | no higher than 88.3 mW | 43.6 mW, IR drop 0.19% | met |
 | Final utilization | 56 ± 2%; 57.7% aimed at | 58.4% | missed |
-| Read nets | no buffer over 50 um from the pin | `u_win_table0` 53.7 um, `u_kalman_cov` 1,016 um | missed |
+| Read nets | no buffer over 50 um from the pin | `u_win_table0` 53.7 um toward the capture registers, `u_kalman_cov` 159.1 um beyond its loads | missed |
 | Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.406 ns, 147 pins | missed |
 | ECO rounds | each within 20 minutes | 5.2 to 19.6 minutes, 89 in all | met |
 | Whole `make signoff` | within 4 hours at 8 threads | 2 h 58 min | met |
@@ -191,10 +191,13 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   0.73 ns estimated, since the placement estimate reads long clock feeds
   about 0.16 ns per mm slow; fitting the clock wire estimate to extracted
   feeds is the next step.
-* Read nets: the final database has buffers on `u_kalman_cov`'s read nets
-  up to 1,016 um from the pin (toward the Kalman engine's logic) and on
-  `u_win_table0`'s at 53.7 um, against 50 um; global placement removes
-  them, and the stage that adds them again was not traced.
+* Read nets: on `u_kalman_cov`'s `A_DOUT[33]` a buffer stands 159.1 um
+  beyond its loads on the branch toward the Kalman engine's logic, on the
+  placed and the final database alike, against 50 um; the removal at
+  global placement takes only the buffers toward the capture registers.
+  On `u_win_table0` a buffer toward the capture registers stands 53.7 um
+  from the pin on the final database (19.8 um when placed); the stage that
+  moved it was not traced.
 * Targets of the gating work missed in the eleventh run: sign-off setup at
   slow +0.075 ns against the +0.10 ns aimed at, routed setup −0.406 ns
   before the ECO with 147 pins over a limit (−0.3 ns and 50 aimed at),
