@@ -26,7 +26,7 @@ SIGNOFF FAIL on two checks:
 
 Its own layout check failed on five items:
 - utilization 58.4%, over the outline's 58%;
-- two macros' read nets with buffers over 50 um from the pin;
+- buffers on two macros' read nets outside the capture check's 50 um;
 - two macros' clock advance over 0.5 ns.
 
 The layout pictured is the ninth run's; the eleventh run's is
