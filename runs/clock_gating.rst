@@ -144,6 +144,7 @@ e1ccb86: wires estimated before the macro targets                               
 5b4726e: branch roots removed, buf_8 leaves to buf_2, gates on trunk nets only           1.83 to 2.75          2,110       70,277  58.4%
 72aeacb less its buf_4 rule: room on every net, mean measured per trial, 1,200 um reach  2.00 to 2.69          1,937       70,106  58.3%
 72aeacb                                                                                  1.93 to 2.66          2,007       70,171  58.3%
+0a84907: leaves over 250 um keep buf_8                                                   1.99 to 2.71          2,054       70,218  58.3%
 =======================================================================================  ====================  ==========  ======  ===========
 
 What each change answered:
@@ -175,7 +176,16 @@ What each change answered:
   1,200 um away.
 
 The spread fell from 1.0 to 0.7 ns and the hold cells from 2,255 to
-about 2,000, but the stage still ends at 58.3%. The latest branches are
+about 2,000, but the stage still ends at 58.3%.
+
+The eleventh run, which built 72aeacb, failed sign-off's clock-pin slew
+behind ``buf_4`` leaves whose nets span 565 to 966 um
+(``eleventh_run.rst``). At 0a84907 such leaves keep their ``buf_8``: on the
+same placement the estimated slew of the worst three fell from 0.30 to
+0.33 ns at slow to 0.16 to 0.17 ns, for 49 leaves that keep ``buf_8``. The
+worst leaf slews left at slow are the tree builder's own ``buf_2`` leaves
+(0.20 to 0.22 ns, as in the eleventh run, whose sign-off passed them).
+No sign-off has run on this tree. The latest branches are
 shallow ones that reach only late trunk nets: the BIST compares, band
 banks 0 and 5, the window tables and the scorer's late stages, at 0.2 to
 0.36 ns after the mean. Against the ninth run's tree stage, the extra

@@ -162,7 +162,10 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   failed sign-off's `clocks` check: the tree stage gave `buf_4` to gated
   branches' leaves whose nets span 300 to 970 um, and 29 register clock
   pins came over 150 ps at typical (279.85 ps on a memory BIST compare
-  register). Such a leaf now keeps its `buf_8` (0a84907, not yet run).
+  register). Such a leaf now keeps its `buf_8` (0a84907): on the tenth
+  run's placement the tree stage alone then estimated the worst three at
+  0.16 to 0.17 ns of slew at slow, against 0.30 to 0.33 ns; no sign-off
+  has run on it.
 * The macros' clock advance: `design_hold` was dropped in the eleventh run
   for 0.026 ns of setup below the ECO's floor, although it mended hold and
   105 pins, and `u_band_bank3` and `u_band_bank6` stayed 0.644 and
