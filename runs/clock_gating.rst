@@ -179,10 +179,10 @@ The spread fell from 1.0 to 0.7 ns and the hold cells from 2,255 to
 about 2,000, but the stage still ends at 58.3%.
 
 The eleventh run, which built 72aeacb, failed sign-off's clock-pin slew
-behind ``buf_4`` leaves whose nets span 565 to 966 um
+behind ``buf_4`` leaves whose nets span 300 to 970 um
 (``eleventh_run.rst``). At 0a84907 such leaves keep their ``buf_8``: on the
-same placement the estimated slew of the worst three fell from 0.30 to
-0.33 ns at slow to 0.16 to 0.17 ns, for 49 leaves that keep ``buf_8``. The
+same placement the estimated slew of the worst three fell from 0.26 to
+0.33 ns at slow to 0.14 to 0.17 ns, for 49 leaves that keep ``buf_8``. The
 worst leaf slews left at slow are the tree builder's own ``buf_2`` leaves
 (0.20 to 0.22 ns, as in the eleventh run, whose sign-off passed them).
 No sign-off has run on this tree. The latest branches are

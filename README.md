@@ -164,7 +164,7 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   pins came over 150 ps at typical (279.85 ps on a memory BIST compare
   register). Such a leaf now keeps its `buf_8` (0a84907): on the tenth
   run's placement the tree stage alone then estimated the worst three at
-  0.16 to 0.17 ns of slew at slow, against 0.30 to 0.33 ns; no sign-off
+  0.14 to 0.17 ns of slew at slow, against 0.26 to 0.33 ns; no sign-off
   has run on it.
 * The macros' clock advance: `design_hold` was dropped in the eleventh run
   for 0.026 ns of setup below the ECO's floor, although it mended hold and
