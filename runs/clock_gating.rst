@@ -189,8 +189,10 @@ No sign-off has run on this tree. The latest branches are
 shallow ones that reach only late trunk nets: the BIST compares, band
 banks 0 and 5, the window tables and the scorer's late stages, at 0.2 to
 0.36 ns after the mean. Against the ninth run's tree stage, the extra
-area is the gates' enables in the logic (about 5,500 um2), the gated
-branches' tree (about 8,600 um2) and the hold cells (about 7,400 um2).
+area is the gates' enables in the logic (about 5,500 um2), the clock
+tree (about 6,900 um2) and the hold cells (about 8,600 um2), by the
+added-cells tables of the ninth and eleventh runs, whose tree stage is
+this one.
 
 ``flow/hold_classes.tcl`` on the tree-stage database of 72aeacb
 (``hold_classes_tree_72aeacb.rst``) and of the ninth run

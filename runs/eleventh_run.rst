@@ -69,11 +69,12 @@ On the extracted wires the ``clk`` registers spread over 0.95 ns again,
 against 0.73 ns estimated at the tree stage. Every gated group arrives
 earlier than the tree stage estimated, the ungated registers by 0.21 ns,
 and the more so the longer its gate's feed from the tap: 0.13 to 0.23 ns
-for feeds under 500 um, 0.27 to 0.38 ns for feeds over 1,000 um (the pixel
-ingress tail, the BIST compares 0 and 4, the window writer, band bank 0),
-a correlation of −0.76 over the 56 gates. The placement estimate thus
-overestimates a clock feed by about 0.16 ns per mm (least-squares slope), and the trials, which
-aim the long feeds by it, leave their registers early once routed. The
+for feeds under 500 um, 0.22 to 0.38 ns for feeds over 1,000 um (the
+pixel ingress tail, the BIST compares 0 and 4, the window writer, band
+bank 0 among them), a correlation of −0.76 over the 56 gates. The
+placement estimate thus overestimates a clock feed's delay by about
+0.16 ns per mm (least-squares slope), and the trials, which aim the long
+feeds by it, leave their registers early once routed. The
 figures come from the per-gate arrival groups of the tree-stage database
 (estimated) and of the routed database with its extracted SPEF.
 

@@ -185,15 +185,17 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   It stays open in `signoff/pending` with 58.4% as the best figure. The
   gating's own cost limits it:
   - the enables' logic, about 5,500 um2;
-  - the gated branches' trees, about 8,600 um2 more than release 1.2's tree;
-  - hold cells, about 7,400 um2 more, for macro inputs, scan shift and
-    inputs whose launching and capturing registers sit behind gates
-    0.3 ns apart (`runs/hold_classes_tree_72aeacb.rst`).
+  - the clock trees, about 6,900 um2 more than release 1.2's (2,501
+    buffers against 1,949);
+  - hold cells at the tree stage, about 8,600 um2 more (2,008 against
+    1,479), for macro inputs, scan shift and inputs whose launching and
+    capturing registers sit behind gates 0.3 ns apart
+    (`runs/hold_classes_tree_72aeacb.rst`).
 
   On the extracted wires the gated groups spread over 0.95 ns against
-  0.73 ns estimated, since the placement estimate reads long clock feeds
-  about 0.16 ns per mm slow; fitting the clock wire estimate to extracted
-  feeds is the next step.
+  0.73 ns estimated, since the placement estimate overestimates a clock
+  feed's delay by about 0.16 ns per mm; fitting the clock wire estimate
+  to extracted feeds is the next step.
 * Read nets: on `u_kalman_cov`'s `A_DOUT[33]` a buffer stands 159.1 um
   beyond its loads on the branch toward the Kalman engine's logic, on the
   placed and the final database alike, against 50 um; the removal at
