@@ -188,9 +188,8 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   - the clock trees, about 6,900 um2 more than release 1.2's (2,501
     buffers against 1,949);
   - hold cells at the tree stage, about 8,600 um2 more (2,008 against
-    1,479), for macro inputs, scan shift and inputs whose launching and
-    capturing registers sit behind gates 0.3 ns apart
-    (`runs/hold_classes_tree_72aeacb.rst`).
+    1,479), most of the growth at macro data inputs, scan shift and
+    inputs to `clk` registers (`runs/hold_classes_tree_72aeacb.rst`).
 
   On the extracted wires the gated groups spread over 0.95 ns against
   0.73 ns estimated, since the placement estimate overestimates a clock
