@@ -1286,8 +1286,15 @@ length was 1.00 to 1.08 times the Steiner length in every length class.
 Resistance per micron of Steiner length falls with length, from 8.8 ohm on
 nets under 20 um (vias and pin access) to 1.0 ohm on nets over 400 um, the
 only nets where wire resistance counts. The estimate takes 0.172 fF and
-1.0 ohm per micron for signals, and 0.160 fF and 1.5 ohm for clock nets,
-which route mostly on Metal2 and Metal3. The slow corner scales
+1.0 ohm per micron for signals, and 0.160 fF and 0.9 ohm for clock nets.
+The clock values were fitted again on the eleventh run's routed database,
+after clock gating had split the trees: over its 110 clock nets longer than
+400 um of half-perimeter, extraction gives 0.157 fF and 0.92 ohm per micron
+(0.168 fF and 1.09 ohm from 400 to 800 um, 0.144 fF and 0.71 ohm above
+800 um, 32 nets). The earlier value, 1.5 ohm, was fitted before gating, when
+the clock nets routed mostly on Metal2 and Metal3; it made long feeds slower
+in the tree stage's estimate than they route, by about 0.16 ns per mm, so
+the tree stage placed hold buffers for skew that routing removes. The slow corner scales
 capacitance by 1.12 and the fast corner by 0.88, as sign-off's extraction
 does; resistance stays nominal.
 

@@ -8,7 +8,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # (the specification derives them). The layer values serve global route. The
 # placement estimate has no layers, so it takes one value per micron of
 # Steiner length: signal capacitance over all signal nets, signal resistance
-# over nets longer than 400 um, where wire resistance counts. Corners scale
+# over nets longer than 400 um, where wire resistance counts; the clock values
+# likewise over clock nets longer than 400 um of half-perimeter. Corners scale
 # capacitance alone, as sign-off's extraction does.
 set layer_rc {
   Metal1 8.54576e-03 1e-10
@@ -25,5 +26,5 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     set_layer_rc -corner $corner -via $via -resistance 2.0e-3
   }
   set_wire_rc -corner $corner -signal -resistance 1.0e-3 -capacitance [expr {1.72e-4 * $scale}]
-  set_wire_rc -corner $corner -clock -resistance 1.5e-3 -capacitance [expr {1.60e-4 * $scale}]
+  set_wire_rc -corner $corner -clock -resistance 0.9e-3 -capacitance [expr {1.60e-4 * $scale}]
 }
