@@ -166,7 +166,12 @@ if {$round eq "design_hold"} {
   puts "antenna diodes taken off and put back: [llength $guarded]"
   repair_timing -hold -hold_margin 0.05
 } elseif {$round eq "setup"} {
-  repair_timing -setup -repair_tns 100 -skip_buffering
+  # no buffer removal: on the routed database of 06b985d, after a kept
+  # design_hold round, the first removal that repair_timing tried stopped the
+  # round with RSZ-0074 (the incremental global route of the merged net
+  # reached 1 of its 3 pin positions). Sizing and pin swaps alone took the
+  # same database from -0.490 to +0.002 ns in the repair's own view.
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal
 } elseif {$round eq "hold"} {
   # hold alone, with no change to the macros' clock feeds, for a database
   # whose design_hold round was dropped: in the tenth run that round's feed
@@ -177,8 +182,9 @@ if {$round eq "design_hold"} {
   # no electrical round follows, so the pins that the sizing pushes over a
   # limit are mended in the same round: on the seventh run's database the
   # setup round's sizing took the flow's count from 18 to 25 pins, nearly
-  # all slews of 1.21 to 1.28 ns on nets whose loads it had made larger
-  repair_timing -setup -repair_tns 100 -skip_buffering
+  # all slews of 1.21 to 1.28 ns on nets whose loads it had made larger.
+  # No buffer removal, as in the setup round.
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal
   electrical_repair setup_last
 } elseif {$round eq "setup_paths"} {
   # the buffers on the paths that are still within the margin of a setup
@@ -312,6 +318,12 @@ if {$round eq "hold"} { set setup_floor -0.1 }
 # 147 to 42 for 0.026 ns of setup, was dropped, leaving the macros' clock
 # advance unset (band bank 3 at 0.624 ns) and the hold misses to later rounds
 set setup_allowance [expr {$round in {design_hold hold} || [string match electrical* $round] ? 0.05 : 0.0}]
+# design_hold alone sets the macros' clock advance, so it may give up 0.10 ns:
+# at 660d1a2 routing left setup at -0.289 ns, design_hold cost 0.068 ns and
+# was dropped, and u_kalman_cov and u_win_table1 stayed 0.288 and 0.287 ns
+# ahead of their capture registers against 0.3 ns; the setup round that
+# followed took -0.289 to -0.029 ns
+if {$round eq "design_hold"} { set setup_allowance 0.10 }
 # The first setup round may add pins over a limit, since four electrical
 # rounds follow it: on the seventh run's database it took setup from -0.255
 # to +0.006 ns and the count from 18 to 25, and was dropped for that.
