@@ -273,6 +273,45 @@ foreach gate [$block getInsts] {
 }
 puts "gated branches: $roots_removed root buffers removed, $leaves_resized buffers resized from sg13g2_buf_8"
 
+# registers over 500 um from their leaf buffer get a buffer of their own on
+# that leaf net, beside them. At 660d1a2 the leaf of the BIST compare of band
+# bank 3 drove its two capture registers within 160 um and its check and
+# fail registers 675 to 700 um away, and sign-off read those clock pins at
+# 155.66 ps of slew at typical against 150 ps. The registers nearer than
+# 500 um stay on the leaf.
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set loads [input_loads $net]
+  set registers [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isSequential] && ![string match *lgcp* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
+  if {![llength $loads] || [llength $registers] != [llength $loads]} continue
+  lassign [[$driver getInst] getLocation] dx dy
+  set far {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > 500 * $dbu} { lappend far $iterm }
+  }
+  if {![llength $far] || [llength $far] == [llength $registers]} continue
+  set x [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 0 }]])}]
+  set y [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 1 }]])}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clkbuf_far_$far_buffers]
+  set far_net [odb::dbNet_create $block clk_far_$far_buffers]
+  $far_net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  puts "leaf [$net getName]: [llength $far] of [llength $registers] registers over 500 um from [[$driver getInst] getName] on clkbuf_far_$far_buffers at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
+  incr far_buffers
+}
+puts "registers' own buffers on far leaf loads: $far_buffers"
+
 set tree_nets {}
 foreach entry $tree { dict set tree_nets [[lindex $entry 1] getName] 1 }
 set free_pins [downstream_registers [$block findNet clk] 0]
