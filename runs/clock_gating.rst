@@ -215,6 +215,44 @@ Feeding the gates of the registers that launch into a macro with that
 macro's clock in view, rather than with the ungated mean alone, is the
 next step; it was not tried.
 
+Clock wire estimate refitted, after the eleventh run
+-----------------------------------------------------
+
+On the eleventh run's routed database the extracted clock nets were read
+against their half-perimeter (SPEF at slow, divided by its 1.12 scaling):
+
+==================  =====  ==================  =================
+Half-perimeter      Nets   Capacitance per um  Resistance per um
+==================  =====  ==================  =================
+under 100 um        1,732  0.188 fF            4.65 ohm
+100 to 400 um       792    0.179 fF            2.13 ohm
+400 to 800 um       78     0.168 fF            1.09 ohm
+over 800 um         32     0.144 fF            0.71 ohm
+over 400 um, all    110    0.157 fF            0.92 ohm
+==================  =====  ==================  =================
+
+Under 400 um the resistance per micron is that of vias and pin access and
+wire resistance hardly counts, as with the signal fit. The estimate had
+taken 1.5 ohm per micron for every clock net, fitted before the gating,
+when the trees routed mostly on Metal2 and Metal3; the long gate feeds
+now route higher. The estimate now takes 0.9 ohm per micron (0.160 fF
+kept), which is what the long feeds show.
+
+A trial of the tree stage and global route at 7 threads on the eleventh
+run's placed database, with only this change, gave (in brackets the tree
+stage of 06b985d, the commit before the change, on the same placement):
+
+* tree stage: 69,740 cells (70,218), 58.1% (58.3%), setup −0.012 ns
+  (−0.022), hold at fast +0.041 ns (+0.022), ``clk`` registers 1.91 to
+  2.58 ns (1.99 to 2.71), 1,578 hold cells of 25,768 um2 (2,054 of
+  33,541 um2), 2,491 clock tree buffers (2,492);
+* global route: setup −0.700 ns (−0.774), TNS −64.37 ns (−67.84), hold at
+  fast +0.010 ns (+0.009), 295 antenna diodes (278).
+
+Its detailed routing did not end, so the routed clock arrivals of the
+trial were not compared with the estimate. The change was then built from
+an empty ``build/`` (``runs.rst``).
+
 Measured saving
 ---------------
 

@@ -161,3 +161,16 @@ commits. The eleventh run's ``cts.odb`` equals byte for byte that of a
 trial of the tree stage at 72aeacb run at 7 threads on a copy of the
 tenth run's ``placed.odb``, so the tree stage with the gate feeds' trials
 repeats across thread counts of 7 and 8 as well.
+
+Whole runs at 660d1a2 and 6565068
+---------------------------------
+
+The twelfth run (660d1a2) and the thirteenth run (6565068), each from a
+fresh clone and an empty ``build/`` at 8 threads, running side by side,
+differ only in ``flow/eco.tcl``. Their databases from ``floorplan.odb``
+through ``scan.odb``, ``pdn.odb``, ``global.odb``, ``stitch.odb``,
+``placed.odb``, ``cts.odb`` and ``groute.odb`` to ``route.odb`` are equal
+byte for byte (``cmp``): the whole flow up to the ECO repeats, detailed
+routing included. The run of 06b985d beside them wrote the same
+``placed.odb`` as both; its tree stage differs by the clock wire estimate
+alone.
