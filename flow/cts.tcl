@@ -273,27 +273,30 @@ foreach gate [$block getInsts] {
 }
 puts "gated branches: $roots_removed root buffers removed, $leaves_resized buffers resized from sg13g2_buf_8"
 
-# registers over 500 um from their leaf buffer get a buffer of their own on
-# that leaf net, beside them. At 660d1a2 the leaf of the BIST compare of band
-# bank 3 drove its two capture registers within 160 um and its check and
-# fail registers 675 to 700 um away, and sign-off read those clock pins at
-# 155.66 ps of slew at typical against 150 ps. The registers nearer than
-# 500 um stay on the leaf.
+# registers over 350 um from the tree buffer that drives them get a buffer
+# of their own on that buffer's net, beside them. At 660d1a2 the leaf of the
+# BIST compare of band bank 3 drove its two capture registers within 160 um
+# and its check and fail registers 675 to 700 um away, and sign-off read
+# those clock pins at 155.66 ps of slew at typical against 150 ps. At
+# b7415b7, which split at 500 um and only on nets of registers alone, a
+# register of the window writer 454 um from a buf_8 that also drove four
+# leaf buffers read 150.81 ps. A net whose loads are all such registers
+# keeps them, since its buffer then stands among them.
 set far_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
   set loads [input_loads $net]
-  set registers [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isSequential] && ![string match *lgcp* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
-  if {![llength $loads] || [llength $registers] != [llength $loads]} continue
   lassign [[$driver getInst] getLocation] dx dy
   set far {}
-  foreach iterm $registers {
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match *lgcp* [$master getName]]} continue
     lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $dx) + abs($y - $dy) > 500 * $dbu} { lappend far $iterm }
+    if {abs($x - $dx) + abs($y - $dy) > 350 * $dbu} { lappend far $iterm }
   }
-  if {![llength $far] || [llength $far] == [llength $registers]} continue
+  if {![llength $far] || [llength $far] == [llength $loads]} continue
   set x [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 0 }]])}]
   set y [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 1 }]])}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clkbuf_far_$far_buffers]
@@ -307,10 +310,10 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $far_net
   }
-  puts "leaf [$net getName]: [llength $far] of [llength $registers] registers over 500 um from [[$driver getInst] getName] on clkbuf_far_$far_buffers at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
+  puts "tree net [$net getName]: [llength $far] of [llength $loads] loads, registers over 350 um from [[$driver getInst] getName], on clkbuf_far_$far_buffers at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
   incr far_buffers
 }
-puts "registers' own buffers on far leaf loads: $far_buffers"
+puts "registers' own buffers on far tree loads: $far_buffers"
 
 set tree_nets {}
 foreach entry $tree { dict set tree_nets [[lindex $entry 1] getName] 1 }
