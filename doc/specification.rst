@@ -1109,8 +1109,15 @@ size, and one gate took 0.74 ns to drive its branch, so each gate drives a
 ``sg13g2_buf_8`` beside it. The tree builder's root buffer below that
 buffer goes, and the branch's leaves take ``sg13g2_buf_2`` where their net
 spans up to 80 um and ``sg13g2_buf_4`` up to 250 um, as the free tree's
-leaves do; buffers between whose net spans up to 150 um take
-``sg13g2_buf_4``. Each gate on the ``clk`` tree is then fed from a buffer
+leaves do; a leaf whose net spans more keeps its ``sg13g2_buf_8``, and
+buffers between whose net spans up to 150 um take ``sg13g2_buf_4``. The
+tree builder may cluster registers far apart into one leaf (the BIST
+compare of band bank 3 had its check and fail registers 675 to 700 um
+from its leaf, at 155.66 ps of clock slew at typical against 150 ps) or
+hang a register on a net of leaf buffers (a window writer register
+454 um from its ``sg13g2_buf_8``, at 150.81 ps), so registers over
+350 um from the tree buffer that drives them get a ``sg13g2_buf_2`` of
+their own beside them, on that buffer's net. Each gate on the ``clk`` tree is then fed from a buffer
 placed beside a trunk net of ``sg13g2_buf_8``, at most 1,200 um away,
 whose measured arrival brings the mean arrival of the gate's registers to
 that of the ungated registers, measured again in each of eight trials, as

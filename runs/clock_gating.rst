@@ -145,6 +145,8 @@ e1ccb86: wires estimated before the macro targets                               
 72aeacb less its buf_4 rule: room on every net, mean measured per trial, 1,200 um reach  2.00 to 2.69          1,937       70,106  58.3%
 72aeacb                                                                                  1.93 to 2.66          2,007       70,171  58.3%
 0a84907: leaves over 250 um keep buf_8                                                   1.99 to 2.71          2,054       70,218  58.3%
+660d1a2: clock wire estimate refitted (twelfth run)                                      1.91 to 2.58          1,579       69,740  58.1%
+b7415b7: registers over 500 um from their leaf on buffers of their own (fourteenth run)  1.91 to 2.77          1,792       69,974  58.2%
 =======================================================================================  ====================  ==========  ======  ===========
 
 What each change answered:
@@ -251,7 +253,10 @@ stage of 06b985d, the commit before the change, on the same placement):
 
 Its detailed routing did not end, so the routed clock arrivals of the
 trial were not compared with the estimate. The change was then built from
-an empty ``build/`` (``runs.rst``).
+an empty ``build/`` as the twelfth run (``twelfth_run.rst``), whose tree
+stage gave these figures again at 8 threads. The fourteenth run's far
+buffers (``fourteenth_run.rst``) then made the latest registers 0.19 ns
+later and took the tree stage's hold cells back up to 1,792.
 
 Measured saving
 ---------------

@@ -16,21 +16,20 @@ release sign-off (`make signoff-run THREADS=8 SIGNOFF_ARGS=--release`) on
 the ninth run's database gave SIGNOFF PASS, 29 passed, at commit 5de7bc0.
 Release 1.3 stops the clocks of registers that hold with 56 clock gates
 and no longer reads band words that no scored position uses. It is **not
-signed off**. Its release run from an empty `build/` at 72aeacb (the
-eleventh run, `runs/eleventh_run.rst`) ran in one piece in 2 h 58 min,
-with sustained-tracking power at 42.8 mW against 90.96 mW. It gave
-SIGNOFF FAIL on two checks:
-- `clocks`: 29 register clock pins over 150 ps at typical, behind gated
-  branches' leaves that the tree stage had made too small;
-- `record`: the recorded figures predate the gating.
+signed off**. Its latest release run, the fourteenth, built b7415b7 by
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` in one piece from an
+empty `build/` in 2 h 14 min (`runs/fourteenth_run.rst`): sustained-tracking
+power 42.8 mW against 90.96 mW, setup +0.113 ns at slow and hold +0.062 ns
+at fast in every mode, and SIGNOFF FAIL on one check:
+- `clocks`: one register clock pin at 150.81 ps at typical against 150 ps,
+  a window writer register 454 um from the tree buffer that drives it.
 
-Its own layout check failed on five items:
-- utilization 58.4%, over the outline's 58%;
-- buffers on two macros' read nets outside the capture check's 50 um;
-- two macros' clock advance over 0.5 ns.
+Its own layout check failed on the read net of `u_kalman_cov` and on the
+clock advance of three macros, and utilization (58.3%) stays open. The
+change that answers the slew miss, 17c3232, has not yet run to sign-off.
 
-The layout pictured is the ninth run's; the eleventh run's is
-`runs/layout_eleventh.png`.
+The layout pictured is the ninth run's (release 1.2); the fourteenth run's
+is `runs/layout_fourteenth.png`.
 
 ## Targets and results
 
@@ -67,24 +66,25 @@ extracted by the sign-off command.
 | Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | `sdc` 40 of 40, `constrained` 33 of 33, `exceptions` 3 of 3, `crossings` 15 of 15 | met |
 | Equivalence | RTL, synthesized and final netlists | `equiv` 6 of 6; `rtl` 7 of 7, with 49 of 29,642 points resting on 20,000 random cycles | met |
 
-Release 1.3's attempt, the eleventh run at 72aeacb (`runs/eleventh_run.rst`), in one piece from an empty `build/`:
+Release 1.3's latest attempt, the fourteenth run at b7415b7
+(`runs/fourteenth_run.rst`), in one piece from an empty `build/`:
 
-| Target | Specification or aim | Eleventh run | State |
+| Target | Specification or aim | Fourteenth run | State |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS with `--release` | SIGNOFF FAIL, 27 passed; failed `clocks`, `record` | missed |
-| Setup at slow | every mode; +0.10 ns aimed at | func, capture, mbist +0.075 ns; shift +4.373 ns; `slack` 78 of 78 | met; aim missed |
-| Hold at fast | every mode; +0.05 ns aimed at | +0.060 ns | met |
+| Verdict | SIGNOFF PASS with `--release` | SIGNOFF FAIL, 28 passed; failed `clocks` | missed |
+| Setup at slow | every mode; +0.10 ns aimed at | func, capture, mbist +0.113 ns; shift +4.419 ns; `slack` 78 of 78 | met |
+| Hold at fast | every mode; +0.05 ns aimed at | +0.062 ns | met |
 | Clock gating checks | every corner | the gates' `GATE` and `SCE` checks count among `slack`'s endpoints, which pass; not listed apart | met, not listed |
-| Clock-pin slew | 150 ps at every corner and mode | 279.85 ps at typical, 29 of 9,278 register clock pins over | missed |
-| Macros ahead of capture | 0.3 to 0.5 ns | 0.372 to 0.644 ns; `u_band_bank3` and `u_band_bank6` over | missed |
+| Clock-pin slew | 150 ps at every corner and mode | 150.81 ps at typical, 1 of 9,278 register clock pins over | missed |
+| Macros ahead of capture | 0.3 to 0.5 ns | own check: 0.361 to 0.530 ns; `u_win_table0`, `u_win_table1` and `u_kalman_cov` over | missed |
 | Power, sustained tracking | 75 mW aimed at | 42.8 mW at typical, IR drop 0.18% | met |
-| Power, memory test | no higher than 88.3 mW | 43.6 mW, IR drop 0.19% | met |
-| Final utilization | 56 ± 2%; 57.7% aimed at | 58.4% | missed |
-| Read nets | no buffer over 50 um from the pin | `u_win_table0` 53.7 um toward the capture registers, `u_kalman_cov` 159.1 um beyond its loads | missed |
-| Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.406 ns, 147 pins | missed |
-| ECO rounds | each within 20 minutes | 5.2 to 19.6 minutes, 89 in all | met |
-| Whole `make signoff` | within 4 hours at 8 threads | 2 h 58 min | met |
-| Tree stage and global route | repeat to the byte at 8 threads | both on the ninth run's placement (`runs/repeatability.rst`); the eleventh run's placed and tree-stage databases equal, byte for byte, the tenth run's placed database and a trial of the tree stage from it at 7 threads | met |
+| Power, memory test | no higher than 88.3 mW | 43.6 mW, IR drop 0.20% | met |
+| Final utilization | 56 ± 2%; 57.7% aimed at | 58.3% | missed |
+| Read nets | no buffer over 50 um from the pin | `u_kalman_cov` 159.1 um beyond its loads; the other ten pass | missed |
+| Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.360 ns, 134 pins (twelfth run: −0.289 ns, 122 pins) | missed |
+| ECO rounds | each within 20 minutes | 0.8 to 19.1 minutes, 65 in all | met |
+| Whole `make signoff` | within 4 hours at 8 threads | 2 h 14 min | met |
+| Tree stage and global route | repeat to the byte at 8 threads | the twelfth and thirteenth runs, from empty builds side by side, wrote every database up to `route.odb` byte for byte the same (`runs/repeatability.rst`) | met |
 | Scan, memory BIST, X states, views | own checks | pass | met |
 
 The planned size was first estimated at about 32,000 placed instances and
@@ -109,20 +109,20 @@ condition with `scan_en` as test enable, and no longer reads band words
 beyond the window's end plus 16 columns (specification, "Clock gating"
 and "Reads for one window"). Each gated unit runs beside a copy with every
 gate open in a lockstep test (`make test-gating`). The sign-off power
-check on the eleventh run's final database gave 42.8 mW at typical on the
-sustained-tracking workload, against 90.96 mW in release 1.2 and under
+check on the fourteenth run's final database gave 42.8 mW at typical on
+the sustained-tracking workload, against 90.96 mW in release 1.2 and under
 the 75 mW aimed at. The IR drop was 0.18%. The memory-test workload gave
-43.6 mW against 88.44 mW (`runs/power_table_eleventh.rst`):
+43.6 mW against 88.44 mW (`runs/power_table_fourteenth.rst`):
 
-| Kind | Release 1.2 (ninth run) | Eleventh run |
+| Kind | Release 1.2 (ninth run) | Fourteenth run |
 |---|---|---|
 | flops | 45.94 mW | 18.08 mW |
-| clock tree | 17.77 mW | 9.30 mW |
+| clock tree | 17.77 mW | 9.33 mW |
 | clock gates | 0.07 mW (84) | 0.22 mW (140) |
 | macros | 17.86 mW | 8.14 mW |
-| logic | 5.03 mW | 3.58 mW |
-| buffers and delay cells | 4.21 mW | 3.45 mW |
-| total | 90.96 mW | 42.82 mW |
+| logic | 5.03 mW | 3.57 mW |
+| buffers and delay cells | 4.21 mW | 3.37 mW |
+| total | 90.96 mW | 42.77 mW |
 
 ## Closure before the ECO
 
@@ -149,96 +149,105 @@ The ECO's hold and electrical rounds may cost setup down to −0.3 ns, the
 first setup round may add pins over a limit that the electrical rounds
 after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
-| Stage (flow's view at slow) | Ninth run (ff5592f) | Tenth run (2ae0221) | Eleventh run (72aeacb) |
-|---|---|---|---|
-| tree | 57.65%, setup 0.000 ns, hold at fast +0.050 ns, 0 pins | 58.5%, setup +0.004 ns, hold at fast +0.039 ns, `clk` registers spread over 1.0 ns | 58.3%, setup +0.002 ns, hold at fast +0.037 ns, spread 0.73 ns |
-| global route | setup −0.609 ns, TNS −57.18 ns, 284 diodes | setup −0.658 ns, TNS −50.51 ns, 285 diodes | setup −0.679 ns, TNS −57.61 ns, 247 diodes |
-| detailed route | setup −0.359 ns, TNS −5.25 ns, 123 pins | setup −0.153 ns, TNS −1.76 ns, hold at fast −0.017 ns, 123 pins | setup −0.406 ns, TNS −6.30 ns, hold at fast −0.038 ns, 147 pins |
-| ECO | eight rounds in 123 minutes, none stopped; setup +0.031 ns, hold at fast +0.046 ns | `design_hold` dropped (32 min), `setup` kept (21 min): setup +0.002 ns, hold at fast −0.017 ns, 119 pins; not completed | nine rounds in 89 minutes, `design_hold` dropped: setup −0.133 ns, hold at fast +0.049 ns, 2 pins |
+| Stage (flow's view at slow) | Ninth run (ff5592f) | Eleventh run (72aeacb) | Twelfth run (660d1a2) | Fourteenth run (b7415b7) |
+|---|---|---|---|---|
+| tree | 57.65%, setup 0.000 ns, hold at fast +0.050 ns, 0 pins | 58.3%, setup +0.002 ns, hold at fast +0.037 ns, spread 0.73 ns | 58.1%, setup −0.012 ns, hold at fast +0.041 ns, spread 0.67 ns | 58.2%, setup +0.004 ns, hold at fast +0.037 ns, spread 0.86 ns |
+| global route | setup −0.609 ns, TNS −57.18 ns, 284 diodes | setup −0.679 ns, TNS −57.61 ns, 247 diodes | setup −0.700 ns, TNS −64.37 ns, 295 diodes | setup −0.657 ns, TNS −60.04 ns, 233 diodes |
+| detailed route | setup −0.359 ns, TNS −5.25 ns, 123 pins | setup −0.406 ns, TNS −6.30 ns, hold at fast −0.038 ns, 147 pins | setup −0.289 ns, TNS −4.07 ns, hold at fast −0.003 ns, 122 pins | setup −0.360 ns, TNS −7.41 ns, hold at fast −0.035 ns, 134 pins |
+| ECO | eight rounds in 123 minutes; setup +0.031 ns, hold at fast +0.046 ns | nine rounds in 89 minutes, `design_hold` dropped: setup −0.133 ns, hold at fast +0.049 ns, 2 pins | nine rounds in 61 minutes, `design_hold` dropped: setup −0.085 ns, hold at fast +0.045 ns, 3 pins | nine rounds in 65 minutes, `design_hold` kept: setup +0.054 ns, hold at fast +0.034 ns, 2 pins |
+| sign-off setup at slow, hold at fast | +0.054 ns, +0.061 ns | +0.075 ns, +0.060 ns | +0.112 ns, +0.062 ns | +0.113 ns, +0.062 ns |
 
 ## Open
 
-* Release 1.3 is not signed off. The eleventh run (`runs/eleventh_run.rst`)
-  failed sign-off's `clocks` check: the tree stage gave `buf_4` to gated
-  branches' leaves whose nets span 300 to 970 um, and 29 register clock
-  pins came over 150 ps at typical (279.85 ps on a memory BIST compare
-  register). Such a leaf now keeps its `buf_8` (0a84907): on the tenth
-  run's placement the tree stage alone then estimated the worst three at
-  0.14 to 0.17 ns of slew at slow, against 0.26 to 0.33 ns; no sign-off
-  has run on it.
-* The macros' clock advance: `design_hold` was dropped in the eleventh run
-  for 0.026 ns of setup below the ECO's floor, although it mended hold and
-  105 pins, and `u_band_bank3` and `u_band_bank6` stayed 0.644 and
-  0.567 ns ahead. The hold and electrical rounds may now give up 0.05 ns
-  below the floor (d39bf51), and the `hold` round works until hold reaches
-  +0.03 ns (62a754b). On a copy of the routed database, the ECO with the
-  first change kept `design_hold`, but ended at hold +0.003 ns at fast,
-  which led to the second; the `hold` round of 62a754b then took it to
-  +0.051 ns with setup unchanged. Neither has run from an empty `build/`.
-* Final utilization over the outline's 56 ± 2%: 58.4% in the eleventh run
-  (57.8% in release 1.2). Three attempts at the tree stage took it from
-  58.7% to 58.3% on the same placement (`runs/clock_gating.rst`):
+* Release 1.3 is not signed off. The fourteenth run (b7415b7,
+  `runs/fourteenth_run.rst`) failed sign-off's `clocks` check on one
+  register clock pin at 150.81 ps at typical against 150 ps:
+  `u_kalman_engine.u_window_writer.position[6]_reg`, 454 um from a
+  `buf_8` that also drives four leaf buffers. The twelfth and thirteenth
+  runs had failed it on three BIST compare registers 675 to 700 um from
+  their leaf (155.66 and 160.2 ps), which the fourteenth run's far
+  buffers mended. From 17c3232 on, registers over 350 um from the tree
+  buffer that drives them get a buffer of their own on any tree net; no
+  run has reached sign-off with it.
+* The macros' clock advance: the flow sets and measures it against all
+  the registers that it counts behind a macro's read data, the own check
+  against the registers that the read data reaches through buffers alone
+  (the BIST compare's). For `u_win_table0` in the twelfth run the two
+  sets arrived 0.14 ns apart. In the fourteenth run the own check read
+  `u_win_table0`, `u_win_table1` and `u_kalman_cov` at 0.513 to 0.530 ns
+  where the flow read 0.351 to 0.415 ns; one compare register of the
+  first and of the third now sits behind a far buffer, and for
+  `u_win_table1` the cause was not traced (`runs/thirteenth_run.rst`,
+  `runs/fourteenth_run.rst`).
+* Final utilization over the outline's 56 ± 2%: 58.3% in the fourteenth
+  run, 58.2% in the twelfth (57.8% in release 1.2). Four attempts at the
+  tree stage took it from 58.7% to 58.1% on the same placement
+  (`runs/clock_gating.rst`):
   - trimming the gated branches' trees;
   - hanging the gates on trunk nets only;
-  - re-aiming the gate feeds.
+  - re-aiming the gate feeds;
+  - refitting the clock wire estimate to the extracted clock nets, which
+    cut the tree stage's hold cells from about 2,050 to 1,579.
 
-  It stays open in `signoff/pending` with 58.4% as the best figure. The
-  gating's own cost limits it:
-  - the enables' logic, about 5,500 um2;
-  - the clock trees, about 6,900 um2 more than release 1.2's (2,501
-    buffers against 1,949);
-  - hold cells at the tree stage, about 8,600 um2 more (2,008 against
-    1,479), most of the growth at macro data inputs, scan shift and
-    inputs to `clk` registers (`runs/hold_classes_tree_72aeacb.rst`).
-
-  On the extracted wires the gated groups spread over 0.95 ns against
-  0.73 ns estimated, since the placement estimate overestimates a clock
-  feed's delay by about 0.16 ns per mm; fitting the clock wire estimate
-  to extracted feeds is the next step.
+  It stays open in `signoff/pending` with 58.2% as the best final figure
+  (twelfth run). The gating's own cost limits it: the enables' logic
+  (about 5,500 um2), clock trees about 6,900 um2 larger than release
+  1.2's, and hold cells at the tree stage (`runs/added_cells_twelfth.rst`).
 * Read nets: on `u_kalman_cov`'s `A_DOUT[33]` a buffer stands 159.1 um
   beyond its loads on the branch toward the Kalman engine's logic, on the
   placed and the final database alike, against 50 um; the removal at
   global placement takes only the buffers toward the capture registers.
-  On `u_win_table0` a buffer toward the capture registers stands 53.7 um
-  from the pin on the final database (19.8 um when placed); the stage that
-  moved it was not traced.
-* Targets of the gating work missed in the eleventh run: sign-off setup at
-  slow +0.075 ns against the +0.10 ns aimed at, routed setup −0.406 ns
-  before the ECO with 147 pins over a limit (−0.3 ns and 50 aimed at),
-  and the points above. Met: power, hold at fast (+0.060 ns), ECO rounds
-  within 20 minutes, the whole run in 2 h 58 min.
-* `runs/signoff.csv` holds the eleventh run's figures from a record run
-  of the checks that give them (`signoff run --record --only`, see
-  `runs/eleventh_run.rst`).
+  The buffer lies on the net's Steiner tree, which shares its trunk with
+  a far load, from placement repair on. The other ten macros pass since
+  the twelfth run.
+* Routed setup before the ECO: −0.360 ns with 134 pins over a limit in
+  the fourteenth run, −0.289 ns with 122 pins in the twelfth, against
+  −0.3 ns and 50 pins aimed at.
+* The ECO's `setup` rounds size without buffer removal (6565068): a
+  buffer removal stopped the ECO of 06b985d with RSZ-0074, an error of the
+  incremental global route (`runs/twelfth_run.rst`). The error itself was
+  not traced inside the tool.
+* Sign-off setup at slow follows the flow's view only within about
+  0.05 ns: the thirteenth run ended its ECO 0.020 ns better than the
+  twelfth in the flow's view and 0.051 ns worse at sign-off.
+* `runs/signoff.csv` holds the fourteenth run's figures from a record run
+  of the checks that give them (`runs/fourteenth_run.rst`).
 * The release check of 6eb7627 differed from the ninth run from the tree
   stage on; two repeats of the tree stage and of global route from the
   ninth run's placement gave byte-identical databases, so the cause lies
-  before the tree stage or in the thread count, and was not found.
+  before the tree stage or in the thread count, and was not found. The
+  twelfth and thirteenth runs repeated every stage up to routing to the
+  byte.
 * Known weaknesses stand in `runs/eighth_run.rst`, `runs/ninth_run.rst`,
-  `runs/tenth_run.rst` and `runs/eleventh_run.rst`:
+  `runs/tenth_run.rst`, `runs/eleventh_run.rst` and the later run records:
   - ECO rounds are judged by counts of pins, not by which pins;
   - all rounds but the last count antenna diodes as fanout where
     sign-off does not;
   - the mutants `u_kalman_engine.issue` and `u_mbist.low_64` survive the
     locked bench (the memory BIST gate test catches the second);
   - the own clock slew check measures nothing, since no SDC sets a
-    clock-path limit, so only sign-off caught the eleventh run's slews.
+    clock-path limit, so only sign-off caught the clock-pin slews.
 
 ## Release 1.3
 
-Not released. The eleventh run (`runs/eleventh_run.rst`) built 72aeacb by
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` in one piece from an empty
-`build/`: SIGNOFF FAIL on `clocks` and `record`, 27 checks passed, and its
-own layout check failed on utilization, read-net buffers and two macros'
-advance. What it did meet:
-- power 42.8 mW (sustained tracking) and 43.6 mW (memory test);
-- setup +0.075 ns at slow and hold +0.060 ns at fast in every mode;
-- DRC, LVS, gate-level simulation and equivalence clean.
+Not released. Four runs from empty builds, each `make signoff THREADS=8
+SIGNOFF_ARGS=--release` in one piece from a fresh clone, followed the
+eleventh (`runs/eleventh_run.rst`):
+- 06b985d stopped in the ECO with RSZ-0074 (`runs/twelfth_run.rst`);
+- the twelfth run, 660d1a2, with the clock wire estimate refitted:
+  SIGNOFF FAIL on `clocks` (three pins, 155.66 ps), setup +0.112 ns,
+  hold +0.062 ns, 42.7 mW;
+- the thirteenth run, 6565068, with the ECO sizing without buffer
+  removal: SIGNOFF FAIL on `clocks` (the same pins, 160.2 ps), setup
+  +0.061 ns (`runs/thirteenth_run.rst`);
+- the fourteenth run, b7415b7, with far registers on buffers of their
+  own: SIGNOFF FAIL on `clocks` (one pin, 150.81 ps), setup +0.113 ns,
+  hold +0.062 ns, 42.8 mW, 28 checks passed (`runs/fourteenth_run.rst`).
 
-The tenth run (`runs/tenth_run.rst`) was stopped in its ECO. The
-views were rebuilt from the eleventh run's database by that run (`make
-views`, `views_agree` passed) but, the release not being signed off, are
-not handed off.
+Each passed every check but `clocks`, DRC, LVS, gate-level simulation and
+equivalence among them. The views were rebuilt from the fourteenth run's
+database by that run (`make views`, `views_agree` passed) but, the
+release not being signed off, are not handed off.
 
 ## Release 1.2
 
