@@ -166,3 +166,26 @@ check:
 
 The clock slew check measured nothing, since no SDC sets a clock-path
 limit.
+
+Run of 17c3232, stopped after routing
+-------------------------------------
+
+17c3232 gives a far register its own buffer at 350 um, on any tree net.
+``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a fresh clone and
+an empty ``build/`` started at 01:58, beside this run's sign-off and a CI
+run, and was stopped at 02:56 in its first ECO round, so that the work
+could land within the session; it gives no sign-off figure. Its stages:
+
+* tree: 18 far buffers (4 here), among them 8 for 17 compare registers of
+  ``u_kalman_cov`` and one on a capture register of the band reader;
+  69,913 cells, 58.2%, setup −0.003 ns, hold at fast +0.035 ns, ``clk``
+  registers 1.91 to 2.73 ns;
+* global route: setup −0.679 ns, TNS −63.18 ns, hold at fast +0.006 ns,
+  238 diodes;
+* detailed route: setup −0.278 ns, TNS −6.97 ns, hold at fast −0.012 ns,
+  263 diodes; macros 0.232 to 0.559 ns ahead in the flow's view, before
+  the ECO sets their feeds. The pins over a limit were not counted.
+
+Routed setup came within the −0.3 ns aimed at for the first time in these
+runs. Whether the ECO and sign-off follow, and whether the window
+writer's pin passes, remains to be run.

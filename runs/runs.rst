@@ -366,6 +366,18 @@ Figures that rest on the SRAM Liberty are the kit's typical-flow figures.
      - 0
      - 0 markers
      - 58.3% utilization
+   * - run of 17c3232 from an empty ``build/``, far registers at 350 um
+       on any tree net: stopped at the start of its ECO
+       (``fourteenth_run.rst``)
+     - 17c3232
+     - detailed route
+     - 65,104 placed, 69,913 after the tree stage
+     - −0.278 routed
+     - −6.97 routed
+     - −0.012 at fast, routed
+     - 0
+     - n/a
+     - 58.2% utilization at the tree stage
 
 Records
 -------

@@ -167,8 +167,10 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   runs had failed it on three BIST compare registers 675 to 700 um from
   their leaf (155.66 and 160.2 ps), which the fourteenth run's far
   buffers mended. From 17c3232 on, registers over 350 um from the tree
-  buffer that drives them get a buffer of their own on any tree net; no
-  run has reached sign-off with it.
+  buffer that drives them get a buffer of their own on any tree net. Its
+  run from an empty `build/` was stopped at the start of its ECO, with
+  routed setup at −0.278 ns (`runs/fourteenth_run.rst`); no run has
+  reached sign-off with it.
 * The macros' clock advance: the flow sets and measures it against all
   the registers that it counts behind a macro's read data, the own check
   against the registers that the read data reaches through buffers alone
@@ -242,7 +244,9 @@ eleventh (`runs/eleventh_run.rst`):
   +0.061 ns (`runs/thirteenth_run.rst`);
 - the fourteenth run, b7415b7, with far registers on buffers of their
   own: SIGNOFF FAIL on `clocks` (one pin, 150.81 ps), setup +0.113 ns,
-  hold +0.062 ns, 42.8 mW, 28 checks passed (`runs/fourteenth_run.rst`).
+  hold +0.062 ns, 42.8 mW, 28 checks passed (`runs/fourteenth_run.rst`);
+- 17c3232, with the far-register rule at 350 um on any tree net: stopped
+  at the start of its ECO, routed setup −0.278 ns.
 
 Each passed every check but `clocks`, DRC, LVS, gate-level simulation and
 equivalence among them. The views were rebuilt from the fourteenth run's
