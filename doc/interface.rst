@@ -87,7 +87,7 @@ Offset   Name             Type  Reset          Fields
 0x2C     INIT_CURVATURE   RW    0
 0x30     INIT_CURV_RATE   RW    0
 0x34     INIT_WIDTH       RW    0x0064_0000
-0x38     KAL_TRAVEL       RW    0x0055_5555    frame period × rows per metre / 256, Q32, below 2^31
+0x38     KAL_TRAVEL       RW    0x0055_5555    frame period × rows per metre / 256, Q32
 0x3C     KAL_YAW_GAIN     RW    0x0088_8889    256 × frame period in seconds, Q20
 0x40     KAL_Q_OFFSET     RW    0x0000_A3D7    process noise of the offset per frame, col², Q24
 0x44     KAL_Q_HEADING    RW    0x0000_A3D7    process noise of 256·heading, col², Q24
@@ -127,6 +127,7 @@ Register fields
 ``wstrb`` selects the bytes written. THRESHOLD, SPEED and YAW_RATE take
 bits 7:0 with ``wstrb[0]`` and bits 15:8 with ``wstrb[1]``. The ``INIT_*``
 and ``KAL_*`` registers take each of their four bytes with its own strobe.
+Every ``KAL_*`` register holds a value from 0 to 2^31 − 1.
 
 VSUM, BAR_WIDTH and WINDOW_HALF change only on a write with ``wstrb[0]``
 whose field bits hold a legal value (VSUM 1, 2 or 4, BAR_WIDTH 2 to 16,
@@ -205,7 +206,8 @@ Requests that meet
      - The read returns the buffer as far as the engine has written it.
        Software reads STATE_* while STATUS bit 0 is 0, and a set is
        consistent when STATUS bit 0 reads 0 before and after it with
-       FRAME_COUNT unchanged.
+       FRAME_COUNT unchanged. After a memory BIST run STATE_* may hold
+       words of two packets until the next packet.
    * - The band writer and the band reader on one bank in the same cycle
      - The write is performed and the read waits one cycle. The pixel
        stream is never held by a read.
@@ -274,8 +276,10 @@ also after the run has ended. The instruction is left when another one is
 loaded, in Test-Logic-Reset and on ``jtag_trst_n``, and ``mbist_active``
 falls within seven ``clk`` cycles after that TCK edge. While it is high:
 
-* ``s_pix_tready`` is low. Beats accepted before the run are kept through
-  it and, like the beats after it, dropped until the next ``tuser``.
+* ``s_pix_tready`` is low. The ingress keeps the beats that it has
+  accepted but not yet passed on, at most two. After the run they are
+  dropped like the beats that follow, until the next ``tuser``, and count
+  as dropped beats.
 * the frame sequencer, the band reader, the scorer, the accumulator and
   the Kalman engine are held and cleared. A loop in progress is abandoned
   and writes no further packet word. STATUS bit 0 reads 0 and bit 1 reads 1.

@@ -110,7 +110,9 @@ A beat carries eight pixels, pixel ``k`` in ``tdata[8k+7:8k]`` at column
 rows and starts with the beat that has ``tuser`` set, which is beat 0 of row
 0.
 
-* A frame ends at its 512th ``tlast`` or at an early ``tuser``.
+* A frame ends at its 512th ``tlast``, at an early ``tuser``, or when row
+  511 reaches 64 beats. A ``tuser`` among the beats that follow that row
+  starts the next frame and is not early.
 * An early ``tuser`` in mid-row first completes the current row with zero
   pixels (a short row), then ends the frame, then starts the next frame with
   that beat.
@@ -144,9 +146,9 @@ Event                 Pulsed
 after its release, while ``mbist_active`` is high, when the slot of the next
 row still holds a row the reader needs, and while the missing groups of a
 short row are written as zeros (one cycle for each group of 32 pixels). A
-memory BIST run abandons the frame in progress. Beats accepted before the
-run are kept through it and, like the beats after it, are dropped until the
-next ``tuser``.
+memory BIST run abandons the frame in progress. The beats held in the
+ingress are treated as "Estampie-LDT interface", section "Memory BIST and
+tracking", describes.
 
 Band
 ----
@@ -421,7 +423,8 @@ Each component of ``X`` is a signed 32-bit value with 16 fractional bits
 (Q16). The state words of the packet and the ``INIT_*`` registers carry the
 physical quantities below. All but the curvature rate have exactly the bits
 of the scaled component. The curvature rate word is ``6·C1``, saturated to
-32 bits, and ``INIT_CURV_RATE`` is divided by 6 with rounding on loading.
+32 bits, and ``INIT_CURV_RATE`` is divided by 6 on loading, rounded to
+nearest with ties away from zero.
 
 ================  =========  ======  ==============================
 Word              Quantity   Format  Unit
@@ -534,14 +537,19 @@ Each of the eight measurements, ``i = 0 … 3`` of the left marking and then
 of the right, is a scalar update: the innovation ``e = y(i) − h·X`` (Q16),
 ``P·hᵀ`` rounded to Q20 and stored, ``S = h·P·hᵀ + r(i)`` kept in the
 accumulator, ``K = P·hᵀ/S`` rounded to Q28 in registers, ``X += K·e``
-rounded to Q16 and ``P −= K·(P·hᵀ)ᵀ`` on the 64-bit terms.
+rounded to Q16 and ``P −= K·(P·hᵀ)ᵀ`` on the 64-bit terms. Every ``S`` is
+positive for ``KAL_SIGMA2`` of 0x8000 or more, with any ``KAL_P0_*`` and
+``KAL_Q_*`` (0 included). A marking's weight ``ΣW`` over its rows is below
+2^24, so ``r(i) ≥ σ²/ΣW`` then rounds to at least 2^−16 col². Smaller
+values of ``KAL_SIGMA2`` are not supported.
 
 A reciprocal normalizes its argument ``v`` to ``d`` in 2^30 to 2^31 by its
 sign-bit count ``n``, takes the seed ``2^29 + e·2^19`` from a table of 64
 ten-bit entries ``e = round((2^60/m − 2^29)/2^19)`` indexed by bits 29:24
 of ``d`` (``m`` the middle of the entry's interval), and refines it twice by
-``r ← r·(2 − d·r/2^60)``. Then ``1/v = r·2^(n−92)``. Every rounding in the
-loop is to nearest with ties up and saturates to 32 bits.
+``r ← r·(2 − d·r/2^60)``. Then ``1/v = r·2^(n−92)``. Apart from the
+division of ``INIT_CURV_RATE``, every rounding in the loop is to nearest
+with ties up and saturates to 32 bits.
 
 Microprogram
 ~~~~~~~~~~~~
@@ -684,22 +692,30 @@ reads.
 Cycle budget
 ~~~~~~~~~~~~
 
-Counted from ``kal_start`` to ``kal_done`` in the unit testbench, with
-``pkt_free`` high and ``kal_start`` in the cycle after ``cfg_load``:
+Counted from ``kal_start`` to ``kal_done`` with ``pkt_free`` high, by
+``model/loop_cycles.py`` from the microprogram and the issue and stall rules
+of section "Microprogram":
 
-=========================================  ========
-Loop                                       Cycles
-=========================================  ========
-initialization                             1,182
-update, both markings                      5,056 to 5,114
-update, covariance reloaded                5,094
-update, one marking lost                   3,580 to 3,617
-=========================================  ========
+===============================  ==============  ===============
+Loop                             After the copy  During the copy
+===============================  ==============  ===============
+initialization                   1,171           1,182
+update, both markings            4,751 to 5,110  4,762 to 5,121
+update, covariance reloaded      4,788 to 5,147  4,799 to 5,158
+update, one marking lost         3,407 to 3,628  3,418 to 3,639
+update, both markings lost       2,063 to 2,146  2,074 to 2,157
+===============================  ==============  ===============
 
-These include the 12 cycles of the settings copy and the 1,026 cycles of the
-window writes. The update loop is within the 6,000 cycles of the frame loop
-but above the 2,700 cycles first planned, mainly because each dependent
-step waits for the multiplier pipeline and most products take two passes.
+A product whose ``b`` is a power of two, a constant of the microprogram or
+the reciprocal ``r`` takes the same number of passes on every operand. Each
+range runs from every other product taking one pass to every other product
+taking two. A ``kal_start`` in the cycle after ``cfg_load`` waits 11 cycles
+for the settings copy (last column), as in the Kalman unit testbench, whose
+cases lie within these ranges. At the top level an update loop starts after
+the copy. Every loop includes the 1,026 cycles of the window writes. The
+longest update loop is within the 6,000 cycles of the frame loop but above
+the 2,700 cycles planned, mainly because each dependent step waits
+for the multiplier pipeline and many products take two passes.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -876,16 +892,17 @@ Row and frame budgets
 ---------------------
 
 Three cycle counts bound the design. The testbench prints each as a figure
-and sign-off holds it to its limit. The measured figures come from the
-bench runs ``workload`` and ``mbist`` recorded in ``runs/``, which measure
-them as described in "Estampie-LDT verification", section "Measurements".
-The workload runs with ``VSUM`` 4, the heaviest setting for the band.
+and sign-off holds it to its limit. The measured figures are those of the
+bench runs ``workload`` and ``mbist`` in the sign-off record of the
+fourteenth run (b7415b7, ``runs/signoff.csv``), measured as described in
+"Estampie-LDT verification", section "Measurements". The workload runs
+with ``VSUM`` 4, the heaviest setting for the band.
 
 =====================  ========  ========  ========  ========
 Figure                 Limit     Planned   Measured  Margin
 =====================  ========  ========  ========  ========
-``row_cycles``         80        72        71.00     11%
-``frame_loop_cycles``  6,000     2,700     5,096     15.1%
+``row_cycles``         80        72        71.5      10.6%
+``frame_loop_cycles``  6,000     2,700     5,088     15.2%
 ``mbist_cycles``       50,000    5,200     5,163     89.7%
 =====================  ========  ========  ========  ========
 
@@ -902,10 +919,8 @@ cycles a row at 24 and 32 lanes.
 The frame loop must end within the 6,000 cycles of the warp engine's
 vertical blanking, counted from the last row accumulated to the last window
 written. The loop starts in the cycle after the accumulator has folded the
-frame's last row, so the bound applies to the loop itself. The update loop
-takes 5,056 to 5,114 cycles in the Kalman unit testbench (section "Cycle
-budget"), and the measured loop is 5,096 cycles, exact to within 8 cycles,
-which leaves 904 cycles.
+frame's last row, so the bound applies to the loop itself. The longest
+update loop of section "Cycle budget" leaves 853 of these cycles.
 
 A memory BIST run is 5,129 ``clk`` cycles (section "Test"). The measured
 5,163 cycles also contain the crossings between TCK and ``clk`` and up to

@@ -55,8 +55,8 @@ extracted by the sign-off command.
 | Routing | no violation, Metal2 to Metal5 | `routing` 6 of 6, `antenna` 1 of 1, global route overflow 0 | met |
 | Gate-level simulation | bench on both netlists, shift and memory BIST on the final netlist | `gatesim` 22 of 22; shift through all 10 chains and memory BIST (pass, and faults planted at the top word of `u_band_bank5` and `u_kalman_cov`, each seen on its own fail bit through `jtag_tdo`) pass on the final netlist | met |
 | Power, IR drop | heavier workload, drop within 1.6% | sustained tracking 91.0 mW at typical, drop at most 0.40%; memory test on all macros 88.4 mW, 0.39% | met |
-| Sustained rate | one row per 80 cycles | `row_cycles` 71.5 | met |
-| Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 | met |
+| Sustained rate | one row per 80 cycles | `row_cycles`, specification, "Row and frame budgets" | met |
+| Frame loop | 6,000 cycles | `frame_loop_cycles`, specification, "Row and frame budgets" | met |
 | Memory BIST | 50,000 cycles | `mbist_cycles` 5,163 | met |
 | Size | about 32,000 placed instances at first, about 63,000 as corrected at first synthesis | 64,321 placed (53,975 synthesized cells); 68,789 routed with ties, hold cells and antenna diodes | met (corrected plan) |
 | Outline | die 2,706 x 1,353 um, 56 ± 2% utilization | 2,706 x 1,353 um; 56.1% placed, 57.8% on the final database | met |
