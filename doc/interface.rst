@@ -102,7 +102,7 @@ Offset   Name             Type  Reset          Fields
 0x68     KAL_P0_CURV      RW    0x1000_0000    initial variance of 256²·curvature/2, col², Q24
 0x6C     KAL_P0_RATE      RW    0x0400_0000    initial variance of 256³·curvature rate/6, Q24
 0x70     KAL_P0_WIDTH     RW    0x1000_0000    initial variance of the width, col², Q24
-0x74     KAL_P_LIMIT      RW    0x6400_0000    variance above which the covariance is reloaded,
+0x74     KAL_P_LIMIT      RW    0x6400_0000    variance at or above which the covariance is reloaded,
                                                col², Q24
 0x78     (reserved)
 0x7C     (reserved)
@@ -273,8 +273,9 @@ A memory BIST run is started and read through the test access port
 (section "Test access port"). ``mbist_active`` (STATUS bit 5) rises
 when a run starts and stays high until the MBIST instruction is left,
 also after the run has ended. The instruction is left when another one is
-loaded, in Test-Logic-Reset and on ``jtag_trst_n``, and ``mbist_active``
-falls within seven ``clk`` cycles after that TCK edge. While it is high:
+loaded, at the TCK edge that enters Test-Logic-Reset and on
+``jtag_trst_n``, and ``mbist_active`` falls within seven ``clk`` cycles
+after that TCK edge. While it is high:
 
 * ``s_pix_tready`` is low. The ingress keeps the beats that it has
   accepted but not yet passed on, at most two. After the run they are
@@ -354,9 +355,9 @@ Test access port
 
 The test access port follows IEEE 1149.1 with a 4-bit instruction
 register. Instructions and data are shifted least significant bit first,
-from ``jtag_tdi`` to ``jtag_tdo``. Capture-IR loads ``0001``, and
-Test-Logic-Reset selects IDCODE. A new instruction takes effect on the
-rising TCK edge that leaves Update-IR. ``jtag_tdo`` and ``jtag_tdo_en``
+from ``jtag_tdi`` to ``jtag_tdo``. Capture-IR loads ``0001``, and the
+rising TCK edge that enters Test-Logic-Reset selects IDCODE. A new
+instruction takes effect on the rising TCK edge that leaves Update-IR. ``jtag_tdo`` and ``jtag_tdo_en``
 change on the falling edge of TCK, and ``jtag_tdo`` is driven in Shift-IR
 and Shift-DR only and is high impedance otherwise.
 
@@ -374,7 +375,7 @@ boundary-scan register. The memory test is started by Update-IR, not
 Update-DR. Every Update-IR that loads ``1000`` starts a new run, also when
 MBIST is already the current instruction, and a run in progress then
 restarts from its first element. The run ends when another instruction is
-loaded, in Test-Logic-Reset and on ``jtag_trst_n``.
+loaded, on entering Test-Logic-Reset and on ``jtag_trst_n``.
 
 The MBIST data register reads as follows, bit 0 first out of ``jtag_tdo``:
 

@@ -495,9 +495,14 @@ The transition is applied as the six shears ``Xj += δ·Xj+1`` for
 ``j = 2, 1, 0, 2, 1, 2`` (the Taylor shift), to ``X`` and, as a row and a
 column operation, to ``P``. The yaw term is added to ``Ψ`` after the
 shears, rounded to Q16. Then ``KAL_Q_*`` is added to the diagonal of ``P``.
-If any diagonal term of ``P`` then exceeds ``KAL_P_LIMIT``, ``P`` is
-reloaded from ``KAL_P0_*`` and ``X`` is kept, so a long loss of both
-markings can not overflow the covariance.
+The shears and these additions saturate at the limits of the 64-bit word,
+just below ±128 col², instead of wrapping. If the upper half (Q24) of any
+diagonal term of ``P`` is then at or above ``KAL_P_LIMIT``, ``P`` is
+reloaded from ``KAL_P0_*`` and ``X`` is kept. A saturated term reads
+0x7FFF_FFFF, so it is reloaded at every setting of ``KAL_P_LIMIT``, and a
+long loss of both markings can not overflow the covariance. A shear of
+``X`` beyond the range of its component saturates it to 0x7FFF_FFFF or
+0x8000_0000.
 
 Measurements
 ~~~~~~~~~~~~
@@ -549,7 +554,9 @@ ten-bit entries ``e = round((2^60/m − 2^29)/2^19)`` indexed by bits 29:24
 of ``d`` (``m`` the middle of the entry's interval), and refines it twice by
 ``r ← r·(2 − d·r/2^60)``. Then ``1/v = r·2^(n−92)``. Apart from the
 division of ``INIT_CURV_RATE``, every rounding in the loop is to nearest
-with ties up and saturates to 32 bits.
+with ties up and saturates to 32 bits, and every sum that it rounds has
+saturated to 64 bits before, so a result beyond the range of its word
+takes the largest or the smallest value instead of wrapping.
 
 Microprogram
 ~~~~~~~~~~~~
@@ -567,15 +574,17 @@ Instruction word: op 25:21, accumulator 20, ``rd`` 19:16, ``ra`` 15:12,
 ``rb`` 11:8, immediate 7:0 (memory address 5:0, jump target 9:0). In a
 product the ``rd`` field is the mode: bit 19 takes ``a`` from the memory,
 bit 18 takes ``b`` as the power of two 1, 16, 128 or 256 selected by
-``rb[1:0]``, bits 17:16 give the product shift of 0, 8, 16 or 24 bits.
+``rb[1:0]``, bits 17:16 give the product shift of 0, 8, 16 or 24 bits. The shift of 24
+bits takes only a power of two as ``b``.
 
 =======  ============================================================
 Op       Function
 =======  ============================================================
 MUL      ``A = (a·b) << shift``, ``a`` = ``R[ra]`` or the upper half of
-         memory word ``imm``, ``b`` = ``R[rb]`` or a power of two
-MAC      ``A += (a·b) << shift``, modulo 2^64
-MSU      ``A −= (a·b) << shift``, modulo 2^64
+         memory word ``imm``, ``b`` = ``R[rb]`` or a power of two,
+         saturated to 64 bits
+MAC      ``A += (a·b) << shift``, saturated to 64 bits
+MSU      ``A −= (a·b) << shift``, saturated to 64 bits
 LDA      ``A = mem[imm]``
 STA      ``mem[imm] = A``
 LDR      ``R[rd]`` = upper half of ``mem[imm]``, the lower half when
@@ -588,7 +597,8 @@ SEED     ``R[rd]`` = reciprocal seed of ``R[ra]``
 LDK      ``R[rd]`` = constant ``imm[4:0]`` of the table
 MOV      ``R[rd] = R[ra]``
 ACC      ``A`` = accumulator sum ``acc_sel = {m, imm[3:0]}``
-CHK      flag ``|= R[ra] < R[rb]`` (``rd`` 0: ``lost[m]``, 1: ``diverged``)
+CHK      ``lost[m] |= R[ra] < R[rb]`` (``rd`` 0), ``diverged |= R[ra] ≤ R[rb]``
+         (``rd`` 1)
 SETM     ``m = imm[0]``
 CLRF     clear ``lost`` and ``diverged``
 JMP      jump if ``rd`` selects always, ``lost[m]``, ``diverged`` or the
@@ -608,7 +618,12 @@ STA and WPA and the memory are accessed at issue. The multiplier takes a
 product issues in two cycles, the second adding ``a`` times the upper half
 of ``b`` 16 bits higher. When bits 31:15 of ``b`` are all equal the second
 pass adds zero and is left out, so a product with a power of two or a small
-``b`` takes one cycle. A pass goes through an operand stage, a multiplier
+``b`` takes one cycle. Each pass saturates on its own: its product at its
+weight is limited to the signed 64-bit range, then its sum with the
+accumulator (the difference for MSU) is limited again, with the overflow
+taken from the signs of the operands and of the sum. The reference model
+splits ``b`` in the same way, ``b[15:0]`` as a signed value and
+``b[31:16] + b[15]`` 16 bits higher. A pass goes through an operand stage, a multiplier
 input stage, the Booth digits and carry-save tree, the carry-propagate add,
 the shift of the product to its weight and the accumulate stage, so its
 accumulator is written at the end of the fifth cycle after the issue cycle.
@@ -745,7 +760,8 @@ MBIST          1000    13 bits: busy, done, fail per macro
 BYPASS         1111    1 bit, also selected by every unused code
 =============  ======  ==============================================
 
-IR capture loads ``0001``. IDCODE is selected in Test-Logic-Reset. The
+IR capture loads ``0001``. IDCODE is selected at the TCK edge that enters
+Test-Logic-Reset, since TCK may stop in that state. The
 instruction changes on the rising TCK edge that leaves Update-IR.
 ``jtag_tdo`` and ``jtag_tdo_en`` are updated on the falling edge of TCK.
 ``jtag_tdo_en`` is high in Shift-IR and Shift-DR only, and ``jtag_tdo`` is
@@ -771,8 +787,8 @@ held data without synchronizers.
 The level ``mbist_select`` (MBIST is the current instruction) crosses into
 ``clk`` through ``ldt_sync2``. The request passes one more ``clk`` flop, so
 the select, launched on the same TCK edge, is never later than the request.
-The select falls on loading another instruction, in Test-Logic-Reset and on
-``jtag_trst_n``, and that ends a run. A request that arrives while the select
+The select falls on loading another instruction, on entering
+Test-Logic-Reset and on ``jtag_trst_n``, and that ends a run. A request that arrives while the select
 is low is acknowledged without a run. A load in mid-run restarts the run from
 its first element.
 
@@ -796,8 +812,9 @@ reinitializes at the next frame open.
 so that a result lost to the reset never reads as a pass. ``mbist_active``
 falls with it and stays low, although MBIST is still the instruction. For
 the first four ``clk`` cycles after the internal reset ends the controller takes the
-synchronized request as already served and sets its acknowledge to it, so
-the TAP takes the result. Capture-DR then shows busy 0, done 1 and all 11
+synchronized request as already served and sets its acknowledge to it. The
+acknowledge keeps its value through ``rst_n``, so a load during the reset
+leaves the TAP a change to take and the TAP takes the result. Capture-DR then shows busy 0, done 1 and all 11
 fail bits set, and a reset alone never starts a run. The register reads
 so until MBIST is loaded again.
 

@@ -37,6 +37,19 @@ def wrap(value, bits):
     return value
 
 
+def saturate(value, bits=64):
+    limit = 1 << (bits - 1)
+    return max(-limit, min(limit - 1, value))
+
+
+def passes(right, power):
+    # b in the multiplier's passes: the upper half goes 16 bits higher in a
+    # second pass unless bits 31:15 are only sign
+    if power or -(1 << 15) <= right < (1 << 15):
+        return [(right, 0)]
+    return [(wrap(right, 16), 0), ((right >> 16) + (right >> 15 & 1), 16)]
+
+
 def sign_bits(value):
     # redundant sign bits of a 64-bit value
     if value < 0:
@@ -140,13 +153,15 @@ class Machine:
             if op in asm.PRODUCTS:
                 left = (m[address] >> 32) if f["memory"] else r[f["ra"]]
                 right = asm.POWER_VALUES[f["rb"] & 3] if f["power"] else r[f["rb"]]
-                product = (left * right) << f["shift"]
-                if op == "MUL":
-                    acc[a] = wrap(product, 64)
-                elif op == "MAC":
-                    acc[a] = wrap(acc[a] + product, 64)
-                else:
-                    acc[a] = wrap(acc[a] - product, 64)
+                # each pass saturates its product and then its sum to 64 bits
+                for index, (part, shift) in enumerate(passes(right, f["power"])):
+                    product = saturate((left * part) << (f["shift"] + shift))
+                    if op == "MUL" and index == 0:
+                        acc[a] = product
+                    elif op == "MSU":
+                        acc[a] = saturate(acc[a] - product)
+                    else:
+                        acc[a] = saturate(acc[a] + product)
             elif op == "LDA":
                 acc[a] = m[address]
             elif op == "STA":
@@ -168,11 +183,10 @@ class Machine:
             elif op == "ACC":
                 acc[a] = items[marking][f["imm"] & 15]
             elif op == "CHK":
-                flag = r[f["ra"]] < r[f["rb"]]
                 if rd & 1:
-                    diverged |= flag
+                    diverged |= r[f["ra"]] <= r[f["rb"]]
                 else:
-                    lost[marking] |= flag
+                    lost[marking] |= r[f["ra"]] < r[f["rb"]]
             elif op == "SETM":
                 marking = f["imm"] & 1
             elif op == "CLRF":

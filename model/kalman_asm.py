@@ -117,6 +117,9 @@ class Assembler:
 
     def product(self, op, acc, a, b, shift=0):
         # a: register, or mem(address); b: register, or pow2(value)
+        # a second pass shifts at most 32 bits, so a 24-bit shift takes a power of two
+        if shift == 24 and not isinstance(b, tuple):
+            raise ValueError("a 24-bit product shift needs a power of two b")
         mode = SHIFTS[shift]
         fields = {"acc": acc}
         if isinstance(a, tuple):

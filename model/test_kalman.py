@@ -1,3 +1,4 @@
+import copy
 import os
 import sys
 
@@ -103,6 +104,81 @@ def test_covariance_limit():
     for _ in range(400):
         state, _, _, _, _ = kalman.frame_loop(state, empty, cfg, False)
         assert np.all(np.diag(kalman.covariance(state)) <= 64.0)
+
+
+def straight_road(seed):
+    rng = np.random.default_rng(seed)
+    return kalman_drive.frame_sums(np.array([0.0, 0.0, 0.0, 0.0, 100.0]), rng, noise=0.3)
+
+
+def both_lost():
+    return [kalman_drive.empty_sums(), kalman_drive.empty_sums()]
+
+
+def check_reload_and_road(state, reference, cfg, seed):
+    # a loop with both markings lost leaves the predicted covariance, then a road at offset 0
+    held, _, _, _, _ = kalman.frame_loop(state, both_lost(), cfg, False)
+    held_reference = copy.deepcopy(reference)
+    held_reference.frame(both_lost(), cfg)
+    assert np.allclose(held_reference.p, np.diag(kalman.cfg_float(cfg)["p0"]))
+    assert np.allclose(kalman.covariance(held), held_reference.p, rtol=0, atol=1e-9), np.diag(kalman.covariance(held))
+    sums = straight_road(seed)
+    state, _, _, left, right = kalman.frame_loop(state, sums, cfg, False)
+    reference.frame(sums, cfg)
+    x = kalman.state_vector(state)
+    sigma = np.sqrt(np.diag(kalman.covariance(state)))
+    assert (left, right) == (False, False)
+    assert abs(x[0]) < 0.1, x
+    assert np.all(np.abs(x - reference.x) < 0.25 * sigma + 1e-3), (x, reference.x)
+
+
+def test_covariance_shear_past_128():
+    cfg = kalman.default_config()
+    for name in ("KAL_P0_OFFSET", "KAL_P0_HEADING", "KAL_P0_CURV", "KAL_P0_WIDTH"):
+        cfg[name] = 0x2D46_4000
+    cfg.update(KAL_P0_RATE=0x0B51_9000, SPEED=0xFFFF, KAL_TRAVEL=0x7FFF_FFFF,
+               INIT_OFFSET=3 << 16, INIT_WIDTH=0x0064_0000)
+    state, _ = kalman.initialize(cfg)
+    reference = kalman.Reference(cfg)
+
+    # the first prediction stays below the limit, the second passes 128 col²
+    state, _, _, left, right = kalman.frame_loop(state, both_lost(), cfg, True)
+    reference.frame(both_lost(), cfg)
+    assert (left, right) == (True, True)
+    assert 96 < np.max(np.diag(kalman.covariance(state))) < kalman.cfg_float(cfg)["limit"]
+    check_reload_and_road(state, reference, cfg, 5)
+
+
+def test_process_noise_past_128():
+    cfg = drive_config()
+    cfg.update(INIT_OFFSET=3 << 16, KAL_P_LIMIT=0x6400_0000)
+    for name in ("KAL_Q_OFFSET", "KAL_Q_HEADING", "KAL_Q_CURV", "KAL_Q_RATE", "KAL_Q_WIDTH"):
+        cfg[name] = 0x7F00_0000
+    state, _ = kalman.initialize(cfg)
+    check_reload_and_road(state, kalman.Reference(cfg), cfg, 6)
+
+
+def test_process_noise_past_top_limit():
+    cfg = drive_config()
+    cfg.update(INIT_OFFSET=3 << 16, KAL_P_LIMIT=0x7FFF_FFFF, KAL_Q_OFFSET=0x7000_0000)
+    state, _ = kalman.initialize(cfg)
+    check_reload_and_road(state, kalman.Reference(cfg), cfg, 6)
+
+
+def test_state_shear_saturates():
+    for offset, heading, expected in ((0x4EC7_B89B, 0x7FFF_FFFF, 0x7FFF_FFFF),
+                                      (-0x4EC7_B89B, -0x8000_0000, 0x8000_0000)):
+        cfg = kalman.default_config()
+        cfg.update(SPEED=0xFFFF, KAL_TRAVEL=0x7FFF_FFFF, INIT_OFFSET=offset & 0xFFFFFFFF,
+                   INIT_HEADING=heading & 0xFFFFFFFF)
+        state, _ = kalman.initialize(cfg)
+        reference = kalman.Reference(cfg)
+        state, packet, _, _, _ = kalman.frame_loop(state, both_lost(), cfg, False)
+        reference.frame(both_lost(), cfg)
+        assert abs(reference.x[0]) > 32768
+        assert np.sign(reference.x[0]) == np.sign(offset)
+        assert packet[1] == expected, hex(packet[1])
+        assert (state.memory[kalman_asm.X_WORD[0]] >> 32) & 0xFFFFFFFF == expected
 
 
 def test_windows_follow_the_state():

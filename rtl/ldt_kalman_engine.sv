@@ -432,9 +432,11 @@ module ldt_kalman_engine (
         lost <= '0;
         diverged <= 1'b0;
       end
+      // a saturated covariance term reads as 0x7FFF_FFFF, so the limit check
+      // takes a term equal to KAL_P_LIMIT as above it
       if (issue & (op == OP_CHK)) begin
         if (rd[0]) begin
-          diverged <= diverged | ($signed(ra_value) < $signed(rb_value));
+          diverged <= diverged | ($signed(rb_value) >= $signed(ra_value));
         end else begin
           lost[marking] <= lost[marking] | ($signed(ra_value) < $signed(rb_value));
         end
@@ -732,6 +734,8 @@ module ldt_kalman_engine (
   endfunction
 
   // product shift, registered so that the accumulate stage holds only the add
+  logic product_fits;
+
   always_comb begin
     case (product_shifts[3])
       3'd0: shifted_product = {{16{product[47]}}, product};
@@ -740,19 +744,35 @@ module ldt_kalman_engine (
       3'd3: shifted_product = {product[39:0], 24'd0};
       default: shifted_product = {product[31:0], 32'd0};
     endcase
+    case (product_shifts[3])
+      3'd0, 3'd1, 3'd2: product_fits = 1'b1;
+      3'd3: product_fits = (product[47:39] == {9{product[47]}});
+      default: product_fits = (product[47:31] == {17{product[47]}});
+    endcase
+
+    // a pass whose product leaves 64 bits adds the limit of its sign
+    if (!product_fits) begin
+      shifted_product = {product[47], {63{~product[47]}}};
+    end
     addend = (product_op[3] == 2'd3) ? ~shifted_product : shifted_product;
   end
 
   // accumulate, one adder for both accumulators
   logic        target_acc;
   logic [63:0] base;
+  logic [63:0] sum;
+  logic        overflow;
   logic [63:0] total;
 
   always_comb begin
     target_acc = product_acc[4];
     base = (product_op[4] == 2'd1) ? 64'd0 : accumulator[target_acc];
-    total = prefix_sum(base, product_addend, product_op[4] == 2'd3);
+    sum = prefix_sum(base, product_addend, product_op[4] == 2'd3);
   end
+
+  // saturate every pass, so that the limit check and EXT never see a wrapped sum
+  assign overflow = (base[63] == product_addend[63]) & (sum[63] != base[63]);
+  assign total = overflow ? {base[63], {63{~base[63]}}} : sum;
 
   always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin

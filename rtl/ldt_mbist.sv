@@ -114,6 +114,21 @@ module ldt_mbist (
     .gated_clk(run_clk)
   );
 
+  // acknowledge, kept through rst_n so that a load during the reset still
+  // sees a change once the warm-up sets it to the request
+  always_ff @(posedge run_clk) begin
+    if (rst_n) begin
+      if (!primed || (new_request && !start && (state == IDLE))) begin
+        mbist_acknowledge <= request_late;
+      end else if (start) begin
+        // differs from the request while a run is open
+        mbist_acknowledge <= !request_late;
+      end else if (state == DROP) begin
+        mbist_acknowledge <= request_seen;
+      end
+    end
+  end
+
   // march position
   assign single_op = (element == 3'd0) || (element == LAST_ELEMENT);
   assign descending = (element == 3'd3) || (element == 3'd4);
@@ -130,7 +145,6 @@ module ldt_mbist (
     if (!rst_n) begin
       state <= IDLE;
       request_seen <= 1'b0;
-      mbist_acknowledge <= 1'b0;
       mbist_active <= 1'b0;
       enable <= 1'b0;
       wait_count <= 2'd0;
@@ -139,11 +153,8 @@ module ldt_mbist (
       phase <= 1'b0;
     end else if (!primed) begin
       request_seen <= request_late;
-      mbist_acknowledge <= request_late;
     end else if (start) begin
-      // the acknowledge differs from the request while a run is open
       request_seen <= request_late;
-      mbist_acknowledge <= !request_late;
       mbist_active <= 1'b1;
       wait_count <= 2'd0;
       element <= 3'd0;
@@ -155,7 +166,6 @@ module ldt_mbist (
         IDLE: begin
           if (new_request) begin
             request_seen <= request_late;
-            mbist_acknowledge <= request_late;
           end
         end
         QUIET: begin
@@ -199,7 +209,6 @@ module ldt_mbist (
           end
         end
         DROP: begin
-          mbist_acknowledge <= request_seen;
           if (select_sync) begin
             state <= DONE;
           end else begin

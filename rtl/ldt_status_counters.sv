@@ -92,6 +92,11 @@ module ldt_status_counters (
       short_pending <= ev_short_frame;
       left_pending <= 1'b0;
       right_pending <= 1'b0;
+    end else if (mbist_active) begin
+      // a memory test run abandons the loop before its close
+      short_pending <= short_pending || ev_short_frame;
+      left_pending <= 1'b0;
+      right_pending <= 1'b0;
     end else begin
       short_pending <= short_pending || ev_short_frame;
       left_pending <= left_pending || ev_left_lost;

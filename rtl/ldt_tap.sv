@@ -102,7 +102,8 @@ module ldt_tap (
     if (!trst_n) begin
       instruction <= IR_IDCODE;
       mbist_select <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
+    end else if (next_state == TEST_LOGIC_RESET) begin
+      // taken on entering the state, since TCK may stop there
       instruction <= IR_IDCODE;
       mbist_select <= 1'b0;
     end else if (state == UPDATE_IR) begin

@@ -64,6 +64,8 @@ module ldt_window_control (
 
   state_t      state;
   logic        need_init;
+  logic        restart_last;
+  logic        restart_once;
   logic        ended_short;
   logic [9:0]  row;
   logic [7:0]  seq;
@@ -98,6 +100,17 @@ module ldt_window_control (
   assign lookup_start = (state == Score) & ~frame_over & row_written & ~skip_row & lookup_idle & ~job_valid;
   assign drained = lookup_idle & ~job_valid & read_idle;
   assign init_pending = need_init;
+
+  // restart comes from axi_clk and lasts two cycles here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_last <= 1'b0;
+    end else begin
+      restart_last <= restart;
+    end
+  end
+
+  assign restart_once = restart && !restart_last;
 
   // frame sequence
   always_ff @(posedge clk or negedge rst_n) begin
@@ -214,7 +227,7 @@ module ldt_window_control (
         end
       endcase
 
-      if (restart) begin
+      if (restart_once) begin
         need_init <= 1'b1;
       end
     end

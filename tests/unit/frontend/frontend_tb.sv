@@ -27,6 +27,7 @@ module frontend_tb;
   int corrupt;
   int mbist_at;
   int restart_at;
+  int restart_after_loop;
   int skip_frame;
   int expect_inits;
   int frame_chunks [8];
@@ -253,6 +254,7 @@ module frontend_tb;
     if (!$value$plusargs("corrupt=%d", corrupt)) corrupt = -1;
     if (!$value$plusargs("mbist_at=%d", mbist_at)) mbist_at = -1;
     if (!$value$plusargs("restart_at=%d", restart_at)) restart_at = -1;
+    if (!$value$plusargs("restart_after_loop=%d", restart_after_loop)) restart_after_loop = -1;
     if (!$value$plusargs("skip_frame=%d", skip_frame)) skip_frame = -1;
     if (!$value$plusargs("inits=%d", expect_inits)) expect_inits = 1;
     for (int f = 0; f < 8; f++) begin
@@ -320,9 +322,16 @@ module frontend_tb;
     end
   end
 
-  // memory BIST run and restart pulse at given beats
+  // memory BIST run at a given beat, restart pulse at a given beat or at the
+  // edge after a given loop's kal_done. The pulse lasts two clk cycles, as one
+  // axi_clk cycle does.
   int mbist_left = -1;
   int restart_left = -1;
+  int kal_loop = 0;
+  logic restart_now;
+
+  assign restart_now = (restart_at >= 0 && pointer >= restart_at)
+                       || (restart_after_loop >= 0 && kal_done && kal_loop == restart_after_loop + 1);
 
   always @(posedge clk) begin
     if (mbist_at >= 0 && pointer >= mbist_at && mbist_left < 0) begin
@@ -334,7 +343,7 @@ module frontend_tb;
       mbist_active <= 1'b0;
     end
 
-    if (restart_at >= 0 && pointer >= restart_at && restart_left < 0) begin
+    if (restart_now && restart_left < 0) begin
       restart <= 1'b1;
       restart_left <= 1;
     end else if (restart_left > 0) begin
@@ -429,7 +438,6 @@ module frontend_tb;
   // Kalman engine and window writer stand-in
   int kal_state = 0;
   int kal_count = 0;
-  int kal_loop = 0;
   int write_index = 0;
 
   always @(posedge clk) begin
@@ -525,8 +533,8 @@ module frontend_tb;
     if (count_short_row != expect_short_rows) fail($sformatf("ev_short_row %0d, expected %0d", count_short_row, expect_short_rows));
     if (count_long_row != expect_long_rows) fail($sformatf("ev_long_row %0d, expected %0d", count_long_row, expect_long_rows));
     if (skip_frame >= 0 && skipped == 0) fail("no chunk of the lost frame seen");
-    $display("chunks %0d/%0d, frames closed %0d, short frames %0d, dropped beats %0d, short rows %0d, long rows %0d, cycles %0d",
-             received, chunks, count_closed, count_short_frame, count_dropped, count_short_row, count_long_row, cycle);
+    $display("chunks %0d/%0d, frames closed %0d, initializations %0d, short frames %0d, dropped beats %0d, short rows %0d, long rows %0d, cycles %0d",
+             received, chunks, count_closed, count_init, count_short_frame, count_dropped, count_short_row, count_long_row, cycle);
     if (row_cycles_frames > 0) begin
       $display("FIGURE row_cycles %0.2f", row_cycles);
     end

@@ -211,6 +211,19 @@ def scenario(name, rng):
         opts["inits"] = 3
         opts["dropped"] = -1
         plan = [(0, 0), (2, 2), (3, 4)]
+    elif name == "restart_open":
+        # RESTART in the two clk cycles up to the open of the second frame,
+        # which waits in the band for the first frame's loop; one of the
+        # second and third opens initializes, so the second frame reads
+        # the same windows either way
+        opts["vsum"] = 2
+        stream.frame(make_rows(rng, 3))
+        stream.frame(make_rows(rng, 3))
+        stream.frame(make_rows(rng, 512))
+        opts["restart_after_loop"] = 1
+        opts["inits"] = 2
+        opts["alike"] = (1, 2)
+        plan = [(0, 0), (1, 2), (2, 3)]
     elif name == "backpressure":
         opts["valid_gaps"] = 1
         opts["ready_random"] = 1
@@ -235,10 +248,13 @@ def main():
         plan = [(f, f) for f in range(len(frames))]
     if "dropped" in opts:
         counts["dropped"] = opts.pop("dropped")
+    alike = opts.pop("alike", None)
 
     # table set k is written by the k-th loop, the initialization being 0
     loops = plan[-1][1] + 2
     tables = [[window_word(rng) for _ in range(512)] for _ in range(loops)]
+    if alike is not None:
+        tables[alike[1]] = list(tables[alike[0]])
 
     records = []
     short_mask = 0

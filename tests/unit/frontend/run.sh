@@ -1,17 +1,18 @@
 #!/bin/sh
-# usage: run.sh [scenario ...], scratch directory in WORK
+# usage: run.sh [scenario ...], scratch directory in WORK, RTL_DIR replaces rtl/
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${WORK:-$(mktemp -d)}
 mkdir -p "$work"
-scenarios=${*:-"framing rate rate16 vsum1 vsum2 backpressure mbist"}
+rtl=${RTL_DIR:-$root/rtl}
+scenarios=${*:-"framing rate rate16 vsum1 vsum2 backpressure mbist restart_open"}
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 \
   --top-module frontend_tb -Mdir "$work/obj" -o frontend_tb \
-  "$root/rtl/ldt_pixel_ingress.sv" "$root/rtl/ldt_band_writer.sv" \
-  "$root/rtl/ldt_band_reader.sv" "$root/rtl/ldt_column_summer.sv" \
-  "$root/rtl/ldt_window_control.sv" "$root/rtl/ldt_clock_gate.sv" "$root/tests/bench/sg13g2_slgcp_1.sv" \
+  "$rtl/ldt_pixel_ingress.sv" "$rtl/ldt_band_writer.sv" \
+  "$rtl/ldt_band_reader.sv" "$rtl/ldt_column_summer.sv" \
+  "$rtl/ldt_window_control.sv" "$rtl/ldt_clock_gate.sv" "$root/tests/bench/sg13g2_slgcp_1.sv" \
   "$here/tb_sram_512x32.sv" "$here/frontend_tb.sv" > "$work/build.log"
 
 status=0

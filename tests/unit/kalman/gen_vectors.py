@@ -15,6 +15,9 @@ PORTS = ["KAL_TRAVEL", "KAL_YAW_GAIN", "KAL_Q_OFFSET", "KAL_Q_HEADING", "KAL_Q_C
          "KAL_P_LIMIT", "SPEED", "YAW_RATE", "INIT_OFFSET", "INIT_HEADING", "INIT_CURVATURE",
          "INIT_CURV_RATE", "INIT_WIDTH", "WINDOW_HALF"]
 
+# first packet word of a record
+PACKET = 3 + len(PORTS) + 32
+
 # loop flags in the record
 STALL_PACKET = 1
 ABORT_BIST = 2
@@ -30,6 +33,13 @@ def record(cfg, init, short, sums, packet, windows, lost, flags):
     words += [int(lost[0]), int(lost[1])]
     words += list(windows)
     return words
+
+
+# a road at offset 0 after a covariance reload must give an offset near 0
+def expect_road(words, what):
+    offset = kalman.packet_state(words[PACKET:PACKET + 6])["offset"]
+    if abs(offset) > 0.1:
+        raise SystemExit("%s past 128 col² not reloaded, offset %.2f" % (what, offset))
 
 
 def scenario():
@@ -90,6 +100,46 @@ def scenario():
     records.append(record(cfg, True, False, None, None, windows, (0, 0), 0))
     edge = kalman_drive.Road([-20.0, -51.2, 0.0, 0.0, 480.0], rng, 0.0, 0.0)
     update(cfg, kalman_drive.frame_sums(edge.state, rng, noise=0.2))
+
+    # covariance shear past 128 col² in the second prediction at the top travel
+    cfg = dict(kalman.default_config(), SPEED=0xFFFF, KAL_TRAVEL=0x7FFF_FFFF,
+               INIT_OFFSET=3 << 16, KAL_P0_OFFSET=0x2D46_4000, KAL_P0_HEADING=0x2D46_4000,
+               KAL_P0_CURV=0x2D46_4000, KAL_P0_RATE=0x0B51_9000, KAL_P0_WIDTH=0x2D46_4000)
+    state, windows = kalman.initialize(cfg)
+    records.append(record(cfg, True, False, None, None, windows, (0, 0), 0))
+    empty = [kalman_drive.empty_sums(), kalman_drive.empty_sums()]
+    update(cfg, empty, short=True)
+    road = kalman_drive.Road([0.0, 0.0, 0.0, 0.0, 100.0], rng, 0.0, 0.0)
+    update(cfg, kalman_drive.frame_sums(road.state, rng, noise=0.3))
+    expect_road(records[-1], "covariance shear")
+
+    # process noise past 128 col² on every diagonal term
+    cfg = dict(cfg, SPEED=30 * 256, KAL_TRAVEL=0x0055_5555, KAL_P_LIMIT=0x6400_0000,
+               KAL_Q_OFFSET=0x7F00_0000, KAL_Q_HEADING=0x7F00_0000, KAL_Q_CURV=0x7F00_0000,
+               KAL_Q_RATE=0x7F00_0000, KAL_Q_WIDTH=0x7F00_0000)
+    state, windows = kalman.initialize(cfg)
+    records.append(record(cfg, True, False, None, None, windows, (0, 0), 0))
+    update(cfg, kalman_drive.frame_sums(road.state, rng, noise=0.3))
+    expect_road(records[-1], "process noise")
+
+    # and past the top limit
+    cfg = dict(cfg, KAL_P_LIMIT=0x7FFF_FFFF, KAL_Q_HEADING=0x0000_A3D7, KAL_Q_CURV=0x0002_8F5C,
+               KAL_Q_RATE=0x0000_A3D7, KAL_Q_WIDTH=0x0000_068E, KAL_Q_OFFSET=0x7000_0000)
+    state, windows = kalman.initialize(cfg)
+    records.append(record(cfg, True, False, None, None, windows, (0, 0), 0))
+    update(cfg, kalman_drive.frame_sums(road.state, rng, noise=0.3))
+    expect_road(records[-1], "process noise")
+
+    # state shears past 32,768 columns, both ways
+    for offset, heading in ((0x4EC7_B89B, 0x7FFF_FFFF), (-0x4EC7_B89B, -0x8000_0000)):
+        cfg = dict(kalman.default_config(), SPEED=0xFFFF, KAL_TRAVEL=0x7FFF_FFFF,
+                   INIT_OFFSET=offset & 0xFFFFFFFF, INIT_HEADING=heading & 0xFFFFFFFF)
+        state, windows = kalman.initialize(cfg)
+        records.append(record(cfg, True, False, None, None, windows, (0, 0), 0))
+        update(cfg, empty)
+        word = records[-1][PACKET + 1]
+        if word != (0x7FFF_FFFF if offset > 0 else 0x8000_0000):
+            raise SystemExit("offset shear not saturated, packet word %08x" % word)
     return records
 
 

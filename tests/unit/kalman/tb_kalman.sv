@@ -157,6 +157,7 @@ module tb_kalman;
 
   logic [63:0] vectors [1 + MAX_LOOPS * RECORD];
   int errors = 0;
+  int errors_before;
   int loops;
   int base;
   int cycles;
@@ -191,6 +192,7 @@ module tb_kalman;
     for (loops = 0; loops < int'(vectors[0]); loops++) begin
       base = 1 + loops * RECORD;
       flags = int'(vectors[base + 2]);
+      errors_before = errors;
       for (int i = 0; i < 16; i++) begin
         cfg_kalman[i] = vectors[base + 3 + i][31:0];
       end
@@ -269,6 +271,9 @@ module tb_kalman;
         end
         check("left lost event", 0, 64'(left_events), vectors[base + 3 + PORTS + 32 + 6]);
         check("right lost event", 0, 64'(right_events), vectors[base + 3 + PORTS + 32 + 7]);
+      end
+      if (errors != errors_before) begin
+        $display("MISMATCH loop %0d: %0d mismatches", loops, errors - errors_before);
       end
     end
 

@@ -6,8 +6,10 @@ logic jtag_tck = 1'b0;
 logic jtag_tms = 1'b1;
 logic jtag_tdi = 1'b0;
 logic jtag_trst_n = 1'b0;
+logic tck_stopped = 1'b0;
 
-always #(TCK_HALF) jtag_tck = ~jtag_tck;
+// tck_stopped set after a falling edge holds TCK low, and the clock resumes on its grid
+always #(TCK_HALF) jtag_tck = tck_stopped ? jtag_tck : ~jtag_tck;
 
 task automatic tck_cycle(input logic tms, input logic tdi, output logic tdo_sample);
   jtag_tms = tms;

@@ -2,6 +2,7 @@
 
 module tb_mbist;
 
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST = 4'b1000;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam realtime CLK_HALF = 4.3475ns;
@@ -330,6 +331,8 @@ module tb_mbist;
   initial begin
     logic [10:0] fail;
     logic [12:0] status;
+    logic unused;
+    realtime entered;
 
     repeat (4) @(negedge jtag_tck);
     jtag_trst_n = 1'b1;
@@ -486,6 +489,53 @@ module tb_mbist;
     read_mbist(status);
     check(status == {ALL_FAIL, 2'b10}, $sformatf("pass lost to rst_n %b", status));
     check(en_changes > 0, "bist_en changes were seen");
+
+    // Test-Logic-Reset by TMS in mid-run, TCK stopped after the entering edge
+    load(IR_MBIST);
+    repeat (1000) @(posedge clk);
+    check(mbist_active && bist_en[0], "run in progress before Test-Logic-Reset");
+    tck_cycle(1'b1, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    tck_cycle(1'b0, 1'b0, unused);
+    for (int i = 0; i < 5; i++) begin
+      tck_cycle(1'b1, 1'b0, unused);
+    end
+    tck_stopped = 1'b1;
+    entered = $realtime - TCK_HALF;
+    #(entered + 14 * CLK_HALF - $realtime + 0.1ns);
+    check(!mbist_select, "TCK stopped in Test-Logic-Reset: MBIST still selected");
+    check(!mbist_active && (bist_en == 11'd0), "TCK stopped in Test-Logic-Reset: run not ended within seven clk cycles");
+    repeat (2000) @(posedge clk);
+    check(!mbist_active && (bist_en == 11'd0), "TCK stopped in Test-Logic-Reset: run open");
+    @(negedge clk);
+    tck_stopped = 1'b0;
+    @(negedge jtag_tck);
+    tck_idle(3);
+    check(!mbist_active && !mbist_select, "MBIST back after TCK restarts");
+
+    // MBIST loaded during rst_n, with the request set to either level by the load
+    for (int level = 0; level < 2; level++) begin
+      load(IR_MBIST);
+      wait_done(fail, "run before an MBIST load in rst_n");
+      if (mbist_request == 1'(level)) begin
+        load(IR_MBIST);
+        wait_done(fail, "second run before an MBIST load in rst_n");
+      end
+      load(IR_IDCODE);
+      @(negedge clk);
+      rst_n = 1'b0;
+      load(IR_MBIST);
+      check(mbist_request == 1'(level), $sformatf("request %b after the load in rst_n", mbist_request));
+      read_mbist(status);
+      check(status == 13'b1, $sformatf("MBIST loaded in rst_n, request %0d: %b before the release", level, status));
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      tck_idle(6);
+      read_mbist(status);
+      check(status == {ALL_FAIL, 2'b10}, $sformatf("MBIST loaded in rst_n, request %0d: %b after the release", level, status));
+      check(!mbist_active && (bist_en == 11'd0), $sformatf("MBIST loaded in rst_n, request %0d: run started", level));
+    end
+    load(IR_BYPASS);
 
     $display("tb_mbist: %0d checks, %0d errors", checks, errors);
     if (errors != 0) begin

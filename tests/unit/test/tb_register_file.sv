@@ -558,6 +558,28 @@ module tb_register_file;
     check(status[4:2] == 3'b001, $sformatf("short frame in the closing cycle goes to the next frame %b", status[4:2]));
     read_check(8'h08, "STATUS");
 
+    // a memory BIST run cuts a loop after its packet, before its close
+    pulse(ev_frame_closed);
+    pulse(ev_short_frame);
+    @(negedge clk);
+    ev_left_lost = 1'b1;
+    ev_right_lost = 1'b1;
+    @(negedge clk);
+    {ev_left_lost, ev_right_lost} = '0;
+    repeat (20) @(negedge clk);
+    mbist_active = 1'b1;
+    repeat (50) @(negedge clk);
+    mbist_active = 1'b0;
+    repeat (20) @(negedge clk);
+    pulse(ev_frame_closed);
+    check(status[4:3] == 2'b00, $sformatf("lost flags of a loop cut by memory BIST at the next close %b", status[4:2]));
+    pulse(ev_frame_closed);
+    check(status[4:2] == 3'b000, $sformatf("second close after a cut loop %b", status[4:2]));
+    pulse(ev_right_lost);
+    pulse(ev_frame_closed);
+    check(status[4:2] == 3'b100, $sformatf("right lost after a cut loop %b", status[4:2]));
+    read_check(8'h08, "STATUS after a cut loop");
+
     // axi reset with a response pending, then an access in the first cycle after it
     axi_write(8'h20, 32'h0000_ABCD, 4'hF, 0, 0);
     fork

@@ -181,6 +181,7 @@ module tb_tap;
     logic [3:0] ir_captured;
     logic [12:0] status;
     logic unused;
+    logic [3:0] state_before;
     int request_before;
 
     paths[S_IDLE] = 8'b0; path_lengths[S_IDLE] = 0;
@@ -291,6 +292,22 @@ module tb_tap;
     check(mbist_select, "MBIST again");
     tap_reset_by_tms();
     check(!mbist_select, "Test-Logic-Reset ends the memory test");
+
+    // MBIST left at the edge that enters Test-Logic-Reset, from every state
+    for (int target = 0; target < 16; target++) begin
+      shift_ir(IR_MBIST, ir_captured);
+      walk(paths[target], path_lengths[target]);
+      for (int i = 0; i < 5; i++) begin
+        state_before = 4'(u_tap.state);
+        tck_cycle(1'b1, 1'b0, unused);
+        if ((state_before != S_RESET) && (4'(u_tap.state) == S_RESET)) begin
+          check(!mbist_select, $sformatf("MBIST still selected on entering Test-Logic-Reset from state %h", target));
+        end
+      end
+      check(4'(u_tap.state) == S_RESET, $sformatf("five TMS edges with MBIST from state %h", target));
+      tck_cycle(1'b0, 1'b0, unused);
+      read_idcode($sformatf("after leaving MBIST by TMS from state %h", target));
+    end
     shift_ir(IR_MBIST, ir_captured);
     walk(paths[S_SHIFT_DR], path_lengths[S_SHIFT_DR]);
     #7;
