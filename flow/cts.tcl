@@ -281,8 +281,11 @@ puts "gated branches: $roots_removed root buffers removed, $leaves_resized buffe
 # b7415b7, which split at 500 um and only on nets of registers alone, a
 # register of the window writer 454 um from a buf_8 that also drove four
 # leaf buffers read 150.81 ps. A net whose loads are all such registers
-# keeps them, since its buffer then stands among them.
+# gets its own buffer moved among them instead, since the tree builder can
+# leave a buffer far from every load: at 2798b02 it put the buffer of four
+# BIST compare registers of u_kalman_cov 593 um from each of them.
 set far_buffers 0
+set moved_drivers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -296,9 +299,15 @@ foreach net [$block getNets] {
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $dx) + abs($y - $dy) > 350 * $dbu} { lappend far $iterm }
   }
-  if {![llength $far] || [llength $far] == [llength $loads]} continue
+  if {![llength $far]} continue
   set x [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 0 }]])}]
   set y [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 1 }]])}]
+  if {[llength $far] == [llength $loads]} {
+    [$driver getInst] setLocation $x $y
+    puts "tree net [$net getName]: all [llength $loads] loads over 350 um from [[$driver getInst] getName], moved to ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
+    incr moved_drivers
+    continue
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clkbuf_far_$far_buffers]
   set far_net [odb::dbNet_create $block clk_far_$far_buffers]
   $far_net setSigType CLOCK
@@ -313,7 +322,7 @@ foreach net [$block getNets] {
   puts "tree net [$net getName]: [llength $far] of [llength $loads] loads, registers over 350 um from [[$driver getInst] getName], on clkbuf_far_$far_buffers at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
   incr far_buffers
 }
-puts "registers' own buffers on far tree loads: $far_buffers"
+puts "registers' own buffers on far tree loads: $far_buffers, tree buffers moved to their far loads: $moved_drivers"
 
 set tree_nets {}
 foreach entry $tree { dict set tree_nets [[lindex $entry 1] getName] 1 }
