@@ -911,7 +911,7 @@ Row and frame budgets
 Three cycle counts bound the design. The testbench prints each as a figure
 and sign-off holds it to its limit. The measured figures are those of the
 bench runs ``workload`` and ``mbist`` in the sign-off record of the
-fourteenth run (b7415b7, ``runs/signoff.csv``), measured as described in
+sixteenth run (4b342b7, ``runs/signoff.csv``), measured as described in
 "Estampie-LDT verification", section "Measurements". The workload runs
 with ``VSUM`` 4, the heaviest setting for the band.
 
@@ -1149,7 +1149,8 @@ from its leaf, at 155.66 ps of clock slew at typical against 150 ps) or
 hang a register on a net of leaf buffers (a window writer register
 454 um from its ``sg13g2_buf_8``, at 150.81 ps), so registers over
 350 um from the tree buffer that drives them get a ``sg13g2_buf_2`` of
-their own beside them, on that buffer's net. Each gate on the ``clk`` tree is then fed from a buffer
+their own beside them, on that buffer's net. A tree buffer whose loads are
+all such registers is moved among them instead. Each gate on the ``clk`` tree is then fed from a buffer
 placed beside a trunk net of ``sg13g2_buf_8``, at most 1,200 um away,
 whose measured arrival brings the mean arrival of the gate's registers to
 that of the ungated registers, measured again in each of eight trials, as

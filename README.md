@@ -9,32 +9,30 @@ ping-pong table. It is one flat block in IHP SG13G2 at 115 MHz with 11 SRAM
 macros, taken from SystemVerilog to layout by its own Yosys and OpenROAD Tcl
 flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![routed layout](runs/layout.png)
+![routed layout](runs/layout_sixteenth.png)
 
-The block is **signed off** at release 1.2 (`runs/ninth_run.rst`): the
-release sign-off (`make signoff-run THREADS=8 SIGNOFF_ARGS=--release`) on
-the ninth run's database gave SIGNOFF PASS, 29 passed, at commit 5de7bc0.
-Release 1.3 stops the clocks of registers that hold with 56 clock gates
-and no longer reads band words that no scored position uses. It is **not
-signed off**. Its latest release run, the fourteenth, built b7415b7 by
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` in one piece from an
-empty `build/` in 2 h 14 min (`runs/fourteenth_run.rst`): sustained-tracking
-power 42.8 mW against 90.96 mW, setup +0.113 ns at slow and hold +0.062 ns
-at fast in every mode, and SIGNOFF FAIL on one check:
-- `clocks`: one register clock pin at 150.81 ps at typical against 150 ps,
-  a window writer register 454 um from the tree buffer that drives it.
+Release 1.3 is **signed off**: `make signoff THREADS=8 SIGNOFF_ARGS=--release`
+built 4b342b7 in one piece from an empty `build/` in 2 h 24 min and gave
+SIGNOFF PASS, 29 passed (the sixteenth run, `runs/sixteenth_run.rst`).
+Release 1.3 stops the clocks of registers that hold with 56 clock gates,
+no longer reads band words that no scored position uses, and mends five
+faults seen at the ports (the TAP leaving MBIST on entering
+Test-Logic-Reset, the memory BIST acknowledge across `rst_n`, saturating
+accumulation in the Kalman engine, the lost flags of a loop cut by a
+memory BIST run, and RESTART served once). The sixteenth run gave setup
++0.092 ns at slow and hold +0.064 ns at fast in every mode, and 43.2 mW
+on sustained tracking against 90.96 mW in release 1.2. Its own checks
+failed on one memory BIST netlist run with a planted fault, on a read-net
+buffer of `u_win_table0` and on the clock advance of `u_kalman_cov`, and
+utilization (58.6%) stays open (see "Open").
 
-Its own layout check failed on the read net of `u_kalman_cov` and on the
-clock advance of three macros, and utilization (58.3%) stays open. The
-change that answers the slew miss, 17c3232, has not yet run to sign-off.
-
-The layout pictured is the ninth run's (release 1.2); the fourteenth run's
-is `runs/layout_fourteenth.png`.
+Release 1.2 was signed off at the ninth run (`runs/ninth_run.rst`,
+commit 5de7bc0); the picture above is the sixteenth run's layout.
 
 ## Targets and results
 
-The table below is release 1.2's, the signed-off release. Release 1.3's
-attempt stands against the same targets in the next table.
+The table below is release 1.2's. Release 1.3 stands against the same
+targets in the next table.
 
 Figures come from the ninth run's sign-off (`runs/ninth_run.rst`):
 `signoff run --release` through `make signoff THREADS=8`, on the database
@@ -66,26 +64,27 @@ extracted by the sign-off command.
 | Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | `sdc` 40 of 40, `constrained` 33 of 33, `exceptions` 3 of 3, `crossings` 15 of 15 | met |
 | Equivalence | RTL, synthesized and final netlists | `equiv` 6 of 6; `rtl` 7 of 7, with 49 of 29,642 points resting on 20,000 random cycles | met |
 
-Release 1.3's latest attempt, the fourteenth run at b7415b7
-(`runs/fourteenth_run.rst`), in one piece from an empty `build/`:
+Release 1.3, the sixteenth run at 4b342b7 (`runs/sixteenth_run.rst`), in
+one piece from an empty `build/`:
 
-| Target | Specification or aim | Fourteenth run | State |
+| Target | Specification or aim | Sixteenth run | State |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS with `--release` | SIGNOFF FAIL, 28 passed; failed `clocks` | missed |
-| Setup at slow | every mode; +0.10 ns aimed at | func, capture, mbist +0.113 ns; shift +4.419 ns; `slack` 78 of 78 | met |
-| Hold at fast | every mode; +0.05 ns aimed at | +0.062 ns | met |
+| Verdict | SIGNOFF PASS with `--release` | SIGNOFF PASS, 29 passed | met |
+| Setup at slow | every mode; +0.10 ns aimed at | func, capture, mbist +0.092 ns; shift +5.566 ns; `slack` 78 of 78 | met (aim missed by 0.008 ns) |
+| Hold at fast | every mode; +0.05 ns aimed at | +0.064 ns | met |
 | Clock gating checks | every corner | the gates' `GATE` and `SCE` checks count among `slack`'s endpoints, which pass; not listed apart | met, not listed |
-| Clock-pin slew | 150 ps at every corner and mode | 150.81 ps at typical, 1 of 9,278 register clock pins over | missed |
-| Macros ahead of capture | 0.3 to 0.5 ns | own check: 0.361 to 0.530 ns; `u_win_table0`, `u_win_table1` and `u_kalman_cov` over | missed |
-| Power, sustained tracking | 75 mW aimed at | 42.8 mW at typical, IR drop 0.18% | met |
-| Power, memory test | no higher than 88.3 mW | 43.6 mW, IR drop 0.20% | met |
-| Final utilization | 56 ± 2%; 57.7% aimed at | 58.3% | missed |
-| Read nets | no buffer over 50 um from the pin | `u_kalman_cov` 159.1 um beyond its loads; the other ten pass | missed |
-| Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.360 ns, 134 pins (twelfth run: −0.289 ns, 122 pins) | missed |
-| ECO rounds | each within 20 minutes | 0.8 to 19.1 minutes, 65 in all | met |
-| Whole `make signoff` | within 4 hours at 8 threads | 2 h 14 min | met |
-| Tree stage and global route | repeat to the byte at 8 threads | the twelfth and thirteenth runs, from empty builds side by side, wrote every database up to `route.odb` byte for byte the same (`runs/repeatability.rst`) | met |
-| Scan, memory BIST, X states, views | own checks | pass | met |
+| Clock-pin slew | 150 ps at every corner and mode | 146.9 ps at typical; `clocks` 44 of 44 | met |
+| Macros ahead of capture | 0.3 to 0.5 ns | own check: ten macros 0.356 to 0.471 ns; `u_kalman_cov` 0.251 ns | missed |
+| Power, sustained tracking | 75 mW aimed at | 43.2 mW at typical, IR drop 0.19% | met |
+| Power, memory test | no higher than 88.3 mW | 44.1 mW, IR drop 0.20% | met |
+| Final utilization | 56 ± 2%; 57.7% aimed at | 58.6% | missed |
+| Read nets | no buffer over 50 um from the pin | `u_win_table0` 98.5 um toward its capture registers; `u_kalman_cov` and the other nine pass | missed |
+| Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.869 ns, 136 pins | missed |
+| ECO rounds | each within 20 minutes | 5.1 to 16.3 minutes, 86 in all | met |
+| Whole `make signoff` | within 4 hours at 8 threads | 2 h 24 min | met |
+| Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 (bench `workload`); longest update loop 5,158 cycles over every operand (specification, "Cycle budget") | met |
+| Scan, X states, views | own checks | pass | met |
+| Memory BIST on the final netlist | own check | `mbist`, `mbist_stuck_10` and `mbist_abort` pass; `mbist_stuck_5` fails | missed |
 
 The planned size was first estimated at about 32,000 placed instances and
 corrected at first synthesis to about 63,000 at `SCORER_LANES` 16, after
@@ -109,20 +108,20 @@ condition with `scan_en` as test enable, and no longer reads band words
 beyond the window's end plus 16 columns (specification, "Clock gating"
 and "Reads for one window"). Each gated unit runs beside a copy with every
 gate open in a lockstep test (`make test-gating`). The sign-off power
-check on the fourteenth run's final database gave 42.8 mW at typical on
+check on the sixteenth run's final database gave 43.2 mW at typical on
 the sustained-tracking workload, against 90.96 mW in release 1.2 and under
-the 75 mW aimed at. The IR drop was 0.18%. The memory-test workload gave
-43.6 mW against 88.44 mW (`runs/power_table_fourteenth.rst`):
+the 75 mW aimed at. The IR drop was 0.19%. The memory-test workload gave
+44.1 mW against 88.44 mW (`runs/power_table_sixteenth.rst`):
 
-| Kind | Release 1.2 (ninth run) | Fourteenth run |
+| Kind | Release 1.2 (ninth run) | Sixteenth run |
 |---|---|---|
-| flops | 45.94 mW | 18.08 mW |
-| clock tree | 17.77 mW | 9.33 mW |
+| flops | 45.94 mW | 18.12 mW |
+| clock tree | 17.77 mW | 9.52 mW |
 | clock gates | 0.07 mW (84) | 0.22 mW (140) |
 | macros | 17.86 mW | 8.14 mW |
-| logic | 5.03 mW | 3.57 mW |
-| buffers and delay cells | 4.21 mW | 3.37 mW |
-| total | 90.96 mW | 42.77 mW |
+| logic | 5.03 mW | 3.62 mW |
+| buffers and delay cells | 4.21 mW | 3.54 mW |
+| total | 90.96 mW | 43.22 mW |
 
 ## Closure before the ECO
 
@@ -159,30 +158,25 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
 ## Open
 
-* Release 1.3 is not signed off. The fourteenth run (b7415b7,
-  `runs/fourteenth_run.rst`) failed sign-off's `clocks` check on one
-  register clock pin at 150.81 ps at typical against 150 ps:
-  `u_kalman_engine.u_window_writer.position[6]_reg`, 454 um from a
-  `buf_8` that also drives four leaf buffers. The twelfth and thirteenth
-  runs had failed it on three BIST compare registers 675 to 700 um from
-  their leaf (155.66 and 160.2 ps), which the fourteenth run's far
-  buffers mended. From 17c3232 on, registers over 350 um from the tree
-  buffer that drives them get a buffer of their own on any tree net. Its
-  run from an empty `build/` was stopped at the start of its ECO, with
-  routed setup at −0.278 ns (`runs/fourteenth_run.rst`); no run has
-  reached sign-off with it.
-* The macros' clock advance: the flow sets and measures it against all
-  the registers that it counts behind a macro's read data, the own check
-  against the registers that the read data reaches through buffers alone
-  (the BIST compare's). For `u_win_table0` in the twelfth run the two
-  sets arrived 0.14 ns apart. In the fourteenth run the own check read
-  `u_win_table0`, `u_win_table1` and `u_kalman_cov` at 0.513 to 0.530 ns
-  where the flow read 0.351 to 0.415 ns; one compare register of the
-  first and of the third now sits behind a far buffer, and for
-  `u_win_table1` the cause was not traced (`runs/thirteenth_run.rst`,
-  `runs/fourteenth_run.rst`).
-* Final utilization over the outline's 56 ± 2%: 58.3% in the fourteenth
-  run, 58.2% in the twelfth (57.8% in release 1.2). Four attempts at the
+* Memory BIST on the sixteenth run's final netlist (`make own-checks`,
+  `tests/mbist_gate/run.sh`): `mbist_stuck_5` (seed 2, a stuck bit in
+  the top word of `u_band_bank5`) read the right MBIST register but ended
+  `BENCH FAIL`, on a workload packet that differed from the expected one
+  and on `A_BIST_EN` changing twice during a reset at nine macros. The
+  other three runs passed. The cause was not traced, and whether the
+  acknowledge that now keeps its value through `rst_n` takes part was not
+  examined (`runs/sixteenth_run.rst`).
+* The macros' clock advance: the own check read `u_kalman_cov` at
+  0.251 ns in the sixteenth run, under the 0.3 ns wanted, and the other
+  ten at 0.356 to 0.471 ns. The flow sets and measures the advance
+  against all the registers that it counts behind a macro's read data,
+  the own check against the registers that the read data reaches through
+  buffers alone (`runs/thirteenth_run.rst`, `runs/fourteenth_run.rst`);
+  the sixteenth run's difference was not traced.
+* Final utilization over the outline's 56 ± 2%: 58.6% in the sixteenth
+  run, 58.3% in the fourteenth, 58.2% in the twelfth (57.8% in release
+  1.2). The sixteenth run's mapping of the Kalman product for half the
+  period added 1,581 um2. Four attempts at the
   tree stage took it from 58.7% to 58.1% on the same placement
   (`runs/clock_gating.rst`):
   - trimming the gated branches' trees;
@@ -195,25 +189,45 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   (twelfth run). The gating's own cost limits it: the enables' logic
   (about 5,500 um2), clock trees about 6,900 um2 larger than release
   1.2's, and hold cells at the tree stage (`runs/added_cells_twelfth.rst`).
-* Read nets: on `u_kalman_cov`'s `A_DOUT[33]` a buffer stands 159.1 um
-  beyond its loads on the branch toward the Kalman engine's logic, on the
-  placed and the final database alike, against 50 um; the removal at
-  global placement takes only the buffers toward the capture registers.
-  The buffer lies on the net's Steiner tree, which shares its trunk with
-  a far load, from placement repair on. The other ten macros pass since
-  the twelfth run.
-* Routed setup before the ECO: −0.360 ns with 134 pins over a limit in
-  the fourteenth run, −0.289 ns with 122 pins in the twelfth, against
+* Read nets: in the sixteenth run a buffer on `u_win_table0`'s
+  `A_DOUT[26]` stands 98.5 um from the pin toward its capture registers,
+  against 50 um; `u_kalman_cov`, whose `A_DOUT[33]` buffer stood 159.1 um
+  beyond its loads from the eleventh to the fourteenth run, and the other
+  nine pass.
+* Routed setup before the ECO: −0.869 ns with 136 pins over a limit in
+  the sixteenth run, on a window writer load-enable net behind eight
+  placement `sg13g2_buf_1`, −0.360 ns with 134 pins in the fourteenth run, −0.289 ns with 122 pins in the twelfth, against
   −0.3 ns and 50 pins aimed at.
 * The ECO's `setup` rounds size without buffer removal (6565068): a
   buffer removal stopped the ECO of 06b985d with RSZ-0074, an error of the
   incremental global route (`runs/twelfth_run.rst`). The error itself was
   not traced inside the tool.
-* Sign-off setup at slow follows the flow's view only within about
-  0.05 ns: the thirteenth run ended its ECO 0.020 ns better than the
-  twelfth in the flow's view and 0.051 ns worse at sign-off.
-* `runs/signoff.csv` holds the fourteenth run's figures from a record run
-  of the checks that give them (`runs/fourteenth_run.rst`).
+* Sign-off setup at slow differs from the flow's last view: the
+  fifteenth run read −0.455 ns in the flow and −0.129 ns at sign-off, the
+  sixteenth −0.060 and +0.092 ns; the thirteenth ended its ECO 0.020 ns
+  better than the twelfth in the flow's view and 0.051 ns worse at
+  sign-off.
+* `runs/signoff.csv` holds the sixteenth run's figures from a record run
+  of the checks that give them (`runs/sixteenth_run.rst`).
+* Weaknesses of the tests and documents of release 1.3:
+  - the window position wraps modulo 4,096 columns: in the reference
+    model, `INIT_OFFSET` 0x1000_0000 (4,096 columns) gave windows inside
+    the image rather than the empty word. The RTL was not checked;
+  - the float reference filter of `model/test_kalman.py` takes δ without
+    saturation and does not saturate the state, so the saturation tests
+    compare with it only after the covariance has been reloaded;
+  - the RESTART test drives one timing, the cycle that had failed, with
+    `restart` as a two-cycle `clk` pulse at the unit, and the STATUS test
+    drives the events at the unit, not from the ports;
+  - the least `KAL_SIGMA2` stated in the specification rests on a bound
+    of the rounding of `h·P·hᵀ` that was shown for small `|h|` and
+    checked beyond that by model runs alone; `model/test_kalman.py`
+    drives the filter with 0x6400, below it, at row weights far under the
+    largest;
+  - a product that saturates on its first pass keeps that value through
+    its second, so near the limits a result can differ from saturating
+    the exact product (within 2^54 of a limit); the specification states
+    the rule that the design follows.
 * The release check of 6eb7627 differed from the ninth run from the tree
   stage on; two repeats of the tree stage and of global route from the
   ninth run's placement gave byte-identical databases, so the cause lies
@@ -232,26 +246,32 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
 ## Release 1.3
 
-Not released. Four runs from empty builds, each `make signoff THREADS=8
-SIGNOFF_ARGS=--release` in one piece from a fresh clone, followed the
+Signed off at the sixteenth run (4b342b7, `runs/sixteenth_run.rst`):
+SIGNOFF PASS with `--release` from `make signoff THREADS=8
+SIGNOFF_ARGS=--release` in one piece from an empty `build/`. Runs from
+empty builds, each in one piece from a fresh clone, led to it after the
 eleventh (`runs/eleventh_run.rst`):
 - 06b985d stopped in the ECO with RSZ-0074 (`runs/twelfth_run.rst`);
 - the twelfth run, 660d1a2, with the clock wire estimate refitted:
-  SIGNOFF FAIL on `clocks` (three pins, 155.66 ps), setup +0.112 ns,
-  hold +0.062 ns, 42.7 mW;
+  SIGNOFF FAIL on `clocks` (three pins, 155.66 ps), setup +0.112 ns;
 - the thirteenth run, 6565068, with the ECO sizing without buffer
-  removal: SIGNOFF FAIL on `clocks` (the same pins, 160.2 ps), setup
-  +0.061 ns (`runs/thirteenth_run.rst`);
+  removal: SIGNOFF FAIL on `clocks` (the same pins, 160.2 ps)
+  (`runs/thirteenth_run.rst`);
 - the fourteenth run, b7415b7, with far registers on buffers of their
-  own: SIGNOFF FAIL on `clocks` (one pin, 150.81 ps), setup +0.113 ns,
-  hold +0.062 ns, 42.8 mW, 28 checks passed (`runs/fourteenth_run.rst`);
+  own: SIGNOFF FAIL on `clocks` (one pin, 150.81 ps)
+  (`runs/fourteenth_run.rst`);
 - 17c3232, with the far-register rule at 350 um on any tree net: stopped
-  at the start of its ECO, routed setup −0.278 ns.
+  at the start of its ECO; a run of the same flow at 18fd610 was stopped
+  at routing when the faults below were mended;
+- the fifteenth run, 2798b02, with the five faults at the ports mended:
+  SIGNOFF FAIL on `slack` (the Kalman product's carry-propagate add,
+  −0.129 ns) and `record` (`runs/fifteenth_run.rst`), `clocks` passed;
+- the sixteenth run, 4b342b7, with that add mapped for half the period
+  and far-only tree buffers moved to their registers: SIGNOFF PASS.
 
-Each passed every check but `clocks`, DRC, LVS, gate-level simulation and
-equivalence among them. The views were rebuilt from the fourteenth run's
-database by that run (`make views`, `views_agree` passed) but, the
-release not being signed off, are not handed off.
+The views were rebuilt from the sixteenth run's database by that run
+(`make views`, `views_agree` passed). No ECO script or patch outside the
+flow applies to this release.
 
 ## Release 1.2
 
