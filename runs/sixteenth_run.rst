@@ -108,9 +108,13 @@ spacing, ``views_agree`` and the clock advance of ten macros (0.356 to
   differed from the expected one (offset ``fff87906`` for ``fff87883``),
   and every ``A_BIST_EN`` but that of ``u_band_bank1`` and
   ``u_win_table0`` changed twice during a reset. ``mbist``,
-  ``mbist_stuck_10`` and ``mbist_abort`` passed. The cause was not
-  traced. Whether the memory BIST acknowledge that 2798b02 keeps through
-  ``rst_n`` takes part was not examined;
+  ``mbist_stuck_10`` and ``mbist_abort`` passed. The same bench case
+  (``+test=mbist +stuck_macro=5``, flops started random) on the RTL fails
+  for seeds 5 and 9 and passes for seeds 2 and 7, both at 18fd610, before
+  the five mends, and at 4b342b7, with identical error lines. Its first
+  error is an ``A_BIST_EN`` rising without an idle cycle, with
+  ``A_BIST_MEN`` high at the edge before. The failure depends on the
+  start state and predates the mends; its cause was not traced;
 * ``capture u_win_table0``: a buffer 98.5 um from ``A_DOUT[26]`` toward
   its capture registers, against 50 um;
 * clock advance of ``u_kalman_cov`` 0.251 ns, under 0.3 ns; the

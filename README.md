@@ -163,9 +163,12 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   the top word of `u_band_bank5`) read the right MBIST register but ended
   `BENCH FAIL`, on a workload packet that differed from the expected one
   and on `A_BIST_EN` changing twice during a reset at nine macros. The
-  other three runs passed. The cause was not traced, and whether the
-  acknowledge that now keeps its value through `rst_n` takes part was not
-  examined (`runs/sixteenth_run.rst`).
+  other three runs passed. The same bench case on the RTL fails for
+  seeds 5 and 9 and passes for 2 and 7, with identical errors at 18fd610
+  (before the five mends) and at 4b342b7: its first error is an
+  `A_BIST_EN` rising without an idle cycle while `A_BIST_MEN` was high.
+  It depends on the flops' random start state, predates the mends, and
+  its cause was not traced (`runs/sixteenth_run.rst`).
 * The macros' clock advance: the own check read `u_kalman_cov` at
   0.251 ns in the sixteenth run, under the 0.3 ns wanted, and the other
   ten at 0.356 to 0.471 ns. The flow sets and measures the advance
