@@ -148,13 +148,13 @@ The ECO's hold and electrical rounds may cost setup down to −0.3 ns, the
 first setup round may add pins over a limit that the electrical rounds
 after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
-| Stage (flow's view at slow) | Ninth run (ff5592f) | Eleventh run (72aeacb) | Twelfth run (660d1a2) | Fourteenth run (b7415b7) |
-|---|---|---|---|---|
-| tree | 57.65%, setup 0.000 ns, hold at fast +0.050 ns, 0 pins | 58.3%, setup +0.002 ns, hold at fast +0.037 ns, spread 0.73 ns | 58.1%, setup −0.012 ns, hold at fast +0.041 ns, spread 0.67 ns | 58.2%, setup +0.004 ns, hold at fast +0.037 ns, spread 0.86 ns |
-| global route | setup −0.609 ns, TNS −57.18 ns, 284 diodes | setup −0.679 ns, TNS −57.61 ns, 247 diodes | setup −0.700 ns, TNS −64.37 ns, 295 diodes | setup −0.657 ns, TNS −60.04 ns, 233 diodes |
-| detailed route | setup −0.359 ns, TNS −5.25 ns, 123 pins | setup −0.406 ns, TNS −6.30 ns, hold at fast −0.038 ns, 147 pins | setup −0.289 ns, TNS −4.07 ns, hold at fast −0.003 ns, 122 pins | setup −0.360 ns, TNS −7.41 ns, hold at fast −0.035 ns, 134 pins |
-| ECO | eight rounds in 123 minutes; setup +0.031 ns, hold at fast +0.046 ns | nine rounds in 89 minutes, `design_hold` dropped: setup −0.133 ns, hold at fast +0.049 ns, 2 pins | nine rounds in 61 minutes, `design_hold` dropped: setup −0.085 ns, hold at fast +0.045 ns, 3 pins | nine rounds in 65 minutes, `design_hold` kept: setup +0.054 ns, hold at fast +0.034 ns, 2 pins |
-| sign-off setup at slow, hold at fast | +0.054 ns, +0.061 ns | +0.075 ns, +0.060 ns | +0.112 ns, +0.062 ns | +0.113 ns, +0.062 ns |
+| Stage (flow's view at slow) | Ninth run (ff5592f) | Eleventh run (72aeacb) | Twelfth run (660d1a2) | Fourteenth run (b7415b7) | Sixteenth run (4b342b7) |
+|---|---|---|---|---|---|
+| tree | 57.65%, setup 0.000 ns, hold at fast +0.050 ns, 0 pins | 58.3%, setup +0.002 ns, hold at fast +0.037 ns, spread 0.73 ns | 58.1%, setup −0.012 ns, hold at fast +0.041 ns, spread 0.67 ns | 58.2%, setup +0.004 ns, hold at fast +0.037 ns, spread 0.86 ns | 58.4%, setup +0.003 ns, hold at fast +0.025 ns, spread 0.80 ns |
+| global route | setup −0.609 ns, TNS −57.18 ns, 284 diodes | setup −0.679 ns, TNS −57.61 ns, 247 diodes | setup −0.700 ns, TNS −64.37 ns, 295 diodes | setup −0.657 ns, TNS −60.04 ns, 233 diodes | setup −0.685 ns, TNS −61.88 ns, 312 diodes |
+| detailed route | setup −0.359 ns, TNS −5.25 ns, 123 pins | setup −0.406 ns, TNS −6.30 ns, hold at fast −0.038 ns, 147 pins | setup −0.289 ns, TNS −4.07 ns, hold at fast −0.003 ns, 122 pins | setup −0.360 ns, TNS −7.41 ns, hold at fast −0.035 ns, 134 pins | setup −0.869 ns, TNS −15.16 ns, hold at fast −0.018 ns, 136 pins |
+| ECO | eight rounds in 123 minutes; setup +0.031 ns, hold at fast +0.046 ns | nine rounds in 89 minutes, `design_hold` dropped: setup −0.133 ns, hold at fast +0.049 ns, 2 pins | nine rounds in 61 minutes, `design_hold` dropped: setup −0.085 ns, hold at fast +0.045 ns, 3 pins | nine rounds in 65 minutes, `design_hold` kept: setup +0.054 ns, hold at fast +0.034 ns, 2 pins | nine rounds in 86 minutes, `design_hold` kept: setup −0.060 ns, hold at fast +0.046 ns, 5 pins |
+| sign-off setup at slow, hold at fast | +0.054 ns, +0.061 ns | +0.075 ns, +0.060 ns | +0.112 ns, +0.062 ns | +0.113 ns, +0.062 ns | +0.092 ns, +0.064 ns |
 
 ## Open
 
