@@ -554,9 +554,10 @@ ten-bit entries ``e = round((2^60/m − 2^29)/2^19)`` indexed by bits 29:24
 of ``d`` (``m`` the middle of the entry's interval), and refines it twice by
 ``r ← r·(2 − d·r/2^60)``. Then ``1/v = r·2^(n−92)``. Apart from the
 division of ``INIT_CURV_RATE``, every rounding in the loop is to nearest
-with ties up and saturates to 32 bits, and every sum that it rounds has
-saturated to 64 bits before, so a result beyond the range of its word
-takes the largest or the smallest value instead of wrapping.
+with ties up and saturates to 32 bits. Every value that it rounds is the
+exact result of its products and sums, saturated to 64 bits where it leaves
+the accumulator, so a result beyond the range of its word takes the largest
+or the smallest value instead of wrapping, and a result within it is exact.
 
 Microprogram
 ~~~~~~~~~~~~
@@ -566,7 +567,7 @@ The loop is a microprogram of 631 words of 26 bits in
 ``model/kalman_asm.py``, which also holds the program. The reference model
 executes the same words with the semantics below, so the RTL and the model
 agree bit for bit. The machine has 16 registers of 32 bits (``R0`` reads 0),
-two 64-bit accumulators ``A0`` and ``A1``, the memory ``u_kalman_cov``, a
+two accumulators ``A0`` and ``A1`` of 96 bits, the memory ``u_kalman_cov``, a
 marking bit ``m`` and the flags ``lost[0]``, ``lost[1]`` and ``diverged``.
 No register holds a value from one loop to the next.
 
@@ -581,18 +582,17 @@ bits takes only a power of two as ``b``.
 Op       Function
 =======  ============================================================
 MUL      ``A = (a·b) << shift``, ``a`` = ``R[ra]`` or the upper half of
-         memory word ``imm``, ``b`` = ``R[rb]`` or a power of two,
-         saturated to 64 bits
-MAC      ``A += (a·b) << shift``, saturated to 64 bits
-MSU      ``A −= (a·b) << shift``, saturated to 64 bits
-LDA      ``A = mem[imm]``
-STA      ``mem[imm] = A``
+         memory word ``imm``, ``b`` = ``R[rb]`` or a power of two
+MAC      ``A += (a·b) << shift``
+MSU      ``A −= (a·b) << shift``
+LDA      ``A = mem[imm]``, sign-extended
+STA      ``mem[imm] = sat64(A)``
 LDR      ``R[rd]`` = upper half of ``mem[imm]``, the lower half when
          ``imm[6]`` is set
 STR      ``mem[imm] = R[ra]·2^32``
-EXT      ``R[rd] = sat32(round(A·2^−k))``, ``k = imm − R[rb]`` clamped to
-         −32 … 63
-NRM      ``R[rd]`` = redundant sign bits of ``A`` (0 to 63)
+EXT      ``R[rd] = sat32(round(sat64(A)·2^−k))``, ``k = imm − R[rb]``
+         clamped to −32 … 63
+NRM      ``R[rd]`` = redundant sign bits of ``sat64(A)`` (0 to 63)
 SEED     ``R[rd]`` = reciprocal seed of ``R[ra]``
 LDK      ``R[rd]`` = constant ``imm[4:0]`` of the table
 MOV      ``R[rd] = R[ra]``
@@ -605,7 +605,7 @@ JMP      jump if ``rd`` selects always, ``lost[m]``, ``diverged`` or the
          initialization form
 CALL     push the return address (four levels) and jump
 RET      return
-WPA      window writer parameter ``imm[2:0]`` = ``A[59:20]``
+WPA      window writer parameter ``imm[2:0]`` = ``sat64(A)[59:20]``
 WGO      start the window writer
 PKW      packet word ``rd[2:0]``: the header for 0, else the upper half of
          ``mem[imm]``
@@ -618,12 +618,16 @@ STA and WPA and the memory are accessed at issue. The multiplier takes a
 product issues in two cycles, the second adding ``a`` times the upper half
 of ``b`` 16 bits higher. When bits 31:15 of ``b`` are all equal the second
 pass adds zero and is left out, so a product with a power of two or a small
-``b`` takes one cycle. Each pass saturates on its own: its product at its
-weight is limited to the signed 64-bit range, then its sum with the
-accumulator (the difference for MSU) is limited again, with the overflow
-taken from the signs of the operands and of the sum. The reference model
+``b`` takes one cycle. The reference model
 splits ``b`` in the same way, ``b[15:0]`` as a signed value and
-``b[31:16] + b[15]`` 16 bits higher. A pass goes through an operand stage, a multiplier
+``b[31:16] + b[15]`` 16 bits higher.
+
+Products and sums in an accumulator are exact. A pass adds its product at
+its weight, below 2^79 in magnitude, and a loop issues at most one pass a
+cycle within its 6,000 cycles. An accumulator therefore stays below
+2^63 + 6,000·2^79 < 2^93 and never wraps. ``sat64`` limits a value to the
+signed 64-bit range where it leaves the accumulator, at STA, EXT, NRM and
+WPA. A pass goes through an operand stage, a multiplier
 input stage, the Booth digits and carry-save tree, the carry-propagate add,
 the shift of the product to its weight and the accumulate stage, so its
 accumulator is written at the end of the fifth cycle after the issue cycle.

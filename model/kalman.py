@@ -29,6 +29,10 @@ FRACTION = 28
 WORDS, CONSTANTS, LABELS = asm.build()
 SEED = asm.seed_table()
 
+# products accumulate exactly in 96 bits and saturate to 64 where they leave
+ACCUMULATOR_BITS = 96
+GUARD = 1 << (ACCUMULATOR_BITS - 1)
+
 
 def wrap(value, bits):
     value &= (1 << bits) - 1
@@ -153,27 +157,28 @@ class Machine:
             if op in asm.PRODUCTS:
                 left = (m[address] >> 32) if f["memory"] else r[f["ra"]]
                 right = asm.POWER_VALUES[f["rb"] & 3] if f["power"] else r[f["rb"]]
-                # each pass saturates its product and then its sum to 64 bits
                 for index, (part, shift) in enumerate(passes(right, f["power"])):
-                    product = saturate((left * part) << (f["shift"] + shift))
+                    product = (left * part) << (f["shift"] + shift)
                     if op == "MUL" and index == 0:
                         acc[a] = product
                     elif op == "MSU":
-                        acc[a] = saturate(acc[a] - product)
+                        acc[a] = acc[a] - product
                     else:
-                        acc[a] = saturate(acc[a] + product)
+                        acc[a] = acc[a] + product
+                    if not -GUARD <= acc[a] < GUARD:
+                        raise RuntimeError("accumulator passes %d bits" % ACCUMULATOR_BITS)
             elif op == "LDA":
                 acc[a] = m[address]
             elif op == "STA":
-                m[address] = acc[a]
+                m[address] = saturate(acc[a])
             elif op == "LDR":
                 write = m[address] if f["imm"] & asm.LOWER else m[address] >> 32
             elif op == "STR":
                 m[address] = wrap(r[f["ra"]] << 32, 64)
             elif op == "EXT":
-                write = extract(acc[a], f["imm"] - r[f["rb"]])
+                write = extract(saturate(acc[a]), f["imm"] - r[f["rb"]])
             elif op == "NRM":
-                write = sign_bits(acc[a])
+                write = sign_bits(saturate(acc[a]))
             elif op == "SEED":
                 write = seed(r[f["ra"]])
             elif op == "LDK":
@@ -207,7 +212,7 @@ class Machine:
                 pc = stack.pop()
             elif op == "WPA":
                 index = f["imm"] & 7
-                params[index] = wrap(acc[a] >> 20, WIDTHS[index & 3])
+                params[index] = wrap(saturate(acc[a]) >> 20, WIDTHS[index & 3])
             elif op == "WGO":
                 pass
             elif op == "PKW":

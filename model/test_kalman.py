@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kalman  # noqa: E402
 import kalman_asm  # noqa: E402
 import kalman_drive  # noqa: E402
+import limit_cases  # noqa: E402
 
 # truth random walk per frame in normalized units: offset, heading, curvature, rate, width
 WALK = np.array([0.02, 0.02, 0.05, 0.02, 0.01])
@@ -179,6 +180,37 @@ def test_state_shear_saturates():
         assert np.sign(reference.x[0]) == np.sign(offset)
         assert packet[1] == expected, hex(packet[1])
         assert (state.memory[kalman_asm.X_WORD[0]] >> 32) & 0xFFFFFFFF == expected
+
+
+def first_packet(settings, sums):
+    cfg = dict(kalman.default_config(), **settings)
+    state, _ = kalman.initialize(cfg)
+    _, packet, _, _, _ = kalman.frame_loop(state, sums, cfg, False)
+    return [word & 0xFFFFFFFF for word in packet[1:6]]
+
+
+def test_covariance_near_128_is_exact():
+    for case in (limit_cases.FIRST, limit_cases.SECOND):
+        sums = limit_cases.frame_sums(case)
+        assert first_packet(case["settings"], sums) == case["packet"]
+    second = limit_cases.SECOND
+    settings = dict(second["settings"], KAL_P_LIMIT=0)
+    assert first_packet(settings, limit_cases.frame_sums(second)) == second["packet"]
+
+    # one curvature variance near the top, the others small
+    settings = dict(second["settings"], KAL_P0_OFFSET=0x0001_0000, KAL_P0_HEADING=0x0001_0000,
+                    KAL_P0_CURV=0x7FFF_0000, KAL_P0_RATE=0x0001_0000, KAL_P0_WIDTH=0x0001_0000)
+    packet = kalman.packet_state([0] + first_packet(settings, limit_cases.frame_sums(second)))
+    assert abs(packet["offset"]) < 0.05 and abs(packet["width"] - 100) < 0.05, packet
+
+
+def test_accumulator_guard_bits():
+    # a pass is below 2^31 * 2^16 * 2^32, a loop issues at most one a cycle
+    # within its 6,000 cycles, on top of a loaded value below 2^63
+    assert (1 << 63) + 6000 * (1 << 79) < 1 << (kalman.ACCUMULATOR_BITS - 1)
+    for right in (-(1 << 31), (1 << 31) - 1, -(1 << 15) - 1, 1 << 15):
+        for part, shift in kalman.passes(right, False):
+            assert abs(part) <= 1 << 16 and shift + 16 <= 32
 
 
 def test_windows_follow_the_state():

@@ -212,16 +212,17 @@ module ldt_kalman_engine (
   logic [4:0]  product_acc;
   logic [1:0]  product_op [5];
   logic [2:0]  product_shifts [4];
-  logic [63:0] shifted_product;
-  logic [63:0] addend;
-  logic [63:0] product_addend;
+  logic [79:0] shifted_product;
+  logic [79:0] addend;
+  logic [79:0] product_addend;
   logic        operand_memory;
   logic        operand_pass;
   logic [1:0]  load_valid;
   logic [1:0]  load_acc;
   logic        load_port;
 
-  logic [63:0] accumulator [2];
+  // 32 guard bits above the 64 that leave, so no chain of the microprogram wraps
+  logic [95:0] accumulator [2];
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] multiplier_a;
@@ -484,7 +485,17 @@ module ldt_kalman_engine (
     endcase
   end
 
+  // a value leaving an accumulator saturates to 64 bits
+  function automatic logic [63:0] saturate(input logic [95:0] value);
+    if ((&value[95:63]) | ~(|value[95:63])) begin
+      return value[63:0];
+    end
+    return {value[95], {63{~value[95]}}};
+  endfunction
+
   // register write pipeline, two stages for every writer
+  logic [95:0] extract_wide;
+  logic        extract_in_range;
   logic [63:0] extract_source;
   logic [62:0] sign_difference;
   logic [5:0]  sign_bits;
@@ -493,10 +504,14 @@ module ldt_kalman_engine (
   logic [2:0]  group_count [8];
   logic [2:0]  first_group;
 
-  assign extract_source = accumulator[write1_acc];
-  assign sign_difference = extract_source[62:0] ^ {63{extract_source[63]}};
+  assign extract_wide = accumulator[write1_acc];
+  assign extract_in_range = (&extract_wide[95:63]) | ~(|extract_wide[95:63]);
+  assign extract_source = saturate(extract_wide);
+  assign sign_difference = extract_wide[62:0] ^ {63{extract_wide[63]}};
 
-  // leading sign bits in two levels of eight
+  // leading sign bits in two levels of eight. A saturated value has none, so
+  // they are counted on the lower 64 bits and the range check only clears
+  // the count, off its path.
   always_comb begin
     for (int g = 0; g < 8; g++) begin
       group_nonzero[g] = 1'b0;
@@ -516,7 +531,9 @@ module ldt_kalman_engine (
         first_group = 3'(g);
       end
     end
-    if (group_nonzero[first_group]) begin
+    if (!extract_in_range) begin
+      sign_bits = 6'd0;
+    end else if (group_nonzero[first_group]) begin
       sign_bits = {first_group, group_count[first_group]};
     end else begin
       sign_bits = 6'd63;
@@ -571,7 +588,7 @@ module ldt_kalman_engine (
       endcase
       write2_sign_bits <= sign_bits;
       write2_shift <= write1_shift;
-      write2_negative <= extract_source[63];
+      write2_negative <= extract_wide[95];
     end
   end
 
@@ -610,7 +627,10 @@ module ldt_kalman_engine (
   end
 
   // memory port, the settings copy has it while the sequencer is idle
-  logic memory_access;
+  logic        memory_access;
+  logic [63:0] leaving_value;
+
+  assign leaving_value = saturate(accumulator[acc]);
 
   assign memory_access = (op == OP_LDA) | (op == OP_STA) | (op == OP_LDR) | (op == OP_STR) | (op == OP_PKW) | (is_product & memory_operand & ~second_pass);
 
@@ -626,7 +646,7 @@ module ldt_kalman_engine (
       cov_wen = issue & ((op == OP_STA) | (op == OP_STR));
       cov_ren = issue & memory_access & (op != OP_STA) & (op != OP_STR);
       cov_addr = imm[5:0];
-      cov_din = (op == OP_STA) ? accumulator[acc] : {ra_value, 32'd0};
+      cov_din = (op == OP_STA) ? leaving_value : {ra_value, 32'd0};
     end
   end
 
@@ -714,65 +734,47 @@ module ldt_kalman_engine (
   end
 
   // sklansky prefix adder, so that wide sums do not map to a ripple carry
-  function automatic logic [63:0] prefix_sum(input logic [63:0] x, input logic [63:0] y, input logic carry_in);
-    logic [63:0] propagate;
-    logic [63:0] group_generate;
-    logic [63:0] group_propagate;
+  function automatic logic [95:0] prefix_sum(input logic [95:0] x, input logic [95:0] y, input logic carry_in);
+    logic [95:0] propagate;
+    logic [95:0] group_generate;
+    logic [95:0] group_propagate;
     propagate = x ^ y;
     group_generate = x & y;
     group_propagate = propagate;
     group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < 64; i++) begin
+    for (int level = 0; level < 7; level++) begin
+      for (int i = 0; i < 96; i++) begin
         if (((i >> level) & 1) == 1) begin
           group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[((i >> level) << level) - 1]);
           group_propagate[i] = group_propagate[i] & group_propagate[((i >> level) << level) - 1];
         end
       end
     end
-    return propagate ^ {group_generate[62:0], carry_in};
+    return propagate ^ {group_generate[94:0], carry_in};
   endfunction
 
   // product shift, registered so that the accumulate stage holds only the add
-  logic product_fits;
-
   always_comb begin
     case (product_shifts[3])
-      3'd0: shifted_product = {{16{product[47]}}, product};
-      3'd1: shifted_product = {{8{product[47]}}, product, 8'd0};
-      3'd2: shifted_product = {product, 16'd0};
-      3'd3: shifted_product = {product[39:0], 24'd0};
-      default: shifted_product = {product[31:0], 32'd0};
+      3'd0: shifted_product = {{32{product[47]}}, product};
+      3'd1: shifted_product = {{24{product[47]}}, product, 8'd0};
+      3'd2: shifted_product = {{16{product[47]}}, product, 16'd0};
+      3'd3: shifted_product = {{8{product[47]}}, product, 24'd0};
+      default: shifted_product = {product, 32'd0};
     endcase
-    case (product_shifts[3])
-      3'd0, 3'd1, 3'd2: product_fits = 1'b1;
-      3'd3: product_fits = (product[47:39] == {9{product[47]}});
-      default: product_fits = (product[47:31] == {17{product[47]}});
-    endcase
-
-    // a pass whose product leaves 64 bits adds the limit of its sign
-    if (!product_fits) begin
-      shifted_product = {product[47], {63{~product[47]}}};
-    end
     addend = (product_op[3] == 2'd3) ? ~shifted_product : shifted_product;
   end
 
   // accumulate, one adder for both accumulators
   logic        target_acc;
-  logic [63:0] base;
-  logic [63:0] sum;
-  logic        overflow;
-  logic [63:0] total;
+  logic [95:0] base;
+  logic [95:0] sum;
 
   always_comb begin
     target_acc = product_acc[4];
-    base = (product_op[4] == 2'd1) ? 64'd0 : accumulator[target_acc];
-    sum = prefix_sum(base, product_addend, product_op[4] == 2'd3);
+    base = (product_op[4] == 2'd1) ? 96'd0 : accumulator[target_acc];
+    sum = prefix_sum(base, {{16{product_addend[79]}}, product_addend}, product_op[4] == 2'd3);
   end
-
-  // saturate every pass, so that the limit check and EXT never see a wrapped sum
-  assign overflow = (base[63] == product_addend[63]) & (sum[63] != base[63]);
-  assign total = overflow ? {base[63], {63{~base[63]}}} : sum;
 
   always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -781,9 +783,9 @@ module ldt_kalman_engine (
     end else begin
       for (int x = 0; x < 2; x++) begin
         if (load_valid[1] & (load_acc[1] == x[0])) begin
-          accumulator[x] <= load_data;
+          accumulator[x] <= {{32{load_data[63]}}, load_data};
         end else if (product_valid[4] & (target_acc == x[0])) begin
-          accumulator[x] <= total;
+          accumulator[x] <= sum;
         end
       end
     end
@@ -835,7 +837,7 @@ module ldt_kalman_engine (
     .window_half(window_half),
     .param_we(issue & (op == OP_WPA)),
     .param_index(imm[2:0]),
-    .param_data(accumulator[acc][59:20]),
+    .param_data(leaving_value[59:20]),
     .start(issue & (op == OP_WGO)),
     .busy(writer_busy),
     .wt_we(wt_we),

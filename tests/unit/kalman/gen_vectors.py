@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import kalman  # noqa: E402
 import kalman_asm  # noqa: E402
 import kalman_drive  # noqa: E402
+import limit_cases  # noqa: E402
 
 PORTS = ["KAL_TRAVEL", "KAL_YAW_GAIN", "KAL_Q_OFFSET", "KAL_Q_HEADING", "KAL_Q_CURV",
          "KAL_Q_RATE", "KAL_Q_WIDTH", "KAL_SIGMA2", "KAL_PIVOT_FLOOR", "KAL_MIN_ROWS",
@@ -140,6 +141,15 @@ def scenario():
         word = records[-1][PACKET + 1]
         if word != (0x7FFF_FFFF if offset > 0 else 0x8000_0000):
             raise SystemExit("offset shear not saturated, packet word %08x" % word)
+
+    # covariance terms just below 128 col², whose products pass 2^63 on the way
+    for case in (limit_cases.FIRST, limit_cases.SECOND):
+        cfg = dict(kalman.default_config(), **case["settings"])
+        state, windows = kalman.initialize(cfg)
+        records.append(record(cfg, True, False, None, None, windows, (0, 0), 0))
+        update(cfg, limit_cases.frame_sums(case))
+        if records[-1][PACKET + 1:PACKET + 6] != case["packet"]:
+            raise SystemExit("covariance near 128 col², packet %s" % records[-1][PACKET + 1:PACKET + 6])
     return records
 
 
