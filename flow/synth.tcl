@@ -71,20 +71,16 @@ setundef -zero
 
 # the Kalman engine's carry-propagate adds are mapped first and for half the
 # period: 48 bits between the multiplier's carry-save registers and the
-# product registers, the 96-bit accumulate, and the window writer's 40-bit
-# forward differences. Mapped with the rest at 2798b02, ABC read the first
-# within two thirds of the period, and the routed path took 8.4 ns of logic
-# at the slow corner, 0.61 ns short, which sizing in the ECO took only to
-# -0.45 ns. The accumulate, 64 bits then, had 0.14 ns left at placement. The
-# window writer's adds mapped as ripple carries, and at bbb27e8 its
-# registers spread over 600 um of the column beside the window tables, so
-# that the path from first to position missed by 1.51 ns at global route.
+# product registers, and the 96-bit accumulate. Mapped with the rest at
+# 2798b02, ABC read the first within two thirds of the period, and the routed
+# path took 8.4 ns of logic at the slow corner, 0.61 ns short, which sizing in
+# the ECO took only to -0.45 ns. The accumulate, 64 bits then, had 0.14 ns
+# left at placement.
 set cpa_ps [expr {round($::env(CLOCK_PERIOD_NS) * 1000 / 2)}]
 set script [open $out/cpa.abc w]
 puts $script "strash\ndch\nmap -D $cpa_ps\ntopo\nbuffer -p -N 8\nupsize -D $cpa_ps\ndnsize -D $cpa_ps\nstime -p"
 close $script
-select -set cpa {c:u_kalman_engine.product*_reg} {c:u_kalman_engine.accumulator*_reg} %u \
-  {c:u_kalman_engine.u_window_writer.*_reg} %u {%ci1:+[D]} %cie* {t:$_*} %i
+select -set cpa {c:u_kalman_engine.product*_reg} {c:u_kalman_engine.accumulator*_reg} %u {%ci1:+[D]} %cie* {t:$_*} %i
 abc -liberty $cell_lib {*}$dont_use -script $out/cpa.abc -constr $out/ldt.constr @cpa
 select -clear
 
