@@ -324,10 +324,12 @@ set setup_allowance [expr {$round in {design_hold hold} || [string match electri
 # ahead of their capture registers against 0.3 ns; the setup round that
 # followed took -0.289 to -0.029 ns
 if {$round eq "design_hold"} { set setup_allowance 0.10 }
-# The first setup round may add pins over a limit, since four electrical
-# rounds follow it: on the seventh run's database it took setup from -0.255
-# to +0.006 ns and the count from 18 to 25, and was dropped for that.
-set electrical_added [expr {$round ne "setup" && [dict get $after electrical] > [dict get $before electrical]}]
+# The first setup round and the hold round may add pins over a limit, since
+# four electrical rounds follow them: on the seventh run's database the setup
+# round took setup from -0.255 to +0.006 ns and the count from 18 to 25, and
+# in the seventeenth run the hold round took hold at fast from -0.046 to
+# +0.048 ns and the count from 127 to 129; each was dropped for that.
+set electrical_added [expr {$round ni {setup hold} && [dict get $after electrical] > [dict get $before electrical]}]
 # the last round counts no net whose fanout is over the limit only with its
 # antenna diodes, which sign-off sets aside: in the ninth run setup_last and
 # the first try of this round were dropped for one such net each
