@@ -77,6 +77,10 @@ proc figure_line {label figures} {
 
 # paths within this of a setup miss at slow, in ns, for the last round
 set path_margin 0.05
+# an output that slews slower than this, in ns at slow, over a net that
+# reaches this far from it, in um, counts as driving a long net
+set slow_slew 0.6
+set long_span 150.0
 
 # the hold round works until hold at both corners reaches this, in ns: on a
 # copy of the eleventh run's routed database, design_hold left hold at fast
@@ -192,6 +196,39 @@ if {$round eq "design_hold"} {
   # stage had left u_band_bank3's read path from A_DOUT[31] with a buf_1 and
   # a buf_2 that the setup rounds did not size back, and sign-off read it at
   # -0.027 ns where the flow read -0.050 ns (ninth run).
+  # First, a gate on such a path whose output slews slowly over a long net
+  # gets a sg13g2_buf_8 beside it for the whole net. The sizing rounds
+  # never buffer, and the window writer's carry chain runs across a gap of
+  # about 280 um between its cells: in the twentieth run an a21oi_2 drove
+  # 0.18 pF across it at a 1.16 ns slew and 0.90 ns of delay, on the path
+  # that ended the ECO at -0.235 ns.
+  set wire_buffered 0
+  set seen {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $path_margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $slow_slew} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [holds_state $inst] || [drives_clock $inst]} continue
+      if {[regexp {^(reset_|input[0-9]|output[0-9])} [$inst getName]]} continue
+      if {[regexp {^sg13g2_buf_(8|16)$} [[$inst getMaster] getName]]} continue
+      set driver [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+      set net [$driver getNet]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      lassign [iterm_location $driver] x y
+      set span 0.0
+      foreach iterm [$net getITerms] {
+        lassign [iterm_location $iterm] lx ly
+        set span [expr {max($span, abs($lx - $x) + abs($ly - $y))}]
+      }
+      if {$span < $long_span} continue
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [net_object [$net getName]] -location [list $x $y] \
+        -buffer_name eco_wire_$wire_buffered -net_name eco_wire_$wire_buffered
+      incr wire_buffered
+    }
+  }
+  puts "gates on paths within $path_margin ns of a setup miss given a buffer for a long net: $wire_buffered"
   set resized 0
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $path_margin -group_path_count 200 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
