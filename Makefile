@@ -122,8 +122,10 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 # pins within 10% of a limit; electrical limits once more, for what that
 # round added; then setup by sizing again, for what the electrical rounds
 # took, with the pins that this sizing pushes over a limit mended in it;
-# last, the buffers on paths within 50 ps of a setup miss take a larger size
-ECO_ROUNDS = design_hold setup hold electrical electrical_again electrical_margin electrical_last setup_last setup_paths
+# then the gates on paths within 50 ps of a setup miss that drive long nets
+# get a buffer and the buffers on those paths take a larger size; last, the
+# registers whose clock pins slew over the limit get a buffer of their own
+ECO_ROUNDS = design_hold setup hold electrical electrical_again electrical_margin electrical_last setup_last setup_paths clock_leaves
 # a round that has not ended by then fails the stage, because a repair that
 # could not run is not a pass. A round is meant to end within 20 minutes,
 # less than one detailed route of the whole design (26 minutes at 8 threads

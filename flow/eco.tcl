@@ -47,13 +47,29 @@ proc eco_figures {name drc_report} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
   set near [llength [near_limit_pins $::near_fraction]]
-  return [dict create near $near diode_fanout $diode_fanout \
+  set clock_slew [tcl::mathfunc::max 0.0 {*}[lmap pair [register_clock_slews] { lindex $pair 0 }]]
+  return [dict create near $near diode_fanout $diode_fanout clock_slew $clock_slew \
     setup [expr {1e9 * [sta::worst_slack_scene $slow max]}] \
     setup_tns [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}] \
     hold_slow [expr {1e9 * [sta::worst_slack_scene $slow min]}] \
     hold_fast [expr {1e9 * [sta::worst_slack_scene $fast min]}] \
     hold_tns [expr {1e9 * ([sta::total_negative_slack_scene_cmd $slow min] + [sta::total_negative_slack_scene_cmd $fast min])}] \
     electrical $electrical markers $markers]
+}
+
+# each register's clock pin with its slew at slow, in ns. Clock gates are
+# left out, as sign-off's clock-pin slew check leaves them out.
+proc register_clock_slews {} {
+  global block
+  set slews {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend slews [list [get_property [iterm_pin $iterm] slew_max] $iterm]
+  }
+  return $slews
 }
 
 proc fanout_without_diodes {name} {
@@ -70,9 +86,10 @@ proc fanout_without_diodes {name} {
 }
 
 proc figure_line {label figures} {
-  return [format "%-22s setup %.3f ns (tns %.2f), hold slow %.3f fast %.3f ns (tns %.2f), electrical %d (within 10%%: %d), router markers %d" \
+  return [format "%-22s setup %.3f ns (tns %.2f), hold slow %.3f fast %.3f ns (tns %.2f), electrical %d (within 10%%: %d), router markers %d, register clock slew %.3f ns" \
     $label [dict get $figures setup] [dict get $figures setup_tns] [dict get $figures hold_slow] \
-    [dict get $figures hold_fast] [dict get $figures hold_tns] [dict get $figures electrical] [dict get $figures near] [dict get $figures markers]]
+    [dict get $figures hold_fast] [dict get $figures hold_tns] [dict get $figures electrical] [dict get $figures near] [dict get $figures markers] \
+    [dict get $figures clock_slew]]
 }
 
 # paths within this of a setup miss at slow, in ns, for the last round
@@ -81,6 +98,14 @@ set path_margin 0.05
 # reaches this far from it, in um, counts as driving a long net
 set slow_slew 0.6
 set long_span 150.0
+
+# a register's clock pin may slew this much at slow, in ns. Sign-off limits
+# clock pins to 150 ps at every corner, and typical binds: the twentieth
+# run's final database read 0.249 ns here on four registers 350 to 382 um
+# from their leaf buffer, which sign-off read at 181 ps at typical, and
+# 0.212 ns on two that it read at 154 ps, while every pin at 0.186 ns or
+# less here stayed under 150 ps there
+set clock_slew_limit 0.19
 
 # the hold round works until hold at both corners reaches this, in ns: on a
 # copy of the eleventh run's routed database, design_hold left hold at fast
@@ -99,6 +124,7 @@ set needed [switch $round {
   setup_paths { expr {[dict get $before setup] < $::path_margin} }
   electrical - electrical_again - electrical_last { expr {[dict get $before electrical] > 0} }
   electrical_margin { expr {[dict get $before electrical] > 0 || [dict get $before near] > 0} }
+  clock_leaves { expr {[dict get $before clock_slew] > $::clock_slew_limit} }
   default { error "unknown ECO round $round" }
 }]
 if {!$needed} {
@@ -244,6 +270,36 @@ if {$round eq "design_hold"} {
     }
   }
   puts "buffers on paths within $path_margin ns of a setup miss taken to sg13g2_buf_4: $resized"
+} elseif {$round eq "clock_leaves"} {
+  # the registers of a clock net whose pins slew over the limit get a
+  # sg13g2_buf_4 of their own on that net, at their centre. The tree stage
+  # gives such a buffer to registers over 350 um from their leaf, but
+  # legalization after it can take a leaf buffer or its registers across
+  # that distance, as it did in the twentieth run.
+  set groups {}
+  foreach pair [register_clock_slews] {
+    lassign $pair slew iterm
+    if {$slew > $clock_slew_limit} { dict lappend groups [[$iterm getNet] getName] $iterm }
+  }
+  set count 0
+  dict for {name iterms} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [iterm_location $iterm] 0 }]] / [llength $iterms]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [iterm_location $iterm] 1 }]] / [llength $iterms]}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net [net_object $name] \
+      -load_pins [lmap iterm $iterms { iterm_pin $iterm }] -location [list $x $y] -buffer_name eco_clock_$count -net_name eco_clock_$count]]
+    set buffered [[$buffer findITerm X] getNet]
+    $buffered setSigType CLOCK
+    puts "clock net $name: [llength $iterms] registers over $clock_slew_limit ns on [$buffered getName] at ($x, $y) um"
+    incr count
+  }
+  puts "registers' clock pins given a buffer of their own: [tcl::mathop::+ 0 {*}[lmap {name iterms} $groups { llength $iterms }]] on $count nets"
+  # those registers' clocks come later, which costs hold on the paths into
+  # them. On a copy of the twentieth run's database after the setup_paths
+  # round, hold at fast fell from +0.045 to +0.018 ns without a repair, and
+  # to the same +0.018 ns with this one, on a path into a register of the
+  # new buffers that the repair's estimate of their wires read over the
+  # margin; a margin of 0.1 ns took 613 hold buffers
+  repair_timing -hold -hold_margin 0.05
 } elseif {$round eq "electrical"} {
   electrical_repair final
 } elseif {$round eq "electrical_again"} {
@@ -374,6 +430,7 @@ if {$round eq "setup_paths"} {
   set electrical_added [expr {[dict get $after electrical] - [dict get $after diode_fanout] > [dict get $before electrical] - [dict get $before diode_fanout]}]
 }
 set worse [expr {[dict get $after setup] < min($setup_floor, [dict get $before setup] - $setup_allowance) - $setup_margin
+  || [dict get $after clock_slew] > max($clock_slew_limit, [dict get $before clock_slew]) + $margin
   || [dict get $after hold_slow] < min(0.0, [dict get $before hold_slow]) - $margin
   || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
   || $electrical_added
@@ -383,7 +440,8 @@ set better [expr {$hold_better || [dict get $after setup] > [dict get $before se
   || [dict get $after setup_tns] > [dict get $before setup_tns] + $margin
   || [dict get $after hold_tns] > [dict get $before hold_tns] + $margin
   || [dict get $after electrical] < [dict get $before electrical]
-  || [dict get $after near] < [dict get $before near]}]
+  || [dict get $after near] < [dict get $before near]
+  || ([dict get $before clock_slew] > $clock_slew_limit && [dict get $after clock_slew] < [dict get $before clock_slew] - $margin)}]
 if {!$worse && $better} {
   file rename -force $build/eco_candidate.odb $build/eco_accepted.odb
   foreach corner {slow fast} {
