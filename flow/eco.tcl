@@ -389,8 +389,13 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 puts $record [figure_line "$round after" $after]
 
 # a round is kept only if setup is no worse, no hold, electrical or routing
-# miss is added, and the round mended what it was for. An electrical round
-# may give up 20 ps of the flow's setup at slow: a pin over its limit fails
+# miss is added, and the round mended what it was for. The worst register
+# clock-pin slew judges the clock_leaves round alone, which follows every
+# other: a repeat of the twentieth run's ECO that judged each round by it
+# dropped the electrical round, whose new wires took that slew from 0.243
+# to 0.249 ns, and left 129 pins over a limit to the rounds after it. An
+# electrical round may give up 20 ps of the flow's setup at slow: a pin over
+# its limit fails
 # sign-off outright, and the flow's slow view read setup 0.28 ns below
 # sign-off's in the fourth run (-0.119 against +0.157 ns)
 set margin 0.005
@@ -430,7 +435,7 @@ if {$round eq "setup_paths"} {
   set electrical_added [expr {[dict get $after electrical] - [dict get $after diode_fanout] > [dict get $before electrical] - [dict get $before diode_fanout]}]
 }
 set worse [expr {[dict get $after setup] < min($setup_floor, [dict get $before setup] - $setup_allowance) - $setup_margin
-  || [dict get $after clock_slew] > max($clock_slew_limit, [dict get $before clock_slew]) + $margin
+  || ($round eq "clock_leaves" && [dict get $after clock_slew] > max($clock_slew_limit, [dict get $before clock_slew]) + $margin)
   || [dict get $after hold_slow] < min(0.0, [dict get $before hold_slow]) - $margin
   || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
   || $electrical_added
