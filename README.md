@@ -9,25 +9,29 @@ ping-pong table. It is one flat block in IHP SG13G2 at 115 MHz with 11 SRAM
 macros, taken from SystemVerilog to layout by its own Yosys and OpenROAD Tcl
 flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![routed layout](runs/layout_sixteenth.png)
+![routed layout](runs/layout_twentieth.png)
 
-Release 1.3 is **signed off**: `make signoff THREADS=8 SIGNOFF_ARGS=--release`
-built 4b342b7 in one piece from an empty `build/` in 2 h 24 min and gave
-SIGNOFF PASS, 29 passed (the sixteenth run, `runs/sixteenth_run.rst`).
-Release 1.3 stops the clocks of registers that hold with 56 clock gates,
-no longer reads band words that no scored position uses, and mends five
-faults seen at the ports (the TAP leaving MBIST on entering
-Test-Logic-Reset, the memory BIST acknowledge across `rst_n`, saturating
-accumulation in the Kalman engine, the lost flags of a loop cut by a
-memory BIST run, and RESTART served once). The sixteenth run gave setup
-+0.092 ns at slow and hold +0.064 ns at fast in every mode, and 43.2 mW
-on sustained tracking against 90.96 mW in release 1.2. Its own checks
-failed on one memory BIST netlist run with a planted fault, on a read-net
-buffer of `u_win_table0` and on the clock advance of `u_kalman_cov`, and
-utilization (58.6%) stays open (see "Open").
+Release 1.4 is **not signed off**. It accumulates exactly in the Kalman
+engine's 96-bit accumulators and saturates to 64 bits only where a value
+leaves them (specification, "Microprogram"), and its ECO has two new
+rounds, for long nets on paths near a setup miss and for registers whose
+clock pins slew over the limit. The twentieth run built 5cdc9c8 from an
+empty `build/` to its final database; the two rounds of 243c925 and
+c2849bc were then applied to that database by hand, one `flow/eco.tcl`
+round at a time, and `signoff run --release` on the result gave
+SIGNOFF PASS, 29 passed (`runs/twentieth_run.rst`). Setup was +0.107 ns at slow and
+hold +0.041 ns at fast in every mode, and sustained tracking drew
+43.09 mW. No `make signoff` from an empty `build/` at c2849bc or later has been
+run, and the project's own checks failed on the memory BIST netlist run
+with a fault planted in `u_band_bank5`, on a read-net buffer of
+`u_win_table0` and on the clock advance of five macros (see "Open").
 
-Release 1.2 was signed off at the ninth run (`runs/ninth_run.rst`,
-commit 5de7bc0); the picture above is the sixteenth run's layout.
+Release 1.3 (4b342b7, the sixteenth run) gave SIGNOFF PASS with
+`--release` from `make signoff` in one piece, but its own checks failed
+on the same memory BIST netlist run, a read-net buffer and a clock
+advance, so by the requirements it was not signed off either. Release
+1.2 was signed off at the ninth run (`runs/ninth_run.rst`, commit
+5de7bc0).
 
 ## Targets and results
 
@@ -63,6 +67,27 @@ extracted by the sign-off command.
 | Testbench, mutants, coverage | bench passes; 85% and 70%; 90% of lines and branches | `bench` 16 of 16, `mutants` 2 of 2, `coverage` 3 of 3 | met |
 | Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | `sdc` 40 of 40, `constrained` 33 of 33, `exceptions` 3 of 3, `crossings` 15 of 15 | met |
 | Equivalence | RTL, synthesized and final netlists | `equiv` 6 of 6; `rtl` 7 of 7, with 49 of 29,642 points resting on 20,000 random cycles | met |
+
+Release 1.4, the twentieth run's final database of 5cdc9c8 with the new
+`setup_paths` and `clock_leaves` rounds applied by hand (c2849bc,
+`runs/twentieth_run.rst`), signed off by `signoff run --release` on that
+database; not a `make signoff` from an empty `build/`:
+
+| Target | Specification or aim | Twentieth run, new rounds | State |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS with `--release` from `make signoff` in one piece | SIGNOFF PASS, 29 passed, from `signoff run --release` on a database finished by hand | open |
+| Setup at slow | every mode; +0.10 ns aimed at | func, capture, mbist +0.107 ns; `slack` 78 of 78 | met |
+| Hold at fast | every mode; +0.05 ns aimed at | +0.041 ns | met (aim missed by 0.009 ns) |
+| Clock-pin slew | 150 ps at every corner and mode | 128.1 ps; `clocks` 44 of 44 | met |
+| Macros ahead of capture | 0.3 to 0.5 ns | own check: six macros 0.300 to 0.461 ns; `u_band_bank4` 0.228, `u_band_bank1` 0.275, `u_band_bank5` 0.291, `u_band_bank0` 0.521, `u_band_bank7` 0.561 ns | missed |
+| Power, sustained tracking | 75 mW aimed at | 43.09 mW at typical, IR drop 0.18% | met |
+| Power, memory test | no higher than 88.3 mW | 43.95 mW, IR drop 0.18% | met |
+| Final utilization | 56 ± 2%; 57.7% aimed at | 58.9% | missed |
+| Read nets | no buffer over 50 um from the pin | `u_win_table0` 104.9 um toward its capture registers; the other ten pass | missed |
+| Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.577 ns, 142 pins | missed |
+| Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 (bench `workload`); the microprogram and its cycle budget are unchanged | met |
+| Scan, X states | own checks | pass | met |
+| Memory BIST on the final netlist | own check | `mbist`, `mbist_stuck_10` and `mbist_abort` pass; `mbist_stuck_5` fails | missed |
 
 Release 1.3, the sixteenth run at 4b342b7 (`runs/sixteenth_run.rst`), in
 one piece from an empty `build/`:
@@ -148,36 +173,62 @@ The ECO's hold and electrical rounds may cost setup down to −0.3 ns, the
 first setup round may add pins over a limit that the electrical rounds
 after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
-| Stage (flow's view at slow) | Ninth run (ff5592f) | Eleventh run (72aeacb) | Twelfth run (660d1a2) | Fourteenth run (b7415b7) | Sixteenth run (4b342b7) |
-|---|---|---|---|---|---|
-| tree | 57.65%, setup 0.000 ns, hold at fast +0.050 ns, 0 pins | 58.3%, setup +0.002 ns, hold at fast +0.037 ns, spread 0.73 ns | 58.1%, setup −0.012 ns, hold at fast +0.041 ns, spread 0.67 ns | 58.2%, setup +0.004 ns, hold at fast +0.037 ns, spread 0.86 ns | 58.4%, setup +0.003 ns, hold at fast +0.025 ns, spread 0.80 ns |
-| global route | setup −0.609 ns, TNS −57.18 ns, 284 diodes | setup −0.679 ns, TNS −57.61 ns, 247 diodes | setup −0.700 ns, TNS −64.37 ns, 295 diodes | setup −0.657 ns, TNS −60.04 ns, 233 diodes | setup −0.685 ns, TNS −61.88 ns, 312 diodes |
-| detailed route | setup −0.359 ns, TNS −5.25 ns, 123 pins | setup −0.406 ns, TNS −6.30 ns, hold at fast −0.038 ns, 147 pins | setup −0.289 ns, TNS −4.07 ns, hold at fast −0.003 ns, 122 pins | setup −0.360 ns, TNS −7.41 ns, hold at fast −0.035 ns, 134 pins | setup −0.869 ns, TNS −15.16 ns, hold at fast −0.018 ns, 136 pins |
-| ECO | eight rounds in 123 minutes; setup +0.031 ns, hold at fast +0.046 ns | nine rounds in 89 minutes, `design_hold` dropped: setup −0.133 ns, hold at fast +0.049 ns, 2 pins | nine rounds in 61 minutes, `design_hold` dropped: setup −0.085 ns, hold at fast +0.045 ns, 3 pins | nine rounds in 65 minutes, `design_hold` kept: setup +0.054 ns, hold at fast +0.034 ns, 2 pins | nine rounds in 86 minutes, `design_hold` kept: setup −0.060 ns, hold at fast +0.046 ns, 5 pins |
-| sign-off setup at slow, hold at fast | +0.054 ns, +0.061 ns | +0.075 ns, +0.060 ns | +0.112 ns, +0.062 ns | +0.113 ns, +0.062 ns | +0.092 ns, +0.064 ns |
+| Stage (flow's view at slow) | Ninth run (ff5592f) | Eleventh run (72aeacb) | Twelfth run (660d1a2) | Fourteenth run (b7415b7) | Sixteenth run (4b342b7) | Twentieth run (5cdc9c8), new rounds by hand (c2849bc) |
+|---|---|---|---|---|---|---|
+| tree | 57.65%, setup 0.000 ns, hold at fast +0.050 ns, 0 pins | 58.3%, setup +0.002 ns, hold at fast +0.037 ns, spread 0.73 ns | 58.1%, setup −0.012 ns, hold at fast +0.041 ns, spread 0.67 ns | 58.2%, setup +0.004 ns, hold at fast +0.037 ns, spread 0.86 ns | 58.4%, setup +0.003 ns, hold at fast +0.025 ns, spread 0.80 ns | 58.7%, setup +0.001 ns, hold at fast +0.045 ns, spread 0.67 ns |
+| global route | setup −0.609 ns, TNS −57.18 ns, 284 diodes | setup −0.679 ns, TNS −57.61 ns, 247 diodes | setup −0.700 ns, TNS −64.37 ns, 295 diodes | setup −0.657 ns, TNS −60.04 ns, 233 diodes | setup −0.685 ns, TNS −61.88 ns, 312 diodes | setup −1.511 ns, TNS −62.08 ns |
+| detailed route | setup −0.359 ns, TNS −5.25 ns, 123 pins | setup −0.406 ns, TNS −6.30 ns, hold at fast −0.038 ns, 147 pins | setup −0.289 ns, TNS −4.07 ns, hold at fast −0.003 ns, 122 pins | setup −0.360 ns, TNS −7.41 ns, hold at fast −0.035 ns, 134 pins | setup −0.869 ns, TNS −15.16 ns, hold at fast −0.018 ns, 136 pins | setup −0.577 ns, TNS −13.77 ns, hold at fast −0.045 ns, 142 pins |
+| ECO | eight rounds in 123 minutes; setup +0.031 ns, hold at fast +0.046 ns | nine rounds in 89 minutes, `design_hold` dropped: setup −0.133 ns, hold at fast +0.049 ns, 2 pins | nine rounds in 61 minutes, `design_hold` dropped: setup −0.085 ns, hold at fast +0.045 ns, 3 pins | nine rounds in 65 minutes, `design_hold` kept: setup +0.054 ns, hold at fast +0.034 ns, 2 pins | nine rounds in 86 minutes, `design_hold` kept: setup −0.060 ns, hold at fast +0.046 ns, 5 pins | nine rounds in 111 minutes, `design_hold` dropped: setup −0.235 ns, hold at fast +0.047 ns; then `setup_paths` and `clock_leaves` by hand: setup +0.058 ns, hold at fast +0.018 ns, 2 pins |
+| sign-off setup at slow, hold at fast | +0.054 ns, +0.061 ns | +0.075 ns, +0.060 ns | +0.112 ns, +0.062 ns | +0.113 ns, +0.062 ns | +0.092 ns, +0.064 ns | −0.026 ns, +0.057 ns; with the new rounds +0.107 ns, +0.041 ns |
 
 ## Open
 
-* Memory BIST on the sixteenth run's final netlist (`make own-checks`,
-  `tests/mbist_gate/run.sh`): `mbist_stuck_5` (seed 2, a stuck bit in
-  the top word of `u_band_bank5`) read the right MBIST register but ended
-  `BENCH FAIL`, on a workload packet that differed from the expected one
-  and on `A_BIST_EN` changing twice during a reset at nine macros. The
-  other three runs passed. The same bench case on the RTL fails for
-  seeds 5 and 9 and passes for 2 and 7, with identical errors at 18fd610
-  (before the five mends) and at 4b342b7: its first error is an
-  `A_BIST_EN` rising without an idle cycle while `A_BIST_MEN` was high.
-  It depends on the flops' random start state, predates the mends, and
-  its cause was not traced (`runs/sixteenth_run.rst`).
-* The macros' clock advance: the own check read `u_kalman_cov` at
-  0.251 ns in the sixteenth run, under the 0.3 ns wanted, and the other
-  ten at 0.356 to 0.471 ns. The flow sets and measures the advance
+* Memory BIST on the final netlist (`make own-checks`,
+  `tests/mbist_gate/run.sh`): on the final netlist of release 1.4
+  (`runs/twentieth_run.rst`) `mbist_stuck_5` (seed 2, bit 13 of word 511
+  of `u_band_bank5` stuck at 0) read the right MBIST register but ended
+  `BENCH FAIL`, its workload packet 0 differing from the expected one
+  (offset `fff87906` for `fff87883`), as in the sixteenth run; `mbist`,
+  `mbist_stuck_10` and `mbist_abort` passed. Its cause was traced on the RTL
+  over 200 random start states, of which 52 failed the bench case of
+  `mbist_stuck_5`. When the reset synchronizer's second flop
+  (`u_core_reset_sync.second`) starts at 0, `core_rst_n` is low from the
+  start and never falls, so the simulation clears an asynchronously
+  reset flop only at a clock edge inside the reset. The BIST stage flops
+  beside each macro and the MBIST controller run on clocks that are gated
+  off during the reset, so they keep their random start values: a
+  `stage_bist_men` of 1 then stands at a macro when `A_BIST_EN` rises,
+  or a `stage_bist_en` of 1 falls at a clock edge inside the reset, and
+  the pin probe reports both. Every failing start state had that flop at
+  0. In silicon the clear acts on the level of `RESET_B`. Holding the
+  BIST enables low while `rst_n` is low and opening the controller's
+  gate during the reset cleared 199 of the 200 start states on the RTL;
+  the accumulator's fold registers fail the same way for one start
+  state, and on the fifteenth run's netlist two start states still
+  differ in the last bits of the first packet, from a unit that was not
+  isolated. That mend is not part of this release.
+* Release 1.4 has no release run: its database was finished by applying
+  the two new ECO rounds by hand to the twentieth run's final database,
+  and `signoff run --release` judged that database. A make-driven repeat
+  of the ECO stage at 1af1b0f diverged at the electrical round, which
+  c2849bc mends, and was stopped before its end; no `make signoff` from
+  an empty `build/` has been run at c2849bc or later
+  (`runs/twentieth_run.rst`).
+* The macros' clock advance: the own check read five macros outside 0.3
+  to 0.5 ns on the release 1.4 database (`u_band_bank4` 0.228,
+  `u_band_bank1` 0.275, `u_band_bank5` 0.291, `u_band_bank0` 0.521 and
+  `u_band_bank7` 0.561 ns) and six within it. The ECO's `design_hold`
+  round, which sets the advance on the routed wires, was dropped in the
+  twentieth run, since it cost setup down to −0.650 ns. In the sixteenth
+  run, whose `design_hold` was kept, `u_kalman_cov` read 0.251 ns and the
+  other ten 0.356 to 0.471 ns. The flow sets and measures the advance
   against all the registers that it counts behind a macro's read data,
   the own check against the registers that the read data reaches through
   buffers alone (`runs/thirteenth_run.rst`, `runs/fourteenth_run.rst`);
   the sixteenth run's difference was not traced.
-* Final utilization over the outline's 56 ± 2%: 58.6% in the sixteenth
-  run, 58.3% in the fourteenth, 58.2% in the twelfth (57.8% in release
+* Final utilization over the outline's 56 ± 2%: 58.9% on the release
+  1.4 database, whose 96-bit accumulators added 64 accumulator and 16
+  addend flops, 58.6% in the sixteenth run, 58.3% in the fourteenth, 58.2% in the twelfth (57.8% in release
   1.2). The sixteenth run's mapping of the Kalman product for half the
   period added 1,581 um2. Four attempts at the
   tree stage took it from 58.7% to 58.1% on the same placement
@@ -192,13 +243,14 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   (twelfth run). The gating's own cost limits it: the enables' logic
   (about 5,500 um2), clock trees about 6,900 um2 larger than release
   1.2's, and hold cells at the tree stage (`runs/added_cells_twelfth.rst`).
-* Read nets: in the sixteenth run a buffer on `u_win_table0`'s
-  `A_DOUT[26]` stands 98.5 um from the pin toward its capture registers,
-  against 50 um; `u_kalman_cov`, whose `A_DOUT[33]` buffer stood 159.1 um
+* Read nets: on the release 1.4 database a buffer on `u_win_table0`'s
+  `A_DOUT[18]` stands 104.9 um from the pin toward its capture registers
+  (98.5 um on `A_DOUT[26]` in the sixteenth run), against 50 um; `u_kalman_cov`, whose `A_DOUT[33]` buffer stood 159.1 um
   beyond its loads from the eleventh to the fourteenth run, and the other
   nine pass.
-* Routed setup before the ECO: −0.869 ns with 136 pins over a limit in
-  the sixteenth run, on a window writer load-enable net behind eight
+* Routed setup before the ECO: −0.577 ns with 142 pins over a limit in
+  the twentieth run, on the window writer's carry chain, −0.869 ns with
+  136 pins in the sixteenth run, on a window writer load-enable net behind eight
   placement `sg13g2_buf_1`, −0.360 ns with 134 pins in the fourteenth run, −0.289 ns with 122 pins in the twelfth, against
   −0.3 ns and 50 pins aimed at.
 * The ECO's `setup` rounds size without buffer removal (6565068): a
@@ -206,13 +258,20 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   incremental global route (`runs/twelfth_run.rst`). The error itself was
   not traced inside the tool.
 * Sign-off setup at slow differs from the flow's last view: the
-  fifteenth run read −0.455 ns in the flow and −0.129 ns at sign-off, the
+  twentieth run's final database read −0.235 ns in the flow and
+  −0.026 ns at sign-off, and the release 1.4 database +0.058 and
+  +0.107 ns; the fifteenth run read −0.455 ns in the flow and −0.129 ns at sign-off, the
   sixteenth −0.060 and +0.092 ns; the thirteenth ended its ECO 0.020 ns
   better than the twelfth in the flow's view and 0.051 ns worse at
   sign-off.
-* `runs/signoff.csv` holds the sixteenth run's figures from a record run
-  of the checks that give them (`runs/sixteenth_run.rst`).
-* Weaknesses of the tests and documents of release 1.3:
+* `runs/signoff.csv` holds the release 1.4 database's figures from a
+  record run of the checks that give them (`runs/twentieth_run.rst`),
+  not those of a run from an empty `build/`.
+* The `clock_leaves` round's hold repair left hold at fast at +0.018 ns
+  in the flow's view (+0.041 ns at sign-off), under the +0.05 ns aimed
+  at, on a path into one of its registers whose new wire the repair's
+  estimate read over the margin.
+* Weaknesses of the tests and documents:
   - the window position wraps modulo 4,096 columns: in the reference
     model, `INIT_OFFSET` 0x1000_0000 (4,096 columns) gave windows inside
     the image rather than the empty word. The RTL was not checked;
@@ -227,10 +286,12 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
     checked beyond that by model runs alone; `model/test_kalman.py`
     drives the filter with 0x6400, below it, at row weights far under the
     largest;
-  - a product that saturates on its first pass keeps that value through
-    its second, so near the limits a result can differ from saturating
-    the exact product (within 2^54 of a limit); the specification states
-    the rule that the design follows.
+  - the Kalman engine clears the sign count of NRM for an accumulator
+    beyond 64 bits, but NRM reads no such value in any loop of the unit
+    vectors, so that branch is not exercised;
+  - the accumulators' 96 bits rest on the bound in the specification
+    (one pass a cycle within 6,000 cycles); the reference model raises
+    where a value leaves 96 bits, and no test reached it.
 * The release check of 6eb7627 differed from the ninth run from the tree
   stage on; two repeats of the tree stage and of global route from the
   ninth run's placement gave byte-identical databases, so the cause lies
@@ -246,6 +307,27 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
     locked bench (the memory BIST gate test catches the second);
   - the own clock slew check measures nothing, since no SDC sets a
     clock-path limit, so only sign-off caught the clock-pin slews.
+
+## Release 1.4
+
+Not signed off (see the top of this file and "Open"). Runs from empty
+builds, each from a fresh clone, after the sixteenth
+(`runs/seventeenth_run.rst`, `runs/twentieth_run.rst`):
+- the seventeenth run, bbb27e8, with exact accumulation in the Kalman
+  engine: ended by a stop of the machine in its ECO;
+- the eighteenth run, a70faa8, with the window writer's cones mapped for
+  half the period: stopped in its ECO at detailed-route setup −2.475 ns;
+- the nineteenth run, ede6f08 fast-forwarded to 5cdc9c8 during global
+  route: ended by the same stop of the machine;
+- the twentieth run, 5cdc9c8, to its final database: sign-off failed
+  `slack` (−0.026 ns) and `clocks` (181.41 ps);
+- the twenty-first run, 5cdc9c8, `make signoff`: repeated the twentieth
+  run and was stopped in its last ECO round once the causes were known.
+
+The two new ECO rounds (243c925, 1af1b0f, c2849bc) were applied by hand
+to the twentieth run's database, which then gave SIGNOFF PASS with
+`--release`. No ECO script or patch outside the flow applies to this
+release.
 
 ## Release 1.3
 
