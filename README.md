@@ -331,9 +331,11 @@ release.
 
 ## Release 1.3
 
-Signed off at the sixteenth run (4b342b7, `runs/sixteenth_run.rst`):
-SIGNOFF PASS with `--release` from `make signoff THREADS=8
-SIGNOFF_ARGS=--release` in one piece from an empty `build/`. Runs from
+SIGNOFF PASS at the sixteenth run (4b342b7, `runs/sixteenth_run.rst`)
+with `--release` from `make signoff THREADS=8 SIGNOFF_ARGS=--release` in
+one piece from an empty `build/`; its own checks failed (memory BIST on
+the final netlist, a read-net buffer, a clock advance), so by the
+requirements release 1.3 was not signed off. Runs from
 empty builds, each in one piece from a fresh clone, led to it after the
 eleventh (`runs/eleventh_run.rst`):
 - 06b985d stopped in the ECO with RSZ-0074 (`runs/twelfth_run.rst`);
