@@ -15,11 +15,45 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # on the same database. On a freshly read database the choice repeats.
 optimize_mirroring
 
-# no diodes are placed beside the macros: the SRAM LEFs state each pin's
-# gate area and ratio limit, so the router's check and its repair below
-# see the macro pins. On the eighth run's routed database without its 2,501
-# diodes beside the macros, check_antennas found 9 nets over their ratio and
-# the kit's antenna deck found none.
+# antenna diodes at the macros: one beside each macro input and one beside
+# each gate that a macro output drives. A driver or diode protects a gate
+# only through the metal that joins it below the layer being charged, and an
+# SRAM's own wire inside the macro takes up to 41% of its pins' ratio limit,
+# which neither the router's check nor its repair sees. Without these
+# diodes, the final GDS had two SRAM address nets over the limit on Metal3
+# (ratios 221 and 223 against 200) while check_antennas found none.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode diodes
+  set inst [odb::dbInst_create $block $diode antenna_macro_$diodes]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diodes
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      # beside the pin, on the side of the macro's edge that the pin is on
+      set pin [$iterm getBBox]
+      set y [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax] ? [$box yMin] - 7 * $dbu : [$box yMax] + 6 * $dbu}]
+      add_diode $net [$pin xMin] $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "antenna diodes at the macros: $diodes"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -56,6 +90,6 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -field
   -format full_clock_expanded > $build/reports/groute_setup.rpt
 report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded > $build/reports/groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/groute_electrical.rpt
-write_summary groute [macro_advance_lines]
+write_summary groute [concat [list "antenna diodes at the macros $diodes"] [macro_advance_lines]]
 
 write_db $build/groute.odb
