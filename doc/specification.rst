@@ -1413,11 +1413,16 @@ about 105 delay cells at the ports, and the 37 AXI4-Lite outputs need
 ``axi_clk`` to ``clk`` (13) are few. The margin adds cells at the 233
 endpoints whose slack lies between 0 and 0.05 ns, about 0.04 points.
 
-The SRAM LEFs state every pin's gate area and ratio limit, so the router's
-antenna check sees the macro pins, and no diode is placed beside them. On
-the eighth run's routed database without its 2,501 diodes beside the
-macros, ``check_antennas`` found 9 nets over their ratio and the kit's
-antenna deck none. Diodes come only from the router's repair after global
+Before global routing, an antenna diode is placed beside every macro
+input and beside every gate that a macro output drives. A driver or diode
+protects a gate only through the metal that joins it up to the layer being
+charged, and an SRAM's own wire inside the macro adds to the ratio of the
+gates behind its pins, which the router's antenna check does not see. The
+final GDS is held to the ratio limit with the macros' own wire and gates,
+a driver or diode counting only from the metal that joins it
+(``flow/checks/antenna_strict.py``, ``make antenna-check``; a cumulative
+metal ratio up to 220 against the limit of 200 stands and is listed).
+Further diodes come from the router's repair after global
 routing, with a ratio margin of 20% because detailed routing still leaves
 some 20 nets over, and after detailed routing.
 

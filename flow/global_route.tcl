@@ -17,11 +17,10 @@ optimize_mirroring
 
 # antenna diodes at the macros: one beside each macro input and one beside
 # each gate that a macro output drives. A driver or diode protects a gate
-# only through the metal that joins it below the layer being charged, and an
-# SRAM's own wire inside the macro takes up to 41% of its pins' ratio limit,
-# which neither the router's check nor its repair sees. Without these
-# diodes, the final GDS had two SRAM address nets over the limit on Metal3
-# (ratios 221 and 223 against 200) while check_antennas found none.
+# only through the metal that joins it up to the layer being charged, and
+# an SRAM's own wire inside the macro adds to the ratio of the gates behind
+# its pins, which neither the router's check nor its repair sees; the final
+# GDS is measured with both by flow/checks/antenna_strict.py.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
