@@ -225,12 +225,12 @@ clean:
 
 # the test command of continuous integration: checks on the RTL, the model,
 # the unit benches, then the flow through global placement with its checks
-.PHONY: ci ci-global ci-check test-rtl test-model test-units test-lanes test-bench test-gating mbist-gate
+.PHONY: ci ci-global ci-check test-antenna test-rtl test-model test-units test-lanes test-bench test-gating mbist-gate
 
 ci-check: $(BUILD)/stitch.odb
 	$(MAKE) check CHECK_STAGE=stitch
 
-ci: test-rtl test-model test-units test-lanes test-bench test-gating ci-global
+ci: test-rtl test-model test-units test-lanes test-bench test-gating test-antenna ci-global
 
 # the flow through global placement and scan stitching, with the floorplan,
 # scan and constraint checks of every mode
@@ -317,6 +317,19 @@ own-checks: $(BUILD)/final/ldt.gds
 	done; \
 	exit $$status
 
+# antenna ratios on the final GDS with the macros' own wire and gates, a
+# driver or diode counting only from the metal that joins it; over half an
+# hour on the whole block, so it runs beside the other checks
+.PHONY: antenna-check
+antenna-check: $(BUILD)/final/ldt.gds
+	mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/checks/antenna_strict.py $(BUILD)/final/ldt.gds ldt $(BUILD)/final/ldt.def $(abspath $(BUILD))/own/antenna 4 \
+	  > $(LOGS)/own_antenna.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|NOTE)" $(LOGS)/own_antenna.log || { echo "FAIL antenna check did not run"; status=1; }; exit $$status
+
+# the antenna check on three small layouts: it must fail on two of them
+test-antenna:
+	$(PYTHON_EXE) flow/checks/antenna_strict.py --self-test $(abspath $(BUILD))/antenna_self_test
+
 # every result from a clean checkout: the flow to GDS, the hand-off views,
 # the whole sign-off run, power on the memory test beside the sustained
 # workload, and the own checks. SIGNOFF_ARGS=--release applies the release
@@ -334,7 +347,7 @@ signoff-record: $(BUILD)/final/ldt.gds
 .PHONY: signoff-run signoff-power
 
 signoff: $(BUILD)/final/ldt.gds
-	$(MAKE) -j 4 -k views signoff-run signoff-power own-checks
+	$(MAKE) -j 5 -k views signoff-run signoff-power own-checks antenna-check
 
 signoff-run: $(BUILD)/final/ldt.gds
 	signoff run signoff/ldt.toml -j $(THREADS) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ldt
