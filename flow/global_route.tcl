@@ -21,17 +21,79 @@ optimize_mirroring
 # an SRAM's own wire inside the macro adds to the ratio of the gates behind
 # its pins, which neither the router's check nor its repair sees; the final
 # GDS is measured with both by flow/checks/antenna_strict.py.
+#
+# Each diode takes the place nearest to its pin that no other diode or
+# fixed cell holds, within eight rows of the pin's row, and stays there
+# while legalization moves the cells that it overlaps: the rows along the
+# macros' pin edges are packed with the capture and memory test registers,
+# and legalization that moved the diodes instead took most of them 50 to
+# 240 um from their pins. A diode has no padding.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_width [$diode getWidth]
 set diodes 0
-proc add_diode {net x y} {
-  global block diode diodes
-  set inst [odb::dbInst_create $block $diode antenna_macro_$diodes]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr diodes
+set row_segments {}
+set row_height 0
+set site_width 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  lappend row_segments [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
+}
+dict for {y spans} $occupied { dict set occupied $y [lsort -integer -index 0 $spans] }
+
+proc snap_up {x origin} {
+  global site_width
+  return [expr {$origin + (($x - $origin + $site_width - 1) / $site_width) * $site_width}]
 }
 
+proc add_diode {net tx ty} {
+  global block diode diodes diode_width row_segments occupied row_height site_width
+  set best {}
+  foreach segment $row_segments {
+    lassign $segment y x0 x1 orient
+    set dy [expr {abs($y - $ty)}]
+    if {$dy > 8 * $row_height || ($best ne "" && $dy >= [lindex $best 0])} continue
+    set spans [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    set gap_start $x0
+    foreach span [concat $spans [list [list $x1 $x1]]] {
+      lassign $span s0 s1
+      if {$s0 > $gap_start && $s0 > $x0} {
+        set lo [snap_up $gap_start $x0]
+        set gap_end [expr {min($s0, $x1)}]
+        set hi [expr {$x0 + (($gap_end - $diode_width - $x0) / $site_width) * $site_width}]
+        if {$lo <= $hi} {
+          set x [snap_up [expr {$tx - $diode_width / 2}] $x0]
+          set x [expr {$x < $lo ? $lo : $x > $hi ? $hi : $x}]
+          set cost [expr {$dy + abs($x + $diode_width / 2 - $tx)}]
+          if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $y $orient] }
+        }
+      }
+      if {$s1 > $gap_start} { set gap_start $s1 }
+      if {$gap_start >= $x1} break
+    }
+  }
+  if {$best eq ""} { error "no free place for an antenna diode within eight rows of ($tx, $ty)" }
+  lassign $best cost x y orient
+  set inst [odb::dbInst_create $block $diode antenna_macro_$diodes]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  [$inst findITerm A] connect $net
+  dict set occupied $y [lsort -integer -index 0 [concat [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] \
+    [list [list $x [expr {$x + $diode_width}]]]]]
+  incr diodes
+  return $cost
+}
+
+set displacement 0
+set macro_halo [expr {5 * $dbu}]
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
@@ -39,23 +101,39 @@ foreach macro [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$iterm isInputSignal]} {
-      # beside the pin, on the side of the macro's edge that the pin is on
+      # beside the pin, in the first row past the halo of the pin's edge
       set pin [$iterm getBBox]
-      set y [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax] ? [$box yMin] - 7 * $dbu : [$box yMax] + 6 * $dbu}]
-      add_diode $net [$pin xMin] $y
+      set tx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set ty [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax] ? [$box yMin] - $macro_halo - $row_height : [$box yMax] + $macro_halo}]
+      set displacement [expr {max($displacement, [add_diode $net $tx $ty])}]
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $net $x $y
+        set pin [$load getBBox]
+        set tx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set ty [[[$load getInst] getBBox] yMin]
+        set displacement [expr {max($displacement, [add_diode $net $tx $ty])}]
       }
     }
   }
 }
-puts "antenna diodes at the macros: $diodes"
+puts "antenna diodes at the macros: $diodes, farthest [format %.1f [expr {$displacement / double($dbu)}]] um from its pin"
 
 set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters sg13g2_antennanp -left 0 -right 0
 detailed_placement
+
+# the cells that the diodes pushed aside cost setup: on the tree stage's
+# database of 8d99a28 the placement estimate went from -0.01 to -0.09 ns
+# (total -0.04 to -1.14 ns), and one pass of sizing, as at the tree stage,
+# took it to 0.00 ns; the diodes stay in place meanwhile
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_buffering
+detailed_placement
+# the diodes stay where they are unless a later legalization needs them moved
+foreach inst [$block getInsts] {
+  if {[string match antenna_macro_* [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 check_placement -verbose
 global_connect
 
