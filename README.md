@@ -428,7 +428,14 @@ database (`flow/checks/placed.tcl`), TopMetal2 spacing by rule TM2.bR on
 the GDS (`flow/checks/tm2_spacing.py`), the capture distance and clock
 advance of every macro (in the layout check) and clock-pin slew where an SDC sets
 a clock-path limit (`flow/checks/clock_slew.tcl`; no SDC sets one, so it
-reports that and measures nothing). `make views` checks that the hand-off
+reports that and measures nothing). `make antenna-check` holds the final
+GDS to the kit's antenna ratios with the SRAMs' own wire and gates, a
+driver or diode counting only from the metal that joins it
+(`flow/checks/antenna_strict.py`, which derives its deck from the kit's
+`antenna.drc` at run time; a cumulative metal ratio up to 220 against the
+limit of 200 stands and is listed), since the router's `check_antennas`
+does not see inside the macros and the kit's deck counts a diode joined
+only on a higher metal; `make signoff` runs it beside the other checks. `make views` checks that the hand-off
 views, the Liberty of each mode and corner among them, name the same ports
 with the same directions and bus widths, that each mode's SDC stands alone,
 and that the scan chain files agree (`flow/checks/views_agree.py`).
@@ -440,7 +447,9 @@ and that the scan chain files agree (`flow/checks/views_agree.py`).
 It runs `make ci` with four targets at a time: the sign-off checks `lock`,
 `design`, `bench`, `mutants` and `coverage` on the RTL, the model's own
 tests, the unit testbenches, the clock gate lockstep tests (`make
-test-gating`), the scorer-width test (`tests/lanes/run.sh`),
+test-gating`), the scorer-width test (`tests/lanes/run.sh`), the
+antenna check on three small layouts, which it must fail on two of
+(`make test-antenna`),
 and the flow through global placement and scan stitching. On that database
 `make check CHECK_STAGE=stitch` holds the placed design and the flow's
 settings to the floorplan and scan targets (utilization, keep-outs, pin
@@ -458,6 +467,7 @@ lists the final utilization (see "Open").
                      # SDC per mode without outside files, pin order, supply taps and scan chains
                      # in build/views, checked by flow/checks/views_agree.py
     make own-checks  # the project's own checks on the final layout
+    make antenna-check  # antenna ratios on the final GDS with the macros' wire and gates
     make signoff     # views, the whole sign-off run, power on both workloads and own checks, side by side
     make signoff-record  # the final database's figures into runs/signoff.csv, in a run without --release
     make added-cells # the cells that each stage adds, by kind, into build/reports/added_cells.rst
