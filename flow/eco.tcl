@@ -325,6 +325,11 @@ if {$round eq "design_hold"} {
 # gates and clock buffers stay where they were routed: in the fourth run,
 # freed neighbours took a macro's read capture register from 40.1 to 116.9 um
 # of its pin and moved clock buffers of another macro's capture registers.
+# The antenna diodes beside the macros' pins stay too, wherever the round
+# changed cells: they protect the gates behind those pins only from where
+# global routing put them, and the rows along the pin edges are packed, so
+# a legalization free to move them takes them far from the pins. A diode
+# has no padding, as at global routing.
 set grid [expr {10 * $dbu}]
 set changed {}
 foreach inst [$block getInsts] {
@@ -347,13 +352,14 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$near} continue
+  if {$near && ![string match antenna_macro_* $name]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 set placed [llength [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] in {PLACED LOCKED} ? 1 : [continue]} }]]
 puts "cells free to move in legalization: [expr {$placed - [llength $locked]}] of $placed"
 set_placement_padding -global -left 1 -right 1
+set_placement_padding -masters sg13g2_antennanp -left 0 -right 0
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
