@@ -1414,7 +1414,8 @@ about 105 delay cells at the ports, and the 37 AXI4-Lite outputs need
 endpoints whose slack lies between 0 and 0.05 ns, about 0.04 points.
 
 Before global routing, an antenna diode is placed beside every macro
-input and beside every gate that a macro output drives. A driver or diode
+input and beside every gate that a macro output drives, and the ECO's
+legalization keeps these diodes where they are. A driver or diode
 protects a gate only through the metal that joins it up to the layer being
 charged, and an SRAM's own wire inside the macro adds to the ratio of the
 gates behind its pins, which the router's antenna check does not see. The
