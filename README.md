@@ -9,7 +9,9 @@ ping-pong table. It is one flat block in IHP SG13G2 at 115 MHz with 11 SRAM
 macros, taken from SystemVerilog to layout by its own Yosys and OpenROAD Tcl
 flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![routed layout](runs/layout_twentieth.png)
+![routed layout](runs/layout_twentyfourth.png)
+
+The picture is the twenty-fourth run's final layout (`runs/twentysecond_run.rst`).
 
 Release 1.4 is **not signed off**. It accumulates exactly in the Kalman
 engine's 96-bit accumulators and saturates to 64 bits only where a value
@@ -25,6 +27,20 @@ hold +0.041 ns at fast in every mode, and sustained tracking drew
 run, and the project's own checks failed on the memory BIST netlist run
 with a fault planted in `u_band_bank5`, on a read-net buffer of
 `u_win_table0` and on the clock advance of five macros (see "Open").
+
+The flow puts an antenna diode beside every macro input and beside every
+gate that a macro output drives before global routing, and the ECO's
+legalization keeps them there (e877668). `make antenna-check` holds the
+final GDS to the kit's ratio limit with the SRAMs' own wire and gates, a
+driver or diode counting only from the metal that joins it. On the
+twenty-fourth run's final GDS (`make signoff THREADS=8` from an empty
+`build/`, e612828 fast-forwarded to e877668 at the start of the ECO,
+`runs/twentysecond_run.rst`) it passed: no gate inside a macro over 200,
+and four standard-cell gates at 200.7 and 200.9 up to Metal4, which stand
+under 220. That run's sign-off failed `parasitics` on one open net, a
+diode's wire cut from the tie net of six `u_band_bank3` inputs in the
+ECO, and `clocks` on two register clock pins at 192.74 ps (see "Open").
+The release 1.4 database was not measured by this check.
 
 Release 1.3 (4b342b7, the sixteenth run) gave SIGNOFF PASS with
 `--release` from `make signoff` in one piece, but its own checks failed
@@ -183,6 +199,24 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
 ## Open
 
+* Antennas: `make antenna-check` passed on the twenty-fourth run's final
+  GDS with four gates over the ratio of 200 and under 220, which stand:
+  `_91250_` (`sg13g2_mux2_1`) 200.9 up to Metal4 on two gates and
+  `wire32594` (`sg13g2_buf_1`) 200.7 up to Metal4 on two gates
+  (`runs/twentysecond_run.rst`). On the twenty-third run's final GDS,
+  whose ECO still moved the macro diodes (up to 140 um), it failed two
+  gates inside `u_band_bank3`'s SRAM at 233.0 up to Metal4; no run from
+  an empty `build/` has finished at e877668 other than the twenty-fourth,
+  whose stages before the ECO ran at e612828 with the same code.
+* The twenty-fourth run's ECO opened `net33765`, the tie-high net of
+  `u_band_bank3`'s `A_BM[8:10]` and `A_BIST_BM[8:10]`: the wire of the
+  diode `antenna_macro_725` is cut from the rest, so sign-off's
+  `parasitics` failed at every corner, while `routing` and `lvs` passed.
+  The routed database's net was whole; the round that opened it was not
+  traced, and the ECO rounds judge the router's markers, which do not
+  count an open. That run's `clocks` also failed on two register clock
+  pins at 192.74 ps at typical against 150 ps (`bank_din[91]_reg`), its
+  `clock_leaves` round having been dropped.
 * Memory BIST on the final netlist (`make own-checks`,
   `tests/mbist_gate/run.sh`): on the final netlist of release 1.4
   (`runs/twentieth_run.rst`) `mbist_stuck_5` (seed 2, bit 13 of word 511
@@ -323,6 +357,16 @@ builds, each from a fresh clone, after the sixteenth
   `slack` (−0.026 ns) and `clocks` (181.41 ps);
 - the twenty-first run, 5cdc9c8, `make signoff`: repeated the twentieth
   run and was stopped in its last ECO round once the causes were known.
+
+After it, with antenna diodes at the macros (`runs/twentysecond_run.rst`):
+- the twenty-second run, 8d99a28, diodes legalized away from their pins:
+  its ECO's `electrical` round stopped at its limit of 5,400 s;
+- the twenty-third run, 43d3c52, diodes beside the pins: ended by a stop
+  of the machine in its ECO, whose last rounds were then run by hand;
+  the antenna check failed on its final GDS (233.0 in `u_band_bank3`);
+- the twenty-fourth run, e612828 and from its ECO e877668, `make
+  signoff`: antenna check passed, sign-off failed `parasitics` and
+  `clocks`.
 
 The two new ECO rounds (243c925, 1af1b0f, c2849bc) were applied by hand
 to the twentieth run's database, which then gave SIGNOFF PASS with
