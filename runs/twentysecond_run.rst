@@ -173,9 +173,15 @@ too; ``drc`` and the rest had not reported.
   in the routed database's extraction the net is whole, and in the
   twenty-third run's ECO, whose diodes moved, it is whole too. A scan of
   the ECO's and the routing stage's extracted parasitics for nets in
-  pieces found this net alone. Which round opened it was not traced,
-  since the rounds' databases are not kept; the flow's ECO rounds count
-  the router's markers, which an open is not, and ``routing`` passed.
+  pieces found this net alone. Beside that diode, at x = 1801.44 um in
+  the row under the SRAM's pin edge, the ECO's legalization had put
+  ``u_band_bank3.u_macro_33764``, the tie-high cell of the next six mode
+  inputs, which the routed database had at x = 1879.2 um: the row is
+  packed with the locked diodes, so the tie moved 77.8 um along it onto
+  ``net33765``'s wire, and the reroute of its own net left the diode's
+  wire cut. The round that did so was not found, since the rounds'
+  databases are not kept; the flow's ECO rounds count the router's
+  markers, which an open is not, and ``routing`` passed.
 * The clock-pin slew: ``clock_leaves`` buffered the slow leaves but
   took the worst register clock-pin slew in the flow's view from 0.261 to
   0.321 ns and was dropped, as in the twenty-third run (0.244 to

@@ -212,9 +212,12 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   `u_band_bank3`'s `A_BM[8:10]` and `A_BIST_BM[8:10]`: the wire of the
   diode `antenna_macro_725` is cut from the rest, so sign-off's
   `parasitics` failed at every corner, while `routing` and `lvs` passed.
-  The routed database's net was whole; the round that opened it was not
-  traced, and the ECO rounds judge the router's markers, which do not
-  count an open. That run's `clocks` also failed on two register clock
+  The routed database's net was whole. The ECO's legalization moved
+  the tie cell of the next six mode inputs 77.8 um along the row under
+  the pin edge, which the locked diodes pack, onto that net's wire, and
+  the reroute left the diode's wire cut. The ECO rounds judge the
+  router's markers, which do not count an open, and no flow change for
+  either cause was made. That run's `clocks` also failed on two register clock
   pins at 192.74 ps at typical against 150 ps (`bank_din[91]_reg`), its
   `clock_leaves` round having been dropped.
 * Memory BIST on the final netlist (`make own-checks`,
