@@ -146,8 +146,7 @@ at fast +0.038 ns, worst register clock-pin slew 0.261 ns.
 No gate inside a macro is over 200; the four gates over it are two
 standard cells' inputs, each under 201.
 
-Sign-off (``signoff run`` without ``--release``, from ``make signoff``),
-as far as it had reported at 20:10:
+Sign-off (``signoff run`` without ``--release``, from ``make signoff``):
 
 .. code-block:: text
 
@@ -164,7 +163,14 @@ as far as it had reported at 20:10:
 ``equiv``, ``coverage``, ``crossings``, ``grid``, ``power`` (44.1 mW),
 ``electrical``, ``corners``, ``macros``, ``ir``, ``exceptions``,
 ``constrained``, ``sdc``, ``gatesim``, ``rtl`` and ``mutants`` passed
-too; ``drc`` and the rest had not reported.
+too. ``drc`` then passed (3 of 3, 5,363 s) and the run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldt (not signed off): 26 passed; failed: parasitics, clocks, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+``record`` compares with ``runs/signoff.csv``, which holds the release
+1.4 database's figures, and was not renewed from this run.
 
 * ``net33765`` is the tie-high net of six mode inputs of
   ``u_band_bank3`` (``A_BM[8:10]``, ``A_BIST_BM[8:10]``), with a diode

@@ -37,9 +37,10 @@ twenty-fourth run's final GDS (`make signoff THREADS=8` from an empty
 `build/`, e612828 fast-forwarded to e877668 at the start of the ECO,
 `runs/twentysecond_run.rst`) it passed: no gate inside a macro over 200,
 and four standard-cell gates at 200.7 and 200.9 up to Metal4, which stand
-under 220. That run's sign-off failed `parasitics` on one open net, a
+under 220. That run's sign-off gave SIGNOFF FAIL, 26 passed: it failed `parasitics` on one open net, a
 diode's wire cut from the tie net of six `u_band_bank3` inputs in the
-ECO, and `clocks` on two register clock pins at 192.74 ps (see "Open").
+ECO, `clocks` on two register clock pins at 192.74 ps (see "Open") and
+`record` against the release 1.4 figures in `runs/signoff.csv`.
 The release 1.4 database was not measured by this check.
 
 Release 1.3 (4b342b7, the sixteenth run) gave SIGNOFF PASS with
