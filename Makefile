@@ -139,7 +139,7 @@ ECO_ROUNDS = design_hold setup hold electrical electrical_again electrical_margi
 ECO_ROUND_SECONDS = 5400
 
 $(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
-	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/eco_electrical.tcl $(STAGE_TCL),$(ECO_ROUNDS) $(ECO_ROUND_SECONDS))
+	$(call hash_inputs,$< $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef flow/eco.tcl flow/eco_electrical.tcl flow/eco_reroute.tcl flow/checks/spef_opens.py $(STAGE_TCL),$(ECO_ROUNDS) $(ECO_ROUND_SECONDS))
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	cp $(BUILD)/route.odb $(BUILD)/eco_accepted.odb
@@ -155,7 +155,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	cat $(BUILD)/reports/eco_rounds.txt
 
 $(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
-	$(call hash_inputs,$< flow/finish.tcl flow/stream.py $(STAGE_TCL),)
+	$(call hash_inputs,$< flow/finish.tcl flow/stream.py flow/eco_reroute.tcl $(STAGE_TCL),)
 
 $(BUILD)/final/ldt.gds: $(STAMPS)/final.hash
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
@@ -230,7 +230,7 @@ clean:
 ci-check: $(BUILD)/stitch.odb
 	$(MAKE) check CHECK_STAGE=stitch
 
-ci: test-rtl test-model test-units test-lanes test-bench test-gating test-antenna ci-global
+ci: test-rtl test-model test-units test-lanes test-bench test-gating test-antenna test-eco-reroute ci-global
 
 # the flow through global placement and scan stitching, with the floorplan,
 # scan and constraint checks of every mode
@@ -311,6 +311,8 @@ own-checks: $(BUILD)/final/ldt.gds
 	LAYOUT_DB=$(BUILD)/final/ldt.odb LAYOUT_STAGE=final timeout 3600 $(OPENROAD) flow/checks/placed.tcl > $(LOGS)/own_layout.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|OPEN|NOTE|ERROR)" $(LOGS)/own_layout.log || { echo "FAIL layout checks did not run"; status=1; }; \
 	timeout 1800 $(PYTHON_EXE) flow/checks/tm2_spacing.py $(BUILD)/final/ldt.gds || status=1; \
+	$(PYTHON_EXE) flow/checks/spef_opens.py $(BUILD)/final_slow.spef --nets $(BUILD)/final_nets.txt > $(LOGS)/own_opens.log 2>&1 || status=1; \
+	tail -5 $(LOGS)/own_opens.log; \
 	for mode in $(MODES); do \
 	  MODE=$$mode LAYOUT_DB=$(BUILD)/final/ldt.odb SPEF=$(BUILD)/final_CORNER.spef timeout 3600 $(OPENROAD) flow/checks/clock_slew.tcl > $(LOGS)/own_slew_$$mode.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|NOTE)" $(LOGS)/own_slew_$$mode.log || { echo "FAIL clock slew $$mode did not run"; status=1; }; \
@@ -329,6 +331,17 @@ antenna-check: $(BUILD)/final/ldt.gds
 # the antenna check on three small layouts: it must fail on two of them
 test-antenna:
 	$(PYTHON_EXE) flow/checks/antenna_strict.py --self-test $(abspath $(BUILD))/antenna_self_test
+
+# the ECO's choice of nets to route again, on a small layout with a cell
+# moved onto another net's wire, and the open check on a whole net, a cut
+# net and an unrouted one: each must give the right verdict
+.PHONY: test-eco-reroute
+test-eco-reroute:
+	mkdir -p $(LOGS)
+	CASE_DIR=$(abspath $(BUILD))/eco_reroute_case $(OPENROAD) flow/checks/eco_reroute_case.tcl > $(LOGS)/eco_reroute_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(LOGS)/eco_reroute_case.log || { echo "FAIL eco_reroute self-test did not run"; status=1; }; \
+	  grep -q "^PASS eco_reroute self-test" $(LOGS)/eco_reroute_case.log || status=1; exit $$status
+	python3 flow/checks/spef_opens.py --self-test $(abspath $(BUILD))/spef_opens_self_test
 
 # every result from a clean checkout: the flow to GDS, the hand-off views,
 # the whole sign-off run, power on the memory test beside the sustained

@@ -1427,6 +1427,14 @@ Further diodes come from the router's repair after global
 routing, with a ratio margin of 20% because detailed routing still leaves
 some 20 nets over, and after detailed routing.
 
+Each ECO round routes again every net whose pins changed, every net with
+a cell that the round placed, moved or resized, and every net whose
+Metal1 wire or Via1 lies under such a cell, since a cell legalized onto
+another net's wire cuts it (``flow/eco_reroute.tcl``). A round whose
+extraction shows a net unrouted or in pieces that was whole before it is
+dropped (``flow/checks/spef_opens.py``): the router's markers do not count
+an open. ``make own-checks`` holds the final extraction to the same check.
+
 Before the repairs that meet the transition and capacitance limits, the
 tree stage sizes cells down off the critical paths
 (``repair_timing -recover_power`` with 0.1 ns of setup margin), and hold

@@ -5,6 +5,7 @@ source flow/corners.tcl
 source flow/settings.tcl
 source flow/summary.tcl
 source flow/eco_electrical.tcl
+source flow/eco_reroute.tcl
 set ::ldt_flow 1
 set ::clock_tree_built 1
 read_sdc constraints/ldt_func.sdc
@@ -70,6 +71,63 @@ proc register_clock_slews {} {
     lappend slews [list [get_property [iterm_pin $iterm] slew_max] $iterm]
   }
   return $slews
+}
+
+# the lower left corner and orientation of the free sites nearest to (x, y)
+# um in the rows within reach um of it that fit the master with two sites
+# clear on either side, in database units; empty when there are none.
+# Cells, macros and hard blockages take sites.
+proc free_sites_near {x y master reach} {
+  global block dbu
+  set window [expr {$reach * $dbu}]
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set width [$master getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < $py - $window || [$box yMin] > $py + $window} continue
+    if {[$box xMax] < $px - $window || [$box xMin] > $px + $window} continue
+    lappend rows $row
+  }
+  set taken {}
+  set boxes [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] in {PLACED LOCKED FIRM COVER} ? [$inst getBBox] : [continue]} }]
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend boxes [$blockage getBBox] }
+  }
+  foreach box $boxes {
+    if {[$box xMax] < $px - 2 * $window || [$box xMin] > $px + 2 * $window} continue
+    if {[$box yMax] < $py - 2 * $window || [$box yMin] > $py + 2 * $window} continue
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best {}
+  foreach row $rows {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set x0 [[$row getBBox] xMin]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set busy [lsort -integer -index 0 [lmap t $taken { lassign $t a b c d; expr {$b < $y1 && $d > $y0 ? [list $a $c] : [continue]} }]]
+    set from [$box xMin]
+    foreach span [concat $busy [list [list [$box xMax] [$box xMax]]]] {
+      lassign $span left right
+      # sites from..left are free
+      set first [expr {$x0 + (($from - $x0 + $site - 1) / $site + 2) * $site}]
+      set last [expr {$x0 + (($left - $x0) / $site - 2) * $site - $width}]
+      if {$last >= $first} {
+        set cx [expr {min(max($px - $width / 2, $first), $last)}]
+        set cx [expr {$x0 + (($cx - $x0) / $site) * $site}]
+        if {$cx < $first} { incr cx $site }
+        if {$cx <= $last} {
+          set cost [expr {abs($cx + $width / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
+          if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx $y0 [$row getOrient]] }
+        }
+      }
+      set from [expr {max($from, $right)}]
+    }
+  }
+  if {$best eq ""} { return "" }
+  return [lrange $best 1 end]
 }
 
 proc fanout_without_diodes {name} {
@@ -148,16 +206,11 @@ if {[llength $state_cells] == 0} { error "no flip-flop, latch or clock gate foun
 set_dont_use $state_cells
 puts "cells kept out of the repairs' choice: [llength $state_cells] library cells of registers, latches and clock gates"
 
-# cells and pins as routed
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-}
+# cells and pins as routed, and the nets that the accepted database's
+# extraction already shows unrouted or in pieces
+set cells [cells_as_routed $block]
+set pins [pins_as_routed $block]
+set opens_before [open_nets $block $build/eco_accepted_slow.spef]
 
 # repairs on the extracted wires
 remove_fillers
@@ -271,34 +324,118 @@ if {$round eq "design_hold"} {
   }
   puts "buffers on paths within $path_margin ns of a setup miss taken to sg13g2_buf_4: $resized"
 } elseif {$round eq "clock_leaves"} {
-  # the registers of a clock net whose pins slew over the limit get a
-  # sg13g2_buf_4 of their own on that net, at their centre. The tree stage
+  # registers over the clock-pin slew limit that stand over 200 um from
+  # the buffer that drives them get a driver near them. The tree stage
   # gives such a buffer to registers over 350 um from their leaf, but
   # legalization after it can take a leaf buffer or its registers across
-  # that distance, as it did in the twentieth run.
+  # that distance, as it did in the twentieth run, and in the twenty-fourth
+  # run two registers 290 and 320 um from their leaf read 192.74 ps at
+  # typical at sign-off. Registers nearer their leaf that are over the limit
+  # slew from the leaf's drive alone, evenly over its eight loads, and up to
+  # 0.243 ns here they passed sign-off at typical in that run; they are
+  # left as they are.
+  #
+  # The far registers of a net are taken in clusters of 80 um. Where the
+  # leaf is a buffer, a cluster that holds all the leaf's registers takes
+  # the leaf itself, and any other cluster gets a copy of the leaf on the
+  # leaf's own input net, so that its registers keep the leaf's depth: a
+  # buffer behind the leaf came one stage later and cost setup on the paths
+  # that they launch (twenty-third run: -0.050 to -0.094 ns). The leaf or
+  # its copy stands on the nearest free sites to the cluster's centre and
+  # is locked there in legalization. A buffer left free at the centre of
+  # registers on both sides of a macro, as in the twenty-fourth run, was
+  # legalized far from them and took the worst clock-pin slew from 0.261
+  # to 0.321 ns.
+  set far_reach [expr {200 * $dbu}]
+  set cluster_reach [expr {80 * $dbu}]
   set groups {}
   foreach pair [register_clock_slews] {
     lassign $pair slew iterm
-    if {$slew > $clock_slew_limit} { dict lappend groups [[$iterm getNet] getName] $iterm }
+    if {$slew <= $clock_slew_limit} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($x - $dx) + abs($y - $dy) <= $far_reach} continue
+    dict lappend groups [[$iterm getNet] getName] $iterm
   }
   set count 0
+  set moved_leaves 0
+  set copies 0
+  set fixed_drivers {}
   dict for {name iterms} $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [iterm_location $iterm] 0 }]] / [llength $iterms]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms { lindex [iterm_location $iterm] 1 }]] / [llength $iterms]}]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net [net_object $name] \
-      -load_pins [lmap iterm $iterms { iterm_pin $iterm }] -location [list $x $y] -buffer_name eco_clock_$count -net_name eco_clock_$count]]
-    set buffered [[$buffer findITerm X] getNet]
-    $buffered setSigType CLOCK
-    puts "clock net $name: [llength $iterms] registers over $clock_slew_limit ns on [$buffered getName] at ($x, $y) um"
-    incr count
+    set net [$block findNet $name]
+    set leaf [[$net getFirstOutput] getInst]
+    set master [$leaf getMaster]
+    set registers [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] ? $iterm : [continue]} }]
+    set others [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? $iterm : [continue]} }]
+    # clusters: each far register joins the first cluster whose first
+    # register lies within 80 um of it
+    set clusters {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      set joined 0
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [[[lindex $clusters $i 0] getInst] getLocation] cx cy
+        if {abs($x - $cx) + abs($y - $cy) <= $cluster_reach} {
+          lset clusters $i [concat [lindex $clusters $i] [list $iterm]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} { lappend clusters [list $iterm] }
+    }
+    foreach cluster $clusters {
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $cluster { lindex [iterm_location $iterm] 0 }]] / [llength $cluster]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $cluster { lindex [iterm_location $iterm] 1 }]] / [llength $cluster]}]
+      if {![regexp {^sg13g2_buf_[0-9]+$} [$master getName]]} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net [net_object $name] \
+          -load_pins [lmap iterm $cluster { iterm_pin $iterm }] -location [list $x $y] -buffer_name eco_clock_$count -net_name eco_clock_$count]]
+        [[$buffer findITerm X] getNet] setSigType CLOCK
+        puts "clock net $name: [llength $cluster] registers behind a buffer at ($x, $y) um, the net's driver [$leaf getName] being no buffer"
+        incr count
+        continue
+      }
+      set spot ""
+      foreach reach {40 80 160} {
+        set spot [free_sites_near $x $y $master $reach]
+        if {$spot ne ""} break
+      }
+      if {$spot eq ""} { error "clock net $name: no free sites for a driver within 160 um of ($x, $y) um" }
+      lassign $spot sx sy orient
+      if {[llength $cluster] == [llength $registers] && [llength $others] == 0} {
+        set driver $leaf
+        incr moved_leaves
+        set what "[$leaf getName] moved"
+      } else {
+        set driver [odb::dbInst_create $block $master eco_clock_$count]
+        set buffered [odb::dbNet_create $block eco_clock_$count]
+        $buffered setSigType CLOCK
+        [$driver findITerm A] connect [[$leaf findITerm A] getNet]
+        [$driver findITerm X] connect $buffered
+        foreach iterm $cluster {
+          $iterm disconnect
+          $iterm connect $buffered
+        }
+        incr copies
+        incr count
+        set what "a copy of [$leaf getName] on [[[$leaf findITerm A] getNet] getName]"
+      }
+      $driver setOrient $orient
+      $driver setLocation $sx $sy
+      $driver setPlacementStatus PLACED
+      lappend fixed_drivers $driver
+      puts "clock net $name: [llength $cluster] of [llength $registers] registers over $clock_slew_limit ns and 200 um from [$leaf getName] ([$master getName]), $what to ([expr {$sx / double($dbu)}], [expr {$sy / double($dbu)}]) um, their centre ($x, $y) um"
+    }
   }
-  puts "registers' clock pins given a buffer of their own: [tcl::mathop::+ 0 {*}[lmap {name iterms} $groups { llength $iterms }]] on $count nets"
-  # those registers' clocks come later, which costs hold on the paths into
+  puts "far registers' clock pins given a driver near them: [tcl::mathop::+ 0 {*}[lmap {name iterms} $groups { llength $iterms }]] on [dict size $groups] nets, $copies copies of a leaf, $moved_leaves leaves moved, [expr {$count - $copies}] buffers behind a leaf"
+  # the registers' clock arrival changes, which moves hold on the paths into
   # them. On a copy of the twentieth run's database after the setup_paths
-  # round, hold at fast fell from +0.045 to +0.018 ns without a repair, and
-  # to the same +0.018 ns with this one, on a path into a register of the
-  # new buffers that the repair's estimate of their wires read over the
-  # margin; a margin of 0.1 ns took 613 hold buffers
+  # round, a buffer behind the leaf took hold at fast from +0.045 to
+  # +0.018 ns without a repair, and to the same +0.018 ns with this one, on
+  # a path into a register of the new buffers that the repair's estimate of
+  # their wires read over the margin; a margin of 0.1 ns took 613 hold
+  # buffers
   repair_timing -hold -hold_margin 0.05
 } elseif {$round eq "electrical"} {
   electrical_repair final
@@ -356,6 +493,13 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
+# the clock_leaves round's new drivers stand on free sites already
+if {[info exists fixed_drivers]} {
+  foreach inst $fixed_drivers {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set placed [llength [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] in {PLACED LOCKED} ? 1 : [continue]} }]]
 puts "cells free to move in legalization: [expr {$placed - [llength $locked]}] of $placed"
 set_placement_padding -global -left 1 -right 1
@@ -366,21 +510,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# new wires for every net whose pins changed or moved
+# new wires for every net whose pins changed or moved, and for every net
+# whose wire lies under a cell that the round placed, moved or resized
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set touched [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne [lsort [lmap iterm [$net getITerms] { $iterm getName }]]}]
-  foreach iterm [$net getITerms] {
-    if {$touched} break
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    set touched [expr {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]}]
-  }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+foreach net [nets_to_route $block $cells $pins] {
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
 puts "nets to route again: $rerouted"
 global_route -end_incremental
@@ -389,13 +524,18 @@ route_with_fill eco_$round
 write_db $build/eco_candidate.odb
 read_extracted eco_candidate
 set after [eco_figures ${round}_after $build/reports/eco_${round}_drc.rpt]
+# a net that the round leaves unrouted or in pieces drops the round: the
+# router's markers do not count an open
+set opens_after [open_nets $block $build/eco_candidate_slow.spef]
+set opens_added [lmap name $opens_after { expr {$name in $opens_before ? [continue] : $name} }]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
   -format full_clock_expanded > $build/reports/eco_${round}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded > $build/reports/eco_${round}_hold.rpt
 puts $record [figure_line "$round after" $after]
+puts $record "$round nets unrouted or in pieces: [llength $opens_before] before, [llength $opens_after] after[expr {[llength $opens_added] ? ", added: [join $opens_added { }]" : ""}]"
 
 # a round is kept only if setup is no worse, no hold, electrical or routing
-# miss is added, and the round mended what it was for. The worst register
+# miss and no open net is added, and the round mended what it was for. The worst register
 # clock-pin slew judges the clock_leaves round alone, which follows every
 # other: a repeat of the twentieth run's ECO that judged each round by it
 # dropped the electrical round, whose new wires took that slew from 0.243
@@ -445,7 +585,8 @@ set worse [expr {[dict get $after setup] < min($setup_floor, [dict get $before s
   || [dict get $after hold_slow] < min(0.0, [dict get $before hold_slow]) - $margin
   || [dict get $after hold_fast] < min(0.0, [dict get $before hold_fast]) - $margin
   || $electrical_added
-  || [dict get $after markers] > 0}]
+  || [dict get $after markers] > 0
+  || [llength $opens_added] > 0}]
 set hold_better [expr {$round eq "hold" && min([dict get $after hold_slow], [dict get $after hold_fast]) > min([dict get $before hold_slow], [dict get $before hold_fast]) + $margin}]
 set better [expr {$hold_better || [dict get $after setup] > [dict get $before setup] + $margin
   || [dict get $after setup_tns] > [dict get $before setup_tns] + $margin

@@ -3,6 +3,7 @@ read_db $build/eco.odb
 source flow/corners.tcl
 source flow/settings.tcl
 source flow/summary.tcl
+source flow/eco_reroute.tcl
 set ::ldt_flow 1
 set ::clock_tree_built 1
 read_sdc constraints/ldt_func.sdc
@@ -20,6 +21,9 @@ write_verilog -remove_cells $fillers $build/final/ldt.v
 write_verilog -include_pwr_gnd -remove_cells $fillers $build/final/ldt_supplies.v
 
 read_extracted final
+# the nets that the extraction must show whole, for the open check of
+# make own-checks
+write_routed_net_list [ord::get_db_block] $build/final_nets.txt
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {slew cap fanout} \
   -format full_clock_expanded > $build/reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format full_clock_expanded > $build/reports/final_hold.rpt
