@@ -230,7 +230,7 @@ clean:
 ci-check: $(BUILD)/stitch.odb
 	$(MAKE) check CHECK_STAGE=stitch
 
-ci: test-rtl test-model test-units test-lanes test-bench test-gating test-antenna test-eco-reroute ci-global
+ci: test-rtl test-model test-units test-lanes test-bench test-gating test-antenna test-eco-reroute test-diodes ci-global
 
 # the flow through global placement and scan stitching, with the floorplan,
 # scan and constraint checks of every mode
@@ -313,6 +313,12 @@ own-checks: $(BUILD)/final/ldt.gds
 	timeout 1800 $(PYTHON_EXE) flow/checks/tm2_spacing.py $(BUILD)/final/ldt.gds || status=1; \
 	$(PYTHON_EXE) flow/checks/spef_opens.py $(BUILD)/final_slow.spef --nets $(BUILD)/final_nets.txt > $(LOGS)/own_opens.log 2>&1 || status=1; \
 	tail -5 $(LOGS)/own_opens.log; \
+	mkdir -p $(BUILD)/own; \
+	for stage in groute final/ldt; do \
+	  LAYOUT_DB=$(BUILD)/$$stage.odb OUT=$(BUILD)/own/diodes_$$(basename $$stage).txt $(OPENROAD) flow/checks/diode_places.tcl > $(LOGS)/own_diodes_$$(basename $$stage).log 2>&1 || status=1; \
+	done; \
+	python3 flow/checks/diodes_kept.py $(BUILD)/own/diodes_groute.txt $(BUILD)/own/diodes_ldt.txt > $(LOGS)/own_diodes.log 2>&1 || status=1; \
+	tail -5 $(LOGS)/own_diodes.log; \
 	for mode in $(MODES); do \
 	  MODE=$$mode LAYOUT_DB=$(BUILD)/final/ldt.odb SPEF=$(BUILD)/final_CORNER.spef timeout 3600 $(OPENROAD) flow/checks/clock_slew.tcl > $(LOGS)/own_slew_$$mode.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|NOTE)" $(LOGS)/own_slew_$$mode.log || { echo "FAIL clock slew $$mode did not run"; status=1; }; \
@@ -342,6 +348,12 @@ test-eco-reroute:
 	  status=$$?; grep -E "^(PASS|FAIL)" $(LOGS)/eco_reroute_case.log || { echo "FAIL eco_reroute self-test did not run"; status=1; }; \
 	  grep -q "^PASS eco_reroute self-test" $(LOGS)/eco_reroute_case.log || status=1; exit $$status
 	python3 flow/checks/spef_opens.py --self-test $(abspath $(BUILD))/spef_opens_self_test
+
+# the check that the macro antenna diodes stand where global routing put
+# them, on an unchanged listing and on a moved, a turned and a missing diode
+.PHONY: test-diodes
+test-diodes:
+	python3 flow/checks/diodes_kept.py --self-test $(abspath $(BUILD))/diodes_self_test
 
 # every result from a clean checkout: the flow to GDS, the hand-off views,
 # the whole sign-off run, power on the memory test beside the sustained
