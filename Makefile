@@ -114,6 +114,8 @@ $(BUILD)/route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	cat $(BUILD)/reports/route_summary.txt
 
+# a round whose routing leaves a net unrouted or in pieces routes those nets
+# again in a second session (ECO_MEND=1) before it is judged.
 # rounds of repair on the extracted routed database; each round is kept only
 # if it mends what it was for without adding a miss: the macros' clock
 # advance, electrical limits and hold; setup by sizing; hold alone, which
@@ -146,11 +148,17 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	for corner in slow fast; do cp $(BUILD)/route_$$corner.spef $(BUILD)/eco_accepted_$$corner.spef; done
 	rm -f $(BUILD)/reports/eco_rounds.txt
 	for round in $(ECO_ROUNDS); do \
-	  ECO_ROUND=$$round timeout $(ECO_ROUND_SECONDS) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1; status=$$?; \
-	  if [ $$status -eq 124 ]; then \
-	    echo "FAIL ECO round $$round stopped after $(ECO_ROUND_SECONDS) s"; tail -5 $(LOGS)/eco_$$round.log; exit 1; \
-	  elif [ $$status -ne 0 ]; then tail -20 $(LOGS)/eco_$$round.log; exit 1; fi; \
+	  rm -f $(BUILD)/eco_mend_state.tcl; \
+	  for mend in 0 1; do \
+	    if [ $$mend -eq 1 ] && [ ! -f $(BUILD)/eco_mend_state.tcl ]; then break; fi; \
+	    log=$(LOGS)/eco_$$round$$( [ $$mend -eq 1 ] && echo _mend ).log; \
+	    ECO_ROUND=$$round ECO_MEND=$$mend timeout $(ECO_ROUND_SECONDS) $(OPENROAD) flow/eco.tcl > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 124 ]; then \
+	      echo "FAIL ECO round $$round stopped after $(ECO_ROUND_SECONDS) s"; tail -5 $$log; exit 1; \
+	    elif [ $$status -ne 0 ]; then tail -20 $$log; exit 1; fi; \
+	  done; \
 	done
+	rm -f $(BUILD)/eco_mend_state.tcl
 	mv $(BUILD)/eco_accepted.odb $@
 	cat $(BUILD)/reports/eco_rounds.txt
 

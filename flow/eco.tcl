@@ -1,6 +1,11 @@
 set build $::env(BUILD)
 set round $::env(ECO_ROUND)
-read_db $build/eco_accepted.odb
+# a round that leaves nets unrouted or in pieces routes them again in a
+# session of its own (ECO_MEND=1), from the round's own database: the
+# extraction that finds them rewrites the wires in memory, so the session
+# that ran it can no longer write a routed database
+set mend [expr {[info exists ::env(ECO_MEND)] && $::env(ECO_MEND) eq "1"}]
+read_db $build/[expr {$mend ? "eco_candidate" : "eco_accepted"}].odb
 source flow/corners.tcl
 source flow/settings.tcl
 source flow/summary.tcl
@@ -15,8 +20,10 @@ file mkdir $build/reports
 # wires that the router then works on
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_accepted_$corner.spef
+if {!$mend} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/eco_accepted_$corner.spef
+  }
 }
 
 # a pin above this fraction of its limit at slow counts as near it
@@ -171,6 +178,21 @@ set clock_slew_limit 0.19
 # that ran only on a miss had no work
 set hold_aim 0.03
 
+set drc_stage [expr {$mend ? "eco_${round}_mend" : "eco_$round"}]
+if {$mend} {
+  # the figures before the round and the nets to route again, from the
+  # round's first session
+  source $build/eco_mend_state.tcl
+  set record [open $build/reports/eco_rounds.txt a]
+  remove_fillers
+  global_route -start_incremental
+  foreach name $mend_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name to route again is not in the database" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+} else {
 set before [eco_figures ${round}_before ""]
 set record [open $build/reports/eco_rounds.txt a]
 puts $record [figure_line "$round before" $before]
@@ -519,11 +541,12 @@ foreach net [nets_to_route $block $cells $pins] {
 }
 puts "nets to route again: $rerouted"
 global_route -end_incremental
+}
 
-route_with_fill eco_$round
+route_with_fill $drc_stage
 write_db $build/eco_candidate.odb
 read_extracted eco_candidate
-set after [eco_figures ${round}_after $build/reports/eco_${round}_drc.rpt]
+set after [eco_figures ${round}_after $build/reports/${drc_stage}_drc.rpt]
 # a net that the round leaves unrouted or in pieces drops the round: the
 # router's markers do not count an open
 set opens_after [open_nets $block $build/eco_candidate_slow.spef]
@@ -532,7 +555,17 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
   -format full_clock_expanded > $build/reports/eco_${round}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded > $build/reports/eco_${round}_hold.rpt
 puts $record [figure_line "$round after" $after]
-puts $record "$round nets unrouted or in pieces: [llength $opens_before] before, [llength $opens_after] after[expr {[llength $opens_added] ? ", added: [join $opens_added { }]" : ""}]"
+puts $record "$round nets unrouted or in pieces: [llength $opens_before] before, [llength $opens_after] after[expr {[llength $opens_added] ? ", added: [join $opens_added { }]" : ""}][expr {$mend ? ", after routing them again" : ""}]"
+if {!$mend && [llength $opens_added]} {
+  set state [open $build/eco_mend_state.tcl w]
+  puts $state [list set before $before]
+  puts $state [list set opens_before $opens_before]
+  puts $state [list set mend_nets $opens_added]
+  close $state
+  puts $record "$round: routed again in a session of its own"
+  close $record
+  exit
+}
 
 # a round is kept only if setup is no worse, no hold, electrical or routing
 # miss and no open net is added, and the round mended what it was for. The worst register

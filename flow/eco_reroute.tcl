@@ -128,7 +128,11 @@ proc open_nets {block spef} {
   foreach line [split $output \n] {
     if {[regexp {^FAIL spef_opens: net (\S+) (in pieces|unrouted)} $line -> name]} { lappend names $name }
   }
-  set last [lindex [split [string trim $output] \n] end]
+  # exec appends "child process exited abnormally" when the check fails
+  set last ""
+  foreach line [split $output \n] {
+    if {[regexp {^(PASS|FAIL) spef_opens: \S+: [0-9]+ nets} $line]} { set last $line }
+  }
   if {![regexp {^(PASS|FAIL) spef_opens: } $last -> verdict] || ($verdict eq "PASS") != ($status == 0)
       || ($verdict eq "FAIL") != ([llength $names] > 0)} {
     error "open check on $spef did not run: $output"
