@@ -1431,9 +1431,13 @@ Each ECO round routes again every net whose pins changed, every net with
 a cell that the round placed, moved or resized, and every net whose
 Metal1 wire or Via1 lies under such a cell, since a cell legalized onto
 another net's wire cuts it (``flow/eco_reroute.tcl``). A round whose
-extraction shows a net unrouted or in pieces that was whole before it is
-dropped (``flow/checks/spef_opens.py``): the router's markers do not count
-an open. ``make own-checks`` holds the final extraction to the same check.
+extraction shows a net unrouted or in pieces that was whole before it
+(``flow/checks/spef_opens.py``; the router's markers do not count an open)
+routes those nets again in a session of its own, from the round's own
+database, and is dropped if one is still open. ``make own-checks`` holds
+the final extraction to the same check, and holds every macro diode of the
+final layout to the place that global routing gave it
+(``flow/checks/diodes_kept.py``).
 
 Before the repairs that meet the transition and capacitance limits, the
 tree stage sizes cells down off the critical paths
