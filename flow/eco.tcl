@@ -125,7 +125,9 @@ proc free_sites_near {x y master reach} {
         set cx [expr {min(max($px - $width / 2, $first), $last)}]
         set cx [expr {$x0 + (($cx - $x0) / $site) * $site}]
         if {$cx < $first} { incr cx $site }
-        if {$cx <= $last} {
+        # cells beyond twice the reach were not read, so a place beyond
+        # the reach is not known to be free
+        if {$cx <= $last && abs($cx + $width / 2 - $px) <= $window} {
           set cost [expr {abs($cx + $width / 2 - $px) + abs(($y0 + $y1) / 2 - $py)}]
           if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $cx $y0 [$row getOrient]] }
         }
