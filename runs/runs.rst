@@ -519,3 +519,8 @@ Records
   on their layouts, and the ECO of e877668 that keeps the diodes in
   place; ``layout_twentyfourth.png`` the twenty-fourth run's layout,
   drawn by ``flow/layout_picture.py``.
+* ``twentyfifth_run.rst``: the run of 448743e with the ECO of 1425a3f,
+  b181389 and 764fee0, which routes again the nets under moved cells and
+  the nets that a round leaves open, and gives far clock registers a
+  driver near them; not finished. ``twentyfifth_eco_rest.sh``: the
+  commands that ran its ECO from the ``electrical`` round on by hand.

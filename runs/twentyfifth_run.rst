@@ -88,9 +88,59 @@ Tcl wrapper then stopped the stage, because it took exec's "child process
 exited abnormally" for the check's last line, so the round was neither
 kept nor dropped.
 
-A trial that added, for each point inside a segment of its net, a path
-along the segment to its nearer end left 18,383 nets with such points and
-read thousands of nets in pieces after extraction, so such points were not
-the cause, and the trial was not kept. The extraction rewrites the wires
+A trial on that database added, for each point inside a segment of its
+net, a path along the segment to its nearer end: it added such paths on
+18,383 nets, and the extraction then read thousands of nets in pieces, so
+such points were not the cause; the trial was not kept. The extraction rewrites the wires
 in memory (2.8 million wire entries to 0.5 million on that database), so
 the session that finds an open can no longer route and write it.
+
+ECO from the electrical round on, by hand
+------------------------------------------
+
+b181389 routes the nets that a round's extraction reads open again in a
+session of their own before the round is judged, and mends the wrapper.
+Since a new ``eco.tcl`` makes make redo the whole ECO, the rest was run
+by hand in the same clone and build folder with the commands of the make
+loop (``runs/twentyfifth_eco_rest.sh``), from the ``hold`` round's
+accepted database. The ``electrical`` round's first session had ended
+before writing its state, so the state file was written by hand with the
+``hold`` round's figures after it (the same extraction that the round's
+figures before it are read from) and ``net33765`` to route again:
+
+=====================  ===================================================  =======
+Round                  Figures after the round                              Kept
+=====================  ===================================================  =======
+``electrical``         ``net33765`` routed again in a session of its        kept
+                       own: whole; setup −0.087 ns, 13 pins
+``electrical_again``   setup −0.090 ns, 2 pins                              kept
+``electrical_margin``  none within 10% of a limit                           kept
+``electrical_last``    no change                                            dropped
+``setup_last``         setup −0.001 ns, 2 pins                              kept
+``setup_paths``        setup −0.032 ns                                      dropped
+=====================  ===================================================  =======
+
+Every round after ``electrical`` read no net open in its extraction. The
+figures equal the twenty-fourth run's round for round. The worst register
+clock-pin slew stayed at 0.261 ns (``bank_din[91]_reg``).
+
+The ``clock_leaves`` round (11:02) gave the three far groups two copies of
+their leaf and moved one leaf, then stopped on DPL-0033: the copy of
+``clkbuf_5_26_0_clk_regs`` for ``u_band_bank3.wen_reg`` stood at
+(1811.52, 990.36) um, 93 um from its target, on the locked register
+``u_band_bank3.stage_bist_din[8]_reg``. The place search read the cells
+within twice its reach but took any gap of the rows near the target, so a
+gap beyond that distance could lie on cells that it had not read. 764fee0
+holds the place within the reach; on the same database the copy then
+stands at (1901.28, 914.76) um, 78 um from the register, and the round was
+started again at 13:09.
+
+What was not done
+-----------------
+
+Up to the time of writing, the ``clock_leaves`` round of 764fee0 had not
+ended, so there is no final database, GDS, sign-off run, antenna check or
+record of this run. The stages before the ECO ran at 448743e and the ECO
+at three commits (1425a3f, b181389, 764fee0), partly by hand; a layout to
+hand over needs ``make signoff`` from an empty ``build/`` at 764fee0 or
+later.

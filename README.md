@@ -43,6 +43,22 @@ ECO, `clocks` on two register clock pins at 192.74 ps (see "Open") and
 `record` against the release 1.4 figures in `runs/signoff.csv`.
 The release 1.4 database was not measured by this check.
 
+Since 764fee0 the ECO routes again every net whose wire lies under a cell
+that a round placed, moved or resized, routes again in a session of its
+own every net that a round's extraction reads unrouted or in pieces, and
+drops the round if one stays open (`flow/eco_reroute.tcl`,
+`flow/checks/spef_opens.py`); its `clock_leaves` round gives registers
+over the slew limit and over 200 um from their leaf a copy of the leaf,
+or the leaf itself, on free sites near them. `make own-checks` holds the
+final extraction to the open check and every macro diode to its place
+from global routing (`flow/checks/diodes_kept.py`). No layout of this
+flow has been finished: the twenty-fifth run (`runs/twentyfifth_run.rst`)
+took its ECO by make and then by hand through the `setup_paths` round,
+with no net open and no macro diode moved, and its `clock_leaves` round
+was not finished when this was written. The last finished layout is still
+the twenty-fourth run's (e612828 with the ECO of e877668), which fails
+`parasitics`, `clocks` and `record` as above.
+
 Release 1.3 (4b342b7, the sixteenth run) gave SIGNOFF PASS with
 `--release` from `make signoff` in one piece, but its own checks failed
 on the same memory BIST netlist run, a read-net buffer and a clock
@@ -213,14 +229,15 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   `u_band_bank3`'s `A_BM[8:10]` and `A_BIST_BM[8:10]`: the wire of the
   diode `antenna_macro_725` is cut from the rest, so sign-off's
   `parasitics` failed at every corner, while `routing` and `lvs` passed.
-  The routed database's net was whole. The ECO's legalization moved
-  the tie cell of the next six mode inputs 77.8 um along the row under
-  the pin edge, which the locked diodes pack, onto that net's wire, and
-  the reroute left the diode's wire cut. The ECO rounds judge the
-  router's markers, which do not count an open, and no flow change for
-  either cause was made. That run's `clocks` also failed on two register clock
-  pins at 192.74 ps at typical against 150 ps (`bank_din[91]_reg`), its
-  `clock_leaves` round having been dropped.
+  That run's `clocks` also failed on two register clock pins at
+  192.74 ps at typical against 150 ps (`bank_din[91]_reg`), its
+  `clock_leaves` round having been dropped. In the twenty-fifth run the
+  `electrical` round left the same diode's stub unjoined in its
+  extraction although the net had been routed again whole: the cause
+  inside the router or the extraction was not found, and a second routing
+  of the net alone, in a session of its own, joined it. No sign-off has
+  run on a layout with these mends, so both faults stay open until one
+  does (`runs/twentyfifth_run.rst`).
 * Memory BIST on the final netlist (`make own-checks`,
   `tests/mbist_gate/run.sh`): on the final netlist of release 1.4
   (`runs/twentieth_run.rst`) `mbist_stuck_5` (seed 2, bit 13 of word 511
@@ -370,7 +387,10 @@ After it, with antenna diodes at the macros (`runs/twentysecond_run.rst`):
   the antenna check failed on its final GDS (233.0 in `u_band_bank3`);
 - the twenty-fourth run, e612828 and from its ECO e877668, `make
   signoff`: antenna check passed, sign-off failed `parasitics` and
-  `clocks`.
+  `clocks`;
+- the twenty-fifth run, 448743e to detailed routing, its ECO at 1425a3f
+  to the `hold` round and by hand at b181389 and 764fee0 after it
+  (`runs/twentyfifth_eco_rest.sh`): not finished, no sign-off.
 
 The two new ECO rounds (243c925, 1af1b0f, c2849bc) were applied by hand
 to the twentieth run's database, which then gave SIGNOFF PASS with
@@ -476,7 +496,9 @@ database (`flow/checks/placed.tcl`), TopMetal2 spacing by rule TM2.bR on
 the GDS (`flow/checks/tm2_spacing.py`), the capture distance and clock
 advance of every macro (in the layout check) and clock-pin slew where an SDC sets
 a clock-path limit (`flow/checks/clock_slew.tcl`; no SDC sets one, so it
-reports that and measures nothing). `make antenna-check` holds the final
+reports that and measures nothing), the final extraction with no net
+unrouted or in pieces (`flow/checks/spef_opens.py`) and the macro diodes
+where global routing placed them (`flow/checks/diodes_kept.py`). `make antenna-check` holds the final
 GDS to the kit's antenna ratios with the SRAMs' own wire and gates, a
 driver or diode counting only from the metal that joins it
 (`flow/checks/antenna_strict.py`, which derives its deck from the kit's
@@ -497,7 +519,11 @@ It runs `make ci` with four targets at a time: the sign-off checks `lock`,
 tests, the unit testbenches, the clock gate lockstep tests (`make
 test-gating`), the scorer-width test (`tests/lanes/run.sh`), the
 antenna check on three small layouts, which it must fail on two of
-(`make test-antenna`),
+(`make test-antenna`), the ECO's choice of nets to route again on a small
+layout with a cell moved onto another net's wire and the open check on a
+whole, a cut and an unrouted net (`make test-eco-reroute`), the macro
+diode check on an unchanged, a moved, a turned and a missing diode
+(`make test-diodes`),
 and the flow through global placement and scan stitching. On that database
 `make check CHECK_STAGE=stitch` holds the placed design and the flow's
 settings to the floorplan and scan targets (utilization, keep-outs, pin
@@ -516,6 +542,8 @@ lists the final utilization (see "Open").
                      # in build/views, checked by flow/checks/views_agree.py
     make own-checks  # the project's own checks on the final layout
     make antenna-check  # antenna ratios on the final GDS with the macros' wire and gates
+    make test-eco-reroute  # the ECO's choice of nets to route again and the open check, on small cases
+    make test-diodes    # the macro diode check on small listings
     make signoff     # views, the whole sign-off run, power on both workloads and own checks, side by side
     make signoff-record  # the final database's figures into runs/signoff.csv, in a run without --release
     make added-cells # the cells that each stage adds, by kind, into build/reports/added_cells.rst
