@@ -135,12 +135,15 @@ holds the place within the reach; on the same database the copy then
 stands at (1901.28, 914.76) um, 78 um from the register, and the round was
 started again at 13:09.
 
+The round of 764fee0 ended at 13:22 and was kept: setup −0.001 ns, hold at
+fast +0.039 ns, 2 pins, no net open, worst register clock-pin slew 0.261
+to 0.247 ns.
+
 What was not done
 -----------------
 
-Up to the time of writing, the ``clock_leaves`` round of 764fee0 had not
-ended, so there is no final database, GDS, sign-off run, antenna check or
-record of this run. The stages before the ECO ran at 448743e and the ECO
+The final stage was not run, so there is no final database, GDS,
+sign-off run, antenna check or record of this run. The stages before the ECO ran at 448743e and the ECO
 at three commits (1425a3f, b181389, 764fee0), partly by hand; a layout to
 hand over needs ``make signoff`` from an empty ``build/`` at 764fee0 or
 later.

@@ -55,7 +55,8 @@ from global routing (`flow/checks/diodes_kept.py`). No layout of this
 flow has been finished: the twenty-fifth run (`runs/twentyfifth_run.rst`)
 took its ECO by make and then by hand through the `setup_paths` round,
 with no net open and no macro diode moved, and its `clock_leaves` round
-was not finished when this was written. The last finished layout is still
+was kept (worst register clock-pin slew 0.261 to 0.247 ns in the flow's
+view), but its final stage and sign-off were not run. The last finished layout is still
 the twenty-fourth run's (e612828 with the ECO of e877668), which fails
 `parasitics`, `clocks` and `record` as above.
 
