@@ -163,7 +163,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.hash
 	cat $(BUILD)/reports/eco_rounds.txt
 
 $(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
-	$(call hash_inputs,$< flow/finish.tcl flow/stream.py flow/eco_reroute.tcl $(STAGE_TCL),)
+	$(call hash_inputs,$< flow/finish.tcl flow/net_names.tcl flow/stream.py flow/eco_reroute.tcl $(STAGE_TCL),)
 
 $(BUILD)/final/ldt.gds: $(STAMPS)/final.hash
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
@@ -238,7 +238,7 @@ clean:
 ci-check: $(BUILD)/stitch.odb
 	$(MAKE) check CHECK_STAGE=stitch
 
-ci: test-rtl test-model test-units test-lanes test-bench test-gating test-antenna test-eco-reroute test-diodes ci-global
+ci: test-rtl test-model test-units test-lanes test-bench test-gating test-antenna test-eco-reroute test-diodes test-net-names ci-global
 
 # the flow through global placement and scan stitching, with the floorplan,
 # scan and constraint checks of every mode
@@ -362,6 +362,15 @@ test-eco-reroute:
 .PHONY: test-diodes
 test-diodes:
 	python3 flow/checks/diodes_kept.py --self-test $(abspath $(BUILD))/diodes_self_test
+
+# the final stage's renaming of a net that bears an instance's name, on a
+# small layout with such a net and its first new name already taken
+.PHONY: test-net-names
+test-net-names:
+	mkdir -p $(LOGS)
+	CASE_DIR=$(abspath $(BUILD))/net_names_case $(OPENROAD) flow/checks/net_names_case.tcl > $(LOGS)/net_names_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(LOGS)/net_names_case.log || { echo "FAIL net_names self-test did not run"; status=1; }; \
+	  grep -q "^PASS net_names self-test" $(LOGS)/net_names_case.log || status=1; exit $$status
 
 # every result from a clean checkout: the flow to GDS, the hand-off views,
 # the whole sign-off run, power on the memory test beside the sustained

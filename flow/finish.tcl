@@ -8,6 +8,10 @@ set ::ldt_flow 1
 set ::clock_tree_built 1
 read_sdc constraints/ldt_func.sdc
 
+# no net may bear an instance's name in the netlists (flow/net_names.tcl)
+source flow/net_names.tcl
+names_apart [ord::get_db_block]
+
 global_connect
 check_placement -verbose
 check_antennas -report_file $build/reports/final_antenna.rpt
