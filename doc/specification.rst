@@ -1439,6 +1439,12 @@ the final extraction to the same check, and holds every macro diode of the
 final layout to the place that global routing gave it
 (``flow/checks/diodes_kept.py``).
 
+The final stage gives a net that bears an instance's name a name of its
+own (the instance's name with ``_net``) before it writes any view, since a
+Verilog module holds wires and cells in one name space; the ECO's
+``clock_leaves`` round names a new driver and its output net alike
+(``flow/net_names.tcl``).
+
 Before the repairs that meet the transition and capacitance limits, the
 tree stage sizes cells down off the critical paths
 (``repair_timing -recover_power`` with 0.1 ns of setup margin), and hold

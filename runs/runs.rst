@@ -524,3 +524,11 @@ Records
   the nets that a round leaves open, and gives far clock registers a
   driver near them; not finished. ``twentyfifth_eco_rest.sh``: the
   commands that ran its ECO from the ``electrical`` round on by hand.
+* ``twentysixth_run.rst``: the run of bc2aaf0 from an empty build through
+  the ECO, with the final stage and sign-off of 8ffc9de, which gives a net
+  that bears an instance's name a name of its own: release 1.5, its ECO
+  rounds, sign-off, record, antenna check and own checks, and the trace of
+  the extraction's unjoined wire end. ``twentysixth_wire_dump.tcl`` and
+  ``twentysixth_stub_split.tcl``: the diagnostics of that trace;
+  ``layout_twentysixth.png`` its layout, drawn by
+  ``flow/layout_picture.py``.
