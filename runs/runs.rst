@@ -530,5 +530,7 @@ Records
   rounds, sign-off, record, antenna check and own checks, and the trace of
   the extraction's unjoined wire end. ``twentysixth_wire_dump.tcl`` and
   ``twentysixth_stub_split.tcl``: the diagnostics of that trace;
+  ``twentysixth_typ_slew.tcl``: its typical-corner read of clock-pin
+  slews;
   ``layout_twentysixth.png`` its layout, drawn by
   ``flow/layout_picture.py``.

@@ -1,12 +1,13 @@
-Twenty-sixth run: the flow of 764fee0 from an empty build
-=========================================================
+Twenty-sixth run: release 1.5, the flow from an empty build
+===========================================================
 
 The twenty-fifth run carried the mends for the macro antenna diodes and
 for the ECO's open net into one layout, but its ECO ran at three commits,
 partly by hand, and it was not finished (``runs/twentyfifth_run.rst``).
 This run builds the flow as committed at bc2aaf0, whose flow files equal
-764fee0's, from an empty ``build/``, through ``make final`` and then
-``make signoff``.
+764fee0's, from an empty ``build/`` through the ECO; its final stage and
+sign-off ran at 8ffc9de, which differs from bc2aaf0 only in the final
+stage, on the same build folder. Its layout is release 1.5.
 
 Figures are the flow's own view at the slow corner unless a line says
 otherwise.
@@ -135,15 +136,30 @@ wrote ``runs/signoff.csv``:
 
 * setup +0.064 ns at slow in func, capture and mbist, +5.352 ns in
   shift; hold +0.060 ns at fast;
-* worst register clock-pin slew 149.67 ps at typical, against 150 ps:
-  the eight registers of ``clkbuf_leaf_120_clk_regs``, a
-  ``sg13g2_buf_2`` whose registers span 145 by 30 um. A typical-corner
-  read of the flow's own extraction at nominal capacitance, taken on the
-  final database before sign-off, gave 152.9 ps for them, and 214 ps on
-  the routed database for ``bank_din[91]_reg``, which the
+* worst register clock-pin slew 149.67 ps at typical, against 150 ps,
+  at ``bank_addr[46]_reg/CLK``, one of the eight registers of
+  ``clkbuf_leaf_120_clk_regs``, a ``sg13g2_buf_2`` whose registers span
+  145 by 30 um. A typical-corner read of the flow's own extraction at
+  nominal capacitance (``runs/twentysixth_typ_slew.tcl``), taken on the
+  final database before sign-off, gave 152.9 ps for that pin, and 214 ps
+  on the routed database for ``bank_din[91]_reg``, which the
   ``clock_leaves`` round then drove from near;
 * sustained tracking 43.22 mW at typical, IR drop 0.19%; memory test
   44.11 mW, 0.19%.
+
+The release run, whose ``record`` check read the ``runs/signoff.csv``
+that the record run had written in the clone, gave SIGNOFF PASS (03:31):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1772 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ldt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``make signoff`` ran from 02:59 to 03:33 (34 minutes) and ended with
+status 2, because ``make own-checks`` failed (below).
 
 Own checks (``make own-checks``):
 
@@ -162,5 +178,36 @@ Own checks (``make own-checks``):
   the registers against 50 um;
 * utilization 59.3% against 56 ± 2%.
 
-Still running at this commit: sign-off's ``drc`` and the release run's
-verdict, and ``make antenna-check``.
+``make antenna-check`` on the final GDS, run by ``make signoff`` (4
+threads, 02:59 to 03:33):
+
+.. code-block:: text
+
+   NOTE antenna_strict: gate at (2453.13, 485.06) in _91250_ (sg13g2_mux2_1): metal ratio 200.9 up to Metal4, over 200, stands up to 220
+   NOTE antenna_strict: gate at (2452.24, 486.66) in _91250_ (sg13g2_mux2_1): metal ratio 200.9 up to Metal4, over 200, stands up to 220
+   NOTE antenna_strict: gate at (2081.40, 791.06) in wire32594 (sg13g2_buf_1): metal ratio 200.7 up to Metal4, over 200, stands up to 220
+   NOTE antenna_strict: gate at (2081.40, 792.78) in wire32594 (sg13g2_buf_1): metal ratio 200.7 up to Metal4, over 200, stands up to 220
+   PASS antenna_strict: /var/cache/ldt/r26/build/final/ldt.gds: 16 items, 4 gates over the metal ratio of 200 (4 up to 220), 0 items of other rules
+
+No gate inside a macro stands over 200, and the four standard-cell gates
+are those of the twenty-fourth run.
+
+The two faults and their checks
+-------------------------------
+
+* The antenna ratio at the SRAM inputs. ``make antenna-check`` failed on
+  the twenty-third run's final GDS, whose ECO moved the macro diodes (two
+  gates inside ``u_band_bank3`` at 233.0, ``runs/twentysecond_run.rst``),
+  and passes on this one; ``diodes_kept`` in ``make own-checks`` reads
+  none of the 2,600 macro diodes moved here. In ``make ci``,
+  ``make test-antenna`` fails two of its three small layouts and
+  ``make test-diodes`` fails a moved, a turned and a missing diode.
+* The open net. Sign-off's ``parasitics`` failed on ``net33765`` in the
+  twenty-fourth run and passes here at every corner; ``spef_opens`` in
+  ``make own-checks`` reads the final extraction whole. In this run's ECO
+  the round's own open check read the net in pieces and its session of
+  its own joined it. In ``make ci``, ``make test-eco-reroute`` fails with
+  the test of wires under moved cells taken out, and the open check's
+  self-test fails a cut, an unrouted and a garbled net.
+* The shared name. ``make test-net-names`` fails with the rename taken
+  out and passes with it.

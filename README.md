@@ -9,56 +9,61 @@ ping-pong table. It is one flat block in IHP SG13G2 at 115 MHz with 11 SRAM
 macros, taken from SystemVerilog to layout by its own Yosys and OpenROAD Tcl
 flow driven by make, with full scan, memory BIST and an IEEE 1149.1 TAP.
 
-![routed layout](runs/layout_twentyfourth.png)
+![routed layout](runs/layout_twentysixth.png)
 
-The picture is the twenty-fourth run's final layout (`runs/twentysecond_run.rst`).
+The picture is the twenty-sixth run's final layout (`runs/twentysixth_run.rst`).
 
-Release 1.4 is **not signed off**. It accumulates exactly in the Kalman
-engine's 96-bit accumulators and saturates to 64 bits only where a value
-leaves them (specification, "Microprogram"), and its ECO has two new
-rounds, for long nets on paths near a setup miss and for registers whose
-clock pins slew over the limit. The twentieth run built 5cdc9c8 from an
-empty `build/` to its final database; the two rounds of 243c925 and
-c2849bc were then applied to that database by hand, one `flow/eco.tcl`
-round at a time, and `signoff run --release` on the result gave
-SIGNOFF PASS, 29 passed (`runs/twentieth_run.rst`). Setup was +0.107 ns at slow and
-hold +0.041 ns at fast in every mode, and sustained tracking drew
-43.09 mW. No `make signoff` from an empty `build/` at c2849bc or later has been
-run, and the project's own checks failed on the memory BIST netlist run
-with a fault planted in `u_band_bank5`, on a read-net buffer of
-`u_win_table0` and on the clock advance of five macros (see "Open").
+Release 1.5 is the twenty-sixth run's layout, and it is **not signed
+off**. A fresh clone of bc2aaf0 ran `make final THREADS=14` from an empty
+`build/` through the ECO. At 8ffc9de, whose code of every stage before
+the final one is the same, make redid the final stage alone, and `make
+signoff THREADS=8 SIGNOFF_ARGS=--release` ran on that build folder; the
+GDS and the hand-off views are of 8ffc9de. This is no `make signoff` in
+one piece from an empty `build/`. The release run of sign-off gave
+SIGNOFF PASS, 29 passed (`runs/twentysixth_run.rst`): setup +0.064 ns
+at slow and hold +0.060 ns at fast in every mode, every loaded net whole
+(`parasitics` 3 of 3), the worst register clock-pin slew 149.67 ps at
+typical against 150 ps (`clocks` 44 of 44), and sustained tracking at
+43.22 mW. The project's own checks fail on the
+memory BIST netlist run with a fault planted in `u_band_bank5`, on the
+clock advance of five macros, on read capture at four macros and on
+utilization (see "Open"), so by the requirements the release is not
+signed off.
 
 The flow puts an antenna diode beside every macro input and beside every
 gate that a macro output drives before global routing, and the ECO's
-legalization keeps them there (e877668). `make antenna-check` holds the
-final GDS to the kit's ratio limit with the SRAMs' own wire and gates, a
-driver or diode counting only from the metal that joins it. On the
-twenty-fourth run's final GDS (`make signoff THREADS=8` from an empty
-`build/`, e612828 fast-forwarded to e877668 at the start of the ECO,
-`runs/twentysecond_run.rst`) it passed: no gate inside a macro over 200,
-and four standard-cell gates at 200.7 and 200.9 up to Metal4, which stand
-under 220. That run's sign-off gave SIGNOFF FAIL, 26 passed: it failed `parasitics` on one open net, a
-diode's wire cut from the tie net of six `u_band_bank3` inputs in the
-ECO, `clocks` on two register clock pins at 192.74 ps (see "Open") and
-`record` against the release 1.4 figures in `runs/signoff.csv`.
-The release 1.4 database was not measured by this check.
+legalization keeps them there. `make own-checks` holds every macro diode
+of the final layout to its place from global routing
+(`flow/checks/diodes_kept.py`), and `make antenna-check` holds the final
+GDS to the kit's ratio limit with the SRAMs' own wire and gates, a driver
+or diode counting only from the metal that joins it. On release 1.5 none
+of the 2,600 macro diodes moved, and `make antenna-check` passed on its
+final GDS: no gate inside a macro over 200, and four standard-cell gates
+at 200.7 and 200.9 up to Metal4, which stand under 220.
 
-Since 764fee0 the ECO routes again every net whose wire lies under a cell
-that a round placed, moved or resized, routes again in a session of its
-own every net that a round's extraction reads unrouted or in pieces, and
-drops the round if one stays open (`flow/eco_reroute.tcl`,
-`flow/checks/spef_opens.py`); its `clock_leaves` round gives registers
-over the slew limit and over 200 um from their leaf a copy of the leaf,
-or the leaf itself, on free sites near them. `make own-checks` holds the
-final extraction to the open check and every macro diode to its place
-from global routing (`flow/checks/diodes_kept.py`). No layout of this
-flow has been finished: the twenty-fifth run (`runs/twentyfifth_run.rst`)
-took its ECO by make and then by hand through the `setup_paths` round,
-with no net open and no macro diode moved, and its `clock_leaves` round
-was kept (worst register clock-pin slew 0.261 to 0.247 ns in the flow's
-view), but its final stage and sign-off were not run. The last finished layout is still
-the twenty-fourth run's (e612828 with the ECO of e877668), which fails
-`parasitics`, `clocks` and `record` as above.
+Each ECO round routes again, besides the nets whose pins or cells
+changed, every net whose Metal1 wire or Via1 lies under a cell that the
+round placed, moved or resized (`flow/eco_reroute.tcl`). Each round reads
+its own extraction for nets unrouted or in pieces
+(`flow/checks/spef_opens.py`), routes those again in a session of its
+own, and is dropped if one stays open; `make own-checks` reads the final
+extraction the same way. In release 1.5 the `electrical` round left
+`net33765`, the tie-high net of six `u_band_bank3` inputs, in pieces,
+and its session of its own joined it; the final extraction reads all
+72,491 nets whole. The extraction does not join a wire end that lies
+inside another wire of the net where the net's vias stand
+(`runs/twentysixth_run.rst`); the flow does not change the router's
+wires for it. The `clock_leaves` round gives registers over the slew
+limit and over 200 um from their leaf a copy of the leaf, or the leaf
+itself, on free sites near them, and the final stage gives a net that
+bears an instance's name, such as that round's `eco_clock_N`, a name of
+its own (`flow/net_names.tcl`).
+
+Release 1.4 (dc94e9c, the twentieth run's database,
+`runs/twentieth_run.rst`) breaks the kit's antenna rule at two SRAM
+address inputs, `u_band_bank4`'s and `u_band_bank0`'s `A_ADDR[5]`, at
+ratios of 223 and 221 on Metal3 against 200; `make antenna-check`, which
+came after it, was not run on that GDS. Release 1.5 replaces it.
 
 Release 1.3 (4b342b7, the sixteenth run) gave SIGNOFF PASS with
 `--release` from `make signoff` in one piece, but its own checks failed
@@ -102,25 +107,28 @@ extracted by the sign-off command.
 | Constraints, crossings | `sdc`, `constrained`, `exceptions`, `crossings` | `sdc` 40 of 40, `constrained` 33 of 33, `exceptions` 3 of 3, `crossings` 15 of 15 | met |
 | Equivalence | RTL, synthesized and final netlists | `equiv` 6 of 6; `rtl` 7 of 7, with 49 of 29,642 points resting on 20,000 random cycles | met |
 
-Release 1.4, the twentieth run's final database of 5cdc9c8 with the new
-`setup_paths` and `clock_leaves` rounds applied by hand (c2849bc,
-`runs/twentieth_run.rst`), signed off by `signoff run --release` on that
-database; not a `make signoff` from an empty `build/`:
+Release 1.5, the twenty-sixth run (`runs/twentysixth_run.rst`): the ECO
+of bc2aaf0 from an empty `build/`, the final stage and sign-off of
+8ffc9de:
 
-| Target | Specification or aim | Twentieth run, new rounds | State |
+| Target | Specification or aim | Twenty-sixth run | State |
 |---|---|---|---|
-| Verdict | SIGNOFF PASS with `--release` from `make signoff` in one piece | SIGNOFF PASS, 29 passed, from `signoff run --release` on a database finished by hand | open |
-| Setup at slow | every mode; +0.10 ns aimed at | func, capture, mbist +0.107 ns; `slack` 78 of 78 | met |
-| Hold at fast | every mode; +0.05 ns aimed at | +0.041 ns | met (aim missed by 0.009 ns) |
-| Clock-pin slew | 150 ps at every corner and mode | 128.1 ps; `clocks` 44 of 44 | met |
-| Macros ahead of capture | 0.3 to 0.5 ns | own check: six macros 0.300 to 0.461 ns; `u_band_bank4` 0.228, `u_band_bank1` 0.275, `u_band_bank5` 0.291, `u_band_bank0` 0.521, `u_band_bank7` 0.561 ns | missed |
-| Power, sustained tracking | 75 mW aimed at | 43.09 mW at typical, IR drop 0.18% | met |
-| Power, memory test | no higher than 88.3 mW | 43.95 mW, IR drop 0.18% | met |
-| Final utilization | 56 ± 2%; 57.7% aimed at | 58.9% | missed |
-| Read nets | no buffer over 50 um from the pin | `u_win_table0` 104.9 um toward its capture registers; the other ten pass | missed |
-| Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.577 ns, 142 pins | missed |
-| Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 (bench `workload`); the microprogram and its cycle budget are unchanged | met |
-| Scan, X states | own checks | pass | met |
+| Verdict | SIGNOFF PASS with `--release` from `make signoff` in one piece | SIGNOFF PASS, 29 passed, with `--release`; not one `make signoff` from an empty `build/` | met on this layout; open in one piece |
+| Setup at slow | every mode; +0.10 ns aimed at | func, capture, mbist +0.064 ns; shift +5.352 ns; `slack` 78 of 78 | met (aim missed by 0.036 ns) |
+| Hold at fast | every mode; +0.05 ns aimed at | +0.060 ns | met |
+| Clock-pin slew | 150 ps at typical | 149.67 ps, 0.33 ps inside the limit; `clocks` 44 of 44 | met, no margin |
+| Parasitics | every loaded net routed whole | `parasitics` 3 of 3; own open check: 72,491 nets, none open | met |
+| Antenna ratio | 200, up to 220 may stand, macros' own wire and gates counted | `make antenna-check` passes: no gate inside a macro over 200; four standard-cell gates at 200.7 and 200.9 up to Metal4 | met |
+| Macro antenna diodes | where global routing placed them | 2,600, none moved, turned or missing | met |
+| Macros ahead of capture | 0.3 to 0.5 ns | own check: six macros 0.321 to 0.477 ns; `u_band_bank1` 0.690, `u_band_bank7` 0.623, `u_band_bank0` 0.509, `u_win_table0` 0.235, `u_win_table1` 0.233 ns | missed |
+| Power, sustained tracking | 75 mW aimed at | 43.22 mW at typical, IR drop 0.19% | met |
+| Power, memory test | no higher than 88.3 mW | 44.11 mW, IR drop 0.19% | met |
+| Final utilization | 56 ± 2%; 57.7% aimed at | 59.3% (own check) | missed |
+| Read capture | registers within 100 um of the pin, no buffer over 50 um from it | `u_band_bank2` 101.9 um to a register; buffers at 80.4 um (`u_win_table0`), 56.6 um (`u_win_table1`) and 55.7 um (`u_kalman_cov`); the other seven pass | missed |
+| Before the ECO | routed setup −0.3 ns or better, under 50 pins over a limit | −0.906 ns, 156 pins | missed |
+| ECO rounds | each within 20 minutes | `electrical` 58 minutes, the ECO 3 h 09 min at 14 threads | missed |
+| Frame loop | 6,000 cycles | `frame_loop_cycles` 5,088 (bench `workload`) | met |
+| Scan, X states, views | own checks | pass | met |
 | Memory BIST on the final netlist | own check | `mbist`, `mbist_stuck_10` and `mbist_abort` pass; `mbist_stuck_5` fails | missed |
 
 Release 1.3, the sixteenth run at 4b342b7 (`runs/sixteenth_run.rst`), in
@@ -217,34 +225,33 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
 
 ## Open
 
-* Antennas: `make antenna-check` passed on the twenty-fourth run's final
-  GDS with four gates over the ratio of 200 and under 220, which stand:
-  `_91250_` (`sg13g2_mux2_1`) 200.9 up to Metal4 on two gates and
-  `wire32594` (`sg13g2_buf_1`) 200.7 up to Metal4 on two gates
-  (`runs/twentysecond_run.rst`). On the twenty-third run's final GDS,
-  whose ECO still moved the macro diodes (up to 140 um), it failed two
-  gates inside `u_band_bank3`'s SRAM at 233.0 up to Metal4; no run from
-  an empty `build/` has finished at e877668 other than the twenty-fourth,
-  whose stages before the ECO ran at e612828 with the same code.
-* The twenty-fourth run's ECO opened `net33765`, the tie-high net of
-  `u_band_bank3`'s `A_BM[8:10]` and `A_BIST_BM[8:10]`: the wire of the
-  diode `antenna_macro_725` is cut from the rest, so sign-off's
-  `parasitics` failed at every corner, while `routing` and `lvs` passed.
-  That run's `clocks` also failed on two register clock pins at
-  192.74 ps at typical against 150 ps (`bank_din[91]_reg`), its
-  `clock_leaves` round having been dropped. In the twenty-fifth run the
-  `electrical` round left the same diode's stub unjoined in its
-  extraction although the net had been routed again whole: the cause
-  inside the router or the extraction was not found, and a second routing
-  of the net alone, in a session of its own, joined it. No sign-off has
-  run on a layout with these mends, so both faults stay open until one
-  does (`runs/twentyfifth_run.rst`).
+* Antennas: on release 1.5 four standard-cell gates stand over the
+  ratio of 200 and under 220, which `make antenna-check` lists and
+  passes: `_91250_` (`sg13g2_mux2_1`) at 200.9 up to Metal4 on two gates
+  and `wire32594` (`sg13g2_buf_1`) at 200.7 up to Metal4 on two gates.
+* The extraction's unjoined wire end: in release 1.5 the ECO's
+  `electrical` round left the stub of the diode `antenna_macro_725` on
+  `net33765` apart from the rest of the net in its extraction, though
+  the wire touches. On a copy of that round's database the extraction
+  joined it once the Metal2 path that the stub ends inside was split at
+  that point (`runs/twentysixth_run.rst`); the rule inside the tool was
+  not read, and the flow does not split the router's paths. The round's
+  routing of its open nets in a session of their own mended the net, and
+  the open check and the drop of a round that stays open remain the only
+  guard.
+* Clock-pin slew: 149.67 ps at typical against 150 ps, 0.33 ps inside,
+  at `bank_addr[46]_reg/CLK`, one of the eight registers of
+  `clkbuf_leaf_120_clk_regs` (`sg13g2_buf_2`,
+  registers within about 175 um of half-perimeter); the ECO's
+  `clock_leaves` round acts only on registers over 200 um from their
+  leaf, and a rebuild that differs from the tree stage on may cross the
+  limit.
 * Memory BIST on the final netlist (`make own-checks`,
-  `tests/mbist_gate/run.sh`): on the final netlist of release 1.4
-  (`runs/twentieth_run.rst`) `mbist_stuck_5` (seed 2, bit 13 of word 511
+  `tests/mbist_gate/run.sh`): on the final netlist of release 1.5
+  (`runs/twentysixth_run.rst`) `mbist_stuck_5` (seed 2, bit 13 of word 511
   of `u_band_bank5` stuck at 0) read the right MBIST register but ended
   `BENCH FAIL`, its workload packet 0 differing from the expected one
-  (offset `fff87906` for `fff87883`), as in the sixteenth run; `mbist`,
+  (offset `fff87906` for `fff87883`), as in releases 1.3 and 1.4; `mbist`,
   `mbist_stuck_10` and `mbist_abort` passed. Its cause was traced on the RTL
   over 200 random start states, of which 52 failed the bench case of
   `mbist_stuck_5`. When the reset synchronizer's second flop
@@ -263,28 +270,26 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   state, and on the fifteenth run's netlist two start states still
   differ in the last bits of the first packet, from a unit that was not
   isolated. That mend is not part of this release.
-* Release 1.4 has no release run: its database was finished by applying
-  the two new ECO rounds by hand to the twentieth run's final database,
-  and `signoff run --release` judged that database. A make-driven repeat
-  of the ECO stage at 1af1b0f diverged at the electrical round, which
-  c2849bc mends, and was stopped before its end; no `make signoff` from
-  an empty `build/` has been run at c2849bc or later
-  (`runs/twentieth_run.rst`).
+* Release 1.5 has no `make signoff` in one piece from an empty
+  `build/`: its stages up to the ECO ran at bc2aaf0 and its final stage
+  and sign-off at 8ffc9de, on the same build folder
+  (`runs/twentysixth_run.rst`).
 * The macros' clock advance: the own check read five macros outside 0.3
-  to 0.5 ns on the release 1.4 database (`u_band_bank4` 0.228,
-  `u_band_bank1` 0.275, `u_band_bank5` 0.291, `u_band_bank0` 0.521 and
-  `u_band_bank7` 0.561 ns) and six within it. The ECO's `design_hold`
-  round, which sets the advance on the routed wires, was dropped in the
-  twentieth run, since it cost setup down to −0.650 ns. In the sixteenth
+  to 0.5 ns on release 1.5 (`u_band_bank1` 0.690, `u_band_bank7` 0.623,
+  `u_band_bank0` 0.509, `u_win_table0` 0.235 and `u_win_table1`
+  0.233 ns) and six within it (0.321 to 0.477 ns). The ECO's
+  `design_hold` round, which sets the advance on the routed wires, was
+  dropped, since it took setup to −0.372 ns. In the sixteenth
   run, whose `design_hold` was kept, `u_kalman_cov` read 0.251 ns and the
   other ten 0.356 to 0.471 ns. The flow sets and measures the advance
   against all the registers that it counts behind a macro's read data,
   the own check against the registers that the read data reaches through
   buffers alone (`runs/thirteenth_run.rst`, `runs/fourteenth_run.rst`);
   the sixteenth run's difference was not traced.
-* Final utilization over the outline's 56 ± 2%: 58.9% on the release
-  1.4 database, whose 96-bit accumulators added 64 accumulator and 16
-  addend flops, 58.6% in the sixteenth run, 58.3% in the fourteenth, 58.2% in the twelfth (57.8% in release
+* Final utilization over the outline's 56 ± 2%: 59.3% on release 1.5
+  (own check), 58.9% on the release 1.4 database, whose 96-bit
+  accumulators added 64 accumulator and 16 addend flops, 58.6% in the
+  sixteenth run, 58.3% in the fourteenth, 58.2% in the twelfth (57.8% in release
   1.2). The sixteenth run's mapping of the Kalman product for half the
   period added 1,581 um2. Four attempts at the
   tree stage took it from 58.7% to 58.1% on the same placement
@@ -299,13 +304,14 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   (twelfth run). The gating's own cost limits it: the enables' logic
   (about 5,500 um2), clock trees about 6,900 um2 larger than release
   1.2's, and hold cells at the tree stage (`runs/added_cells_twelfth.rst`).
-* Read nets: on the release 1.4 database a buffer on `u_win_table0`'s
-  `A_DOUT[18]` stands 104.9 um from the pin toward its capture registers
-  (98.5 um on `A_DOUT[26]` in the sixteenth run), against 50 um; `u_kalman_cov`, whose `A_DOUT[33]` buffer stood 159.1 um
-  beyond its loads from the eleventh to the fourteenth run, and the other
-  nine pass.
-* Routed setup before the ECO: −0.577 ns with 142 pins over a limit in
-  the twentieth run, on the window writer's carry chain, −0.869 ns with
+* Read capture: on release 1.5 `u_band_bank2`'s farthest capture
+  register stands 101.9 um from its pin (`A_DOUT[10]`), against 100 um,
+  and buffers stand 80.4 um (`u_win_table0`, `A_DOUT[16]`), 56.6 um
+  (`u_win_table1`, `A_DOUT[27]`) and 55.7 um (`u_kalman_cov`,
+  `A_DOUT[50]`) from the pin toward the registers, against 50 um; the
+  other seven macros pass.
+* Routed setup before the ECO: −0.906 ns with 156 pins over a limit in
+  the twenty-sixth run, −0.577 ns with 142 pins in the twentieth run, on the window writer's carry chain, −0.869 ns with
   136 pins in the sixteenth run, on a window writer load-enable net behind eight
   placement `sg13g2_buf_1`, −0.360 ns with 134 pins in the fourteenth run, −0.289 ns with 122 pins in the twelfth, against
   −0.3 ns and 50 pins aimed at.
@@ -313,20 +319,17 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   buffer removal stopped the ECO of 06b985d with RSZ-0074, an error of the
   incremental global route (`runs/twelfth_run.rst`). The error itself was
   not traced inside the tool.
-* Sign-off setup at slow differs from the flow's last view: the
+* Sign-off setup at slow differs from the flow's last view: release
+  1.5 read −0.001 ns in the flow and +0.064 ns at sign-off; the
   twentieth run's final database read −0.235 ns in the flow and
   −0.026 ns at sign-off, and the release 1.4 database +0.058 and
   +0.107 ns; the fifteenth run read −0.455 ns in the flow and −0.129 ns at sign-off, the
   sixteenth −0.060 and +0.092 ns; the thirteenth ended its ECO 0.020 ns
   better than the twelfth in the flow's view and 0.051 ns worse at
   sign-off.
-* `runs/signoff.csv` holds the release 1.4 database's figures from a
-  record run of the checks that give them (`runs/twentieth_run.rst`),
-  not those of a run from an empty `build/`.
-* The `clock_leaves` round's hold repair left hold at fast at +0.018 ns
-  in the flow's view (+0.041 ns at sign-off), under the +0.05 ns aimed
-  at, on a path into one of its registers whose new wire the repair's
-  estimate read over the margin.
+* `runs/signoff.csv` holds release 1.5's figures from a record run of
+  the checks that give them, on the twenty-sixth run's final database
+  (`runs/twentysixth_run.rst`).
 * Weaknesses of the tests and documents:
   - the window position wraps modulo 4,096 columns: in the reference
     model, `INIT_OFFSET` 0x1000_0000 (4,096 columns) gave windows inside
@@ -364,9 +367,43 @@ after it mend, and the last setup round mends its own (`runs/eighth_run.rst`).
   - the own clock slew check measures nothing, since no SDC sets a
     clock-path limit, so only sign-off caught the clock-pin slews.
 
+## Release 1.5
+
+Not signed off (see the top of this file and "Open"): sign-off gave
+SIGNOFF PASS, 29 passed, with `--release`, but the own checks fail on the memory BIST netlist run,
+the macros' clock advance, read capture and utilization. The GDS and the
+hand-off views are of 8ffc9de, built from the twenty-sixth run's final
+database. Runs after release 1.4, each begun from a fresh clone with an
+empty `build/`, with antenna diodes at the macros (`runs/twentysecond_run.rst`,
+`runs/twentyfifth_run.rst`, `runs/twentysixth_run.rst`):
+- the twenty-second run, 8d99a28, diodes legalized away from their pins:
+  its ECO's `electrical` round stopped at its limit of 5,400 s;
+- the twenty-third run, 43d3c52, diodes beside the pins: ended by a stop
+  of the machine in its ECO, whose last rounds were then run by hand;
+  the antenna check failed on its final GDS (233.0 in `u_band_bank3`);
+- the twenty-fourth run, e612828 and from its ECO e877668, `make
+  signoff`: antenna check passed, sign-off failed `parasitics` and
+  `clocks`;
+- the twenty-fifth run, 448743e to detailed routing, its ECO at 1425a3f
+  to the `hold` round and by hand at b181389 and 764fee0 after it
+  (`runs/twentyfifth_eco_rest.sh`): not finished, no sign-off;
+- the twenty-sixth run, bc2aaf0 through the ECO and 8ffc9de for the
+  final stage and sign-off (`runs/twentysixth_run.rst`): release 1.5.
+
+Release 1.5 was made by the flow alone, with no ECO script or patch
+outside it. `runs/twentyfifth_eco_rest.sh` holds the commands that ran
+the twenty-fifth run's ECO by hand at b181389, from its `electrical`
+round on; release 1.5 does not need it, and it is not part of the build
+or of CI. `runs/twentysixth_wire_dump.tcl` and
+`runs/twentysixth_stub_split.tcl` are the diagnostics of the unjoined
+wire end, run on a copy of the twenty-sixth run's `electrical` round
+database, and `runs/twentysixth_typ_slew.tcl` the typical-corner read of
+clock-pin slews, outside the build and CI.
+
 ## Release 1.4
 
-Not signed off (see the top of this file and "Open"). Runs from empty
+Not signed off, and its GDS breaks the kit's antenna rule at two SRAM
+address inputs (see the top of this file). Runs from empty
 builds, each from a fresh clone, after the sixteenth
 (`runs/seventeenth_run.rst`, `runs/twentieth_run.rst`):
 - the seventeenth run, bbb27e8, with exact accumulation in the Kalman
@@ -379,19 +416,6 @@ builds, each from a fresh clone, after the sixteenth
   `slack` (−0.026 ns) and `clocks` (181.41 ps);
 - the twenty-first run, 5cdc9c8, `make signoff`: repeated the twentieth
   run and was stopped in its last ECO round once the causes were known.
-
-After it, with antenna diodes at the macros (`runs/twentysecond_run.rst`):
-- the twenty-second run, 8d99a28, diodes legalized away from their pins:
-  its ECO's `electrical` round stopped at its limit of 5,400 s;
-- the twenty-third run, 43d3c52, diodes beside the pins: ended by a stop
-  of the machine in its ECO, whose last rounds were then run by hand;
-  the antenna check failed on its final GDS (233.0 in `u_band_bank3`);
-- the twenty-fourth run, e612828 and from its ECO e877668, `make
-  signoff`: antenna check passed, sign-off failed `parasitics` and
-  `clocks`;
-- the twenty-fifth run, 448743e to detailed routing, its ECO at 1425a3f
-  to the `hold` round and by hand at b181389 and 764fee0 after it
-  (`runs/twentyfifth_eco_rest.sh`): not finished, no sign-off.
 
 The two new ECO rounds (243c925, 1af1b0f, c2849bc) were applied by hand
 to the twentieth run's database, which then gave SIGNOFF PASS with
@@ -524,8 +548,8 @@ antenna check on three small layouts, which it must fail on two of
 layout with a cell moved onto another net's wire and the open check on a
 whole, a cut and an unrouted net (`make test-eco-reroute`), the macro
 diode check on an unchanged, a moved, a turned and a missing diode
-(`make test-diodes`),
-and the flow through global placement and scan stitching. On that database
+(`make test-diodes`), the final stage's renaming of a net that bears an
+instance's name on a small layout (`make test-net-names`), and the flow through global placement and scan stitching. On that database
 `make check CHECK_STAGE=stitch` holds the placed design and the flow's
 settings to the floorplan and scan targets (utilization, keep-outs, pin
 sides, macro orientation, chains, routing layers) and `signoff run --early`
@@ -545,6 +569,7 @@ lists the final utilization (see "Open").
     make antenna-check  # antenna ratios on the final GDS with the macros' wire and gates
     make test-eco-reroute  # the ECO's choice of nets to route again and the open check, on small cases
     make test-diodes    # the macro diode check on small listings
+    make test-net-names # the renaming of a net that bears an instance's name, on a small layout
     make signoff     # views, the whole sign-off run, power on both workloads and own checks, side by side
     make signoff-record  # the final database's figures into runs/signoff.csv, in a run without --release
     make added-cells # the cells that each stage adds, by kind, into build/reports/added_cells.rst
